@@ -1,0 +1,16 @@
+# Zone append engine build
+
+SHELL := /bin/bash
+BUILD ?= build
+NUM_CORES ?= 4
+
+.PHONY: all check model
+all: check
+
+include flow/common.mk
+include flow/channel.mk
+include flow/top.mk
+
+# run the Murphi models of the commit protocol
+model:
+	bash model/run_models.sh $(BUILD)/model

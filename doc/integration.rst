@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+These notes list what the chip around ``zae_top`` must do for the engine to
+work as specified. Ports, registers and their timing are in the interface
+page.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz in the functional and capture modes and at 100 MHz in
+scan shift. ``ring_clk`` runs at 100 MHz in every mode and has no phase
+relation to ``clk``. Both enter at the middle of the south edge.
+
+``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, alone
+or together. Hold each low for at least 80 ns. The engine synchronizes both.
+
+The DRAM controller's write port must be reset with ``rst_n``. A burst that
+is cut by the reset is not resumed, and its response must not arrive after
+the reset.
+
+The flash sequencer must discard, when ``rst_n`` is asserted, every pending
+and future program-complete event of a program that it started before that
+reset. An event from before the reset would otherwise complete a new append
+in the same slot before its data is programmed.
+
+Opening and closing zones
+-------------------------
+
+To open a zone, open its slot in the channel first (``ZONE_s`` of that
+channel's node), then write ``MAP_ZONE`` and ``MAP_CAPACITY`` of the map entry
+``{channel, slot}`` and issue OPEN. The channel refuses to open a busy slot,
+and the map refuses to open an entry that is not IDLE. Read both responses.
+
+Open a slot again only after the flash sequencer has sent its last event for
+the slot's previous zone. A late event for the old zone would otherwise be
+taken as an event of the new one.
+
+A zone is closed by FINISH through the top, or when an admitted append takes
+its remaining capacity to 0. The top then sends the Zone Finish to the channel
+after the zone's admitted appends. The sequencer must then pad and program the
+zone's open wordline group, so that the waiting appends complete. Read the
+zone's write pointer (``ZONE_WP_s``) to find where its data ends.
+
+Small appends to one zone fill the channel's tracker before a wordline group
+is complete. The interface page gives the sizes that stream without a finish.
+For smaller appends, watch ``STATUS.tracker full`` and the head slot and issue
+a FINISH for that zone.
+
+Memory BIST
+-----------
+
+Set the channel's bit in ``OFFLINE``, wait until its ``STATUS.drained`` is
+high, then start BIST through ``CONTROL``. Zones of an offline channel reject
+appends with INVALID. Clear the bit after ``STATUS.BIST done``.
+
+DRAM write buffer
+-----------------
+
+Each zone slot has a 16 MiB ring in a 512 MiB window whose base is
+``DRAM_BASE``. The sequencer must read a program unit's chunks before the
+ring wraps to it, which at full rate on one zone takes 16 MiB of further
+appends to that zone.
+
+Physical hand-off
+-----------------
+
+The hand-off views of each level are its GDS, LEF abstract, Liberty timing
+views (one per corner), netlist, SPEF and SDC, built by ``make handoff``. The
+top's pins and their sides are given by the floorplan scripts. M8 and M9 carry
+power only, and the bumps sit on a 50 um alternating VDD and VSS array over
+the block.

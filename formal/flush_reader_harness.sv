@@ -1,0 +1,383 @@
+// Flush reader proof harness
+
+module flush_reader_harness
+  import zae_pkg::*;
+#(
+  parameter int BUFFER_DEPTH = 2,
+  // widest swing of bank 0 writes over bank 1 writes, -1 for none
+  parameter int BAND = 4,
+  parameter bit CHECK_DATA = 1'b1
+) (
+  input  logic                   clk,
+
+  // front end choices
+  input  logic                   write_next,
+  input  logic                   write_bank,
+  input  logic [7:0]             write_word,
+  input  logic [DATA_W-1:0]      write_data,
+  input  logic                   take_try,
+  input  logic                   push_try,
+  input  logic [2:0]             push_chunk,
+  input  logic [6:0]             push_words,
+  input  logic [1:0]             push_slot,
+  input  logic [CHUNK_OFF_W-1:0] push_offset,
+
+  // top choices
+  input  logic                   grant_try,
+  input  logic                   stall,
+  input  logic                   resp_try,
+  input  logic [1:0]             resp_slot,
+  input  logic                   resp_error
+);
+
+  logic                   started = 1'b0;
+  logic                   core_rst_n;
+  logic                   stall_q;
+  logic                   run;
+
+  logic                   wr_pre_valid;
+  logic                   wr_pre_bank;
+  logic                   wr_valid;
+  logic [8:0]             wr_addr;
+  logic                   fq_push;
+  logic [3:0]             free_count;
+  logic [2:0]             free_chunk;
+  logic                   chunk_take;
+  logic                   werr_valid;
+  logic [1:0]             werr_slot;
+  logic [1:0]             rd_valid;
+  logic [1:0][7:0]        rd_addr;
+  logic [1:0][DATA_W-1:0] rd_data;
+  logic                   fl_req;
+  logic [1:0]             fl_req_slot;
+  logic [CHUNK_OFF_W-1:0] fl_req_offset;
+  logic                   fl_grant;
+  logic                   fl_valid;
+  logic                   fl_last;
+  logic [DATA_W-1:0]      fl_data;
+  logic                   fl_resp_valid;
+  logic [SLOTS-1:0]       back_busy;
+  logic                   back_idle;
+
+  // hold reset in the first cycle
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  assign core_rst_n = started;
+
+  zae_page_bank u_page_bank (
+    .clk         (clk),
+    .core_rst_n  (core_rst_n),
+    .wr_valid    (wr_valid),
+    .wr_addr     (wr_addr),
+    .wr_data     (write_data),
+    .rd_valid    (rd_valid),
+    .rd_addr     (rd_addr),
+    .rd_data     (rd_data),
+    .bist_busy   (1'b0),
+    .march_valid (1'b0),
+    .march_write (1'b0),
+    .march_addr  (8'd0),
+    .march_value (1'b0)
+  );
+
+  zae_flush_reader #(
+    .BUFFER_DEPTH (BUFFER_DEPTH)
+  ) u_reader (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .wr_pre_valid  (wr_pre_valid),
+    .wr_pre_bank   (wr_pre_bank),
+    .fq_push       (fq_push),
+    .fq_chunk      (push_chunk),
+    .fq_slot       (push_slot),
+    .fq_offset     (push_offset),
+    .fq_words      (push_words),
+    .free_count    (free_count),
+    .free_chunk    (free_chunk),
+    .chunk_take    (chunk_take),
+    .werr_valid    (werr_valid),
+    .werr_slot     (werr_slot),
+    .rd_valid      (rd_valid),
+    .rd_addr       (rd_addr),
+    .rd_data       (rd_data),
+    .fl_req        (fl_req),
+    .fl_req_slot   (fl_req_slot),
+    .fl_req_offset (fl_req_offset),
+    .fl_grant      (fl_grant),
+    .fl_stall      (stall),
+    .fl_valid      (fl_valid),
+    .fl_last       (fl_last),
+    .fl_data       (fl_data),
+    .fl_resp_valid (fl_resp_valid),
+    .fl_resp_slot  (resp_slot),
+    .fl_resp_error (resp_error),
+    .back_busy     (back_busy),
+    .back_idle     (back_idle),
+    .bist_busy     (1'b0)
+  );
+
+  // Writes: any bank in any cycle, announced one cycle ahead. Four slots that
+  // each write their words in order keep bank 0 writes minus bank 1 writes in
+  // a band four wide, so BAND bounds that swing over every stretch of cycles.
+  assign wr_pre_valid = core_rst_n && write_next;
+  assign wr_pre_bank = write_bank;
+
+  always_ff @(posedge clk) begin
+    wr_valid <= wr_pre_valid;
+    wr_addr <= {write_word, write_bank};
+  end
+
+  logic [4:0] rise;
+  logic [4:0] fall;
+  logic [4:0] rise_next;
+  logic [4:0] fall_next;
+  logic       write_zero;
+  logic       write_one;
+
+  assign write_zero = wr_pre_valid && !wr_pre_bank;
+  assign write_one = wr_pre_valid && wr_pre_bank;
+  assign rise_next = write_zero ? rise + 5'd1 : (write_one && rise != 5'd0) ? rise - 5'd1 : rise;
+  assign fall_next = write_one ? fall + 5'd1 : (write_zero && fall != 5'd0) ? fall - 5'd1 : fall;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      rise <= 5'd0;
+      fall <= 5'd0;
+    end else begin
+      rise <= rise_next;
+      fall <= fall_next;
+    end
+  end
+
+  if (BAND >= 0) begin : g_band
+    write_band: assume property (@(posedge clk) rise_next <= 5'(BAND) && fall_next <= 5'(BAND));
+  end
+
+  // Chunks: taken from the free list, pushed with 1 to 64 words in any order.
+  logic [7:0] held;
+  logic [7:0] queued;
+  logic [7:0] owned;
+  logic [7:0] sent;
+
+  // Without the data checks the chunk numbers do not matter, so the harness
+  // takes no chunk and only keeps at most eight chunks between push and the
+  // last beat, which it sees one cycle late.
+  logic [3:0] outstanding;
+  logic       run_q;
+  logic       last_seen;
+
+  assign last_seen = run_q && fl_valid && fl_last;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      outstanding <= 4'd0;
+      run_q <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 4'(fq_push) - 4'(last_seen);
+      run_q <= run;
+    end
+  end
+
+  if (CHECK_DATA) begin : g_own
+    assign chunk_take = core_rst_n && take_try && free_count != 4'd0;
+    assign fq_push = core_rst_n && push_try && held[push_chunk];
+  end else begin : g_count
+    assign chunk_take = 1'b0;
+    assign fq_push = core_rst_n && push_try && outstanding != 4'd8;
+  end
+
+  assign owned = held | queued;
+
+  words_range: assume property (@(posedge clk) push_words >= 7'd1 && push_words <= 7'd64);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      held <= 8'd0;
+      queued <= 8'd0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (chunk_take && free_chunk == i[2:0]) begin
+          held[i] <= 1'b1;
+        end else if (fq_push && push_chunk == i[2:0]) begin
+          held[i] <= 1'b0;
+        end
+        if (fq_push && push_chunk == i[2:0]) begin
+          queued[i] <= 1'b1;
+        end else if (sent[i]) begin
+          queued[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Top: a grant only while fl_req is high and at least 64 run edges after
+  // the edge that captured the previous grant.
+  logic [6:0] since;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall;
+    end
+  end
+
+  assign run = !stall_q;
+  assign fl_grant = core_rst_n && grant_try && fl_req && since + 7'(run) >= 7'd64;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      since <= 7'd64;
+    end else if (fl_grant) begin
+      since <= 7'd0;
+    end else if (run && since != 7'd64) begin
+      since <= since + 7'd1;
+    end
+  end
+
+  // Responses: one per grant, any time after it.
+  logic [6:0] responses_due;
+
+  assign fl_resp_valid = CHECK_DATA && core_rst_n && resp_try && responses_due != 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      responses_due <= 7'd0;
+    end else begin
+      responses_due <= responses_due + 7'(fl_grant) - 7'(fl_resp_valid);
+    end
+  end
+
+  no_overflow: assume property (@(posedge clk) responses_due != 7'd127);
+
+  // Expected bursts: chunks in push order, word k at run edge FL_LATENCY + k.
+  logic [2:0] order_chunk [8];
+  logic [6:0] order_words [8];
+  logic [3:0] order_tail;
+  logic [3:0] order_head;
+  logic       cur_on;
+  logic [2:0] cur_chunk;
+  logic [6:0] cur_words;
+  logic [6:0] cur_age;
+  logic       prev_on;
+  logic [2:0] prev_chunk;
+  logic [6:0] prev_words;
+  logic [6:0] prev_age;
+  logic [6:0] cur_edge;
+  logic [6:0] prev_edge;
+  logic       cur_due;
+  logic       prev_due;
+  logic [5:0] due_index;
+  logic [2:0] due_chunk;
+  logic [6:0] due_words;
+  logic       expect_valid;
+  logic       expect_last;
+  logic       expect_zero;
+  logic [7:0] expect_addr;
+
+  always_ff @(posedge clk) begin
+    if (fq_push) begin
+      order_chunk[order_tail[2:0]] <= push_chunk;
+      order_words[order_tail[2:0]] <= push_words;
+    end
+  end
+
+  assign cur_edge = cur_age + 7'd1;
+  assign prev_edge = prev_age + 7'd1;
+  assign cur_due = run && cur_on && cur_edge >= 7'(FL_LATENCY) && cur_edge <= 7'(FL_LATENCY + 63);
+  assign prev_due = run && prev_on && prev_edge >= 7'(FL_LATENCY) && prev_edge <= 7'(FL_LATENCY + 63);
+  assign due_index = cur_due ? 6'(cur_edge - 7'(FL_LATENCY)) : 6'(prev_edge - 7'(FL_LATENCY));
+  assign due_chunk = cur_due ? cur_chunk : prev_chunk;
+  assign due_words = cur_due ? cur_words : prev_words;
+
+  always_comb begin
+    sent = 8'd0;
+    if ((cur_due || prev_due) && due_index == 6'd63) begin
+      sent[due_chunk] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order_tail <= 4'd0;
+      order_head <= 4'd0;
+      cur_on <= 1'b0;
+      prev_on <= 1'b0;
+      cur_age <= 7'd0;
+      prev_age <= 7'd0;
+      cur_chunk <= 3'd0;
+      cur_words <= 7'd0;
+      prev_chunk <= 3'd0;
+      prev_words <= 7'd0;
+    end else begin
+      if (fq_push) begin
+        order_tail <= order_tail + 4'd1;
+      end
+      if (fl_grant) begin
+        order_head <= order_head + 4'd1;
+        cur_on <= 1'b1;
+        cur_age <= 7'd0;
+        cur_chunk <= order_chunk[order_head[2:0]];
+        cur_words <= order_words[order_head[2:0]];
+        prev_on <= cur_on;
+        prev_age <= (run && cur_age != 7'd72) ? cur_age + 7'd1 : cur_age;
+        prev_chunk <= cur_chunk;
+        prev_words <= cur_words;
+      end else begin
+        if (run && cur_age != 7'd72) begin
+          cur_age <= cur_age + 7'd1;
+        end
+        if (run && prev_age != 7'd72) begin
+          prev_age <= prev_age + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      expect_valid <= 1'b0;
+      expect_last <= 1'b0;
+      expect_zero <= 1'b0;
+      expect_addr <= 8'd0;
+    end else if (run) begin
+      expect_valid <= cur_due || prev_due;
+      expect_last <= due_index == 6'd63;
+      expect_zero <= {1'b0, due_index} >= due_words;
+      expect_addr <= {due_chunk, due_index[5:1]};
+    end
+  end
+
+  if (CHECK_DATA) begin : g_data
+    // check the burst schedule, each beat's word and the free list
+    logic [7:0] expect_word;
+    logic [3:0] owned_count;
+
+    assign expect_word = expect_zero ? 8'd0 : expect_addr;
+
+    always_comb begin
+      owned_count = 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        owned_count = owned_count + 4'(owned[i]);
+      end
+    end
+
+    one_burst: assert property (@(posedge clk) disable iff (!core_rst_n) !(cur_due && prev_due));
+    beat_valid: assert property (@(posedge clk) disable iff (!core_rst_n) fl_valid == expect_valid);
+    beat_last: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !expect_valid || fl_last == expect_last);
+    request_true: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(fl_grant && order_head == order_tail));
+    beat_low: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !expect_valid || fl_data[7:0] == expect_word);
+    beat_high: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !expect_valid || fl_data[135:128] == expect_word);
+    free_unused: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(chunk_take && owned[free_chunk]));
+    free_counted: assert property (@(posedge clk) disable iff (!core_rst_n)
+      free_count == 4'd8 - owned_count);
+  end
+
+endmodule

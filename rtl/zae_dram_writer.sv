@@ -1,0 +1,276 @@
+// DRAM writer
+
+module zae_dram_writer
+  import zae_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // partition flush data
+  input  logic [CHANNELS-1:0]             fl_valid,
+  input  logic [CHANNELS-1:0]             fl_last,
+  input  logic [CHANNELS-1:0][DATA_W-1:0] fl_data,
+  output logic                            fl_stall,
+
+  // run state for the flush arbiter
+  output logic                            run,
+
+  // write responses to the partitions, one register set per column
+  output logic [CHANNELS-1:0]             fl_resp_valid,
+  output logic [3:0][1:0]                 fl_resp_slot,
+  output logic [3:0]                      fl_resp_error,
+
+  // address queue
+  output logic                            aw_room,
+  input  logic                            aw_push,
+  input  logic [AWID_W-1:0]               aw_id,
+  input  logic [CHUNK_OFF_W-1:0]          aw_offset,
+  input  logic [10:0]                     dram_base,
+
+  // DRAM write port
+  output logic                            dram_awvalid,
+  input  logic                            dram_awready,
+  output logic [ADDR_W-1:0]               dram_awaddr,
+  output logic [7:0]                      dram_awlen,
+  output logic [2:0]                      dram_awsize,
+  output logic [1:0]                      dram_awburst,
+  output logic [AWID_W-1:0]               dram_awid,
+  output logic                            dram_wvalid,
+  input  logic                            dram_wready,
+  output logic [DATA_W-1:0]               dram_wdata,
+  output logic [DATA_W/8-1:0]             dram_wstrb,
+  output logic                            dram_wlast,
+  input  logic                            dram_bvalid,
+  output logic                            dram_bready,
+  input  logic [1:0]                      dram_bresp,
+  input  logic [AWID_W-1:0]               dram_bid
+);
+
+  localparam int ROW = CHANNELS / 2;
+  localparam int BUFFER = 4;
+  localparam int AW_W = AWID_W + CHUNK_OFF_W;
+
+  // collection chain, one stage for each column west of the east buffer
+  logic [ROW-2:0]              stage_valid;
+  logic [ROW-2:0]              stage_last;
+  logic [ROW-2:0][DATA_W-1:0]  stage_data;
+  logic [ROW-2:0]              stage_load;
+  logic [ROW-2:0]              stage_clk;
+
+  // east buffer
+  logic                        arrive;
+  logic                        depart;
+  logic [BUFFER-1:0]           write_pointer;
+  logic [BUFFER-1:0]           read_pointer;
+  logic [2:0]                  occupancy;
+  logic [2:0]                  occupancy_next;
+  logic [BUFFER-1:0][DATA_W:0] out_entry;
+  logic                        stall_next;
+  logic                        east_valid;
+  logic [DATA_W:0]             east_beat;
+
+  // address queue
+  logic [1:0][AW_W-1:0]        aw_queue;
+  logic [1:0]                  aw_count;
+  logic                        aw_load;
+  logic [AW_W-1:0]             aw_head;
+
+  // write responses
+  logic                        resp_valid;
+  logic [AWID_W-1:0]           resp_id;
+  logic                        resp_error;
+
+  // Stall on the worst case: the buffer holds the beats present now plus one
+  // for each run edge that can still pass before the stall takes effect, so
+  // four entries keep the port busy at full rate without a stall.
+  assign stall_next = (occupancy + 3'(run) + 3'(!fl_stall)) > 3'(BUFFER - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fl_stall <= 1'b0;
+      run <= 1'b1;
+    end else begin
+      fl_stall <= stall_next;
+      run <= !fl_stall;
+    end
+  end
+
+  // Collect the flush beats west to east, one stage per column, loading at
+  // run edges only, in step with the partitions' output registers. The east
+  // buffer takes the last column itself, so a beat of column c reaches the
+  // buffer 4 - c run edges after its partition loaded it.
+  for (genvar c = 0; c < ROW - 1; c++) begin : g_stage
+    logic west_valid;
+    logic west_last;
+    logic [DATA_W-1:0] west_data;
+
+    if (c == 0) begin : g_first
+      assign west_valid = 1'b0;
+      assign west_last = 1'b0;
+      assign west_data = '0;
+    end else begin : g_next
+      assign west_valid = stage_valid[c-1];
+      assign west_last = stage_last[c-1];
+      assign west_data = stage_data[c-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stage_valid[c] <= 1'b0;
+      else if (run)
+        stage_valid[c] <= fl_valid[c] || fl_valid[c + ROW] || west_valid;
+    end
+
+    assign stage_load[c] = run && (fl_valid[c] || fl_valid[c + ROW] || west_valid);
+
+    zae_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[c]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[c])
+    );
+
+    always_ff @(posedge stage_clk[c]) begin
+      stage_last[c] <= (fl_valid[c] && fl_last[c]) || (fl_valid[c + ROW] && fl_last[c + ROW])
+                       || (west_valid && west_last);
+      stage_data[c] <= ({DATA_W{fl_valid[c]}} & fl_data[c])
+                       | ({DATA_W{fl_valid[c + ROW]}} & fl_data[c + ROW])
+                       | ({DATA_W{west_valid}} & west_data);
+    end
+  end
+
+  // select the beat arriving at the east buffer
+  assign east_valid = fl_valid[ROW-1] || fl_valid[CHANNELS-1] || stage_valid[ROW-2];
+  assign east_beat = ({(DATA_W + 1){fl_valid[ROW-1]}} & {fl_last[ROW-1], fl_data[ROW-1]})
+                     | ({(DATA_W + 1){fl_valid[CHANNELS-1]}} & {fl_last[CHANNELS-1], fl_data[CHANNELS-1]})
+                     | ({(DATA_W + 1){stage_valid[ROW-2]}} & {stage_last[ROW-2], stage_data[ROW-2]});
+
+  // East buffer of four entries. The W port is read from the entry under the
+  // one-hot read pointer, so no separate output register is needed.
+  assign arrive = run && east_valid;
+  assign depart = dram_wvalid && dram_wready;
+  assign occupancy_next = occupancy + 3'(arrive) - 3'(depart);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= BUFFER'(1);
+      read_pointer <= BUFFER'(1);
+      occupancy <= '0;
+      dram_wvalid <= 1'b0;
+    end else begin
+      if (arrive)
+        write_pointer <= {write_pointer[BUFFER-2:0], write_pointer[BUFFER-1]};
+      if (depart)
+        read_pointer <= {read_pointer[BUFFER-2:0], read_pointer[BUFFER-1]};
+      occupancy <= occupancy_next;
+      dram_wvalid <= (occupancy_next != '0);
+    end
+  end
+
+  for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
+    logic entry_clk;
+
+    zae_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (arrive && write_pointer[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [DATA_W:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= east_beat;
+    end
+
+    assign out_entry[e] = {(DATA_W + 1){read_pointer[e]}} & entry;
+  end
+
+  always_comb begin
+    {dram_wlast, dram_wdata} = '0;
+    for (int e = 0; e < BUFFER; e++)
+      {dram_wlast, dram_wdata} |= out_entry[e];
+  end
+
+  assign dram_wstrb = '1;
+
+  // address queue and AW register
+  assign aw_room = (aw_count != 2'd2);
+  assign aw_load = !dram_awvalid || dram_awready;
+  assign aw_head = (aw_count != '0) ? aw_queue[0] : {aw_id, aw_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_awvalid <= 1'b0;
+      aw_count <= '0;
+    end else begin
+      if (aw_load)
+        dram_awvalid <= (aw_count != '0) || aw_push;
+      if (aw_load && aw_count != '0)
+        aw_count <= aw_count - 2'd1 + 2'(aw_push);
+      else if (!aw_load && aw_push)
+        aw_count <= aw_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load && aw_count != '0) begin
+      aw_queue[0] <= aw_queue[1];
+      if (aw_push)
+        aw_queue[aw_count - 2'd1] <= {aw_id, aw_offset};
+    end else if (!aw_load && aw_push) begin
+      aw_queue[aw_count] <= {aw_id, aw_offset};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load) begin
+      dram_awid <= aw_head[AW_W-1:CHUNK_OFF_W];
+      dram_awaddr <= {dram_base, aw_head, 11'd0};
+    end
+  end
+
+  assign dram_awlen = 8'd63;
+  assign dram_awsize = 3'd5;
+  assign dram_awburst = 2'd1;
+
+  // write responses, port register then column registers
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dram_bready <= 1'b0;
+    else
+      dram_bready <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      resp_valid <= 1'b0;
+    else
+      resp_valid <= dram_bvalid && dram_bready;
+  end
+
+  always_ff @(posedge clk) begin
+    resp_id <= dram_bid;
+    resp_error <= dram_bresp[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fl_resp_valid <= '0;
+    end else begin
+      for (int k = 0; k < CHANNELS; k++)
+        fl_resp_valid[k] <= resp_valid && (resp_id[AWID_W-1:2] == 3'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < ROW; c++) begin
+      if (resp_valid && resp_id[3:2] == 2'(c)) begin
+        fl_resp_slot[c] <= resp_id[1:0];
+        fl_resp_error[c] <= resp_error;
+      end
+    end
+  end
+
+endmodule

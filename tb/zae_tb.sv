@@ -1,0 +1,2589 @@
+// Zone append engine testbench
+
+`timescale 1ns/1ps
+
+module zae_tb;
+
+  import zae_tb_pkg::*;
+
+  localparam int DEPTH = zae_pkg::TRACKER_DEPTH;
+  localparam int GRACE_CYCLES = 8;
+  localparam int RING_GRACE_CYCLES = 3;
+  localparam int RESET_NS = 80;
+  localparam int LATENCY_LIMIT = 10;
+  // an event reaches the completion port within 10 cycles, so it reaches the tracker
+  // no later than that; one sampled 10 or more cycles before a descriptor is accepted
+  // can never meet the append, one sampled later may
+  localparam int EVENT_LEAD = 9;
+  localparam int IDLE_SLACK = 200;
+  localparam int SETTLED_CYCLES = 40;
+  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int RING_TIMEOUT = 400;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // host append
+  logic host_cmd_valid = 1'b0;
+  wire host_cmd_ready;
+  logic [23:0] host_cmd_zone = '0;
+  logic [15:0] host_cmd_tag = '0;
+  logic [7:0] host_cmd_sectors = '0;
+  logic host_data_tvalid = 1'b0;
+  wire host_data_tready;
+  logic [255:0] host_data_tdata = '0;
+  logic host_data_tlast = 1'b0;
+
+  // completions
+  wire cpl_valid;
+  logic cpl_ready = 1'b0;
+  wire [15:0] cpl_tag;
+  wire [17:0] cpl_offset;
+  wire [1:0] cpl_status;
+
+  // DRAM write port
+  wire dram_awvalid;
+  logic dram_awready = 1'b0;
+  wire [39:0] dram_awaddr;
+  wire [7:0] dram_awlen;
+  wire [2:0] dram_awsize;
+  wire [1:0] dram_awburst;
+  wire [4:0] dram_awid;
+  wire dram_wvalid;
+  logic dram_wready = 1'b0;
+  wire [255:0] dram_wdata;
+  wire [31:0] dram_wstrb;
+  wire dram_wlast;
+  logic dram_bvalid = 1'b0;
+  wire dram_bready;
+  logic [1:0] dram_bresp = '0;
+  logic [4:0] dram_bid = '0;
+
+  // program-complete events
+  logic pgm_valid = 1'b0;
+  logic [2:0] pgm_channel = '0;
+  logic [1:0] pgm_slot = '0;
+  logic [14:0] pgm_unit = '0;
+
+  // register ring and test
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic [3:0] ring_in_node = '0;
+  logic [7:0] ring_in_addr = '0;
+  logic [31:0] ring_in_wdata = '0;
+  wire ring_out_valid;
+  wire ring_out_error;
+  wire [31:0] ring_out_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [46:0] scan_in = '0;
+  wire [46:0] scan_out;
+
+  zae_top dut (
+    .clk              (clk),
+    .ring_clk         (ring_clk),
+    .rst_n            (rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .host_cmd_valid   (host_cmd_valid),
+    .host_cmd_ready   (host_cmd_ready),
+    .host_cmd_zone    (host_cmd_zone),
+    .host_cmd_tag     (host_cmd_tag),
+    .host_cmd_sectors (host_cmd_sectors),
+    .host_data_tvalid (host_data_tvalid),
+    .host_data_tready (host_data_tready),
+    .host_data_tdata  (host_data_tdata),
+    .host_data_tlast  (host_data_tlast),
+    .cpl_valid        (cpl_valid),
+    .cpl_ready        (cpl_ready),
+    .cpl_tag          (cpl_tag),
+    .cpl_offset       (cpl_offset),
+    .cpl_status       (cpl_status),
+    .dram_awvalid     (dram_awvalid),
+    .dram_awready     (dram_awready),
+    .dram_awaddr      (dram_awaddr),
+    .dram_awlen       (dram_awlen),
+    .dram_awsize      (dram_awsize),
+    .dram_awburst     (dram_awburst),
+    .dram_awid        (dram_awid),
+    .dram_wvalid      (dram_wvalid),
+    .dram_wready      (dram_wready),
+    .dram_wdata       (dram_wdata),
+    .dram_wstrb       (dram_wstrb),
+    .dram_wlast       (dram_wlast),
+    .dram_bvalid      (dram_bvalid),
+    .dram_bready      (dram_bready),
+    .dram_bresp       (dram_bresp),
+    .dram_bid         (dram_bid),
+    .pgm_valid        (pgm_valid),
+    .pgm_channel      (pgm_channel),
+    .pgm_slot         (pgm_slot),
+    .pgm_unit         (pgm_unit),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_node     (ring_in_node),
+    .ring_in_addr     (ring_in_addr),
+    .ring_in_wdata    (ring_in_wdata),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_error   (ring_out_error),
+    .ring_out_rdata   (ring_out_rdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // run settings
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  real period_ns = 1.0;
+  real ring_phase_ns = 3.3;
+  bit failed = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  longint last_progress = 0;
+  longint cycle_limit = 2_000_000;
+
+  // stop the run at the first failed check
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", message, test_name, cycle, $time);
+      $finish;
+    end
+  endtask
+
+  function automatic int urange(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Bench model of the zone map, the slots and the appends
+  // ---------------------------------------------------------------------
+
+  int map_state [MAP_ENTRIES];
+  int map_zone [MAP_ENTRIES];
+  int map_capacity [MAP_ENTRIES];
+  Epoch epoch_of [MAP_ENTRIES];
+  bit window_entry [MAP_ENTRIES];
+  bit finishing_sure [MAP_ENTRIES];
+  bit window_offline [8];
+  bit offline_known [8];
+  logic [10:0] dram_base = '0;
+  int epoch_count = 0;
+
+  Append by_tag [int];
+  longint recent_cycle [$];
+  int recent_entry [$];
+  int recent_unit [$];
+  int next_tag = 1;
+  int append_count = 0;
+
+  // armed once the first reset has acted; nothing is judged before
+  bit armed = 1'b0;
+  bit in_reset = 1'b0;
+  longint reset_edge = 0;
+  longint release_edge = 0;
+  bit cleared = 1'b0;
+  bit probe_on_reset = 1'b0;
+
+  task automatic model_clear();
+    foreach (map_state[e]) begin
+      map_state[e] = MAP_IDLE;
+      map_zone[e] = 0;
+      map_capacity[e] = 0;
+      epoch_of[e] = null;
+      window_entry[e] = 1'b0;
+      finishing_sure[e] = 1'b0;
+    end
+    foreach (offline_known[c]) begin
+      offline_known[c] = 1'b0;
+      window_offline[c] = 1'b0;
+    end
+    dram_base = '0;
+    by_tag.delete();
+    recent_cycle.delete();
+    recent_entry.delete();
+    recent_unit.delete();
+  endtask
+
+  // queue an append at the host; its fate is decided when the descriptor is accepted
+  Append cmd_queue [$];
+  Append data_queue [$];
+
+  function automatic int free_tag();
+    int tag;
+    while (by_tag.exists(next_tag) || next_tag == 0)
+      next_tag = (next_tag + 1) & 16'hFFFF;
+    tag = next_tag;
+    next_tag = (next_tag + 1) & 16'hFFFF;
+    return tag;
+  endfunction
+
+  function automatic Append append(int zone, int sectors, bit plain = 1'b0, int tlast_mode = TLAST_NORMAL,
+                                   int tag = -1, logic [31:0] key = '0);
+    Append a;
+    int use_tag;
+    logic [31:0] use_key;
+    use_tag = tag >= 0 ? tag : free_tag();
+    use_key = tag >= 0 ? key : {plain, 31'($urandom)};
+    a = new(append_count, use_tag, zone, sectors, use_key, tlast_mode);
+    append_count++;
+    by_tag[a.tag] = a;
+    cmd_queue.push_back(a);
+    if (sectors > 0)
+      data_queue.push_back(a);
+    return a;
+  endfunction
+
+  task automatic place(Append a, Epoch e);
+    a.epoch = e;
+    a.channel = e.channel;
+    a.slot = e.slot;
+    a.start = e.end_all;
+    a.wp = int'(e.end_all / SECTOR_BYTES);
+    a.need = needed_unit(int'((e.end_all + longint'(SECTOR_BYTES) * a.sectors - 1) / UNIT_BYTES));
+    e.apps.push_back(a);
+    e.end_all += longint'(SECTOR_BYTES) * a.sectors;
+    foreach (recent_cycle[i])
+      if (recent_entry[i] == e.channel * 4 + e.slot && recent_unit[i] >= a.need &&
+          recent_cycle[i] >= a.t_cmd - EVENT_LEAD && a.t_sat < 0)
+        a.t_sat = recent_cycle[i];
+  endtask
+
+  task automatic reject(Append a, bit invalid, bit closed);
+    a.fate = FATE_REJECT;
+    a.allow_invalid = invalid;
+    a.allow_closed = closed;
+  endtask
+
+  task automatic make_maybe(Append a, Epoch e, bit closed);
+    int count;
+    if (e.maybe_first < 0) begin
+      e.maybe_first = e.apps.size();
+      e.cuts = 64'b1;
+    end
+    count = e.apps.size() - e.maybe_first;
+    if (count >= 62)
+      fail("bench: too many undecided appends in one zone");
+    if (e.cuts[count])
+      e.cuts[count + 1] = 1'b1;
+    a.fate = FATE_MAYBE;
+    a.allow_invalid = 1'b1;
+    a.allow_closed = closed;
+    place(a, e);
+  endtask
+
+  function automatic int lookup(int zone);
+    for (int e = 0; e < MAP_ENTRIES; e++)
+      if (map_state[e] != MAP_IDLE && map_zone[e] == zone)
+        return e;
+    return -1;
+  endfunction
+
+  // decide an accepted descriptor's fate from the map as the bench knows it
+  task automatic predict(Append a);
+    int entry;
+    int channel;
+    Epoch e;
+    a.t_cmd = cycle;
+    if (a.probe || a.sectors == 0) begin
+      reject(a, 1'b1, 1'b0);
+      return;
+    end
+    entry = lookup(a.zone);
+    if (entry < 0) begin
+      reject(a, 1'b1, 1'b0);
+      return;
+    end
+    if (map_state[entry] == MAP_FINISHING) begin
+      for (int other = entry + 1; other < MAP_ENTRIES; other++)
+        if (map_state[other] != MAP_IDLE && map_zone[other] == a.zone)
+          fail($sformatf("bench: zone %06h is ambiguous while entry %0d finishes", a.zone, entry));
+      reject(a, !finishing_sure[entry], 1'b1);
+      return;
+    end
+    channel = entry >> 2;
+    e = epoch_of[entry];
+    if (offline_known[channel]) begin
+      reject(a, 1'b1, a.sectors > map_capacity[entry]);
+      return;
+    end
+    if (window_entry[entry] || window_offline[channel]) begin
+      if (a.sectors > map_capacity[entry])
+        reject(a, 1'b1, 1'b1);
+      else if (a.sectors == map_capacity[entry])
+        fail("bench: an append that fills the zone meets an open map change");
+      else
+        make_maybe(a, e, window_entry[entry]);
+      return;
+    end
+    if (a.sectors > map_capacity[entry]) begin
+      reject(a, 1'b0, 1'b1);
+      return;
+    end
+    if (e.maybe_first >= 0)
+      fail("bench: admission behind undecided appends");
+    a.fate = FATE_ADMIT;
+    place(a, e);
+    map_capacity[entry] -= a.sectors;
+    if (map_capacity[entry] == 0) begin
+      map_state[entry] = MAP_FINISHING;
+      e.finished = 1'b1;
+    end
+  endtask
+
+  // a map change is under way: appends whose data has not started may still be looked up
+  task automatic demote_unstarted(Epoch e, bit closed);
+    int first;
+    int count;
+    if (e == null)
+      return;
+    first = e.apps.size();
+    while (first > 0 && e.apps[first - 1].fate == FATE_ADMIT && e.apps[first - 1].t_first < 0)
+      first--;
+    if (first == e.apps.size())
+      return;
+    if (e.maybe_first >= 0)
+      fail("bench: two map changes overlap on one zone");
+    e.maybe_first = first;
+    count = e.apps.size() - first;
+    e.cuts = (64'b1 << (count + 1)) - 1;
+    for (int i = first; i < e.apps.size(); i++) begin
+      e.apps[i].fate = FATE_MAYBE;
+      e.apps[i].allow_invalid = 1'b1;
+      e.apps[i].allow_closed = closed;
+    end
+  endtask
+
+  // settle the undecided appends once one count of admitted ones is left
+  task automatic resolve(Epoch e);
+    int admitted;
+    int entry;
+    if (e.maybe_first < 0)
+      return;
+    if (e.cuts == 0)
+      fail($sformatf("no admission outcome fits the traffic of channel %0d slot %0d", e.channel, e.slot));
+    if ($countones(e.cuts) != 1)
+      return;
+    admitted = 0;
+    while (!e.cuts[admitted])
+      admitted++;
+    entry = e.channel * 4 + e.slot;
+    for (int i = e.maybe_first; i < e.maybe_first + admitted; i++)
+      e.apps[i].fate = FATE_ADMIT;
+    while (e.apps.size() > e.maybe_first + admitted) begin
+      Append a = e.apps.pop_back();
+      a.fate = FATE_REJECT;
+      a.epoch = null;
+      e.end_all = a.start;
+      if (epoch_of[entry] == e && map_state[entry] == MAP_OPEN)
+        map_capacity[entry] += a.sectors;
+    end
+    e.maybe_first = -1;
+    e.cuts = 0;
+  endtask
+
+  function automatic longint cut_end(Epoch e, int admitted);
+    if (e.maybe_first < 0)
+      return e.end_all;
+    if (e.maybe_first + admitted >= e.apps.size())
+      return e.end_all;
+    return e.apps[e.maybe_first + admitted].start;
+  endfunction
+
+  function automatic bit decided(Epoch e);
+    if (e == null)
+      return 1'b1;
+    return e.maybe_first < 0;
+  endfunction
+
+  // the simulator may evaluate both sides of && on a handle, so null tests stand alone
+  function automatic bit epoch_error(Epoch e);
+    if (e == null)
+      return 1'b0;
+    return e.write_error;
+  endfunction
+
+  function automatic bit flushed_short(Epoch e);
+    if (e == null)
+      return 1'b0;
+    if (e.write_error)
+      return 1'b0;
+    return e.next_chunk != (e.end_all + CHUNK_BYTES - 1) / CHUNK_BYTES;
+  endfunction
+
+  // is any completion due that the bench knows of
+  function automatic bit completions_waiting();
+    foreach (by_tag[t]) begin
+      Append a = by_tag[t];
+      if (a.t_cmd >= 0 && (a.fate != FATE_ADMIT || a.t_sat >= 0 || epoch_error(a.epoch)))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Host driver
+  // ---------------------------------------------------------------------
+
+  Append cmd_current;
+  Append data_current;
+  bit cmd_busy = 1'b0;
+  bit data_busy = 1'b0;
+  bit data_shown = 1'b0;
+  int data_beat = 0;
+  int cmd_gap = 0;
+  int data_gap = 0;
+  int cmd_gap_max = 0;
+  int data_gap_max = 0;
+  int beat_gap_percent = 0;
+  bit host_hold = 1'b0;
+  bit rate_on = 1'b0;
+  longint host_offered = 0;
+  longint host_accepted = 0;
+  longint last_host_beat = 0;
+
+  function automatic logic [255:0] beat_data(Append a, int beat);
+    logic [255:0] value;
+    int lanes = LANES_PER_SECTOR * a.sectors;
+    for (int lane = 0; lane < 4; lane++) begin
+      int index = beat * 4 + lane;
+      if (index < lanes)
+        value[64 * lane +: 64] = lane_data(a.key, index);
+      else
+        value[64 * lane +: 64] = {$urandom, $urandom};
+    end
+    return value;
+  endfunction
+
+  function automatic bit beat_tlast(Append a, int beat);
+    int last = beats_of(a.sectors) - 1;
+    case (a.tlast_mode)
+      TLAST_EARLY: return beat == last || beat == last / 2;
+      TLAST_MISSING: return 1'b0;
+      default: return beat == last;
+    endcase
+  endfunction
+
+  // note the chunks that a data beat completes, for the idle-port check
+  task automatic track_fill(Append a, int beat);
+    Epoch e = a.epoch;
+    longint written;
+    if (e == null)
+      return;
+    if (a.fate != FATE_ADMIT)
+      return;
+    if (beat == 0 && e.filled_end != a.start)
+      return;
+    if (e.filled_end < a.start)
+      return;
+    written = a.start + longint'(32) * (beat + 1);
+    if (written > a.start + longint'(SECTOR_BYTES) * a.sectors)
+      written = a.start + longint'(SECTOR_BYTES) * a.sectors;
+    for (longint c = e.filled_end / CHUNK_BYTES; c < written / CHUNK_BYTES; c++) begin
+      e.full_chunk.push_back(c);
+      e.full_time.push_back(wready_cycles);
+    end
+    e.filled_end = written;
+  endtask
+
+  task automatic host_abort();
+    cmd_queue.delete();
+    data_queue.delete();
+    cmd_busy = 1'b0;
+    data_busy = 1'b0;
+    data_shown = 1'b0;
+    host_cmd_valid <= 1'b0;
+    host_data_tvalid <= 1'b0;
+  endtask
+
+  task automatic host_step();
+    bit judged;
+    judged = in_reset && cycle >= reset_edge + GRACE_CYCLES;
+    if (in_reset) begin
+      if (judged && (host_cmd_ready || host_data_tready))
+        fail("host port ready while rst_n is asserted");
+      if (!judged)
+        return;
+    end else begin
+      if (host_cmd_valid && host_cmd_ready) begin
+        predict(cmd_current);
+        cmd_busy = 1'b0;
+        last_progress = cycle;
+      end
+      if (rate_on && host_data_tvalid) begin
+        host_offered++;
+        if (host_data_tready)
+          host_accepted++;
+      end
+      if (host_data_tvalid && host_data_tready) begin
+        if (data_current.t_cmd < 0)
+          fail($sformatf("data of tag %04h accepted before its descriptor", data_current.tag));
+        if (data_beat == 0)
+          data_current.t_first = cycle;
+        track_fill(data_current, data_beat);
+        data_beat++;
+        data_shown = 1'b0;
+        last_progress = cycle;
+        last_host_beat = cycle;
+        if (data_beat == beats_of(data_current.sectors)) begin
+          data_current.t_last = cycle;
+          data_busy = 1'b0;
+          data_gap = data_gap_max > 0 ? urange(0, data_gap_max) : 0;
+        end
+      end
+    end
+
+    // present the next descriptor
+    if (!cmd_busy) begin
+      if (cmd_gap > 0)
+        cmd_gap--;
+      else if (cmd_queue.size() > 0) begin
+        cmd_current = cmd_queue.pop_front();
+        cmd_busy = 1'b1;
+        cmd_gap = cmd_gap_max > 0 ? urange(0, cmd_gap_max) : 0;
+      end
+    end
+    host_cmd_valid <= cmd_busy;
+    if (cmd_busy) begin
+      host_cmd_zone <= cmd_current.zone[23:0];
+      host_cmd_tag <= cmd_current.tag[15:0];
+      host_cmd_sectors <= cmd_current.sectors[7:0];
+    end
+
+    // present the next data beat; data does not wait for its descriptor
+    if (!data_busy) begin
+      if (data_gap > 0)
+        data_gap--;
+      else if (data_queue.size() > 0) begin
+        data_current = data_queue.pop_front();
+        data_beat = 0;
+        data_busy = 1'b1;
+        data_shown = 1'b0;
+      end
+    end
+    if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent))) begin
+      host_data_tdata <= beat_data(data_current, data_beat);
+      host_data_tlast <= beat_tlast(data_current, data_beat);
+      data_shown = 1'b1;
+    end
+    host_data_tvalid <= data_busy && data_shown;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Completion sink
+  // ---------------------------------------------------------------------
+
+  int sink_percent = 100;
+  longint sink_low_until = 0;
+  bit latency_active = 1'b0;
+  longint latency_start = 0;
+  int latency_max = 0;
+  int latency_checks = 0;
+  int completions_seen = 0;
+
+  function automatic bit sink_steady();
+    return sink_percent == 100 && cycle >= sink_low_until;
+  endfunction
+
+  task automatic take_completion(int tag, int offset, int status);
+    Append a;
+    Epoch e;
+    int index;
+    if (!by_tag.exists(tag)) begin
+      fail($sformatf("completion of unknown or finished tag %04h (status %0d)", tag, status));
+      return;
+    end
+    a = by_tag[tag];
+    if (a.t_cmd < 0)
+      fail($sformatf("completion of tag %04h before its descriptor was accepted", tag));
+    e = a.epoch;
+    if (status == 0 || status == 3) begin
+      if (e == null) begin
+        fail($sformatf("tag %04h completed with status %0d but was rejected", tag, status));
+        return;
+      end
+      if (a.fate == FATE_REJECT)
+        fail($sformatf("tag %04h completed with status %0d but must be rejected", tag, status));
+      index = -1;
+      foreach (e.apps[i])
+        if (e.apps[i] == a)
+          index = i;
+      while (e.cpl_index < e.apps.size() && e.apps[e.cpl_index].done)
+        e.cpl_index++;
+      if (index != e.cpl_index)
+        fail($sformatf("tag %04h of channel %0d slot %0d completed out of order (expected tag %04h first)",
+                       tag, e.channel, e.slot, e.apps[e.cpl_index].tag));
+      if (status == 0 && a.t_sat < 0)
+        fail($sformatf("tag %04h completed before any event reported unit %0d of channel %0d slot %0d",
+                       tag, a.need, e.channel, e.slot));
+      if (status == 3 && !e.write_error)
+        fail($sformatf("tag %04h completed with WRITE_ERROR but no write of its slot failed", tag));
+      if (offset != (a.wp & 32'h3FFFF))
+        fail($sformatf("tag %04h completed at offset %0d, expected %0d", tag, offset, a.wp));
+      if (a.fate == FATE_MAYBE) begin
+        e.cuts &= ~((64'b1 << (index - e.maybe_first + 1)) - 1);
+        a.done = 1'b1;
+        resolve(e);
+      end
+    end else begin
+      if (a.fate == FATE_ADMIT)
+        fail($sformatf("tag %04h was rejected with status %0d but must be admitted", tag, status));
+      if ((status == 1 && !a.allow_invalid) || (status == 2 && !a.allow_closed))
+        fail($sformatf("tag %04h rejected with status %0d, expected %s", tag, status,
+                       a.allow_invalid ? (a.allow_closed ? "1 or 2" : "1") : "2"));
+      if (offset != 0)
+        fail($sformatf("rejected tag %04h has offset %0d", tag, offset));
+      if (a.fate == FATE_MAYBE) begin
+        index = -1;
+        foreach (e.apps[i])
+          if (e.apps[i] == a)
+            index = i;
+        e.cuts &= (64'b1 << (index - e.maybe_first + 1)) - 1;
+        a.done = 1'b1;
+        resolve(e);
+      end
+    end
+    a.done = 1'b1;
+    a.status_seen = status;
+    a.t_done = cycle;
+    by_tag.delete(tag);
+    completions_seen++;
+    last_progress = cycle;
+    if (e != null)
+      seq_update(e);
+  endtask
+
+  task automatic sink_step();
+    bit taken = 1'b0;
+    if (in_reset && cycle >= reset_edge + GRACE_CYCLES) begin
+      if (cpl_valid)
+        fail("cpl_valid while rst_n is asserted");
+      latency_active = 1'b0;
+    end else if (cpl_valid && cpl_ready) begin
+      take_completion(int'(cpl_tag), int'(cpl_offset), int'(cpl_status));
+      taken = 1'b1;
+    end
+    if (latency_active) begin
+      if (taken) begin
+        latency_active = 1'b0;
+        latency_checks++;
+        if (cycle - latency_start > latency_max)
+          latency_max = int'(cycle - latency_start);
+      end else if (!cpl_ready)
+        latency_active = 1'b0;
+      else if (cycle >= latency_start + LATENCY_LIMIT)
+        fail($sformatf("no completion %0d cycles after an event at cycle %0d", LATENCY_LIMIT, latency_start));
+    end
+    cpl_ready <= (cycle + 1 >= sink_low_until) && (sink_percent >= 100 || chance(sink_percent));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Flash sequencer
+  // ---------------------------------------------------------------------
+
+  int event_channel [$];
+  int event_slot [$];
+  int event_unit [$];
+  longint event_due [$];
+  bit sequencer_auto [8] = '{default: 1'b1};
+  int sequencer_delay_min = 16;
+  int sequencer_delay_max = 48;
+  int events_sent = 0;
+  longint last_event_at [MAP_ENTRIES];
+
+  task automatic schedule_event(int channel, int slot, int unit, longint due);
+    event_channel.push_back(channel);
+    event_slot.push_back(slot);
+    event_unit.push_back(unit);
+    event_due.push_back(due);
+  endtask
+
+  task automatic send_event(int channel, int slot, int unit);
+    schedule_event(channel, slot, unit, cycle);
+  endtask
+
+  // program every unit whose chunks have all reached DRAM, and pad a finished zone
+  task automatic seq_update(Epoch e);
+    longint due;
+    longint zone_end;
+    if (e == null)
+      return;
+    if (e.hold || e.write_error || !sequencer_auto[e.channel] || in_reset)
+      return;
+    while (longint'(e.units_sent + 1) * CHUNKS_PER_UNIT <= e.chunks_ok) begin
+      due = cycle + urange(sequencer_delay_min, sequencer_delay_max);
+      if (due <= e.last_due)
+        due = e.last_due + 1;
+      e.last_due = due;
+      schedule_event(e.channel, e.slot, e.units_sent, due);
+      e.units_sent++;
+    end
+    if (e.finished && !e.pad_sent && decided(e)) begin
+      zone_end = e.end_all;
+      if (zone_end == 0)
+        e.pad_sent = 1'b1;
+      else if (e.chunks_ok == (zone_end + CHUNK_BYTES - 1) / CHUNK_BYTES) begin
+        due = cycle + urange(sequencer_delay_min, sequencer_delay_max);
+        if (due <= e.last_due)
+          due = e.last_due + 1;
+        e.last_due = due;
+        schedule_event(e.channel, e.slot, needed_unit(int'((zone_end - 1) / UNIT_BYTES)), due);
+        e.pad_sent = 1'b1;
+      end
+    end
+  endtask
+
+  // an event reaches the port: note the appends that it may complete
+  task automatic apply_event(int channel, int slot, int unit);
+    Epoch e = epoch_of[channel * 4 + slot];
+    int satisfied = 0;
+    bit settled = 1'b1;
+    bit waiting;
+    events_sent++;
+    last_event_at[channel * 4 + slot] = cycle;
+    while (recent_cycle.size() > 0 && recent_cycle[0] < cycle - EVENT_LEAD) begin
+      void'(recent_cycle.pop_front());
+      void'(recent_entry.pop_front());
+      void'(recent_unit.pop_front());
+    end
+    recent_cycle.push_back(cycle);
+    recent_entry.push_back(channel * 4 + slot);
+    recent_unit.push_back(unit);
+    if (e == null)
+      return;
+    waiting = completions_waiting();
+    foreach (e.apps[i]) begin
+      Append a = e.apps[i];
+      if (!a.done && a.t_sat < 0 && a.t_cmd >= 0 && a.need <= unit) begin
+        a.t_sat = cycle;
+        satisfied++;
+        if (a.t_last < 0 || cycle - a.t_last < SETTLED_CYCLES)
+          settled = 1'b0;
+      end
+    end
+    if (satisfied > 0 && settled && !waiting && sink_steady() && !latency_active) begin
+      latency_active = 1'b1;
+      latency_start = cycle;
+    end
+  endtask
+
+  task automatic event_step();
+    int pick = -1;
+    if (in_reset) begin
+      pgm_valid <= 1'b0;
+      return;
+    end
+    if (pgm_valid)
+      apply_event(int'(pgm_channel), int'(pgm_slot), int'(pgm_unit));
+    foreach (event_due[i])
+      if (pick < 0 && event_due[i] <= cycle)
+        pick = i;
+    if (pick >= 0) begin
+      pgm_valid <= 1'b1;
+      pgm_channel <= event_channel[pick][2:0];
+      pgm_slot <= event_slot[pick][1:0];
+      pgm_unit <= event_unit[pick][14:0];
+      event_channel.delete(pick);
+      event_slot.delete(pick);
+      event_unit.delete(pick);
+      event_due.delete(pick);
+    end else
+      pgm_valid <= 1'b0;
+  endtask
+
+  task automatic sequencer_discard();
+    event_channel.delete();
+    event_slot.delete();
+    event_unit.delete();
+    event_due.delete();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // DRAM write port model and scoreboard
+  // ---------------------------------------------------------------------
+
+  logic [39:0] aw_addr_queue [$];
+  logic [4:0] aw_id_queue [$];
+  logic [255:0] w_done [$];
+  int w_count = 0;
+  int b_id [$];
+  int b_resp [$];
+  longint b_due [$];
+  Epoch b_epoch [$];
+  bit b_busy = 1'b0;
+  int aw_percent = 100;
+  int w_percent = 100;
+  bit w_alternate = 1'b0;
+  longint w_low_until = 0;
+  int b_delay_max = 6;
+  bit error_armed = 1'b0;
+  int error_id = 0;
+  int error_resp = 2;
+  bit gap_check = 1'b1;
+  longint wready_cycles = 0;
+  int bursts_seen = 0;
+  int last_burst_channel = -1;
+  bit handover [8][8] = '{default: '{default: 1'b0}};
+  logic prev_awvalid = 1'b0;
+  logic prev_awready = 1'b0;
+  logic [39:0] prev_awaddr;
+  logic [4:0] prev_awid;
+  logic prev_wvalid = 1'b0;
+  logic prev_wready = 1'b0;
+  logic [255:0] prev_wdata;
+  logic prev_wlast;
+
+  // vectors from the reference model
+  bit vectors_on = 1'b0;
+  logic [255:0] vector_dram [0:8191];
+  logic [127:0] vector_ops [0:1023];
+  logic [63:0] vector_cpl [0:1023];
+  int vector_burst_at [logic [39:0]];
+  bit vector_burst_used [int];
+
+  task automatic dram_reset();
+    aw_addr_queue.delete();
+    aw_id_queue.delete();
+    w_done.delete();
+    w_count = 0;
+    b_id.delete();
+    b_resp.delete();
+    b_due.delete();
+    b_epoch.delete();
+    b_busy = 1'b0;
+    dram_awready <= 1'b0;
+    dram_wready <= 1'b0;
+    dram_bvalid <= 1'b0;
+    prev_awvalid = 1'b0;
+    prev_wvalid = 1'b0;
+  endtask
+
+  // check one chunk burst against the placement of its zone
+  task automatic check_burst(logic [39:0] addr, logic [4:0] id, int words_at);
+    int channel = int'(id[4:2]);
+    int slot = int'(id[1:0]);
+    Epoch e = epoch_of[channel * 4 + slot];
+    longint chunk;
+    longint chunk_base;
+    logic [63:0] expect_lane [256];
+    logic [63:0] got_lane;
+    logic [63:0] keep;
+    int count;
+    string detail;
+    if (addr[28:26] != id[4:2] || addr[25:24] != id[1:0])
+      fail($sformatf("awaddr %010h does not match awid %02h", addr, id));
+    if (addr[39:29] != dram_base)
+      fail($sformatf("awaddr %010h does not carry DRAM_BASE %03h", addr, dram_base));
+    if (addr[10:0] != 0)
+      fail($sformatf("awaddr %010h is not chunk aligned", addr));
+    if (e == null) begin
+      fail($sformatf("burst to channel %0d slot %0d, which was never opened", channel, slot));
+      return;
+    end
+    chunk = e.next_chunk;
+    if (addr[23:11] != chunk[12:0])
+      fail($sformatf("channel %0d slot %0d sent chunk %0d, expected chunk %0d",
+                     channel, slot, addr[23:11], chunk));
+    chunk_base = chunk * CHUNK_BYTES;
+
+    // expected lanes if every undecided append was admitted
+    if (e.cursor > e.apps.size())
+      e.cursor = e.apps.size();
+    for (int lane = 0; lane < 256; lane++) begin
+      longint at = chunk_base + 8 * lane;
+      while (e.cursor < e.apps.size() &&
+             e.apps[e.cursor].start + longint'(SECTOR_BYTES) * e.apps[e.cursor].sectors <= at)
+        e.cursor++;
+      if (e.cursor < e.apps.size() && e.apps[e.cursor].start <= at)
+        expect_lane[lane] = lane_data(e.apps[e.cursor].key, 32'(int'((at - e.apps[e.cursor].start) / 8)));
+      else
+        expect_lane[lane] = '0;
+    end
+
+    // keep the admission counts that this burst fits
+    count = e.maybe_first < 0 ? 0 : e.apps.size() - e.maybe_first;
+    keep = '0;
+    detail = "";
+    for (int k = 0; k <= count; k++) begin
+      longint zone_end;
+      bit fits = 1'b1;
+      if (e.maybe_first >= 0 && !e.cuts[k])
+        continue;
+      zone_end = cut_end(e, k);
+      if (chunk_base + CHUNK_BYTES > zone_end) begin
+        if (!(e.finished || e.finish_requested) || chunk_base >= zone_end) begin
+          if (detail == "")
+            detail = $sformatf("chunk %0d is past the zone end at byte %0d", chunk, zone_end);
+          fits = 1'b0;
+        end
+      end
+      for (int lane = 0; lane < 256 && fits; lane++) begin
+        logic [63:0] want = chunk_base + 8 * lane < zone_end ? expect_lane[lane] : 64'b0;
+        got_lane = w_done[words_at + lane / 4][64 * (lane % 4) +: 64];
+        if (got_lane !== want) begin
+          fits = 1'b0;
+          if (detail == "")
+            detail = $sformatf("word %0d lane %0d is %016h, expected %016h", lane / 4, lane % 4, got_lane, want);
+        end
+      end
+      if (fits)
+        keep[k] = 1'b1;
+    end
+    if (keep == 0)
+      fail($sformatf("DRAM burst %010h of channel %0d slot %0d chunk %0d: %s", addr, channel, slot, chunk, detail));
+    if (e.maybe_first >= 0) begin
+      e.cuts &= keep;
+      resolve(e);
+    end
+
+    // compare with the reference model's vectors
+    if (vectors_on) begin
+      int at;
+      if (!vector_burst_at.exists(addr))
+        fail($sformatf("DRAM burst %010h is not among the vectors", addr));
+      at = vector_burst_at[addr];
+      if (vector_burst_used.exists(at))
+        fail($sformatf("DRAM burst %010h repeats a vector burst", addr));
+      vector_burst_used[at] = 1'b1;
+      if (vector_dram[at][44:40] != id)
+        fail($sformatf("DRAM burst %010h has awid %02h, the vectors give %02h", addr, id, vector_dram[at][44:40]));
+      for (int w = 0; w < 64; w++)
+        if (w_done[words_at + w] !== vector_dram[at + 1 + w])
+          fail($sformatf("DRAM burst %010h word %0d differs from the vectors", addr, w));
+    end
+
+    e.next_chunk++;
+    while (e.full_chunk.size() > 0 && e.full_chunk[0] <= chunk) begin
+      void'(e.full_chunk.pop_front());
+      void'(e.full_time.pop_front());
+    end
+    bursts_seen++;
+    if (last_burst_channel >= 0)
+      handover[last_burst_channel][channel] = 1'b1;
+    last_burst_channel = channel;
+  endtask
+
+  function automatic bit chunk_waits_long();
+    foreach (epoch_of[i])
+      if (epoch_of[i] != null)
+        if (epoch_of[i].full_time.size() > 0)
+          if (epoch_of[i].full_time[0] + IDLE_SLACK <= wready_cycles)
+            return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic dram_step();
+    bit judged;
+    judged = in_reset && cycle >= reset_edge + GRACE_CYCLES;
+    if (in_reset) begin
+      if (judged && (dram_awvalid || dram_wvalid || dram_bready))
+        fail("DRAM port valid or bready while rst_n is asserted");
+      dram_reset();
+      return;
+    end
+
+    // AXI stability while not accepted
+    if (prev_awvalid && !prev_awready && (!dram_awvalid || dram_awaddr != prev_awaddr || dram_awid != prev_awid))
+      fail("AW request changed before it was accepted");
+    if (prev_wvalid && !prev_wready && (!dram_wvalid || dram_wdata != prev_wdata || dram_wlast != prev_wlast))
+      fail("W beat changed before it was accepted");
+
+    // address channel
+    if (dram_awvalid && dram_awready) begin
+      if (dram_awlen != 8'd63 || dram_awsize != 3'd5 || dram_awburst != 2'd1)
+        fail($sformatf("AW with awlen %0d awsize %0d awburst %0d", dram_awlen, dram_awsize, dram_awburst));
+      aw_addr_queue.push_back(dram_awaddr);
+      aw_id_queue.push_back(dram_awid);
+      last_progress = cycle;
+    end
+
+    // data channel; a chunk waits once wready has been high for a while since it filled
+    if (dram_wready)
+      wready_cycles++;
+    if (gap_check && cycle > release_edge + SETTLED_CYCLES && dram_wready && !dram_wvalid) begin
+      if (w_count > 0)
+        fail($sformatf("wvalid low inside a burst (after beat %0d) while wready is high", w_count));
+      if (chunk_waits_long())
+        fail($sformatf("DRAM port idle while a chunk has been full for %0d cycles with wready high", IDLE_SLACK));
+    end
+    if (dram_wvalid && dram_wready) begin
+      if (dram_wstrb != '1)
+        fail($sformatf("wstrb %08h", dram_wstrb));
+      if (dram_wlast != (w_count == 63))
+        fail($sformatf("wlast %0d on beat %0d of a burst", dram_wlast, w_count));
+      w_done.push_back(dram_wdata);
+      w_count++;
+      if (w_count == 64)
+        w_count = 0;
+      last_progress = cycle;
+    end
+
+    // pair bursts with their addresses
+    while (aw_addr_queue.size() > 0 && w_done.size() - w_count >= 64) begin
+      logic [39:0] addr = aw_addr_queue.pop_front();
+      logic [4:0] id = aw_id_queue.pop_front();
+      Epoch e = epoch_of[int'(id)];
+      int resp = 0;
+      check_burst(addr, id, 0);
+      for (int w = 0; w < 64; w++)
+        void'(w_done.pop_front());
+      if (error_armed && int'(id) == error_id) begin
+        resp = error_resp;
+        error_armed = 1'b0;
+      end
+      b_id.push_back(int'(id));
+      b_resp.push_back(resp);
+      b_due.push_back(cycle + urange(1, b_delay_max));
+      b_epoch.push_back(e);
+    end
+
+    // response channel
+    if (dram_bvalid && !dram_bready && cycle > release_edge + SETTLED_CYCLES)
+      fail("bready low outside reset");
+    if (dram_bvalid && dram_bready) begin
+      Epoch e = b_epoch.pop_front();
+      int resp = b_resp.pop_front();
+      void'(b_id.pop_front());
+      void'(b_due.pop_front());
+      b_busy = 1'b0;
+      last_progress = cycle;
+      if (e != null) begin
+        if (resp[1]) begin
+          e.write_error = 1'b1;
+          e.t_error = cycle;
+        end else begin
+          e.chunks_ok++;
+          seq_update(e);
+        end
+      end
+    end
+    if (!b_busy && b_id.size() > 0 && b_due[0] <= cycle) begin
+      b_busy = 1'b1;
+      dram_bid <= b_id[0][4:0];
+      dram_bresp <= b_resp[0][1:0];
+    end
+    dram_bvalid <= b_busy;
+
+    prev_awvalid = dram_awvalid;
+    prev_awready = dram_awready;
+    prev_awaddr = dram_awaddr;
+    prev_awid = dram_awid;
+    prev_wvalid = dram_wvalid;
+    prev_wready = dram_wready;
+    prev_wdata = dram_wdata;
+    prev_wlast = dram_wlast;
+
+    dram_awready <= aw_percent >= 100 || chance(aw_percent);
+    if (cycle + 1 < w_low_until)
+      dram_wready <= 1'b0;
+    else if (w_alternate)
+      dram_wready <= !dram_wready;
+    else
+      dram_wready <= w_percent >= 100 || chance(w_percent);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets as seen by the bench
+  // ---------------------------------------------------------------------
+
+  Append probe;
+
+  task automatic reset_step();
+    if (!rst_n && !in_reset) begin
+      in_reset = 1'b1;
+      reset_edge = cycle;
+      cleared = 1'b0;
+      host_abort();
+      sequencer_discard();
+      dram_reset();
+      latency_active = 1'b0;
+    end
+    if (in_reset && !cleared && cycle >= reset_edge + GRACE_CYCLES) begin
+      model_clear();
+      cleared = 1'b1;
+      if (probe_on_reset) begin
+        probe = append(24'hFFFFFE, 1);
+        probe.probe = 1'b1;
+      end
+    end
+    if (rst_n && in_reset) begin
+      in_reset = 1'b0;
+      release_edge = cycle;
+      armed = 1'b1;
+      if (!cleared) begin
+        model_clear();
+        cleared = 1'b1;
+      end
+      last_progress = cycle;
+    end
+  endtask
+
+  // the whole bench runs on one clock process, so its steps keep a fixed order
+  always @(posedge clk) begin
+    cycle++;
+    reset_step();
+    if (armed || in_reset) begin
+      host_step();
+      sink_step();
+      event_step();
+      dram_step();
+      if (in_reset)
+        last_progress = cycle;
+      if (cycle - last_progress > WATCHDOG_CYCLES)
+        fail($sformatf("watchdog: no transfer on any port for %0d cycles", WATCHDOG_CYCLES));
+    end
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+  end
+
+  // ---------------------------------------------------------------------
+  // Ring master
+  // ---------------------------------------------------------------------
+
+  bit ring_busy = 1'b0;
+  bit ring_got = 1'b0;
+  bit ring_error = 1'b0;
+  logic [31:0] ring_data;
+  int ring_low_cycles = 0;
+  int ring_responses = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n)
+      ring_low_cycles++;
+    else
+      ring_low_cycles = 0;
+    if (ring_low_cycles == RING_GRACE_CYCLES)
+      ring_busy = 1'b0;
+    if (ring_out_valid && armed) begin
+      if (ring_low_cycles >= RING_GRACE_CYCLES)
+        fail("ring_out_valid while ring_rst_n is asserted");
+      if (!ring_busy)
+        fail("ring response without a request");
+      ring_got = 1'b1;
+      ring_error = ring_out_error;
+      ring_data = ring_out_rdata;
+      ring_busy = 1'b0;
+      ring_responses++;
+      last_progress = cycle;
+    end
+  end
+
+  // one process drives every request, so the callers stay small
+  int request_node;
+  int request_addr;
+  bit request_write;
+  logic [31:0] request_wdata;
+  bit request_wait;
+  bit request_pending = 1'b0;
+  bit request_done = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      if (request_pending) begin
+        ring_in_valid <= 1'b1;
+        ring_in_write <= request_write;
+        ring_in_node <= request_node[3:0];
+        ring_in_addr <= request_addr[7:0];
+        ring_in_wdata <= request_wdata;
+        ring_busy = 1'b1;
+        ring_got = 1'b0;
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b0;
+        ring_in_wdata <= $urandom;
+        for (int waited = 0; request_wait && !ring_got; waited++) begin
+          if (waited > RING_TIMEOUT)
+            fail($sformatf("no ring response from node %0d address %02h", request_node, request_addr));
+          @(posedge ring_clk);
+        end
+        request_pending = 1'b0;
+        request_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_issue(int node, int addr, bit write, logic [31:0] wdata, bit wait_response = 1'b0);
+    request_node = node;
+    request_addr = addr;
+    request_write = write;
+    request_wdata = wdata;
+    request_wait = wait_response;
+    request_done = 1'b0;
+    request_pending = 1'b1;
+    while (!request_done)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic do_ring(int node, int addr, bit write, logic [31:0] wdata, int expect_error,
+                         bit check, logic [31:0] mask, logic [31:0] value, string what);
+    ring_issue(node, addr, write, wdata, 1'b1);
+    if (expect_error <= 1 && ring_error != expect_error[0])
+      fail($sformatf("ring %s node %0d addr %02h: error %0d, expected %0d", write ? "write" : "read",
+                     node, addr, ring_error, expect_error));
+    if (check && (ring_data & mask) != (value & mask))
+      fail($sformatf("%s: node %0d addr %02h reads %08h, expected %08h under mask %08h",
+                     what, node, addr, ring_data, value, mask));
+  endtask
+
+  task automatic do_read(int node, int addr, output logic [31:0] rdata);
+    do_ring(node, addr, 1'b0, 32'b0, 0, 1'b0, 32'b0, 32'b0, "");
+    rdata = ring_data;
+  endtask
+
+  // a node whose clk logic is still leaving reset answers with an error
+  task automatic do_read_settled(int node, int addr);
+    ring_error = 1'b1;
+    for (int tries = 0; tries < 40 && ring_error; tries++)
+      ring_issue(node, addr, 1'b0, 32'b0, 1'b1);
+    if (ring_error)
+      fail($sformatf("node %0d still answers with an error long after reset", node));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Zone handling through the ring
+  // ---------------------------------------------------------------------
+
+  task automatic do_open_zone(int channel, int slot, int zone, int capacity);
+    int entry = channel * 4 + slot;
+    Epoch e;
+    e = epoch_of[entry];
+    if (flushed_short(e))
+      fail($sformatf("channel %0d slot %0d flushed %0d chunks before its re-open, its data needs %0d",
+                     channel, slot, e.next_chunk, (e.end_all + CHUNK_BYTES - 1) / CHUNK_BYTES));
+    do_ring(channel + 1, CH_ZONE + slot, 1'b1, 32'h1, 0, 1'b0, 0, 0, "");
+    do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
+    do_ring(0, TOP_MAP_ZONE, 1'b1, zone, 0, 1'b0, 0, 0, "");
+    do_ring(0, TOP_MAP_CAPACITY, 1'b1, capacity, 0, 1'b0, 0, 0, "");
+    e = new();
+    e.id = ++epoch_count;
+    e.channel = channel;
+    e.slot = slot;
+    e.zone = zone;
+    e.last_due = cycle;
+    epoch_of[entry] = e;
+    map_zone[entry] = zone;
+    map_capacity[entry] = capacity;
+    do_ring(0, TOP_MAP_COMMAND, 1'b1, 32'h1, 0, 1'b0, 0, 0, "");
+    map_state[entry] = MAP_OPEN;
+  endtask
+
+  task automatic do_finish_zone(int entry, int expect_error);
+    Epoch e = epoch_of[entry];
+    do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
+    window_entry[entry] = 1'b1;
+    demote_unstarted(e, 1'b1);
+    if (e != null)
+      e.finish_requested = 1'b1;
+    ring_issue(0, TOP_MAP_COMMAND, 1'b1, 32'h2, 1'b1);
+    window_entry[entry] = 1'b0;
+    if (ring_error != expect_error[0])
+      fail($sformatf("FINISH of entry %0d: error %0d, expected %0d", entry, ring_error, expect_error));
+    if (!ring_error) begin
+      map_state[entry] = MAP_FINISHING;
+      if (e != null)
+        e.finished = 1'b1;
+    end else if (!decided(e)) begin
+      e.cuts = 64'b1 << (e.apps.size() - e.maybe_first);
+      resolve(e);
+    end
+    if (e != null)
+      seq_update(e);
+  endtask
+
+  logic [7:0] offline_mask = '0;
+
+  task automatic do_set_offline(logic [7:0] mask);
+    for (int c = 0; c < 8; c++) begin
+      if (mask[c] && !offline_mask[c]) begin
+        window_offline[c] = 1'b1;
+        for (int s = 0; s < 4; s++)
+          demote_unstarted(epoch_of[c * 4 + s], 1'b0);
+      end
+      if (!mask[c] && offline_mask[c])
+        for (int s = 0; s < 4; s++)
+          if (!decided(epoch_of[c * 4 + s]))
+            fail("bench: channel put online with undecided appends");
+    end
+    do_ring(0, TOP_OFFLINE, 1'b1, {24'b0, mask}, 0, 1'b0, 0, 0, "");
+    for (int c = 0; c < 8; c++) begin
+      window_offline[c] = 1'b0;
+      offline_known[c] = mask[c];
+    end
+    offline_mask = mask;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Waiting
+  // ---------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_host_idle();
+    while (cmd_queue.size() > 0 || data_queue.size() > 0 || cmd_busy || data_busy)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_completions();
+    wait_host_idle();
+    while (by_tag.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic do_wait_slot_idle(int channel, int slot);
+    logic [31:0] rdata = 32'h8;
+    int tries = 0;
+    while (rdata[3]) begin
+      wait_cycles(50);
+      do_read(channel + 1, CH_ZONE + slot, rdata);
+      if (++tries > 200)
+        fail($sformatf("slot %0d of channel %0d stays busy", slot, channel));
+    end
+  endtask
+
+  task automatic do_wait_map_idle(int entry);
+    logic [31:0] rdata = 32'h1;
+    int tries = 0;
+    while (rdata[1:0] != MAP_IDLE) begin
+      do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
+      do_read(0, TOP_MAP_STATE, rdata);
+      if (++tries > 200)
+        fail($sformatf("map entry %0d never returns to IDLE", entry));
+    end
+    map_state[entry] = MAP_IDLE;
+    finishing_sure[entry] = 1'b0;
+  endtask
+
+  task automatic do_wait_status(int channel, int bit_index, int polls, int spacing, string what);
+    logic [31:0] rdata = 32'h0;
+    int tries = 0;
+    while (!rdata[bit_index]) begin
+      wait_cycles(spacing);
+      do_read(channel + 1, CH_STATUS, rdata);
+      if (++tries > polls)
+        fail($sformatf("channel %0d: %s never happens", channel, what));
+    end
+  endtask
+
+  // finish every open zone, let the sequencer pad, and check that all is returned
+  task automatic do_drain_all();
+    wait_host_idle();
+    foreach (map_state[e])
+      if (map_state[e] == MAP_OPEN)
+        do_finish_zone(e, 0);
+    wait_completions();
+    wait_cycles(100);
+    foreach (epoch_of[e])
+      if (flushed_short(epoch_of[e]))
+        fail($sformatf("channel %0d slot %0d flushed %0d chunks, its data needs %0d", e / 4, e % 4,
+                       epoch_of[e].next_chunk, (epoch_of[e].end_all + CHUNK_BYTES - 1) / CHUNK_BYTES));
+    if (aw_addr_queue.size() != 0 || w_done.size() != 0 || w_count != 0)
+      fail("DRAM port left a burst incomplete");
+    for (int c = 0; c < 8; c++) begin
+      do_ring(0, TOP_CREDITS + c, 1'b0, 0, 0, 1'b1, 32'h7F, DEPTH, $sformatf("credits of channel %0d after the drain", c));
+      do_ring(c + 1, CH_STATUS, 1'b0, 0, 0, 1'b1, 32'h003F0007, 32'h2, $sformatf("status of channel %0d after the drain", c));
+    end
+    foreach (map_state[e])
+      if (map_state[e] == MAP_FINISHING)
+        do_wait_map_idle(e);
+  endtask
+
+  // every clk register back at its reset value
+  task automatic do_check_idle_state(string after);
+    do_read_settled(0, TOP_ID);
+    do_read_settled(8, CH_ID);
+    do_ring(0, TOP_OFFLINE, 1'b0, 0, 0, 1'b1, 32'hFF, 32'h0, {"OFFLINE after ", after});
+    do_ring(0, TOP_DRAM_BASE, 1'b0, 0, 0, 1'b1, 32'h7FF, 32'h0, {"DRAM_BASE after ", after});
+    for (int e = 0; e < MAP_ENTRIES; e += 5) begin
+      do_ring(0, TOP_MAP_SELECT, 1'b1, e, 0, 1'b0, 0, 0, "");
+      do_ring(0, TOP_MAP_STATE, 1'b0, 0, 0, 1'b1, 32'h3, MAP_IDLE, {"map state after ", after});
+    end
+    for (int c = 0; c < 8; c++) begin
+      do_ring(0, TOP_CREDITS + c, 1'b0, 0, 0, 1'b1, 32'h7F, DEPTH, {"credits after ", after});
+      do_ring(c + 1, CH_STATUS, 1'b0, 0, 0, 1'b1, 32'h003F3FFF, 32'h2, {"channel status after ", after});
+    end
+    for (int s = 0; s < 4; s++)
+      do_ring(1, CH_ZONE + s, 1'b0, 0, 0, 1'b1, 32'hF, 32'h0, {"zone state after ", after});
+    offline_mask = '0;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Services: the runs call these through one process, which keeps the
+  // generated code of the run tasks small
+  // ---------------------------------------------------------------------
+
+  localparam int SVC_RING = 1;
+  localparam int SVC_OPEN = 2;
+  localparam int SVC_FINISH = 3;
+  localparam int SVC_OFFLINE = 4;
+  localparam int SVC_MAP_IDLE = 5;
+  localparam int SVC_SLOT_IDLE = 6;
+  localparam int SVC_STATUS = 7;
+  localparam int SVC_DRAIN = 8;
+  localparam int SVC_IDLE_STATE = 9;
+  localparam int SVC_SETTLED = 10;
+
+  int service_op;
+  int service_arg [5];
+  logic [31:0] service_data [3];
+  string service_text;
+  bit service_pending = 1'b0;
+  bit service_done = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (service_pending) begin
+        case (service_op)
+          SVC_RING: do_ring(service_arg[0], service_arg[1], service_arg[2][0], service_data[0], service_arg[3],
+                            service_arg[4][0], service_data[1], service_data[2], service_text);
+          SVC_OPEN: do_open_zone(service_arg[0], service_arg[1], service_arg[2], service_arg[3]);
+          SVC_FINISH: do_finish_zone(service_arg[0], service_arg[1]);
+          SVC_OFFLINE: do_set_offline(service_data[0][7:0]);
+          SVC_MAP_IDLE: do_wait_map_idle(service_arg[0]);
+          SVC_SLOT_IDLE: do_wait_slot_idle(service_arg[0], service_arg[1]);
+          SVC_STATUS: do_wait_status(service_arg[0], service_arg[1], service_arg[2], service_arg[3], service_text);
+          SVC_DRAIN: do_drain_all();
+          SVC_IDLE_STATE: do_check_idle_state(service_text);
+          SVC_SETTLED: do_read_settled(service_arg[0], service_arg[1]);
+          default: fail("bench: unknown service");
+        endcase
+        service_pending = 1'b0;
+        service_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic service(int op, int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0,
+                         logic [31:0] d0 = '0, logic [31:0] d1 = '0, logic [31:0] d2 = '0, string text = "");
+    service_op = op;
+    service_arg[0] = a0;
+    service_arg[1] = a1;
+    service_arg[2] = a2;
+    service_arg[3] = a3;
+    service_arg[4] = a4;
+    service_data[0] = d0;
+    service_data[1] = d1;
+    service_data[2] = d2;
+    service_text = text;
+    service_done = 1'b0;
+    service_pending = 1'b1;
+    while (!service_done)
+      @(posedge clk);
+  endtask
+
+  task automatic ring_write(int node, int addr, logic [31:0] wdata, bit expect_error = 1'b0);
+    service(SVC_RING, node, addr, 1, int'(expect_error), 0, wdata);
+  endtask
+
+  task automatic ring_read(int node, int addr, output logic [31:0] rdata, input bit expect_error = 1'b0);
+    service(SVC_RING, node, addr, 0, int'(expect_error));
+    rdata = ring_data;
+  endtask
+
+  task automatic ring_access(int node, int addr, bit write, logic [31:0] wdata,
+                             output bit error, output logic [31:0] rdata);
+    service(SVC_RING, node, addr, int'(write), 2, 0, wdata);
+    error = ring_error;
+    rdata = ring_data;
+  endtask
+
+  task automatic ring_check(int node, int addr, logic [31:0] mask, logic [31:0] value, string what);
+    service(SVC_RING, node, addr, 0, 0, 1, 32'b0, mask, value, what);
+  endtask
+
+  task automatic ring_read_settled(int node, int addr);
+    service(SVC_SETTLED, node, addr);
+  endtask
+
+  task automatic set_base(logic [10:0] base);
+    ring_write(0, TOP_DRAM_BASE, {21'b0, base});
+    dram_base = base;
+  endtask
+
+  task automatic open_zone(int channel, int slot, int zone, int capacity);
+    service(SVC_OPEN, channel, slot, zone, capacity);
+  endtask
+
+  task automatic finish_zone(int entry, bit expect_error = 1'b0);
+    service(SVC_FINISH, entry, int'(expect_error));
+  endtask
+
+  task automatic set_offline(logic [7:0] mask);
+    service(SVC_OFFLINE, 0, 0, 0, 0, 0, {24'b0, mask});
+  endtask
+
+  task automatic wait_map_idle(int entry);
+    service(SVC_MAP_IDLE, entry);
+  endtask
+
+  task automatic wait_slot_idle(int channel, int slot);
+    service(SVC_SLOT_IDLE, channel, slot);
+  endtask
+
+  task automatic wait_drained(int channel);
+    service(SVC_STATUS, channel, 1, 200, 0, 0, '0, '0, '0, "drained");
+  endtask
+
+  task automatic wait_bist_done(int channel);
+    service(SVC_STATUS, channel, 6, 100, 200, 0, '0, '0, '0, "BIST done");
+  endtask
+
+  task automatic drain_all();
+    service(SVC_DRAIN);
+  endtask
+
+  task automatic check_idle_state(string after);
+    service(SVC_IDLE_STATE, 0, 0, 0, 0, 0, '0, '0, '0, after);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("bench: %0d appends, %0d completions, %0d bursts, %0d events, %0d latency checks (max %0d cycles)",
+             append_count, completions_seen, bursts_seen, events_sent, latency_checks, latency_max);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  task automatic core_reset(real length_ns = RESET_NS);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real length_ns = RESET_NS);
+    @(posedge ring_clk);
+    #(1.3);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(real length_ns = RESET_NS);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+  //
+  // smoke         a few appends on channels 0 and 7 through placement, DRAM, events and completions
+  // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9)
+  // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
+  // splits        reference-model vectors, then page, unit and group splits in every residue phase
+  // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
+  // tracker_full  one-sector appends to one and to four zones fill the tracker; a finish recovers
+  // dram          wready low for 1,500 cycles, wready every second cycle, SLVERR and DECERR, hand-overs
+  // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
+  // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
+  // ring          every register, refused commands, map writes against lookups
+  // events        wordline pairing, late units, events against admissions, latency
+  // mbist         refusals in traffic, pass and fail on an offline drained channel, traffic after
+
+  // ---------------------------------------------------------------------
+  // smoke
+  // ---------------------------------------------------------------------
+
+  task automatic test_smoke();
+    set_base(11'h3A5);
+    open_zone(0, 0, 24'h000100, 1000);
+    open_zone(7, 3, 24'h000200, 1000);
+    void'(append(24'h000100, 1, 1'b1));
+    void'(append(24'h000200, 2, 1'b1));
+    void'(append(24'h000100, 5, 1'b1));
+    void'(append(24'h000100, 3, 1'b1));
+    void'(append(24'h000200, 1, 1'b1));
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // sustained
+  // ---------------------------------------------------------------------
+
+  task automatic test_sustained();
+    real percent;
+    for (int c = 0; c < 8; c++) begin
+      open_zone(c, 0, 24'h001000 + c, 100000);
+      open_zone(c, 2, 24'h001100 + c, 100000);
+    end
+    sink_percent = 90;
+    aw_percent = 80;
+    b_delay_max = 20;
+    data_gap_max = 24;
+    wait_cycles(20);
+    rate_on = 1'b1;
+    for (int i = 0; i < 44; i++)
+      void'(append(24'h001000 + urange(0, 7) + (chance(50) ? 24'h100 : 0), urange(3, 12)));
+    wait_host_idle();
+    rate_on = 1'b0;
+    percent = 100.0 * real'(host_accepted) / real'(host_offered);
+    $display("FIGURE host_rate_pct %0.3f", percent);
+    $display("bench: host offered a beat in %0d cycles and %0d were accepted", host_offered, host_accepted);
+    if (percent < 99.9)
+      fail($sformatf("host rate %0.3f%% is below 99.9%%", percent));
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // virus
+  // ---------------------------------------------------------------------
+
+  task automatic test_virus();
+    for (int c = 0; c < 8; c++)
+      open_zone(c, c % 4, 24'h002000 + c, 100000);
+    open_zone(0, 1, 24'h002100, 100000);
+    b_delay_max = 2;
+    sequencer_delay_min = 4;
+    sequencer_delay_max = 12;
+
+    // spread over all eight channels, one after the other
+    for (int i = 0; i < 40; i++)
+      void'(append(24'h002000 + (i % 8), urange(5, 9)));
+
+    // full rate on channel 0 alone
+    for (int i = 0; i < 20; i++)
+      void'(append(i % 2 == 0 ? 24'h002000 : 24'h002100, urange(5, 9)));
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // splits
+  // ---------------------------------------------------------------------
+
+  Append vector_append [int];
+
+  task automatic run_vectors();
+    int ops = 0;
+    int bursts;
+    int expected;
+    $readmemh("tests/cases/splits_ops.hex", vector_ops);
+    $readmemh("tests/cases/splits_dram.hex", vector_dram);
+    $readmemh("tests/cases/splits_cpl.hex", vector_cpl);
+    bursts = int'(vector_dram[0]);
+    expected = int'(vector_cpl[0]);
+    if (bursts <= 0 || bursts > 120 || expected <= 0 || expected > 1000)
+      fail("splits vectors unreadable");
+    for (int b = 0; b < bursts; b++)
+      vector_burst_at[vector_dram[1 + 65 * b][39:0]] = 1 + 65 * b;
+    vector_burst_used.delete();
+    vectors_on = 1'b1;
+    $display("bench: reading %0d vector bursts and %0d vector completions", bursts, expected);
+    forever begin
+      logic [127:0] op = vector_ops[ops++];
+      case (op[127:124])
+        4'd1: begin
+          int node = int'(op[123:120]);
+          int addr = int'(op[119:112]);
+          logic [31:0] data = op[31:0];
+          if (node == 0 && addr == TOP_DRAM_BASE)
+            set_base(data[10:0]);
+          else if (node > 0 && addr >= CH_ZONE && addr < CH_ZONE + 4) begin
+            // slot open, then MAP_SELECT, MAP_ZONE, MAP_CAPACITY and OPEN
+            logic [127:0] select = vector_ops[ops];
+            logic [127:0] zone = vector_ops[ops + 1];
+            logic [127:0] capacity = vector_ops[ops + 2];
+            ops += 4;
+            if (int'(select[4:0]) != (node - 1) * 4 + addr - CH_ZONE)
+              fail("splits vectors: open sequence out of order");
+            open_zone(node - 1, addr - CH_ZONE, int'(zone[23:0]), int'(capacity[17:0]));
+          end else if (node == 0 && addr == TOP_MAP_SELECT) begin
+            logic [127:0] command = vector_ops[ops++];
+            if (command[119:112] != TOP_MAP_COMMAND || command[1:0] != 2'd2)
+              fail("splits vectors: unknown ring sequence");
+            finish_zone(int'(data[4:0]));
+          end else
+            fail("splits vectors: unknown ring write");
+        end
+        4'd2: begin
+          Append a;
+          if (by_tag.exists(int'(op[79:64])))
+            fail("splits vectors: tag in use");
+          a = append(int'(op[111:88]), int'(op[87:80]), 1'b0, TLAST_NORMAL, int'(op[79:64]), op[63:32]);
+          vector_append[a.tag] = a;
+        end
+        4'd3: wait_host_idle();
+        4'd15: break;
+        default: fail("splits vectors: unknown operation");
+      endcase
+    end
+    wait_completions();
+    wait_cycles(100);
+    vectors_on = 1'b0;
+
+    // every vector burst was seen, and every completion matches
+    if (vector_burst_used.size() != bursts)
+      fail($sformatf("%0d of %0d vector bursts seen", vector_burst_used.size(), bursts));
+    if (vector_append.size() != expected)
+      fail($sformatf("%0d appends driven, the vectors complete %0d", vector_append.size(), expected));
+    for (int i = 1; i <= expected; i++) begin
+      logic [63:0] line = vector_cpl[i];
+      int tag = int'(line[63:48]);
+      Append a;
+      if (!vector_append.exists(tag))
+        fail($sformatf("vector completion of tag %04h was never driven", tag));
+      a = vector_append[tag];
+      if (a.status_seen != int'(line[29:28]) || (a.status_seen == 0 && a.wp != int'(line[47:30])))
+        fail($sformatf("tag %04h completed with status %0d offset %0d, the vectors give status %0d offset %0d",
+                       tag, a.status_seen, a.wp, line[29:28], line[47:30]));
+      if (a.status_seen == 0 && (a.channel != int'(line[27:24]) || a.slot != int'(line[23:22])))
+        fail($sformatf("tag %04h went to channel %0d slot %0d, the vectors give channel %0d slot %0d",
+                       tag, a.channel, a.slot, line[27:24], line[23:22]));
+    end
+    $display("bench: vector run matched %0d bursts and %0d completions", bursts, expected);
+  endtask
+
+  task automatic test_splits();
+    sink_percent = 80;
+    w_percent = 85;
+    aw_percent = 90;
+    run_vectors();
+
+    // random sizes over two zones of channel 0 and one of channel 5
+    open_zone(0, 1, 24'h003001, 100000);
+    open_zone(0, 3, 24'h003003, 100000);
+    open_zone(5, 2, 24'h003052, 100000);
+    beat_gap_percent = 5;
+    for (int i = 0; i < 40; i++) begin
+      int pick = urange(0, 2);
+      if (pick == 0)
+        void'(append(24'h003001, urange(3, 12)));
+      else if (pick == 1)
+        void'(append(24'h003003, urange(3, 12)));
+      else
+        void'(append(24'h003052, urange(2, 12)));
+    end
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // zones
+  // ---------------------------------------------------------------------
+
+  task automatic test_zones();
+    Epoch held;
+    Append long_append;
+    sink_percent = 85;
+    w_percent = 90;
+    beat_gap_percent = 3;
+
+    // interleave four zones of channel 0 and one of channel 4
+    for (int s = 0; s < 4; s++)
+      open_zone(0, s, 24'h004000 + s, 100000);
+    open_zone(4, 2, 24'h004042, 100000);
+    for (int i = 0; i < 20; i++) begin
+      int pick = urange(0, 4);
+      void'(append(pick == 4 ? 24'h004042 : 24'h004000 + pick, urange(6, 10)));
+    end
+
+    // finish zone 1 from the ring while its appends still arrive
+    for (int i = 0; i < 12; i++)
+      void'(append(i % 2 == 0 ? 24'h004001 : 24'h004000 + urange(0, 3), urange(6, 8)));
+    while (data_queue.size() > 8)
+      @(posedge clk);
+    held = epoch_of[1];
+    held.hold = 1'b1;
+    finish_zone(1);
+    wait_host_idle();
+
+    // a slot is re-opened only when idle; the map refuses commands out of order
+    wait_map_idle(1);
+    ring_write(1, CH_ZONE + 1, 32'h1, 1'b1);
+    ring_check(1, CH_STATUS, 32'h100, 32'h100, "open refused flag");
+    ring_check(1, CH_ZONE + 1, 32'hF, 32'hA, "finished slot with waiting appends");
+    ring_write(0, TOP_MAP_SELECT, 0);
+    ring_write(0, TOP_MAP_COMMAND, 32'h1, 1'b1);
+    ring_write(0, TOP_MAP_ZONE, 32'h00ABCD, 1'b1);
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFF, 32'h004000, "zone of an open entry after a refused write");
+    ring_write(0, TOP_MAP_SELECT, 31);
+    ring_write(0, TOP_MAP_COMMAND, 32'h2, 1'b1);
+    ring_write(1, CH_CONTROL, 32'h2);
+    ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "status after clear");
+    held.hold = 1'b0;
+    seq_update(held);
+    wait_slot_idle(0, 1);
+    ring_check(1, CH_ZONE + 1, 32'hF, 32'h2, "finished idle slot");
+    open_zone(0, 1, 24'h004011, 100000);
+    ring_check(1, CH_ZONE + 1, 32'hF, 32'h1, "re-opened slot");
+    ring_check(1, CH_ZONE_WP + 1, 32'h3FFFF, 32'h0, "write pointer of the re-opened slot");
+    for (int i = 0; i < 6; i++)
+      void'(append(24'h004011, urange(6, 9)));
+    wait_host_idle();
+
+    // an entry stays FINISHING while its last admitted append still streams
+    open_zone(2, 2, 24'h004022, 100000);
+    long_append = append(24'h004022, 40);
+    while (!(data_busy && data_current == long_append && data_beat > 100))
+      @(posedge clk);
+    host_hold = 1'b1;
+    finish_zone(10);
+    ring_write(0, TOP_MAP_SELECT, 10);
+    ring_check(0, TOP_MAP_STATE, 32'h3, MAP_FINISHING, "state while the last append streams");
+    host_hold = 1'b0;
+    wait_host_idle();
+    wait_map_idle(10);
+
+    // capacity reached exactly
+    open_zone(2, 0, 24'h004020, 10);
+    void'(append(24'h004020, 3));
+    void'(append(24'h004020, 3));
+    void'(append(24'h004020, 4));
+    void'(append(24'h004020, 2));
+    wait_host_idle();
+    wait_map_idle(8);
+
+    // capacity exceeded, then reached
+    open_zone(2, 1, 24'h004021, 10);
+    void'(append(24'h004021, 4));
+    void'(append(24'h004021, 7));
+    wait_host_idle();
+    ring_write(0, TOP_MAP_SELECT, 9);
+    ring_check(0, TOP_MAP_CAPACITY, 32'h3FFFF, 6, "remaining capacity");
+    ring_check(0, TOP_MAP_STATE, 32'h3, MAP_OPEN, "state after a refused append");
+    void'(append(24'h004021, 6));
+    wait_host_idle();
+    wait_map_idle(9);
+    void'(append(24'h004021, 1));
+    wait_host_idle();
+    wait_cycles(50);
+    ring_check(3, CH_ZONE_WP + 1, 32'h3FFFF, 10, "write pointer of a full zone");
+    ring_check(3, CH_ZONE + 1, 32'h3, 32'h2, "zone closed at its capacity");
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // tracker_full
+  // ---------------------------------------------------------------------
+
+  // wait until the host has data to send but no beat was taken for a while
+  task automatic wait_host_stalled(int quiet);
+    longint since = cycle;
+    while (!(data_busy && cycle - last_host_beat >= quiet && cycle - since >= quiet))
+      @(posedge clk);
+  endtask
+
+  task automatic test_tracker_full();
+    sink_percent = 100;
+
+    // one zone: 32 one-sector appends never reach the end of a wordline group
+    open_zone(0, 0, 24'h005000, 100000);
+    open_zone(6, 1, 24'h005061, 100000);
+    void'(append(24'h005061, 6));
+    for (int i = 0; i < 36; i++)
+      void'(append(24'h005000, 1));
+    wait_host_stalled(400);
+    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker");
+    ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker");
+    finish_zone(0);
+    while (by_tag.size() > 1)
+      @(posedge clk);
+    wait_cycles(50);
+    ring_check(0, TOP_CREDITS + 0, 32'h7F, DEPTH, "credits after the finish");
+
+    // four zones of one channel, eight appends each
+    wait_slot_idle(0, 0);
+    for (int s = 0; s < 4; s++)
+      open_zone(0, s, 24'h005100 + s, 100000);
+    for (int i = 0; i < 36; i++)
+      void'(append(24'h005100 + (i % 4), 1));
+    wait_host_stalled(400);
+    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker over four zones");
+    ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker over four zones");
+    finish_zone(1);
+    wait_cycles(300);
+    ring_check(1, CH_STATUS, 32'h1C, 32'h04, "head slot while slot 0 waits");
+    for (int s = 0; s < 4; s++)
+      if (s != 1)
+        finish_zone(s);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // dram
+  // ---------------------------------------------------------------------
+
+  task automatic test_dram();
+    int pairs = 0;
+    sink_percent = 95;
+    aw_percent = 90;
+
+    // wready low for 1,500 cycles in the middle of a command and of a burst
+    open_zone(0, 0, 24'h006000, 100000);
+    open_zone(3, 1, 24'h006031, 100000);
+    open_zone(6, 2, 24'h006062, 100000);
+    for (int i = 0; i < 12; i++)
+      void'(append(i % 3 == 0 ? 24'h006000 : i % 3 == 1 ? 24'h006031 : 24'h006062, urange(4, 10)));
+    wait_cycles(1500);
+    while (!(w_count > 10 && w_count < 50 && data_busy && data_beat > 10))
+      @(posedge clk);
+    w_low_until = cycle + 1500;
+    wait_cycles(1600);
+    wait_host_idle();
+
+    // wready every second cycle while channel 0 takes a beat every cycle
+    w_alternate = 1'b1;
+    open_zone(0, 1, 24'h006001, 100000);
+    for (int i = 0; i < 8; i++)
+      void'(append(i % 2 == 0 ? 24'h006000 : 24'h006001, urange(6, 10)));
+    wait_host_idle();
+    wait_cycles(600);
+    w_alternate = 1'b0;
+
+    // SLVERR on a burst of channel 0 slot 0, DECERR on channel 3 slot 1
+    for (int i = 0; i < 8; i++)
+      void'(append(i % 2 == 0 ? 24'h006000 : 24'h006031, urange(4, 8)));
+    wait_cycles(400);
+    error_id = 0;
+    error_resp = 2;
+    error_armed = 1'b1;
+    while (error_armed)
+      @(posedge clk);
+    wait_host_idle();
+    error_id = 13;
+    error_resp = 3;
+    error_armed = 1'b1;
+    void'(append(24'h006031, 6));
+    void'(append(24'h006000, 2));
+    wait_host_idle();
+    while (error_armed)
+      @(posedge clk);
+    wait_cycles(200);
+    ring_check(1, CH_STATUS, 32'h3C00, 32'h0400, "write error flags of channel 0");
+    ring_check(1, CH_ZONE + 0, 32'h4, 32'h4, "write error of slot 0");
+    ring_check(4, CH_STATUS, 32'h3C00, 32'h0800, "write error flags of channel 3");
+    finish_zone(0);
+    finish_zone(13);
+    while (epoch_of[0].apps.size() > 0 && !epoch_of[0].apps[$].done)
+      @(posedge clk);
+    while (epoch_of[13].apps.size() > 0 && !epoch_of[13].apps[$].done)
+      @(posedge clk);
+    wait_slot_idle(0, 0);
+    wait_slot_idle(3, 1);
+    open_zone(0, 0, 24'h006100, 100000);
+    open_zone(3, 1, 24'h006131, 100000);
+    ring_check(1, CH_ZONE + 0, 32'h4, 32'h0, "write error cleared by the open");
+    ring_check(1, CH_STATUS, 32'h0400, 32'h0, "write error flag cleared by the open");
+
+    // flushes of all eight channels in changing orders, wready dropping at random
+    for (int c = 1; c < 8; c++)
+      if (c != 3 && c != 6)
+        open_zone(c, c % 4, 24'h006200 + c, 100000);
+    w_percent = 70;
+    aw_percent = 70;
+    for (int i = 0; i < 48; i++) begin
+      int c = urange(0, 7);
+      void'(append(c == 0 ? 24'h006100 : c == 3 ? 24'h006131 : c == 6 ? 24'h006062 : 24'h006200 + c,
+                   urange(2, 5)));
+    end
+
+    // completions held back for 2,000 cycles while the finishes complete every zone
+    wait_host_idle();
+    sink_low_until = cycle + 2000;
+    drain_all();
+    foreach (handover[i, j])
+      if (handover[i][j] && i != j)
+        pairs++;
+    $display("bench: %0d of 56 hand-overs between two channels seen on the DRAM port", pairs);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // errors
+  // ---------------------------------------------------------------------
+
+  task automatic test_errors();
+    sink_percent = 90;
+    open_zone(0, 0, 24'h007000, 20);
+    open_zone(3, 2, 24'h007032, 100);
+
+    // unknown zone, zero count and past capacity
+    void'(append(24'hDEAD01, 2));
+    void'(append(24'h007000, 0));
+    void'(append(24'h007000, 21));
+    void'(append(24'h007000, 5));
+    void'(append(24'h007032, 0));
+    void'(append(24'h007032, 3));
+    wait_host_idle();
+
+    // offline channel
+    set_offline(8'h08);
+    void'(append(24'h007032, 3));
+    void'(append(24'h007000, 2));
+    wait_host_idle();
+    set_offline(8'h00);
+    void'(append(24'h007032, 3));
+
+    // tlast early and missing
+    ring_check(0, TOP_STATUS, 32'h1, 32'h0, "tlast error before the test");
+    void'(append(24'h007032, 2, 1'b0, TLAST_EARLY));
+    wait_host_idle();
+    wait_cycles(20);
+    ring_check(0, TOP_STATUS, 32'h1, 32'h1, "tlast error after an early tlast");
+    ring_write(0, TOP_STATUS, 32'h1);
+    ring_check(0, TOP_STATUS, 32'h1, 32'h0, "tlast error after clearing");
+    void'(append(24'h007000, 3, 1'b0, TLAST_MISSING));
+    void'(append(24'h007000, 1));
+    wait_host_idle();
+    wait_cycles(20);
+    ring_check(0, TOP_STATUS, 32'h1, 32'h1, "tlast error after a missing tlast");
+    ring_write(0, TOP_STATUS, 32'h1);
+    ring_check(0, TOP_STATUS, 32'h1, 32'h0, "tlast error after clearing");
+
+    // finish against an append that waits for a credit
+    open_zone(5, 1, 24'h007051, 1000);
+    for (int i = 0; i < DEPTH + 3; i++)
+      void'(append(24'h007051, 1));
+    void'(append(24'h007000, 2));
+    wait_host_stalled(400);
+    ring_check(0, TOP_CREDITS + 5, 32'h7F, 0, "credits of channel 5");
+    finish_zone(21);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+  // ---------------------------------------------------------------------
+
+  // drive every input at random before any reset
+  task automatic random_start(int count);
+    repeat (count) begin
+      @(posedge clk);
+      host_cmd_valid <= $urandom;
+      host_cmd_zone <= $urandom;
+      host_cmd_tag <= $urandom;
+      host_cmd_sectors <= $urandom;
+      host_data_tvalid <= $urandom;
+      host_data_tdata <= {8{$urandom}};
+      host_data_tlast <= $urandom;
+      cpl_ready <= $urandom;
+      dram_awready <= $urandom;
+      dram_wready <= $urandom;
+      dram_bvalid <= $urandom;
+      dram_bresp <= $urandom;
+      dram_bid <= $urandom;
+      pgm_valid <= $urandom;
+      pgm_channel <= $urandom;
+      pgm_slot <= $urandom;
+      pgm_unit <= $urandom;
+    end
+  endtask
+
+  task automatic ring_random(int count);
+    repeat (count) begin
+      @(posedge ring_clk);
+      ring_in_valid <= $urandom;
+      ring_in_write <= $urandom;
+      ring_in_node <= $urandom;
+      ring_in_addr <= $urandom;
+      ring_in_wdata <= $urandom;
+    end
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+  endtask
+
+  // a short stream on channel 0 and channel 2
+  task automatic traffic(int run, int count);
+    int slot = run % 4;
+    open_zone(0, slot, 24'h008000 + run, 100000);
+    open_zone(2, 3 - slot, 24'h008100 + run, 100000);
+    for (int i = 0; i < count; i++)
+      void'(append(i % 2 == 0 ? 24'h008000 + run : 24'h008100 + run, urange(2, 6)));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+    bit error;
+    longint start;
+    int round_trip;
+    int responses;
+
+    // random start: inputs at random with both resets high, then both at the minimum length
+    fork
+      random_start(300);
+      ring_random(30);
+    join
+    probe_on_reset = 1'b1;
+    both_reset();
+    while (!armed)
+      @(posedge clk);
+    check_idle_state("both resets from a random start");
+    wait_completions();
+
+    // rst_n alone in mid-traffic with a burst half sent
+    traffic(1, 10);
+    while (!(w_count > 10 && w_count < 50))
+      @(posedge clk);
+    core_reset();
+    @(posedge clk);
+    send_event(0, 1, 15'h7FFF);
+    ring_access(1, CH_ID, 1'b0, 32'b0, error, rdata);
+    if (!error && rdata != (32'h5A430000 | DEPTH))
+      fail("channel ID in the first ring cycle after rst_n");
+    check_idle_state("rst_n alone");
+    wait_completions();
+
+    // a stale event for a slot with no entry, then appends that it must not complete
+    open_zone(0, 0, 24'h008200, 100000);
+    send_event(0, 0, 15'h7FFF);
+    wait_cycles(20);
+    epoch_of[0].hold = 1'b1;
+    void'(append(24'h008200, 2));
+    wait_host_idle();
+    wait_cycles(400);
+    if (by_tag.size() == 0)
+      fail("an append completed with no event after rst_n");
+    epoch_of[0].hold = 1'b0;
+    seq_update(epoch_of[0]);
+    traffic(2, 8);
+
+    // ring_rst_n alone in mid-ring-transfer while traffic flows
+    wait_cycles(300);
+    ring_issue(8, CH_STATUS, 1'b0, 32'b0);
+    repeat (4) @(posedge ring_clk);
+    ring_reset();
+    ring_access(8, CH_ID, 1'b0, 32'b0, error, rdata);
+    if (error || rdata != (32'h5A430000 | DEPTH))
+      fail("ring access in the first cycle after ring_rst_n");
+
+    // a request sent while ring_rst_n is asserted is ignored
+    fork
+      ring_reset();
+      begin
+        repeat (5) @(posedge ring_clk);
+        ring_issue(0, TOP_ID, 1'b0, 32'b0);
+      end
+    join
+    repeat (60) @(posedge ring_clk);
+    if (ring_got)
+      fail("a request sent in ring reset was answered");
+    ring_busy = 1'b0;
+    drain_all();
+
+    // both together in mid-traffic
+    traffic(3, 8);
+    wait_cycles(1500);
+    both_reset();
+    while (!armed || in_reset)
+      @(posedge clk);
+    check_idle_state("both resets in traffic");
+    wait_completions();
+
+    // round trip to the farthest node
+    start = ring_cycle;
+    ring_access(8, CH_ID, 1'b0, 32'b0, error, rdata);
+    round_trip = int'(ring_cycle - start);
+    $display("bench: ring round trip to node 8 takes %0d ring cycles", round_trip);
+
+    // rst_n alone in each ring cycle of a transfer to channel 7
+    for (int k = 0; k <= round_trip + 1; k++) begin
+      responses = ring_responses;
+      ring_issue(8, CH_ID, 1'b0, 32'b0);
+      repeat (k) @(posedge ring_clk);
+      core_reset();
+      for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got)
+        fail($sformatf("no ring response to a request met by rst_n %0d ring cycles after it", k));
+      if (!ring_error && ring_data != (32'h5A430000 | DEPTH))
+        fail("wrong channel ID after rst_n in a ring transfer");
+      repeat (40) @(posedge ring_clk);
+      if (ring_responses != responses + 1)
+        fail("a ring request met by rst_n had more than one response");
+    end
+    wait_completions();
+
+    // ring_rst_n alone in each ring cycle of a write to DRAM_BASE
+    ring_read_settled(8, CH_ID);
+    for (int k = 0; k <= round_trip + 1; k++) begin
+      logic [10:0] old_base = dram_base;
+      logic [10:0] new_base = 11'(k * 37 + 5);
+      responses = ring_responses;
+      ring_issue(0, TOP_DRAM_BASE, 1'b1, {21'b0, new_base});
+      repeat (k) @(posedge ring_clk);
+      ring_reset();
+      repeat (40) @(posedge ring_clk);
+      if (ring_responses > responses + 1)
+        fail("a ring request met by ring_rst_n had more than one response");
+      ring_read(0, TOP_DRAM_BASE, rdata);
+      if (rdata[10:0] != old_base && rdata[10:0] != new_base)
+        fail($sformatf("DRAM_BASE is %03h after a cut write of %03h over %03h", rdata[10:0], new_base, old_base));
+      dram_base = rdata[10:0];
+    end
+    set_base(11'h000);
+
+    // traffic is correct afterwards
+    traffic(4, 10);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ring
+  // ---------------------------------------------------------------------
+
+  task automatic test_ring();
+    logic [31:0] rdata;
+
+    // top registers
+    ring_check(0, TOP_ID, 32'hFFFFFFFF, 32'h5A450000 | DEPTH, "top ID");
+    ring_check(0, TOP_STATUS, 32'hFFFFFFFF, 32'h0, "top STATUS");
+    ring_write(0, TOP_OFFLINE, 32'hFFFFFFFF);
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'hFF, "OFFLINE all ones");
+    ring_write(0, TOP_OFFLINE, 32'h0);
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'h0, "OFFLINE cleared");
+    ring_write(0, TOP_DRAM_BASE, 32'hFFFFFFFF);
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'h7FF, "DRAM_BASE all ones");
+    set_base(11'h155);
+    ring_write(0, TOP_MAP_SELECT, 32'hFFFFFFFF);
+    ring_check(0, TOP_MAP_SELECT, 32'hFFFFFFFF, 32'h1F, "MAP_SELECT all ones");
+    ring_write(0, TOP_MAP_ZONE, 32'hFFFFFFFF);
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 32'hFFFFFF, "MAP_ZONE all ones");
+    ring_write(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF);
+    ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, 32'h3FFFF, "MAP_CAPACITY all ones");
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "MAP_STATE of an idle entry");
+    ring_write(0, TOP_MAP_ZONE, 32'h0);
+    ring_write(0, TOP_MAP_CAPACITY, 32'h0);
+    ring_write(0, TOP_MAP_SELECT, 32'h3);
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 32'h0, "MAP_ZONE of another entry");
+    for (int c = 0; c < 8; c++)
+      ring_check(0, TOP_CREDITS + c, 32'hFFFFFFFF, DEPTH, "CREDITS at rest");
+    ring_write(0, TOP_ID, 32'h1, 1'b1);
+    ring_write(0, TOP_MAP_STATE, 32'h1, 1'b1);
+    ring_write(0, TOP_CREDITS + 3, 32'h1, 1'b1);
+    ring_check(0, TOP_CREDITS + 3, 32'hFFFFFFFF, DEPTH, "CREDITS after a refused write");
+    ring_read(0, 8'h09, rdata, 1'b1);
+    ring_read(0, 8'h0F, rdata, 1'b1);
+    ring_read(0, 8'h18, rdata, 1'b1);
+    ring_write(0, 8'h20, 32'h1, 1'b1);
+    ring_read(0, 8'hFF, rdata, 1'b1);
+    ring_write(0, TOP_MAP_SELECT, 31);
+    ring_write(0, TOP_MAP_COMMAND, 32'h2, 1'b1);
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "MAP_STATE after a refused FINISH");
+
+    // channel registers of every node
+    for (int n = 1; n <= 8; n++) begin
+      ring_check(n, CH_ID, 32'hFFFFFFFF, 32'h5A430000 | DEPTH, "channel ID");
+      ring_check(n, CH_STATUS, 32'hFFFFFFFF, 32'h2, "channel STATUS at rest");
+      for (int s = 0; s < 4; s++) begin
+        ring_check(n, CH_ZONE + s, 32'hFFFFFFFF, 32'h0, "ZONE at rest");
+        ring_check(n, CH_ZONE_WP + s, 32'hFFFFFFFF, 32'h0, "ZONE_WP at rest");
+      end
+      ring_check(n, CH_BIST_RESULT, 32'hFFFFFFFF, 32'h0, "BIST_RESULT at rest");
+      ring_write(n, CH_ID, 32'h0, 1'b1);
+      ring_write(n, CH_STATUS, 32'hFFFFFFFF, 1'b1);
+      ring_write(n, CH_ZONE_WP + 1, 32'h5, 1'b1);
+      ring_write(n, CH_BIST_RESULT, 32'h5, 1'b1);
+      ring_read(n, 8'h03, rdata, 1'b1);
+      ring_read(n, 8'h0D, rdata, 1'b1);
+      ring_read(n, 8'h10, rdata, 1'b1);
+      ring_write(n, 8'hFF, 32'h1, 1'b1);
+      ring_write(n, CH_CONTROL, 32'h1, 1'b1);
+      ring_check(n, CH_STATUS, 32'hFFFFFFFF, 32'h202, "BIST refused on an online channel");
+      ring_write(n, CH_CONTROL, 32'h2);
+      ring_check(n, CH_STATUS, 32'hFFFFFFFF, 32'h2, "channel STATUS after clear");
+    end
+    for (int n = 9; n <= 15; n++) begin
+      ring_read(n, CH_ID, rdata, 1'b1);
+      ring_write(n, CH_ZONE, 32'h1, 1'b1);
+    end
+
+    // refused map commands leave the entry as it was
+    open_zone(0, 0, 24'h009000, 50000);
+    ring_write(0, TOP_MAP_SELECT, 0);
+    ring_write(0, TOP_MAP_COMMAND, 32'h1, 1'b1);
+    ring_write(0, TOP_MAP_CAPACITY, 32'h5, 1'b1);
+    ring_check(0, TOP_MAP_CAPACITY, 32'h3FFFF, 50000, "capacity after a refused write");
+    ring_check(0, TOP_MAP_STATE, 32'h3, MAP_OPEN, "state of an open entry");
+    ring_check(1, CH_ZONE + 0, 32'hF, 32'h1, "open slot");
+
+    // remaining capacity and write pointer follow the admitted appends
+    void'(append(24'h009000, 7));
+    void'(append(24'h009000, 5));
+    wait_host_idle();
+    wait_cycles(30);
+    ring_write(0, TOP_MAP_SELECT, 0);
+    ring_check(0, TOP_MAP_CAPACITY, 32'h3FFFF, 50000 - 12, "capacity after two appends");
+    ring_check(1, CH_ZONE_WP + 0, 32'h3FFFF, 12, "write pointer after two appends");
+
+    // two entries hold one zone: the lower one wins until it is idle
+    open_zone(5, 0, 24'h009099, 50000);
+    open_zone(1, 1, 24'h009099, 50000);
+    for (int i = 0; i < 6; i++)
+      void'(append(24'h009099, urange(2, 4)));
+    void'(append(24'h009000, 3));
+    wait_host_idle();
+    finish_zone(5);
+    wait_map_idle(5);
+    for (int i = 0; i < 4; i++)
+      void'(append(24'h009099, urange(2, 4)));
+    wait_host_idle();
+
+    // a finish and an offline change against a stream of lookups
+    for (int i = 0; i < 16; i++)
+      void'(append(24'h009000, urange(2, 3)));
+    wait_cycles(600);
+    finish_zone(0);
+    wait_host_idle();
+    open_zone(2, 3, 24'h009023, 50000);
+    for (int i = 0; i < 16; i++)
+      void'(append(24'h009023, urange(2, 3)));
+    wait_cycles(500);
+    set_offline(8'h04);
+    wait_host_idle();
+    finish_zone(11);
+    while (!decided(epoch_of[11]))
+      @(posedge clk);
+    set_offline(8'h00);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // events
+  // ---------------------------------------------------------------------
+
+  task automatic test_events();
+    Append a1;
+    Append a2;
+    Append probe_append;
+    bit early [int];
+    int low_tau;
+    int high_tau;
+    int tau;
+    sink_percent = 100;
+    sequencer_auto[0] = 1'b0;
+    open_zone(0, 0, 24'h00A000, 100000);
+    open_zone(0, 1, 24'h00A001, 100000);
+    open_zone(4, 0, 24'h00A040, 100000);
+
+    // wordline pairing: unit 1 completes nothing, unit 2 completes what ends in units 0 to 2
+    a1 = append(24'h00A000, 20);
+    a2 = append(24'h00A000, 30);
+    for (int i = 0; i < 6; i++)
+      void'(append(24'h00A040, urange(4, 8)));
+    wait_host_idle();
+    wait_cycles(300);
+    send_event(0, 0, 0);
+    send_event(0, 0, 1);
+    wait_cycles(100);
+    if (a1.done)
+      fail("an append ending in unit 1 completed on unit 1");
+    send_event(0, 0, 2);
+    wait_cycles(30);
+    if (!a1.done || a2.done)
+      fail("unit 2 must complete the append ending in unit 1 and no later one");
+    send_event(0, 0, 4);
+    wait_cycles(60);
+    if (a2.done)
+      fail("an append ending in unit 3 completed on unit 4");
+
+    // a unit reported late: later appends are admitted meanwhile and wait too
+    for (int i = 0; i < 4; i++)
+      void'(append(24'h00A000, 3));
+    wait_host_idle();
+    wait_cycles(1500);
+    if (a2.done)
+      fail("an append completed before its late unit");
+    send_event(0, 0, 5);
+    wait_cycles(60);
+    if (!a2.done)
+      fail("the late unit did not complete its append");
+
+    // an event for a slot with no entry has no effect
+    send_event(0, 3, 15'h7FFF);
+    send_event(3, 2, 15'h7FFF);
+    wait_cycles(50);
+
+    // an event against an admission: sweep its cycle around the descriptor's
+    for (int shift = -13; shift <= 26; shift++) begin
+      wait_host_idle();
+      wait_cycles(60);
+      @(posedge clk);
+      if (shift < 0) begin
+        send_event(0, 1, 2);
+        repeat (-shift) @(posedge clk);
+        probe_append = append(24'h00A001, 1);
+      end else begin
+        probe_append = append(24'h00A001, 1);
+        repeat (shift) @(posedge clk);
+        send_event(0, 1, 2);
+      end
+      wait_cycles(80);
+      tau = int'(last_event_at[1] - probe_append.t_cmd);
+      if (early.exists(tau) && early[tau] != probe_append.done)
+        fail($sformatf("an event %0d cycles after the descriptor completes the append only sometimes", tau));
+      early[tau] = probe_append.done;
+      if (!probe_append.done) begin
+        send_event(0, 1, 2);
+        wait_cycles(30);
+        if (!probe_append.done)
+          fail("an append missed a later event");
+      end
+    end
+    low_tau = 1000;
+    high_tau = -1000;
+    foreach (early[t]) begin
+      if (early[t] && t < low_tau)
+        low_tau = t;
+      if (!early[t] && t > high_tau)
+        high_tau = t;
+    end
+    $display("bench: an event completes an append when it reaches the port %0d or more cycles after the descriptor",
+             low_tau);
+    if (high_tau > low_tau)
+      fail($sformatf("events against admissions: completed at %0d cycles but not at %0d", low_tau, high_tau));
+    if (low_tau <= -EVENT_LEAD - 1)
+      fail($sformatf("an event %0d cycles before the descriptor completed the append", -low_tau));
+    if (low_tau > 20)
+      fail($sformatf("an event %0d cycles after the descriptor did not complete the append", low_tau - 1));
+    if (latency_checks == 0)
+      fail("no event met the conditions of the latency check");
+
+    // the sequencer takes over and pads
+    sequencer_auto[0] = 1'b1;
+    for (int s = 0; s < 4; s++)
+      if (epoch_of[s] != null)
+        seq_update(epoch_of[s]);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // mbist
+  // ---------------------------------------------------------------------
+
+  task automatic test_mbist();
+    longint start;
+    sink_percent = 100;
+    open_zone(0, 0, 24'h00B000, 100000);
+    open_zone(0, 1, 24'h00B001, 100000);
+    open_zone(2, 2, 24'h00B022, 100000);
+    for (int i = 0; i < 12; i++)
+      void'(append(i % 3 == 2 ? 24'h00B022 : 24'h00B000 + i % 3, urange(4, 8)));
+    wait_cycles(1500);
+
+    // refused while online and in traffic, then while offline but not drained
+    ring_write(1, CH_CONTROL, 32'h1, 1'b1);
+    ring_check(1, CH_STATUS, 32'h260, 32'h200, "BIST refused in traffic");
+    set_offline(8'h01);
+    wait_cycles(200);
+    ring_check(1, CH_STATUS, 32'h2, 32'h0, "drained in traffic");
+    ring_write(1, CH_CONTROL, 32'h1, 1'b1);
+    wait_host_idle();
+    finish_zone(0);
+    finish_zone(1);
+    finish_zone(10);
+    wait_completions();
+    wait_drained(0);
+    ring_write(1, CH_CONTROL, 32'h2);
+    ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "BIST flags after clear");
+
+    // pass on an offline drained channel
+    start = cycle;
+    ring_write(1, CH_CONTROL, 32'h1);
+    ring_check(1, CH_STATUS, 32'h60, 32'h20, "BIST busy");
+    wait_bist_done(0);
+    $display("bench: BIST finished within %0d cycles", cycle - start);
+    ring_check(1, CH_STATUS, 32'h3E0, 32'h040, "BIST passed");
+    ring_check(1, CH_BIST_RESULT, 32'hFFFF, 32'h0, "BIST_RESULT after a pass");
+    ring_write(1, CH_CONTROL, 32'h2);
+
+    // fail with a stuck bit; no other channel reads an SRAM meanwhile
+    wait_cycles(300);
+    sram_fault_addr = 37;
+    sram_fault_bit = 77;
+    sram_fault_value = 1'b1;
+    sram_fault_on = 1'b1;
+    ring_write(1, CH_CONTROL, 32'h1);
+    wait_bist_done(0);
+    sram_fault_on = 1'b0;
+    ring_check(1, CH_STATUS, 32'h3E0, 32'h0C0, "BIST failed");
+    ring_check(1, CH_BIST_RESULT, 32'hFF0F, 32'h250F, "BIST_RESULT after a stuck bit");
+    ring_write(1, CH_CONTROL, 32'h2);
+    ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "BIST flags after clear");
+    ring_check(1, CH_ZONE + 0, 32'hF, 32'h2, "zone state kept across BIST");
+
+    // traffic is correct afterwards
+    set_offline(8'h00);
+    open_zone(0, 0, 24'h00B100, 100000);
+    open_zone(0, 1, 24'h00B101, 100000);
+    open_zone(2, 2, 24'h00B122, 100000);
+    for (int i = 0; i < 10; i++)
+      void'(append(i % 3 == 2 ? 24'h00B122 : 24'h00B100 + i % 3, urange(4, 8)));
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    void'($urandom(seed));
+    ring_phase_ns = 1.0 + real'($urandom % 8000) / 1000.0;
+    $display("bench: test %s, seed %0d, clk period %0.3f ns, ring_clk phase %0.3f ns",
+             test_name, seed, period_ns, ring_phase_ns);
+
+    // the resets run starts from a random state with both resets high
+    if (test_name == "resets") begin
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase_ns);
+        forever #5.0 ring_clk = ~ring_clk;
+      end
+    join_none
+
+    if (test_name != "resets") begin
+      #(100.0);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      while (!armed)
+        @(posedge clk);
+      wait_cycles(100);
+    end
+
+    case (test_name)
+      "smoke": fork test_smoke(); join
+      "sustained": fork test_sustained(); join
+      "virus": fork test_virus(); join
+      "splits": fork test_splits(); join
+      "zones": fork test_zones(); join
+      "tracker_full": fork test_tracker_full(); join
+      "dram": fork test_dram(); join
+      "errors": fork test_errors(); join
+      "resets": fork test_resets(); join
+      "ring": fork test_ring(); join
+      "events": fork test_events(); join
+      "mbist": fork test_mbist(); join
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
