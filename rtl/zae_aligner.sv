@@ -31,7 +31,7 @@ module zae_aligner
   output logic [2:0]        push_chunk,
   output logic [6:0]        push_words,
 
-  // per slot: filling chunk, residue lanes, chunk take within 16 operations
+  // per slot: filling chunk, residue lanes, chunk take within 17 operations
   output logic [SLOTS-1:0]  slot_filling,
   output logic [SLOTS-1:0]  slot_residue,
   output logic [SLOTS-1:0]  slot_take_soon
@@ -65,25 +65,27 @@ module zae_aligner
   logic              a_valid;
   logic              a_finish;
   logic [1:0]        a_slot;
-  logic [1:0]        a_rotate;
+  logic [3:0]        a_source [4];
   logic              a_write;
   logic              a_push;
   logic [8:0]        a_address;
-  logic [6:0]        a_words;
+  logic [SLOTS-1:0]  a_select;
+  logic [2:0]        a_keep;
+  logic [5:0]        a_word;
+  logic              a_pad;
   logic [DATA_W-1:0] a_data;
   logic              a_data_clk;
 
   // stage B register
-  logic              b_valid;
   logic              b_finish;
   logic [1:0]        b_slot;
-  logic [1:0]        b_rotate;
   logic              b_write;
   logic              b_push;
   logic [8:0]        b_address;
+  logic [SLOTS-1:0]  b_select;
+  logic [2:0]        b_keep;
   logic [6:0]        b_words;
   logic [DATA_W-1:0] b_data;
-  logic [1:0]        source_lane [4];
   logic [DATA_W-1:0] rotated;
   logic              b_data_clk;
 
@@ -168,28 +170,28 @@ module zae_aligner
       a_valid <= 1'b0;
       a_finish <= 1'b0;
       a_slot <= 2'd0;
-      a_rotate <= 2'd0;
       a_write <= 1'b0;
       a_push <= 1'b0;
       a_address <= 9'd0;
+      a_select <= '0;
     end else begin
       a_valid <= in_valid;
       a_finish <= in_finish;
       a_slot <= in_slot;
-      a_rotate <= sel_lanes;
       a_write <= in_valid && sel_complete;
       a_push <= in_valid && sel_push;
       a_address <= {sel_chunk, sel_word};
+      a_select <= selected;
     end
   end
 
-  // count the words of a pushed chunk
+  // keep the residue lanes below the offset and the word of a finish
   always_ff @(posedge clk) begin
-    if (in_finish) begin
-      a_words <= {1'b0, sel_word} + {6'd0, sel_complete};
-    end else begin
-      a_words <= 7'd64;
+    for (int p = 0; p < 3; p++) begin
+      a_keep[p] <= sel_lanes > 2'(p);
     end
+    a_word <= sel_word;
+    a_pad <= sel_lanes != 2'd0;
   end
 
   zae_clock_gate u_a_data_gate (
@@ -204,38 +206,54 @@ module zae_aligner
   end
 
   // rotate the beat to its lane offset
-  // Lane k of the beat goes to word lane (k + a_rotate) mod 4. A finish
-  // carries no data, so it rotates in zeros for the padding.
+  // Word lane p takes beat lane q when q + offset is p mod 4. The selects are
+  // decoded one-hot in stage A, and a finish selects nothing, so it rotates in
+  // zeros for the padding.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        a_source[p][q] <= !in_finish && 2'(p - q) == sel_lanes;
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      source_lane[p] = 2'(p) - a_rotate;
-      rotated[p*LANE_W +: LANE_W] = a_finish ? '0 : a_data[source_lane[p]*LANE_W +: LANE_W];
+      rotated[p*LANE_W +: LANE_W] = '0;
+      for (int q = 0; q < 4; q++) begin
+        rotated[p*LANE_W +: LANE_W] = rotated[p*LANE_W +: LANE_W] | ({LANE_W{a_source[p][q]}} & a_data[q*LANE_W +: LANE_W]);
+      end
     end
   end
 
   // stage B register
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      b_valid <= 1'b0;
       b_finish <= 1'b0;
       b_slot <= 2'd0;
-      b_rotate <= 2'd0;
       b_write <= 1'b0;
       b_push <= 1'b0;
       b_address <= 9'd0;
+      b_select <= '0;
     end else begin
-      b_valid <= a_valid;
       b_finish <= a_finish;
       b_slot <= a_slot;
-      b_rotate <= a_rotate;
       b_write <= a_write;
       b_push <= a_push;
       b_address <= a_address;
+      b_select <= a_select;
     end
   end
 
+  // count the words of a pushed chunk
+  // A full chunk has 64, a finish the words before its own and its padded word.
   always_ff @(posedge clk) begin
-    b_words <= a_words;
+    b_keep <= a_keep;
+    if (a_finish) begin
+      b_words <= {1'b0, a_word} + {6'd0, a_pad};
+    end else begin
+      b_words <= 7'd64;
+    end
   end
 
   zae_clock_gate u_b_data_gate (
@@ -260,23 +278,24 @@ module zae_aligner
   assign push_words = b_words;
 
   // merge the slot's residue below its lane offset
-  assign old_residue = residue[b_slot];
-
+  // The slot and the kept lanes come one-hot from stage A, so their wide
+  // fanout starts at a register.
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      if (p < 3 && p < b_rotate) begin
-        merged[p*LANE_W +: LANE_W] = old_residue[p*LANE_W +: LANE_W];
-      end else begin
-        merged[p*LANE_W +: LANE_W] = b_data[p*LANE_W +: LANE_W];
-      end
+    old_residue = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      old_residue = old_residue | ({3*LANE_W{b_select[s]}} & residue[s]);
     end
+    for (int p = 0; p < 3; p++) begin
+      merged[p*LANE_W +: LANE_W] = b_keep[p] ? old_residue[p*LANE_W +: LANE_W] : b_data[p*LANE_W +: LANE_W];
+    end
+    merged[3*LANE_W +: LANE_W] = b_data[3*LANE_W +: LANE_W];
   end
 
   // keep the lanes past a completed word, or the merged lanes
   assign new_residue = b_write ? b_data[3*LANE_W-1:0] : merged[3*LANE_W-1:0];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_residue
-    assign residue_enable[s] = b_valid && !b_finish && b_slot == s;
+    assign residue_enable[s] = b_select[s] && !b_finish;
 
     zae_clock_gate u_residue_gate (
       .clk       (clk),
@@ -317,13 +336,13 @@ module zae_aligner
   end
 
   // report what each slot holds
-  // A slot at word 49 or later can fill its chunk and take the next one
-  // within 16 operations, and so can a slot at word 0.
+  // A slot at word 48 or later can fill its chunk and take the next one
+  // within 17 operations, and so can a slot at word 0.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_filling[s] = word[s] != 6'd0;
       slot_residue[s] = lanes[s] != 2'd0;
-      slot_take_soon[s] = word[s] == 6'd0 || word[s] >= 6'd49;
+      slot_take_soon[s] = word[s] == 6'd0 || word[s] >= 6'd48;
     end
   end
 

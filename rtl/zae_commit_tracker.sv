@@ -29,7 +29,7 @@ module zae_commit_tracker
   output logic [STATUS_W-1:0] cpl_status,
   input  logic                cpl_ready,
 
-  // status for the ring node
+  // tracker status
   output logic [5:0]          trk_count,
   output logic                trk_full,
   output logic                trk_head_valid,
@@ -66,20 +66,25 @@ module zae_commit_tracker
   logic [INDEX_W-1:0]  list_head [SLOTS];
   logic [INDEX_W-1:0]  list_tail [SLOTS];
 
-  // select and output stages
+  // select stage
   logic                select_valid;
   logic [INDEX_W-1:0]  select_index;
   logic [1:0]          select_slot;
   logic [1:0]          arbiter_last;
 
-  // oldest-first slot queue for the head status
+  // slots of the waiting entries, oldest first
   logic [1:0]          age_slot [DEPTH];
-  logic [5:0]          age_count;
+  logic [DEPTH-1:0]    age_fill;
   logic                age_pop_valid;
   logic [1:0]          age_pop_slot;
 
   logic [5:0]          entry_count;
   logic                entry_full;
+
+  // the output takes the selected entry when cpl_ready was high two cycles ago
+  logic                send;
+
+  assign send = select_valid && cpl_ready_q;
 
   // register the ports and the allocation
   always_ff @(posedge clk) begin
@@ -140,20 +145,50 @@ module zae_commit_tracker
     endcase
   end
 
-  // pick the lowest free entry
+  // prefix OR in log depth, bit i covering bits i and below
+  function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] result;
+    result = bits;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  // Pick the lowest free entry one cycle ahead. An entry released at this edge
+  // is left out until the next cycle, which is safe because its credit returns
+  // through the top many cycles later.
   logic [DEPTH-1:0]   free_onehot;
   logic [INDEX_W-1:0] free_index;
   logic [DEPTH-1:0]   alloc_write;
+  logic [DEPTH-1:0]   release_write;
+  logic [DEPTH-1:0]   free_next;
+  logic [DEPTH-1:0]   free_onehot_next;
+  logic [INDEX_W-1:0] free_index_next;
 
   always_comb begin
-    free_onehot = ~entry_valid & (entry_valid + DEPTH'(1));
-    free_index = '0;
+    alloc_write = alloc_valid_q ? free_onehot : '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (free_onehot[i]) begin
-        free_index = free_index | INDEX_W'(i);
+      release_write[i] = send && select_index == INDEX_W'(i);
+    end
+    free_next = ~(entry_valid | alloc_write);
+    free_onehot_next = free_next & ~(prefix_or(free_next) << 1);
+    free_index_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (free_onehot_next[i]) begin
+        free_index_next = free_index_next | INDEX_W'(i);
       end
     end
-    alloc_write = alloc_valid_q ? free_onehot : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      free_onehot <= DEPTH'(1);
+      free_index <= '0;
+    end else begin
+      free_onehot <= free_onehot_next;
+      free_index <= free_index_next;
+    end
   end
 
   // compare the registered event and the zone errors with every entry
@@ -179,7 +214,6 @@ module zae_commit_tracker
   logic               select_load;
   logic               picked;
   logic [1:0]         pick;
-  logic               send;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -187,7 +221,6 @@ module zae_commit_tracker
       head_next[s] = entry_next[list_head[s]];
     end
 
-    send = select_valid && cpl_ready_q;
     select_load = !select_valid || cpl_ready_q;
     picked = 1'b0;
     pick = '0;
@@ -203,17 +236,17 @@ module zae_commit_tracker
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [1:0]        slot_q;
+    logic [UNIT_W-1:0] need_q;
+    logic [TAG_W-1:0]  tag_q;
+    logic [WP_W-1:0]   offset_q;
+
     zae_clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (alloc_write[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
-
-    logic [1:0]        slot_q;
-    logic [UNIT_W-1:0] need_q;
-    logic [TAG_W-1:0]  tag_q;
-    logic [WP_W-1:0]   offset_q;
 
     always_ff @(posedge entry_clk[i]) begin
       slot_q <= alloc_slot_q;
@@ -239,7 +272,7 @@ module zae_commit_tracker
           entry_valid[i] <= 1'b1;
           entry_done[i] <= 1'b0;
         end else begin
-          if (send && select_index == INDEX_W'(i)) begin
+          if (release_write[i]) begin
             entry_valid[i] <= 1'b0;
           end
           if (event_hit[i] || error_hit[i]) begin
@@ -346,9 +379,7 @@ module zae_commit_tracker
   // count entries
   logic [5:0] count_next;
 
-  always_comb begin
-    count_next = entry_count + 6'(alloc_valid_q) - 6'(send);
-  end
+  assign count_next = entry_count + 6'(alloc_valid_q) - 6'(send);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -360,7 +391,7 @@ module zae_commit_tracker
     end
   end
 
-  // keep the slots of waiting entries oldest first, removing a pop one cycle late
+  // remove a popped slot from the age queue one cycle late
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       age_pop_valid <= 1'b0;
@@ -371,24 +402,24 @@ module zae_commit_tracker
     end
   end
 
+  // age_fill marks the occupied positions as a thermometer
   logic [DEPTH-1:0] age_match;
   logic [DEPTH-1:0] age_shift;
-  logic [5:0]       age_count_removed;
+  logic [DEPTH-1:0] age_push;
+  logic [DEPTH-1:0] age_fill_removed;
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      age_match[i] = age_slot[i] == age_pop_slot && 6'(i) < age_count;
-      seen = seen || age_match[i];
-      age_shift[i] = age_pop_valid && seen;
+      age_match[i] = age_fill[i] && age_slot[i] == age_pop_slot;
     end
-    age_count_removed = age_count - 6'(age_pop_valid);
+    age_shift = age_pop_valid ? prefix_or(age_match) : '0;
+    age_fill_removed = age_pop_valid ? age_fill >> 1 : age_fill;
+    age_push = alloc_valid_q ? age_fill_removed ^ {age_fill_removed[DEPTH-2:0], 1'b1} : '0;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_valid_q && age_count_removed == 6'(i)) begin
+      if (age_push[i]) begin
         age_slot[i] <= alloc_slot_q;
       end else if (age_shift[i] && i + 1 < DEPTH) begin
         age_slot[i] <= age_slot[(i + 1) % DEPTH];
@@ -398,17 +429,17 @@ module zae_commit_tracker
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      age_count <= '0;
+      age_fill <= '0;
     end else begin
-      age_count <= age_count_removed + 6'(alloc_valid_q);
+      age_fill <= age_fill_removed | age_push;
     end
   end
 
-  // status
+  // drive the status
   always_comb begin
     trk_count = entry_count;
     trk_full = entry_full;
-    trk_head_valid = age_count != '0;
+    trk_head_valid = age_fill[0];
     trk_head_slot = trk_head_valid ? age_slot[0] : 2'd0;
     for (int s = 0; s < SLOTS; s++) begin
       trk_busy[s] = list_nonempty[s] ||

@@ -81,9 +81,9 @@ module zae_dram_writer
   logic [AWID_W-1:0]           resp_id;
   logic                        resp_error;
 
-  // Stall on the worst case: the buffer holds the beats present now plus one
-  // for each run edge that can still pass before the stall takes effect, so
-  // four entries keep the port busy at full rate without a stall.
+  // Stall on the worst case, in which the buffer takes one more beat at each
+  // run edge that can still pass before the stall takes effect. Four entries
+  // then keep the port busy at full rate without a stall.
   assign stall_next = (occupancy + 3'(run) + 3'(!fl_stall)) > 3'(BUFFER - 1);
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module zae_flush_reader
 ) (
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   // front end
   input  logic                   wr_pre_valid,
@@ -94,7 +95,7 @@ module zae_flush_reader
   logic [1:0]             arrive;
 
   // buffers
-  logic [DATA_W-1:0]      buffer [2][BUFFER_DEPTH];
+  logic [1:0][DATA_W-1:0] head;
   logic [1:0][POINTER_W-1:0] buffer_write;
   logic [1:0][POINTER_W-1:0] buffer_read;
   logic [1:0][COUNT_W-1:0] buffer_count;
@@ -318,7 +319,7 @@ module zae_flush_reader
       holding[b] = held[b] || arrive[b];
       from_buffer[b] = buffer_count[b] != '0;
       ready[b] = from_buffer[b] || holding[b];
-      word[b] = from_buffer[b] ? buffer[b][buffer_read[b]] : rd_data[b];
+      word[b] = from_buffer[b] ? head[b] : rd_data[b];
       pop[b] = run && due && !due_zero && due_bank == b[0];
       take_direct[b] = pop[b] && !from_buffer[b];
       pop_buffer[b] = pop[b] && from_buffer[b];
@@ -351,12 +352,28 @@ module zae_flush_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (move[b]) begin
-        buffer[b][buffer_write[b]] <= rd_data[b];
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [BUFFER_DEPTH-1:0][DATA_W-1:0] entries;
+
+    for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+      logic              entry_clk;
+      logic [DATA_W-1:0] entry;
+
+      zae_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (move[b] && buffer_write[b] == POINTER_W'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= rd_data[b];
       end
+
+      assign entries[i] = entry;
     end
+
+    assign head[b] = entries[buffer_read[b]];
   end
 
   // Count run edges from a grant. Word 0 loads at run edge FL_LATENCY, and a
@@ -415,10 +432,17 @@ module zae_flush_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run && due) begin
-      fl_data <= due_zero ? '0 : word[due_bank];
-    end
+  logic out_clk;
+
+  zae_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (run && due),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    fl_data <= due_zero ? '0 : word[due_bank];
   end
 
   // count DRAM responses due, one per granted chunk

@@ -100,6 +100,17 @@ module zae_host_ingress
   logic                    decide;
   logic                    admit;
 
+  logic                    map_change;
+  logic                    verdict_valid;
+  logic                    verdict_unknown;
+  logic                    verdict_closed;
+  logic [4:0]              verdict_entry;
+  logic [WP_W-1:0]         verdict_capacity;
+  logic [SECT_W:0]         low_difference;
+  logic                    high_zero;
+  logic [WP_W-SECT_W-1:0]  high_less;
+  logic                    verdict_finishing;
+
   logic                    decision_valid;
   logic                    decision_admit;
   logic [STATUS_W-1:0]     decision_status;
@@ -138,10 +149,16 @@ module zae_host_ingress
   logic [DEPTH-1:0]             load_started;
 
   logic [DEPTH-1:0]             next_valid;
-  logic [DEPTH-1:0][1:0]        next_kind;
-  logic [DEPTH-1:0][4:0]        next_entry;
-  logic [DEPTH-1:0]             next_one;
-  logic [DEPTH-1:0]             next_stopped;
+  logic [1:0]                   next_take;
+  logic [1:0]                   next_finish;
+  logic [1:0]                   next_one;
+  logic [DEPTH-1:0]             take;
+  logic [DEPTH-1:0]             first_free;
+  logic [DEPTH-1:0]             last_full;
+  logic [DEPTH-1:0]             push_here;
+  logic                         push_take;
+  logic                         push_one;
+  logic                         head_two;
   logic [DEPTH-1:0]             entry_load;
   logic [DEPTH-1:0]             entry_clk;
 
@@ -151,8 +168,6 @@ module zae_host_ingress
   logic [TAG_W-1:0]        push_tag;
   logic [SECT_W-1:0]       push_sectors;
   logic [BEATS_W-1:0]      push_beats;
-  logic [2:0]              count;
-  logic [2:0]              push_slot;
 
   // data beats
   logic                    tready_q;
@@ -198,7 +213,7 @@ module zae_host_ingress
 
   assign host_cmd_ready = cmd_ready_q;
 
-  // count beats: ceil(513 n / 4) = 128 n + ceil(n / 4)
+  // count the beats, ceil(513 n / 4) = 128 n + ceil(n / 4)
   always_ff @(posedge clk) begin
     desc_beats <= {desc_sectors, 7'd0} + BEATS_W'((BEATS_W'(desc_sectors) + BEATS_W'(3)) >> 2);
   end
@@ -208,17 +223,43 @@ module zae_host_ingress
   assign lookup_zone = desc_zone;
   assign lookup_flush = decide;
 
-  // classify the looked-up descriptor
-  assign result_channel = result_entry[4:2];
+  // Classify the lookup result one cycle ahead of the decision, so that the
+  // decision only combines registered flags. Any change of the map voids the
+  // verdict like the lookup stages before it.
+  assign map_change = update_valid || finish_valid || (ring_valid && ring_allow);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      verdict_valid <= 1'b0;
+    else
+      verdict_valid <= result_valid && desc_valid && !decide && !map_change;
+  end
+
+  // Subtract the count from the low byte of the capacity and take the borrow
+  // from a decremented high part computed alongside, to keep the chain short.
+  assign low_difference = {1'b1, result_capacity[SECT_W-1:0]} - {1'b0, desc_sectors};
+  assign high_zero = (result_capacity[WP_W-1:SECT_W] == '0);
+  assign high_less = result_capacity[WP_W-1:SECT_W] - 1'b1;
+
+  always_ff @(posedge clk) begin
+    verdict_unknown <= (desc_sectors == '0) || !result_hit;
+    verdict_closed <= (result_state == FINISHING) || (high_zero && !low_difference[SECT_W]);
+    verdict_entry <= result_entry;
+    verdict_capacity <= {low_difference[SECT_W] ? result_capacity[WP_W-1:SECT_W] : high_less,
+                         low_difference[SECT_W-1:0]};
+    verdict_finishing <= high_zero && (result_capacity[SECT_W-1:0] == desc_sectors);
+  end
+
+  // Offline and credits are read when the decision is taken.
+  assign result_channel = verdict_entry[4:2];
   assign zero_sectors = (desc_sectors == '0);
-  assign invalid = zero_sectors || !result_hit || offline[result_channel];
-  assign closed = (result_state == FINISHING) || (result_capacity < WP_W'(desc_sectors));
+  assign invalid = verdict_unknown || offline[result_channel];
+  assign closed = verdict_closed;
   assign credit_ok = (credit[result_channel] != '0);
-  assign queue_room = (count <= 3'(DEPTH - 2));
 
   // A pending ring command, a decision still being applied or a finish still
   // to be queued holds the decision back, so the queue takes one push a cycle.
-  assign decide = result_valid && desc_valid && !decision_valid && !finish_pending
+  assign decide = verdict_valid && desc_valid && !decision_valid && !finish_pending
                   && !ring_valid && queue_room && error_ready
                   && (invalid || closed || credit_ok);
   assign admit = !invalid && !closed;
@@ -240,12 +281,12 @@ module zae_host_ingress
   always_ff @(posedge decision_clk) begin
     decision_admit <= admit;
     decision_status <= invalid ? STATUS_INVALID : STATUS_CLOSED;
-    decision_entry <= result_entry;
+    decision_entry <= verdict_entry;
     decision_tag <= desc_tag;
     decision_sectors <= desc_sectors;
     decision_beats <= desc_beats;
-    decision_capacity <= result_capacity - WP_W'(desc_sectors);
-    decision_finishing <= (result_capacity == WP_W'(desc_sectors));
+    decision_capacity <= verdict_capacity;
+    decision_finishing <= verdict_finishing;
     decision_zero <= zero_sectors;
   end
 
@@ -273,10 +314,8 @@ module zae_host_ingress
       finish_pending_entry <= decision_entry;
   end
 
-  assign ring_allow = !decision_valid && !finish_pending && (count < 3'(DEPTH));
-
-  // Credits: TRACKER_DEPTH after reset, one taken per admitted append and
-  // one returned per completion that the merge takes from the partition.
+  // Start each channel at TRACKER_DEPTH credits. An admitted append takes one
+  // and each completion that the merge takes from the partition returns one.
   always_comb begin
     credit_take = '0;
     credit_take[decision_entry[4:2]] = update_valid;
@@ -343,25 +382,41 @@ module zae_host_ingress
   assign consume = beat_valid && queue_valid[0] && (queue_kind[0] != FINISH);
   assign pop = finish_go || (consume && queue_one[0]);
 
+  // Flag, from registers only, which entries could take the next beat.
   always_comb begin
-    count = '0;
     for (int i = 0; i < DEPTH; i++)
-      count += 3'(queue_valid[i]);
+      take[i] = queue_valid[i] && (queue_kind[i] != FINISH)
+                && !((queue_kind[i] == APPEND) && stop_q[queue_entry[i][4:2]]);
   end
 
-  // Shift the queue. The load values cover only the cases in which an entry
-  // is clocked, and the next-state view feeds the tready prediction.
-  assign push_slot = pop ? count - 3'd1 : count;
+  assign push_take = (push_kind != FINISH) && !((push_kind == APPEND) && stop_q[push_entry[4:2]]);
+  assign push_one = (push_beats == BEATS_W'(1));
+  assign head_two = (queue_beats[0] == BEATS_W'(2));
 
+  // A push goes behind the last valid entry, which moves down one place
+  // when the head leaves in the same cycle.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && push_slot == 3'(i)) begin
+      first_free[i] = !queue_valid[i] && (i == 0 || queue_valid[(i + DEPTH - 1) % DEPTH]);
+      last_full[i] = queue_valid[i] && (i == DEPTH - 1 || !queue_valid[(i + 1) % DEPTH]);
+      push_here[i] = push && (pop ? last_full[i] : first_free[i]);
+    end
+  end
+
+  assign queue_room = !queue_valid[DEPTH-2];
+  assign ring_allow = !decision_valid && !finish_pending && !queue_valid[DEPTH-1];
+
+  // Shift the queue. The load values cover only the cases in which an entry
+  // is clocked.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_here[i]) begin
         load_kind[i] = push_kind;
         load_entry[i] = push_entry;
         load_tag[i] = push_tag;
         load_sectors[i] = push_sectors;
         load_beats[i] = push_beats;
-        load_one[i] = (push_beats == BEATS_W'(1));
+        load_one[i] = push_one;
         load_started[i] = 1'b0;
       end else if (pop || i != 0) begin
         load_kind[i] = queue_kind[(i + 1) % DEPTH];
@@ -377,30 +432,35 @@ module zae_host_ingress
         load_tag[i] = queue_tag[i];
         load_sectors[i] = queue_sectors[i];
         load_beats[i] = queue_beats[i] - 1'b1;
-        load_one[i] = (queue_beats[i] == BEATS_W'(2));
+        load_one[i] = head_two;
         load_started[i] = 1'b1;
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_load[i]) begin
-        next_kind[i] = load_kind[i];
-        next_entry[i] = load_entry[i];
-        next_one[i] = load_one[i];
-      end else begin
-        next_kind[i] = queue_kind[i];
-        next_entry[i] = queue_entry[i];
-        next_one[i] = queue_one[i];
-      end
-      if (push && push_slot == 3'(i))
+      entry_load[i] = pop || push_here[i] || (i == 0 && consume);
+      if (push_here[i])
         next_valid[i] = 1'b1;
       else if (pop)
         next_valid[i] = (i < DEPTH - 1) && queue_valid[(i + 1) % DEPTH];
       else
         next_valid[i] = queue_valid[i];
-      next_stopped[i] = (next_kind[i] == APPEND) && stop_q[next_entry[i][4:2]];
+    end
+  end
+
+  // view of the first two entries after this edge
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (push_here[i]) begin
+        next_take[i] = push_take;
+        next_finish[i] = (push_kind == FINISH);
+        next_one[i] = push_one;
+      end else if (pop) begin
+        next_take[i] = take[i+1];
+        next_finish[i] = queue_valid[i+1] && (queue_kind[i+1] == FINISH);
+        next_one[i] = queue_one[i+1];
+      end else begin
+        next_take[i] = take[i];
+        next_finish[i] = queue_valid[i] && (queue_kind[i] == FINISH);
+        next_one[i] = (i == 0 && consume) ? head_two : queue_one[i];
+      end
     end
   end
 
@@ -412,11 +472,6 @@ module zae_host_ingress
   end
 
   // Gate each queue entry, which loads only on a shift, a push or a beat.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      entry_load[i] = pop || (push && push_slot == 3'(i)) || (i == 0 && consume);
-  end
-
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     zae_clock_gate u_entry_gate (
       .clk       (clk),
@@ -454,13 +509,12 @@ module zae_host_ingress
 
   // Predict tready one cycle ahead. A beat accepted in this cycle is assumed
   // to take the head, so the next beat may belong to the head or, after its
-  // last beat, to the second entry; both must then be able to take it. With
+  // last beat, to the second entry, and both must be able to take it. With
   // no beat in flight, a finish at the head goes first and the beat belongs
   // to the entry behind it.
-  assign second = tready_q ? next_one[0] : (next_kind[0] == FINISH);
-  assign ok_head = next_valid[0] && (next_kind[0] != FINISH) && !next_stopped[0];
-  assign ok_second = second ? (next_valid[1] && (next_kind[1] != FINISH) && !next_stopped[1])
-                            : ok_head;
+  assign second = tready_q ? next_one[0] : next_finish[0];
+  assign ok_head = next_take[0];
+  assign ok_second = second ? next_take[1] : ok_head;
   assign tready_next = ok_second && (ok_head || !tready_q);
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module zae_page_bank
 (
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   // front-end writes, captured at the edge that ends the cycle
   input  logic                   wr_valid,
@@ -130,12 +131,22 @@ module zae_page_bank
   end
 
   // capture the read data at the pins
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (read_done[b]) begin
-        rd_data[b] <= {sram_rdata[2 * b + 1], sram_rdata[2 * b]};
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic              read_clk;
+    logic [DATA_W-1:0] read_word;
+
+    zae_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_done[b]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_word <= {sram_rdata[2 * b + 1], sram_rdata[2 * b]};
     end
+
+    assign rd_data[b] = read_word;
   end
 
   // A read and a write never meet in one bank, because the reader follows

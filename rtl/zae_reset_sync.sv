@@ -13,8 +13,6 @@ module zae_reset_sync (
 
   logic core_sync;
   logic ring_sync;
-  logic core_stage;
-  logic ring_stage;
 
   // synchronize each reset in its own domain
   zae_sync u_core_sync (
@@ -38,17 +36,15 @@ module zae_reset_sync (
     column_ring_rst_n <= {4{ring_sync}};
   end
 
-  // Delay the top's own reset by two stages. A partition registers its reset
-  // pin once more, so the top and the partitions leave reset at the same edge
-  // and no port of the top accepts a transfer before the partitions can.
+  // Give the top's own logic the same single stage. Its port registers clear
+  // at the edge at which the partitions, which register their reset pin once
+  // more, enter reset, and rise no earlier than the partitions leave it.
   always_ff @(posedge clk) begin
-    core_stage <= core_sync;
-    core_rst_n <= core_stage;
+    core_rst_n <= core_sync;
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_stage <= ring_sync;
-    ring_core_rst_n <= ring_stage;
+    ring_core_rst_n <= ring_sync;
   end
 
 endmodule

@@ -87,6 +87,7 @@ module zae_top
   logic [4:0]                           result_entry;
   logic [1:0]                           result_state;
   logic [WP_W-1:0]                      result_capacity;
+  logic [ZONE_W-1:0]                    result_zone;
   logic                                 update_valid;
   logic [4:0]                           update_entry;
   logic [WP_W-1:0]                      update_capacity;
@@ -101,9 +102,7 @@ module zae_top
   logic                                 map_done;
   logic                                 map_refused;
   logic                                 map_finish;
-  logic [ZONE_W-1:0]                    map_zone;
-  logic [WP_W-1:0]                      map_capacity;
-  logic [1:0]                           map_state;
+  logic                                 map_read;
 
   // registers
   logic [CHANNELS-1:0]                  offline;
@@ -184,10 +183,11 @@ module zae_top
     .column_ring_rst_n (column_ring_rst_n)
   );
 
-  // west end: host ingress, zone map, completion merge
+  // west end
   zae_host_ingress u_host_ingress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .host_cmd_valid   (host_cmd_valid),
     .host_cmd_ready   (host_cmd_ready),
     .host_cmd_zone    (host_cmd_zone),
@@ -238,6 +238,7 @@ module zae_top
   zae_zone_map u_zone_map (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .lookup_valid     (lookup_valid),
     .lookup_zone      (lookup_zone),
     .lookup_flush     (lookup_flush),
@@ -246,6 +247,7 @@ module zae_top
     .result_entry     (result_entry),
     .result_state     (result_state),
     .result_capacity  (result_capacity),
+    .result_zone      (result_zone),
     .update_valid     (update_valid),
     .update_entry     (update_entry),
     .update_capacity  (update_capacity),
@@ -260,15 +262,14 @@ module zae_top
     .ring_done        (map_done),
     .ring_refused     (map_refused),
     .ring_finish      (map_finish),
-    .read_entry       (map_entry),
-    .read_zone        (map_zone),
-    .read_capacity    (map_capacity),
-    .read_state       (map_state)
+    .read_request     (map_read),
+    .read_entry       (map_entry)
   );
 
   zae_cpl_merge u_cpl_merge (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .part_valid    (part_cpl_valid),
     .part_tag      (part_cpl_tag),
     .part_offset   (part_cpl_offset),
@@ -286,7 +287,7 @@ module zae_top
     .cpl_status    (cpl_status)
   );
 
-  // spine: one broadcast stage per column
+  // broadcast stage per column
   for (genvar c = 0; c < ROW; c++) begin : g_column
     zae_broadcast_stage #(
       .COLUMN (c)
@@ -321,7 +322,7 @@ module zae_top
     assign stop[c + ROW] = column_stop_q[c][1];
   end
 
-  // east end: flush arbiter and DRAM writer
+  // east end
   zae_flush_arbiter u_flush_arbiter (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -372,7 +373,7 @@ module zae_top
     .dram_bid      (dram_bid)
   );
 
-  // north edge: event distribution
+  // north edge
   zae_event_dist u_event_dist (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -385,7 +386,7 @@ module zae_top
     .ev_unit     (ev_unit)
   );
 
-  // south side of the spine centre: ring root
+  // south side of the spine centre
   zae_ring_root u_ring_root (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_core_rst_n),
@@ -416,9 +417,10 @@ module zae_top
     .map_data        (map_data),
     .map_done        (map_done),
     .map_refused     (map_refused),
-    .map_zone        (map_zone),
-    .map_capacity    (map_capacity),
-    .map_state       (map_state),
+    .map_read        (map_read),
+    .map_zone        (result_zone),
+    .map_capacity    (result_capacity),
+    .map_state       (result_state),
     .credits         (credits),
     .tlast_error     (tlast_error),
     .tlast_clear     (tlast_clear),
@@ -426,7 +428,7 @@ module zae_top
     .dram_base       (dram_base)
   );
 
-  // channel partitions: column k mod 4, south row for k < 4
+  // channel k in column k mod 4, south row for k below 4
   assign chain_scan[0] = scan_in[TOP_RING_CHAIN];
 
   for (genvar k = 0; k < CHANNELS; k++) begin : g_channel

@@ -59,18 +59,19 @@ module zae_zone_state
   // the slot words, which are as recent. bc_stop is high at the pin from d+1
   // and the top sends beats for 12 cycles more, so 15 operations at most
   // have uncounted takes (pins d-1 to d+13). A slot takes a chunk when it
-  // completes word 0, so within 16 operations only an open slot at word 0 or
-  // at word 49 or later can take one, and only once. bc_stop rises when
-  // free_count is below the number of those slots (likely_takes). That
-  // number rises by at most one a cycle, when a slot reaches word 49, and
-  // such a slot needs 16 operations to take. An open raises it too, but the
-  // top sends nothing to a slot within 16 cycles of its open. Every slot
-  // holds at most one filling chunk, so the stop holds only while a chunk is
-  // queued or in flight and will come back.
+  // completes word 0, by a beat or by a finish with residue, and then needs
+  // 64 more words before its next take. So only a slot at word 0 or at word
+  // 48 or later can take while the stop holds, once at most, even if a Zone
+  // Finish comes later. bc_stop rises when free_count is below the number of
+  // those slots (likely_takes). That number rises by one a cycle at most,
+  // when a slot reaches word 48, and such a slot is still short of word 0
+  // after 15 operations. Closed slots are counted too, so an open needs no
+  // rule of its own. Every slot holds one filling chunk at most, so the stop
+  // holds only while a chunk is queued or in flight and will come back.
   // Cycles that a slot stays busy after its last operation at the port
-  // register: stages A and B, the write and flush queue register, and the
-  // allocation pipeline, plus two cycles for the flush reader and the
-  // tracker to show the slot busy in their own flags.
+  // register: stages A and B, the flush queue register, and the four stages
+  // of the allocation, plus two cycles for the flush reader and the tracker
+  // to show the slot busy in their own flags.
   localparam int HOLD_CYCLES = 7;
 
   logic [WP_W-1:0]        write_pointer [SLOTS];
@@ -82,24 +83,30 @@ module zae_zone_state
   logic [2:0]             hold [SLOTS];
 
   logic [2:0]             likely_takes;
+  logic [CHUNK_OFF_W-1:0] next_count;
+  logic [CHUNK_OFF_W-1:0] push_offset;
 
   logic                   append_start;
-  logic [WP_W-1:0]        start_pointer;
-  logic [WP_W:0]          end_pointer;
 
   logic                   alloc1_valid;
   logic [TAG_W-1:0]       alloc1_tag;
   logic [1:0]             alloc1_slot;
   logic [WP_W-1:0]        alloc1_offset;
-  logic [WP_W:0]          alloc1_end;
-  logic [30:0]            end_bytes;
+  logic [SECT_W-1:0]      alloc1_sectors;
 
   logic                   alloc2_valid;
   logic [TAG_W-1:0]       alloc2_tag;
   logic [1:0]             alloc2_slot;
   logic [WP_W-1:0]        alloc2_offset;
-  logic [UNIT_W-1:0]      alloc2_end_unit;
-  logic                   alloc2_on_boundary;
+  logic [WP_W:0]          alloc2_end;
+  logic [LANE_OFF_W-1:0]  end_lane;
+
+  logic                   alloc3_valid;
+  logic [TAG_W-1:0]       alloc3_tag;
+  logic [1:0]             alloc3_slot;
+  logic [WP_W-1:0]        alloc3_offset;
+  logic [UNIT_W-1:0]      alloc3_end_unit;
+  logic                   alloc3_on_boundary;
 
   // open, finish and write error flags
   // A write error in the cycle of an open marks the new zone, to avoid losing it.
@@ -132,8 +139,6 @@ module zae_zone_state
 
   // read the write pointer on an append's first beat
   assign append_start = in_valid && in_first && !in_finish;
-  assign start_pointer = write_pointer[in_slot];
-  assign end_pointer = {1'b0, start_pointer} + {{(WP_W + 1 - SECT_W){1'b0}}, in_sectors};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -147,37 +152,11 @@ module zae_zone_state
 
   always_ff @(posedge clk) begin
     alloc1_tag <= in_tag;
-    alloc1_offset <= start_pointer;
-    alloc1_end <= end_pointer;
+    alloc1_offset <= write_pointer[in_slot];
+    alloc1_sectors <= in_sectors;
   end
 
-  // advance the write pointer one cycle later
-  // The next append to the same slot comes at least 129 beats later.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        write_pointer[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (open_valid && open_slot == s[1:0]) begin
-          write_pointer[s] <= '0;
-        end else if (alloc1_valid && alloc1_slot == s[1:0]) begin
-          write_pointer[s] <= alloc1_end[WP_W-1:0];
-        end
-      end
-    end
-  end
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_wp
-    assign zone_wp[s*WP_W +: WP_W] = write_pointer[s];
-  end
-
-  // find the unit of the append's last byte
-  // The end byte is 4104 times the end pointer, and the last byte one less,
-  // which falls into the unit below when the end byte starts a unit.
-  assign end_bytes = {alloc1_end, 12'd0} + {9'd0, alloc1_end, 3'd0};
-
+  // add the sector count
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       alloc2_valid <= 1'b0;
@@ -191,8 +170,51 @@ module zae_zone_state
   always_ff @(posedge clk) begin
     alloc2_tag <= alloc1_tag;
     alloc2_offset <= alloc1_offset;
-    alloc2_end_unit <= end_bytes[30:16];
-    alloc2_on_boundary <= end_bytes[15:3] == 13'd0;
+    alloc2_end <= {1'b0, alloc1_offset} + {{(WP_W + 1 - SECT_W){1'b0}}, alloc1_sectors};
+  end
+
+  // advance the write pointer two cycles after the first beat
+  // The next append to the same slot comes at least 129 beats later.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        write_pointer[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (open_valid && open_slot == s[1:0]) begin
+          write_pointer[s] <= '0;
+        end else if (alloc2_valid && alloc2_slot == s[1:0]) begin
+          write_pointer[s] <= alloc2_end[WP_W-1:0];
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_wp
+    assign zone_wp[s*WP_W +: WP_W] = write_pointer[s];
+  end
+
+  // find the unit of the append's last byte
+  // The end lane is 513 times the end pointer. The last byte lies just below
+  // it, in the unit below when the end lane starts a unit.
+  assign end_lane = {alloc2_end, 9'd0} + {9'd0, alloc2_end};
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      alloc3_valid <= 1'b0;
+      alloc3_slot <= 2'd0;
+    end else begin
+      alloc3_valid <= alloc2_valid;
+      alloc3_slot <= alloc2_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc3_tag <= alloc2_tag;
+    alloc3_offset <= alloc2_offset;
+    alloc3_end_unit <= end_lane[27:13];
+    alloc3_on_boundary <= end_lane[12:0] == 13'd0;
   end
 
   // allocate the tracker entry
@@ -201,15 +223,15 @@ module zae_zone_state
       alloc_valid <= 1'b0;
       alloc_slot <= 2'd0;
     end else begin
-      alloc_valid <= alloc2_valid;
-      alloc_slot <= alloc2_slot;
+      alloc_valid <= alloc3_valid;
+      alloc_slot <= alloc3_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_tag <= alloc2_tag;
-    alloc_offset <= alloc2_offset;
-    alloc_last_unit <= alloc2_end_unit - {{(UNIT_W - 1){1'b0}}, alloc2_on_boundary};
+    alloc_tag <= alloc3_tag;
+    alloc_offset <= alloc3_offset;
+    alloc_last_unit <= alloc3_end_unit - {{(UNIT_W - 1){1'b0}}, alloc3_on_boundary};
   end
 
   // queue the chunk with its zone offset
@@ -225,16 +247,21 @@ module zae_zone_state
     fq_chunk <= push_chunk;
     fq_slot <= push_slot;
     fq_words <= push_words;
-    fq_offset <= chunk_count[push_slot];
+    fq_offset <= push_offset;
   end
 
-  // count the chunks of each zone
+  // count the chunks of each zone one cycle after the push
+  // A finish can push right after a full chunk of its slot, so the count
+  // bypasses the update that is still on its way.
+  assign next_count = fq_offset + 1'b1;
+  assign push_offset = fq_push && fq_slot == push_slot ? next_count : chunk_count[push_slot];
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (open_valid && open_slot == s[1:0]) begin
         chunk_count[s] <= '0;
-      end else if (push_valid && push_slot == s[1:0]) begin
-        chunk_count[s] <= chunk_count[s] + 1'b1;
+      end else if (fq_push && fq_slot == s[1:0]) begin
+        chunk_count[s] <= next_count;
       end
     end
   end
@@ -283,11 +310,11 @@ module zae_zone_state
     end
   end
 
-  // count the open slots that may take a chunk soon
+  // count the slots that may take a chunk soon
   always_comb begin
     likely_takes = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      likely_takes = likely_takes + {2'd0, opened[s] && slot_take_soon[s]};
+      likely_takes = likely_takes + {2'd0, slot_take_soon[s]};
     end
   end
 
