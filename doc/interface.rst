@@ -93,7 +93,8 @@ port                     dir    width  description
 ======================== ====== ====== ===========================================
 
 The data of the commands follows the descriptors in order. The top accepts
-each descriptor before any beat of its data. ``host_data_tlast`` must be high
+each descriptor before any beat of its data. A zero-sector append carries no
+data beats. ``host_data_tlast`` must be high
 on beat ``ceil(513 n / 4) - 1`` of each command and low elsewhere. The top
 counts beats from the sector count. A disagreeing ``tlast`` sets
 ``STATUS.tlast_error`` and is otherwise ignored.
@@ -307,12 +308,15 @@ answered with ``ring_out_error``.
 ``ring_rst_n`` alone clears the ring transport. A request in flight is lost
 and gets no response. No ``clk`` register changes.
 
-While ``rst_n`` is asserted, and until its synchronized copy has reached
-every partition, ``host_cmd_ready``, ``host_data_tready``, ``cpl_valid``,
-``dram_awvalid``, ``dram_wvalid`` and ``dram_bready`` are low. While
-``ring_rst_n`` is asserted, ``ring_out_valid`` is low and requests are
-ignored. A transfer offered in the first cycle in which a ready is high is
-accepted.
+Each reset reaches the logic through a synchronizer and a column register,
+so it acts a few cycles after the pin changes. From the eighth ``clk`` edge
+after ``rst_n`` falls until after it rises, ``host_cmd_ready``,
+``host_data_tready``, ``cpl_valid``, ``dram_awvalid``, ``dram_wvalid`` and
+``dram_bready`` are low. A transfer offered in the first cycle in which a
+ready is high again is accepted. From the sixth ``ring_clk`` edge after
+``ring_rst_n`` falls, ``ring_out_valid`` is low and requests are ignored.
+A request sent from the sixth ``ring_clk`` edge after ``ring_rst_n`` rises is
+answered.
 
 Channel partition ports
 -----------------------

@@ -6,7 +6,11 @@ module flush_reader_harness
   parameter int BUFFER_DEPTH = 2,
   // widest swing of bank 0 writes over bank 1 writes, -1 for none
   parameter int BAND = 4,
-  parameter bit CHECK_DATA = 1'b1
+  parameter bit CHECK_DATA = 1'b1,
+  // chunks between push and last beat, at most eight
+  parameter int MAX_OUTSTANDING = 8,
+  // 1 to push full chunks only
+  parameter bit FULL_WORDS = 1'b0
 ) (
   input  logic                   clk,
 
@@ -69,6 +73,7 @@ module flush_reader_harness
   zae_page_bank u_page_bank (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (1'b0),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
     .wr_data     (write_data),
@@ -87,6 +92,7 @@ module flush_reader_harness
   ) u_reader (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
     .wr_pre_valid  (wr_pre_valid),
     .wr_pre_bank   (wr_pre_bank),
     .fq_push       (fq_push),
@@ -185,12 +191,13 @@ module flush_reader_harness
     assign fq_push = core_rst_n && push_try && held[push_chunk];
   end else begin : g_count
     assign chunk_take = 1'b0;
-    assign fq_push = core_rst_n && push_try && outstanding != 4'd8;
+    assign fq_push = core_rst_n && push_try && outstanding < 4'(MAX_OUTSTANDING);
   end
 
   assign owned = held | queued;
 
-  words_range: assume property (@(posedge clk) push_words >= 7'd1 && push_words <= 7'd64);
+  words_range: assume property (@(posedge clk) push_words >= 7'd1 && push_words <= 7'd64
+    && (!FULL_WORDS || push_words == 7'd64));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

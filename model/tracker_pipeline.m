@@ -63,6 +63,7 @@ var
   entry: array [index_t] of entry_t;
   list: array [slot_t] of list_t;
   entry_count: count_t;
+  free_pick: count_t;
 
   -- select and output stages
   select_valid: boolean;
@@ -94,10 +95,12 @@ begin
     (alloc_valid_q & alloc_slot_q = s);
 end;
 
-function lowest_free(): count_t;
+-- lowest entry free after this edge, leaving out the one allocated now and
+-- the one sent now, as the registered pick in the RTL does
+function next_free_pick(taken: count_t): count_t;
 begin
   for i: index_t do
-    if !entry[i].valid then
+    if !entry[i].valid & i != taken then
       return i;
     endif;
   endfor;
@@ -204,6 +207,7 @@ startstate "reset"
     clear_entry(i);
   endfor;
   entry_count := 0;
+  free_pick := 0;
   select_valid := false;
   undefine select_index;
   arbiter_last := 0;
@@ -345,9 +349,9 @@ do
       endif;
     endif;
 
-    -- write the registered allocation into the lowest free entry
+    -- write the registered allocation into the entry picked a cycle ago
     if alloc_valid_q then
-      free := lowest_free();
+      free := free_pick;
       assert free < DEPTH "allocation with no free entry";
       nx_entry[free].valid := true;
       nx_entry[free].done := false;
@@ -381,6 +385,12 @@ do
         undefine nx_entry[nx_list[j].tail].next;
       endif;
     endfor;
+
+    if alloc_valid_q then
+      free_pick := next_free_pick(free);
+    else
+      free_pick := next_free_pick(DEPTH);
+    endif;
 
     entry := nx_entry;
     list := nx_list;

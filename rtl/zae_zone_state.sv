@@ -54,25 +54,29 @@ module zae_zone_state
   output logic                  bc_stop
 );
 
-  // Stop rule. The decision at edge d reads free_count, which counts the
-  // takes of every operation up to the one in the port register at d-1, and
-  // the slot words, which are as recent. bc_stop is high at the pin from d+1
-  // and the top sends beats for 12 cycles more, so 15 operations at most
-  // have uncounted takes (pins d-1 to d+13). A slot takes a chunk when it
-  // completes word 0, by a beat or by a finish with residue, and then needs
-  // 64 more words before its next take. So only a slot at word 0 or at word
-  // 48 or later can take while the stop holds, once at most, even if a Zone
-  // Finish comes later. bc_stop rises when free_count is below the number of
-  // those slots (likely_takes). That number rises by one a cycle at most,
-  // when a slot reaches word 48, and such a slot is still short of word 0
-  // after 15 operations. Closed slots are counted too, so an open needs no
-  // rule of its own. Every slot holds one filling chunk at most, so the stop
-  // holds only while a chunk is queued or in flight and will come back.
-  // Cycles that a slot stays busy after its last operation at the port
-  // register: stages A and B, the flush queue register, and the four stages
-  // of the allocation, plus two cycles for the flush reader and the tracker
-  // to show the slot busy in their own flags.
-  localparam int HOLD_CYCLES = 7;
+  // Stop rule. In cycle d the stop register reads free_count, which counts
+  // the takes of every operation that left the port register before cycle d,
+  // and the slot words, which are as recent. bc_stop is high at the pin from
+  // cycle d+1 and the top may send beats up to cycle d+13, so the operations
+  // at the pin in cycles d-1 to d+13, 15 at most, have takes not yet counted.
+  // A slot takes a chunk when it completes word 0, by a beat or by a finish
+  // with residue, and then needs 64 more words before its next take. So only
+  // a slot at word 0, or at word 48 or later, can take a chunk while the stop
+  // holds, and only once, even if a Zone Finish comes after the 15
+  // operations. bc_stop rises when free_count is below the number of those
+  // slots (likely_takes). That number rises by one a cycle at most, when a
+  // slot reaches word 48, and such a slot is still short of word 0 after 15
+  // operations, so it takes nothing. Closed slots are counted too, so an open
+  // needs no rule of its own. A slot holds one filling chunk at most, so with
+  // no chunk queued or in flight free_count is at least 4 and the stop stays
+  // low: it holds only while chunks will come back.
+
+  // Cycles that a slot stays busy after its last operation leaves the port
+  // register. front_busy then holds through cycle 7 after the pin, while the
+  // flush queue push comes in cycle 4 and the flush reader shows the slot
+  // busy from cycle 5. An append's tracker entry is allocated in cycle 5 after
+  // its first beat, while it still streams.
+  localparam int HOLD_CYCLES = 5;
 
   logic [WP_W-1:0]        write_pointer [SLOTS];
   logic [CHUNK_OFF_W-1:0] chunk_count [SLOTS];
