@@ -10,7 +10,9 @@ module flush_reader_harness
   // chunks between push and last beat, at most eight
   parameter int MAX_OUTSTANDING = 8,
   // 1 to push full chunks only
-  parameter bit FULL_WORDS = 1'b0
+  parameter bit FULL_WORDS = 1'b0,
+  // 1 to add the invariants that make the proof inductive
+  parameter bit HELPERS = 1'b1
 ) (
   input  logic                   clk,
 
@@ -355,6 +357,116 @@ module flush_reader_harness
       expect_zero <= {1'b0, due_index} >= due_words;
       expect_addr <= {due_chunk, due_index[5:1]};
     end
+  end
+
+
+  // Invariants of the reader, stated on its registers. They are proven with
+  // the properties and let the engines close the induction.
+  if (HELPERS) begin : g_helpers
+    localparam int DEPTH = BUFFER_DEPTH;
+    logic [1:0][4:0] between;
+    logic [1:0][5:0] out_left;
+    logic [1:0][5:0] read_at;
+    logic [1:0][5:0] out_at;
+    logic [3:0]      queued_count;
+    logic [3:0]      granted_count;
+    logic [3:0]      read_distance [2];
+    logic [7:0]      expect_valid_flags;
+    logic [6:0]      head_words;
+    logic            words_legal;
+    logic [1:0][6:0] read_words;
+
+    function automatic logic [5:0] bank_count(logic [6:0] words, int b);
+      return (b == 0) ? 6'((words + 7'd1) >> 1) : 6'(words >> 1);
+    endfunction
+
+    assign queued_count = u_reader.tail - u_reader.out_head;
+    assign granted_count = u_reader.grant_head - u_reader.out_head;
+
+    // count the bank words between the output and each bank reader
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        expect_valid_flags[i] = 4'(3'(i[2:0] - u_reader.out_head[2:0])) < queued_count;
+      end
+      head_words = u_reader.queue_words[u_reader.out_head[2:0]];
+      words_legal = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (u_reader.queue_valid[i] && (u_reader.queue_words[i] == 7'd0 || u_reader.queue_words[i] > 7'd64
+            || (FULL_WORDS && u_reader.queue_words[i] != 7'd64))) begin
+          words_legal = 1'b0;
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        logic [5:0] head_count;
+        logic [5:0] out_index;
+        read_words[b] = u_reader.queue_words[u_reader.read_entry[b][2:0]];
+        read_distance[b] = u_reader.read_entry[b] - u_reader.out_head;
+        head_count = bank_count(u_reader.queue_words[u_reader.out_head[2:0]], b);
+        out_index = u_reader.burst ? 6'(({1'b0, u_reader.out_word} - 7'(b) + 7'd1) >> 1) : 6'd0;
+        out_at[b] = (out_index < head_count) ? out_index : head_count;
+        out_left[b] = head_count - out_at[b];
+        read_at[b] = u_reader.read_ok[b] ? 6'(u_reader.read_index[b]) : 6'd0;
+        between[b] = 5'd0;
+        for (int d = 1; d < 8; d++) begin
+          if (4'(d) < read_distance[b]) begin
+            between[b] = between[b] + 5'(bank_count(u_reader.queue_words[3'(u_reader.out_head[2:0] + 3'(d))], b));
+          end
+        end
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      credit_sum: assert property (@(posedge clk) disable iff (!core_rst_n)
+        u_reader.credit[b] == 3'(u_reader.stage_port[b]) + 3'(u_reader.stage_sram[b])
+          + 3'(u_reader.arrive[b]) + 3'(u_reader.held[b]) + 3'(u_reader.buffer_count[b]));
+      register_single: assert property (@(posedge clk) disable iff (!core_rst_n)
+        !(u_reader.arrive[b] && u_reader.held[b]));
+      credit_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
+        u_reader.credit[b] <= 3'(DEPTH + 1) && u_reader.buffer_count[b] <= 2'(DEPTH));
+      buffer_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
+        u_reader.buffer_write[b] == 2'((u_reader.buffer_read[b] + u_reader.buffer_count[b]) % DEPTH)
+          && u_reader.buffer_read[b] < 2'(DEPTH));
+      reader_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+        read_distance[b] <= queued_count);
+      reader_last: assert property (@(posedge clk) disable iff (!core_rst_n)
+        !u_reader.read_ok[b] || (read_distance[b] != queued_count
+          && u_reader.read_index[b] <= u_reader.read_last[b]
+          && 6'(u_reader.read_last[b]) + 6'd1
+             == bank_count(read_words[b], b)));
+      reader_position: assert property (@(posedge clk) disable iff (!core_rst_n)
+        (read_distance[b] == 4'd0)
+          ? (6'(u_reader.credit[b]) + out_at[b] == read_at[b])
+          : (6'(u_reader.credit[b]) == out_left[b] + 6'(between[b]) + read_at[b]));
+      port_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
+        u_page_bank.port_ce[b] == u_reader.stage_port[b] && !u_page_bank.port_we[b]
+          && u_page_bank.read_done[b] == u_reader.stage_sram[b]);
+    end
+
+    queue_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+      queued_count <= 4'd8 && granted_count <= queued_count);
+    queue_words_legal: assert property (@(posedge clk) disable iff (!core_rst_n) words_legal);
+    queue_flags: assert property (@(posedge clk) disable iff (!core_rst_n)
+      u_reader.queue_valid == expect_valid_flags);
+    output_state: assert property (@(posedge clk) disable iff (!core_rst_n)
+      granted_count == 4'(u_reader.burst) + 4'(u_reader.pend_valid)
+      && !(u_reader.pend_valid && u_reader.burst && u_reader.out_word < 6'd57)
+      && (!u_reader.burst || (u_reader.out_words == head_words
+          && u_reader.out_zero == ({1'b0, u_reader.out_word} >= u_reader.out_words)))
+      && u_reader.pend_count <= 3'd7);
+    output_timing: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (u_reader.grant_q ? since == 7'd0
+        : u_reader.pend_valid ? since == 7'(u_reader.pend_count)
+        : u_reader.burst ? since == ((u_reader.out_word > 6'd56) ? 7'd64 : 7'(u_reader.out_word) + 7'd7)
+        : since == 7'd64)
+      && !(u_reader.grant_q && (u_reader.pend_valid || u_reader.burst && u_reader.out_word < 6'd57)));
+    outstanding_count: assert property (@(posedge clk) disable iff (!core_rst_n)
+      outstanding == queued_count + 4'(last_seen));
+    band_width: assert property (@(posedge clk) disable iff (!core_rst_n)
+      BAND < 0 || 6'(rise) + 6'(fall) <= 6'(BAND));
+    write_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(wr_valid && u_reader.stage_port[wr_addr[0]]));
+    stall_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
+      stall_q == u_reader.stall_q);
   end
 
   if (CHECK_DATA) begin : g_data

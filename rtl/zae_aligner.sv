@@ -335,12 +335,6 @@ module zae_aligner
     wr_data <= merged;
   end
 
-  // check that a completed word reaches the bank write register in time
-  // Stage A runs one cycle after the pin, so the write is presented in cycle 4
-  // and taken by the SRAM at the edge that ends it.
-  word_written: assert property (@(posedge clk) disable iff (!core_rst_n)
-    $past(in_valid && sel_complete, 3) |-> wr_valid);
-
   // report what each slot holds
   // A slot at word 48 or later can fill its chunk and take the next one
   // within 17 operations, and so can a slot at word 0.

@@ -11,6 +11,12 @@ gds = "build/zae_channel/results/asap7/zae_channel/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zae_channel_func.sdc"]

@@ -11,6 +11,19 @@ gds = "build/zae_top/results/asap7/zae_top/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the channel partition, hardened once and placed eight times
+[[macro]]
+name = "zae_channel"
+lef = "build/zae_channel/abstract/zae_channel.lef"
+gds = "build/zae_channel/results/asap7/zae_channel/base/6_final.gds"
+lib = { slow = "build/zae_channel/abstract/zae_channel_slow.lib", typical = "build/zae_channel/abstract/zae_channel_typ.lib", fast = "build/zae_channel/abstract/zae_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zae_top_func.sdc"]
