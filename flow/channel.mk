@@ -1,0 +1,76 @@
+# Channel partition flow
+
+CHANNEL_WORK = $(abspath $(BUILD)/zae_channel)
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/asap7/zae_channel/base
+CHANNEL_STAMPS = $(CHANNEL_WORK)/stamps
+CHANNEL_CONFIG = $(ZAE_ROOT)/flow/channel/config.mk
+CHANNEL_RTL = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py zae_channel $(ZAE_ROOT)/rtl)
+CHANNEL_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK)
+CHANNEL_HOOKS = $(ZAE_ROOT)/flow/channel
+CHANNEL_SETTINGS = $(CHANNEL_CONFIG)
+
+.PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-abstract channel-picture
+
+# synthesis
+channel-synth:
+	$(ZAE_STAGE) --name channel-synth --stamp $(CHANNEL_STAMPS)/synth.json \
+	  --inputs $(CHANNEL_RTL) $(CHANNEL_SETTINGS) $(CHANNEL_HOOKS)/flow.sdc $(ZAE_ROOT)/constraints/zae_channel_common.tcl \
+	  --outputs $(CHANNEL_RESULTS)/1_synth.odb -- \
+	  $(CHANNEL_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, macros, taps and power grid
+channel-floorplan: channel-synth
+	$(ZAE_STAGE) --name channel-floorplan --stamp $(CHANNEL_STAMPS)/floorplan.json --after $(CHANNEL_STAMPS)/synth.json \
+	  --inputs $(CHANNEL_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl bands.tcl) \
+	  --outputs $(CHANNEL_RESULTS)/2_floorplan.odb -- \
+	  $(CHANNEL_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-floorplan
+
+# global placement, scan stitching and the CI checks
+channel-gp: channel-floorplan
+	$(ZAE_STAGE) --name channel-gp --stamp $(CHANNEL_STAMPS)/gp.json --after $(CHANNEL_STAMPS)/floorplan.json \
+	  --inputs $(CHANNEL_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl) \
+	    $(wildcard $(ZAE_ROOT)/constraints/zae_channel_*) \
+	  --outputs $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_WORK)/scan_chains.json -- \
+	  $(CHANNEL_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# buffering, detailed placement and the placed database
+channel-place: channel-gp
+	$(ZAE_STAGE) --name channel-place --stamp $(CHANNEL_STAMPS)/place.json --after $(CHANNEL_STAMPS)/gp.json \
+	  --inputs $(CHANNEL_SETTINGS) $(CHANNEL_HOOKS)/detail_place.tcl \
+	  --outputs $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_RESULTS)/3_5_place_dp.def -- \
+	  $(CHANNEL_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cmp -s $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_WORK)/zae_channel_placed.odb \
+	  || cp $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_WORK)/zae_channel_placed.odb
+
+# slow-corner timing of the placed partition in each mode, one session a mode
+CHANNEL_MODES = func capture shift
+channel-timing: channel-place
+	$(ZAE_STAGE) --name channel-timing --stamp $(CHANNEL_STAMPS)/timing.json --after $(CHANNEL_STAMPS)/place.json \
+	  --inputs $(ZAE_ROOT)/scripts/channel_timing.tcl $(wildcard $(ZAE_ROOT)/constraints/zae_channel_*) \
+	  --outputs $(foreach mode,$(CHANNEL_MODES),$(CHANNEL_WORK)/reports/timing_placed_$(mode).txt) -- \
+	  bash -c 'set -o pipefail; for mode in $(CHANNEL_MODES); do $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_placed_$$mode CHANNEL_TIMING_MODE=$$mode CHANNEL_TIMING_DB=$(CHANNEL_WORK)/zae_channel_placed.odb \
+	    CHANNEL_TIMING_REPORTS=$(CHANNEL_WORK)/reports run | grep "^timing:" || exit 1; done'
+
+# abstract for the top: LEF with the free M6 bands open, and a timing view a corner, each in its own session
+CHANNEL_CORNERS = slow typ fast
+CHANNEL_ABSTRACT_ARGS = CHANNEL_ABSTRACT_DB=$(CHANNEL_WORK)/zae_channel_placed.odb CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract
+channel-abstract: channel-place
+	$(ZAE_STAGE) --name channel-abstract --stamp $(CHANNEL_STAMPS)/abstract.json --after $(CHANNEL_STAMPS)/place.json \
+	  --inputs $(addprefix $(ZAE_ROOT)/scripts/,channel_abstract.tcl channel_abstract_lef.tcl) $(CHANNEL_HOOKS)/flow.sdc \
+	    $(ZAE_ROOT)/constraints/zae_channel_common.tcl \
+	  --outputs $(CHANNEL_WORK)/abstract/zae_channel.lef \
+	    $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_WORK)/abstract/zae_channel_$(corner).lib) -- \
+	  bash -c 'set -o pipefail; \
+	    $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract_lef.tcl RUN_LOG_NAME_STEM=abstract_lef \
+	      $(CHANNEL_ABSTRACT_ARGS) run | grep "^abstract:" || exit 1; \
+	    for corner in $(CHANNEL_CORNERS); do $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner CHANNEL_ABSTRACT_CORNER=$$corner $(CHANNEL_ABSTRACT_ARGS) run \
+	      | grep "^abstract:" || exit 1; done'
+
+# picture of the placed partition
+CHANNEL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+channel-picture: channel-place
+	klayout -zz -r $(ZAE_ROOT)/scripts/channel_picture.py -rd lefs="$(CHANNEL_LEFS)" \
+	  -rd def_file=$(CHANNEL_RESULTS)/3_5_place_dp.def -rd out_file=$(ZAE_ROOT)/runs/zae_channel_placed.png

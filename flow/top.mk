@@ -1,0 +1,104 @@
+# Top flow
+
+TOP_WORK = $(abspath $(BUILD)/zae_top)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/zae_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_CONFIG = $(ZAE_ROOT)/flow/top/config.mk
+TOP_RTL = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py zae_top $(ZAE_ROOT)/rtl)
+TOP_ABSTRACT = $(CHANNEL_WORK)/abstract
+TOP_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL_ABSTRACT=$(TOP_ABSTRACT)
+TOP_HOOKS = $(ZAE_ROOT)/flow/top
+TOP_SETTINGS = $(ZAE_ROOT)/flow/common.mk $(ZAE_ROOT)/flow/top.mk $(TOP_CONFIG)
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorplan.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl) \
+  $(ZAE_ROOT)/flow/channel/scan_swap.tcl
+TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
+
+.PHONY: top-synth top-floorplan top-gp top-place top-power-sources top-picture
+.PHONY: check-floorplan check-floorplan-selftest check-signoff check-early check-python
+
+# synthesis with the eight partitions as hardened blocks
+top-synth: channel-abstract
+	$(ZAE_STAGE) --name top-synth --stamp $(TOP_STAMPS)/synth.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE_SYNTH)' \
+	  --inputs $(TOP_RTL) $(TOP_SETTINGS) $(TOP_HOOKS)/flow.sdc $(ZAE_ROOT)/constraints/zae_top_common.tcl \
+	    $(TOP_ABSTRACT)/zae_channel.lef $(TOP_ABSTRACT)/zae_channel_slow.lib \
+	  --outputs $(TOP_RESULTS)/1_synth.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth
+
+# die, pins, partitions, scan flops, rows and power grid
+top-floorplan: top-synth
+	$(ZAE_STAGE) --name top-floorplan --stamp $(TOP_STAMPS)/floorplan.json --after $(TOP_STAMPS)/synth.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_FLOORPLAN_HOOKS) \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-floorplan
+
+# global placement, scan stitching and the flow's checks
+top-gp: top-floorplan
+	$(ZAE_STAGE) --name top-gp --stamp $(TOP_STAMPS)/gp.json --after $(TOP_STAMPS)/floorplan.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_PLACE_HOOKS) $(wildcard $(ZAE_ROOT)/constraints/zae_top_*) \
+	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/scan_chains.json -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# buffering, detailed placement and the placed database
+top-place: top-gp
+	$(ZAE_STAGE) --name top-place --stamp $(TOP_STAMPS)/place.json --after $(TOP_STAMPS)/gp.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(ZAE_ROOT)/flow/channel/detail_place.tcl \
+	  --outputs $(TOP_RESULTS)/3_place.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cmp -s $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/zae_top_placed.odb \
+	  || cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/zae_top_placed.odb
+
+# feed points of the top's supplies for signoff's [power] table
+top-power-sources: channel-abstract
+	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(TOP_WORK)/power_sources.toml
+
+# picture of the placed top
+top-picture: top-place
+	openroad -python -no_init -exit $(TOP_HOOKS)/picture.py $(TOP_WORK)/zae_top_placed.odb $(ZAE_ROOT)/runs/zae_top_placed.png
+
+# floorplan and scan targets of the placed partition and top
+CHECK_FLOORPLAN = python3 $(ZAE_ROOT)/scripts/check_floorplan.py \
+  --channel-synth $(CHANNEL_RESULTS)/1_synth.odb --channel $(CHANNEL_WORK)/zae_channel_placed.odb \
+  --channel-lef $(TOP_ABSTRACT)/zae_channel.lef --channel-config $(CHANNEL_CONFIG) \
+  --top $(TOP_WORK)/zae_top_placed.odb --top-config $(TOP_CONFIG) --sources $(TOP_WORK)/power_sources.toml
+
+check-floorplan: channel-place top-place top-power-sources
+	$(CHECK_FLOORPLAN)
+
+# The check must fail on the faults planted by the case, each in its own check.
+FLOORPLAN_CASE = $(ZAE_ROOT)/tests/cases/floorplan_faults.json
+check-floorplan-selftest: channel-place top-place top-power-sources
+	@echo "selftest: planting the faults of $(FLOORPLAN_CASE)"
+	@$(CHECK_FLOORPLAN) --case $(FLOORPLAN_CASE) > $(TOP_WORK)/floorplan_selftest.log 2>&1; status=$$?; \
+	  cat $(TOP_WORK)/floorplan_selftest.log; \
+	  if [ $$status -eq 0 ]; then echo "selftest: FAIL, the check passed a faulty floorplan"; exit 1; fi; \
+	  for name in $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["expect"])' $(FLOORPLAN_CASE)); do \
+	    grep -q "^FAIL $$name:" $(TOP_WORK)/floorplan_selftest.log \
+	      || { echo "selftest: FAIL, $$name did not catch its fault"; exit 1; }; \
+	    echo "selftest: $$name caught its fault"; \
+	  done; \
+	  echo "selftest: PASS, the check failed on every planted fault"
+
+# sign-off's checks of the sources, the bench and the constraints
+SIGNOFF_CI = $(abspath $(BUILD)/signoff-ci)
+check-signoff:
+	signoff run signoff/zae_channel.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
+	signoff run signoff/zae_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
+
+check-early: channel-place top-synth
+	signoff run signoff/zae_channel.toml --early $(CHANNEL_WORK)/zae_channel_placed.odb -j $(NUM_CORES) \
+	  --out $(SIGNOFF_CI)/zae_channel.early
+	signoff run signoff/zae_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top.early
+
+check-python:
+	python3 -m pytest -q tests/test_zae_ref.py
+
+# The test command: sources and bench, the model, both flows through
+# placement, the early constraint checks and the floorplan and scan targets.
+# The partition's abstract comes from its placed database, so the top waits for it.
+check:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target check-signoff check-python channel-gp top-place top-power-sources
+	$(MAKE) --no-print-directory check-early check-floorplan check-floorplan-selftest

@@ -1,0 +1,60 @@
+# Top, ORFS design configuration
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ZAE_ROOT ?= $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME = zae_top
+export DESIGN_NICKNAME = zae_top
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py $(DESIGN_NAME) $(ZAE_ROOT)/rtl)
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+
+# Partition abstract, a black box in synthesis. Its RTL is read for its ports
+# and names the SRAM, so the SRAM's Liberty keeps that a black box as well.
+CHANNEL_ABSTRACT ?= $(ZAE_ROOT)/build/zae_channel/abstract
+export ADDITIONAL_LEFS = $(CHANNEL_ABSTRACT)/zae_channel.lef
+CHANNEL_LIB = $(wildcard $(CHANNEL_ABSTRACT)/zae_channel_slow.lib)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_LIB)
+ifeq ($(CHANNEL_LIB),)
+export SYNTH_BLACKBOXES = zae_channel
+endif
+
+# synthesis, mapped as in the partition: the stock adder map left the host
+# ingress's capacity compare 600 ps short of the clock after placement
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan: die, pins, partitions and power grid come from the partition outline
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(ZAE_ROOT)/flow/channel/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/partitions.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Cut the rows 6.5 um to each side of a partition, which removes them from the
+# channels and the side strips so that both carry routing only. Keep 1.08 um
+# (four rows) between a partition's pin edge and the spine's cells.
+export MACRO_ROWS_HALO_X = 6.5
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ZAE_ROOT)/flow/channel/detail_place.tcl
+
+# Scan chains: six on clk, and the top's ring_clk flops spliced into the ring
+# chain between the last partition and scan_out[46].
+export TOP_SCAN_CHAINS = clk {40 41 42 43 44 45} ring_clk {46}
+export TOP_SCAN_SPLICED = 46
+export TOP_SCAN_ASYNC_PORTS = rst_n ring_rst_n
+export TOP_SCAN_MAX_LENGTH = 1600
+export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains.json

@@ -1,0 +1,50 @@
+# Top power grid
+
+source [file join [file dirname [info script]] numbers.tcl]
+lassign $fp_core core_lx core_ly
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails of the top's own rows
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Lay M7 straps at a whole fraction of the column pitch, so every partition
+# sees the same straps; pdngen measures an offset to the centre of the first strap
+set m7_width [dict get $fp_m7 width]
+set m7_pitch [dict get $fp_m7 pitch]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
+  -offset [expr { [dict get $fp_m7 VDD] - $core_lx }] \
+  -spacing [expr { [dict get $fp_m7 VSS] - [dict get $fp_m7 VDD] - $m7_width }] \
+  -starts_with POWER
+
+# Lay M8 straps across the die
+set m8_width [dict get $fp_m8 width]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch [dict get $fp_m8 pitch] \
+  -offset [expr { [dict get $fp_m8 VDD] - $core_ly }] \
+  -spacing [expr { [dict get $fp_m8 VSS] - [dict get $fp_m8 VDD] - $m8_width }] \
+  -starts_with POWER
+
+# Lay M9 straps under every bump column, two pairs of VDD and VSS under each pad
+set m9_width [dict get $fp_m9 width]
+foreach first [dict get $fp_m9 first] {
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch [dict get $fp_m9 pitch] \
+    -offset [expr { $first - $core_lx }] \
+    -spacing [expr { [dict get $fp_m9 gap] - $m9_width }] -starts_with POWER
+}
+
+# Join the layers; the M8 to M9 cuts need the wider pitch to keep the deck's spacing
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Land the M7 straps on the partitions' M6 straps; pdngen's default V6 array
+# stands too close for the deck, so space the cuts out.
+define_pdn_grid -name partitions -macro -cells zae_channel -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
