@@ -63,8 +63,15 @@ module zae_cpl_merge
   logic [3:0]                      grant_index;
   logic [3:0]                      pointer;
   logic [ITEM_W-1:0]               selected;
-  logic                            load;
+  logic                            take;
+
+  // port register and skid entry
+  logic                            held;
+  logic                            port_fill;
   logic                            port_clk;
+  logic                            skid_valid;
+  logic [ITEM_W-1:0]               skid_item;
+  logic                            skid_clk;
 
   // register each partition's completion in the spine
   always_ff @(posedge clk) begin
@@ -135,9 +142,9 @@ module zae_cpl_merge
       for (int k = 0; k < CHANNELS; k++) begin
         if (column_valid[k])
           write_pointer[k] <= {write_pointer[k][DEPTH-2:0], write_pointer[k][DEPTH-1]};
-        if (load && grant[k])
+        if (take && grant[k])
           read_pointer[k] <= {read_pointer[k][DEPTH-2:0], read_pointer[k][DEPTH-1]};
-        count[k] <= count[k] + 3'(column_valid[k]) - 3'(load && grant[k]);
+        count[k] <= count[k] + 3'(column_valid[k]) - 3'(take && grant[k]);
       end
     end
   end
@@ -145,7 +152,7 @@ module zae_cpl_merge
   // buffer the error completions
   assign error_ready = (error_count != 2'd2);
   assign error_write = error_valid && error_ready;
-  assign error_read = load && grant[CHANNELS];
+  assign error_read = take && grant[CHANNELS];
 
   always_ff @(posedge clk) begin
     if (error_write) begin
@@ -194,29 +201,53 @@ module zae_cpl_merge
       selected |= {ITEM_W{grant[k]}} & head[k];
   end
 
-  // completion port register
-  assign load = !cpl_valid || cpl_ready;
+  // Take a completion whenever the skid entry is free. The choice and the
+  // buffers thus never wait on cpl_ready, which only reaches the port
+  // register and the skid entry.
+  assign take = !skid_valid && (|request);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pointer <= 4'(SOURCES - 1);
+    else if (take)
+      pointer <= grant_index;
+  end
+
+  // The port register takes the skid entry first, else the new completion.
+  // One that finds the port held waits in the skid entry.
+  assign held = cpl_valid && !cpl_ready;
+  assign port_fill = !held && (skid_valid || take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid <= 1'b0;
-      pointer <= 4'(SOURCES - 1);
-    end else if (load) begin
-      cpl_valid <= |request;
-      if (|request)
-        pointer <= grant_index;
+      skid_valid <= 1'b0;
+    end else begin
+      cpl_valid <= held || skid_valid || take;
+      skid_valid <= held && (skid_valid || take);
     end
+  end
+
+  zae_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_item <= selected;
   end
 
   zae_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (load && |request),
+    .enable    (port_fill),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    {cpl_tag, cpl_offset, cpl_status} <= selected;
+    {cpl_tag, cpl_offset, cpl_status} <= skid_valid ? skid_item : selected;
   end
 
 endmodule

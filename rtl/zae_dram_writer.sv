@@ -48,7 +48,7 @@ module zae_dram_writer
 );
 
   localparam int ROW = CHANNELS / 2;
-  localparam int BUFFER = 4;
+  localparam int BUFFER = 3;
   localparam int AW_W = AWID_W + CHUNK_OFF_W;
 
   // collection chain, one stage for each column west of the east buffer
@@ -58,14 +58,21 @@ module zae_dram_writer
   logic [ROW-2:0]              stage_load;
   logic [ROW-2:0]              stage_clk;
 
-  // east buffer
+  // east buffer and W port register
   logic                        arrive;
-  logic                        depart;
+  logic                        held;
+  logic                        port_fill;
+  logic                        port_clk;
+  logic                        buffer_empty;
+  logic                        push;
   logic [BUFFER-1:0]           write_pointer;
   logic [BUFFER-1:0]           read_pointer;
+  logic [BUFFER-1:0]           filled;
+  logic [BUFFER-1:0]           filled_up;
+  logic [BUFFER-1:0]           filled_down;
   logic [2:0]                  occupancy;
-  logic [2:0]                  occupancy_next;
   logic [BUFFER-1:0][DATA_W:0] out_entry;
+  logic [DATA_W:0]             head;
   logic                        stall_next;
   logic                        east_valid;
   logic [DATA_W:0]             east_beat;
@@ -82,9 +89,16 @@ module zae_dram_writer
   logic                        resp_error;
 
   // Stall on the worst case, in which the buffer takes one more beat at each
-  // run edge that can still pass before the stall takes effect. Four entries
-  // then keep the port busy at full rate without a stall.
-  assign stall_next = (occupancy + 3'(run) + 3'(!fl_stall)) > 3'(BUFFER - 1);
+  // run edge that can still pass before the stall takes effect. The port
+  // register and three entries then keep the port busy at full rate without
+  // a stall.
+  always_comb begin
+    occupancy = 3'(dram_wvalid);
+    for (int e = 0; e < BUFFER; e++)
+      occupancy += 3'(filled[e]);
+  end
+
+  assign stall_next = (occupancy + 3'(run) + 3'(!fl_stall)) > 3'(BUFFER);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,34 +160,46 @@ module zae_dram_writer
                      | ({(DATA_W + 1){fl_valid[CHANNELS-1]}} & {fl_last[CHANNELS-1], fl_data[CHANNELS-1]})
                      | ({(DATA_W + 1){stage_valid[ROW-2]}} & {stage_last[ROW-2], stage_data[ROW-2]});
 
-  // East buffer of four entries. The W port is read from the entry under the
-  // one-hot read pointer, so no separate output register is needed.
+  // The ready pin reaches only the port register, the read pointer, the
+  // count and the entry clock gates. The buffer is empty whenever the port
+  // is. A beat that finds it empty goes straight to the port, and both
+  // pointers pass over its entry, which is left unwritten.
   assign arrive = run && east_valid;
-  assign depart = dram_wvalid && dram_wready;
-  assign occupancy_next = occupancy + 3'(arrive) - 3'(depart);
+  assign held = dram_wvalid && !dram_wready;
+  assign buffer_empty = !filled[0];
+  assign port_fill = !held && (arrive || !buffer_empty);
+  assign push = arrive && (held || !buffer_empty);
+
+  // count the buffered beats, bit k high while more than k wait
+  assign filled_up = {filled[BUFFER-2:0], 1'b1};
+  assign filled_down = {1'b0, filled[BUFFER-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= BUFFER'(1);
       read_pointer <= BUFFER'(1);
-      occupancy <= '0;
+      filled <= '0;
       dram_wvalid <= 1'b0;
     end else begin
       if (arrive)
         write_pointer <= {write_pointer[BUFFER-2:0], write_pointer[BUFFER-1]};
-      if (depart)
+      if (port_fill)
         read_pointer <= {read_pointer[BUFFER-2:0], read_pointer[BUFFER-1]};
-      occupancy <= occupancy_next;
-      dram_wvalid <= (occupancy_next != '0);
+      if (held && arrive)
+        filled <= filled_up;
+      else if (!held && !arrive)
+        filled <= filled_down;
+      dram_wvalid <= held || arrive || !buffer_empty;
     end
   end
 
+  // buffer entries behind the port register
   for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
     logic entry_clk;
 
     zae_clock_gate u_gate (
       .clk       (clk),
-      .enable    (arrive && write_pointer[e]),
+      .enable    (push && write_pointer[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -188,16 +214,30 @@ module zae_dram_writer
   end
 
   always_comb begin
-    {dram_wlast, dram_wdata} = '0;
+    head = '0;
     for (int e = 0; e < BUFFER; e++)
-      {dram_wlast, dram_wdata} |= out_entry[e];
+      head |= out_entry[e];
+  end
+
+  // W port register
+  zae_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_fill),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    {dram_wlast, dram_wdata} <= buffer_empty ? east_beat : head;
   end
 
   assign dram_wstrb = '1;
 
-  // address queue and AW register
+  // Load the AW register only while it is empty, so that the ready pin
+  // drives awvalid alone. Each accepted address costs one idle cycle, far
+  // below the rate of one burst in 64 cycles.
   assign aw_room = (aw_count != 2'd2);
-  assign aw_load = !dram_awvalid || dram_awready;
+  assign aw_load = !dram_awvalid;
   assign aw_head = (aw_count != '0) ? aw_queue[0] : {aw_id, aw_offset};
 
   always_ff @(posedge clk) begin
@@ -207,6 +247,8 @@ module zae_dram_writer
     end else begin
       if (aw_load)
         dram_awvalid <= (aw_count != '0) || aw_push;
+      else if (dram_awready)
+        dram_awvalid <= 1'b0;
       if (aw_load && aw_count != '0)
         aw_count <= aw_count - 2'd1 + 2'(aw_push);
       else if (!aw_load && aw_push)
