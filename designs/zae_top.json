@@ -55,7 +55,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/zae_ref.py",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "zae_channel"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/zae_top_func.sdc"]},
   "goal": {"figure": "bench_host_rate_pct", "claimed": null},
