@@ -38,9 +38,9 @@ R7  The partition outline is too small for   medium   outline derived from the f
 R8  The top's registers are clocked 200 ps   medium   the top's tree balances to the partitions'     flat skew script (first clock
     before the partition registers that they          registers, using their measured insertion      tree)
     talk to                                           delay
-R9  An append's tail bytes wait in the       low      the 6-cycle limit applies to each complete     ``splits`` (latency assertion
-    residue register beyond 6 cycles                  32-byte word; tail bytes wait in the residue   in the aligner)
-                                                      register until completed or finished
+R9  An append's tail bytes wait in the       low      the 6-cycle limit applies to each complete     ``splits`` checks the data;
+    residue register beyond 6 cycles                  32-byte word; tail bytes wait in the residue   the latency itself is open
+                                                      register until completed or finished           (see below)
 R10 Scan chains exceed 1,600 flops           low      five ``clk`` chains and one ``ring_clk`` chain floorplan and scan check in CI
                                                       per partition, six and one at the top
 R11 About 340 side-edge pins do not fit the  low      6 um strips on the west and east edges, pins   floorplan check in CI
@@ -63,3 +63,9 @@ S4  The virus spreads traffic over eight     medium   the virus run adds a phase
     switches at an eighth of its possible             partition's drop is judged on that activity
     rate
 === ======================================== ======== ============================================== ==============================
+
+The latency of R9 is fixed by the aligner's four register stages, but no test
+measures it yet. The bench cannot see SRAM writes, and an assertion inside the
+aligner that used a three-cycle history could not be read by the synthesis
+front end, so it was taken out. R8's flat skew script comes with the first
+clock tree.

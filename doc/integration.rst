@@ -66,7 +66,9 @@ Physical hand-off
 -----------------
 
 The hand-off views of each level are its GDS, LEF abstract, Liberty timing
-views (one per corner), netlist, SPEF and SDC, built by ``make handoff``. The
-top's pins and their sides are given by the floorplan scripts. M8 and M9 carry
+views (one per corner), netlist, SPEF and SDC. Until the design is routed,
+``make channel-abstract`` gives the partition's LEF and timing views from its
+placed database. The top's pins and their sides are set by the floorplan
+scripts. M8 and M9 carry
 power only, and the bumps sit on a 50 um alternating VDD and VSS array over
 the block.

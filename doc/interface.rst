@@ -114,9 +114,15 @@ sustained workload it is high in at least 99.9% of the cycles in which the
 host offers a beat.
 
 Completions from the eight channels and the top's own error completions are
-merged round-robin. Completions of one zone leave in admission order. The
-order between zones, and between a partition's completions and the top's
-error completions, is free.
+merged round-robin. Completions of one zone's admitted appends leave in
+admission order. The order between zones, and between a partition's
+completions and the top's error completions, is free, so an INVALID or CLOSED
+completion may overtake earlier admitted appends of its zone. When an append
+is both INVALID and CLOSED, it completes with INVALID.
+
+A channel's credits are ``TRACKER_DEPTH`` after ``rst_n``. One returns when a
+completion of that channel enters the top's merge buffer. ``OFFLINE`` does not
+change them.
 
 East edge: DRAM write port (AXI4 write master)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,10 +205,13 @@ is answered with ``ring_out_error``.
 Register ring
 -------------
 
-Registers are 32 bits wide. Unlisted bits read 0 and ignore writes. A write to
+Registers are 32 bits wide. Unlisted bits read 0 and ignore writes. A read of
+the channel's ``CONTROL`` returns 0, and any write to ``ZONE_s`` opens the
+slot, whatever its data. A write to
 a read-only register, an access to an unlisted address or a refused command is
 answered with ``ring_out_error`` and changes nothing. Every register lives in
-the ``clk`` domain, so ``rst_n`` resets them all, and a request that reaches a
+the ``clk`` domain, so ``rst_n`` resets them all (the map's zone and capacity
+fields aside), and a request that reaches a
 node while its ``clk`` logic is in reset is answered with ``ring_out_error``.
 
 Top registers (node 0)
@@ -225,7 +234,9 @@ addr   name             access fields
 ====== ================ ====== =====================================================
 
 ``MAP_ZONE`` and ``MAP_CAPACITY`` can be written only while the selected entry
-is IDLE. OPEN moves an IDLE entry to OPEN and is refused otherwise. FINISH
+is IDLE. They have no reset value and read undefined until written. A read of
+``MAP_COMMAND``, or a command value other than 1 or 2, is answered with
+``ring_out_error``. OPEN moves an IDLE entry to OPEN and is refused otherwise. FINISH
 moves an OPEN entry to FINISHING and is refused otherwise. An entry also
 moves to FINISHING when an admitted append takes its remaining capacity to 0.
 
@@ -269,7 +280,7 @@ offset to 0, clears its finished and write-error flags and makes it open.
 ``drained`` is high when no slot is busy, no chunk is being read and no DRAM
 response is outstanding. A BIST start is accepted only while the top has the
 channel offline and the channel is drained, and is refused otherwise (``BIST
-refused``). BIST runs March C- on all four SRAMs at once for about 2,600
+refused``), and also while BIST is running. BIST runs March C- on all four SRAMs at once for about 2,600
 cycles, then sets ``BIST done`` and, on a miscompare, ``BIST fail`` and
 ``BIST_RESULT``. The chunk free list is rebuilt after it. Zones keep their
 state across a BIST.
@@ -350,7 +361,11 @@ refuses one. The top has already checked the slot, the capacity and the
 tracker credit. ``bc_stop`` rises while the partition's free chunk space is
 below what the top can still deliver after seeing it. The top must send no
 beat to this channel more than ``STOP_SLACK`` cycles (12) after the first
-cycle in which ``bc_stop`` is high at its pin.
+cycle in which ``bc_stop`` is high at its pin. A Zone Finish may still be sent
+while ``bc_stop`` is high. The beats of one append reach the partition in
+order and are never interleaved with another append's beats, but a Zone
+Finish of another slot may come between them. On a finish, ``bc_first``,
+``bc_last``, ``bc_tag`` and ``bc_sectors`` are ignored.
 
 Flush out
 ~~~~~~~~~
