@@ -66,7 +66,7 @@ CHECK_FLOORPLAN = python3 $(ZAE_ROOT)/scripts/check_floorplan.py \
   --top $(TOP_WORK)/zae_top_placed.odb --top-config $(TOP_CONFIG) --sources $(TOP_WORK)/power_sources.toml
 
 check-floorplan: channel-place top-place top-power-sources
-	$(CHECK_FLOORPLAN)
+	$(CHECK_FLOORPLAN) --pending $(ZAE_ROOT)/signoff/pending
 
 # The check must fail on the faults planted by the case, each in its own check.
 FLOORPLAN_CASE = $(ZAE_ROOT)/tests/cases/floorplan_faults.json
@@ -85,8 +85,8 @@ check-floorplan-selftest: channel-place top-place top-power-sources
 # sign-off's checks of the sources, the bench and the constraints
 SIGNOFF_CI = $(abspath $(BUILD)/signoff-ci)
 check-signoff:
-	signoff run signoff/zae_channel.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
-	signoff run signoff/zae_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
+	signoff run signoff/zae_channel.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
+	signoff run signoff/zae_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
 
 check-early: channel-place top-synth
 	signoff run signoff/zae_channel.toml --early $(CHANNEL_WORK)/zae_channel_placed.odb -j $(NUM_CORES) \

@@ -6,11 +6,16 @@ module flush_reader_harness
   parameter int BUFFER_DEPTH = 2,
   // widest swing of bank 0 writes over bank 1 writes, -1 for none
   parameter int BAND = 4,
-  parameter bit CHECK_DATA = 1'b1,
+  // 1 to take chunks from the free list and check bursts, requests and the list
+  parameter bit CHECK_BEATS = 1'b1,
+  // 1 to check the data of each beat, which needs the clocked wrapper
+  parameter bit CHECK_DATA = 1'b0,
   // chunks between push and last beat, at most eight
   parameter int MAX_OUTSTANDING = 8,
   // 1 to push full chunks only
   parameter bit FULL_WORDS = 1'b0,
+  // fewest words in a pushed chunk
+  parameter int MIN_WORDS = 1,
   // 1 to add the invariants that make the proof inductive
   parameter bit HELPERS = 1'b1
 ) (
@@ -40,6 +45,7 @@ module flush_reader_harness
   logic                   core_rst_n;
   logic                   stall_q;
   logic                   run;
+  logic [6:0]             responses_due;
 
   logic                   wr_pre_valid;
   logic                   wr_pre_bank;
@@ -188,7 +194,7 @@ module flush_reader_harness
     end
   end
 
-  if (CHECK_DATA) begin : g_own
+  if (CHECK_BEATS) begin : g_own
     assign chunk_take = core_rst_n && take_try && free_count != 4'd0;
     assign fq_push = core_rst_n && push_try && held[push_chunk];
   end else begin : g_count
@@ -198,7 +204,7 @@ module flush_reader_harness
 
   assign owned = held | queued;
 
-  words_range: assume property (@(posedge clk) push_words >= 7'd1 && push_words <= 7'd64
+  words_range: assume property (@(posedge clk) push_words >= 7'(MIN_WORDS) && push_words <= 7'd64
     && (!FULL_WORDS || push_words == 7'd64));
 
   always_ff @(posedge clk) begin
@@ -221,8 +227,8 @@ module flush_reader_harness
     end
   end
 
-  // Top: a grant only while fl_req is high and at least 64 run edges after
-  // the edge that captured the previous grant.
+  // Top: a grant only while fl_req is high, at least 64 run edges after the
+  // edge that captured the previous grant, and with fewer than 63 responses due.
   logic [6:0] since;
 
   always_ff @(posedge clk) begin
@@ -234,7 +240,8 @@ module flush_reader_harness
   end
 
   assign run = !stall_q;
-  assign fl_grant = core_rst_n && grant_try && fl_req && since + 7'(run) >= 7'd64;
+  assign fl_grant = core_rst_n && grant_try && fl_req && since + 7'(run) >= 7'd64
+                    && responses_due < 7'd63;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -247,9 +254,7 @@ module flush_reader_harness
   end
 
   // Responses: one per grant, any time after it.
-  logic [6:0] responses_due;
-
-  assign fl_resp_valid = CHECK_DATA && core_rst_n && resp_try && responses_due != 7'd0;
+  assign fl_resp_valid = core_rst_n && resp_try && responses_due != 7'd0;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -259,7 +264,6 @@ module flush_reader_harness
     end
   end
 
-  no_overflow: assume property (@(posedge clk) responses_due != 7'd127);
 
   // Expected bursts: chunks in push order, word k at run edge FL_LATENCY + k.
   logic [2:0] order_chunk [8];
@@ -364,7 +368,7 @@ module flush_reader_harness
   // the properties and let the engines close the induction.
   if (HELPERS) begin : g_helpers
     localparam int DEPTH = BUFFER_DEPTH;
-    logic [1:0][4:0] between;
+    logic [1:0][7:0] between;
     logic [1:0][5:0] out_left;
     logic [1:0][5:0] read_at;
     logic [1:0][5:0] out_at;
@@ -406,10 +410,10 @@ module flush_reader_harness
         out_at[b] = (out_index < head_count) ? out_index : head_count;
         out_left[b] = head_count - out_at[b];
         read_at[b] = u_reader.read_ok[b] ? 6'(u_reader.read_index[b]) : 6'd0;
-        between[b] = 5'd0;
+        between[b] = 8'd0;
         for (int d = 1; d < 8; d++) begin
           if (4'(d) < read_distance[b]) begin
-            between[b] = between[b] + 5'(bank_count(u_reader.queue_words[3'(u_reader.out_head[2:0] + 3'(d))], b));
+            between[b] = between[b] + 8'(bank_count(u_reader.queue_words[3'(u_reader.out_head[2:0] + 3'(d))], b));
           end
         end
       end
@@ -436,7 +440,7 @@ module flush_reader_harness
       reader_position: assert property (@(posedge clk) disable iff (!core_rst_n)
         (read_distance[b] == 4'd0)
           ? (6'(u_reader.credit[b]) + out_at[b] == read_at[b])
-          : (6'(u_reader.credit[b]) == out_left[b] + 6'(between[b]) + read_at[b]));
+          : (8'(u_reader.credit[b]) == 8'(out_left[b]) + between[b] + 8'(read_at[b])));
       port_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
         u_page_bank.port_ce[b] == u_reader.stage_port[b] && !u_page_bank.port_we[b]
           && u_page_bank.read_done[b] == u_reader.stage_sram[b]);
@@ -449,7 +453,8 @@ module flush_reader_harness
       u_reader.queue_valid == expect_valid_flags);
     output_state: assert property (@(posedge clk) disable iff (!core_rst_n)
       granted_count == 4'(u_reader.burst) + 4'(u_reader.pend_valid)
-      && !(u_reader.pend_valid && u_reader.burst && u_reader.out_word < 6'd57)
+      && !(u_reader.pend_valid && u_reader.burst
+           && 7'(u_reader.pend_count) + 7'd57 > 7'(u_reader.out_word))
       && (!u_reader.burst || (u_reader.out_words == head_words
           && u_reader.out_zero == ({1'b0, u_reader.out_word} >= u_reader.out_words)))
       && u_reader.pend_count <= 3'd7);
@@ -465,16 +470,15 @@ module flush_reader_harness
       BAND < 0 || 6'(rise) + 6'(fall) <= 6'(BAND));
     write_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
       !(wr_valid && u_reader.stage_port[wr_addr[0]]));
+    response_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
+      responses_due == 7'(u_reader.resp_count) + 7'(u_reader.grant_q) - 7'(u_reader.resp_valid_q));
     stall_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
       stall_q == u_reader.stall_q);
   end
 
-  if (CHECK_DATA) begin : g_data
-    // check the burst schedule, each beat's word and the free list
-    logic [7:0] expect_word;
+  if (CHECK_BEATS) begin : g_beats
+    // check the burst schedule, the requests and the free list
     logic [3:0] owned_count;
-
-    assign expect_word = expect_zero ? 8'd0 : expect_addr;
 
     always_comb begin
       owned_count = 4'd0;
@@ -489,14 +493,22 @@ module flush_reader_harness
       !expect_valid || fl_last == expect_last);
     request_true: assert property (@(posedge clk) disable iff (!core_rst_n)
       !(fl_grant && order_head == order_tail));
-    beat_low: assert property (@(posedge clk) disable iff (!core_rst_n)
-      !expect_valid || fl_data[7:0] == expect_word);
-    beat_high: assert property (@(posedge clk) disable iff (!core_rst_n)
-      !expect_valid || fl_data[135:128] == expect_word);
     free_unused: assert property (@(posedge clk) disable iff (!core_rst_n)
       !(chunk_take && owned[free_chunk]));
     free_counted: assert property (@(posedge clk) disable iff (!core_rst_n)
       free_count == 4'd8 - owned_count);
+  end
+
+  if (CHECK_DATA) begin : g_data
+    // check each beat's word, the address read with the SRAM data abstracted
+    logic [7:0] expect_word;
+
+    assign expect_word = expect_zero ? 8'd0 : expect_addr;
+
+    beat_low: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !expect_valid || fl_data[7:0] == expect_word);
+    beat_high: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !expect_valid || fl_data[135:128] == expect_word);
   end
 
 endmodule

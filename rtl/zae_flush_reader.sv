@@ -3,7 +3,9 @@
 module zae_flush_reader
   import zae_pkg::*;
 #(
-  // words of buffer per bank behind the read register
+  // Buffer words per bank behind the read register. Three is the least that
+  // the flush reader proof accepts: the front end can write one bank in five
+  // cycles of six, and with two words a bank runs dry.
   parameter int BUFFER_DEPTH = 3
 ) (
   input  logic                   clk,
@@ -48,8 +50,8 @@ module zae_flush_reader
   input  logic                   bist_busy
 );
 
-  // Reads issued and not yet sent, per bank: one in the port register, one in
-  // the SRAM, one in the read register and BUFFER_DEPTH in the buffer. The read
+  // A bank issues a read only while fewer than CREDITS of its reads are not yet
+  // sent, so every word finds room in the read register or the buffer. The read
   // register counts as storage because it changes only when a read completes.
   localparam int CREDITS = BUFFER_DEPTH + 1;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
@@ -490,5 +492,7 @@ module zae_flush_reader
     !(chunk_take && free_count == 4'd0));
   response_due: assert property (@(posedge clk) disable iff (!core_rst_n)
     !(resp_valid_q && resp_count == '0));
+  response_room: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(grant_q && !resp_valid_q && resp_count == '1));
 
 endmodule

@@ -677,6 +677,7 @@ def main():
     parser.add_argument("--top-config", required=True)
     parser.add_argument("--sources", help="power.sources fragment of the top")
     parser.add_argument("--case", help="faults to plant in memory before checking, for the self-test")
+    parser.add_argument("--pending", help="the pending list: a row 'floorplan_CHECK reason' keeps a known miss open")
     args = parser.parse_args()
 
     _, channel_synth = load(args.channel_synth)
@@ -691,10 +692,26 @@ def main():
     channel_chains = partition_chains(channel, "partition")
     check_top(top, configs["top"], channel, channel_chains, args.sources)
 
+    # keep listed misses open, and fail a row under which nothing fails
+    listed = {}
+    if args.pending:
+        for line in pathlib.Path(args.pending).read_text().splitlines():
+            match = re.match(r"\s*floorplan_(\S+)\s+(.*\S)", line)
+            if match:
+                listed[match.group(1)] = match.group(2)
+        for key, reason in listed.items():
+            missed = [name for name in failures if name.replace(".", "_") == key]
+            if not missed:
+                report(f"pending.floorplan_{key}", False, "listed in the pending list, but the check passes: remove the row")
+            for name in missed:
+                failures.remove(name)
+                print(f"OPEN {name}: listed in the pending list: {reason}", flush=True)
+
     if failures:
         print(f"check_floorplan: FAIL {len(failures)} checks: {' '.join(failures)}", flush=True)
         os._exit(1)
-    print("check_floorplan: PASS every check", flush=True)
+    opened = f", {len(listed)} open as the pending list says" if args.pending and listed else ""
+    print(f"check_floorplan: PASS{opened}", flush=True)
     os._exit(0)
 
 

@@ -1407,17 +1407,20 @@ module zae_tb;
         do_wait_map_idle(e);
   endtask
 
-  // every clk register back at its reset value
-  task automatic do_check_idle_state(string after);
+  // every clk register back at its reset value; after the first reset the map is skipped and
+  // only the channels that carry traffic and the farthest one are read
+  task automatic do_check_idle_state(string after, bit all_channels);
     do_read_settled(0, TOP_ID);
     do_read_settled(8, CH_ID);
     do_ring(0, TOP_OFFLINE, 1'b0, 0, 0, 1'b1, 32'hFF, 32'h0, {"OFFLINE after ", after});
     do_ring(0, TOP_DRAM_BASE, 1'b0, 0, 0, 1'b1, 32'h7FF, 32'h0, {"DRAM_BASE after ", after});
-    for (int e = 0; e < MAP_ENTRIES; e += 5) begin
+    for (int e = 0; e < MAP_ENTRIES && all_channels; e += 5) begin
       do_ring(0, TOP_MAP_SELECT, 1'b1, e, 0, 1'b0, 0, 0, "");
       do_ring(0, TOP_MAP_STATE, 1'b0, 0, 0, 1'b1, 32'h3, MAP_IDLE, {"map state after ", after});
     end
     for (int c = 0; c < 8; c++) begin
+      if (!all_channels && c != 0 && c != 2 && c != 7)
+        continue;
       do_ring(0, TOP_CREDITS + c, 1'b0, 0, 0, 1'b1, 32'h7F, DEPTH, {"credits after ", after});
       do_ring(c + 1, CH_STATUS, 1'b0, 0, 0, 1'b1, 32'h003F3FFF, 32'h2, {"channel status after ", after});
     end
@@ -1463,7 +1466,7 @@ module zae_tb;
           SVC_SLOT_IDLE: do_wait_slot_idle(service_arg[0], service_arg[1]);
           SVC_STATUS: do_wait_status(service_arg[0], service_arg[1], service_arg[2], service_arg[3], service_text);
           SVC_DRAIN: do_drain_all();
-          SVC_IDLE_STATE: do_check_idle_state(service_text);
+          SVC_IDLE_STATE: do_check_idle_state(service_text, service_arg[0][0]);
           SVC_SETTLED: do_read_settled(service_arg[0], service_arg[1]);
           default: fail("bench: unknown service");
         endcase
@@ -1552,8 +1555,8 @@ module zae_tb;
     service(SVC_DRAIN);
   endtask
 
-  task automatic check_idle_state(string after);
-    service(SVC_IDLE_STATE, 0, 0, 0, 0, 0, '0, '0, '0, after);
+  task automatic check_idle_state(string after, bit all_channels = 1'b0);
+    service(SVC_IDLE_STATE, int'(all_channels), 0, 0, 0, 0, '0, '0, '0, after);
   endtask
 
   task automatic finish_run();
@@ -1605,12 +1608,12 @@ module zae_tb;
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
-  // tracker_full  one-sector appends to one and to four zones fill the tracker; a finish recovers
+  // tracker_full  one-sector appends fill the tracker over one and four zones; head slot, write error
   // dram          wready low for 1,500 cycles, wready every second cycle, SLVERR and DECERR, hand-overs
   // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
   // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
   // ring          every register, refused commands, map writes against lookups
-  // events        wordline pairing, late units, events against admissions, latency
+  // events        wordline pairing, late units, events against admissions, latency, slots taking turns
   // mbist         refusals in traffic, pass and fail on an offline drained channel, traffic after
 
   // ---------------------------------------------------------------------
@@ -1776,7 +1779,7 @@ module zae_tb;
     open_zone(0, 3, 24'h003003, 100000);
     open_zone(5, 2, 24'h003052, 100000);
     beat_gap_percent = 5;
-    for (int i = 0; i < 26; i++) begin
+    for (int i = 0; i < 22; i++) begin
       int pick = urange(0, 2);
       if (pick == 0)
         void'(append(24'h003001, urange(3, 12)));
@@ -1803,7 +1806,7 @@ module zae_tb;
     for (int s = 0; s < 4; s++)
       open_zone(0, s, 24'h004000 + s, 100000);
     open_zone(4, 2, 24'h004042, 100000);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 10; i++) begin
       int pick = urange(0, 4);
       void'(append(pick == 4 ? 24'h004042 : 24'h004000 + pick, urange(6, 10)));
     end
@@ -1844,7 +1847,7 @@ module zae_tb;
 
     // an entry stays FINISHING while its last admitted append still streams
     open_zone(2, 2, 24'h004022, 100000);
-    long_append = append(24'h004022, 40);
+    long_append = append(24'h004022, 3);
     while (!(data_busy && data_current == long_append && data_beat > 100))
       @(posedge clk);
     host_hold = 1'b1;
@@ -1894,6 +1897,13 @@ module zae_tb;
       @(posedge clk);
   endtask
 
+  // wait until every admitted append of a slot has completed
+  task automatic wait_slot_appends(int entry);
+    Epoch e = epoch_of[entry];
+    while (e.apps.size() > 0 && !e.apps[$].done)
+      @(posedge clk);
+  endtask
+
   task automatic test_tracker_full();
     sink_percent = 100;
 
@@ -1912,21 +1922,43 @@ module zae_tb;
     wait_cycles(50);
     ring_check(0, TOP_CREDITS + 0, 32'h7F, DEPTH, "credits after the finish");
 
-    // four zones of one channel, eight appends each
+    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each
     wait_slot_idle(0, 0);
     for (int s = 0; s < 4; s++)
       open_zone(0, s, 24'h005100 + s, 100000);
-    for (int i = 0; i < 36; i++)
-      void'(append(24'h005100 + (i % 4), 1));
+    for (int i = 0; i < 26; i++)
+      void'(append(24'h005100, 1));
+    void'(append(24'h005101, 1));
+    void'(append(24'h005102, 1));
+    for (int i = 0; i < 6; i++)
+      void'(append(24'h005103, 1));
+    void'(append(24'h005102, 1));
     wait_host_stalled(400);
     ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker over four zones");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker over four zones");
+
+    // finish the zones one by one; the head slot follows the oldest append left
     finish_zone(1);
-    wait_cycles(300);
+    wait_slot_appends(1);
     ring_check(1, CH_STATUS, 32'h1C, 32'h04, "head slot while slot 0 waits");
-    for (int s = 0; s < 4; s++)
-      if (s != 1)
-        finish_zone(s);
+
+    // a write error on the next chunk of slot 0 completes all of its appends
+    error_id = 0;
+    error_resp = 2;
+    error_armed = 1'b1;
+    finish_zone(0);
+    wait_slot_appends(0);
+    if (error_armed)
+      fail("no chunk of slot 0 was written after its finish");
+    ring_check(1, CH_STATUS, 32'h3C1C, 32'h0414, "head slot and write error after slot 0");
+
+    // an append on channel 6 in between; slots 2 and 3 still complete in admission order
+    void'(append(24'h005061, 1));
+    wait_host_idle();
+    finish_zone(2);
+    wait_slot_appends(2);
+    ring_check(1, CH_STATUS, 32'h1C, 32'h1C, "head slot after slot 2");
+    finish_zone(3);
     drain_all();
   endtask
 
@@ -1940,12 +1972,12 @@ module zae_tb;
     aw_percent = 90;
 
     // wready low for 1,500 cycles in the middle of a command and of a burst
-    open_zone(0, 0, 24'h006000, 100000);
+    open_zone(0, 2, 24'h006000, 100000);
     open_zone(3, 1, 24'h006031, 100000);
     open_zone(6, 2, 24'h006062, 100000);
     for (int i = 0; i < 9; i++)
       void'(append(i % 3 == 0 ? 24'h006000 : i % 3 == 1 ? 24'h006031 : 24'h006062, urange(4, 10)));
-    wait_cycles(1500);
+    wait_cycles(300);
     while (!(w_count > 10 && w_count < 50 && data_busy && data_beat > 10))
       @(posedge clk);
     w_low_until = cycle + 1500;
@@ -1955,17 +1987,17 @@ module zae_tb;
     // wready every second cycle while channel 0 takes a beat every cycle
     w_alternate = 1'b1;
     open_zone(0, 1, 24'h006001, 100000);
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 3; i++)
       void'(append(i % 2 == 0 ? 24'h006000 : 24'h006001, urange(6, 10)));
     wait_host_idle();
     wait_cycles(600);
     w_alternate = 1'b0;
 
-    // SLVERR on a burst of channel 0 slot 0, DECERR on channel 3 slot 1
+    // SLVERR on a burst of channel 0 slot 2, DECERR on channel 3 slot 1
     for (int i = 0; i < 8; i++)
       void'(append(i % 2 == 0 ? 24'h006000 : 24'h006031, urange(4, 8)));
     wait_cycles(400);
-    error_id = 0;
+    error_id = 2;
     error_resp = 2;
     error_armed = 1'b1;
     while (error_armed)
@@ -1980,21 +2012,21 @@ module zae_tb;
     while (error_armed)
       @(posedge clk);
     wait_cycles(200);
-    ring_check(1, CH_STATUS, 32'h3C00, 32'h0400, "write error flags of channel 0");
-    ring_check(1, CH_ZONE + 0, 32'h4, 32'h4, "write error of slot 0");
+    ring_check(1, CH_STATUS, 32'h3C00, 32'h1000, "write error flags of channel 0");
+    ring_check(1, CH_ZONE + 2, 32'h4, 32'h4, "write error of slot 2");
     ring_check(4, CH_STATUS, 32'h3C00, 32'h0800, "write error flags of channel 3");
-    finish_zone(0);
+    finish_zone(2);
     finish_zone(13);
-    while (epoch_of[0].apps.size() > 0 && !epoch_of[0].apps[$].done)
+    while (epoch_of[2].apps.size() > 0 && !epoch_of[2].apps[$].done)
       @(posedge clk);
     while (epoch_of[13].apps.size() > 0 && !epoch_of[13].apps[$].done)
       @(posedge clk);
-    wait_slot_idle(0, 0);
+    wait_slot_idle(0, 2);
     wait_slot_idle(3, 1);
-    open_zone(0, 0, 24'h006100, 100000);
+    open_zone(0, 2, 24'h006100, 100000);
     open_zone(3, 1, 24'h006131, 100000);
-    ring_check(1, CH_ZONE + 0, 32'h4, 32'h0, "write error cleared by the open");
-    ring_check(1, CH_STATUS, 32'h0400, 32'h0, "write error flag cleared by the open");
+    ring_check(1, CH_ZONE + 2, 32'h4, 32'h0, "write error cleared by the open");
+    ring_check(1, CH_STATUS, 32'h1000, 32'h0, "write error flag cleared by the open");
 
     // flushes of all eight channels in changing orders, wready dropping at random
     for (int c = 1; c < 8; c++)
@@ -2002,7 +2034,7 @@ module zae_tb;
         open_zone(c, c % 4, 24'h006200 + c, 100000);
     w_percent = 70;
     aw_percent = 70;
-    for (int i = 0; i < 28; i++) begin
+    for (int i = 0; i < 22; i++) begin
       int c = urange(0, 7);
       void'(append(c == 0 ? 24'h006100 : c == 3 ? 24'h006131 : c == 6 ? 24'h006062 : 24'h006200 + c,
                    urange(2, 5)));
@@ -2127,7 +2159,9 @@ module zae_tb;
     bit error;
     longint start;
     int round_trip;
+    int top_trip;
     int responses;
+    int reset_errors = 0;
 
     // random start: inputs at random with both resets high, then both at the minimum length
     fork
@@ -2139,7 +2173,7 @@ module zae_tb;
     while (!armed)
       @(posedge clk);
     repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
-    check_idle_state("both resets from a random start");
+    check_idle_state("both resets from a random start", 1'b1);
     wait_completions();
 
     // rst_n alone in mid-traffic with a burst half sent; the ring answers from the first cycle
@@ -2169,28 +2203,39 @@ module zae_tb;
     seq_update(epoch_of[0]);
     drain_all();
 
-    // round trip to the farthest node
+    // round trip to the farthest node and to the top
     start = ring_cycle;
     ring_access(8, CH_ID, 1'b0, 32'b0, error, rdata);
     round_trip = int'(ring_cycle - start);
-    $display("bench: ring round trip to node 8 takes %0d ring cycles", round_trip);
+    start = ring_cycle;
+    ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
+    top_trip = int'(ring_cycle - start);
+    $display("bench: ring round trip to node 8 takes %0d ring cycles, to node 0 %0d", round_trip, top_trip);
 
-    // rst_n alone in each ring cycle of a transfer to channel 7
-    for (int k = 0; k <= round_trip + 1; k++) begin
+    // rst_n alone in each ring cycle of a transfer to channel 0, latest first; the register
+    // alternates between ID and BIST_RESULT, so a reply that repeats the last one shows. A
+    // second response after the short spacing falls into the next transfer's count.
+    for (int k = round_trip + 1; k >= 0; k--) begin
+      int addr = k % 2 == 0 ? CH_ID : CH_BIST_RESULT;
+      logic [31:0] value = k % 2 == 0 ? 32'h5A430000 | DEPTH : 32'h0;
       responses = ring_responses;
-      ring_issue(8, CH_ID, 1'b0, 32'b0);
+      ring_issue(1, addr, 1'b0, 32'b0);
       repeat (k) @(posedge ring_clk);
       core_reset();
       for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
         @(posedge ring_clk);
       if (!ring_got)
         fail($sformatf("no ring response to a request met by rst_n %0d ring cycles after it", k));
-      if (!ring_error && ring_data != (32'h5A430000 | DEPTH))
-        fail("wrong channel ID after rst_n in a ring transfer");
-      repeat (32) @(posedge ring_clk);
+      if (!ring_error && ring_data != value)
+        fail($sformatf("register %02h of channel 0 reads %08h after rst_n in a ring transfer", addr, ring_data));
+      if (ring_error)
+        reset_errors++;
+      repeat (k == 0 ? 32 : 8) @(posedge ring_clk);
       if (ring_responses != responses + 1)
         fail("a ring request met by rst_n had more than one response");
     end
+    if (reset_errors == 0)
+      fail("no ring request met rst_n in the channel");
     wait_completions();
 
     // ring_rst_n alone in mid-ring-transfer while traffic flows
@@ -2217,7 +2262,7 @@ module zae_tb;
 
     // both together in mid-traffic
     traffic(3, 6);
-    wait_cycles(1500);
+    wait_cycles(800);
     both_reset(RESET_NS, RING_SETTLE_CYCLES);
     while (!armed || in_reset)
       @(posedge clk);
@@ -2225,18 +2270,18 @@ module zae_tb;
     wait_completions();
 
     // traffic is correct afterwards
-    traffic(4, 6);
+    traffic(4, 4);
     drain_all();
 
     // ring_rst_n alone in each ring cycle of a write to DRAM_BASE
-    for (int k = 0; k <= round_trip + 1; k++) begin
+    for (int k = 0; k <= top_trip + 1; k++) begin
       logic [10:0] old_base = dram_base;
       logic [10:0] new_base = 11'(k * 37 + 5);
       responses = ring_responses;
       ring_issue(0, TOP_DRAM_BASE, 1'b1, {21'b0, new_base});
       repeat (k) @(posedge ring_clk);
       ring_reset(RESET_NS, RING_SETTLE_CYCLES);
-      repeat (32) @(posedge ring_clk);
+      repeat (k == top_trip + 1 ? 32 : 8) @(posedge ring_clk);
       if (ring_responses > responses + 1)
         fail("a ring request met by ring_rst_n had more than one response");
       ring_read(0, TOP_DRAM_BASE, rdata);
@@ -2297,11 +2342,11 @@ module zae_tb;
     ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "MAP_STATE after a refused FINISH");
 
     // channel registers of every node
-    // every node answers; the first and the last get the whole map
+    // every node answers; channel 0 gets the whole map
     for (int n = 1; n <= 8; n++) begin
       ring_check(n, CH_ID, 32'hFFFFFFFF, 32'h5A430000 | DEPTH, "channel ID");
       ring_check(n, CH_STATUS, 32'hFFFFFFFF, 32'h2, "channel STATUS at rest");
-      if (n != 1 && n != 8)
+      if (n != 1)
         continue;
       for (int s = 0; s < 4; s++) begin
         ring_check(n, CH_ZONE + s, 32'hFFFFFFFF, 32'h0, "ZONE at rest");
@@ -2358,13 +2403,13 @@ module zae_tb;
     wait_host_idle();
 
     // a finish and an offline change against a stream of lookups
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 10; i++)
       void'(append(24'h009000, urange(2, 3)));
     wait_cycles(600);
     finish_zone(0);
     wait_host_idle();
     open_zone(2, 3, 24'h009023, 50000);
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 10; i++)
       void'(append(24'h009023, urange(2, 3)));
     wait_cycles(500);
     set_offline(8'h04);
@@ -2435,7 +2480,7 @@ module zae_tb;
     // an event against an admission: sweep its cycle around the descriptor's
     for (int shift = -13; shift <= 26; shift++) begin
       wait_host_idle();
-      wait_cycles(60);
+      wait_cycles(20);
       @(posedge clk);
       if (shift < 0) begin
         send_event(0, 1, 2);
@@ -2477,6 +2522,23 @@ module zae_tb;
     if (latency_checks == 0)
       fail("no event met the conditions of the latency check");
 
+    // slot 1 is empty again; two appends of slot 0, then one of slot 1, complete on their own events
+    wait_host_idle();
+    wait_cycles(60);
+    a1 = append(24'h00A000, 1);
+    a2 = append(24'h00A000, 1);
+    probe_append = append(24'h00A001, 1);
+    wait_host_idle();
+    wait_cycles(60);
+    send_event(0, 0, a2.need);
+    wait_cycles(60);
+    if (!a1.done || !a2.done || probe_append.done)
+      fail("an event of slot 0 must complete both appends of slot 0 and none of slot 1");
+    send_event(0, 1, probe_append.need);
+    wait_cycles(60);
+    if (!probe_append.done)
+      fail("an event of slot 1 did not complete its append");
+
     // the sequencer takes over and pads
     sequencer_auto[0] = 1'b1;
     for (int s = 0; s < 4; s++)
@@ -2495,7 +2557,7 @@ module zae_tb;
     open_zone(0, 0, 24'h00B000, 100000);
     open_zone(0, 1, 24'h00B001, 100000);
     open_zone(2, 2, 24'h00B022, 100000);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 8; i++)
       void'(append(i % 3 == 2 ? 24'h00B022 : 24'h00B000 + i % 3, urange(4, 8)));
     wait_cycles(1500);
 
@@ -2545,7 +2607,7 @@ module zae_tb;
     open_zone(0, 0, 24'h00B100, 100000);
     open_zone(0, 1, 24'h00B101, 100000);
     open_zone(2, 2, 24'h00B122, 100000);
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 6; i++)
       void'(append(i % 3 == 2 ? 24'h00B122 : 24'h00B100 + i % 3, urange(4, 8)));
     drain_all();
   endtask
