@@ -1193,6 +1193,9 @@ module zae_tb;
     forever begin
       @(posedge ring_clk);
       if (request_pending) begin
+        // Drive just after the edge. Verilator runs these assignments as blocking ones in an initial
+        // block, so a flop could otherwise take the new value at the same edge that should see the old.
+        #0.1;
         ring_in_valid <= 1'b1;
         ring_in_write <= request_write;
         ring_in_node <= request_node[3:0];
@@ -1201,6 +1204,7 @@ module zae_tb;
         ring_busy = 1'b1;
         ring_got = 1'b0;
         @(posedge ring_clk);
+        #0.1;
         ring_in_valid <= 1'b0;
         ring_in_wdata <= $urandom;
         for (int waited = 0; request_wait && !ring_got; waited++) begin

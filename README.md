@@ -18,24 +18,25 @@ routing, GDS and the full sign-off run are the next stage.
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` unless a row says otherwise. Timing at
+Flow figures come from commit `bfccac3` (runs/placement.rst), bench and mutant figures from the commit that this README lands with. Timing at
 placement is at SS with ideal clocks, 5% derates and 30 ps setup uncertainty,
 and rests on the SRAM's typical-only Liberty view (derated 10%), so it is an
 estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | partition +114.5 ps, top TOP_WNS | runs/placement.rst |
-| scan shift, setup | 100 MHz | partition +633 ps | runs/placement.rst |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | partition +72.5 ps, top +99.1 ps | runs/placement.rst |
+| scan shift, setup | 100 MHz | partition +627.8 ps, top +202.4 ps | runs/placement.rst |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, zae_top |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles by construction (not measured by a test) | |
 | partition cells | about 24,000 plus 4 SRAMs | 29,326 at TRACKER_DEPTH 32, 24,639 at 16 (first synthesis) | runs/placement.rst |
-| top cells | about 15,000 | TOP_CELLS | runs/placement.rst |
+| top cells | about 15,000 | 21,104 (first synthesis) | runs/placement.rst |
 | SLVT share | <= 28% | 0% (SLVT is not used) | flow settings |
-| partition starting utilization | 54% | CH_UTIL | `make check-floorplan` |
-| scan chains | <= 1,600 flops, one domain | CHAINS | `make check-floorplan` |
-| bench mutants, partition | 85% all, 70% control | MUT_CH | `signoff --only mutants` |
+| partition starting utilization | 54% | 51.1% (open, listed in signoff/pending) | `make check-floorplan` |
+| scan chains | <= 1,600 flops, one domain | partition 6 chains, longest 1,467; the ring_clk chain through all partitions holds 1,903 (open) | `make check-floorplan` |
+| bench mutants, partition | 85% all, 70% control | 90%, 90% | `signoff --only mutants`, zae_channel |
+| bench mutants, top | 85% all, 70% control | TOP_MUT | `signoff --only mutants`, zae_top |
 | skew, IR drop, hold, routing | see the specification | not run yet | |
 
 ## What is closed and what is open
@@ -46,10 +47,14 @@ size, the twelve-run bench (all pass at both levels), constraints for the
 three modes at both levels, and both flows through detailed placement with the
 floorplan, pin, power-grid and scan scripts.
 
-Open items stand in `signoff/pending` with their figures. The largest are the
-clock trees, routing and the full sign-off run at both levels, the tracker
-depth (the plan's 24,000-cell estimate is nearest at depth 16, see
-runs/placement.rst), and the static IR drop analysis.
+The misses found so far stand in `signoff/pending` with their figures: the
+partition's starting utilization (51.1% against 54%) and the ring_clk scan
+chain (1,903 flops against 1,600). Not run yet: clock trees, routing, GDS,
+extraction, static IR drop and the full sign-off run at both levels. Also
+open: the tracker depth (the plan's 24,000-cell estimate is nearest at depth
+16, see runs/placement.rst), a gap in a flush burst that a scratch run showed
+with `wready` high 95% of the time and a 257-sector zone (not yet in the
+bench), and the 6-cycle beat-to-SRAM limit, which no test measures.
 
 ## Using it
 
