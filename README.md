@@ -36,7 +36,7 @@ estimate.
 | partition starting utilization | 54% | 51.1% (open, listed in signoff/pending) | `make check-floorplan` |
 | scan chains | <= 1,600 flops, one domain | partition 6 chains, longest 1,467; the ring_clk chain through all partitions holds 1,903 (open) | `make check-floorplan` |
 | bench mutants, partition | 85% all, 70% control | 90%, 90% | `signoff --only mutants`, zae_channel |
-| bench mutants, top | 85% all, 70% control | TOP_MUT | `signoff --only mutants`, zae_top |
+| bench mutants, top | 85% all, 70% control | 70% all (open, in signoff/pending), 80% control | `signoff --only mutants`, zae_top |
 | skew, IR drop, hold, routing | see the specification | not run yet | |
 
 ## What is closed and what is open
