@@ -14,7 +14,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorpl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
 
 .PHONY: top-synth top-floorplan top-gp top-place top-power-sources top-picture
-.PHONY: check-floorplan check-floorplan-selftest check-signoff check-early check-python
+.PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-python
 
 # synthesis with the eight partitions as hardened blocks
 top-synth: channel-abstract
@@ -84,8 +84,12 @@ check-floorplan-selftest: channel-place top-place top-power-sources
 
 # sign-off's checks of the sources, the bench and the constraints
 SIGNOFF_CI = $(abspath $(BUILD)/signoff-ci)
-check-signoff:
+check-signoff: check-signoff-channel check-signoff-top
+
+check-signoff-channel:
 	signoff run signoff/zae_channel.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
+
+check-signoff-top:
 	signoff run signoff/zae_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
 
 check-early: channel-place top-synth
@@ -100,5 +104,5 @@ check-python:
 # placement, the early constraint checks and the floorplan and scan targets.
 # The partition's abstract comes from its placed database, so the top waits for it.
 check:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target check-signoff check-python channel-gp top-place top-power-sources
+	$(MAKE) --no-print-directory -j 4 --output-sync=target check-signoff-channel check-signoff-top check-python channel-gp top-place top-power-sources
 	$(MAKE) --no-print-directory check-early check-floorplan check-floorplan-selftest
