@@ -3,7 +3,7 @@
 module flush_reader_harness
   import zae_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 2,
+  parameter int BUFFER_DEPTH = 3,
   // widest swing of bank 0 writes over bank 1 writes, -1 for none
   parameter int BAND = 4,
   // 1 to take chunks from the free list and check bursts, requests and the list
@@ -14,8 +14,6 @@ module flush_reader_harness
   parameter int MAX_OUTSTANDING = 8,
   // 1 to push full chunks only
   parameter bit FULL_WORDS = 1'b0,
-  // fewest words in a pushed chunk
-  parameter int MIN_WORDS = 1,
   // 1 to add the invariants that make the proof inductive
   parameter bit HELPERS = 1'b1
 ) (
@@ -175,7 +173,7 @@ module flush_reader_harness
   logic [7:0] owned;
   logic [7:0] sent;
 
-  // Without the data checks the chunk numbers do not matter, so the harness
+  // Without the beat checks the chunk numbers do not matter, so the harness
   // takes no chunk and only keeps at most eight chunks between push and the
   // last beat, which it sees one cycle late.
   logic [3:0] outstanding;
@@ -204,7 +202,7 @@ module flush_reader_harness
 
   assign owned = held | queued;
 
-  words_range: assume property (@(posedge clk) push_words >= 7'(MIN_WORDS) && push_words <= 7'd64
+  words_range: assume property (@(posedge clk) push_words >= 7'd1 && push_words <= 7'd64
     && (!FULL_WORDS || push_words == 7'd64));
 
   always_ff @(posedge clk) begin
