@@ -67,6 +67,11 @@ code   name           meaning
 ``cpl_offset`` is the zone-relative sector index of the append's first sector
 (the zone's write pointer when it was admitted). It is 0 for status 1 and 2.
 
+A write error reaches the appends of its zone that still wait for their
+event, and every append of the zone admitted later. An append that an event
+has already satisfied completes OK, even if its completion has not yet left
+the partition, because its data is programmed.
+
 Top ports
 ---------
 
