@@ -88,17 +88,19 @@ module zae_dram_writer
   logic [AWID_W-1:0]           resp_id;
   logic                        resp_error;
 
-  // Stall on the worst case, in which the buffer takes one more beat at each
-  // run edge that can still pass before the stall takes effect. The port
-  // register and three entries then keep the port busy at full rate without
-  // a stall.
+  // Stall on the worst case, in which the buffer takes the beat arriving now
+  // and one more at the next run edge, which can still pass before the stall
+  // takes effect. The port register and three entries then keep the port busy
+  // at full rate without a stall. The arrival at this edge is counted as it
+  // is, not assumed, because a stall raised for a gap between two bursts
+  // would empty the buffer one beat into the next burst.
   always_comb begin
     occupancy = 3'(dram_wvalid);
     for (int e = 0; e < BUFFER; e++)
       occupancy += 3'(filled[e]);
   end
 
-  assign stall_next = (occupancy + 3'(run) + 3'(!fl_stall)) > 3'(BUFFER);
+  assign stall_next = (occupancy + 3'(arrive) + 3'(!fl_stall)) > 3'(BUFFER);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
