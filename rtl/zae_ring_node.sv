@@ -76,7 +76,6 @@ module zae_ring_node
   // clk side registers
   core_state_t core_state;
   logic        req_clk;
-  logic [10:0] request_clk;
   logic        ack_clk;
   logic [32:0] response_hold;
   logic        access_write;
@@ -105,7 +104,6 @@ module zae_ring_node
   logic [31:0] reply_data;
   logic        ack_ring;
   logic        core_rst_n_ring;
-  logic [32:0] response_ring;
 
   // register the ring reset
   always_ff @(posedge ring_clk) begin
@@ -132,7 +130,7 @@ module zae_ring_node
     in_data <= ring_in_data;
   end
 
-  // take the acknowledge, the clk reset state and the response into ring_clk
+  // take the acknowledge and the clk reset state into ring_clk
   zae_sync #(.WIDTH(1)) u_sync_ack (
     .clk (ring_clk),
     .d   (ack_clk),
@@ -143,12 +141,6 @@ module zae_ring_node
     .clk (ring_clk),
     .d   (core_rst_n),
     .q   (core_rst_n_ring)
-  );
-
-  zae_sync #(.WIDTH(33)) u_sync_response (
-    .clk (ring_clk),
-    .d   (response_hold),
-    .q   (response_ring)
   );
 
   // decode the registered packet
@@ -165,7 +157,8 @@ module zae_ring_node
   end
 
   // Run the four-phase handshake. The request word is loaded one cycle before
-  // req rises, so its synchronized copy has settled when req arrives.
+  // req rises and holds until the handshake ends, so the clk side can take it
+  // directly once it sees req.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_q) begin
       ring_state <= RING_IDLE;
@@ -225,13 +218,20 @@ module zae_ring_node
     end
   end
 
+  // Take the response word straight from the clk side's hold register. It is
+  // written one clk cycle before ack rises and holds until req falls, so it is
+  // stable for the whole ring_clk cycle in which the synchronized ack is seen.
+  logic response_take;
+
+  assign response_take = ring_state == RING_WAIT_ACK && ack_ring && core_rst_n_ring;
+
   always_ff @(posedge ring_clk) begin
     if (refuse) begin
       reply_error <= 1'b1;
       reply_data <= '0;
-    end else if (ring_state == RING_WAIT_ACK && ack_ring && core_rst_n_ring) begin
-      reply_error <= response_ring[32];
-      reply_data <= response_ring[31:0];
+    end else if (response_take) begin
+      reply_error <= response_hold[32];
+      reply_data <= response_hold[31:0];
     end else if (ring_state == RING_WAIT_ACK && !core_rst_n_ring) begin
       reply_error <= 1'b1;
       reply_data <= '0;
@@ -266,17 +266,11 @@ module zae_ring_node
   end
 
   // clk side
-  // take req and the request word into clk
+  // take req into clk
   zae_sync #(.WIDTH(1)) u_sync_req (
     .clk (clk),
     .d   (ring_req),
     .q   (req_clk)
-  );
-
-  zae_sync #(.WIDTH(11)) u_sync_request (
-    .clk (clk),
-    .d   (request_hold),
-    .q   (request_clk)
   );
 
   // Serve one request per req pulse. A clk reset of the minimum length lasts
@@ -310,9 +304,10 @@ module zae_ring_node
     end
   end
 
+  // take the held request word in the cycle that req is seen
   always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE) begin
-      {access_write, access_addr, access_data} <= request_clk;
+    if (core_state == CORE_IDLE && req_clk) begin
+      {access_write, access_addr, access_data} <= request_hold;
     end
   end
 
