@@ -82,6 +82,10 @@ module zae_flush_reader
   logic [7:0]             free_next;
   logic [7:0]             take_mask;
   logic [7:0]             return_mask;
+  logic [7:0]             available;
+  logic [3:0]             free_held;
+  logic                   take_q;
+  logic [2:0]             taken_q;
 
   // bank readers
   logic [1:0][3:0]        read_entry;
@@ -199,32 +203,48 @@ module zae_flush_reader
 
   // Keep the free list as a mask. BIST overwrites every chunk, so the list
   // is held full while it runs and is complete again when it ends.
+  // A take is registered before it leaves the mask and the count, and the
+  // outputs remove it on their way out. They show the same as an update at
+  // the take, but the aligner's take decision ends at a register here.
   always_comb begin
     take_mask = 8'd0;
     return_mask = 8'd0;
-    if (chunk_take) begin
-      take_mask[free_chunk] = 1'b1;
+    if (take_q) begin
+      take_mask[taken_q] = 1'b1;
     end
     if (retire) begin
       return_mask[out_chunk] = 1'b1;
     end
-    free_next = (free_mask & ~take_mask) | return_mask;
+    available = free_mask & ~take_mask;
+    free_next = available | return_mask;
   end
+
+  always_comb begin
+    free_chunk = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (available[i]) begin
+        free_chunk = i[2:0];
+      end
+    end
+  end
+
+  assign free_count = free_held - {3'd0, take_q};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || bist_busy) begin
       free_mask <= 8'hff;
-      free_count <= 4'd8;
-      free_chunk <= 3'd0;
+      free_held <= 4'd8;
+      take_q <= 1'b0;
     end else begin
       free_mask <= free_next;
-      free_count <= free_count - {3'd0, chunk_take} + {3'd0, retire};
-      free_chunk <= 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (free_next[i]) begin
-          free_chunk <= i[2:0];
-        end
-      end
+      free_held <= free_held - {3'd0, take_q} + {3'd0, retire};
+      take_q <= chunk_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chunk_take) begin
+      taken_q <= free_chunk;
     end
   end
 
