@@ -1612,7 +1612,8 @@ module zae_tb;
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
-  // tracker_full  one-sector appends fill the tracker over one and four zones; head slot, write error
+  // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
+  //               once; head slot, write error, busy slots, map entry patterns
   // dram          wready low for 1,500 cycles, wready every second cycle, SLVERR and DECERR, hand-overs
   // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
   // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
@@ -1908,37 +1909,92 @@ module zae_tb;
       @(posedge clk);
   endtask
 
+  // the channel's status with a full tracker whose oldest append is in head_slot
+  function automatic logic [31:0] full_status(int head_slot);
+    return (32'(DEPTH) << 16) | (32'(head_slot) << 3) | 32'h5;
+  endfunction
+
+  // count a slot's appends whose data has started, or is all in
+  function automatic int streamed_count(int entry, bit complete_only);
+    int count = 0;
+    Epoch e = epoch_of[entry];
+    if (e == null)
+      return 0;
+    foreach (e.apps[i])
+      if (complete_only ? e.apps[i].t_last >= 0 : e.apps[i].t_first >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // write a pattern into every map entry in the mask, read it back, then read the others' again
+  task automatic map_patterns(logic [31:0] entries, int salt);
+    logic [23:0] zone_value [MAP_ENTRIES];
+    logic [17:0] capacity_value [MAP_ENTRIES];
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      zone_value[e] = 24'((32'(e + salt) * 32'h9E3779B1) >> 5);
+      capacity_value[e] = 18'((32'(e + salt) * 32'h85EBCA77) >> 9);
+    end
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      if (!entries[e])
+        continue;
+      ring_write(0, TOP_MAP_SELECT, e);
+      ring_write(0, TOP_MAP_ZONE, {8'hA5, zone_value[e]});
+      ring_write(0, TOP_MAP_CAPACITY, {14'h2A5A, capacity_value[e]});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, zone_value[e], "zone of an idle map entry");
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_value[e], "capacity of an idle map entry");
+    end
+    for (int e = MAP_ENTRIES - 1; e >= 0; e--) begin
+      if (!entries[e])
+        continue;
+      ring_write(0, TOP_MAP_SELECT, e);
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_value[e], "capacity of an idle map entry, read again");
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of an idle map entry");
+    end
+  endtask
+
   task automatic test_tracker_full();
+    logic [31:0] idle_entries;
     sink_percent = 100;
 
-    // one zone: 32 one-sector appends never reach the end of a wordline group
+    // one zone: DEPTH one-sector appends never reach the end of a wordline group, so the
+    // next descriptor waits for a credit and no beat of its data is taken; the top may hold
+    // that descriptor, so only data counts
     open_zone(0, 0, 24'h005000, 100000);
     open_zone(6, 1, 24'h005061, 100000);
     void'(append(24'h005061, 6));
-    for (int i = 0; i < 36; i++)
+    for (int i = 0; i < DEPTH + 4; i++)
       void'(append(24'h005000, 1));
     wait_host_stalled(400);
-    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker");
+    if (streamed_count(0, 1'b0) != DEPTH || streamed_count(0, 1'b1) != DEPTH)
+      fail($sformatf("%0d appends streamed into a full tracker of %0d entries (%0d with all their data)",
+                     streamed_count(0, 1'b0), DEPTH, streamed_count(0, 1'b1)));
+    if (completions_seen != 0)
+      fail("a completion came from a full tracker before any unit of its group was programmed");
+    ring_check(1, CH_STATUS, 32'h003F001F, full_status(0), "status of a full tracker");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker");
     finish_zone(0);
     while (by_tag.size() > 1)
       @(posedge clk);
     wait_cycles(50);
     ring_check(0, TOP_CREDITS + 0, 32'h7F, DEPTH, "credits after the finish");
+    $display("bench: one zone filled and finished by cycle %0d", cycle);
 
-    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each
+    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each, and
+    // the last two of slot 3 and one of slot 2 wait for credits
     wait_slot_idle(0, 0);
     for (int s = 0; s < 4; s++)
       open_zone(0, s, 24'h005100 + s, 100000);
-    for (int i = 0; i < 26; i++)
+    for (int i = 0; i < DEPTH - 7; i++)
       void'(append(24'h005100, 1));
     void'(append(24'h005101, 1));
     void'(append(24'h005102, 1));
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       void'(append(24'h005103, 1));
     void'(append(24'h005102, 1));
     wait_host_stalled(400);
-    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker over four zones");
+    if (streamed_count(3, 1'b0) != 5)
+      fail($sformatf("%0d appends of slot 3 streamed, 5 fit in the tracker", streamed_count(3, 1'b0)));
+    ring_check(1, CH_STATUS, 32'h003F001F, full_status(0), "status of a full tracker over four zones");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker over four zones");
 
     // finish the zones one by one; the head slot follows the oldest append left
@@ -1963,6 +2019,54 @@ module zae_tb;
     wait_slot_appends(2);
     ring_check(1, CH_STATUS, 32'h1C, 32'h1C, "head slot after slot 2");
     finish_zone(3);
+    drain_all();
+    $display("bench: four zones filled and finished by cycle %0d", cycle);
+
+    // every channel full at once: slot B of channel c takes one sector and is full at its
+    // capacity of 1, slot A takes the other DEPTH - 1; the sequencer waits meanwhile
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b0;
+    idle_entries = '1;
+    for (int c = 0; c < 8; c++) begin
+      int slot_a = c % 4;
+      int slot_b = (c + 1) % 4;
+      open_zone(c, slot_b, 24'h005280 + c, 1);
+      open_zone(c, slot_a, 24'h005200 + c, DEPTH - 1);
+      idle_entries[c * 4 + slot_a] = 1'b0;
+      idle_entries[c * 4 + slot_b] = 1'b0;
+      void'(append(24'h005280 + c, 1));
+      for (int i = 0; i < DEPTH - 1; i++)
+        void'(append(24'h005200 + c, 1));
+    end
+
+    // the map entries that carry no zone take patterns while the data streams
+    map_patterns(idle_entries, 7);
+    $display("bench: map entry patterns checked by cycle %0d", cycle);
+    wait_host_idle();
+    $display("bench: all eight trackers filled by cycle %0d", cycle);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++) begin
+      ring_check(c + 1, CH_STATUS, 32'h003F001F, full_status((c + 1) % 4), "status of a full tracker");
+      ring_check(0, TOP_CREDITS + c, 32'h7F, 0, "credits of a full tracker");
+    end
+
+    // program every group with the completions held back: the top's buffers take a few, slot A
+    // keeps the rest and is busy, and a slot without entries is not while the oldest waits to leave
+    sink_low_until = cycle + 1_000_000;
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b1;
+    foreach (epoch_of[e])
+      seq_update(epoch_of[e]);
+    while (event_due.size() > 0)
+      @(posedge clk);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++)
+      for (int s = 0; s < 4; s++)
+        if (s != (c + 1) % 4)
+          ring_check(c + 1, CH_ZONE + s, 32'h8, idle_entries[c * 4 + s] ? 32'h0 : 32'h8,
+                     "busy flag while completions wait");
+    sink_low_until = cycle;
+    $display("bench: busy flags checked by cycle %0d", cycle);
     drain_all();
   endtask
 

@@ -106,25 +106,25 @@ def test_events_complete_in_group_order():
     assert engine.completions[3] == (3, 12, ref.OK, 2, 1)
     engine.event(2, 1, 5)
     assert engine.completions[-1] == (11, 44, ref.OK, 2, 1)
-    assert engine.credits(2) == 32
+    assert engine.credits(2) == ref.TRACKER_DEPTH
 
 
 def test_tracker_full_recovered_by_finish():
     engine = ref.Engine()
     engine.open_slot(0, 0)
     engine.open_entry(0, 0x10, 1000)
-    for tag in range(32):
+    for tag in range(16):
         engine.append(0x10, tag, 1, tag)
     assert engine.credits(0) == 0
     engine.event(0, 0, 0)
     engine.event(0, 0, 1)
     assert engine.credits(0) == 0
     engine.finish_entry(0)
-    # 32 sectors end at byte 131328: 64 full chunks and one padded
-    assert engine.zones[0][0].flushed == 65
-    assert engine.sequencer_events(0, 0) == [0, 1, 2]
+    # 16 sectors end at byte 65664: 32 full chunks and one padded
+    assert engine.zones[0][0].flushed == 33
+    assert engine.sequencer_events(0, 0) == [0, 2]
     engine.event(0, 0, 2)
-    assert engine.credits(0) == 32
+    assert engine.credits(0) == 16
 
 
 def test_rejections():
