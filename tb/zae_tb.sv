@@ -18,6 +18,10 @@ module zae_tb;
   // no later than that; one sampled 10 or more cycles before a descriptor is accepted
   // can never meet the append, one sampled later may
   localparam int EVENT_LEAD = 9;
+  // an event 20 or more cycles after the descriptor surely meets the append, and a write
+  // response reaches the tracker within 16 cycles of the port
+  localparam int EVENT_SURE = 20;
+  localparam int ERROR_SLACK = 16;
   localparam int IDLE_SLACK = 200;
   localparam int SETTLED_CYCLES = 40;
   localparam int WATCHDOG_CYCLES = 30000;
@@ -629,6 +633,12 @@ module zae_tb;
                        tag, a.need, e.channel, e.slot));
       if (status == 3 && !e.write_error)
         fail($sformatf("tag %04h completed with WRITE_ERROR but no write of its slot failed", tag));
+      if (status == 3 && a.t_sat_sure >= 0 && a.t_sat_sure + ERROR_SLACK < e.t_error)
+        fail($sformatf("tag %04h completed with WRITE_ERROR, but an event at cycle %0d satisfied it before the error at %0d",
+                       tag, a.t_sat_sure, e.t_error));
+      if (status == 0 && e.write_error && a.t_sat > e.t_error + ERROR_SLACK)
+        fail($sformatf("tag %04h completed OK, but the write error at cycle %0d came before its event at %0d",
+                       tag, e.t_error, a.t_sat));
       if (offset != (a.wp & 32'h3FFFF))
         fail($sformatf("tag %04h completed at offset %0d, expected %0d", tag, offset, a.wp));
       if (a.fate == FATE_MAYBE) begin
@@ -765,6 +775,8 @@ module zae_tb;
     waiting = completions_waiting();
     foreach (e.apps[i]) begin
       Append a = e.apps[i];
+      if (!a.done && a.t_cmd >= 0 && a.need <= unit && a.t_sat_sure < 0 && cycle >= a.t_cmd + EVENT_SURE)
+        a.t_sat_sure = cycle;
       if (!a.done && a.t_sat < 0 && a.t_cmd >= 0 && a.need <= unit) begin
         a.t_sat = cycle;
         satisfied++;
@@ -828,6 +840,7 @@ module zae_tb;
   longint w_low_until = 0;
   int b_delay_max = 6;
   bit error_armed = 1'b0;
+  bit error_on_id [32] = '{default: 1'b0};
   int error_id = 0;
   int error_resp = 2;
   bit gap_check = 1'b1;
@@ -1042,6 +1055,10 @@ module zae_tb;
         resp = error_resp;
         error_armed = 1'b0;
       end
+      if (error_on_id[int'(id)]) begin
+        resp = 2;
+        error_on_id[int'(id)] = 1'b0;
+      end
       b_id.push_back(int'(id));
       b_resp.push_back(resp);
       b_due.push_back(cycle + urange(1, b_delay_max));
@@ -1060,8 +1077,9 @@ module zae_tb;
       last_progress = cycle;
       if (e != null) begin
         if (resp[1]) begin
+          if (!e.write_error)
+            e.t_error = cycle;
           e.write_error = 1'b1;
-          e.t_error = cycle;
         end else begin
           e.chunks_ok++;
           seq_update(e);
@@ -1619,7 +1637,8 @@ module zae_tb;
   // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
   // ring          every register, refused commands, map writes against lookups
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns
-  // mbist         refusals in traffic, pass and fail on an offline drained channel, traffic after
+  // mbist         refusals in traffic, pass and fail on an offline drained channel, fail on the other
+  //               seven at once, traffic after
 
   // ---------------------------------------------------------------------
   // smoke
@@ -2031,7 +2050,7 @@ module zae_tb;
       int slot_a = c % 4;
       int slot_b = (c + 1) % 4;
       open_zone(c, slot_b, 24'h005280 + c, 1);
-      open_zone(c, slot_a, 24'h005200 + c, DEPTH - 1);
+      open_zone(c, slot_a, 24'h005200 + c, 100000);
       idle_entries[c * 4 + slot_a] = 1'b0;
       idle_entries[c * 4 + slot_b] = 1'b0;
       void'(append(24'h005280 + c, 1));
@@ -2050,23 +2069,37 @@ module zae_tb;
       ring_check(0, TOP_CREDITS + c, 32'h7F, 0, "credits of a full tracker");
     end
 
-    // program every group with the completions held back: the top's buffers take a few, slot A
-    // keeps the rest and is busy, and a slot without entries is not while the oldest waits to leave
+    // finish every slot A with a write error on its padded chunk, holding the completions
+    // back: the error completes slot A's appends, a few leave for the top's buffers, and the
+    // rest wait behind them; slot B's append stays the oldest, since no event reports it
     sink_low_until = cycle + 1_000_000;
+    for (int c = 0; c < 8; c++)
+      error_on_id[c * 4 + c % 4] = 1'b1;
+    for (int c = 0; c < 8; c++)
+      finish_zone(c * 4 + c % 4);
+    for (int c = 0; c < 8; c++)
+      while (!epoch_of[c * 4 + c % 4].write_error)
+        @(posedge clk);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++) begin
+      int slot_b = (c + 1) % 4;
+      ring_check(c + 1, CH_STATUS, 32'h1F, (slot_b << 3) | 32'h4, "head slot while a later slot completes");
+      for (int s = 0; s < 4; s++)
+        if (s == c % 4)
+          ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hE, "slot with a write error and waiting completions");
+        else if (s == slot_b)
+          ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hA, "finished slot with a waiting append");
+        else
+          ring_check(c + 1, CH_ZONE + s, 32'h8, 32'h0, "busy flag of a slot without appends");
+    end
+    $display("bench: head slots and busy flags checked by cycle %0d", cycle);
+
+    // release the completions and program slot B's group
+    sink_low_until = cycle;
     foreach (sequencer_auto[c])
       sequencer_auto[c] = 1'b1;
     foreach (epoch_of[e])
       seq_update(epoch_of[e]);
-    while (event_due.size() > 0)
-      @(posedge clk);
-    wait_cycles(100);
-    for (int c = 0; c < 8; c++)
-      for (int s = 0; s < 4; s++)
-        if (s != (c + 1) % 4)
-          ring_check(c + 1, CH_ZONE + s, 32'h8, idle_entries[c * 4 + s] ? 32'h0 : 32'h8,
-                     "busy flag while completions wait");
-    sink_low_until = cycle;
-    $display("bench: busy flags checked by cycle %0d", cycle);
     drain_all();
   endtask
 
@@ -2709,6 +2742,20 @@ module zae_tb;
     ring_write(1, CH_CONTROL, 32'h2);
     ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "BIST flags after clear");
     ring_check(1, CH_ZONE + 0, 32'hF, 32'h2, "zone state kept across BIST");
+
+    // the same stuck bit on the seven other channels at once, all offline and drained
+    set_offline(8'hFF);
+    sram_fault_on = 1'b1;
+    for (int c = 1; c < 8; c++)
+      ring_write(c + 1, CH_CONTROL, 32'h1);
+    for (int c = 1; c < 8; c++)
+      wait_bist_done(c);
+    sram_fault_on = 1'b0;
+    for (int c = 1; c < 8; c++) begin
+      ring_check(c + 1, CH_STATUS, 32'h3E0, 32'h0C0, "BIST failed");
+      ring_check(c + 1, CH_BIST_RESULT, 32'hFFFF, 32'h250F, "BIST_RESULT after a stuck bit");
+    end
+    $display("bench: BIST failed alike on channels 1 to 7 by cycle %0d", cycle);
 
     // traffic is correct afterwards
     set_offline(8'h00);

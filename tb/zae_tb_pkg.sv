@@ -101,6 +101,7 @@ package zae_tb_pkg;
     longint t_first = -1;
     longint t_last = -1;
     longint t_sat = -1;
+    longint t_sat_sure = -1;
     longint t_done = -1;
     bit done;
     bit probe;
