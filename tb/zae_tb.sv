@@ -835,6 +835,7 @@ module zae_tb;
   Epoch b_epoch [$];
   bit b_busy = 1'b0;
   int aw_percent = 100;
+  longint aw_low_until = 0;
   int w_percent = 100;
   bit w_alternate = 1'b0;
   longint w_low_until = 0;
@@ -1021,8 +1022,9 @@ module zae_tb;
       last_progress = cycle;
     end
 
-    // data channel; a chunk waits once wready has been high for a while since it filled
-    if (dram_wready)
+    // data channel; a chunk waits once wready has been high for a while since it filled, not
+    // counting the cycles in which awready is held low, since the W beats may then wait for room
+    if (dram_wready && cycle >= aw_low_until)
       wready_cycles++;
     if (gap_check && cycle > release_edge + SETTLED_CYCLES && dram_wready && !dram_wvalid) begin
       if (w_count > 0)
@@ -1102,7 +1104,7 @@ module zae_tb;
     prev_wdata = dram_wdata;
     prev_wlast = dram_wlast;
 
-    dram_awready <= aw_percent >= 100 || chance(aw_percent);
+    dram_awready <= (cycle + 1 >= aw_low_until) && (aw_percent >= 100 || chance(aw_percent));
     if (cycle + 1 < w_low_until)
       dram_wready <= 1'b0;
     else if (w_alternate)
@@ -1700,9 +1702,9 @@ module zae_tb;
     for (int i = 0; i < 24; i++)
       void'(append(24'h002000 + (i % 8), urange(5, 9)));
 
-    // full rate on channel 0 alone
+    // full rate on channel 0 alone, into one zone that grows past unit 6
     for (int i = 0; i < 12; i++)
-      void'(append(i % 2 == 0 ? 24'h002000 : 24'h002100, urange(5, 9)));
+      void'(append(24'h002000, urange(7, 9)));
     drain_all();
   endtask
 
@@ -2181,6 +2183,10 @@ module zae_tb;
                    urange(2, 5)));
     end
 
+    // awready low for 600 cycles fills the address queue while W beats run ahead
+    wait_cycles(400);
+    aw_low_until = cycle + 600;
+
     // completions held back for 2,000 cycles while the finishes complete every zone
     wait_host_idle();
     sink_low_until = cycle + 2000;
@@ -2199,6 +2205,12 @@ module zae_tb;
     sink_percent = 90;
     open_zone(0, 0, 24'h007000, 20);
     open_zone(3, 2, 24'h007032, 100);
+
+    // zero counts with the completions held back fill the top's own completion buffer
+    sink_low_until = cycle + 400;
+    for (int i = 0; i < 6; i++)
+      void'(append(24'hDEAD10 + i, 0));
+    wait_host_idle();
 
     // unknown zone, zero count and past capacity
     void'(append(24'hDEAD01, 2));
@@ -2377,6 +2389,27 @@ module zae_tb;
     end
     if (reset_errors == 0)
       fail("no ring request met rst_n in the channel");
+    wait_completions();
+
+    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once
+    reset_errors = 0;
+    for (int k = top_trip + 1; k >= 0; k--) begin
+      responses = ring_responses;
+      ring_issue(0, TOP_MAP_CAPACITY, 1'b1, 32'h155);
+      repeat (k) @(posedge ring_clk);
+      core_reset();
+      for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got)
+        fail($sformatf("no ring response to a map write met by rst_n %0d ring cycles after it", k));
+      if (ring_error)
+        reset_errors++;
+      repeat (k == 0 ? 32 : 8) @(posedge ring_clk);
+      if (ring_responses != responses + 1)
+        fail("a map write met by rst_n had more than one response");
+    end
+    if (reset_errors == 0)
+      fail("no map write met rst_n at the top");
     wait_completions();
 
     // ring_rst_n alone in mid-ring-transfer while traffic flows
