@@ -78,3 +78,12 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The ring carries one request at a time, and a node sends its response only once its
+# handshake is idle again, so a request never finds the node busy. After ring_rst_n the
+# clk side drops its acknowledge within three ring cycles, well inside the reset and the
+# settle time before the next request.
+[[coverage.exclude]]
+module = "zae_ring_node"
+text = ["end else if (refuse) begin", "if (refuse) begin"]
+reason = "refusal of a request that finds the node busy; the one-request rule of the ring and the reset settle time leave the node idle whenever a request arrives"

@@ -38,3 +38,22 @@ sdc = ["constraints/zae_top_capture.sdc"]
 
 [power]
 workload = "test=virus"
+
+# The ring carries one request at a time, and a node sends its response only once its
+# handshake is idle again, so a request never finds the node busy. After ring_rst_n the
+# clk side drops its acknowledge within three ring cycles, well inside the reset and the
+# settle time before the next request.
+[[coverage.exclude]]
+module = "zae_ring_node"
+text = ["end else if (refuse) begin", "if (refuse) begin"]
+reason = "refusal of a request that finds the node busy; the one-request rule of the ring and the reset settle time leave the node idle whenever a request arrives"
+
+[[coverage.exclude]]
+module = "zae_ring_root"
+text = ["if (!ack_ring) begin"]
+reason = "a top request that finds the clk side still acknowledging the previous one; the root answers only after that handshake ends, and ring_rst_n lasts longer than the acknowledge takes to fall"
+
+[[coverage.exclude]]
+module = "zae_ring_root"
+text = ["default: ;"]
+reason = "every top register that a write can change outside the map has its own case item; map writes take the other branch and the rest are refused before this case"

@@ -2412,6 +2412,26 @@ module zae_tb;
       fail("no map write met rst_n at the top");
     wait_completions();
 
+    // a request to the top sent while rst_n is low is answered with an error
+    for (int k = 2; k <= 5; k++) begin
+      responses = ring_responses;
+      fork
+        core_reset();
+        begin
+          repeat (k) @(posedge ring_clk);
+          ring_issue(0, TOP_ID, 1'b0, 32'b0);
+        end
+      join
+      for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got || !ring_error)
+        fail($sformatf("a request to the top %0d ring cycles into rst_n got no error response", k));
+      repeat (8) @(posedge ring_clk);
+      if (ring_responses != responses + 1)
+        fail("a request to the top in rst_n had more than one response");
+    end
+    wait_completions();
+
     // ring_rst_n alone in mid-ring-transfer while traffic flows
     traffic(2, 6);
     wait_cycles(300);
