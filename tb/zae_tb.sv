@@ -451,6 +451,7 @@ module zae_tb;
   int cmd_gap_max = 0;
   int data_gap_max = 0;
   int beat_gap_percent = 0;
+  int beat_gap_period = 0;
   bit host_hold = 1'b0;
   bit rate_on = 1'b0;
   longint host_offered = 0;
@@ -576,7 +577,8 @@ module zae_tb;
         data_shown = 1'b0;
       end
     end
-    if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent))) begin
+    if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent)) &&
+        !(beat_gap_period > 0 && cycle % beat_gap_period == 0)) begin
       host_data_tdata <= beat_data(data_current, data_beat);
       host_data_tlast <= beat_tlast(data_current, data_beat);
       data_shown = 1'b1;
@@ -838,6 +840,7 @@ module zae_tb;
   longint aw_low_until = 0;
   int w_percent = 100;
   bit w_alternate = 1'b0;
+  int w_drop_period = 0;
   longint w_low_until = 0;
   int b_delay_max = 6;
   bit error_armed = 1'b0;
@@ -1109,6 +1112,8 @@ module zae_tb;
       dram_wready <= 1'b0;
     else if (w_alternate)
       dram_wready <= !dram_wready;
+    else if (w_drop_period > 0)
+      dram_wready <= (cycle + 1) % w_drop_period != 0;
     else
       dram_wready <= w_percent >= 100 || chance(w_percent);
   endtask
@@ -1634,7 +1639,8 @@ module zae_tb;
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
   //               once; head slot, write error, busy slots, map entry patterns
-  // dram          wready low for 1,500 cycles, wready every second cycle, SLVERR and DECERR, hand-overs
+  // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
+  //               bursts, SLVERR and DECERR, hand-overs
   // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
   // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
   // ring          every register, refused commands, map writes against lookups
@@ -2135,6 +2141,20 @@ module zae_tb;
     wait_host_idle();
     wait_cycles(600);
     w_alternate = 1'b0;
+
+    // Bursts paced by the host, which idles one cycle in 33, so a grant often comes a run
+    // edge after the previous burst ends; wready drops one cycle in 67, which moves the
+    // drop across every phase of the burst boundaries. The W beats of a burst must still
+    // come without a gap.
+    w_drop_period = 67;
+    beat_gap_period = 33;
+    for (int i = 0; i < 12; i++)
+      void'(append(i % 2 == 0 ? 24'h006001 : 24'h006031, 5));
+    wait_host_idle();
+    wait_cycles(600);
+    w_drop_period = 0;
+    beat_gap_period = 0;
+    $display("bench: paced bursts under one-cycle wready drops done by cycle %0d", cycle);
 
     // SLVERR on a burst of channel 0 slot 2, DECERR on channel 3 slot 1
     for (int i = 0; i < 8; i++)
