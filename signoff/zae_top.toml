@@ -50,10 +50,5 @@ reason = "refusal of a request that finds the node busy; the one-request rule of
 
 [[coverage.exclude]]
 module = "zae_ring_root"
-text = ["if (!ack_ring) begin"]
-reason = "a top request that finds the clk side still acknowledging the previous one; the root answers only after that handshake ends, and ring_rst_n lasts longer than the acknowledge takes to fall"
-
-[[coverage.exclude]]
-module = "zae_ring_root"
 text = ["default: ;"]
 reason = "every top register that a write can change outside the map has its own case item; map writes take the other branch and the rest are refused before this case"

@@ -2753,6 +2753,25 @@ module zae_tb;
     if (!probe_append.done)
       fail("an event of slot 1 did not complete its append");
 
+    // appends that an event satisfied still complete OK when a write error of their zone
+    // follows while most of them wait behind held-back completions
+    sink_low_until = cycle + 1_000_000;
+    for (int i = 0; i < 8; i++)
+      a1 = append(24'h00A000, 1);
+    wait_host_idle();
+    wait_cycles(60);
+    send_event(0, 0, a1.need);
+    wait_cycles(100);
+    error_id = 0;
+    error_resp = 2;
+    error_armed = 1'b1;
+    finish_zone(0);
+    while (error_armed)
+      @(posedge clk);
+    wait_cycles(100);
+    sink_low_until = cycle;
+    wait_slot_appends(0);
+
     // the sequencer takes over and pads
     sequencer_auto[0] = 1'b1;
     for (int s = 0; s < 4; s++)
