@@ -18,6 +18,10 @@ module zae_tb;
   // no later than that; one sampled 10 or more cycles before a descriptor is accepted
   // can never meet the append, one sampled later may
   localparam int EVENT_LEAD = 9;
+  // an event 20 or more cycles after the descriptor surely meets the append, and a write
+  // response reaches the tracker within 16 cycles of the port
+  localparam int EVENT_SURE = 20;
+  localparam int ERROR_SLACK = 16;
   localparam int IDLE_SLACK = 200;
   localparam int SETTLED_CYCLES = 40;
   localparam int WATCHDOG_CYCLES = 30000;
@@ -447,6 +451,7 @@ module zae_tb;
   int cmd_gap_max = 0;
   int data_gap_max = 0;
   int beat_gap_percent = 0;
+  int beat_gap_period = 0;
   bit host_hold = 1'b0;
   bit rate_on = 1'b0;
   longint host_offered = 0;
@@ -572,7 +577,8 @@ module zae_tb;
         data_shown = 1'b0;
       end
     end
-    if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent))) begin
+    if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent)) &&
+        !(beat_gap_period > 0 && cycle % beat_gap_period == 0)) begin
       host_data_tdata <= beat_data(data_current, data_beat);
       host_data_tlast <= beat_tlast(data_current, data_beat);
       data_shown = 1'b1;
@@ -629,6 +635,12 @@ module zae_tb;
                        tag, a.need, e.channel, e.slot));
       if (status == 3 && !e.write_error)
         fail($sformatf("tag %04h completed with WRITE_ERROR but no write of its slot failed", tag));
+      if (status == 3 && a.t_sat_sure >= 0 && a.t_sat_sure + ERROR_SLACK < e.t_error)
+        fail($sformatf("tag %04h completed with WRITE_ERROR, but an event at cycle %0d satisfied it before the error at %0d",
+                       tag, a.t_sat_sure, e.t_error));
+      if (status == 0 && e.write_error && a.t_sat > e.t_error + ERROR_SLACK)
+        fail($sformatf("tag %04h completed OK, but the write error at cycle %0d came before its event at %0d",
+                       tag, e.t_error, a.t_sat));
       if (offset != (a.wp & 32'h3FFFF))
         fail($sformatf("tag %04h completed at offset %0d, expected %0d", tag, offset, a.wp));
       if (a.fate == FATE_MAYBE) begin
@@ -765,6 +777,8 @@ module zae_tb;
     waiting = completions_waiting();
     foreach (e.apps[i]) begin
       Append a = e.apps[i];
+      if (!a.done && a.t_cmd >= 0 && a.need <= unit && a.t_sat_sure < 0 && cycle >= a.t_cmd + EVENT_SURE)
+        a.t_sat_sure = cycle;
       if (!a.done && a.t_sat < 0 && a.t_cmd >= 0 && a.need <= unit) begin
         a.t_sat = cycle;
         satisfied++;
@@ -823,11 +837,14 @@ module zae_tb;
   Epoch b_epoch [$];
   bit b_busy = 1'b0;
   int aw_percent = 100;
+  longint aw_low_until = 0;
   int w_percent = 100;
   bit w_alternate = 1'b0;
+  int w_drop_period = 0;
   longint w_low_until = 0;
   int b_delay_max = 6;
   bit error_armed = 1'b0;
+  bit error_on_id [32] = '{default: 1'b0};
   int error_id = 0;
   int error_resp = 2;
   bit gap_check = 1'b1;
@@ -1008,8 +1025,9 @@ module zae_tb;
       last_progress = cycle;
     end
 
-    // data channel; a chunk waits once wready has been high for a while since it filled
-    if (dram_wready)
+    // data channel; a chunk waits once wready has been high for a while since it filled, not
+    // counting the cycles in which awready is held low, since the W beats may then wait for room
+    if (dram_wready && cycle >= aw_low_until)
       wready_cycles++;
     if (gap_check && cycle > release_edge + SETTLED_CYCLES && dram_wready && !dram_wvalid) begin
       if (w_count > 0)
@@ -1042,6 +1060,10 @@ module zae_tb;
         resp = error_resp;
         error_armed = 1'b0;
       end
+      if (error_on_id[int'(id)]) begin
+        resp = 2;
+        error_on_id[int'(id)] = 1'b0;
+      end
       b_id.push_back(int'(id));
       b_resp.push_back(resp);
       b_due.push_back(cycle + urange(1, b_delay_max));
@@ -1060,8 +1082,9 @@ module zae_tb;
       last_progress = cycle;
       if (e != null) begin
         if (resp[1]) begin
+          if (!e.write_error)
+            e.t_error = cycle;
           e.write_error = 1'b1;
-          e.t_error = cycle;
         end else begin
           e.chunks_ok++;
           seq_update(e);
@@ -1084,11 +1107,13 @@ module zae_tb;
     prev_wdata = dram_wdata;
     prev_wlast = dram_wlast;
 
-    dram_awready <= aw_percent >= 100 || chance(aw_percent);
+    dram_awready <= (cycle + 1 >= aw_low_until) && (aw_percent >= 100 || chance(aw_percent));
     if (cycle + 1 < w_low_until)
       dram_wready <= 1'b0;
     else if (w_alternate)
       dram_wready <= !dram_wready;
+    else if (w_drop_period > 0)
+      dram_wready <= (cycle + 1) % w_drop_period != 0;
     else
       dram_wready <= w_percent >= 100 || chance(w_percent);
   endtask
@@ -1612,13 +1637,16 @@ module zae_tb;
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
-  // tracker_full  one-sector appends fill the tracker over one and four zones; head slot, write error
-  // dram          wready low for 1,500 cycles, wready every second cycle, SLVERR and DECERR, hand-overs
+  // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
+  //               once; head slot, write error, busy slots, map entry patterns
+  // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
+  //               bursts, SLVERR and DECERR, hand-overs
   // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
   // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
   // ring          every register, refused commands, map writes against lookups
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns
-  // mbist         refusals in traffic, pass and fail on an offline drained channel, traffic after
+  // mbist         refusals in traffic, pass and fail on an offline drained channel, fail on the other
+  //               seven at once, traffic after
 
   // ---------------------------------------------------------------------
   // smoke
@@ -1680,9 +1708,9 @@ module zae_tb;
     for (int i = 0; i < 24; i++)
       void'(append(24'h002000 + (i % 8), urange(5, 9)));
 
-    // full rate on channel 0 alone
+    // full rate on channel 0 alone, into one zone that grows past unit 6
     for (int i = 0; i < 12; i++)
-      void'(append(i % 2 == 0 ? 24'h002000 : 24'h002100, urange(5, 9)));
+      void'(append(24'h002000, urange(7, 9)));
     drain_all();
   endtask
 
@@ -1908,37 +1936,92 @@ module zae_tb;
       @(posedge clk);
   endtask
 
+  // the channel's status with a full tracker whose oldest append is in head_slot
+  function automatic logic [31:0] full_status(int head_slot);
+    return (32'(DEPTH) << 16) | (32'(head_slot) << 3) | 32'h5;
+  endfunction
+
+  // count a slot's appends whose data has started, or is all in
+  function automatic int streamed_count(int entry, bit complete_only);
+    int count = 0;
+    Epoch e = epoch_of[entry];
+    if (e == null)
+      return 0;
+    foreach (e.apps[i])
+      if (complete_only ? e.apps[i].t_last >= 0 : e.apps[i].t_first >= 0)
+        count++;
+    return count;
+  endfunction
+
+  // write a pattern into every map entry in the mask, read it back, then read the others' again
+  task automatic map_patterns(logic [31:0] entries, int salt);
+    logic [23:0] zone_value [MAP_ENTRIES];
+    logic [17:0] capacity_value [MAP_ENTRIES];
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      zone_value[e] = 24'((32'(e + salt) * 32'h9E3779B1) >> 5);
+      capacity_value[e] = 18'((32'(e + salt) * 32'h85EBCA77) >> 9);
+    end
+    for (int e = 0; e < MAP_ENTRIES; e++) begin
+      if (!entries[e])
+        continue;
+      ring_write(0, TOP_MAP_SELECT, e);
+      ring_write(0, TOP_MAP_ZONE, {8'hA5, zone_value[e]});
+      ring_write(0, TOP_MAP_CAPACITY, {14'h2A5A, capacity_value[e]});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, zone_value[e], "zone of an idle map entry");
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_value[e], "capacity of an idle map entry");
+    end
+    for (int e = MAP_ENTRIES - 1; e >= 0; e--) begin
+      if (!entries[e])
+        continue;
+      ring_write(0, TOP_MAP_SELECT, e);
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_value[e], "capacity of an idle map entry, read again");
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of an idle map entry");
+    end
+  endtask
+
   task automatic test_tracker_full();
+    logic [31:0] idle_entries;
     sink_percent = 100;
 
-    // one zone: 32 one-sector appends never reach the end of a wordline group
+    // one zone: DEPTH one-sector appends never reach the end of a wordline group, so the
+    // next descriptor waits for a credit and no beat of its data is taken; the top may hold
+    // that descriptor, so only data counts
     open_zone(0, 0, 24'h005000, 100000);
     open_zone(6, 1, 24'h005061, 100000);
     void'(append(24'h005061, 6));
-    for (int i = 0; i < 36; i++)
+    for (int i = 0; i < DEPTH + 4; i++)
       void'(append(24'h005000, 1));
     wait_host_stalled(400);
-    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker");
+    if (streamed_count(0, 1'b0) != DEPTH || streamed_count(0, 1'b1) != DEPTH)
+      fail($sformatf("%0d appends streamed into a full tracker of %0d entries (%0d with all their data)",
+                     streamed_count(0, 1'b0), DEPTH, streamed_count(0, 1'b1)));
+    if (completions_seen != 0)
+      fail("a completion came from a full tracker before any unit of its group was programmed");
+    ring_check(1, CH_STATUS, 32'h003F001F, full_status(0), "status of a full tracker");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker");
     finish_zone(0);
     while (by_tag.size() > 1)
       @(posedge clk);
     wait_cycles(50);
     ring_check(0, TOP_CREDITS + 0, 32'h7F, DEPTH, "credits after the finish");
+    $display("bench: one zone filled and finished by cycle %0d", cycle);
 
-    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each
+    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each, and
+    // the last two of slot 3 and one of slot 2 wait for credits
     wait_slot_idle(0, 0);
     for (int s = 0; s < 4; s++)
       open_zone(0, s, 24'h005100 + s, 100000);
-    for (int i = 0; i < 26; i++)
+    for (int i = 0; i < DEPTH - 7; i++)
       void'(append(24'h005100, 1));
     void'(append(24'h005101, 1));
     void'(append(24'h005102, 1));
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 7; i++)
       void'(append(24'h005103, 1));
     void'(append(24'h005102, 1));
     wait_host_stalled(400);
-    ring_check(1, CH_STATUS, 32'h003F001F, 32'h00200005, "status of a full tracker over four zones");
+    if (streamed_count(3, 1'b0) != 5)
+      fail($sformatf("%0d appends of slot 3 streamed, 5 fit in the tracker", streamed_count(3, 1'b0)));
+    ring_check(1, CH_STATUS, 32'h003F001F, full_status(0), "status of a full tracker over four zones");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker over four zones");
 
     // finish the zones one by one; the head slot follows the oldest append left
@@ -1963,6 +2046,68 @@ module zae_tb;
     wait_slot_appends(2);
     ring_check(1, CH_STATUS, 32'h1C, 32'h1C, "head slot after slot 2");
     finish_zone(3);
+    drain_all();
+    $display("bench: four zones filled and finished by cycle %0d", cycle);
+
+    // every channel full at once: slot B of channel c takes one sector and is full at its
+    // capacity of 1, slot A takes the other DEPTH - 1; the sequencer waits meanwhile
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b0;
+    idle_entries = '1;
+    for (int c = 0; c < 8; c++) begin
+      int slot_a = c % 4;
+      int slot_b = (c + 1) % 4;
+      open_zone(c, slot_b, 24'h005280 + c, 1);
+      open_zone(c, slot_a, 24'h005200 + c, 100000);
+      idle_entries[c * 4 + slot_a] = 1'b0;
+      idle_entries[c * 4 + slot_b] = 1'b0;
+      void'(append(24'h005280 + c, 1));
+      for (int i = 0; i < DEPTH - 1; i++)
+        void'(append(24'h005200 + c, 1));
+    end
+
+    // the map entries that carry no zone take patterns while the data streams
+    map_patterns(idle_entries, 7);
+    $display("bench: map entry patterns checked by cycle %0d", cycle);
+    wait_host_idle();
+    $display("bench: all eight trackers filled by cycle %0d", cycle);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++) begin
+      ring_check(c + 1, CH_STATUS, 32'h003F001F, full_status((c + 1) % 4), "status of a full tracker");
+      ring_check(0, TOP_CREDITS + c, 32'h7F, 0, "credits of a full tracker");
+    end
+
+    // finish every slot A with a write error on its padded chunk, holding the completions
+    // back: the error completes slot A's appends, a few leave for the top's buffers, and the
+    // rest wait behind them; slot B's append stays the oldest, since no event reports it
+    sink_low_until = cycle + 1_000_000;
+    for (int c = 0; c < 8; c++)
+      error_on_id[c * 4 + c % 4] = 1'b1;
+    for (int c = 0; c < 8; c++)
+      finish_zone(c * 4 + c % 4);
+    for (int c = 0; c < 8; c++)
+      while (!epoch_of[c * 4 + c % 4].write_error)
+        @(posedge clk);
+    wait_cycles(100);
+    for (int c = 0; c < 8; c++) begin
+      int slot_b = (c + 1) % 4;
+      ring_check(c + 1, CH_STATUS, 32'h1F, (slot_b << 3) | 32'h4, "head slot while a later slot completes");
+      for (int s = 0; s < 4; s++)
+        if (s == c % 4)
+          ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hE, "slot with a write error and waiting completions");
+        else if (s == slot_b)
+          ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hA, "finished slot with a waiting append");
+        else
+          ring_check(c + 1, CH_ZONE + s, 32'h8, 32'h0, "busy flag of a slot without appends");
+    end
+    $display("bench: head slots and busy flags checked by cycle %0d", cycle);
+
+    // release the completions and program slot B's group
+    sink_low_until = cycle;
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b1;
+    foreach (epoch_of[e])
+      seq_update(epoch_of[e]);
     drain_all();
   endtask
 
@@ -1996,6 +2141,20 @@ module zae_tb;
     wait_host_idle();
     wait_cycles(600);
     w_alternate = 1'b0;
+
+    // Bursts paced by the host, which idles one cycle in 33, so a grant often comes a run
+    // edge after the previous burst ends; wready drops one cycle in 67, which moves the
+    // drop across every phase of the burst boundaries. The W beats of a burst must still
+    // come without a gap.
+    w_drop_period = 67;
+    beat_gap_period = 33;
+    for (int i = 0; i < 12; i++)
+      void'(append(i % 2 == 0 ? 24'h006001 : 24'h006031, 5));
+    wait_host_idle();
+    wait_cycles(600);
+    w_drop_period = 0;
+    beat_gap_period = 0;
+    $display("bench: paced bursts under one-cycle wready drops done by cycle %0d", cycle);
 
     // SLVERR on a burst of channel 0 slot 2, DECERR on channel 3 slot 1
     for (int i = 0; i < 8; i++)
@@ -2044,6 +2203,10 @@ module zae_tb;
                    urange(2, 5)));
     end
 
+    // awready low for 600 cycles fills the address queue while W beats run ahead
+    wait_cycles(400);
+    aw_low_until = cycle + 600;
+
     // completions held back for 2,000 cycles while the finishes complete every zone
     wait_host_idle();
     sink_low_until = cycle + 2000;
@@ -2062,6 +2225,12 @@ module zae_tb;
     sink_percent = 90;
     open_zone(0, 0, 24'h007000, 20);
     open_zone(3, 2, 24'h007032, 100);
+
+    // zero counts with the completions held back fill the top's own completion buffer
+    sink_low_until = cycle + 400;
+    for (int i = 0; i < 6; i++)
+      void'(append(24'hDEAD10 + i, 0));
+    wait_host_idle();
 
     // unknown zone, zero count and past capacity
     void'(append(24'hDEAD01, 2));
@@ -2240,6 +2409,47 @@ module zae_tb;
     end
     if (reset_errors == 0)
       fail("no ring request met rst_n in the channel");
+    wait_completions();
+
+    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once
+    reset_errors = 0;
+    for (int k = top_trip + 1; k >= 0; k--) begin
+      responses = ring_responses;
+      ring_issue(0, TOP_MAP_CAPACITY, 1'b1, 32'h155);
+      repeat (k) @(posedge ring_clk);
+      core_reset();
+      for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got)
+        fail($sformatf("no ring response to a map write met by rst_n %0d ring cycles after it", k));
+      if (ring_error)
+        reset_errors++;
+      repeat (k == 0 ? 32 : 8) @(posedge ring_clk);
+      if (ring_responses != responses + 1)
+        fail("a map write met by rst_n had more than one response");
+    end
+    if (reset_errors == 0)
+      fail("no map write met rst_n at the top");
+    wait_completions();
+
+    // a request to the top sent while rst_n is low is answered with an error
+    for (int k = 2; k <= 5; k++) begin
+      responses = ring_responses;
+      fork
+        core_reset();
+        begin
+          repeat (k) @(posedge ring_clk);
+          ring_issue(0, TOP_ID, 1'b0, 32'b0);
+        end
+      join
+      for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got || !ring_error)
+        fail($sformatf("a request to the top %0d ring cycles into rst_n got no error response", k));
+      repeat (8) @(posedge ring_clk);
+      if (ring_responses != responses + 1)
+        fail("a request to the top in rst_n had more than one response");
+    end
     wait_completions();
 
     // ring_rst_n alone in mid-ring-transfer while traffic flows
@@ -2543,6 +2753,25 @@ module zae_tb;
     if (!probe_append.done)
       fail("an event of slot 1 did not complete its append");
 
+    // appends that an event satisfied still complete OK when a write error of their zone
+    // follows while most of them wait behind held-back completions
+    sink_low_until = cycle + 1_000_000;
+    for (int i = 0; i < 8; i++)
+      a1 = append(24'h00A000, 1);
+    wait_host_idle();
+    wait_cycles(60);
+    send_event(0, 0, a1.need);
+    wait_cycles(100);
+    error_id = 0;
+    error_resp = 2;
+    error_armed = 1'b1;
+    finish_zone(0);
+    while (error_armed)
+      @(posedge clk);
+    wait_cycles(100);
+    sink_low_until = cycle;
+    wait_slot_appends(0);
+
     // the sequencer takes over and pads
     sequencer_auto[0] = 1'b1;
     for (int s = 0; s < 4; s++)
@@ -2605,6 +2834,20 @@ module zae_tb;
     ring_write(1, CH_CONTROL, 32'h2);
     ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "BIST flags after clear");
     ring_check(1, CH_ZONE + 0, 32'hF, 32'h2, "zone state kept across BIST");
+
+    // the same stuck bit on the seven other channels at once, all offline and drained
+    set_offline(8'hFF);
+    sram_fault_on = 1'b1;
+    for (int c = 1; c < 8; c++)
+      ring_write(c + 1, CH_CONTROL, 32'h1);
+    for (int c = 1; c < 8; c++)
+      wait_bist_done(c);
+    sram_fault_on = 1'b0;
+    for (int c = 1; c < 8; c++) begin
+      ring_check(c + 1, CH_STATUS, 32'h3E0, 32'h0C0, "BIST failed");
+      ring_check(c + 1, CH_BIST_RESULT, 32'hFFFF, 32'h250F, "BIST_RESULT after a stuck bit");
+    end
+    $display("bench: BIST failed alike on channels 1 to 7 by cycle %0d", cycle);
 
     // traffic is correct afterwards
     set_offline(8'h00);
