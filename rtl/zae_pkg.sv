@@ -3,7 +3,7 @@
 package zae_pkg;
 
   // sizing
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 16;
   localparam int CHANNELS = 8;
   localparam int SLOTS = 4;
   localparam int PAIRED_UNITS = 3;

@@ -25,15 +25,15 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
-# Floorplan outline. The first synthesis gave 9,777 um2 of cells and SRAMs at the floorplan step, and the scan swap
-# brings it to 10,325 um2, which is 54.0% of a core of 138.24 x 138.24 um. A tracker of depth 48 would add about
-# 4,800 cells and 800 um2, which starts at about 58%.
-# The width is 720 times 0.192 um, so M5, M6 and M7 tracks repeat with it, and it is 2,560 sites. The core is 512
-# rows of 0.27 um from y = 0.27 um. The die's height, 139.104 um, is 0.032 um above a multiple of the M6 pitch of
-# 0.064 um, so an MX copy whose origin is on the M6 grid keeps every M6 track (offset 0.016 um) on the top's grid.
-# It is 0.594 um above the core, so the north rails and their straps stay clear of the 0.2 um pins.
-export DIE_AREA = 0 0 138.24 139.104
-export CORE_AREA = 0 0.27 138.24 138.51
+# Floorplan outline. Synthesis at a tracker depth of 16 gives 9,129 um2 of cells and SRAMs, which is 54.0% of a
+# core of 126.144 x 133.92 um. The scan swap adds about 6% to that before placement.
+# The width is 657 times 0.192 um, so M5, M6 and M7 tracks repeat with it, and it is 2,336 sites. It leaves the
+# top a channel of about 10 um at a column pitch of whole M7 strap pitches. The core is 496 rows of 0.27 um from
+# y = 0.27 um. The die's height, 134.816 um, is 0.032 um above a multiple of the M6 pitch of 0.064 um, so an MX
+# copy whose origin is on the M6 grid keeps every M6 track (offset 0.016 um) on the top's grid. It is 0.626 um
+# above the core, so the north rails and their straps stay clear of the 0.2 um pins.
+export DIE_AREA = 0 0 126.144 134.816
+export CORE_AREA = 0 0.27 126.144 134.19
 export FOOTPRINT_TCL = $(CHANNEL_FLOW)/pins.tcl
 export CHANNEL_PIN_LENGTH = 0.2
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/scan_swap.tcl

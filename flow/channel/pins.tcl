@@ -50,12 +50,12 @@ foreach group [list $west $middle $east] {
   }
 }
 
-# Collect slots on the track grids: M3 every 8 tracks and M5 every 6 tracks between them, 0.5 um from the corners.
+# Collect slots on the track grids: M3 every 6 tracks and M5 every 6 tracks, 0.5 um from the corners.
 # An M5 slot within 0.2 um of a power strap's centre is dropped, since the straps reach the core's north edge.
 lassign $::env(CHANNEL_M5_STRAPS) strap_width strap_pitch vdd_centre vss_centre
 set slots {}
 set limit [expr {$die_width - 0.5}]
-for {set i 0} {[set x [expr {(9 + 288 * $i) / 1000.0}]] < $limit} {incr i} {
+for {set i 0} {[set x [expr {(9 + 216 * $i) / 1000.0}]] < $limit} {incr i} {
   if {$x > 0.5} {
     lappend slots [list $x M3 0.018]
   }
