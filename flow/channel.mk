@@ -9,7 +9,8 @@ CHANNEL_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_W
 CHANNEL_HOOKS = $(ZAE_ROOT)/flow/channel
 CHANNEL_SETTINGS = $(CHANNEL_CONFIG)
 
-.PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-abstract channel-picture
+.PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-cts channel-grt channel-route
+.PHONY: channel-final channel-abstract channel-abstract-placed channel-power-sources channel-picture channel-routed-picture
 
 # synthesis
 channel-synth:
@@ -52,21 +53,77 @@ channel-timing: channel-place
 	    RUN_LOG_NAME_STEM=timing_placed_$$mode CHANNEL_TIMING_MODE=$$mode CHANNEL_TIMING_DB=$(CHANNEL_WORK)/zae_channel_placed.odb \
 	    CHANNEL_TIMING_REPORTS=$(CHANNEL_WORK)/reports run | grep "^timing:" || exit 1; done'
 
-# abstract for the top: LEF with the free M6 bands open, and a timing view a corner, each in its own session
-CHANNEL_CORNERS = slow typ fast
-CHANNEL_ABSTRACT_ARGS = CHANNEL_ABSTRACT_DB=$(CHANNEL_WORK)/zae_channel_placed.odb CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract
-channel-abstract: channel-place
-	$(ZAE_STAGE) --name channel-abstract --stamp $(CHANNEL_STAMPS)/abstract.json --after $(CHANNEL_STAMPS)/place.json \
-	  --inputs $(addprefix $(ZAE_ROOT)/scripts/,channel_abstract.tcl channel_abstract_lef.tcl) $(CHANNEL_HOOKS)/flow.sdc \
+# Settings from the clock tree on, read after the placement settings
+CHANNEL_LAYOUT_CONFIG = $(CHANNEL_HOOKS)/layout.mk
+CHANNEL_LAYOUT_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(CHANNEL_LAYOUT_CONFIG) WORK_HOME=$(CHANNEL_WORK) DONT_USE_CELLS='$(ZAE_DONT_USE)'
+CHANNEL_LAYOUT_SETTINGS = $(CHANNEL_CONFIG) $(CHANNEL_LAYOUT_CONFIG) $(CHANNEL_HOOKS)/report.tcl
+
+# clock tree, then timing repair against the budgets that the tree sets
+channel-cts: channel-place
+	$(ZAE_STAGE) --name channel-cts --stamp $(CHANNEL_STAMPS)/cts.json --after $(CHANNEL_STAMPS)/place.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,cts_prepare.tcl cts_repair.tcl flow.sdc) \
 	    $(ZAE_ROOT)/constraints/zae_channel_common.tcl \
-	  --outputs $(CHANNEL_WORK)/abstract/zae_channel.lef \
-	    $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_WORK)/abstract/zae_channel_$(corner).lib) -- \
-	  bash -c 'set -o pipefail; \
-	    $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract_lef.tcl RUN_LOG_NAME_STEM=abstract_lef \
-	      $(CHANNEL_ABSTRACT_ARGS) run | grep "^abstract:" || exit 1; \
-	    for corner in $(CHANNEL_CORNERS); do $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner CHANNEL_ABSTRACT_CORNER=$$corner $(CHANNEL_ABSTRACT_ARGS) run \
-	      | grep "^abstract:" || exit 1; done'
+	  --outputs $(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_RESULTS)/4_cts.sdc -- \
+	  $(CHANNEL_LAYOUT_ORFS) do-4_1_cts do-4_cts
+
+# global route with repair on its parasitics
+channel-grt: channel-cts
+	$(ZAE_STAGE) --name channel-grt --stamp $(CHANNEL_STAMPS)/grt.json --after $(CHANNEL_STAMPS)/cts.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/global_route.tcl \
+	  --outputs $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc -- \
+	  $(CHANNEL_LAYOUT_ORFS) do-5_1_grt
+
+# detailed route, antenna check and filler cells
+channel-route: channel-grt
+	$(ZAE_STAGE) --name channel-route --stamp $(CHANNEL_STAMPS)/route.json --after $(CHANNEL_STAMPS)/grt.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) \
+	  --outputs $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route.sdc -- \
+	  $(CHANNEL_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_route.odb
+
+# final database, extraction and report at each corner, and the layout
+channel-final: channel-route
+	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/final_report.tcl \
+	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
+	  $(CHANNEL_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/6_final.odb
+
+# Abstract for the top: LEF with the free M6 bands open, and a timing view a corner, each in its own session. The
+# views of the final database read its extracted parasitics and count the port budgets from the built tree.
+CHANNEL_CORNERS = slow typ fast
+define channel_abstract
+	bash -c 'set -o pipefail; \
+	  $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract_lef.tcl RUN_LOG_NAME_STEM=abstract_lef$(2) \
+	    $(1) run | grep "^abstract:" || exit 1; \
+	  for corner in $(CHANNEL_CORNERS); do $(CHANNEL_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract$(2)_$$corner CHANNEL_ABSTRACT_CORNER=$$corner $(1) run \
+	    | grep "^abstract:" || exit 1; done'
+endef
+CHANNEL_ABSTRACT_INPUTS = $(addprefix $(ZAE_ROOT)/scripts/,channel_abstract.tcl channel_abstract_lef.tcl) \
+  $(CHANNEL_HOOKS)/flow.sdc $(ZAE_ROOT)/constraints/zae_channel_common.tcl
+CHANNEL_ABSTRACT_OUTPUTS = $(1)/zae_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(1)/zae_channel_$(corner).lib)
+
+channel-abstract: channel-final
+	$(ZAE_STAGE) --name channel-abstract --stamp $(CHANNEL_STAMPS)/abstract.json --after $(CHANNEL_STAMPS)/final.json \
+	  --inputs $(CHANNEL_ABSTRACT_INPUTS) \
+	  --outputs $(call CHANNEL_ABSTRACT_OUTPUTS,$(CHANNEL_WORK)/abstract) -- \
+	  $(call channel_abstract,CHANNEL_ABSTRACT_DB=$(CHANNEL_RESULTS)/6_final.odb \
+	    CHANNEL_ABSTRACT_SPEF=$(CHANNEL_RESULTS)/6_final.spef CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract,)
+
+# the same from the placed database with ideal clocks, for a top that starts before the partition is routed
+channel-abstract-placed: channel-place
+	$(ZAE_STAGE) --name channel-abstract-placed --stamp $(CHANNEL_STAMPS)/abstract_placed.json \
+	  --after $(CHANNEL_STAMPS)/place.json --inputs $(CHANNEL_ABSTRACT_INPUTS) \
+	  --outputs $(call CHANNEL_ABSTRACT_OUTPUTS,$(CHANNEL_WORK)/abstract_placed) -- \
+	  $(call channel_abstract,CHANNEL_ABSTRACT_DB=$(CHANNEL_WORK)/zae_channel_placed.odb \
+	    CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract_placed,_placed)
+
+# Supply feed points for sign-off, where the top's M7 straps cross the partition's M6 straps. The grid is fixed at
+# the floorplan.
+channel-power-sources: channel-floorplan
+	python3 $(ZAE_ROOT)/scripts/power_sources.py --partition $(CHANNEL_RESULTS)/2_floorplan.odb \
+	  --out $(ZAE_ROOT)/signoff/zae_channel_sources.toml
 
 # picture of the placed partition
 CHANNEL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -74,3 +131,8 @@ CHANNEL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 channel-picture: channel-place
 	klayout -zz -r $(ZAE_ROOT)/scripts/channel_picture.py -rd lefs="$(CHANNEL_LEFS)" \
 	  -rd def_file=$(CHANNEL_RESULTS)/3_5_place_dp.def -rd out_file=$(ZAE_ROOT)/runs/zae_channel_placed.png
+
+# picture of the routed partition
+channel-routed-picture: channel-final
+	klayout -zz -r $(ZAE_ROOT)/scripts/channel_picture.py -rd lefs="$(CHANNEL_LEFS)" -rd wires=1 \
+	  -rd def_file=$(CHANNEL_RESULTS)/6_final.def -rd out_file=$(ZAE_ROOT)/runs/zae_channel_routed.png
