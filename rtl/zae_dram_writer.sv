@@ -230,7 +230,17 @@ module zae_dram_writer
   );
 
   always_ff @(posedge port_clk) begin
-    {dram_wlast, dram_wdata} <= buffer_empty ? east_beat : head;
+    dram_wdata <= buffer_empty ? east_beat[DATA_W-1:0] : head[DATA_W-1:0];
+  end
+
+  // Reset the last flag, which is a control output and must be known before
+  // the first beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_wlast <= 1'b0;
+    end else if (port_fill) begin
+      dram_wlast <= buffer_empty ? east_beat[DATA_W] : head[DATA_W];
+    end
   end
 
   assign dram_wstrb = '1;

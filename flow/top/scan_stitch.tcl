@@ -258,6 +258,9 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
     if { $chain in $::env(TOP_SCAN_SPLICED) } {
       set net [port_net "scan_out\[$chain\]"]
       [$block findBTerm "scan_out\[$chain\]"] disconnect
+      # Rename the net, which still carries the port's name: write_verilog
+      # would otherwise join it to the port and bypass the top's flops.
+      $net rename "scan_splice_$chain"
       set start [source_pin $net]
     } else {
       set net [port_net "scan_in\[$chain\]"]
