@@ -174,12 +174,6 @@ class Netlist:
     def masters(self):
         return {master for master, _ in self.instances.values()}
 
-    def output_bits(self, port):
-        if port in self.widths:
-            msb, lsb = self.widths[port]
-            return [f"{port}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1)]
-        return [port]
-
     def is_output(self, net):
         return self.ports.get(re.sub(r"\[\d+\]$", "", net)) == "output"
 
@@ -388,9 +382,9 @@ def build_models(netlists, work, flow_home):
     return [cells, models]
 
 
-def flush(args, root, work, level, widths, sources, expected, inverters):
+def flush(args, root, work, level, sources, expected, inverters):
     """Compile the bench, shift a random pattern through every chain and compare what comes out."""
-    chains = len(widths)
+    chains = len(expected)
     longest = max(expected.values())
     cycles = 2 * longest + 32
     generator = random.Random(args.seed)
@@ -409,8 +403,14 @@ def flush(args, root, work, level, widths, sources, expected, inverters):
     objects = work / "obj"
     shutil.rmtree(objects, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", bench,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--Mdir", str(objects), "-o", "sim",
-               *map(str, sources)]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--Mdir", str(objects), "-o", "sim"]
+
+    # Build the partition once as a block of its own. Flattened eight times, the top took 25 minutes to convert.
+    if level == "top":
+        config = work / "hierarchy.vlt"
+        config.write_text('`verilator_config\nhier_block -module "zae_channel"\n')
+        command += ["--hierarchical", str(config)]
+    command += [str(path) for path in sources]
     progress(f"compiling {bench} with Verilator on {args.threads} threads")
     start = time.time()
     with open(work / "compile.log", "w") as log:
@@ -526,9 +526,8 @@ def main():
     channel_length = {chain: entry["length"] for chain, entry in channel_chains.items()}
     netlists = [channel]
     if args.level == "channel":
-        widths = list(range(CLK_CHAINS + 1))
         expected = dict(channel_length)
-        inverters = {chain: channel_traced[chain]["inverters"] for chain in widths}
+        inverters = {chain: channel_traced[chain]["inverters"] for chain in expected}
         sources = [channel_path]
     else:
         top_report = load_report(args.top_chains)
@@ -540,16 +539,15 @@ def main():
             plant_breaks(top_path, top, case["top"], {entry["chain"]: entry for entry in top_report["chains"]})
             top = Netlist(top_path)
         progress(f"{top.name}: {len(top.instances)} instances and assigns")
-        widths = list(range(TOP_RING_CHAIN + 1))
         expected, inverters = check_top(top, top_report["chains"], channel_traced, channel_length)
         netlists.append(top)
         sources = [channel_path, top_path]
 
     # flush every chain
     sources = build_models(netlists, work, flow_home) + sources
-    compile_time, run_time, cycles = flush(args, root, work, args.level, widths, sources, expected, inverters)
+    compile_time, run_time, cycles = flush(args, root, work, args.level, sources, expected, inverters)
 
-    print(f"scan: {args.level}, {len(widths)} chains, longest {max(expected.values())} flops, {cycles} shift cycles, "
+    print(f"scan: {args.level}, {len(expected)} chains, longest {max(expected.values())} flops, {cycles} shift cycles, "
           f"compile {compile_time:.0f} s, simulation {run_time:.1f} s, total {time.time() - started:.0f} s", flush=True)
     if failures:
         print(f"scan: FAIL, {len(failures)} checks failed: {', '.join(failures)}", flush=True)

@@ -121,6 +121,7 @@ def main():
     print(f"xprop: {args.top}, compile {compile_time:.0f} s, simulation {run_time:.0f} s", flush=True)
     if process.returncode != 0 or not passed or failed:
         stop(f"{args.top}: status {process.returncode}, {len(failed)} failure lines, see {work / 'sim.log'}")
+    print(f"xprop: PASS {args.top}", flush=True)
 
 
 if __name__ == "__main__":
