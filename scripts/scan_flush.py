@@ -491,7 +491,7 @@ def main():
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parent.parent
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    work = pathlib.Path(args.work)
+    work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     started = time.time()
 

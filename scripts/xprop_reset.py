@@ -54,7 +54,7 @@ def main():
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parent.parent
     flow_home = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-    work = pathlib.Path(args.work)
+    work = pathlib.Path(args.work).resolve()
     started = time.time()
 
     # check the tools and inputs

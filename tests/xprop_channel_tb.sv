@@ -8,7 +8,7 @@ module xprop_channel_tb;
   import zae_pkg::*;
 
   localparam real RESET_NS = 80.0;
-  localparam real WATCHDOG_NS = 20000.0;
+  localparam real WATCHDOG_NS = 40000.0;
   localparam int CORE_SETTLE_EDGES = 8;
   localparam int RING_SETTLE_EDGES = 6;
   localparam int RING_TIMEOUT = 100;
@@ -160,39 +160,49 @@ module xprop_channel_tb;
     sample(17, "ring_out_data", "data", ring_valid, $isunknown(ring_out_data), 1'b0, 1'b1);
   end
 
-  // Flush port: grant each waiting chunk, stall at random and answer each burst after its last word.
+  // Flush port: grant each waiting chunk, stall at random and answer each burst a few cycles after its last
+  // word. Like the top, it forgets a burst in reset.
+  typedef enum int {FLUSH_IDLE, FLUSH_GRANTED, FLUSH_DRAINED, FLUSH_ANSWERED} flush_state_t;
+  flush_state_t flush_state = FLUSH_IDLE;
+  logic [1:0] flush_slot = '0;
+  int flush_wait = 0;
   int bursts_granted = 0;
   int bursts_answered = 0;
-  bit flushing = 1'b0;
 
-  initial begin
-    forever begin
-      @(negedge clk);
-      fl_stall = rst_n && ($urandom % 8) == 0;
-      cpl_ready = ($urandom % 4) != 0;
-      if (rst_n && !flushing && fl_req === 1'b1) begin
-        flushing = 1'b1;
-        fork
-          begin
-            logic [1:0] slot;
-            slot = fl_req_slot;
-            fl_grant = 1'b1;
-            @(negedge clk);
-            fl_grant = 1'b0;
-            bursts_granted++;
-            while (!(fl_valid === 1'b1 && fl_last === 1'b1 && !fl_stall))
-              @(negedge clk);
-            repeat (4) @(negedge clk);
-            fl_resp_valid = 1'b1;
-            fl_resp_slot = slot;
-            @(negedge clk);
-            fl_resp_valid = 1'b0;
-            fl_resp_slot = 2'($urandom);
-            bursts_answered++;
-            flushing = 1'b0;
+  always @(negedge clk) begin
+    fl_stall <= rst_n && ($urandom % 8) == 0;
+    cpl_ready <= ($urandom % 4) != 0;
+    fl_grant <= 1'b0;
+    fl_resp_valid <= 1'b0;
+    fl_resp_slot <= 2'($urandom);
+    if (!rst_n) begin
+      flush_state <= FLUSH_IDLE;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE:
+          if (fl_req === 1'b1) begin
+            fl_grant <= 1'b1;
+            flush_slot <= fl_req_slot;
+            bursts_granted <= bursts_granted + 1;
+            flush_state <= FLUSH_GRANTED;
           end
-        join_none
-      end
+        FLUSH_GRANTED:
+          if (fl_valid === 1'b1 && fl_last === 1'b1 && !fl_stall) begin
+            flush_wait <= 4;
+            flush_state <= FLUSH_DRAINED;
+          end
+        FLUSH_DRAINED:
+          if (flush_wait == 0) begin
+            fl_resp_valid <= 1'b1;
+            fl_resp_slot <= flush_slot;
+            bursts_answered <= bursts_answered + 1;
+            flush_state <= FLUSH_ANSWERED;
+          end else begin
+            flush_wait <= flush_wait - 1;
+          end
+        default:
+          flush_state <= FLUSH_IDLE;
+      endcase
     end
   end
 
@@ -236,15 +246,23 @@ module xprop_channel_tb;
     repeat (RING_SETTLE_EDGES) @(posedge ring_clk);
   endtask
 
-  // Broadcast an append, one beat a cycle with random gaps, pausing while the partition signals stop.
+  // Broadcast an append, one beat a cycle with random gaps, pausing while the partition signals stop. A
+  // reset abandons it.
+  bit bc_abort = 1'b0;
+
   task automatic append(int tag, int sectors);
     int beats;
     beats = (513 * sectors + 3) / 4;
     for (int beat = 0; beat < beats; beat++) begin
       @(negedge clk);
-      while (bc_stop !== 1'b0 || ($urandom % 8) == 0) begin
+      while ((bc_stop !== 1'b0 || ($urandom % 8) == 0) && !bc_abort) begin
         bc_valid = 1'b0;
         @(negedge clk);
+      end
+      if (bc_abort) begin
+        bc_valid = 1'b0;
+        $display("xprop: append tag %0d abandoned after %0d of %0d beats", tag, beat, beats);
+        return;
       end
       bc_valid = 1'b1;
       bc_first = beat == 0;
@@ -321,15 +339,35 @@ module xprop_channel_tb;
     ev_unit = UNIT_W'($urandom);
     wait_cycles(200);
 
-    // core reset alone, in the middle of a cycle, then the ring reset alone
+    // core reset alone, in the middle of an append and its flush
+    begin
+      int granted_before;
+      granted_before = bursts_granted;
+      fork
+        append(2, 4);
+      join_none
+      for (int waited = 0; waited < 4000 && bursts_granted < granted_before + 2; waited++)
+        wait_cycles(1);
+    end
     @(negedge clk);
     #0.2ns;
     rst_n = 1'b0;
+    bc_abort = 1'b1;
+    $display("xprop: core reset at %0.1f ns, %0d bursts granted since power-on", $realtime, bursts_granted);
     #(RESET_NS * 1ns);
     rst_n = 1'b1;
+    bc_abort = 1'b0;
     $display("xprop: core reset released at %0.1f ns", $realtime);
     wait_cycles(100);
+
+    // ring reset alone, with a request on its way
     @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_node = 4'd0;
+    ring_in_addr = 8'h01;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
     #1.3ns;
     ring_rst_n = 1'b0;
     #(RESET_NS * 1ns);
@@ -338,7 +376,20 @@ module xprop_channel_tb;
     ring_settle();
     ring_settled(8'h00, 1'b0, 32'h0);
     ring_settled(8'h01, 1'b0, 32'h0);
-    wait_cycles(200);
+
+    // both resets together, then traffic again
+    @(negedge clk);
+    #0.3ns;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS * 1ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    $display("xprop: both resets released at %0.1f ns", $realtime);
+    ring_settle();
+    ring_settled(8'h04 + SLOT, 1'b1, 32'h0);
+    append(3, 2);
+    wait_cycles(300);
 
     report_outputs(1'b0);
     $finish;

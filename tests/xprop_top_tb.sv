@@ -8,7 +8,7 @@ module xprop_top_tb;
   import zae_pkg::*;
 
   localparam real RESET_NS = 80.0;
-  localparam real WATCHDOG_NS = 20000.0;
+  localparam real WATCHDOG_NS = 40000.0;
   localparam int CORE_SETTLE_EDGES = 8;
   localparam int RING_SETTLE_EDGES = 6;
   localparam int RING_TIMEOUT = 400;
@@ -161,7 +161,8 @@ module xprop_top_tb;
     sample(19, "ring_out_rdata", "data", ring_known && ring_out_valid === 1'b1, $isunknown(ring_out_rdata), 1'b0, 1'b1);
   end
 
-  // DRAM write port: random readies, one OKAY response for each burst once both its AW and its last W are in
+  // DRAM write port: random readies, one OKAY response for each burst once both its AW and its last W are in.
+  // Like the DRAM controller, it drops its bursts in reset.
   logic [AWID_W-1:0] burst_ids [64];
   int bursts_addressed = 0;
   int bursts_written = 0;
@@ -169,17 +170,23 @@ module xprop_top_tb;
   int beats_written = 0;
 
   always @(posedge clk) begin
-    if (dram_awvalid === 1'b1 && dram_awready) begin
-      burst_ids[bursts_addressed % 64] <= dram_awid;
-      bursts_addressed <= bursts_addressed + 1;
+    if (!rst_n) begin
+      bursts_addressed <= 0;
+      bursts_written <= 0;
+      bursts_answered <= 0;
+    end else begin
+      if (dram_awvalid === 1'b1 && dram_awready) begin
+        burst_ids[bursts_addressed % 64] <= dram_awid;
+        bursts_addressed <= bursts_addressed + 1;
+      end
+      if (dram_wvalid === 1'b1 && dram_wready) begin
+        beats_written <= beats_written + 1;
+        if (dram_wlast === 1'b1)
+          bursts_written <= bursts_written + 1;
+      end
+      if (dram_bvalid && dram_bready === 1'b1)
+        bursts_answered <= bursts_answered + 1;
     end
-    if (dram_wvalid === 1'b1 && dram_wready) begin
-      beats_written <= beats_written + 1;
-      if (dram_wlast === 1'b1)
-        bursts_written <= bursts_written + 1;
-    end
-    if (dram_bvalid && dram_bready === 1'b1)
-      bursts_answered <= bursts_answered + 1;
   end
 
   always @(negedge clk) begin
@@ -236,7 +243,9 @@ module xprop_top_tb;
       $fatal(1, "xprop: node %0d still answers with an error", node);
   endtask
 
-  // Send an append: the descriptor, then its beats with random gaps and random data.
+  // Send an append: the descriptor, then its beats with random gaps and random data. A reset abandons it.
+  bit host_abort = 1'b0;
+
   task automatic append(logic [ZONE_W-1:0] zone, int tag, int sectors);
     int beats;
     beats = (513 * sectors + 3) / 4;
@@ -246,7 +255,7 @@ module xprop_top_tb;
     host_cmd_tag = TAG_W'(tag);
     host_cmd_sectors = SECT_W'(sectors);
     @(posedge clk);
-    while (host_cmd_ready !== 1'b1)
+    while (host_cmd_ready !== 1'b1 && !host_abort)
       @(posedge clk);
     @(negedge clk);
     host_cmd_valid = 1'b0;
@@ -259,11 +268,15 @@ module xprop_top_tb;
       for (int word = 0; word < DATA_W / 32; word++)
         host_data_tdata[word * 32 +: 32] = $urandom;
       @(posedge clk);
-      while (host_data_tready !== 1'b1)
+      while (host_data_tready !== 1'b1 && !host_abort)
         @(posedge clk);
       @(negedge clk);
       host_data_tvalid = 1'b0;
       host_data_tlast = 1'b0;
+      if (host_abort) begin
+        $display("xprop: append tag %0d abandoned after %0d of %0d beats", tag, beat, beats);
+        return;
+      end
     end
     $display("xprop: append tag %0d of %0d sectors to zone %h sent, %0d beats", tag, sectors, zone, beats);
   endtask
@@ -342,14 +355,35 @@ module xprop_top_tb;
     pgm_unit = UNIT_W'($urandom);
     wait_cycles(200);
 
-    // core reset alone, in the middle of a cycle, then the ring reset alone
+    // core reset alone, in the middle of an append and its flush
+    begin
+      int written_before;
+      written_before = bursts_written;
+      fork
+        append(ZONE, 4, 4);
+      join_none
+      for (int waited = 0; waited < 4000 && bursts_written < written_before + 2; waited++)
+        wait_cycles(1);
+    end
     @(negedge clk);
     #0.2ns;
     rst_n = 1'b0;
+    host_abort = 1'b1;
+    $display("xprop: core reset at %0.1f ns, %0d bursts written since power-on", $realtime, bursts_written);
     #(RESET_NS * 1ns);
     rst_n = 1'b1;
+    host_abort = 1'b0;
     $display("xprop: core reset released at %0.1f ns", $realtime);
     wait_cycles(100);
+
+    // ring reset alone, with a request on its way
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_node = 4'(CHANNEL + 1);
+    ring_in_addr = 8'h01;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
     @(negedge ring_clk);
     #1.3ns;
     ring_rst_n = 1'b0;
@@ -359,6 +393,18 @@ module xprop_top_tb;
     ring_settle();
     ring_settled(0, 8'h00, 1'b0, 32'h0);
     ring_settled(CHANNEL + 1, 8'h01, 1'b0, 32'h0);
+
+    // both resets together, then traffic again
+    @(negedge clk);
+    #0.3ns;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS * 1ns);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    $display("xprop: both resets released at %0.1f ns", $realtime);
+    ring_settle();
+    append(24'h12_3456, 5, 2);
     wait_cycles(200);
 
     report_outputs(1'b0);
