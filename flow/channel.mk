@@ -69,7 +69,7 @@ channel-cts: channel-place
 # global route with repair on its parasitics
 channel-grt: channel-cts
 	$(ZAE_STAGE) --name channel-grt --stamp $(CHANNEL_STAMPS)/grt.json --after $(CHANNEL_STAMPS)/cts.json \
-	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/global_route.tcl \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,fastroute.tcl global_route.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc -- \
 	  $(CHANNEL_LAYOUT_ORFS) do-5_1_grt
 

@@ -1,7 +1,8 @@
 # Before the clock tree
 
-# Estimate clock wires on M5, whose resistance is about a third of the platform's clock wire estimate.
-set_wire_rc -clock -layer M5
+# Clock wires keep the platform's estimate. With M5's resistance in its place, the tree builder saw the gate
+# branches' long nets into the SRAM channels as short, and after global routing their registers came 160 ps after
+# the others.
 
 # Take the SRAMs' clock pins off their nets. The tree builder would put them on a macro tree of their own, clocked
 # apart from the registers that talk to them. They hang on the register tree once it is built.

@@ -90,7 +90,6 @@ foreach entry $::channel_sram_clocks {
 # Read the constraints again: the port budgets now count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(CHANNEL_FLOW_SDC)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 ::channel_report cts_before_repair
 

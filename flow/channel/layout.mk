@@ -16,6 +16,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
 
 # final database and layout
