@@ -9,10 +9,13 @@ low. Datapath registers carry no reset.
 
 A beat is registered at the port (cycle 1), passes aligner stage A (cycle 2)
 and stage B (cycle 3), reaches the bank write register (cycle 4) and is
-written into its SRAM at the edge that ends cycle 4. Word addresses are
-``{chunk[2:0], word[5:0]}``, and the bank of a word is ``word[0]``. Bank ``b``
-is SRAMs ``2b`` (bits 127:0) and ``2b+1`` (bits 255:128), each at address
-``{chunk[2:0], word[5:1]}``.
+written into its SRAM at the edge that ends cycle 4. An SBY proof of the front
+path shows, without bound, that a bank writes in exactly those cycles in which
+a beat or a Zone Finish at the port four cycles before completed a word of
+that bank. A bounded run of it also checks the address and lanes of the word.
+Word addresses are ``{chunk[2:0], word[5:0]}``, and the bank of a word is
+``word[0]``. Bank ``b`` is SRAMs ``2b`` (bits 127:0) and ``2b+1`` (bits
+255:128), each at address ``{chunk[2:0], word[5:1]}``.
 
 Front end: ``zae_ingress``, ``zae_aligner``, ``zae_zone_state``
 ---------------------------------------------------------------
@@ -126,8 +129,13 @@ Ring node: ``zae_ring_node``
 
 The ring node registers the ``ring_in_*`` packet, forwards it, and for a
 request addressed to this channel passes it to the ``clk`` domain by a
-four-phase handshake through ``zae_sync``, performs the register access there
-and returns the response on ``ring_out_*``. It holds the channel's register
-map, checks an open against ``front_busy | back_busy | trk_busy`` and a BIST
-start against ``offline`` and ``drained``, and drives ``open_valid``,
-``open_slot``, ``bist_start`` and ``bist_clear``.
+four-phase handshake, performs the register access there and returns the
+response on ``ring_out_*``. Only ``req``, ``ack`` and the ``clk`` reset state
+pass through ``zae_sync``. The request word is held in ``request_hold`` while
+``req`` is high and the response word in ``response_hold`` while ``ack`` is
+high, and each side takes the other's word directly in the cycle in which its
+synchronized ``req`` or ``ack`` is seen. This keeps the partition's share of
+the ``ring_clk`` scan chain small. It holds the channel's register map, checks
+an open against ``front_busy | back_busy | trk_busy`` and a BIST start against
+``offline`` and ``drained``, and drives ``open_valid``, ``open_slot``,
+``bist_start`` and ``bist_clear``.
