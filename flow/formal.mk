@@ -13,7 +13,7 @@ formal: $(addprefix formal-,$(FORMAL_JOBS))
 # Run the tasks of one SBY file. sby exits non-zero when a task ends other
 # than expected, so an undecided proof, an error or a missed expected failure
 # stops the build.
-formal-%:
+$(addprefix formal-,$(FORMAL_JOBS)): formal-%:
 	@mkdir -p $(FORMAL_WORK)
 	@echo "formal: running $*.sby"
 	cd $(FORMAL_SOURCES) && sby -f -j $(NUM_CORES) --prefix $(FORMAL_WORK)/$* $*.sby \
