@@ -2077,24 +2077,35 @@ module zae_tb;
       ring_check(0, TOP_CREDITS + c, 32'h7F, 0, "credits of a full tracker");
     end
 
-    // finish every slot A with a write error on its padded chunk, holding the completions
-    // back: the error completes slot A's appends, a few leave for the top's buffers, and the
-    // rest wait behind them; slot B's append stays the oldest, since no event reports it
+    // finish every slot A with the completions held back: on the odd channels a write error on
+    // its padded chunk completes slot A's appends, on the even ones the sequencer's event does;
+    // a few leave for the top's buffers and the rest wait behind them, while slot B's append
+    // stays the oldest, since no event reports it yet
     sink_low_until = cycle + 1_000_000;
-    for (int c = 0; c < 8; c++)
-      error_on_id[c * 4 + c % 4] = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      epoch_of[c * 4 + (c + 1) % 4].hold = 1'b1;
+      sequencer_auto[c] = 1'b1;
+      if (c % 2 == 1)
+        error_on_id[c * 4 + c % 4] = 1'b1;
+    end
     for (int c = 0; c < 8; c++)
       finish_zone(c * 4 + c % 4);
-    for (int c = 0; c < 8; c++)
-      while (!epoch_of[c * 4 + c % 4].write_error)
-        @(posedge clk);
+    for (int c = 0; c < 8; c++) begin
+      Epoch e = epoch_of[c * 4 + c % 4];
+      if (c % 2 == 1)
+        while (!e.write_error)
+          @(posedge clk);
+      else
+        while (e.apps[$].t_sat < 0)
+          @(posedge clk);
+    end
     wait_cycles(100);
     for (int c = 0; c < 8; c++) begin
       int slot_b = (c + 1) % 4;
       ring_check(c + 1, CH_STATUS, 32'h1F, (slot_b << 3) | 32'h4, "head slot while a later slot completes");
       for (int s = 0; s < 4; s++)
         if (s == c % 4)
-          ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hE, "slot with a write error and waiting completions");
+          ring_check(c + 1, CH_ZONE + s, 32'hF, c % 2 == 1 ? 32'hE : 32'hA, "finished slot with waiting completions");
         else if (s == slot_b)
           ring_check(c + 1, CH_ZONE + s, 32'hF, 32'hA, "finished slot with a waiting append");
         else
@@ -2104,10 +2115,10 @@ module zae_tb;
 
     // release the completions and program slot B's group
     sink_low_until = cycle;
-    foreach (sequencer_auto[c])
-      sequencer_auto[c] = 1'b1;
-    foreach (epoch_of[e])
-      seq_update(epoch_of[e]);
+    for (int c = 0; c < 8; c++) begin
+      epoch_of[c * 4 + (c + 1) % 4].hold = 1'b0;
+      seq_update(epoch_of[c * 4 + (c + 1) % 4]);
+    end
     drain_all();
   endtask
 
