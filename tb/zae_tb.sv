@@ -1640,11 +1640,14 @@ module zae_tb;
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
   //               once; head slot, write error, busy slots, map entry patterns
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
-  //               bursts, SLVERR and DECERR, hand-overs
-  // errors        unknown zone, zero count, past capacity, offline, finish against a waiting append, tlast
-  // resets        random start, each reset alone and both, minimum lengths, sweep over a ring transfer
+  //               bursts, SLVERR and DECERR, awready held low, hand-overs
+  // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
+  //               finish against a waiting append, tlast
+  // resets        random start, each reset alone and both, minimum lengths, sweeps over ring transfers
+  //               to channel 0 and to the top, a top request in rst_n
   // ring          every register, refused commands, map writes against lookups
-  // events        wordline pairing, late units, events against admissions, latency, slots taking turns
+  // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
+  //               satisfied appends under a later write error
   // mbist         refusals in traffic, pass and fail on an offline drained channel, fail on the other
   //               seven at once, traffic after
 
