@@ -11,6 +11,7 @@ include flow/common.mk
 include flow/channel.mk
 include flow/top.mk
 include flow/sim.mk
+include flow/formal.mk
 
 # run the Murphi models of the commit protocol
 model:
