@@ -35,14 +35,17 @@ R6  BIST started on a streaming channel      medium   BIST starts only on an off
                                                       list is rebuilt afterwards
 R7  The partition outline is too small for   medium   outline derived from the first synthesis at    floorplan check in CI
     its cells at 54%                                  54% with room for ``TRACKER_DEPTH`` 48
-R8  The top's registers are clocked 200 ps   medium   the top's tree balances to the partitions'     flat skew script (first clock
-    before the partition registers that they          registers, using their measured insertion      tree)
+R8  The top's registers are clocked 200 ps   medium   the top's tree balances to the partitions'     ``make skew`` (flat, through
+    before the partition registers that they          registers, using their measured insertion      the hierarchy)
     talk to                                           delay
 R9  An append's tail bytes wait in the       low      the 6-cycle limit applies to each complete     ``splits`` checks the data;
-    residue register beyond 6 cycles                  32-byte word; tail bytes wait in the residue   the latency itself is open
-                                                      register until completed or finished           (see below)
-R10 Scan chains exceed 1,600 flops           low      five ``clk`` chains and one ``ring_clk`` chain floorplan and scan check in CI
-                                                      per partition, six and one at the top
+    residue register beyond 6 cycles                  32-byte word; tail bytes wait in the residue   beat latency proof
+                                                      register until completed or finished           (``make formal``)
+R10 Scan chains exceed 1,600 flops           low      five ``clk`` chains and one ``ring_clk`` chain floorplan and scan check in CI,
+                                                      per partition, six and one at the top; the     ``make check-scan``
+                                                      ring node takes its handshake words without
+                                                      synchronizer stages, which keeps the ring
+                                                      chain through all partitions under the limit
 R11 About 340 side-edge pins do not fit the  low      6 um strips on the west and east edges, pins   floorplan check in CI
     spine's span                                      on M4 and M6 over about 120 um
 R12 Partition copies lie off the routing     low      column pitch on the 0.192 um grid and the M7   floorplan check in CI
@@ -64,8 +67,8 @@ S4  The virus spreads traffic over eight     medium   the virus run adds a phase
     rate
 === ======================================== ======== ============================================== ==============================
 
-The latency of R9 is fixed by the aligner's four register stages, but no test
-measures it yet. The bench cannot see SRAM writes, and an assertion inside the
-aligner that used a three-cycle history could not be read by the synthesis
-front end, so it was taken out. R8's flat skew script comes with the first
-clock tree.
+The latency of R9 is proved rather than simulated, because the bench cannot
+see SRAM writes. The beat latency proof shows without bound that a bank writes
+exactly four cycles after the port operation that completed the word, and
+bounded tasks check the written address and data. Versions with one and three
+extra port stages fail it, as expected.
