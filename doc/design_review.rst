@@ -11,9 +11,9 @@ covers it. Bench runs are named as ``+test=NAME``.
 id  failing case                             severity fix                                            covered by
 === ======================================== ======== ============================================== ==============================
 R1  One-sector appends to one zone fill the  high     Zone Finish from the ring pads and flushes the  ``tracker_full``, ``virus``
-    32-entry tracker before unit 2 fills, so          open chunk and closes the zone; a status
-    no event frees an entry and the host              register shows a full tracker and its head
-    stream stops                                      slot; the interface page states which append
+    tracker before unit 2 fills, so no event          open chunk and closes the zone; a status
+    frees an entry and the host stream stops          register shows a full tracker and its head
+                                                      slot; the interface page states which append
                                                       sizes stream without a finish
 R2  A partition cannot refuse a command      high     admission moves to the top (credits per        ``tracker_full``, ``dram``
     whose data already follows, and a long            channel, capacity in the zone map); each

@@ -109,7 +109,8 @@ has a tracker credit (``TRACKER_DEPTH`` at reset, one taken per admitted
 append, one returned per completion of that channel) and the zone's remaining
 capacity covers the sector count. A descriptor that waits for a credit is
 looked up again in every cycle, so a Zone Finish or a change of the map that
-happens meanwhile decides its outcome. A rejected append (status 1 or 2) has
+happens meanwhile decides its outcome. Its descriptor handshake may complete
+while it waits, but no data beat of it is taken before it is admitted. A rejected append (status 1 or 2) has
 its data accepted and discarded, and its completion comes from the top.
 
 ``host_data_tready`` is low while the partition of the current command
@@ -156,7 +157,8 @@ port                     dir    width  description
 Every chunk is one burst of 64 beats. The W beats of the bursts follow the AW
 order. W beats may be offered before their AW is accepted, and the port
 carries one beat in every cycle in which ``dram_wready`` is high and a chunk
-is waiting. A response with ``bresp[1]`` set marks the zone of ``bid`` with a
+is waiting, except while two addresses wait for ``dram_awready``: W then waits
+for the address port. A response with ``bresp[1]`` set marks the zone of ``bid`` with a
 write error. The DRAM controller's write port must be reset with ``rst_n``.
 
 North edge: program-complete events
@@ -304,8 +306,8 @@ The tracker holds ``TRACKER_DEPTH`` appends for each channel, and an append
 completes only when its wordline group of 192 KiB is programmed. Appends of
 ``n`` sectors to ``z`` interleaved zones of one channel stream without a Zone
 Finish only while ``TRACKER_DEPTH * 4104 * n / z`` reaches past a whole group,
-that is ``n * TRACKER_DEPTH / z > 47.9`` (with ``TRACKER_DEPTH`` 32: ``n >= 2``
-for one zone, ``n >= 6`` for four). Smaller appends fill the tracker and wait
+that is ``n * TRACKER_DEPTH / z > 47.9`` (with ``TRACKER_DEPTH`` 16: ``n >= 3``
+for one zone, ``n >= 12`` for four). Smaller appends fill the tracker and wait
 for a Zone Finish from the ring.
 
 Resets
