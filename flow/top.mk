@@ -87,10 +87,10 @@ SIGNOFF_CI = $(abspath $(BUILD)/signoff-ci)
 check-signoff: check-signoff-channel check-signoff-top
 
 check-signoff-channel:
-	signoff run signoff/zae_channel.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
+	signoff run signoff/zae_channel.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_channel
 
 check-signoff-top:
-	signoff run signoff/zae_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
+	signoff run signoff/zae_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
 
 check-early: channel-place top-synth
 	signoff run signoff/zae_channel.toml --early $(CHANNEL_WORK)/zae_channel_placed.odb -j $(NUM_CORES) \
