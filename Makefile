@@ -10,6 +10,7 @@ all: check
 include flow/common.mk
 include flow/channel.mk
 include flow/top.mk
+include flow/checks.mk
 
 # run the Murphi models of the commit protocol
 model:

@@ -1,0 +1,191 @@
+# Project checks beside sign-off: flat timing, skew, SLVT share, clock slew and IR hot spots
+
+CHECKS_WORK = $(abspath $(BUILD)/checks)
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+SIGNOFF_OUT = $(abspath $(BUILD)/signoff)
+
+.PHONY: checks checks-selftest checks-views flat-timing skew slvt slew ir-hotspots
+.PHONY: flat-timing-selftest skew-selftest slvt-selftest slew-selftest ir-hotspots-selftest
+
+# Stage of the databases. At final, the routed databases are timed with the parasitics that sign-off extracted.
+# At placed, the placed databases are timed with wires estimated from placement and ideal clocks.
+CHECKS_STAGE ?= final
+ifeq ($(CHECKS_STAGE),placed)
+FLAT_CHANNEL_DB ?= $(CHANNEL_WORK)/zae_channel_placed.odb
+FLAT_TOP_DB ?= $(TOP_WORK)/zae_top_placed.odb
+FLAT_ESTIMATE ?= 1
+FLAT_CLOCKS ?= ideal
+else
+FLAT_CHANNEL_DB ?= $(CHANNEL_RESULTS)/6_final.odb
+FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_ESTIMATE ?= 0
+FLAT_CLOCKS ?= propagated
+endif
+
+# Libraries of each corner, with the SRAM's typical-only view at both
+CHECKS_VT = RVT LVT SLVT
+checks_libs = $(foreach vt,$(CHECKS_VT),$(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(ASAP7_NLDM)/fakeram_256x128.lib
+FLAT_CORNERS = SS FF
+FLAT_MODES = func shift capture
+
+# netlists of both levels, and estimated parasitics before extraction
+FLAT_VIEWS = $(CHECKS_WORK)/views
+FLAT_VIEWS_RUN = FLAT_OUT=$(FLAT_VIEWS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_RC=$(ASAP7_RC) \
+  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/flat_views.tcl
+checks-views:
+	@mkdir -p $(FLAT_VIEWS)
+	@FLAT_LEVEL=zae_channel FLAT_DB=$(FLAT_CHANNEL_DB) FLAT_LIBS="$(call checks_libs,SS)" \
+	  $(FLAT_VIEWS_RUN) > $(FLAT_VIEWS)/zae_channel.log 2>&1 || { tail -n 5 $(FLAT_VIEWS)/zae_channel.log; exit 1; }
+	@grep "^flat views:" $(FLAT_VIEWS)/zae_channel.log
+	@FLAT_LEVEL=zae_top FLAT_DB=$(FLAT_TOP_DB) FLAT_LIBS="$(call checks_libs,SS) $(CHANNEL_WORK)/abstract/zae_channel_slow.lib" \
+	  $(FLAT_VIEWS_RUN) > $(FLAT_VIEWS)/zae_top.log 2>&1 || { tail -n 5 $(FLAT_VIEWS)/zae_top.log; exit 1; }
+	@grep "^flat views:" $(FLAT_VIEWS)/zae_top.log
+
+# Parasitics of each level and corner: sign-off's extraction, or the estimate
+ifeq ($(FLAT_ESTIMATE),1)
+flat_spef = $(FLAT_VIEWS)/$(1).spef
+else
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+endif
+
+# One timing session for each mode and corner. A session records its verdict and never stops make, so
+# that every session runs; flat-timing then fails on any session that did not pass.
+FLAT_REPORTS = $(CHECKS_WORK)/flat
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_UNANNOTATED_MAX ?= 0
+FLAT_PATHS ?= 10
+FLAT_EXTRA_SDC ?=
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call checks_libs,$(2))" \
+  FLAT_TOP_NETLIST=$(FLAT_VIEWS)/zae_top.v FLAT_CHANNEL_NETLIST=$(FLAT_VIEWS)/zae_channel.v \
+  FLAT_TOP_SPEF=$(call flat_spef,zae_top,$(2)) FLAT_CHANNEL_SPEF=$(call flat_spef,zae_channel,$(2)) \
+  FLAT_SDC=$(ZAE_ROOT)/constraints/zae_top_$(1).sdc FLAT_EXTRA_SDC="$(3)" FLAT_PARTITION_COUNT=8 \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_PATHS=$(FLAT_PATHS) \
+  FLAT_REPORTS=$(4) sta -no_init -exit $(ZAE_ROOT)/scripts/flat_timing.tcl
+
+flat-session-%: checks-views
+	@mkdir -p $(FLAT_REPORTS)
+	@rm -f $(FLAT_REPORTS)/$*/verdict.txt
+	@echo "flat $(subst _, ,$*): session started, log $(FLAT_REPORTS)/$*.log"
+	-@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_EXTRA_SDC),$(FLAT_REPORTS)) \
+	  > $(FLAT_REPORTS)/$*.log 2>&1
+	@grep "^flat \|^FAIL \|^Error" $(FLAT_REPORTS)/$*.log || true
+
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+	  verdict=$$(cat $(FLAT_REPORTS)/$$session/verdict.txt 2>/dev/null || echo "FAIL, no verdict: the session stopped"); \
+	  echo "flat timing $$session: $$verdict"; \
+	  grep -h "^FAIL " $(FLAT_REPORTS)/$$session.log; \
+	  [ "$$verdict" = PASS ] || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# A planted setup uncertainty wider than the clock period must fail the functional session.
+FLAT_CASE = $(ZAE_ROOT)/tests/cases/flat_timing_uncertainty.sdc
+flat-timing-selftest: checks-views
+	@echo "selftest: flat timing with $(FLAT_CASE)"
+	-@$(call flat_run,func,SS,$(FLAT_CASE),$(CHECKS_WORK)/selftest/flat) > $(CHECKS_WORK)/selftest/flat.log 2>&1
+	@grep "^FAIL \|setup WNS" $(CHECKS_WORK)/selftest/flat.log || true
+	@grep -q "^FAIL flat func SS: setup WNS" $(CHECKS_WORK)/selftest/flat.log \
+	  && [ "$$(cat $(CHECKS_WORK)/selftest/flat/func_SS/verdict.txt)" = FAIL ] \
+	  && echo "selftest: PASS, flat timing failed on the planted case" \
+	  || { echo "selftest: FAIL, flat timing did not fail on the planted case"; exit 1; }
+flat-timing-selftest: | $(CHECKS_WORK)/selftest
+
+$(CHECKS_WORK)/selftest:
+	mkdir -p $@
+
+# Skew within each partition and through the hierarchy, from the flat sessions' clock arrivals
+SKEW_ARGS = --partition-limit 80 --hierarchy-limit 100 --clocks clk ring_clk --macros fakeram_256x128
+skew: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	python3 $(ZAE_ROOT)/scripts/skew_report.py $(SKEW_ARGS) --sessions $(addprefix $(FLAT_REPORTS)/,$(FLAT_SESSIONS))
+
+SKEW_CASE = $(ZAE_ROOT)/tests/cases/skew_report_spread
+skew-selftest:
+	@echo "selftest: skew with $(SKEW_CASE)"
+	@python3 $(ZAE_ROOT)/scripts/skew_report.py $(SKEW_ARGS) --sessions $(SKEW_CASE) > $(CHECKS_WORK)/selftest/skew.log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/selftest/skew.log; \
+	  grep -q "^FAIL skew: .* u_channel_3: spread" $(CHECKS_WORK)/selftest/skew.log \
+	  && grep -q "^FAIL skew: .* hierarchy: spread" $(CHECKS_WORK)/selftest/skew.log && [ $$status -ne 0 ] \
+	  && echo "selftest: PASS, skew failed on the planted case" \
+	  || { echo "selftest: FAIL, skew did not fail on the planted case"; exit 1; }
+skew-selftest: | $(CHECKS_WORK)/selftest
+
+# SLVT share of each level and of the whole hierarchy, from the netlists of the databases
+SLVT_LIMIT = 28
+slvt: checks-views
+	python3 $(ZAE_ROOT)/scripts/slvt_share.py --limit $(SLVT_LIMIT) \
+	  --level zae_channel $(FLAT_VIEWS)/zae_channel.v 8 --level zae_top $(FLAT_VIEWS)/zae_top.v 1
+
+SLVT_CASE = $(ZAE_ROOT)/tests/cases/slvt_share_over.v
+slvt-selftest: | $(CHECKS_WORK)/selftest
+	@echo "selftest: SLVT share with $(SLVT_CASE)"
+	@python3 $(ZAE_ROOT)/scripts/slvt_share.py --limit $(SLVT_LIMIT) --level case $(SLVT_CASE) 1 \
+	  > $(CHECKS_WORK)/selftest/slvt.log 2>&1; status=$$?; cat $(CHECKS_WORK)/selftest/slvt.log; \
+	  grep -q "^FAIL slvt: case: SLVT" $(CHECKS_WORK)/selftest/slvt.log && [ $$status -ne 0 ] \
+	  && echo "selftest: PASS, the SLVT share failed on the planted case" \
+	  || { echo "selftest: FAIL, the SLVT share did not fail on the planted case"; exit 1; }
+
+# Clock slew against set_max_transition -clock_path, where some SDC sets one; the sessions run only then.
+SLEW_SDC = $(wildcard $(ZAE_ROOT)/constraints/*.sdc $(ZAE_ROOT)/constraints/*.tcl $(ZAE_ROOT)/flow/*/flow.sdc)
+SLEW_LIMITED = $(shell grep -ls -- '-clock_path' $(SLEW_SDC))
+slew: $(if $(SLEW_LIMITED),$(addprefix flat-session-,$(FLAT_SESSIONS)))
+	python3 $(ZAE_ROOT)/scripts/slew_clock.py --sdc $(SLEW_SDC) --sessions $(addprefix $(FLAT_REPORTS)/,$(FLAT_SESSIONS))
+
+SLEW_CASE = $(ZAE_ROOT)/tests/cases/slew_clock_limit.sdc
+SLEW_CASE_SESSION = $(ZAE_ROOT)/tests/cases/slew_clock_session
+slew-selftest: | $(CHECKS_WORK)/selftest
+	@echo "selftest: clock slew with $(SLEW_CASE) on $(SLEW_CASE_SESSION)"
+	@python3 $(ZAE_ROOT)/scripts/slew_clock.py --sdc $(SLEW_SDC) $(SLEW_CASE) --sessions $(SLEW_CASE_SESSION) \
+	  > $(CHECKS_WORK)/selftest/slew.log 2>&1; status=$$?; cat $(CHECKS_WORK)/selftest/slew.log; \
+	  grep -q "^FAIL slew: slew_clock_session: 2 clock pins over the limit" $(CHECKS_WORK)/selftest/slew.log && [ $$status -ne 0 ] \
+	  && echo "selftest: PASS, the clock slew failed on the planted case" \
+	  || { echo "selftest: FAIL, the clock slew did not fail on the planted case"; exit 1; }
+
+# IR hot spots before fixes. The maps are sign-off's own (its ir folder); where its run left none, OpenROAD solves
+# the grid with the instance power of sign-off's virus run. The list locates spots, and sign-off judges the limit.
+IR_VDD = 0.63
+IR_NETS = VDD VSS
+IR_COUNT = 20
+IR_CHANNEL_DB ?= $(FLAT_CHANNEL_DB)
+IR_TOP_DB ?= $(FLAT_TOP_DB)
+ir_level = \
+	out=$(CHECKS_WORK)/ir/$(1); signoff_out=$(SIGNOFF_OUT)/$(1); mkdir -p $$out; \
+	if ls $$signoff_out/ir/*.voltage.csv > /dev/null 2>&1; then \
+	  maps=$$signoff_out/ir; source="sign-off's ir maps in $$maps"; \
+	elif [ -f $$signoff_out/power/instances.tsv ]; then \
+	  maps=$$out/maps; source="OpenROAD analyze_power_grid with the instance power of sign-off's virus run"; \
+	  echo "ir $(1): sign-off left no ir map; solving with $$signoff_out/power/instances.tsv"; \
+	  IR_LEVEL=$(1) IR_OUT=$$maps IR_DB=$(2) IR_POWER=$$signoff_out/power/instances.tsv IR_RC=$(ASAP7_RC) \
+	    IR_VDD=$(IR_VDD) IR_NETS="$(IR_NETS)" IR_LIBS="$(call checks_libs,SS)" \
+	    openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid.tcl > $$out/grid.log 2>&1; \
+	  grep "^ir \|^FAIL \|Worstcase IR drop\|Percentage drop" $$out/grid.log; \
+	else \
+	  echo "FAIL ir $(1): neither an ir map nor the virus run's power in $$signoff_out; run sign-off's power and ir checks"; \
+	  exit 1; \
+	fi; \
+	openroad -python -no_init -exit $(ZAE_ROOT)/scripts/ir_hotspots.py --level $(1) --odb $(2) --maps $$maps \
+	  --source "$$source" --vdd $(IR_VDD) --count $(IR_COUNT) --out $$out/hotspots.tsv > $$out/hotspots.log 2>&1; \
+	status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $$out/hotspots.log; exit $$status
+
+ir-hotspots:
+	@status=0; \
+	( $(call ir_level,zae_channel,$(IR_CHANNEL_DB)) ) || status=1; \
+	( $(call ir_level,zae_top,$(IR_TOP_DB)) ) || status=1; \
+	if [ $$status = 1 ]; then echo "ir hot spots: FAIL"; exit 1; fi; echo "ir hot spots: listed"
+
+IR_CASE = $(ZAE_ROOT)/tests/cases/ir_hotspots_unreadable
+ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
+	@echo "selftest: IR hot spots with $(IR_CASE)"
+	@openroad -python -no_init -exit $(ZAE_ROOT)/scripts/ir_hotspots.py --level case --odb $(IR_CHANNEL_DB) --maps $(IR_CASE) \
+	  --source case --vdd $(IR_VDD) --out $(CHECKS_WORK)/selftest/ir.tsv > $(CHECKS_WORK)/selftest/ir.log 2>&1; status=$$?; \
+	  grep "^ir \|^FAIL " $(CHECKS_WORK)/selftest/ir.log; \
+	  grep -q "^FAIL ir case: .*VDD.voltage.csv:4 is unreadable" $(CHECKS_WORK)/selftest/ir.log && [ $$status -ne 0 ] \
+	  && echo "selftest: PASS, the IR list failed on the planted case" \
+	  || { echo "selftest: FAIL, the IR list did not fail on the planted case"; exit 1; }
+
+# every check, and every check seen failing on its planted case
+checks: flat-timing skew slvt slew ir-hotspots
+
+checks-selftest: flat-timing-selftest skew-selftest slvt-selftest slew-selftest ir-hotspots-selftest
