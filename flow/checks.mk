@@ -5,8 +5,8 @@ ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 SIGNOFF_OUT = $(abspath $(BUILD)/signoff)
 
-.PHONY: checks checks-selftest checks-views flat-timing skew slvt slew ir-hotspots
-.PHONY: flat-timing-selftest skew-selftest slvt-selftest slew-selftest ir-hotspots-selftest
+.PHONY: checks checks-selftest checks-views flat-timing skew slvt clock-slew ir-hotspots
+.PHONY: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest
 
 # Stage of the databases. At final, the routed databases are timed with the parasitics that sign-off extracted.
 # At placed, the placed databases are timed with wires estimated from placement and ideal clocks.
@@ -25,16 +25,28 @@ endif
 
 # Libraries of each corner, with the SRAM's typical-only view at both
 CHECKS_VT = RVT LVT SLVT
-checks_libs = $(foreach vt,$(CHECKS_VT),$(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
-  $(ASAP7_NLDM)/fakeram_256x128.lib
 FLAT_CORNERS = SS FF
+CHECKS_LIBERTY = $(CHECKS_WORK)/liberty
+checks_libs = $(foreach vt,$(CHECKS_VT),$(filter-out %_SEQ_$(vt)_$(1)_nldm_220123.lib, \
+  $(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ASAP7_NLDM)/fakeram_256x128.lib
+CHECKS_SEQ = $(foreach vt,$(CHECKS_VT),$(foreach corner,$(FLAT_CORNERS), \
+  $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# The clock gates' falling arc has a condition that disables the default arc, so a gate that scan_en holds open
+# would pass no rising edge and leave its registers untimed in shift mode. A run-time copy drops that condition.
+$(CHECKS_LIBERTY)/%.lib: $(ASAP7_NLDM)/%.lib
+	@mkdir -p $(@D)
+	@awk '!(after_fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { after_fall = /timing_type : combinational_fall;/ }' $< > $@.part
+	@echo "liberty: $(notdir $@) without $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) clock gate arc conditions"
+	@mv $@.part $@
 FLAT_MODES = func shift capture
 
 # netlists of both levels, and estimated parasitics before extraction
 FLAT_VIEWS = $(CHECKS_WORK)/views
 FLAT_VIEWS_RUN = FLAT_OUT=$(FLAT_VIEWS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_RC=$(ASAP7_RC) \
   openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/flat_views.tcl
-checks-views:
+checks-views: $(CHECKS_SEQ)
 	@mkdir -p $(FLAT_VIEWS)
 	@FLAT_LEVEL=zae_channel FLAT_DB=$(FLAT_CHANNEL_DB) FLAT_LIBS="$(call checks_libs,SS)" \
 	  $(FLAT_VIEWS_RUN) > $(FLAT_VIEWS)/zae_channel.log 2>&1 || { tail -n 5 $(FLAT_VIEWS)/zae_channel.log; exit 1; }
@@ -43,11 +55,14 @@ checks-views:
 	  $(FLAT_VIEWS_RUN) > $(FLAT_VIEWS)/zae_top.log 2>&1 || { tail -n 5 $(FLAT_VIEWS)/zae_top.log; exit 1; }
 	@grep "^flat views:" $(FLAT_VIEWS)/zae_top.log
 
-# Parasitics of each level and corner: sign-off's extraction, or the estimate
+# Netlist and parasitics of each level and corner: sign-off's final netlist with its extraction, or the
+# database's netlist with the estimate. FLAT_NETLIST_<level> and FLAT_SPEF_<level>_<corner> name others.
 ifeq ($(FLAT_ESTIMATE),1)
-flat_spef = $(FLAT_VIEWS)/$(1).spef
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(FLAT_VIEWS)/$(1).v)
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(FLAT_VIEWS)/$(1).spef)
 else
-flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v)
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
 endif
 
 # One timing session for each mode and corner. A session records its verdict and never stops make, so
@@ -58,13 +73,13 @@ FLAT_UNANNOTATED_MAX ?= 0
 FLAT_PATHS ?= 10
 FLAT_EXTRA_SDC ?=
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call checks_libs,$(2))" \
-  FLAT_TOP_NETLIST=$(FLAT_VIEWS)/zae_top.v FLAT_CHANNEL_NETLIST=$(FLAT_VIEWS)/zae_channel.v \
+  FLAT_TOP_NETLIST=$(call flat_netlist,zae_top) FLAT_CHANNEL_NETLIST=$(call flat_netlist,zae_channel) \
   FLAT_TOP_SPEF=$(call flat_spef,zae_top,$(2)) FLAT_CHANNEL_SPEF=$(call flat_spef,zae_channel,$(2)) \
   FLAT_SDC=$(ZAE_ROOT)/constraints/zae_top_$(1).sdc FLAT_EXTRA_SDC="$(3)" FLAT_PARTITION_COUNT=8 \
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_PATHS=$(FLAT_PATHS) \
   FLAT_REPORTS=$(4) sta -no_init -exit $(ZAE_ROOT)/scripts/flat_timing.tcl
 
-flat-session-%: checks-views
+flat-session-%: checks-views $(CHECKS_SEQ)
 	@mkdir -p $(FLAT_REPORTS)
 	@rm -f $(FLAT_REPORTS)/$*/verdict.txt
 	@echo "flat $(subst _, ,$*): session started, log $(FLAT_REPORTS)/$*.log"
@@ -83,7 +98,7 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 
 # A planted setup uncertainty wider than the clock period must fail the functional session.
 FLAT_CASE = $(ZAE_ROOT)/tests/cases/flat_timing_uncertainty.sdc
-flat-timing-selftest: checks-views
+flat-timing-selftest: checks-views $(CHECKS_SEQ)
 	@echo "selftest: flat timing with $(FLAT_CASE)"
 	-@$(call flat_run,func,SS,$(FLAT_CASE),$(CHECKS_WORK)/selftest/flat) > $(CHECKS_WORK)/selftest/flat.log 2>&1
 	@grep "^FAIL \|setup WNS" $(CHECKS_WORK)/selftest/flat.log || true
@@ -130,16 +145,16 @@ slvt-selftest: | $(CHECKS_WORK)/selftest
 # Clock slew against set_max_transition -clock_path, where some SDC sets one; the sessions run only then.
 SLEW_SDC = $(wildcard $(ZAE_ROOT)/constraints/*.sdc $(ZAE_ROOT)/constraints/*.tcl $(ZAE_ROOT)/flow/*/flow.sdc)
 SLEW_LIMITED = $(shell grep -ls -- '-clock_path' $(SLEW_SDC))
-slew: $(if $(SLEW_LIMITED),$(addprefix flat-session-,$(FLAT_SESSIONS)))
-	python3 $(ZAE_ROOT)/scripts/slew_clock.py --sdc $(SLEW_SDC) --sessions $(addprefix $(FLAT_REPORTS)/,$(FLAT_SESSIONS))
+clock-slew: $(if $(SLEW_LIMITED),$(addprefix flat-session-,$(FLAT_SESSIONS)))
+	python3 $(ZAE_ROOT)/scripts/flat_clock_slew.py --sdc $(SLEW_SDC) --sessions $(addprefix $(FLAT_REPORTS)/,$(FLAT_SESSIONS))
 
-SLEW_CASE = $(ZAE_ROOT)/tests/cases/slew_clock_limit.sdc
-SLEW_CASE_SESSION = $(ZAE_ROOT)/tests/cases/slew_clock_session
-slew-selftest: | $(CHECKS_WORK)/selftest
+SLEW_CASE = $(ZAE_ROOT)/tests/cases/flat_clock_slew_limit.sdc
+SLEW_CASE_SESSION = $(ZAE_ROOT)/tests/cases/flat_clock_slew_session
+clock-slew-selftest: | $(CHECKS_WORK)/selftest
 	@echo "selftest: clock slew with $(SLEW_CASE) on $(SLEW_CASE_SESSION)"
-	@python3 $(ZAE_ROOT)/scripts/slew_clock.py --sdc $(SLEW_SDC) $(SLEW_CASE) --sessions $(SLEW_CASE_SESSION) \
+	@python3 $(ZAE_ROOT)/scripts/flat_clock_slew.py --sdc $(SLEW_SDC) $(SLEW_CASE) --sessions $(SLEW_CASE_SESSION) \
 	  > $(CHECKS_WORK)/selftest/slew.log 2>&1; status=$$?; cat $(CHECKS_WORK)/selftest/slew.log; \
-	  grep -q "^FAIL slew: slew_clock_session: 2 clock pins over the limit" $(CHECKS_WORK)/selftest/slew.log && [ $$status -ne 0 ] \
+	  grep -q "^FAIL slew: flat_clock_slew_session: 2 clock pins over the limit" $(CHECKS_WORK)/selftest/slew.log && [ $$status -ne 0 ] \
 	  && echo "selftest: PASS, the clock slew failed on the planted case" \
 	  || { echo "selftest: FAIL, the clock slew did not fail on the planted case"; exit 1; }
 
@@ -169,7 +184,7 @@ ir_level = \
 	  --source "$$source" --vdd $(IR_VDD) --count $(IR_COUNT) --out $$out/hotspots.tsv > $$out/hotspots.log 2>&1; \
 	status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $$out/hotspots.log; exit $$status
 
-ir-hotspots:
+ir-hotspots: $(CHECKS_SEQ)
 	@status=0; \
 	( $(call ir_level,zae_channel,$(IR_CHANNEL_DB)) ) || status=1; \
 	( $(call ir_level,zae_top,$(IR_TOP_DB)) ) || status=1; \
@@ -186,6 +201,6 @@ ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
 	  || { echo "selftest: FAIL, the IR list did not fail on the planted case"; exit 1; }
 
 # every check, and every check seen failing on its planted case
-checks: flat-timing skew slvt slew ir-hotspots
+checks: flat-timing skew slvt clock-slew ir-hotspots
 
-checks-selftest: flat-timing-selftest skew-selftest slvt-selftest slew-selftest ir-hotspots-selftest
+checks-selftest: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest

@@ -97,9 +97,25 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     finish
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "flat $session: $unannotated drivers unannotated, $partial partially"
-  if {$unannotated + $partial > $::env(FLAT_UNANNOTATED_MAX)} {
-    fail "[expr {$unannotated + $partial}] drivers lack parasitics (allowed $::env(FLAT_UNANNOTATED_MAX)), see $out/annotation.txt"
+
+  # A driver that reaches no other pin, such as a tree's dummy load or an unused input, has no wire to annotate.
+  set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
+  set loaded 0
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr loaded
+    }
+  }
+  puts "flat $session: $unannotated drivers unannotated, $loaded of them with loads, $partial partially annotated"
+  if {$loaded + $partial > $::env(FLAT_UNANNOTATED_MAX)} {
+    fail "[expr {$loaded + $partial}] loaded drivers lack parasitics (allowed $::env(FLAT_UNANNOTATED_MAX)), see $out/annotation.txt"
   }
 } else {
   puts "flat $session: no parasitics, wires count as zero"
