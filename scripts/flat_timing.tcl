@@ -99,10 +99,15 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 
   # A driver that reaches no other pin, such as a tree's dummy load or an unused input, has no wire to annotate.
-  set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
+  set first [expr {[string first "unannotated drivers." $annotation] + 20}]
+  set last [string first "partially unannotated" $annotation]
+  set listed [split [string range $annotation $first [expr {$last < 0 ? "end" : $last - 1}]] \n]
   set loaded 0
-  foreach name [split [string trim $listed] \n] {
+  foreach name $listed {
     set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
