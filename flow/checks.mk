@@ -65,8 +65,8 @@ flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v)
 flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
 endif
 
-# One timing session for each mode and corner. A session records its verdict and never stops make, so
-# that every session runs; flat-timing then fails on any session that did not pass.
+# One timing session for each mode and corner. A session records its verdict and never stops make, so that every
+# session runs. flat-timing then fails on any session that did not pass.
 FLAT_REPORTS = $(CHECKS_WORK)/flat
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_UNANNOTATED_MAX ?= 0
@@ -142,7 +142,7 @@ slvt-selftest: | $(CHECKS_WORK)/selftest
 	  && echo "selftest: PASS, the SLVT share failed on the planted case" \
 	  || { echo "selftest: FAIL, the SLVT share did not fail on the planted case"; exit 1; }
 
-# Clock slew against set_max_transition -clock_path, where some SDC sets one; the sessions run only then.
+# Clock slew against set_max_transition -clock_path. The sessions run only where some SDC sets that limit.
 SLEW_SDC = $(wildcard $(ZAE_ROOT)/constraints/*.sdc $(ZAE_ROOT)/constraints/*.tcl $(ZAE_ROOT)/flow/*/flow.sdc)
 SLEW_LIMITED = $(shell grep -ls -- '-clock_path' $(SLEW_SDC))
 clock-slew: $(if $(SLEW_LIMITED),$(addprefix flat-session-,$(FLAT_SESSIONS)))
@@ -158,8 +158,8 @@ clock-slew-selftest: | $(CHECKS_WORK)/selftest
 	  && echo "selftest: PASS, the clock slew failed on the planted case" \
 	  || { echo "selftest: FAIL, the clock slew did not fail on the planted case"; exit 1; }
 
-# IR hot spots before fixes. The maps are sign-off's own (its ir folder); where its run left none, OpenROAD solves
-# the grid with the instance power of sign-off's virus run. The list locates spots, and sign-off judges the limit.
+# IR hot spots before fixes. The maps are sign-off's own, from its ir folder. Where its run left none, OpenROAD
+# solves the grid with the instance power of sign-off's virus run. The list locates spots, and sign-off judges the limit.
 IR_VDD = 0.63
 IR_NETS = VDD VSS
 IR_COUNT = 20
