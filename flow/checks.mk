@@ -83,8 +83,8 @@ flat-session-%: checks-views $(CHECKS_SEQ)
 	@mkdir -p $(FLAT_REPORTS)
 	@rm -f $(FLAT_REPORTS)/$*/verdict.txt
 	@echo "flat $(subst _, ,$*): session started, log $(FLAT_REPORTS)/$*.log"
-	-@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_EXTRA_SDC),$(FLAT_REPORTS)) \
-	  > $(FLAT_REPORTS)/$*.log 2>&1
+	@$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_EXTRA_SDC),$(FLAT_REPORTS)) \
+	  > $(FLAT_REPORTS)/$*.log 2>&1 || true
 	@grep "^flat \|^FAIL \|^Error" $(FLAT_REPORTS)/$*.log || true
 
 flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
@@ -100,7 +100,7 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 FLAT_CASE = $(ZAE_ROOT)/tests/cases/flat_timing_uncertainty.sdc
 flat-timing-selftest: checks-views $(CHECKS_SEQ)
 	@echo "selftest: flat timing with $(FLAT_CASE)"
-	-@$(call flat_run,func,SS,$(FLAT_CASE),$(CHECKS_WORK)/selftest/flat) > $(CHECKS_WORK)/selftest/flat.log 2>&1
+	@$(call flat_run,func,SS,$(FLAT_CASE),$(CHECKS_WORK)/selftest/flat) > $(CHECKS_WORK)/selftest/flat.log 2>&1 || true
 	@grep "^FAIL \|setup WNS" $(CHECKS_WORK)/selftest/flat.log || true
 	@grep -q "^FAIL flat func SS: setup WNS" $(CHECKS_WORK)/selftest/flat.log \
 	  && [ "$$(cat $(CHECKS_WORK)/selftest/flat/func_SS/verdict.txt)" = FAIL ] \
