@@ -136,9 +136,9 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set hold_failing [sta::endpoint_violation_count min]
 
 # worst paths anywhere
-report_checks -path_delay max -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -fields {slew cap input_pins} \
+report_checks -path_delay max -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -sort_by_slack -fields {slew cap input_pins} \
   -digits 1 > $out/worst_setup.rpt
-report_checks -path_delay min -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -fields {slew cap input_pins} \
+report_checks -path_delay min -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -sort_by_slack -fields {slew cap input_pins} \
   -digits 1 > $out/worst_hold.rpt
 
 # Paths that cross a partition's edge: top to partition, partition to top, and partition to partition.
@@ -159,11 +159,11 @@ foreach side {max min} {
     set worst none
   }
   dict set crossing $side $worst
-  report_checks -through $boundary -path_delay $side -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
+  report_checks -through $boundary -path_delay $side -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap input_pins} -digits 1 > $out/crossing_$name.rpt
   puts "flat $session: worst $name paths across a partition edge"
   sta::redirect_string_begin
-  report_checks -through $boundary -path_delay $side -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 \
+  report_checks -through $boundary -path_delay $side -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -sort_by_slack \
     -format summary -digits 1
   foreach line [split [string trim [sta::redirect_string_end]] \n] {
     puts "flat $session:   $line"
