@@ -33,6 +33,9 @@ set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_CHANNEL_NETLIST) $::env(FL
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   lappend inputs $::env(FLAT_TOP_SPEF) $::env(FLAT_CHANNEL_SPEF)
 }
+if {![llength $::env(FLAT_LIBS)]} {
+  fail "no libraries given"
+}
 foreach path [concat $inputs $::env(FLAT_EXTRA_SDC)] {
   if {![file exists $path]} {
     fail "missing input $path"
@@ -57,6 +60,14 @@ set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == zae
 puts "flat $session: [llength $partitions] partitions: [join $partitions { }]"
 if {[llength $partitions] != $::env(FLAT_PARTITION_COUNT)} {
   fail "found [llength $partitions] partition instances, expected $::env(FLAT_PARTITION_COUNT)"
+  finish
+}
+foreach partition $partitions {
+  if {![get_property [get_cells $partition] is_hierarchical]} {
+    fail "$partition is a black box, since the partition netlist does not define zae_channel"
+  }
+}
+if {[llength $failures]} {
   finish
 }
 
@@ -189,13 +200,18 @@ puts "flat $session: clocks $clocks"
 puts "flat $session: clock arrivals and slews"
 set arrivals [open $out/arrivals.tsv w]
 puts $arrivals "pin\tlevel\tclock\tcell\tlate_ps\tearly_ps"
+set registers 0
+set untimed {}
 foreach pin [sta::all_registers -clock_pins] {
+  incr registers
   set names [lmap clock [get_property $pin clocks] { get_name $clock }]
-  if {![llength $names]} continue
   set vertex [lindex [$pin vertices] 0]
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
   set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  if {$late eq "NULL" || $early eq "NULL"} continue
+  if {![llength $names] || $late eq "NULL" || $early eq "NULL"} {
+    lappend untimed [get_full_name $pin]
+    continue
+  }
   set name [get_full_name $pin]
   set level [lindex [split $name /] 0]
   if {$level ni $partitions} {
@@ -205,6 +221,10 @@ foreach pin [sta::all_registers -clock_pins] {
     [get_property [$pin instance] ref_name] [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]]]
 }
 close $arrivals
+puts "flat $session: $registers register clock pins, [llength $untimed] reached by no clock edge"
+if {[llength $untimed]} {
+  fail "[llength $untimed] registers are untimed, since no clock edge reaches them, such as [lrange $untimed 0 2]"
+}
 set slews [open $out/clock_slews.tsv w]
 puts $slews "pin\tclock\tcell\tslew_ps"
 foreach pin [get_pins -hierarchical *] {
