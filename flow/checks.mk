@@ -26,6 +26,7 @@ endif
 # Libraries of each corner, with the SRAM's typical-only view at both
 CHECKS_VT = RVT LVT SLVT
 FLAT_CORNERS = SS FF
+FLAT_MODES = func shift capture
 CHECKS_LIBERTY = $(CHECKS_WORK)/liberty
 checks_libs = $(foreach vt,$(CHECKS_VT),$(filter-out %_SEQ_$(vt)_$(1)_nldm_220123.lib, \
   $(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
@@ -40,7 +41,6 @@ $(CHECKS_LIBERTY)/%.lib: $(ASAP7_NLDM)/%.lib
 	@awk '!(after_fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { after_fall = /timing_type : combinational_fall;/ }' $< > $@.part
 	@echo "liberty: $(notdir $@) without $$(( $$(wc -l < $<) - $$(wc -l < $@.part) )) clock gate arc conditions"
 	@mv $@.part $@
-FLAT_MODES = func shift capture
 
 # netlists of both levels, and estimated parasitics before extraction
 FLAT_VIEWS = $(CHECKS_WORK)/views
@@ -160,6 +160,7 @@ clock-slew-selftest: | $(CHECKS_WORK)/selftest
 
 # IR hot spots before fixes. The maps are sign-off's own, from its ir folder. Where its run left none, OpenROAD
 # solves the grid with the instance power of sign-off's virus run. The list locates spots, and sign-off judges the limit.
+# supply at the slow corner, where sign-off measures the virus power
 IR_VDD = 0.63
 IR_NETS = VDD VSS
 IR_COUNT = 20
@@ -175,7 +176,8 @@ ir_level = \
 	  IR_LEVEL=$(1) IR_OUT=$$maps IR_DB=$(2) IR_POWER=$$signoff_out/power/instances.tsv IR_RC=$(ASAP7_RC) \
 	    IR_VDD=$(IR_VDD) IR_NETS="$(IR_NETS)" IR_LIBS="$(call checks_libs,SS)" \
 	    openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid.tcl > $$out/grid.log 2>&1; \
-	  grep "^ir \|^FAIL \|Worstcase IR drop\|Percentage drop" $$out/grid.log; \
+	  solved=$$?; grep "^ir \|^FAIL \|Error\|Worstcase IR drop\|Percentage drop" $$out/grid.log; \
+	  [ $$solved -eq 0 ] || { echo "FAIL ir $(1): the grid solve stopped, see $$out/grid.log"; exit 1; }; \
 	else \
 	  echo "FAIL ir $(1): neither an ir map nor the virus run's power in $$signoff_out; run sign-off's power and ir checks"; \
 	  exit 1; \
