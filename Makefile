@@ -12,6 +12,7 @@ include flow/channel.mk
 include flow/top.mk
 include flow/sim.mk
 include flow/formal.mk
+include flow/checks.mk
 
 # run the Murphi models of the commit protocol
 model:
