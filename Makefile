@@ -13,6 +13,7 @@ include flow/top.mk
 include flow/sim.mk
 include flow/formal.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 # run the Murphi models of the commit protocol
 model:
