@@ -1,4 +1,4 @@
-# Picture of the placed channel partition, run by klayout -zz
+# Picture of the channel partition, run by klayout -zz
 
 import pya
 
@@ -18,6 +18,10 @@ SRAM = "#505050"
 STRAP = "#c8c8c8"
 PIN = "#000000"
 
+# Signal wires by layer, drawn over the cells when the picture is of a routed partition (-rd wires=1)
+WIRES = [("M2", "#9e9e9e"), ("M3", "#00897b"), ("M4", "#c62828"), ("M5", "#1565c0"), ("M6", "#6a1b9a")]
+routed = globals().get("wires", "0") == "1"
+
 # Read the cells' sizes from the LEFs and their places from the DEF's components, and the DEF itself for the
 # supply straps and pins.
 sizes = {}
@@ -32,6 +36,8 @@ for path in lefs.split():
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.special_routing_suffix = ".SPNET"
+options.lefdef_config.special_routing_datatype = 10
 source = pya.Layout()
 source.read(def_file, options)
 top = source.top_cell()
@@ -74,10 +80,13 @@ for line in open(def_file):
         unit = unit if unit in layers else "other"
         canvas.shapes(layers.get(unit, other)).insert(box)
         counts[unit] = counts.get(unit, 0) + 1
+wire_layers = {name: picture.layer(30 + index, 0) for index, (name, _) in enumerate(WIRES)}
 for layer_info in source.layer_infos():
     index = source.layer(layer_info)
-    if layer_info.name == "M6":
+    if layer_info.name == "M6.SPNET":
         canvas.shapes(straps).insert(top.shapes(index))
+    elif routed and layer_info.name in wire_layers:
+        canvas.shapes(wire_layers[layer_info.name]).insert(top.shapes(index))
     elif layer_info.name.endswith(".PIN") and layer_info.name[:2] in ("M3", "M5"):
         for shape in top.shapes(index).each():
             canvas.shapes(pins).insert(shape.bbox().enlarged(150, 300))
@@ -106,6 +115,9 @@ for name, colour in UNITS:
     show(layers[name], colour)
 show(other, OTHER)
 show(srams, SRAM, frame="#000000")
+if routed:
+    for name, colour in WIRES:
+        show(wire_layers[name], colour, pattern=1)
 show(pins, PIN)
 view.max_hier()
 view.zoom_box(top.bbox().to_dtype(source.dbu).enlarged(2, 2))

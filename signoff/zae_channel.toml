@@ -1,4 +1,5 @@
-include = "signoff/zae_channel.limits.toml"
+# the feed points come from scripts/power_sources.py --partition (make channel-power-sources)
+include = ["signoff/zae_channel.limits.toml", "signoff/zae_channel_sources.toml"]
 design = "designs/zae_channel.json"
 
 [files]
@@ -28,6 +29,22 @@ sdc = ["constraints/zae_channel_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/zae_channel_capture.sdc"]
+
+# Crossings between clk and ring_clk, all in the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_clk", "u_ring_node.ring_req"]
+reason = "acknowledge and request of the four-phase handshake, each through a zae_sync pair"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_hold", "u_ring_node.response_hold"]
+reason = "request and response words, each bit through a zae_sync pair; the word is held from a cycle before req rises until ack falls, so the bits settle before the handshake reads them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the clk side's reset state, taken into ring_clk through a zae_sync pair so that a request in flight ends with an error reply"
 
 [power]
 workload = "test=virus"
