@@ -37,9 +37,9 @@ from = ["u_ring_node.ack_clk", "u_ring_node.ring_req"]
 reason = "acknowledge and request of the four-phase handshake, each through a zae_sync pair"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "qualified"
 from = ["u_ring_node.request_hold", "u_ring_node.response_hold"]
-reason = "request and response words, each bit through a zae_sync pair; the word is held from a cycle before req rises until ack falls, so the bits settle before the handshake reads them"
+reason = "request and response words of the four-phase handshake: each is held from a cycle before its strobe rises until the handshake ends, and the other side takes it in the cycle in which its synchronized req or ack is first seen"
 
 [[crossing]]
 scheme = "reset"
