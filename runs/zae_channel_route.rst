@@ -1,0 +1,98 @@
+Routing the partition
+=====================
+
+This record covers the channel partition from the redrawn floorplan to the
+final layout and its sign-off run. Every stage was run with ``NUM_CORES=6``
+through its own make target, each on the content of the stage before it:
+
+::
+
+   make NUM_CORES=6 channel-timing
+   make NUM_CORES=6 channel-cts
+   make NUM_CORES=6 channel-grt
+   make NUM_CORES=6 channel-route
+   make NUM_CORES=6 channel-final
+   make NUM_CORES=6 channel-abstract channel-routed-picture
+   signoff run signoff/zae_channel.toml -j 6 --out <scratch folder>
+
+Floorplan and placement
+-----------------------
+
+The tracker depth is 16. Synthesis gives 24,639 cells and 9,129 um2 with the
+four SRAMs, and the floorplan check reads 54.0% over the new core of
+126.144 x 133.92 um (496 rows). The die is 126.144 x 134.816 um. Its width is
+657 M5 pitches, which leaves the top a channel of 10.176 um at a column pitch
+of ten M7 strap pitches of 13.632 um, and its height keeps an MX copy on the
+M6 grid. The 738 pins fit on the narrower north edge with M3 slots every six
+tracks. The partition checks of the floorplan script all pass::
+
+   PASS partition.utilization: 54.0% from synthesis over a core of 16893 um2, target 54.0% +- 2.0
+   PASS partition.keepouts: 0 cells inside the 1.08 x 1.08 um keep-outs of 4 SRAMs
+   PASS partition.sram_pairs: pairs face each other across 16.40, 16.40 um, ...
+   PASS partition.pin_sides: 0 signal pins off the spine edge, broadcast pins west of flush pins
+   PASS partition.layers: MAX_ROUTING_LAYER M6, shapes above M6: none
+   PASS partition.free_bands: 699 of 2107 M6 tracks free in the abstract, in runs of [32], 0 free tracks under supply straps
+   PASS partition.scan: 6 chains, 6525 flops, longest 1260, one clock each, none ends on a flop that takes a crossing
+
+The top's checks were not run with this outline, since the top has not been
+placed on it. Placed timing at the slow corner, with ideal clocks::
+
+   timing: func setup WNS 123.3 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -4.0 ps with ideal clocks
+   timing: capture setup WNS 123.3 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -4.0 ps with ideal clocks
+   timing: shift setup WNS 640.3 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -4.0 ps with ideal clocks
+
+Clock tree
+----------
+
+The tree is built with the slow and fast libraries loaded. The SRAM clock
+pins are taken off the clock net before the tree is built and hung on the
+nearest leaf of the register tree afterwards. The constraints are then read
+again, so that the port budgets count from the tree's mean arrival, and setup
+and hold are repaired at both corners with a hold margin of 10 ps. The
+stage's own reading of the register arrivals (midpoint of early and late
+latency)::
+
+   cts: slow setup WNS 1.6 ps, TNS 0.0 ps; hold WNS 11.0 ps, TNS 0.0 ps
+   cts: fast setup WNS 336.9 ps, TNS 0.0 ps; hold WNS 8.9 ps, TNS 0.0 ps
+   cts: clk slow mean arrival 397.7 ps, range 365.7 to 431.7 ps (spread 65.9 ps) over 6299 registers, port registers within 31.9 ps of the mean (625)
+   cts: clk fast mean arrival 226.8 ps, range 208.3 to 253.6 ps (spread 45.2 ps) over 6299 registers, port registers within 23.2 ps of the mean (625)
+   cts: ring_clk slow mean arrival 139.4 ps, range 136.4 to 140.6 ps (spread 4.2 ps) over 226 registers, port registers within 2.6 ps of the mean (98)
+
+Hold repair put in 3,372 buffers, most of them on scan hops between
+neighbouring flops. OpenSTA's ``report_clock_skew`` reads 284 ps at the slow
+corner, because it counts the clock gates' own clock pins, which sit early
+in the tree.
+
+Global route
+------------
+
+With the platform's layer adjustment of 0.25, global routing needed 30 extra
+rounds and 11 minutes to clear overflow over the SRAMs, where only M6 crosses
+them between its straps and the free bands. M6 is now adjusted by 0.05 and
+the route ends without overflow after 2.3 minutes. Repair on global-route
+parasitics then added 311 buffers for slew and 470 hold buffers::
+
+   grt: slow setup WNS -0.8 ps, TNS -0.8 ps; hold WNS 27.1 ps, TNS 0.0 ps
+   grt: fast setup WNS 331.2 ps, TNS 0.0 ps; hold WNS 7.9 ps, TNS 0.0 ps
+   grt: clk slow mean arrival 421.6 ps, range 363.6 to 497.5 ps (spread 133.9 ps) over 6299 registers, port registers within 58.1 ps of the mean (625)
+   grt: clk fast mean arrival 235.7 ps, range 197.7 to 305.4 ps (spread 107.7 ps) over 6299 registers, port registers within 38.0 ps of the mean (625)
+
+The design then has 30,990 cells of 4,838 um2 (SRAMs, taps and fill left
+out), 155 of them SLVT (0.5%).
+
+The clock spread misses the 80 ps target. Sorted by the clock gate that each
+register hangs behind, every gate's registers lie within about 10 ps of each
+other, but the gates' means range from 367 to 470 ps, and the three entry
+gates of the flush reader's first buffer spread their own registers over
+100 ps. Those entries have registers in both SRAM channels, so each gate's
+tree crosses the SRAMs, where the wires detour on M6. The tree builder
+balances on straight wires and does not see the detour.
+
+With clock wires estimated on M5, as planned, the first global route found
+2,566 hold endpoints (worst -124 ps), and its hold repair did not converge in
+25 minutes. With the platform's estimate it found 1,483 (worst -53 ps) and
+finished. Two more trials on scratch copies of the tree, neither adopted,
+measured the spread on global routes before repair: 223 ps for the tree
+above, 183 ps for a tree built with ``-balance_levels``, clusters of 20 um
+and obstruction awareness, and 184 ps after putting 422 delay buffers ahead
+of the early clock gates and leaves, which raised the mean arrival by 90 ps.
