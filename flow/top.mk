@@ -5,7 +5,16 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/zae_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = $(ZAE_ROOT)/flow/top/config.mk
 TOP_RTL = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py zae_top $(ZAE_ROOT)/rtl)
+# The partition view that the top is built on: the final abstract, or the placed one, which lets CI place the top
+# without routing the partition.
+CHANNEL_VIEW ?= final
+ifeq ($(CHANNEL_VIEW),placed)
+TOP_ABSTRACT = $(CHANNEL_WORK)/abstract_placed
+TOP_ABSTRACT_TARGET = channel-abstract-placed
+else
 TOP_ABSTRACT = $(CHANNEL_WORK)/abstract
+TOP_ABSTRACT_TARGET = channel-abstract
+endif
 TOP_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL_ABSTRACT=$(TOP_ABSTRACT)
 TOP_HOOKS = $(ZAE_ROOT)/flow/top
 TOP_SETTINGS = $(ZAE_ROOT)/flow/common.mk $(ZAE_ROOT)/flow/top.mk $(TOP_CONFIG)
@@ -17,7 +26,7 @@ TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl che
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-python
 
 # synthesis with the eight partitions as hardened blocks
-top-synth: channel-abstract
+top-synth: $(TOP_ABSTRACT_TARGET)
 	$(ZAE_STAGE) --name top-synth --stamp $(TOP_STAMPS)/synth.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE_SYNTH)' \
 	  --inputs $(TOP_RTL) $(TOP_SETTINGS) $(TOP_HOOKS)/flow.sdc $(ZAE_ROOT)/constraints/zae_top_common.tcl \
@@ -52,7 +61,7 @@ top-place: top-gp
 	  || cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/zae_top_placed.odb
 
 # feed points of the top's supplies for signoff's [power] table
-top-power-sources: channel-abstract
+top-power-sources: $(TOP_ABSTRACT_TARGET)
 	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(TOP_WORK)/power_sources.toml
 
 # picture of the placed top
@@ -104,5 +113,6 @@ check-python:
 # placement, the early constraint checks and the floorplan and scan targets.
 # The partition's abstract comes from its placed database, so the top waits for it.
 check:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target check-signoff-channel check-signoff-top check-python channel-gp top-place top-power-sources
-	$(MAKE) --no-print-directory check-early check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory -j 4 --output-sync=target CHANNEL_VIEW=placed \
+	  check-signoff-channel check-signoff-top check-python channel-gp top-place top-power-sources
+	$(MAKE) --no-print-directory CHANNEL_VIEW=placed check-early check-floorplan check-floorplan-selftest
