@@ -2229,6 +2229,21 @@ module zae_tb;
       if (handover[i][j] && i != j)
         pairs++;
     $display("bench: %0d of 56 hand-overs between two channels seen on the DRAM port", pairs);
+
+    // Four fresh zones of channel 7 take four sectors each behind a wready pause, so the
+    // bursts run back to back while the host writes. Every zone writes 513 words from
+    // word 0, and each change of zone writes bank 0 twice in a row, which leaves the
+    // flush reader of bank 0 with the least lead that four zones can cause.
+    sink_percent = 100;
+    w_percent = 100;
+    aw_percent = 100;
+    for (int s = 0; s < 4; s++)
+      open_zone(7, s, 24'h006370 + s, 100000);
+    w_low_until = cycle + 400;
+    for (int s = 0; s < 4; s++)
+      void'(append(24'h006370 + s, 4));
+    drain_all();
+    $display("bench: four zones of channel 7 flushed back to back by cycle %0d", cycle);
   endtask
 
   // ---------------------------------------------------------------------
