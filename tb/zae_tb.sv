@@ -1640,7 +1640,8 @@ module zae_tb;
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
   //               once; head slot, write error, busy slots, map entry patterns
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
-  //               bursts, SLVERR and DECERR, awready held low, hand-overs
+  //               bursts, SLVERR and DECERR, awready held low, hand-overs, four zones of channel 7
+  //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
   //               finish against a waiting append, tlast
   // resets        random start, each reset alone and both, minimum lengths, sweeps over ring transfers
