@@ -1640,7 +1640,7 @@ module zae_tb;
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
   //               once; head slot, write error, busy slots, map entry patterns
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
-  //               bursts, SLVERR and DECERR, awready held low, hand-overs, four zones of channel 7
+  //               bursts, SLVERR and DECERR, awready held low, hand-overs, five zones of channel 7
   //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
   //               finish against a waiting append, tlast
@@ -2231,20 +2231,35 @@ module zae_tb;
         pairs++;
     $display("bench: %0d of 56 hand-overs between two channels seen on the DRAM port", pairs);
 
-    // Four fresh zones of channel 7 take four sectors each behind a wready pause, so the
-    // bursts run back to back while the host writes. Every zone writes 513 words from
-    // word 0, and each change of zone writes bank 0 twice in a row, which leaves the
-    // flush reader of bank 0 with the least lead that four zones can cause.
+    // Bursts of channel 7 run back to back while the host streams into it, and every change
+    // of zone writes bank 0 in two cycles running, which leaves the flush reader of that bank
+    // less lead each time. Zones 0 and 1 hold 249 sectors, so each closes at its capacity with
+    // its padded word the last one of its chunk, and zone 0 is opened again for a fifth zone.
+    // After the fourth such change a word of bank 0 reaches the output the cycle it is read.
     sink_percent = 100;
     w_percent = 100;
     aw_percent = 100;
-    for (int s = 0; s < 4; s++)
-      open_zone(7, s, 24'h006370 + s, 100000);
-    w_low_until = cycle + 400;
-    for (int s = 0; s < 4; s++)
-      void'(append(24'h006370 + s, 4));
+    open_zone(7, 0, 24'h006370, 249);
+    open_zone(7, 1, 24'h006371, 249);
+    open_zone(7, 2, 24'h006372, 100000);
+    open_zone(7, 3, 24'h006373, 100000);
+    w_low_until = cycle + 160;
+    void'(append(24'h006371, 1));
+    void'(append(24'h006370, 1));
+    void'(append(24'h006370, 248));
+    void'(append(24'h006371, 248));
+    void'(append(24'h006372, 12));
+    void'(append(24'h006373, 12));
+    wait_map_idle(28);
+    wait_slot_idle(7, 0);
+    open_zone(7, 0, 24'h006380, 100000);
+    $display("bench: channel 7 slot 0 opened again at cycle %0d with %0d appends still to stream",
+             cycle, data_queue.size());
+    if (data_queue.size() == 0)
+      fail("bench: channel 7 slot 0 opened again only after the host had sent all its data");
+    void'(append(24'h006380, 4));
     drain_all();
-    $display("bench: four zones of channel 7 flushed back to back by cycle %0d", cycle);
+    $display("bench: five zones of channel 7 flushed back to back by cycle %0d", cycle);
   endtask
 
   // ---------------------------------------------------------------------
