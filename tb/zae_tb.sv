@@ -2258,6 +2258,18 @@ module zae_tb;
     if (data_queue.size() == 0)
       fail("bench: channel 7 slot 0 opened again only after the host had sent all its data");
     void'(append(24'h006380, 4));
+
+    // Open zone 1 again as well when the run asks for it. The sixth zone brings a fifth change
+    // of zone, after which the reader of bank 0 falls behind and the run fails. This is a known
+    // miss of the design, kept here so that the traffic can be repeated.
+    if ($test$plusargs("second_reopen")) begin
+      wait_map_idle(29);
+      wait_slot_idle(7, 1);
+      open_zone(7, 1, 24'h006381, 100000);
+      $display("bench: channel 7 slot 1 opened again at cycle %0d with %0d appends still to stream",
+               cycle, data_queue.size());
+      void'(append(24'h006381, 4));
+    end
     drain_all();
     $display("bench: five zones of channel 7 flushed back to back by cycle %0d", cycle);
   endtask
