@@ -96,3 +96,45 @@ measured the spread on global routes before repair: 223 ps for the tree
 above, 183 ps for a tree built with ``-balance_levels``, clusters of 20 um
 and obstruction awareness, and 184 ps after putting 422 delay buffers ahead
 of the early clock gates and leaves, which raised the mean arrival by 90 ps.
+
+Detailed route
+--------------
+
+Detailed routing of the globally routed database was still running when
+this record was written. The router's count of violations after each
+iteration, at 25 to 30 minutes an iteration on six threads::
+
+   [INFO DRT-0199]   Number of violations = 11901.
+   [INFO DRT-0199]   Number of violations = 1951.
+   [INFO DRT-0199]   Number of violations = 1609.
+
+The final stage (``make channel-final``: extraction and a report at each
+corner, ``6_final.odb`` and ``6_final.gds``), the abstract from the final
+database, the routed picture and the sign-off run have not been run on it
+yet. The free-band check (``scripts/channel_bands.py``) runs after the route
+and final stages and has not yet run on a routed database.
+
+Sign-off checks run so far
+--------------------------
+
+On the sources alone (``--only lock,design,bench,coverage,mutants``), design
+passes and the bench fails one run::
+
+   FAIL  bench        15 of 16 items passed, 168 s
+           fail run/test=tracker_full: BENCH FAIL status of a full tracker: node 1 addr 01 reads 00100005, expected 00200005 under mask 003f001f
+
+The bench expects the count of a tracker of depth 32. Coverage and mutants
+stop on the same run. All three are in ``signoff/pending``.
+
+On a copy of the configuration that reads the globally routed database in
+place of the final one (``--only crossings,sdc,constrained,exceptions,placement,macros,grid``)::
+
+   PASS  placement    4 of 4 items passed, 12 s
+   FAIL  grid         6 of 7 items passed, 29 s
+           fail pins: 11882 supply pins are on no net of their kind (global_connect ties cells that were added late): ...
+   PASS  macros       7 of 7 items passed, 38 s
+   PASS  crossings    7 of 7 items passed, 68 s
+
+The grid failure is of the clock and repair buffers, which the final stage's
+``global_connect`` ties. The timing checks need extracted wires and could not
+run on that database.
