@@ -18,10 +18,6 @@ export SETUP_SLACK_MARGIN = 0
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
-# Skip the repair after global routing. Its hold repair crashed twice in the router's pin access (signal 11 in
-# FlexGCWorker::initDesign, under journalRestore) on this partition. Timing is repaired after the clock tree, and
-# what global-route parasitics add is left to the ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # final database and layout
 export POST_FINAL_REPORT_TCL = $(CHANNEL_FLOW)/final_report.tcl
