@@ -100,19 +100,25 @@ of the early clock gates and leaves, which raised the mean arrival by 90 ps.
 Detailed route
 --------------
 
-Detailed routing of the globally routed database was still running when
-this record was written. The router's count of violations after each
-iteration, at 25 to 30 minutes an iteration on six threads::
+Detailed routing of the globally routed database ran for two hours on six
+threads and was stopped in its eighth iteration with 11 violations left. The
+router's count after each iteration::
 
    [INFO DRT-0199]   Number of violations = 11901.
    [INFO DRT-0199]   Number of violations = 1951.
    [INFO DRT-0199]   Number of violations = 1609.
+   [INFO DRT-0199]   Number of violations = 71.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 11.
 
-The final stage (``make channel-final``: extraction and a report at each
-corner, ``6_final.odb`` and ``6_final.gds``), the abstract from the final
-database, the routed picture and the sign-off run have not been run on it
-yet. The free-band check (``scripts/channel_bands.py``) runs after the route
-and final stages and has not yet run on a routed database.
+The first three iterations took 25 to 30 minutes each, and the stubborn-tile
+iterations that followed took as long again without a change. Nine of the 11
+are M3 spacing between a signal wire and the VDD or VSS via stacks that join
+the M2 rails to the M5 straps, and two are shorts, one on M2 and one on M3 to
+VSS (``5_route_drc.rpt-5.rpt``). No routed database was written, so the final
+stage, the abstract from it, the routed picture and the full sign-off run
+have not been run.
 
 Sign-off checks run so far
 --------------------------
