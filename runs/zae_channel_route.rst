@@ -59,7 +59,7 @@ latency)::
    cts: ring_clk slow mean arrival 139.4 ps, range 136.4 to 140.6 ps (spread 4.2 ps) over 226 registers, port registers within 2.6 ps of the mean (98)
 
 Hold repair put in 3,372 buffers, most of them on scan hops between
-neighbouring flops. OpenSTA's ``report_clock_skew`` reads 284 ps at the slow
+neighbouring flops. OpenSTA's ``report_clock_skew`` reads 270 ps at the slow
 corner, because it counts the clock gates' own clock pins, which sit early
 in the tree.
 
