@@ -123,14 +123,10 @@ have not been run.
 Sign-off checks run so far
 --------------------------
 
-On the sources alone (``--only lock,design,bench,coverage,mutants``), design
-passes and the bench fails one run::
-
-   FAIL  bench        15 of 16 items passed, 168 s
-           fail run/test=tracker_full: BENCH FAIL status of a full tracker: node 1 addr 01 reads 00100005, expected 00200005 under mask 003f001f
-
-The bench expects the count of a tracker of depth 32. Coverage and mutants
-stop on the same run. All three are in ``signoff/pending``.
+The runs above used the ring node and flush reader of commit ``57c2747``,
+whose bench still expected a tracker of depth 32, so its bench failed the
+``tracker_full`` run there. On the merged sources of commit ``a2df147`` the
+source checks pass in CI (``--only lock,design,bench,mutants,coverage``).
 
 On a copy of the configuration that reads the globally routed database in
 place of the final one (``--only crossings,sdc,constrained,exceptions,placement,macros,grid``)::
@@ -144,3 +140,36 @@ place of the final one (``--only crossings,sdc,constrained,exceptions,placement,
 The grid failure is of the clock and repair buffers, which the final stage's
 ``global_connect`` ties. The timing checks need extracted wires and could not
 run on that database.
+
+At the frozen RTL
+-----------------
+
+The same stages were run on main at commit ``bd86db3`` (ring node with 151
+``ring_clk`` flops, registered chunk take in the flush reader), on six
+threads. Synthesis gave 24,377 cells. The clock tree met setup and hold at
+both corners::
+
+   cts: slow setup WNS 23.6 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   cts: fast setup WNS 391.3 ps, TNS 0.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+   cts: clk slow mean arrival 402.8 ps, range 384.7 to 420.5 ps (spread 35.7 ps) over 6278 registers, port registers within 15.9 ps of the mean (626)
+
+Global routing then crashed twice, at four and at six threads, in the hold
+repair that follows it::
+
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool) in /usr/local/bin/openroad.bin
+   16# rsz::RepairHold::repairEndHold(sta::Vertex*, sta::LibertyCell*, double, double, bool) in /usr/local/bin/openroad.bin
+
+A third run skipped the repair after global routing
+(``SKIP_INCREMENTAL_REPAIR``). It ended without overflow, but without slew
+repair on the routed long nets the slow corner missed by almost a clock::
+
+   grt: slow setup WNS -996.3 ps, TNS -30354.4 ps; hold WNS -58.1 ps, TNS -124.1 ps
+   grt: fast setup WNS -66.9 ps, TNS -528.3 ps; hold WNS -76.0 ps, TNS -7591.5 ps
+   grt: clk slow mean arrival 418.1 ps, range 386.5 to 550.8 ps (spread 164.3 ps) over 6278 registers, port registers within 31.5 ps of the mean (626)
+
+The setting was taken out again (commit ``885c64d``), and that run's detailed
+route was stopped in its first iteration, since a flush reader fix was due
+that changes the RTL. The next run repairs after global routing as before, and
+if the crash comes back, it repairs slew and setup there and leaves hold to the
+ECO stage on the routed database.
