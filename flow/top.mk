@@ -6,14 +6,20 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = $(ZAE_ROOT)/flow/top/config.mk
 TOP_RTL = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py zae_top $(ZAE_ROOT)/rtl)
 TOP_ABSTRACT = $(CHANNEL_WORK)/abstract
-TOP_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL_ABSTRACT=$(TOP_ABSTRACT)
+TOP_CHANNEL_GDS = $(CHANNEL_WORK)/results/asap7/zae_channel/base/6_final.gds
+TOP_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL_ABSTRACT=$(TOP_ABSTRACT) \
+  CHANNEL_GDS=$(TOP_CHANNEL_GDS)
 TOP_HOOKS = $(ZAE_ROOT)/flow/top
 TOP_SETTINGS = $(ZAE_ROOT)/flow/common.mk $(ZAE_ROOT)/flow/top.mk $(TOP_CONFIG)
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorplan.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl) \
   $(ZAE_ROOT)/flow/channel/scan_swap.tcl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
+TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl post_cts.tcl report.tcl flow.sdc) \
+  $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_route.tcl report.tcl)
+TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-power-sources top-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-python
 
 # synthesis with the eight partitions as hardened blocks
@@ -51,13 +57,48 @@ top-place: top-gp
 	cmp -s $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/zae_top_placed.odb \
 	  || cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/zae_top_placed.odb
 
+# clock trunks, the tree below the column taps, and setup and hold repair at both corners
+top-cts: top-place
+	$(ZAE_STAGE) --name top-cts --stamp $(TOP_STAMPS)/cts.json --after $(TOP_STAMPS)/place.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_CTS_HOOKS) \
+	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-4_1_cts do-4_cts
+
+# global route with timing repair on its parasitics
+top-grt: top-cts
+	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) \
+	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_1_grt
+
+# detailed route and fill cells
+top-route: top-grt
+	$(ZAE_STAGE) --name top-route --stamp $(TOP_STAMPS)/route.json --after $(TOP_STAMPS)/grt.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) \
+	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, extraction and report, and the GDS with the partitions' GDS merged in
+top-final: top-route
+	$(ZAE_STAGE) --name top-final --stamp $(TOP_STAMPS)/final.json --after $(TOP_STAMPS)/route.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_FINAL_HOOKS) $(wildcard $(TOP_CHANNEL_GDS)) \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # feed points of the top's supplies for signoff's [power] table
 top-power-sources: channel-abstract
 	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(TOP_WORK)/power_sources.toml
 
-# picture of the placed top
+# pictures of the placed and the routed top
 top-picture: top-place
 	openroad -python -no_init -exit $(TOP_HOOKS)/picture.py $(TOP_WORK)/zae_top_placed.odb $(ZAE_ROOT)/runs/zae_top_placed.png
+
+top-routed-picture: top-final
+	openroad -python -no_init -exit $(TOP_HOOKS)/picture.py $(TOP_RESULTS)/6_final.odb $(ZAE_ROOT)/runs/zae_top_routed.png
 
 # floorplan and scan targets of the placed partition and top
 CHECK_FLOORPLAN = python3 $(ZAE_ROOT)/scripts/check_floorplan.py \

@@ -1,4 +1,5 @@
-include = "signoff/zae_top.limits.toml"
+# The supply feed points follow the floorplan: make top-power-sources writes them
+include = ["signoff/zae_top.limits.toml", "build/zae_top/power_sources.toml"]
 design = "designs/zae_top.json"
 
 [files]

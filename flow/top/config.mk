@@ -58,3 +58,33 @@ export TOP_SCAN_SPLICED = 46
 export TOP_SCAN_ASYNC_PORTS = rst_n ring_rst_n
 export TOP_SCAN_MAX_LENGTH = 1600
 export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains.json
+
+# Clock tree and after: time both corners, each with the partition's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHANNEL_ABSTRACT)/zae_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_ABSTRACT)/zae_channel_fast.lib
+export SKIP_REPORT_METRICS = 1
+
+# Clock trunks by script, the tree below the column taps. Timing repair waits
+# for the constraints to be read again on the built tree, since the port
+# budgets count from its mean arrival.
+export TOP_FLOW_SDC = $(TOP_FLOW)/flow.sdc
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# final database, report and GDS. The partition's GDS is merged in once it is
+# routed; until then its cell stays empty in the top's GDS.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
+CHANNEL_GDS ?=
+ifneq ($(wildcard $(CHANNEL_GDS)),)
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+else
+export GDS_ALLOW_EMPTY = zae_channel
+endif

@@ -1,4 +1,4 @@
-# Picture of the placed top
+# Picture of the top
 
 import re
 import struct
@@ -20,7 +20,11 @@ COLOURS = {
     "south": (0, 0, 0),
     "VDD": (200, 40, 40),
     "VSS": (40, 90, 200),
+    "clock": (230, 0, 120),
 }
+
+# Fill, tap and decap cells carry no logic and would cover the whole core
+PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
 
 
 def write_png(path, width, height, pixels):
@@ -69,7 +73,7 @@ def main():
     cover = [0.0] * (width * height)
     pixel_area = (dbu / SCALE) ** 2
     for inst in block.getInsts():
-        if inst.getMaster().getType() == "BLOCK" or not inst.isPlaced():
+        if inst.getMaster().getType() in ("BLOCK",) + PHYSICAL or not inst.isPlaced():
             continue
         box = inst.getBBox()
         px, py = to_pixel((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
@@ -80,6 +84,13 @@ def main():
             share = min(1.0, 0.25 + share)
             base = COLOURS["background"]
             pixels[index * 3:index * 3 + 3] = bytes(int(b + (c - b) * share) for b, c in zip(base, COLOURS["cells"]))
+
+    # Mark the clock trunk buffers
+    for inst in block.getInsts():
+        if re.fullmatch(r"(ring_)?clk_(root|centre|west|east|tap_\d|registers_\d|gates_\d)", inst.getName()):
+            box = inst.getBBox()
+            x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+            fill(x - 2 * dbu, y - 2 * dbu, x + 2 * dbu, y + 2 * dbu, COLOURS["clock"])
 
     # Mark the bumps and the pins by interface
     for net in ("VDD", "VSS"):
