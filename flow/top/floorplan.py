@@ -7,8 +7,9 @@ import math
 # Lengths are in database units (1 nm), so every grid test is exact.
 UM = 1000
 
-# Place every partition on a 0.192 um grid, the common pitch of the M5, M6 and M7 tracks
-GRID = 192
+# Place every partition on a 0.576 um grid, the common pitch of the M3, M5, M6
+# and M7 tracks, so that its pins on those layers meet the top's tracks
+GRID = 576
 M6_PITCH = 64
 M6_OFFSET = 16
 M7_PITCH = 64
