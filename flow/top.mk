@@ -16,7 +16,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorpl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl post_cts.tcl report.tcl flow.sdc) \
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_route.tcl report.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl report.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
@@ -65,13 +65,16 @@ top-cts: top-place
 	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-4_1_cts do-4_cts
 
-# global route with timing repair on its parasitics
+# Global route. It ends with its overflow reported rather than stopping, and
+# timing is repaired at the clock tree and judged on the extracted layout.
+TOP_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 top-grt: top-cts
 	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_1_grt
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' PRE_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
+	    GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 # detailed route and fill cells
 top-route: top-grt
