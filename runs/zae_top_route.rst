@@ -1,0 +1,109 @@
+Clock tree and routing of the top
+=================================
+
+This record covers the top's clock tree, global route and detailed route at
+commit ``83c2c24``, run with ``NUM_CORES=4``. The routed partition abstract was
+not ready, so every figure here uses the partition's abstract at the new
+outline (126.144 x 134.816 um), written by ``scripts/channel_abstract.tcl``
+and ``scripts/channel_abstract_lef.tcl`` from the partition's clock tree
+database. Those views time the partition's ports against an ideal clock at its
+pin. Their clock-to-output arcs were therefore raised, and their setup and hold
+checks moved, by the partition's insertion delay at each corner (306.6 ps at
+SS, 167.0 ps at FF on ``clk``, 98.2 ps and 54.4 ps on ``ring_clk``), so that
+the top sees the partition's registers where they are. The figures are
+estimates until the stages are run again on the routed abstract.
+
+Floorplan
+---------
+
+The partitions now stand on a 0.576 um grid, the common pitch of the M3 and
+the M5 to M7 tracks. On the 0.192 um grid the router found no access point for
+``bc_data[0]`` of the partitions in columns 0 and 1, whose M3 tracks fell off
+the top's. The die is 546.624 x 311.04 um, with a column pitch of 135.936 um,
+9.792 um channels and a 29.024 um spine.
+
+Clock tree
+----------
+
+``flow/top/clock_trunk.tcl`` draws each clock's trunk from its pin at the
+middle of the south edge up the middle channel to the spine's centre, and along
+the spine in an H to one tap a column. Each tap drives its column's two
+partition pins, one buffer for its registers and one for its clock gates. The
+tree builder grows only the nets below those buffers and the gated nets.
+``flow/top/clock_balance.tcl`` then lines every group of top registers up with
+the partitions' registers, which lie the partition's insertion delay behind
+its pin. It puts chains of ``BUFx2`` cells in front of clock gates, register
+trees and partition pins, about 25 ps a buffer at SS, and judges the slow
+corner. The constraints are then read again on the built tree and timing is
+repaired at both corners.
+
+``make top-cts`` took 7.2 minutes. Its own report lines, before and after
+balancing and after repair:
+
+::
+
+   report: cts_tree clk slow top registers 7258, 420.2 to 669.7 ps, mean 528.7 ps; partition registers 595.7 to 596.9 ps (insertion 306.6 ps); spread through the hierarchy 249.5 ps
+   report: cts_before_repair clk slow top registers 7258, 622.5 to 725.4 ps, mean 686.5 ps; partition registers 675.9 to 683.1 ps (insertion 306.6 ps); spread through the hierarchy 102.9 ps
+   report: cts slow setup WNS -34.9 ps, TNS -124.2 ps; hold WNS 10.5 ps, TNS 0.0 ps
+   report: cts fast setup WNS 200.8 ps, TNS 0.0 ps; hold WNS 7.1 ps, TNS 0.0 ps
+   report: cts clk slow top registers 7258, 622.5 to 725.4 ps, mean 686.8 ps; partition registers 675.9 to 683.1 ps (insertion 306.6 ps); spread through the hierarchy 102.8 ps
+   report: cts clk fast top registers 7258, 356.0 to 418.8 ps, mean 390.4 ps; partition registers 387.3 to 394.5 ps (insertion 167.0 ps); spread through the hierarchy 62.8 ps
+   report: cts ring_clk slow top registers 95, 383.7 to 392.6 ps, mean 388.7 ps; partition registers 380.7 to 383.2 ps (insertion 98.2 ps); spread through the hierarchy 12.0 ps
+   report: cts ring_clk fast top registers 95, 236.2 to 241.0 ps, mean 238.6 ps; partition registers 233.9 to 235.5 ps (insertion 54.4 ps); spread through the hierarchy 7.1 ps
+   [INFO RSZ-0046] Found 4027 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6728 hold buffers.
+
+The spread is the range of register arrivals, each the midpoint of its early
+and late latency, with the partitions' registers counted at their pin's
+arrival plus the insertion delay. It was measured on placement parasitics.
+
+=============================== ============ ============
+figure                          SS           FF
+=============================== ============ ============
+setup WNS, flow constraints     -34.9 ps     +200.8 ps
+setup TNS                       -124.2 ps    0
+hold WNS                        +10.5 ps     +7.1 ps
+clk spread, top and partitions  102.8 ps     62.8 ps
+ring_clk spread                 12.0 ps      7.1 ps
+=============================== ============ ============
+
+The clock tree left 32,305 cells of 5,101 um2 (23,433 cells of 4,290 um2
+after placement): 1,603 tree buffers, 509 balancing buffers and 6,728 hold
+buffers. The setup misses are the enables of the DRAM writer's clock gates
+(``u_dram_writer.u_port_gate`` and ``g_buffer[0..2].u_gate``). A clock gate is
+clocked ahead of its registers by its own tree, which its enable path loses.
+The clk spread at SS misses the 100 ps target by 2.8 ps. The balance aligns
+the groups' means within a buffer, but the trees of the widest gated nets
+(``u_dram_writer.g_stage[0..2]``, 257 registers each) spread by up to 75 ps
+inside themselves. Before repair the worst hold paths ended at the host
+ingress's data registers (``u_host_ingress.bus_data``), 108.7 ps short at SS.
+
+Global route
+------------
+
+With the platform's adjustment of a quarter on M2 to M7, the global router
+still had overflow after 10 of its 30 extra iterations, 21 minutes into the
+stage, and was stopped. A tenth, set in ``flow/top/fastroute.tcl`` before the router starts,
+raised the derated capacity by about 15 points on each layer. That run was
+still removing overflow when this record was written, so neither the overflow
+nor the detailed route is known yet. Pin access took 6.4 and 5.7 minutes at
+four threads.
+
+Not run
+-------
+
+Detailed route, the final database, extraction, the GDS with the partition's
+GDS merged, the routed picture and the full sign-off. Sign-off needs the
+routed partition's abstract and GDS as well.
+
+Run table
+---------
+
+========== ========== ============ ============ ========== ========== ======== ===== =============
+commit     level      stage        WNS func     TNS func   hold WNS   overflow DRC   cells
+========== ========== ============ ============ ========== ========== ======== ===== =============
+83c2c24    zae_top    clock tree   -34.9 ps     -124 ps    +7.1 ps    not run  n/a   32,305
+========== ========== ============ ============ ========== ========== ======== ===== =============
+
+The row's timing is the flow's constraints at SS, and its hold the worse of
+SS and FF, on placement parasitics.
