@@ -86,7 +86,16 @@ still had overflow after 10 of its 30 extra iterations, 21 minutes into the
 stage, and was stopped. A tenth, set in ``flow/top/fastroute.tcl`` before the router starts,
 raised the derated capacity by about 15 points on each layer. That run was
 still removing overflow when this record was written, so neither the overflow
-nor the detailed route is known yet. Pin access took 6.4 and 5.7 minutes at
+nor the detailed route is known yet.
+
+A count of net bounding boxes on the clock tree database shows where the
+demand lies. A vertical cut at x = 150 um is crossed by 1,561 nets, and cuts
+between 100 and 400 um by 914 to 1,245. In the spine the horizontal layers
+offer about 1,800 tracks (M2, M4 and M6 over 29 um), and the cells' own wiring
+takes much of M2; the free M6 bands over the partitions can take the rest
+only through M7. A taller spine (the floorplan check allows up to 33 um),
+routability-driven placement (``GPL_ROUTABILITY_DRIVEN`` is 0) or a lower
+placement density are the next steps to try. Pin access took 6.4 and 5.7 minutes at
 four threads.
 
 Not run
