@@ -123,10 +123,11 @@ The 738 pins take M3 slots every six tracks along that edge.
 The partition routes on M1 to M6. On M6 it uses 64 of every 96 tracks and
 leaves 32 free as horizontal bands for the top's routing over it.
 
-The top is 547.392 x 310.848 um. The partitions stand in two rows of four, the
+The top is 546.624 x 311.04 um. The partitions stand in two rows of four, the
 south row in R0 and the north row in MX, so each pin edge faces the spine. The
-column pitch is 136.32 um, which is 10 pitches of the top's M7 straps, and
-the channels between columns are 10.176 um. The spine is 29.024 um tall and
+column pitch is 135.936 um, which is 12 pitches of the top's M7 straps, and
+the channels between columns are 9.792 um. Every partition origin lies on a
+0.576 um grid, on which the router finds the partitions' M3 pins. The spine is 29.024 um tall and
 the strips along the edges are about 6.1 um. The host and completion pins sit
 on the west edge and the DRAM pins on the east edge, on M4 and M6 over 120 um
 centred on the spine. The events enter on the north edge, and the ring, scan,
@@ -137,6 +138,6 @@ Power
 
 The partition has M1 and M2 rails, M5 straps every 2.88 um that also join the
 SRAMs' supply stripes, and M6 straps in its used bands, which are its supply
-pins. The top has M7 straps every 13.632 um that land on the partitions' M6
+pins. The top has M7 straps every 11.328 um that land on the partitions' M6
 straps, M8 straps and M9 straps under a 50 um alternating VDD and VSS bump
 array.
