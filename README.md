@@ -13,48 +13,75 @@ flushes, distributes program-complete events and merges completions.
 
 ![placed top](runs/zae_top_placed.png)
 
-The design is not signed off. It is placed at both levels; clock tree,
-routing, GDS and the full sign-off run are the next stage.
+The design is not signed off. Both levels are placed on their designed
+floorplans and have a clock tree; neither is routed yet, so there is no GDS,
+extraction, static IR drop or full sign-off run. The RTL is frozen (see below)
+apart from one open design miss in the flush reader.
 
 ## Targets and results
 
-Flow figures come from commit `bfccac3` (runs/placement.rst), bench and mutant figures from the commit that this README lands with. Timing at
-placement is at SS with ideal clocks, 5% derates and 30 ps setup uncertainty,
-and rests on the SRAM's typical-only Liberty view (derated 10%), so it is an
-estimate.
+Figures name the run that made them. Flow figures are at SS with 5% derates and
+30 ps setup uncertainty and rest on the SRAM's typical-only Liberty view
+(derated 10%); the top's also rest on a partition abstract that is not the
+routed one. All of them are estimates until the routed sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | partition +72.5 ps, top +99.1 ps | runs/placement.rst |
-| scan shift, setup | 100 MHz | partition +627.8 ps, top +202.4 ps | runs/placement.rst |
-| host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, zae_top |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | partition +123.3 ps placed, +23.6 ps after the clock tree; top -34.9 ps after the clock tree | runs/zae_channel_route.rst (`a70dbe3`, `bd86db3`), runs/zae_top_route.rst (`83c2c24`) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +7.1 ps after the clock tree | same |
+| skew within a partition | <= 80 ps | 35.7 ps after the clock tree, 133.9 ps after global routing (open) | runs/zae_channel_route.rst |
+| skew through the hierarchy | <= 100 ps | 102.8 ps at SS after the top's clock tree (open) | runs/zae_top_route.rst |
+| host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels, CI |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
-| beat to SRAM write | <= 6 cycles | 4 cycles by construction (not measured by a test) | |
-| partition cells | about 24,000 plus 4 SRAMs | 29,326 at TRACKER_DEPTH 32, 24,639 at 16 (first synthesis) | runs/placement.rst |
-| top cells | about 15,000 | 21,104 (first synthesis) | runs/placement.rst |
-| SLVT share | <= 28% | 0% (SLVT is not used) | flow settings |
-| partition starting utilization | 54% | 51.1% (open, listed in signoff/pending) | `make check-floorplan` |
-| scan chains | <= 1,600 flops, one domain | partition 6 chains, longest 1,467; the ring_clk chain through all partitions holds 1,903 (open) | `make check-floorplan` |
-| bench mutants, partition | 85% all, 70% control | 90%, 90% | `signoff --only mutants`, zae_channel |
-| bench mutants, top | 85% all, 70% control | 70% all (open, in signoff/pending), 80% control | `signoff --only mutants`, zae_top |
-| skew, IR drop, hold, routing | see the specification | not run yet | |
+| beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
+| partition cells | about 24,000 plus 4 SRAMs | 24,377 at `TRACKER_DEPTH` 16 (29,326 at 32), first synthesis | runs/zae_channel_route.rst |
+| top cells | about 15,000 | 23,433 after placement, the eight partitions as blocks | runs/zae_top_route.rst |
+| SLVT share | <= 28% | partition 0.5% after global routing; 0% placed | `make slvt`, runs/zae_channel_route.rst |
+| partition starting utilization | 54% | 54.0% | `make check-floorplan` |
+| scan chains | <= 1,600 flops, one domain | partition five `clk` chains of at most 1,256 and one `ring_clk` chain of 151; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI |
+| bench mutants, partition | 85% all, 70% control | 90%, 85% | `signoff --only mutants`, CI |
+| bench mutants, top | 85% all, 70% control | 96.7%, 90% | `signoff --only mutants`, CI |
+| coverage, lines and branches | 90% at each level | partition 100%, top 99.8% lines and 99.5% branches | `signoff --only coverage`, CI |
+| static IR drop | <= 3% at 1.25 times the virus power | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the commit protocol models
-(`make model`), the Python reference model, the RTL of every unit at full
-size, the twelve-run bench (all pass at both levels), constraints for the
-three modes at both levels, and both flows through detailed placement with the
-floorplan, pin, power-grid and scan scripts.
+(`make model`), the Python reference model, the RTL of every unit at full size
+with `TRACKER_DEPTH` 16, the twelve-run bench (all pass at both levels),
+mutants and coverage at both levels in CI, constraints for the three modes at
+both levels, both flows through placement with the floorplan, pin, power-grid
+and scan scripts, the clock tree stages of both levels, and the project's own
+checks: flat timing and skew across the hierarchy (`make flat-timing skew`),
+SLVT share, clock slew, IR hot spots, the scan shift simulation
+(`make check-scan`) and the four-state reset simulation (`make check-xprop`),
+each with a self-test on planted faults. The formal proofs (`make formal`)
+cover the flush reader, the DRAM writer's burst rule and the beat latency.
 
-The misses found so far stand in `signoff/pending` with their figures: the
-partition's starting utilization (51.1% against 54%) and the ring_clk scan
-chain (1,903 flops against 1,600). Not run yet: clock trees, routing, GDS,
-extraction, static IR drop and the full sign-off run at both levels. Also
-open: the tracker depth (the plan's 24,000-cell estimate is nearest at depth
-16, see runs/placement.rst), a gap in a flush burst that a scratch run showed
-with `wready` high 95% of the time and a 257-sector zone (not yet in the
-bench), and the 6-cycle beat-to-SRAM limit, which no test measures.
+RTL freeze: commit `8bf5173`. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Open:
+
+- The flush reader of a channel falls behind when one channel streams six
+  zones back to back with zones closing at capacity and opening again; a wrong
+  word then reaches the DRAM port. The dram run reproduces it with the plusarg
+  `+second_reopen`, which is off by default so that the twelve runs pass, and
+  `signoff/pending` lists it. The fix is RTL work.
+- Routing. The partition's detailed route stopped with 11 violations at the
+  supply via stacks after eight iterations; on the frozen RTL, the repair after
+  global routing crashed twice in the router's pin access. The top's global
+  route has overflow in the spine.
+- Clock skew after global routing in the partition (133.9 ps) and through the
+  hierarchy (102.8 ps), and the top's clock gate enables in the DRAM writer
+  (-34.9 ps).
+- Not run: GDS, extraction, static IR drop, the full sign-off at both levels,
+  and the project's checks on routed databases.
+- Three top mutants survive because no port shows them (the reasons are in the
+  bench's history), and the flush reader proof's bounded `beats` task did not
+  finish in 50 minutes.
+- The four-state simulation rewrites five RTL lines that Icarus cannot
+  compile into equivalent forms in a run-time copy, and prints each.
 
 ## Using it
 
