@@ -77,9 +77,13 @@ Open:
   (-34.9 ps).
 - Not run: GDS, extraction, static IR drop, the full sign-off at both levels,
   and the project's checks on routed databases.
-- Three top mutants survive because no port shows them (the reasons are in the
-  bench's history), and the flush reader proof's bounded `beats` task did not
-  finish in 50 minutes.
+- Mutant survivors, all within the bars. At the top: `bc_last` on a Zone
+  Finish (ignored by the partition), a zero-word chunk in the flush reader
+  (never queued) and a forwarded copy of a local ring request (ignored by the
+  ring root), none of which reaches a port. In the partition: six, in the
+  tracker's offset and event match, the zone state's push offset, the BIST's
+  second pass and the ingress's tail lanes, which still want better tests.
+- The flush reader proof's bounded `beats` task did not finish in 50 minutes.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 
@@ -92,11 +96,19 @@ this repository configures in `signoff/` but never wraps or copies.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the test command that CI runs: sign-off's lock, design, bench and mutant checks at both levels, the model tests, both flows through placement, the early constraint checks and the floorplan and scan checks |
+| `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
-| `make channel-gp` | the partition through global placement, with the constraint, macro and supply checks |
+| `make channel-cts`, `channel-grt`, `channel-route`, `channel-final` | the partition's later stages; `channel-abstract` writes its LEF and a Liberty view a corner from the final database |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top's later stages, on the partition's final abstract |
+| `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
+| `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
+| `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
+| `make formal` | the SBY proofs of the flush reader, the DRAM writer and the beat latency |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make model` | the Murphi models of the commit protocol (outside CI, needs the `rumur` package) |
+
+Each of the project's checks has a `-selftest` target that plants a fault from
+`tests/cases/` and requires the check to fail on it.
 
 `build/` may be a link to a folder elsewhere; every stage depends on the
 content of its inputs, so a fresh checkout rebuilds all of it.
@@ -110,7 +122,9 @@ content of its inputs, so a fresh checkout rebuilds all of it.
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for each mode and level |
 | `flow/` | flow settings and hooks for the partition and the top |
-| `scripts/` | stage runner, floorplan check, power feed points, vector generator |
+| `scripts/` | stage runner, floorplan check, power feed points, vector generator, flat timing, skew, SLVT, IR and simulation scripts |
+| `formal/` | SBY proofs with their harnesses |
+| `tests/` | model tests, the scan and reset simulation benches, and the project's test cases |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, units, commit protocol, design review, integration notes |
 | `runs/` | the run table, run records and layout pictures |
