@@ -28,7 +28,7 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.t
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl report.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
+.PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-python
 
 # synthesis with the eight partitions as hardened blocks
@@ -104,6 +104,16 @@ top-final: top-route
 # feed points of the top's supplies for signoff's [power] table
 top-power-sources: $(TOP_ABSTRACT_TARGET)
 	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(TOP_WORK)/power_sources.toml
+
+# slow-corner timing of the placed top in each mode, one session a mode
+top-timing: top-place
+	$(ZAE_STAGE) --name top-timing --stamp $(TOP_STAMPS)/timing.json --after $(TOP_STAMPS)/place.json \
+	  --inputs $(ZAE_ROOT)/scripts/channel_timing.tcl $(wildcard $(ZAE_ROOT)/constraints/zae_top_*) \
+	  --outputs $(foreach mode,$(CHANNEL_MODES),$(TOP_WORK)/reports/timing_placed_$(mode).txt) -- \
+	  bash -c 'set -o pipefail; for mode in $(CHANNEL_MODES); do $(TOP_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_placed_$$mode CHANNEL_TIMING_MODE=$$mode CHANNEL_TIMING_LEVEL=zae_top \
+	    CHANNEL_TIMING_DB=$(TOP_WORK)/zae_top_placed.odb CHANNEL_TIMING_REPORTS=$(TOP_WORK)/reports run \
+	    | grep "^timing:" || exit 1; done'
 
 # pictures of the placed and the routed top
 top-picture: top-place

@@ -1,6 +1,10 @@
-# Placed timing of the channel partition in one mode
+# Placed timing of a level in one mode
 
 set mode $::env(CHANNEL_TIMING_MODE)
+set level zae_channel
+if { [info exists ::env(CHANNEL_TIMING_LEVEL)] } {
+  set level $::env(CHANNEL_TIMING_LEVEL)
+}
 set reports $::env(CHANNEL_TIMING_REPORTS)
 file mkdir $reports
 
@@ -9,7 +13,7 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(CHANNEL_TIMING_DB)
-read_sdc $::env(ZAE_ROOT)/constraints/zae_channel_$mode.sdc
+read_sdc $::env(ZAE_ROOT)/constraints/${level}_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
