@@ -103,7 +103,7 @@ top-final: top-route
 
 # feed points of the top's supplies for signoff's [power] table
 top-power-sources: $(TOP_ABSTRACT_TARGET)
-	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(TOP_WORK)/power_sources.toml
+	python3 $(ZAE_ROOT)/scripts/power_sources.py --lef $(TOP_ABSTRACT)/zae_channel.lef --out $(ZAE_ROOT)/signoff/zae_top_sources.toml
 
 # slow-corner timing of the placed top in each mode, one session a mode
 top-timing: top-place
@@ -126,7 +126,7 @@ top-routed-picture: top-final
 CHECK_FLOORPLAN = python3 $(ZAE_ROOT)/scripts/check_floorplan.py \
   --channel-synth $(CHANNEL_RESULTS)/1_synth.odb --channel $(CHANNEL_WORK)/zae_channel_placed.odb \
   --channel-lef $(TOP_ABSTRACT)/zae_channel.lef --channel-config $(CHANNEL_CONFIG) \
-  --top $(TOP_WORK)/zae_top_placed.odb --top-config $(TOP_CONFIG) --sources $(TOP_WORK)/power_sources.toml
+  --top $(TOP_WORK)/zae_top_placed.odb --top-config $(TOP_CONFIG) --sources $(ZAE_ROOT)/signoff/zae_top_sources.toml
 
 check-floorplan: channel-place top-place top-power-sources
 	$(CHECK_FLOORPLAN) --pending $(ZAE_ROOT)/signoff/pending

@@ -1,5 +1,5 @@
-# The supply feed points follow the floorplan: make top-power-sources writes them
-include = ["signoff/zae_top.limits.toml", "build/zae_top/power_sources.toml"]
+# The supply feed points follow the floorplan: make top-power-sources writes them from the partition outline
+include = ["signoff/zae_top.limits.toml", "signoff/zae_top_sources.toml"]
 design = "designs/zae_top.json"
 
 [files]
