@@ -21,6 +21,8 @@ a70dbe3     zae_channel placed            +123.3 ps   0            -4.0 ps     n
 bd86db3     zae_channel clock tree        +23.6 ps    0            +10.0 ps    not run   n/a       24,377 (synth)
 bd86db3     zae_channel global route      crashed     n/a          n/a         n/a       n/a       n/a
 bd86db3     zae_channel global route (a)  -996.3 ps   -30,354 ps   -76.0 ps    0         n/a       n/a
+36a8739     zae_channel placed            +147.1 ps   0            -5.4 ps     not run   n/a       24,377 (synth)
+36a8739     zae_top     placed            +72.7 ps    0            +14.5 ps    not run   n/a       n/a
 83c2c24     zae_top     clock tree        -34.9 ps    -124 ps      +7.1 ps     not run   n/a       32,305 / 5,101 um2
 83c2c24     zae_top     global route      stopped     n/a          n/a         open      n/a       n/a
 =========== =========== ================= =========== ============ =========== ========= ========= ==================

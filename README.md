@@ -27,7 +27,7 @@ routed one. All of them are estimates until the routed sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | partition +123.3 ps placed, +23.6 ps after the clock tree; top -34.9 ps after the clock tree | runs/zae_channel_route.rst (`a70dbe3`, `bd86db3`), runs/zae_top_route.rst (`83c2c24`) |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | placed: partition +147.1 ps, top +72.7 ps; after the clock tree: partition +23.6 ps, top -34.9 ps | `make channel-timing top-timing` at `36a8739`, runs/zae_channel_route.rst (`bd86db3`), runs/zae_top_route.rst (`83c2c24`) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +7.1 ps after the clock tree | same |
 | skew within a partition | <= 80 ps | 35.7 ps after the clock tree, 133.9 ps after global routing (open) | runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | 102.8 ps at SS after the top's clock tree (open) | runs/zae_top_route.rst |
