@@ -87,10 +87,26 @@ Back end: ``zae_page_bank``, ``zae_flush_reader``, ``zae_mbist``
 The page banks hold the four ``zae_sram_256x128`` with the write and read
 registers at their pins. A write uses its bank in its cycle. The flush reader
 reads the other bank whenever it has room, including during a stall, so that
-it always has the words that its fixed-latency output needs. It keeps the
-chunk free list and the flush queue, drives the ``fl_*`` pins, counts
+it always has the words that its fixed-latency output needs. Each bank reader
+keeps up to four words in a buffer behind the read register. The reader keeps
+the chunk free list and the flush queue, drives the ``fl_*`` pins, counts
 outstanding DRAM responses and passes write errors on. The BIST engine takes
 all four SRAMs while it runs and rebuilds the free list after it.
+
+When the host and the DRAM port both run at full rate, a bank is busy in every
+cycle with one write or one read, so a read that a bank loses is never won
+back. A bank loses one when it is written in two cycles running, which
+happens at a change of zone, for example when a zone closes with its last
+word in bank 0 and a new zone starts at word 0. To keep its lead, the reader
+holds ``fl_req`` low while a burst runs and a bank reader that still has words
+to read has fewer than four read ahead of the output. The next burst then
+starts after a gap of about 12 cycles, in which both readers refill. At full
+rate a bank reader needs only two reads ahead of the output, the older of
+which reaches the read register in the cycle in which its word is due. Four
+reads ahead therefore cover two lost reads
+between one request and the end of the burst that it starts: one at an append
+boundary, since appends on a channel are at least 128 cycles long, and one at
+a Zone Finish that comes between two beats.
 
 Signals to the ring node:
 

@@ -3,7 +3,7 @@
 module flush_reader_clocked
   import zae_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 3,
+  parameter int BUFFER_DEPTH = 4,
   parameter int BAND = 4
 ) (
   input  logic                   write_next,

@@ -3,7 +3,7 @@
 module flush_reader_harness
   import zae_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 3,
+  parameter int BUFFER_DEPTH = 4,
   // widest swing of bank 0 writes over bank 1 writes, -1 for none
   parameter int BAND = 4,
   // 1 to take chunks from the free list and check bursts, requests and the list
@@ -424,10 +424,10 @@ module flush_reader_harness
       register_single: assert property (@(posedge clk) disable iff (!core_rst_n)
         !(u_reader.arrive[b] && u_reader.held[b]));
       credit_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
-        u_reader.credit[b] <= 3'(DEPTH + 1) && u_reader.buffer_count[b] <= 2'(DEPTH));
+        32'(u_reader.credit[b]) <= DEPTH + 1 && 32'(u_reader.buffer_count[b]) <= DEPTH);
       buffer_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
-        u_reader.buffer_write[b] == 2'((u_reader.buffer_read[b] + u_reader.buffer_count[b]) % DEPTH)
-          && u_reader.buffer_read[b] < 2'(DEPTH));
+        32'(u_reader.buffer_write[b]) == (32'(u_reader.buffer_read[b]) + 32'(u_reader.buffer_count[b])) % DEPTH
+          && 32'(u_reader.buffer_read[b]) < DEPTH);
       reader_range: assert property (@(posedge clk) disable iff (!core_rst_n)
         read_distance[b] <= queued_count);
       reader_last: assert property (@(posedge clk) disable iff (!core_rst_n)

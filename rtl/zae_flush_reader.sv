@@ -5,8 +5,9 @@ module zae_flush_reader
 #(
   // Buffer words per bank behind the read register. Three is the least that
   // the flush reader proof accepts: the front end can write one bank in five
-  // cycles of six, and with two words a bank runs dry.
-  parameter int BUFFER_DEPTH = 3
+  // cycles of six, and with two words a bank runs dry. The fourth word is the
+  // margin that the request hold below keeps through two lost reads.
+  parameter int BUFFER_DEPTH = 4
 ) (
   input  logic                   clk,
   input  logic                   core_rst_n,
@@ -58,6 +59,7 @@ module zae_flush_reader
   localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
   localparam int POINTER_W = (BUFFER_DEPTH > 1) ? $clog2(BUFFER_DEPTH) : 1;
   localparam int RESPONSE_W = 6;
+  localparam int LEAD = BUFFER_DEPTH;
 
   // port registers
   logic                   grant_q;
@@ -99,6 +101,7 @@ module zae_flush_reader
   logic [1:0]             stage_port;
   logic [1:0]             stage_sram;
   logic [1:0]             arrive;
+  logic [1:0]             short_lead;
 
   // buffers
   logic [1:0][DATA_W-1:0] head;
@@ -188,14 +191,18 @@ module zae_flush_reader
     end
   end
 
-  // request the oldest chunk not yet granted
+  // Request the oldest chunk not yet granted, but not while a burst runs with
+  // a bank reader short of words. A zone that closes on an even word and a new
+  // zone that starts on word 0 write bank 0 twice running, and with both ports
+  // at full rate the reader never wins that read back. The hold leaves a gap
+  // after the burst, in which both readers refill.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fl_req <= 1'b0;
       fl_req_slot <= 2'd0;
       fl_req_offset <= '0;
     end else begin
-      fl_req <= grant_head != tail;
+      fl_req <= grant_head != tail && !(burst && short_lead != 2'b00);
       fl_req_slot <= queue_slot[grant_head[2:0]];
       fl_req_offset <= queue_offset[grant_head[2:0]];
     end
@@ -311,6 +318,13 @@ module zae_flush_reader
       if (want && (look_queued || look_pushed)) begin
         read_chunk[b] <= look_chunk;
       end
+    end
+  end
+
+  // mark a bank reader short of words while it still has reads to make
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      short_lead[b] = credit[b] < CREDIT_W'(LEAD) && (read_ok[b] || read_entry[b] != tail);
     end
   end
 
