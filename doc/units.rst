@@ -100,7 +100,7 @@ happens at a change of zone, for example when a zone closes with its last
 word in bank 0 and a new zone starts at word 0. To keep its lead, the reader
 holds ``fl_req`` low while a burst runs and a bank reader that still has words
 to read has fewer than four read ahead of the output. The next burst then
-starts after a gap of about 12 cycles, in which both readers refill. At full
+starts after a gap of some 16 cycles, in which both readers refill. At full
 rate a bank reader needs only two reads ahead of the output, the older of
 which reaches the read register in the cycle in which its word is due. Four
 reads ahead therefore cover two lost reads
