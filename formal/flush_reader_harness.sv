@@ -133,6 +133,9 @@ module flush_reader_harness
   // Writes: any bank in any cycle, announced one cycle ahead. Four slots that
   // each write their words in order keep bank 0 writes minus bank 1 writes in
   // a band four wide, so BAND bounds that swing over every stretch of cycles.
+  // A zone that ends on an even word and is followed by a new zone in its slot
+  // widens the band for good. The reader's request hold covers that case, and
+  // these tasks do not.
   assign wr_pre_valid = core_rst_n && write_next;
   assign wr_pre_bank = write_bank;
 
