@@ -3,7 +3,7 @@
 module flush_reader_harness
   import zae_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 3,
+  parameter int BUFFER_DEPTH = 4,
   // widest swing of bank 0 writes over bank 1 writes, -1 for none
   parameter int BAND = 4,
   // 1 to take chunks from the free list and check bursts, requests and the list
@@ -133,6 +133,9 @@ module flush_reader_harness
   // Writes: any bank in any cycle, announced one cycle ahead. Four slots that
   // each write their words in order keep bank 0 writes minus bank 1 writes in
   // a band four wide, so BAND bounds that swing over every stretch of cycles.
+  // A zone that ends on an even word and is followed by a new zone in its slot
+  // widens the band for good. The reader's request hold covers that case, and
+  // these tasks do not.
   assign wr_pre_valid = core_rst_n && write_next;
   assign wr_pre_bank = write_bank;
 
@@ -424,10 +427,10 @@ module flush_reader_harness
       register_single: assert property (@(posedge clk) disable iff (!core_rst_n)
         !(u_reader.arrive[b] && u_reader.held[b]));
       credit_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
-        u_reader.credit[b] <= 3'(DEPTH + 1) && u_reader.buffer_count[b] <= 2'(DEPTH));
+        32'(u_reader.credit[b]) <= DEPTH + 1 && 32'(u_reader.buffer_count[b]) <= DEPTH);
       buffer_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
-        u_reader.buffer_write[b] == 2'((u_reader.buffer_read[b] + u_reader.buffer_count[b]) % DEPTH)
-          && u_reader.buffer_read[b] < 2'(DEPTH));
+        32'(u_reader.buffer_write[b]) == (32'(u_reader.buffer_read[b]) + 32'(u_reader.buffer_count[b])) % DEPTH
+          && 32'(u_reader.buffer_read[b]) < DEPTH);
       reader_range: assert property (@(posedge clk) disable iff (!core_rst_n)
         read_distance[b] <= queued_count);
       reader_last: assert property (@(posedge clk) disable iff (!core_rst_n)
