@@ -158,7 +158,9 @@ Every chunk is one burst of 64 beats. The W beats of the bursts follow the AW
 order. W beats may be offered before their AW is accepted, and the port
 carries one beat in every cycle in which ``dram_wready`` is high and a chunk
 is waiting, except while two addresses wait for ``dram_awready``: W then waits
-for the address port. A response with ``bresp[1]`` set marks the zone of ``bid`` with a
+for the address port. Between two bursts of one channel the port may also
+idle for some 16 cycles, while that channel's reader refills after a change of
+zone. A response with ``bresp[1]`` set marks the zone of ``bid`` with a
 write error. The DRAM controller's write port must be reset with ``rst_n``.
 
 North edge: program-complete events
@@ -394,7 +396,10 @@ port                     dir    width  description
 ======================== ====== ====== ===========================================
 
 ``fl_req`` and ``fl_req_*`` describe the oldest queued chunk that is not yet
-granted. A grant takes that chunk. Grants to one partition are at least 64
+granted. A grant takes that chunk. While a burst runs, ``fl_req`` stays low
+until the reader has four words of each bank read ahead, and it rises no later
+than the cycle after the burst's last word is loaded. This hold gives the
+reader back the reads that a change of zone costs it. Grants to one partition are at least 64
 run edges apart, and ``fl_req`` may be read again three cycles after a grant.
 
 The flush output runs on run edges: a rising edge at which ``fl_stall_q`` is

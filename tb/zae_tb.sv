@@ -2234,8 +2234,8 @@ module zae_tb;
     // Bursts of channel 7 run back to back while the host streams into it, and every change
     // of zone writes bank 0 in two cycles running, which leaves the flush reader of that bank
     // less lead each time. Zones 0 and 1 hold 249 sectors, so each closes at its capacity with
-    // its padded word the last one of its chunk, and zone 0 is opened again for a fifth zone.
-    // After the fourth such change a word of bank 0 reaches the output the cycle it is read.
+    // its padded word the last one of its chunk, and zones 0 and 1 are opened again for a fifth
+    // and a sixth zone. The bursts must stay whole and right through every change.
     sink_percent = 100;
     w_percent = 100;
     aw_percent = 100;
@@ -2259,19 +2259,16 @@ module zae_tb;
       fail("bench: channel 7 slot 0 opened again only after the host had sent all its data");
     void'(append(24'h006380, 4));
 
-    // Open zone 1 again as well when the run asks for it. The sixth zone brings a fifth change
-    // of zone, after which the reader of bank 0 falls behind and the run fails. This is a known
-    // miss of the design, kept here so that the traffic can be repeated.
-    if ($test$plusargs("second_reopen")) begin
-      wait_map_idle(29);
-      wait_slot_idle(7, 1);
-      open_zone(7, 1, 24'h006381, 100000);
-      $display("bench: channel 7 slot 1 opened again at cycle %0d with %0d appends still to stream",
-               cycle, data_queue.size());
-      void'(append(24'h006381, 4));
-    end
+    // Open zone 1 again as well. The sixth zone brings a fifth change of zone, which a reader
+    // that loses a read at each change cannot survive.
+    wait_map_idle(29);
+    wait_slot_idle(7, 1);
+    open_zone(7, 1, 24'h006381, 100000);
+    $display("bench: channel 7 slot 1 opened again at cycle %0d with %0d appends still to stream",
+             cycle, data_queue.size());
+    void'(append(24'h006381, 4));
     drain_all();
-    $display("bench: five zones of channel 7 flushed back to back by cycle %0d", cycle);
+    $display("bench: six zones of channel 7 flushed back to back by cycle %0d", cycle);
   endtask
 
   // ---------------------------------------------------------------------
