@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began. The
 reviewers worked concrete cases through it and reported each fault with its
-failing case. A second review of the plan added cases S1 to S4. The table
-keeps each finding, its fix in the specification and the test or run that
-covers it. Bench runs are named as ``+test=NAME``.
+failing case. A second review of the plan added cases S1 to S4, and the bench
+found S5 after the RTL was written. The table keeps each finding, its fix in
+the specification and the test or run that covers it. Bench runs are named as ``+test=NAME``.
 
 === ======================================== ======== ============================================== ==============================
 id  failing case                             severity fix                                            covered by
@@ -65,6 +65,11 @@ S4  The virus spreads traffic over eight     medium   the virus run adds a phase
     channels, so one partition's datapath             appends at full rate to one channel, and the
     switches at an eighth of its possible             partition's drop is judged on that activity
     rate
+S5  A channel streams zones back to back at  high     the reader holds ``fl_req`` during a burst     ``dram`` (six zones of one
+    full rate; each change of zone writes a           until it has four words of each bank read      channel back to back)
+    bank two cycles running and costs its             ahead, and each bank keeps four buffer words
+    flush reader a read for good, so after
+    five changes a wrong word reaches DRAM
 === ======================================== ======== ============================================== ==============================
 
 The latency of R9 is proved rather than simulated, because the bench cannot

@@ -15,8 +15,7 @@ flushes, distributes program-complete events and merges completions.
 
 The design is not signed off. Both levels are placed on their designed
 floorplans and have a clock tree; neither is routed yet, so there is no GDS,
-extraction, static IR drop or full sign-off run. The RTL is frozen (see below)
-apart from one open design miss in the flush reader.
+extraction, static IR drop or full sign-off run. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -58,16 +57,16 @@ SLVT share, clock slew, IR hot spots, the scan shift simulation
 each with a self-test on planted faults. The formal proofs (`make formal`)
 cover the flush reader, the DRAM writer's burst rule and the beat latency.
 
-RTL freeze: commit `8bf5173`. Later RTL changes need a reason from a report, a
-review or a failing test.
+RTL freeze: commit `8bf5173`, moved to `5efccd2` by the flush reader fix that a
+failing bench case called for (design review S5). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 Open:
 
-- The flush reader of a channel falls behind when one channel streams six
-  zones back to back with zones closing at capacity and opening again; a wrong
-  word then reaches the DRAM port. The dram run reproduces it with the plusarg
-  `+second_reopen`, which is off by default so that the twelve runs pass, and
-  `signoff/pending` lists it. The fix is RTL work.
+- The flush reader fix (`5efccd2`, design review S5) adds about 1,900 cells
+  and 291 um2 to each partition in a mapping of the unit alone. The placed and
+  clock tree figures above come from the RTL before it; the partition has not
+  been timed with it yet.
 - Routing. The partition's detailed route stopped with 11 violations at the
   supply via stacks after eight iterations; on the frozen RTL, the repair after
   global routing crashed twice in the router's pin access. The top's global
@@ -80,7 +79,9 @@ Open:
 - Mutant survivors, all within the bars. At the top: `bc_last` on a Zone
   Finish (ignored by the partition), a zero-word chunk in the flush reader
   (never queued) and a forwarded copy of a local ring request (ignored by the
-  ring root), none of which reaches a port. In the partition: six, in the
+  ring root), none of which reaches a port, and, since the flush reader fix, a
+  reader that never takes a word straight from its read register, which no
+  run now makes it do. In the partition: six, in the
   tracker's offset and event match, the zone state's push offset, the BIST's
   second pass and the ingress's tail lanes, which still want better tests.
 - The flush reader proof's bounded `beats` task did not finish in 50 minutes.
