@@ -19,6 +19,9 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
 
+# The hook repairs slew and setup after global routing, and a session of its own repairs hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # final database and layout
 export POST_FINAL_REPORT_TCL = $(CHANNEL_FLOW)/final_report.tcl
 export GDS_ALLOW_EMPTY = fakeram_256x128
