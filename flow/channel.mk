@@ -74,7 +74,7 @@ channel-grt: channel-cts
 	  --outputs $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-grt-steps
 
-# The route and its slew and setup repair in the stage's session, then hold repair in a session of its own.
+# The route and its slew and setup repair in the stage's session, then setup and hold repair in a session of its own.
 # In the stage's session, hold repair crashed twice in the detailed router's pin access (signal 11).
 .PHONY: channel-grt-steps
 channel-grt-steps:

@@ -12,13 +12,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 ::channel_report grt_before_hold
 
-# Repair hold at both corners with the delay cells freed, as after the clock tree.
+# Repair setup and hold at both corners with the delay cells freed, as after the clock tree.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_timing_helper -hold
+repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
@@ -29,4 +29,4 @@ estimate_parasitics -global_routing
 ::channel_report grt
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-puts "grt: hold repaired, [llength [[ord::get_db_block] getInsts]] instances written"
+puts "grt: setup and hold repaired, [llength [[ord::get_db_block] getInsts]] instances written"

@@ -5,7 +5,7 @@ source $::env(ZAE_ROOT)/flow/channel/report.tcl
 # Repair slew, capacitance and setup on the global routes, and route the changed nets again. The stage's own repair
 # is skipped, since its hold repair crashed in the detailed router's pin access, which the stage starts before
 # routing: the router follows each buffer that hold repair tries and takes back. Hold is repaired in a session of
-# its own after this stage.
+# its own after this stage, with setup again.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
