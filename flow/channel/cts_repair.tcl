@@ -93,6 +93,12 @@ read_sdc $::env(CHANNEL_FLOW_SDC)
 estimate_parasitics -placement
 ::channel_report cts_before_repair
 
+# Delay the early clock branches to within 50 ps of the latest register, in BUFx2 steps of about 20 ps. The tree
+# builder balances the gated branches against the free ones only coarsely.
+source $::env(ZAE_ROOT)/flow/channel/clock_balance.tcl
+::channel_balance_clock 50 20 3 0
+::channel_report cts_balanced
+
 # Repair setup and hold at both corners. The platform bars every *xp* cell, the delay cells too, but a scan hop
 # between two flops needs 20 to 40 ps at the fast corner, which one delay cell gives: free them for this repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
