@@ -173,3 +173,124 @@ route was stopped in its first iteration, since a flush reader fix was due
 that changes the RTL. The next run repairs after global routing as before, and
 if the crash comes back, it repairs slew and setup there and leaves hold to the
 ECO stage on the routed database.
+
+Clock spread after global routing
+---------------------------------
+
+The clock tree and global route were run again on main at commit ``3054d40``
+(frozen RTL, 6,278 registers on ``clk``), on six threads, to find why the
+register spread grows from the tree to the global route and to remove the
+crash in hold repair. You can list the slow-corner arrivals grouped by the
+clock gate that each register hangs behind, for either stage::
+
+   make NUM_CORES=6 channel-arrivals CHANNEL_ARRIVAL_STAGE=4_cts
+   make NUM_CORES=6 channel-arrivals CHANNEL_ARRIVAL_STAGE=5_1_grt
+
+Repair after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage no longer runs the flow's own repair after global routing
+(``SKIP_INCREMENTAL_REPAIR``). Its hook repairs slew, capacitance and setup
+on the global routes and routes the changed nets again. A second session,
+loaded from ``5_1_grt.odb``, then repairs setup and hold at both corners and
+writes the database again. That session never starts the detailed router's
+pin access, in which hold repair crashed twice. ``make NUM_CORES=6
+channel-grt`` ran to its end in 19.6 minutes, with 380 slew buffers after
+routing and 355 hold buffers in the second session, which then repaired hold
+only::
+
+   grt: slow setup WNS -31.2 ps, TNS -145.8 ps; hold WNS 30.1 ps, TNS 0.0 ps
+   grt: fast setup WNS 338.1 ps, TNS 0.0 ps; hold WNS 2.7 ps, TNS 0.0 ps
+   grt: clk slow mean arrival 499.4 ps, range 432.7 to 649.9 ps (spread 217.3 ps) over 6278 registers, port registers within 66.7 ps of the mean (626)
+   grt: clk fast mean arrival 277.6 ps, range 243.8 to 386.4 ps (spread 142.6 ps) over 6278 registers, port registers within 29.7 ps of the mean (626)
+
+The session now repairs setup as well. Run once more on a copy of that
+database, it added 17 hold buffers and met both corners::
+
+   grt: slow setup WNS 0.0 ps, TNS 0.0 ps; hold WNS 30.1 ps, TNS 0.0 ps
+   grt: fast setup WNS 338.1 ps, TNS 0.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+
+The full stage with that session has not been run from the tree again.
+
+A clock gate for each SRAM channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run above was built with a copy of each clock gate whose registers lie
+in more than one of the channels between the SRAMs, made before the tree so
+that no gated tree has to cross an SRAM. Seven gates were copied: the three
+entry gates of the flush reader's first buffer gave 107 registers each to a
+copy in the first bank's channel, the three of its second buffer 40 each to
+a copy east of the last SRAM, and the second read gate 11. The copies did not
+help. The tree itself came out with a spread of 95.2 ps before repair, against
+35.7 ps without them, and at global route the latest gates were all in the
+first bank's channel::
+
+   arrival: u_aligner/u_write_data_gate/u_icg                                        256 registers, mean 646.0 ps, 641.9 to 649.9 ps
+   arrival: u_flush_reader/g_buffer\[0\].g_entry\[0\].u_entry_gate/u_icg_channel1    107 registers, mean 560.2 ps, 557.2 to 562.6 ps
+   arrival: u_page_bank/g_read\[0\].u_read_gate/u_icg                                256 registers, mean 559.2 ps, 556.2 to 562.8 ps
+   arrival: root                                                                    1342 registers, mean 511.1 ps, 500.2 to 532.9 ps
+
+The write-data gate of the aligner was 538 ps at the tree and 646 ps at
+global route. Its registers and those of the first read gate fill the first
+bank's channel, which no gate copy changes, so the channel's own routing, and
+not the crossing of the SRAMs, adds the most.
+
+Violations at the supply via stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 11 violations that the detailed route left all lie under an M5 strap,
+within 0.1 um of its centre line and within 0.02 um of a row's rail, that is
+on the M3 pad of a via stack from an M2 rail to the strap. Nine are spacing
+between that pad and a signal wire's end, and the two shorts sit at the same
+kind of place. Two changes might clear them. Neither has been tried,
+since a detailed route takes 25 to 30 minutes an iteration here:
+
+- ``REPAIR_PDN_VIA_LAYER`` lets the detailed router remove the supply vias
+  that still break a rule after its last iteration. It names one cut layer
+  (``V2`` or ``V3``), and whether the M3 pad of the other half of the
+  stack goes as well has not been seen. The drop through fewer stacks needs
+  checking too.
+- In the power grid, fewer stacks from M2 to M5 (a via at every second rail
+  crossing, or one cut column under each strap) leave the router more room on
+  M3 beside the straps, at the cost of a new floorplan and every later stage.
+
+Delaying the early branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within each clock gate the registers lie within about 10 ps of each other,
+so the spread is between branches. After the tree, the clock tree stage now
+puts BUFx2 buffers in front of each early branch, at a clock gate's clock
+pin or at the input of a leaf buffer of the ungated tree, until the earliest
+register of that branch comes within 50 ps of the latest register of all.
+On placement parasitics each buffer adds about 20 ps, and three rounds put
+in 51 buffers. Timing repair follows as before. The tree's report, with the
+gate copies above::
+
+   cts_balanced: clk slow mean arrival 507.6 ps, range 488.3 to 542.5 ps (spread 54.2 ps) over 6278 registers, port registers within 19.3 ps of the mean (626)
+   cts_balanced: clk fast mean arrival 289.6 ps, range 263.5 to 321.6 ps (spread 58.1 ps) over 6278 registers, port registers within 32.1 ps of the mean (626)
+
+The stages were run on a scratch copy of the placed database with the same
+settings as ``make channel-cts channel-grt``. The global route of that tree,
+before any repair, halved the spread of the copies alone, but still misses
+80 ps at the slow corner::
+
+   grt_unrepaired: clk slow mean arrival 522.6 ps, range 482.8 to 588.2 ps (spread 105.4 ps) over 6278 registers, port registers within 39.8 ps of the mean (626)
+   grt_unrepaired: clk fast mean arrival 287.1 ps, range 261.4 to 339.6 ps (spread 78.2 ps) over 6278 registers, port registers within 25.7 ps of the mean (626)
+
+The whole stage on that tree, with the second session repairing hold only,
+met setup and hold at both corners, with 405 slew buffers and 452 hold
+buffers after routing (34,296 instances)::
+
+   grt: slow setup WNS 0.4 ps, TNS 0.0 ps; hold WNS 27.1 ps, TNS 0.0 ps
+   grt: fast setup WNS 331.7 ps, TNS 0.0 ps; hold WNS 9.7 ps, TNS 0.0 ps
+   grt: clk slow mean arrival 522.6 ps, range 482.8 to 588.1 ps (spread 105.4 ps) over 6278 registers, port registers within 39.8 ps of the mean (626)
+
+Two other trials were dropped. With clock nets allowed on M2 to M6 in place
+of M4 to M6, the same tree's global route spread 136.4 ps at the slow
+corner. Balancing on the global routes' parasitics instead, tried on the
+earlier run's globally routed database, raised every branch by about 200 ps
+(363.6 to 497.5 ps became 593.3 to 717.0 ps), and the branches that got no
+buffer came later too. Its cause was not found, so branches are balanced on
+placement parasitics only, and the routes' extra delay in the first bank's
+channel remains.
+The balancing without the gate copies has not been run.
