@@ -177,7 +177,7 @@ ECO stage on the routed database.
 Clock spread after global routing
 ---------------------------------
 
-The clock tree and global route were run again on main at commit ``3054d40``
+The clock tree and global route were run again on the RTL of commit ``3054d40``
 (frozen RTL, 6,278 registers on ``clk``), on six threads, to find why the
 register spread grows from the tree to the global route and to remove the
 crash in hold repair. You can list the slow-corner arrivals grouped by the
@@ -232,8 +232,8 @@ first bank's channel::
 
 The write-data gate of the aligner was 538 ps at the tree and 646 ps at
 global route. Its registers and those of the first read gate fill the first
-bank's channel, which no gate copy changes, so the channel's own routing, and
-not the crossing of the SRAMs, adds the most.
+bank's channel, which no gate copy changes. This suggests that the routes
+inside the long channels, more than those across the SRAMs, add the delay.
 
 Violations at the supply via stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,6 +291,10 @@ corner. Balancing on the global routes' parasitics instead, tried on the
 earlier run's globally routed database, raised every branch by about 200 ps
 (363.6 to 497.5 ps became 593.3 to 717.0 ps), and the branches that got no
 buffer came later too. Its cause was not found, so branches are balanced on
-placement parasitics only, and the routes' extra delay in the first bank's
-channel remains.
+placement parasitics only. At the balanced tree's global route, the latest
+branches are again gates whose registers fill the SRAM channels::
+
+   arrival: u_page_bank/g_read\[1\].u_read_gate/u_icg                                245 registers, mean 586.6 ps, 584.4 to 588.1 ps
+   arrival: u_aligner/u_write_data_gate/u_icg                                        256 registers, mean 580.3 ps, 576.8 to 583.3 ps
+   arrival: u_flush_reader/g_buffer\[1\].g_entry\[0\].u_entry_gate/u_icg             216 registers, mean 554.0 ps, 550.1 to 557.4 ps
 The balancing without the gate copies has not been run.
