@@ -262,17 +262,17 @@ so the spread is between branches. After the tree, the clock tree stage now
 puts BUFx2 buffers in front of each early branch, at a clock gate's clock
 pin or at the input of a leaf buffer of the ungated tree, until the earliest
 register of that branch comes within 50 ps of the latest register of all.
-On placement parasitics each buffer adds about 20 ps, and three rounds put
-in 51 buffers. Timing repair follows as before. The tree's report, with the
+Each round counts about 20 ps a buffer, and three rounds on placement
+parasitics put in 51 buffers. Timing repair follows as before. The tree's report, with the
 gate copies above::
 
    cts_balanced: clk slow mean arrival 507.6 ps, range 488.3 to 542.5 ps (spread 54.2 ps) over 6278 registers, port registers within 19.3 ps of the mean (626)
    cts_balanced: clk fast mean arrival 289.6 ps, range 263.5 to 321.6 ps (spread 58.1 ps) over 6278 registers, port registers within 32.1 ps of the mean (626)
 
-The stages were run on a scratch copy of the placed database with the same
-settings as ``make channel-cts channel-grt``. The global route of that tree,
-before any repair, halved the spread of the copies alone, but still misses
-80 ps at the slow corner::
+The tree was built on a scratch copy of the placed database with the
+settings of ``make channel-cts``. Its global route, read by a hook that only
+reports before any repair, halved the spread of the copies alone, but still
+misses 80 ps at the slow corner::
 
    grt_unrepaired: clk slow mean arrival 522.6 ps, range 482.8 to 588.2 ps (spread 105.4 ps) over 6278 registers, port registers within 39.8 ps of the mean (626)
    grt_unrepaired: clk fast mean arrival 287.1 ps, range 261.4 to 339.6 ps (spread 78.2 ps) over 6278 registers, port registers within 25.7 ps of the mean (626)
