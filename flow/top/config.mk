@@ -47,7 +47,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 
 # placement
 export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ZAE_ROOT)/flow/channel/detail_place.tcl
 

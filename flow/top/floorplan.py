@@ -22,7 +22,7 @@ STRIP = 6000
 CHANNEL = 10000
 CHANNEL_MIN = 9500
 CHANNEL_MAX = 12000
-SPINE = 29000
+SPINE_MAX = 33000
 CORE_MARGIN = 540
 COLUMNS = 4
 ROWS = 2
@@ -71,10 +71,12 @@ def plan(width, height):
 
     # Keep the south row on the M6 grid; choose the north row (MX) so that its
     # mirrored M6 tracks land on the top's: y + height - 2 * offset on the pitch.
+    # Make the spine as tall as the floorplan allows, since every top net
+    # between the columns crosses it on M2, M4 and M6.
     south = round_up(STRIP, GRID)
-    north = south + height + SPINE
+    north = south + height + SPINE_MAX
     while (north + height - 2 * M6_OFFSET) % M6_PITCH:
-        north += 1
+        north -= 1
     die_height = round_up(north + height + STRIP, GRID)
 
     partitions = []
