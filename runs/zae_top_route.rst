@@ -98,6 +98,83 @@ routability-driven placement (``GPL_ROUTABILITY_DRIVEN`` is 0) or a lower
 placement density are the next steps to try. Pin access took 6.4 and 5.7 minutes at
 four threads.
 
+Global route in a taller spine
+------------------------------
+
+The congestion report at the tenth extra iteration of the run above placed the
+overflow. Of 8,077 overflowed gcell edges, 5,644 were horizontal, all between
+x = 125 and 175 um and spread evenly over the spine's height and the first
+10 um of the partitions on either side. There the zone map's 1,556 cells fill
+the spine and take its M2, and the buses that cross every column boundary
+(the broadcast bus, and the ring chain that runs from one partition to the
+next) meet the host ingress's buses to the middle. The placer left each
+broadcast stage at the west end of its span between columns (stage 1 at
+x = 46 um, its partitions' pins at 144 um), since any place in that span gives
+the same wire length, so its 256-bit output runs the length of a column to
+its pins. Most of the 2,433 vertical overflows lay in gcells that the router
+counted at no vertical capacity, on eight long nets from the south edge (scan
+inputs and buffered south-edge inputs) that cross a south partition to the
+spine.
+
+The next run, ``make -o channel-abstract top-grt NUM_CORES=4`` on the same
+partition abstract, changed three settings.
+
+* ``flow/top/floorplan.py`` makes the spine as tall as the floorplan check
+  allows with the north row's M6 tracks on the top's, 32.992 um against
+  29.024 um. The die grows to 546.624 x 315.072 um. This adds about 250
+  horizontal tracks on M2, M4 and M6 to every cut through the spine.
+* Global placement is routability-driven. Its own congestion estimate fell
+  from 1.167 to 1.089 over ten rounds of cell inflation, short of its target.
+* ``flow/top/fastroute.tcl`` keeps a tenth of M2 and M3 for pin access and
+  holds back a twentieth of M4 to M7. The derated M4 and M5 capacity rose by
+  8 points. M6 and M7 changed by less than one point, since the partitions'
+  used M6 bands and the M7 straps already take more than the adjustment.
+
+``make check-floorplan CHANNEL_VIEW=placed`` passes on this floorplan, with a
+spine of 32.992 um and a north strip of 6.112 um, and so does
+``make check-floorplan-selftest CHANNEL_VIEW=placed``.
+
+=============================== =============== ===============
+figure                          29.024 um spine 32.992 um spine
+=============================== =============== ===============
+overflow at extra iteration 5   14,340          10,260
+horizontal                      6,327           110
+vertical                        8,013           10,150
+overflow at extra iteration 10  8,077           1,854
+horizontal                      5,644           98
+vertical                        2,433           1,756
+=============================== =============== ===============
+
+The overflow counts are the sums over the congestion reports that the router
+writes every five extra iterations. The horizontal overflow in the spine is
+nearly gone. What remains horizontal lies between x = 125 and 175 um. The
+vertical overflow at the tenth iteration is 11 nets from the south edge, each
+along the whole height of a south partition in a gcell column that the router
+counts at no vertical capacity. Their pins can lie far from that column:
+``scan_in[2]`` of ``u_channel_4`` leaves its buffer at x = 67.3 um and is
+routed up x = 16.5 um. The partition's abstract blocks M1 to M5 and the used
+M6 bands and leaves M7 open, so the cause of the zero capacity is not yet
+known.
+
+The clock tree of this run, on the new placement:
+
+=============================== ============ ============
+figure                          SS           FF
+=============================== ============ ============
+setup WNS, flow constraints     -23.1 ps     +206.2 ps
+setup TNS                       -64.6 ps     0
+hold WNS                        +10.3 ps     +8.1 ps
+clk spread, top and partitions  89.0 ps      60.9 ps
+ring_clk spread                 14.9 ps      8.2 ps
+=============================== ============ ============
+
+The tree and its repairs left 32,724 cells, with 7,023 hold buffers. The
+stages took 1.7 minutes for synthesis, 2.7 for the floorplan, 15.8 for global
+placement, 2.1 for detailed placement and 6.9 for the clock tree, on a loaded
+machine. The global route ran out of its time before its last extra
+iteration and was stopped, so the overflow per layer and timing at global
+route are not known for this run.
+
 Not run
 -------
 
@@ -112,7 +189,9 @@ Run table
 commit     level      stage        WNS func     TNS func   hold WNS   overflow DRC   cells
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 83c2c24    zae_top    clock tree   -34.9 ps     -124 ps    +7.1 ps    not run  n/a   32,305
+e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    1,854    n/a   32,724
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 
-The row's timing is the flow's constraints at SS, and its hold the worse of
-SS and FF, on placement parasitics.
+The rows' timing is the flow's constraints at SS, and their hold the worse of
+SS and FF, on placement parasitics. The overflow of ``e3d2cec`` is the count at
+the global router's tenth extra iteration, after which it was stopped.
