@@ -123,12 +123,13 @@ The 738 pins take M3 slots every six tracks along that edge.
 The partition routes on M1 to M6. On M6 it uses 64 of every 96 tracks and
 leaves 32 free as horizontal bands for the top's routing over it.
 
-The top is 546.624 x 311.04 um. The partitions stand in two rows of four, the
+The top is 546.624 x 315.072 um. The partitions stand in two rows of four, the
 south row in R0 and the north row in MX, so each pin edge faces the spine. The
 column pitch is 135.936 um, which is 12 pitches of the top's M7 straps, and
 the channels between columns are 9.792 um. Every partition origin lies on a
-0.576 um grid, on which the router finds the partitions' M3 pins. The spine is 29.024 um tall and
-the strips along the edges are about 6.1 um. The host and completion pins sit
+0.576 um grid, on which the router finds the partitions' M3 pins. The spine
+is 32.992 um tall, which gives the buses along it room in global routing,
+and the strips along the edges are about 6.1 um. The host and completion pins sit
 on the west edge and the DRAM pins on the east edge, on M4 and M6 over 120 um
 centred on the spine. The events enter on the north edge, and the ring, scan,
 clocks and resets on the south edge.
