@@ -25,9 +25,13 @@ bd86db3     zae_channel global route (a)  -996.3 ps   -30,354 ps   -76.0 ps    0
 36a8739     zae_top     placed            +72.7 ps    0            +14.5 ps    not run   n/a       n/a
 83c2c24     zae_top     clock tree        -34.9 ps    -124 ps      +7.1 ps     not run   n/a       32,305 / 5,101 um2
 83c2c24     zae_top     global route      stopped     n/a          n/a         open      n/a       n/a
+6c63941     zae_channel global route      +0.4 ps     0            +9.7 ps     0         n/a       34,296 instances
+e3d2cec     zae_top     clock tree        -23.1 ps    -65 ps       +8.1 ps     not run   n/a       32,724
+e3d2cec     zae_top     global route      stopped     n/a          n/a         1,854 (b) n/a       n/a
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
-(a) without the repair after global routing.
+(a) without the repair after global routing. (b) overflowed gcell edges at the
+global router's tenth extra iteration, when the run was stopped.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -26,10 +26,10 @@ routed one. All of them are estimates until the routed sign-off run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | placed: partition +147.1 ps, top +72.7 ps; after the clock tree: partition +23.6 ps, top -34.9 ps | `make channel-timing top-timing` at `36a8739`, runs/zae_channel_route.rst (`bd86db3`), runs/zae_top_route.rst (`83c2c24`) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +7.1 ps after the clock tree | same |
-| skew within a partition | <= 80 ps | 35.7 ps after the clock tree, 133.9 ps after global routing (open) | runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | 102.8 ps at SS after the top's clock tree (open) | runs/zae_top_route.rst |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | placed: partition +147.1 ps, top +72.7 ps; after the clock tree: partition +23.6 ps, top -23.1 ps | `make channel-timing top-timing` at `36a8739`, runs/zae_channel_route.rst (`bd86db3`), runs/zae_top_route.rst (`e3d2cec`) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +8.1 ps after the clock tree | same |
+| skew within a partition | <= 80 ps | 54.2 ps after the clock tree, 105.4 ps after global routing (open) | runs/zae_channel_route.rst (`6c63941`) |
+| skew through the hierarchy | <= 100 ps | 89.0 ps at SS after the top's clock tree, on placement parasitics | runs/zae_top_route.rst (`e3d2cec`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels, CI |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -68,12 +68,14 @@ Open:
   clock tree figures above come from the RTL before it; the partition has not
   been timed with it yet.
 - Routing. The partition's detailed route stopped with 11 violations at the
-  supply via stacks after eight iterations; on the frozen RTL, the repair after
-  global routing crashed twice in the router's pin access. The top's global
-  route has overflow in the spine.
-- Clock skew after global routing in the partition (133.9 ps) and through the
-  hierarchy (102.8 ps), and the top's clock gate enables in the DRAM writer
-  (-34.9 ps).
+  supply via stacks after eight iterations. Its hold repair after global
+  routing now runs in a session of its own, since in the stage's session it
+  crashed twice in the router's pin access. The top's global route still had
+  1,854 overflowed gcell edges at its tenth extra iteration with the taller
+  spine, most of them vertical on long nets from the south edge.
+- Clock skew after global routing in the partition (105.4 ps, limit 80), and
+  the top's clock gate enables in the DRAM writer (-23.1 ps at SS after the
+  clock tree).
 - Not run: GDS, extraction, static IR drop, the full sign-off at both levels,
   and the project's checks on routed databases.
 - Mutant survivors, all within the bars. At the top: `bc_last` on a Zone
