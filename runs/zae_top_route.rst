@@ -143,6 +143,9 @@ vertical                        8,013           10,150
 overflow at extra iteration 10  8,077           1,854
 horizontal                      5,644           98
 vertical                        2,433           1,756
+overflow at extra iteration 15  not reached     40
+horizontal                                      26
+vertical                                        14
 =============================== =============== ===============
 
 The overflow counts are the sums over the congestion reports that the router
@@ -154,7 +157,9 @@ counts at no vertical capacity. Their pins can lie far from that column:
 ``scan_in[2]`` of ``u_channel_4`` leaves its buffer at x = 67.3 um and is
 routed up x = 16.5 um. The partition's abstract blocks M1 to M5 and the used
 M6 bands and leaves M7 open, so the cause of the zero capacity is not yet
-known.
+known. By the fifteenth iteration the router had moved them all, and 40
+overflows were left in the spine between x = 125 and 200 um, none of them over
+a partition.
 
 The clock tree of this run, on the new placement:
 
@@ -189,9 +194,9 @@ Run table
 commit     level      stage        WNS func     TNS func   hold WNS   overflow DRC   cells
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 83c2c24    zae_top    clock tree   -34.9 ps     -124 ps    +7.1 ps    not run  n/a   32,305
-e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    1,854    n/a   32,724
+e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    40       n/a   32,724
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 
 The rows' timing is the flow's constraints at SS, and their hold the worse of
 SS and FF, on placement parasitics. The overflow of ``e3d2cec`` is the count at
-the global router's tenth extra iteration, after which it was stopped.
+the global router's fifteenth extra iteration.
