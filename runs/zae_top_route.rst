@@ -157,9 +157,11 @@ counts at no vertical capacity. Their pins can lie far from that column:
 ``scan_in[2]`` of ``u_channel_4`` leaves its buffer at x = 67.3 um and is
 routed up x = 16.5 um. The partition's abstract blocks M1 to M5 and the used
 M6 bands and leaves M7 open, so the cause of the zero capacity is not yet
-known. By the fifteenth iteration the router had moved them all, and 40
-overflows were left in the spine between x = 125 and 200 um, none of them over
-a partition.
+known. By the fifteenth iteration the router had moved them all. Of the 40
+overflows left, 26 are horizontal in the spine between x = 125 and 225 um,
+and 14 vertical on two nets (``chain_node[20]`` and a buffered net) that run
+5.4 um into ``u_channel_5`` at x = 174.4 and 184.7 um, where the router counts
+no vertical capacity.
 
 The clock tree of this run, on the new placement:
 
