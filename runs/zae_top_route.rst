@@ -178,9 +178,13 @@ ring_clk spread                 14.9 ps      8.2 ps
 The tree and its repairs left 32,724 cells, with 7,023 hold buffers. The
 stages took 1.7 minutes for synthesis, 2.7 for the floorplan, 15.8 for global
 placement, 2.1 for detailed placement and 6.9 for the clock tree, on a loaded
-machine. The global route ran out of its time before its last extra
-iteration and was stopped, so the overflow per layer and timing at global
-route are not known for this run.
+machine. The global route took 31.8 minutes to its sixteenth extra
+iteration, by then about four minutes an iteration, and was stopped there with
+its overflow still above zero. The overflow per layer, setup and hold at SS and
+FF and the clock spread after global routing are therefore not known for this
+run. The next steps are to let it finish, to find why the router counts no
+vertical capacity in some columns over the partitions, and to anchor each
+broadcast stage under its column's pins.
 
 Not run
 -------
