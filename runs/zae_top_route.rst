@@ -143,6 +143,9 @@ vertical                        8,013           10,150
 overflow at extra iteration 10  8,077           1,854
 horizontal                      5,644           98
 vertical                        2,433           1,756
+overflow at extra iteration 15  not reached     40
+horizontal                                      26
+vertical                                        14
 =============================== =============== ===============
 
 The overflow counts are the sums over the congestion reports that the router
@@ -154,7 +157,11 @@ counts at no vertical capacity. Their pins can lie far from that column:
 ``scan_in[2]`` of ``u_channel_4`` leaves its buffer at x = 67.3 um and is
 routed up x = 16.5 um. The partition's abstract blocks M1 to M5 and the used
 M6 bands and leaves M7 open, so the cause of the zero capacity is not yet
-known.
+known. By the fifteenth iteration the router had moved them all. Of the 40
+overflows left, 26 are horizontal in the spine between x = 125 and 225 um,
+and 14 vertical on two nets (``chain_node[20]`` and a buffered net) that run
+5.4 um into ``u_channel_5`` at x = 174.4 and 184.7 um, where the router counts
+no vertical capacity.
 
 The clock tree of this run, on the new placement:
 
@@ -171,9 +178,13 @@ ring_clk spread                 14.9 ps      8.2 ps
 The tree and its repairs left 32,724 cells, with 7,023 hold buffers. The
 stages took 1.7 minutes for synthesis, 2.7 for the floorplan, 15.8 for global
 placement, 2.1 for detailed placement and 6.9 for the clock tree, on a loaded
-machine. The global route ran out of its time before its last extra
-iteration and was stopped, so the overflow per layer and timing at global
-route are not known for this run.
+machine. The global route took 31.8 minutes to its sixteenth extra
+iteration, by then about four minutes an iteration, and was stopped there with
+its overflow still above zero. The overflow per layer, setup and hold at SS and
+FF and the clock spread after global routing are therefore not known for this
+run. The next steps are to let it finish, to find why the router counts no
+vertical capacity in some columns over the partitions, and to anchor each
+broadcast stage under its column's pins.
 
 Not run
 -------
@@ -189,9 +200,9 @@ Run table
 commit     level      stage        WNS func     TNS func   hold WNS   overflow DRC   cells
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 83c2c24    zae_top    clock tree   -34.9 ps     -124 ps    +7.1 ps    not run  n/a   32,305
-e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    1,854    n/a   32,724
+e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    40       n/a   32,724
 ========== ========== ============ ============ ========== ========== ======== ===== =============
 
 The rows' timing is the flow's constraints at SS, and their hold the worse of
 SS and FF, on placement parasitics. The overflow of ``e3d2cec`` is the count at
-the global router's tenth extra iteration, after which it was stopped.
+the global router's fifteenth extra iteration.
