@@ -27,11 +27,11 @@ bd86db3     zae_channel global route (a)  -996.3 ps   -30,354 ps   -76.0 ps    0
 83c2c24     zae_top     global route      stopped     n/a          n/a         open      n/a       n/a
 6c63941     zae_channel global route      +0.4 ps     0            +9.7 ps     0         n/a       34,296 instances
 e3d2cec     zae_top     clock tree        -23.1 ps    -65 ps       +8.1 ps     not run   n/a       32,724
-e3d2cec     zae_top     global route      stopped     n/a          n/a         1,854 (b) n/a       n/a
+e3d2cec     zae_top     global route      stopped     n/a          n/a         40 (b)    n/a       n/a      
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. (b) overflowed gcell edges at the
-global router's tenth extra iteration, when the run was stopped.
+global router's fifteenth extra iteration; the run was stopped in the next.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

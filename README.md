@@ -70,9 +70,9 @@ Open:
 - Routing. The partition's detailed route stopped with 11 violations at the
   supply via stacks after eight iterations. Its hold repair after global
   routing now runs in a session of its own, since in the stage's session it
-  crashed twice in the router's pin access. The top's global route still had
-  1,854 overflowed gcell edges at its tenth extra iteration with the taller
-  spine, most of them vertical on long nets from the south edge.
+  crashed twice in the router's pin access. With the taller spine the top's
+  global route came down to 40 overflowed gcell edges at its fifteenth extra
+  iteration, when it was stopped for time.
 - Clock skew after global routing in the partition (105.4 ps, limit 80), and
   the top's clock gate enables in the DRAM writer (-23.1 ps at SS after the
   clock tree).
