@@ -19,7 +19,8 @@ extraction, static IR drop or full sign-off run. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures name the run that made them. Flow figures are at SS with 5% derates and
+Figures name the run that made them. Bench, mutant and coverage figures come
+from CI at `5efccd2`. Flow figures are at SS with 5% derates and
 30 ps setup uncertainty and rest on the SRAM's typical-only Liberty view
 (derated 10%); the top's also rest on a partition abstract that is not the
 routed one. All of them are estimates until the routed sign-off run.
@@ -78,14 +79,14 @@ Open:
   clock tree).
 - Not run: GDS, extraction, static IR drop, the full sign-off at both levels,
   and the project's checks on routed databases.
-- Mutant survivors, all within the bars. At the top: `bc_last` on a Zone
-  Finish (ignored by the partition), a zero-word chunk in the flush reader
-  (never queued) and a forwarded copy of a local ring request (ignored by the
-  ring root), none of which reaches a port, and, since the flush reader fix, a
-  reader that never takes a word straight from its read register, which no
-  run now makes it do. In the partition: six, in the
-  tracker's offset and event match, the zone state's push offset, the BIST's
-  second pass and the ingress's tail lanes, which still want better tests.
+- Mutant survivors, all within the bars (CI at `5efccd2`). At the top:
+  `bc_last` on a Zone Finish (ignored by the partition) and a forwarded copy of
+  a local ring request (ignored by the ring root), neither of which reaches a
+  port, and, since the flush reader fix, a reader that never takes a word
+  straight from its read register, which no run now makes it do. In the
+  partition: six, in the tracker's offset and event match and its age order,
+  the zone state's push offset, the BIST's second pass and the ingress's tail
+  lanes, which still want better tests.
 - The flush reader proof's bounded `beats` task did not finish in 50 minutes.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
