@@ -37,8 +37,8 @@ routed one. All of them are estimates until the routed sign-off run.
 | partition cells | about 24,000 plus 4 SRAMs | 24,377 at `TRACKER_DEPTH` 16 (29,326 at 32), first synthesis | runs/zae_channel_route.rst |
 | top cells | about 15,000 | 23,433 after placement, the eight partitions as blocks | runs/zae_top_route.rst |
 | SLVT share | <= 28% | partition 0.5% after global routing; 0% placed | `make slvt`, runs/zae_channel_route.rst |
-| partition starting utilization | 54% | 54.0% | `make check-floorplan` |
-| scan chains | <= 1,600 flops, one domain | partition five `clk` chains of at most 1,256 and one `ring_clk` chain of 151; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI |
+| partition starting utilization | 54% | 55.0% (target 54 +- 2; 53.8% before the flush reader fix) | `make check-floorplan`, CI at `5efccd2` |
+| scan chains | <= 1,600 flops, one domain | partition six chains, 6,943 flops, the longest 1,359, with 151 on `ring_clk`; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI at `5efccd2` |
 | bench mutants, partition | 85% all, 70% control | 90%, 85% | `signoff --only mutants`, CI |
 | bench mutants, top | 85% all, 70% control | 96.7%, 90% | `signoff --only mutants`, CI |
 | coverage, lines and branches | 90% at each level | partition 100%, top 99.8% lines and 99.5% branches | `signoff --only coverage`, CI |
