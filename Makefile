@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD ?= build
 NUM_CORES ?= 4
 
+# threads of the detailed router, pinned so that its result repeats
+ROUTE_CORES ?= 12
+
 .PHONY: all check model
 all: check
 

@@ -10,7 +10,8 @@ CHANNEL_HOOKS = $(ZAE_ROOT)/flow/channel
 CHANNEL_SETTINGS = $(CHANNEL_CONFIG)
 
 .PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-cts channel-grt channel-route
-.PHONY: channel-final channel-abstract channel-abstract-placed channel-power-sources channel-picture channel-routed-picture
+.PHONY: channel-route-repair
+.PHONY: channel-final channel-abstract channel-abstract-placed channel-abstract-grt channel-power-sources channel-picture channel-routed-picture
 
 # synthesis
 channel-synth:
@@ -88,17 +89,32 @@ channel-arrivals:
 	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_gate_arrivals.tcl \
 	  RUN_LOG_NAME_STEM=arrivals_$(CHANNEL_ARRIVAL_STAGE) CHANNEL_ARRIVAL_STAGE=$(CHANNEL_ARRIVAL_STAGE) run
 
-# detailed route, antenna check and filler cells
+# detailed route and antenna check
 channel-route: channel-grt
 	$(ZAE_STAGE) --name channel-route --stamp $(CHANNEL_STAMPS)/route.json --after $(CHANNEL_STAMPS)/grt.json \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) \
+	  --outputs $(CHANNEL_RESULTS)/5_2_route.odb -- \
+	  $(CHANNEL_LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+
+# The router's last violations lie at the supply via stacks, which it cannot move. The repair removes those
+# stacks and routes again, in a session whose last line must be its own; then filler cells.
+channel-route-repair: channel-route
+	$(ZAE_STAGE) --name channel-route-repair --stamp $(CHANNEL_STAMPS)/route_repair.json \
+	  --after $(CHANNEL_STAMPS)/route.json --inputs $(CHANNEL_LAYOUT_SETTINGS) $(ZAE_ROOT)/scripts/channel_via_repair.tcl \
 	  --outputs $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route.sdc -- \
-	  $(CHANNEL_LAYOUT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-route-repair-steps
 	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_route.odb
 
+.PHONY: channel-route-repair-steps
+channel-route-repair-steps:
+	$(CHANNEL_LAYOUT_ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_via_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_repair run | grep "^repair:" | tee $(CHANNEL_WORK)/route_repair.txt
+	tail -1 $(CHANNEL_WORK)/route_repair.txt | grep -q "^repair: done"
+	$(CHANNEL_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
 # final database, extraction and report at each corner, and the layout
-channel-final: channel-route
-	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route.json \
+channel-final: channel-route-repair
+	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/final_report.tcl \
 	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
 	  $(CHANNEL_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -133,6 +149,15 @@ channel-abstract-placed: channel-place
 	  --outputs $(call CHANNEL_ABSTRACT_OUTPUTS,$(CHANNEL_WORK)/abstract_placed) -- \
 	  $(call channel_abstract,CHANNEL_ABSTRACT_DB=$(CHANNEL_WORK)/zae_channel_placed.odb \
 	    CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract_placed,_placed)
+
+# the same from the global-routed database, with its built tree and estimated wires, for a top that builds its
+# clock tree before the partition is routed
+channel-abstract-grt: channel-grt
+	$(ZAE_STAGE) --name channel-abstract-grt --stamp $(CHANNEL_STAMPS)/abstract_grt.json \
+	  --after $(CHANNEL_STAMPS)/grt.json --inputs $(CHANNEL_ABSTRACT_INPUTS) \
+	  --outputs $(call CHANNEL_ABSTRACT_OUTPUTS,$(CHANNEL_WORK)/abstract_grt) -- \
+	  $(call channel_abstract,CHANNEL_ABSTRACT_DB=$(CHANNEL_RESULTS)/5_1_grt.odb CHANNEL_ABSTRACT_GLOBAL_ROUTE=1 \
+	    CHANNEL_ABSTRACT_DIR=$(CHANNEL_WORK)/abstract_grt,_grt)
 
 # Supply feed points for sign-off, where the top's M7 straps cross the partition's M6 straps. The grid is fixed at
 # the floorplan.

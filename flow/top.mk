@@ -5,12 +5,15 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/zae_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = $(ZAE_ROOT)/flow/top/config.mk
 TOP_RTL = $(shell python3 $(ZAE_ROOT)/scripts/channel_rtl_files.py zae_top $(ZAE_ROOT)/rtl)
-# The partition view that the top is built on: the final abstract, or the placed one, which lets CI place the top
-# without routing the partition.
+# The partition view that the top is built on: the final abstract, the placed one, which lets CI place the top
+# without routing the partition, or the global-routed one, which has the partition's clock tree.
 CHANNEL_VIEW ?= final
 ifeq ($(CHANNEL_VIEW),placed)
 TOP_ABSTRACT = $(CHANNEL_WORK)/abstract_placed
 TOP_ABSTRACT_TARGET = channel-abstract-placed
+else ifeq ($(CHANNEL_VIEW),grt)
+TOP_ABSTRACT = $(CHANNEL_WORK)/abstract_grt
+TOP_ABSTRACT_TARGET = channel-abstract-grt
 else
 TOP_ABSTRACT = $(CHANNEL_WORK)/abstract
 TOP_ABSTRACT_TARGET = channel-abstract
@@ -75,8 +78,10 @@ top-cts: top-place
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-4_1_cts do-4_cts
 
 # Global route. It ends with its overflow reported rather than stopping, and
-# timing is repaired at the clock tree and judged on the extracted layout.
-TOP_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# timing is repaired at the clock tree and judged on the extracted layout. The
+# last few dozen overflowed edges took four minutes an extra iteration, so the
+# router stops after 20 and leaves them to the detailed router.
+TOP_GRT_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 top-grt: top-cts
 	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
@@ -91,7 +96,8 @@ top-route: top-grt
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
 	  --inputs $(TOP_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=10 \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, extraction and report, and the GDS with the partitions' GDS merged in
 top-final: top-route

@@ -16,6 +16,15 @@ read_db $::env(CHANNEL_ABSTRACT_DB)
 if {[info exists ::env(CHANNEL_ABSTRACT_SPEF)]} {
   read_spef $::env(CHANNEL_ABSTRACT_SPEF)
   set ::clock_tree_built 1
+} elseif {[info exists ::env(CHANNEL_ABSTRACT_GLOBAL_ROUTE)]} {
+  # A global-routed database has its tree and guides, so the top can build its own tree on these views before the
+  # partition is routed.
+  if {![grt::have_routes]} {
+    error "abstract: $::env(CHANNEL_ABSTRACT_DB) has no global routes"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -19,6 +19,10 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
 
+# The last violations sit at the supply via stacks, which the router cannot move, and stayed from the fifth
+# iteration on, so the router stops after eight.
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # The hook repairs slew and setup after global routing, and a session of its own repairs hold.
 export SKIP_INCREMENTAL_REPAIR = 1
 
