@@ -3,7 +3,10 @@
 source /opt/signoff/sdc.tcl
 
 # Read the insertion delay of a clock pin of the partition from its Liberty
-# view: the rise of its max_clock_tree_path, in ps
+# view, in ps: the midpoint of its min_clock_tree_path and max_clock_tree_path
+# rise. The maximum alone lies some 70 ps behind the registers' mean arrival
+# in a partition whose registers spread over 100 ps, and a top balanced to it
+# clocks its own registers that much late.
 proc ::top_insertion_delay {library pin} {
   set handle [open $library]
   set text [read $handle]
@@ -16,11 +19,15 @@ proc ::top_insertion_delay {library pin} {
     error "report: no pin $pin in $library"
   }
   set text [string range $text $start end]
-  if { ![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.eE]+)"\)} \
-    $text -> delay] } {
-    error "report: no max_clock_tree_path on $pin in $library"
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type\s*:\s*%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.eE]+)"\)} $type]
+    if { ![regexp $pattern $text -> delay] } {
+      error "report: no $type on $pin in $library"
+    }
+    lappend delays $delay
   }
-  return $delay
+  return [expr { ([lindex $delays 0] + [lindex $delays 1]) / 2.0 }]
 }
 
 # Report each corner's slack, and the clock arrival at the top's registers
