@@ -1648,9 +1648,9 @@ module zae_tb;
   //               to channel 0 and to the top, a top request in rst_n
   // ring          every register, refused commands, map writes against lookups
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
-  //               satisfied appends under a later write error
-  // mbist         refusals in traffic, pass and fail on an offline drained channel, fail on the other
-  //               seven at once, traffic after
+  //               satisfied appends under a later write error and a repeated event
+  // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
+  //               on the other seven at once, traffic after
 
   // ---------------------------------------------------------------------
   // smoke
@@ -2010,21 +2010,24 @@ module zae_tb;
     ring_check(0, TOP_CREDITS + 0, 32'h7F, DEPTH, "credits after the finish");
     $display("bench: one zone filled and finished by cycle %0d", cycle);
 
-    // four zones of one channel: slot 0 takes most entries, slots 1 and 2 one each, and
-    // the last two of slot 3 and one of slot 2 wait for credits
+    // four zones of one channel: slot 0 takes most entries, slot 1 two and slot 2 one, then
+    // slot 3 the rest; the last three of slot 3 and one of slot 2 wait for credits. With 16
+    // entries slot 2's append is the twelfth oldest and slot 3's first the thirteenth, so the
+    // head slot shows whether the age order keeps them apart.
     wait_slot_idle(0, 0);
     for (int s = 0; s < 4; s++)
       open_zone(0, s, 24'h005100 + s, 100000);
     for (int i = 0; i < DEPTH - 7; i++)
       void'(append(24'h005100, 1));
     void'(append(24'h005101, 1));
+    void'(append(24'h005101, 1));
     void'(append(24'h005102, 1));
     for (int i = 0; i < 7; i++)
       void'(append(24'h005103, 1));
     void'(append(24'h005102, 1));
     wait_host_stalled(400);
-    if (streamed_count(3, 1'b0) != 5)
-      fail($sformatf("%0d appends of slot 3 streamed, 5 fit in the tracker", streamed_count(3, 1'b0)));
+    if (streamed_count(3, 1'b0) != 4)
+      fail($sformatf("%0d appends of slot 3 streamed, 4 fit in the tracker", streamed_count(3, 1'b0)));
     ring_check(1, CH_STATUS, 32'h003F001F, full_status(0), "status of a full tracker over four zones");
     ring_check(0, TOP_CREDITS + 0, 32'h7F, 0, "credits of a full tracker over four zones");
 
@@ -2808,12 +2811,18 @@ module zae_tb;
       fail("an event of slot 1 did not complete its append");
 
     // appends that an event satisfied still complete OK when a write error of their zone
-    // follows while most of them wait behind held-back completions
+    // follows while they wait behind held-back completions; slot 1's completions fill the
+    // top's buffer first, so every append of slot 0, its oldest too, is still in the tracker
     sink_low_until = cycle + 1_000_000;
-    for (int i = 0; i < 8; i++)
+    a1 = append(24'h00A000, 1);
+    for (int i = 0; i < 6; i++)
+      a2 = append(24'h00A001, 1);
+    for (int i = 0; i < 7; i++)
       a1 = append(24'h00A000, 1);
     wait_host_idle();
     wait_cycles(60);
+    send_event(0, 1, a2.need);
+    wait_cycles(100);
     send_event(0, 0, a1.need);
     wait_cycles(100);
     error_id = 0;
@@ -2823,8 +2832,13 @@ module zae_tb;
     while (error_armed)
       @(posedge clk);
     wait_cycles(100);
+
+    // a later event for the same units meets the done appends after the error and changes nothing
+    send_event(0, 0, a1.need);
+    wait_cycles(60);
     sink_low_until = cycle;
     wait_slot_appends(0);
+    wait_slot_appends(1);
 
     // the sequencer takes over and pads
     sequencer_auto[0] = 1'b1;
@@ -2889,8 +2903,10 @@ module zae_tb;
     ring_check(1, CH_STATUS, 32'h3C0, 32'h0, "BIST flags after clear");
     ring_check(1, CH_ZONE + 0, 32'hF, 32'h2, "zone state kept across BIST");
 
-    // the same stuck bit on the seven other channels at once, all offline and drained
+    // the same bit stuck at 0 on the seven other channels at once, all offline and drained;
+    // only the r1 reads of March C- see it
     set_offline(8'hFF);
+    sram_fault_value = 1'b0;
     sram_fault_on = 1'b1;
     for (int c = 1; c < 8; c++)
       ring_write(c + 1, CH_CONTROL, 32'h1);
@@ -2899,9 +2915,9 @@ module zae_tb;
     sram_fault_on = 1'b0;
     for (int c = 1; c < 8; c++) begin
       ring_check(c + 1, CH_STATUS, 32'h3E0, 32'h0C0, "BIST failed");
-      ring_check(c + 1, CH_BIST_RESULT, 32'hFFFF, 32'h250F, "BIST_RESULT after a stuck bit");
+      ring_check(c + 1, CH_BIST_RESULT, 32'hFFFF, 32'h250F, "BIST_RESULT after a bit stuck at 0");
     end
-    $display("bench: BIST failed alike on channels 1 to 7 by cycle %0d", cycle);
+    $display("bench: BIST found a bit stuck at 0 on channels 1 to 7 by cycle %0d", cycle);
 
     // traffic is correct afterwards
     set_offline(8'h00);
