@@ -1636,7 +1636,8 @@ module zae_tb;
   // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9)
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
-  // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open
+  // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
+  //               zone that reaches its capacity one lane into a chunk
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
   //               once; head slot, write error, busy slots, map entry patterns
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
@@ -1919,6 +1920,16 @@ module zae_tb;
     wait_cycles(50);
     ring_check(3, CH_ZONE_WP + 1, 32'h3FFFF, 10, "write pointer of a full zone");
     ring_check(3, CH_ZONE + 1, 32'h3, 32'h2, "zone closed at its capacity");
+
+    // 257 sectors end one lane past a chunk boundary, and the last beat of the append that
+    // reaches the capacity completes that chunk, so the finish queues the one-lane chunk
+    // right behind it
+    open_zone(3, 2, 24'h004032, 257);
+    void'(append(24'h004032, 253));
+    void'(append(24'h004032, 4));
+    wait_host_idle();
+    wait_map_idle(14);
+    ring_check(4, CH_ZONE_WP + 2, 32'h3FFFF, 257, "write pointer of a zone closed one lane into a chunk");
     drain_all();
   endtask
 
