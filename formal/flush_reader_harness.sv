@@ -15,7 +15,9 @@ module flush_reader_harness
   // 1 to push full chunks only
   parameter bit FULL_WORDS = 1'b0,
   // 1 to add the invariants that make the proof inductive
-  parameter bit HELPERS = 1'b1
+  parameter bit HELPERS = 1'b1,
+  // 1 to add the invariants that make the beat checks inductive
+  parameter bit BEAT_HELPERS = 1'b0
 ) (
   input  logic                   clk,
 
@@ -366,8 +368,10 @@ module flush_reader_harness
 
 
   // Invariants of the reader, stated on its registers. They are proven with
-  // the properties and let the engines close the induction.
-  if (HELPERS) begin : g_helpers
+  // the properties and let the engines close the induction. The bank reader
+  // invariants are proven only together with word_present, which the beat
+  // proof leaves out, so they come only with HELPERS.
+  if (HELPERS || BEAT_HELPERS) begin : g_helpers
     localparam int DEPTH = BUFFER_DEPTH;
     logic [1:0][7:0] between;
     logic [1:0][5:0] out_left;
@@ -421,27 +425,30 @@ module flush_reader_harness
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      credit_sum: assert property (@(posedge clk) disable iff (!core_rst_n)
-        u_reader.credit[b] == 3'(u_reader.stage_port[b]) + 3'(u_reader.stage_sram[b])
-          + 3'(u_reader.arrive[b]) + 3'(u_reader.held[b]) + 3'(u_reader.buffer_count[b]));
-      register_single: assert property (@(posedge clk) disable iff (!core_rst_n)
-        !(u_reader.arrive[b] && u_reader.held[b]));
-      credit_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
-        32'(u_reader.credit[b]) <= DEPTH + 1 && 32'(u_reader.buffer_count[b]) <= DEPTH);
-      buffer_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
-        32'(u_reader.buffer_write[b]) == (32'(u_reader.buffer_read[b]) + 32'(u_reader.buffer_count[b])) % DEPTH
-          && 32'(u_reader.buffer_read[b]) < DEPTH);
-      reader_range: assert property (@(posedge clk) disable iff (!core_rst_n)
-        read_distance[b] <= queued_count);
-      reader_last: assert property (@(posedge clk) disable iff (!core_rst_n)
-        !u_reader.read_ok[b] || (read_distance[b] != queued_count
-          && u_reader.read_index[b] <= u_reader.read_last[b]
-          && 6'(u_reader.read_last[b]) + 6'd1
-             == bank_count(read_words[b], b)));
-      reader_position: assert property (@(posedge clk) disable iff (!core_rst_n)
-        (read_distance[b] == 4'd0)
-          ? (6'(u_reader.credit[b]) + out_at[b] == read_at[b])
-          : (8'(u_reader.credit[b]) == 8'(out_left[b]) + between[b] + 8'(read_at[b])));
+      if (HELPERS) begin : g_reader
+        credit_sum: assert property (@(posedge clk) disable iff (!core_rst_n)
+          u_reader.credit[b] == 3'(u_reader.stage_port[b]) + 3'(u_reader.stage_sram[b])
+            + 3'(u_reader.arrive[b]) + 3'(u_reader.held[b]) + 3'(u_reader.buffer_count[b]));
+        register_single: assert property (@(posedge clk) disable iff (!core_rst_n)
+          !(u_reader.arrive[b] && u_reader.held[b]));
+        credit_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
+          32'(u_reader.credit[b]) <= DEPTH + 1 && 32'(u_reader.buffer_count[b]) <= DEPTH);
+        buffer_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
+          32'(u_reader.buffer_write[b]) == (32'(u_reader.buffer_read[b]) + 32'(u_reader.buffer_count[b])) % DEPTH
+            && 32'(u_reader.buffer_read[b]) < DEPTH);
+        reader_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+          read_distance[b] <= queued_count);
+        reader_last: assert property (@(posedge clk) disable iff (!core_rst_n)
+          !u_reader.read_ok[b] || (read_distance[b] != queued_count
+            && u_reader.read_index[b] <= u_reader.read_last[b]
+            && 6'(u_reader.read_last[b]) + 6'd1
+               == bank_count(read_words[b], b)));
+        reader_position: assert property (@(posedge clk) disable iff (!core_rst_n)
+          (read_distance[b] == 4'd0)
+            ? (6'(u_reader.credit[b]) + out_at[b] == read_at[b])
+            : (8'(u_reader.credit[b]) == 8'(out_left[b]) + between[b] + 8'(read_at[b])));
+      end
+
       port_follows: assert property (@(posedge clk) disable iff (!core_rst_n)
         u_page_bank.port_ce[b] == u_reader.stage_port[b] && !u_page_bank.port_we[b]
           && u_page_bank.read_done[b] == u_reader.stage_sram[b]);
@@ -498,6 +505,97 @@ module flush_reader_harness
       !(chunk_take && owned[free_chunk]));
     free_counted: assert property (@(posedge clk) disable iff (!core_rst_n)
       free_count == 4'd8 - owned_count);
+  end
+
+  // Invariants that tie the expected bursts and the chunk ownership to the
+  // reader's registers. With them the beat checks close by induction.
+  if (CHECK_BEATS && BEAT_HELPERS) begin : g_beat_helpers
+    logic       newer;
+    logic [2:0] pending_entry;
+    logic [2:0] grant_chunk;
+    logic [6:0] grant_words;
+    logic [2:0] pending_chunk;
+    logic [6:0] pending_words;
+    logic [2:0] head_chunk;
+    logic       entries_match;
+    logic       entries_queued;
+    logic       entries_apart;
+
+    function automatic logic [3:0] ones(logic [7:0] bits);
+      logic [3:0] count;
+      count = 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        count = count + 4'(bits[i]);
+      end
+      return count;
+    endfunction
+
+    assign newer = u_reader.grant_q || u_reader.pend_valid;
+    assign pending_entry = 3'(u_reader.grant_head - 4'd1);
+
+    // compare the queued entries with the harness copy and the owned chunks
+    always_comb begin
+      grant_chunk = u_reader.queue_chunk[u_reader.grant_head[2:0]];
+      grant_words = u_reader.queue_words[u_reader.grant_head[2:0]];
+      pending_chunk = u_reader.queue_chunk[pending_entry];
+      pending_words = u_reader.queue_words[pending_entry];
+      head_chunk = u_reader.queue_chunk[u_reader.out_head[2:0]];
+      entries_match = 1'b1;
+      entries_queued = 1'b1;
+      entries_apart = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (u_reader.queue_valid[i]) begin
+          if (order_chunk[i] != u_reader.queue_chunk[i] || order_words[i] != u_reader.queue_words[i]) begin
+            entries_match = 1'b0;
+          end
+          if (!queued[u_reader.queue_chunk[i]]) begin
+            entries_queued = 1'b0;
+          end
+          for (int j = i + 1; j < 8; j++) begin
+            if (u_reader.queue_valid[j] && u_reader.queue_chunk[i] == u_reader.queue_chunk[j]) begin
+              entries_apart = 1'b0;
+            end
+          end
+        end
+      end
+    end
+
+    order_pointers: assert property (@(posedge clk) disable iff (!core_rst_n)
+      order_tail == u_reader.tail && order_head == u_reader.grant_head + 4'(u_reader.grant_q));
+    order_entries: assert property (@(posedge clk) disable iff (!core_rst_n) entries_match);
+
+    // A grant on its way in is the newest expected burst. Otherwise the
+    // newest one is the burst on the output or one that has ended.
+    newest_timing: assert property (@(posedge clk) disable iff (!core_rst_n)
+      u_reader.grant_q ? (cur_on && cur_age == 7'd0)
+      : u_reader.pend_valid ? (cur_on && cur_age == 7'(u_reader.pend_count))
+      : u_reader.burst ? (cur_on && cur_age == 7'(u_reader.out_word) + 7'd7)
+      : (!cur_on || (cur_age >= 7'd71 && cur_age <= 7'd72)));
+    older_timing: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (newer && u_reader.burst) ? (prev_on && prev_age == 7'(u_reader.out_word) + 7'd7)
+      : (!prev_on || (prev_age >= 7'd71 && prev_age <= 7'd72)));
+    newest_chunk: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (!u_reader.grant_q || (cur_chunk == grant_chunk && cur_words == grant_words))
+      && (!u_reader.pend_valid || (cur_chunk == pending_chunk && cur_words == pending_words)));
+    output_chunk: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !u_reader.burst || (u_reader.out_chunk == head_chunk
+        && (newer ? (prev_chunk == u_reader.out_chunk && prev_words == u_reader.out_words)
+                  : (cur_chunk == u_reader.out_chunk && cur_words == u_reader.out_words))));
+
+    // A chunk is free, held by the front end or queued, never two of these.
+    held_apart: assert property (@(posedge clk) disable iff (!core_rst_n) (held & queued) == 8'd0);
+    owned_free: assert property (@(posedge clk) disable iff (!core_rst_n) u_reader.available == ~owned);
+    free_tally: assert property (@(posedge clk) disable iff (!core_rst_n)
+      u_reader.free_held == ones(u_reader.free_mask)
+      && (!u_reader.take_q || u_reader.free_mask[u_reader.taken_q]));
+    queued_tally: assert property (@(posedge clk) disable iff (!core_rst_n)
+      ones(queued) == u_reader.tail - u_reader.out_head);
+    queued_entries: assert property (@(posedge clk) disable iff (!core_rst_n) entries_queued && entries_apart);
+
+    // Check that each push is one that the front end without the beat checks
+    // may make too, so that the word checks of those tasks cover these pushes.
+    push_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(fq_push && outstanding >= 4'(MAX_OUTSTANDING)));
   end
 
   if (CHECK_DATA) begin : g_data
