@@ -137,7 +137,7 @@ module flush_reader_harness
   // a band four wide, so BAND bounds that swing over every stretch of cycles.
   // A zone that ends on an even word and is followed by a new zone in its slot
   // widens the band for good. The reader's request hold covers that case, and
-  // these tasks do not.
+  // the word checks here do not. The beat checks need no band.
   assign wr_pre_valid = core_rst_n && write_next;
   assign wr_pre_bank = write_bank;
 
