@@ -77,18 +77,24 @@ top-cts: top-place
 	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-4_1_cts do-4_cts
 
-# Global route. It ends with its overflow reported rather than stopping, and
-# timing is repaired at the clock tree and judged on the extracted layout. The
-# last few dozen overflowed edges took four minutes an extra iteration, so the
-# router stops after 20 and leaves them to the detailed router.
-TOP_GRT_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global route in a session of its own (scripts/top_grt.tcl). It ends with its overflow reported rather than
+# stopping, and leaves what is left to the detailed router. By the fifteenth extra iteration the overflow was down
+# to 52 gcells in the spine, and later iterations took four minutes each.
+TOP_GRT_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 top-grt: top-cts
 	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
-	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) \
+	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) $(ZAE_ROOT)/scripts/top_grt.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' PRE_GLOBAL_ROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
-	    GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)' SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-grt-steps
+
+.PHONY: top-grt-steps
+top-grt-steps:
+	@mkdir -p $(TOP_WORK)/reports
+	TOP_GRT_ARGS='$(TOP_GRT_ARGS)' $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt run | grep "^grt:\|^report:\|GRT-0102" \
+	  | tee $(TOP_WORK)/reports/grt.txt
+	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"
 
 # detailed route and fill cells
 top-route: top-grt

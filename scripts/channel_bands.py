@@ -63,9 +63,11 @@ def wire_boxes(wire):
             top, bottom = via_layers(via)
             layer = bottom if layer is not None and top.getName() == layer.getName() else top
         elif op == odb.dbWireDecoder.RECT:
+            # The Python binding cannot return a patch's offsets, so a patch counts as a wire's width
+            # around the point it is drawn from.
             if previous is not None and layer is not None and layer.getName() == LAYER:
-                dx0, dy0, dx1, dy1 = decoder.getRect()
-                boxes.append((previous[0] + dx0, previous[1] + dy0, previous[0] + dx1, previous[1] + dy1))
+                half = layer.getWidth() // 2
+                boxes.append((previous[0] - half, previous[1] - half, previous[0] + half, previous[1] + half))
 
 
 def main():
