@@ -96,13 +96,15 @@ top-grt-steps:
 	  | tee $(TOP_WORK)/reports/grt.txt
 	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"
 
-# detailed route and fill cells
+# Detailed route and fill cells. The global route leaves some 4,900 overflowed edges on M4 and M6 in the spine,
+# and the router's first pass took half an hour with 28,000 violations at 60%, so its iterations are capped.
+TOP_ROUTE_ITERATIONS ?= 2
 top-route: top-grt
 	$(ZAE_STAGE) --name top-route --stamp $(TOP_STAMPS)/route.json --after $(TOP_STAMPS)/grt.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
 	  --inputs $(TOP_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=10 \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, extraction and report, and the GDS with the partitions' GDS merged in

@@ -18,6 +18,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The mode table holds test_mode high in shift and capture, but the partition needs it nowhere: its resets are
+# synchronous and its clock gates open on scan_en. The port stays for the top's test controller.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no partition logic reads test_mode: resets are synchronous and the clock gates open on scan_en, so the port only keeps the partition's test interface whole"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zae_channel_func.sdc"]
