@@ -192,7 +192,8 @@ module zae_tb;
   int next_tag = 1;
   int append_count = 0;
 
-  // armed once the first reset has acted; nothing is judged before
+  // armed once the first reset has been released; before it, nothing is judged until the
+  // eighth edge of that reset, since the outputs come from the power-up state until then
   bit armed = 1'b0;
   bit in_reset = 1'b0;
   longint reset_edge = 0;
@@ -1158,7 +1159,7 @@ module zae_tb;
   always @(posedge clk) begin
     cycle++;
     reset_step();
-    if (armed || in_reset) begin
+    if (armed || (in_reset && cycle >= reset_edge + GRACE_CYCLES)) begin
       host_step();
       sink_step();
       event_step();
@@ -2597,6 +2598,10 @@ module zae_tb;
     ring_write(0, TOP_DRAM_BASE, 32'hFFFFFFFF);
     ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'h7FF, "DRAM_BASE all ones");
     set_base(11'h155);
+
+    // give entry 3 a zone first, since map zones have no reset value
+    ring_write(0, TOP_MAP_SELECT, 32'h3);
+    ring_write(0, TOP_MAP_ZONE, 32'h3C5A96);
     ring_write(0, TOP_MAP_SELECT, 32'hFFFFFFFF);
     ring_check(0, TOP_MAP_SELECT, 32'hFFFFFFFF, 32'h1F, "MAP_SELECT all ones");
     ring_write(0, TOP_MAP_ZONE, 32'hFFFFFFFF);
@@ -2607,7 +2612,7 @@ module zae_tb;
     ring_write(0, TOP_MAP_ZONE, 32'h0);
     ring_write(0, TOP_MAP_CAPACITY, 32'h0);
     ring_write(0, TOP_MAP_SELECT, 32'h3);
-    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 32'h0, "MAP_ZONE of another entry");
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 32'h3C5A96, "MAP_ZONE of another entry");
     for (int c = 0; c < 8; c++)
       ring_check(0, TOP_CREDITS + c, 32'hFFFFFFFF, DEPTH, "CREDITS at rest");
     ring_write(0, TOP_ID, 32'h1, 1'b1);
