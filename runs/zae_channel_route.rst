@@ -298,3 +298,84 @@ branches are again gates whose registers fill the SRAM channels::
    arrival: u_aligner/u_write_data_gate/u_icg                                        256 registers, mean 580.3 ps, 576.8 to 583.3 ps
    arrival: u_flush_reader/g_buffer\[1\].g_entry\[0\].u_entry_gate/u_icg             216 registers, mean 554.0 ps, 550.1 to 557.4 ps
 The balancing without the gate copies has not been run.
+
+Routed at the frozen RTL
+------------------------
+
+This section covers the first full pass of the partition at the frozen RTL
+(the flush reader fix included), from synthesis to the final database and
+its sign-off run, with the flow of commit ``19744f8``. The stages ran
+``make channel-abstract NUM_CORES=6`` with the detailed router at 12 threads
+(``ROUTE_CORES``). The partition's view from its global-routed database
+(``make channel-abstract-grt``) was written on the way, so that the top could
+build its tree on the partition's real insertion delay.
+
+======================= ============ ============ ============ ============
+stage                   setup SS     hold SS/FF   clk spread   time
+======================= ============ ============ ============ ============
+clock tree              +1.8 ps      +10.5/+9.6   54.2 ps      3.8 min
+global route            +1.4 ps      +28.7/+2.6   98.2 ps      15.6 min
+final (flow's report)   -38.6 ps     +20.2/+6.2   98.4 ps      4.8 min
+======================= ============ ============ ============ ============
+
+Hold repair after global routing added 182 buffers, and the slew repair 382.
+Synthesis gives 25,174 cells (sign-off's count) and the final database 31,588
+cells of 5,123 um2 without fill and taps, 0.7% of them SLVT.
+
+The global route ended with no overflow (31.9% of the derated resources
+used). The detailed route took 88.8 minutes. Its violations went 12,486,
+2,053, 1,547, 125, 21, 5, 5 and 4 over the eight iterations, and the router's
+last pass left none, so the via stack repair (``scripts/channel_via_repair.tcl``)
+found nothing to remove::
+
+   repair: 0 violations in the router's report
+   repair: 0 supply vias removed
+   repair: done
+
+The band check passed on the routed database::
+
+   bands: 22 free bands on M6
+   bands: PASS, none of 32090 routed nets and no supply shape reaches into the free bands
+
+Setup misses after detailed routing on 8 endpoints, from the flush reader's
+``buffer_read`` registers to its ``fl_data`` outputs, which global routing had
+met. An ECO on the extracted wires (slew and setup repair, with buffers on the
+six scan outputs) met setup at +7.9 ps before routing again, but its detailed
+route reached 387,621 violations in its first pass and was stopped. It is not
+part of the flow. The likely cause is that the incremental global route ran
+without the stage's layer settings, and this was not checked.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/zae_channel.toml -j 4`` on this database took 42
+minutes. Its last lines::
+
+   figures: bench_cycles=49137 bench_host_rate_pct=99.979 synth_cells=25174 die_area_um2=17006 core_area_um2=16893 cell_area_um2=5122.6 wire_length_um=2.4612e+05 power_mw=27.941 period_ns=1 setup_slack_ns=-0.038598 hold_slack_ns=0.006231 timed_endpoints=44547 exceptions=8 excepted_endpoints=228 max_delays_ns=1
+   SIGNOFF FAIL zae_channel (not signed off): 22 passed; failed: gatesim, structure, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Routing, DRC (on 37 of the die's 182 windows, as the tool draws them), LVS,
+equivalence, the RTL match, crossings, power and IR drop passed. The drop
+under the virus workload (27.94 mW at SS) is 0.190% on VDD and 0.175% on VSS
+against the partition's share of 0.8%, both at the clock root buffer::
+
+   ir drop/VDD pass 0.18952 % (at most 0.8), 1.19 mV at clkbuf_1_0__f_clk (95.796, 84.24)
+   ir drop/VSS pass 0.17508 % (at most 0.8), 1.1 mV at clkbuf_1_0__f_clk (95.796, 84.51)
+
+The failures and their causes:
+
+============ =====================================================================================
+check        cause
+============ =====================================================================================
+gatesim      every bench run failed from a random and an all-ones start at cycle 2: the bench
+             judged ``cpl_valid`` before the power-up reset had acted. The bench now waits for
+             the reset's eighth clk edge, as the interface states (``251c366``).
+structure    ``test_mode`` is unread in the partition. It is now allowed with its reason.
+slack        setup -38.6 ps at SS on 8 endpoints, as above
+electrical   52 data pins over the 0.32 ns slew limit at SS (worst 0.542 ns on a repair net of 35
+             loads in the flush reader), and the six ``scan_out`` ports have no output buffer
+clocks       clock-pin slew 87.0 ps against 60 ps at TT on 7 registers of one flush reader gate
+record       ``runs/signoff.csv`` had no row for the partition yet
+============ =====================================================================================
+
+Port skew passes at every corner, 33.9 ps at most against 50 ps.
