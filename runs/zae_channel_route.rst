@@ -379,3 +379,14 @@ record       ``runs/signoff.csv`` had no row for the partition yet
 ============ =====================================================================================
 
 Port skew passes at every corner, 33.9 ps at most against 50 ps.
+
+The run was repeated with the bench fix and the allowed input, with
+``--record``, on the same database (``signoff run signoff/zae_channel.toml -j 4
+--record``, 48 minutes, commit ``3f87cd4`` with the bench of ``251c366``).
+Gate-level simulation now passes all 24 items, and every failure left is on
+the pending list::
+
+   PASS  gatesim      24 of 24 items passed, 2836 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=48757 bench_host_rate_pct=99.979 synth_cells=25174 die_area_um2=17006 core_area_um2=16893 cell_area_um2=5122.6 wire_length_um=2.4612e+05 power_mw=27.965 period_ns=1 setup_slack_ns=-0.038598 hold_slack_ns=0.006231 timed_endpoints=44547 exceptions=8 excepted_endpoints=228 max_delays_ns=1
+   SIGNOFF OPEN zae_channel (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

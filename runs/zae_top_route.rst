@@ -206,3 +206,73 @@ e3d2cec    zae_top    clock tree   -23.1 ps     -65 ps     +8.1 ps    40       n
 The rows' timing is the flow's constraints at SS, and their hold the worse of
 SS and FF, on placement parasitics. The overflow of ``e3d2cec`` is the count at
 the global router's fifteenth extra iteration.
+
+Routed at the frozen RTL
+------------------------
+
+This section covers the top's first pass to a routed database at the frozen
+RTL, with the flow of commit ``19744f8`` and ``NUM_CORES=6`` (12 threads in
+the detailed router). It was placed on the partition's placed view, and its
+clock tree and routes were built on the view from the partition's global
+route (``CHANNEL_VIEW=grt``), since the routed partition came only later:
+
+::
+
+   make CHANNEL_VIEW=placed -o channel-abstract-placed top-place NUM_CORES=6
+   make CHANNEL_VIEW=grt -o top-place -o channel-abstract-grt top-route NUM_CORES=6
+   make CHANNEL_VIEW=final -o top-route -o channel-abstract top-final NUM_CORES=6
+
+A rebuild from the committed files takes the final view at every stage.
+
+Clock tree
+~~~~~~~~~~
+
+The partition's view put its clock tree paths at 341.3 ps (minimum) and
+472.2 ps (maximum) at SS, against a mean register arrival of 401.3 ps. The
+balance read the maximum as the insertion delay, which clocked the top's
+registers some 70 ps behind the partitions' mean, and the tree came out at
+-41.3 ps. It now reads the midpoint (406.8 ps), and the stage was run again
+(9.8 minutes, 6,937 hold buffers)::
+
+   report: cts slow setup WNS -35.6 ps, TNS -118.2 ps; hold WNS 10.0 ps, TNS 0.0 ps
+   report: cts fast setup WNS 200.5 ps, TNS 0.0 ps; hold WNS 6.3 ps, TNS 0.0 ps
+   report: cts clk slow top registers 7250, 700.6 to 780.0 ps, mean 718.0 ps; partition registers 710.5 to 711.9 ps (insertion 406.8 ps); spread through the hierarchy 79.3 ps
+   report: cts clk fast top registers 7250, 393.5 to 454.4 ps, mean 402.4 ps; partition registers 437.2 to 438.4 ps (insertion 245.6 ps); spread through the hierarchy 61.0 ps
+
+The setup misses are again the enables of the DRAM writer's clock gates
+(``g_buffer[0..2].u_gate`` and ``u_port_gate``), whose gated trees put their
+clock pins about 300 ps ahead of their registers.
+
+Global route
+~~~~~~~~~~~~
+
+The first run, with 20 extra iterations, had 52 overflowed gcells left at its
+fifteenth. After the twentieth the router took the clock tree's spacing rule
+off one congested root net and started all its iterations again, and ended
+that second round at 4,510 overflowed edges. The stage then stopped in the
+flow's incremental route after power recovery, which fails on any overflow,
+after 67 minutes. The route now runs in a session of its own
+(``scripts/top_grt.tcl``): the spacing rule comes off the 250 root nets
+first, the router stops after 15 extra iterations, and no incremental route
+follows. It took 25.1 minutes and still ended with 4,903 overflowed edges
+after layer assignment, all but 18 of them on M4 (3,405) and M6 (1,480) in
+the spine::
+
+   M4             1187183        400871           33.77%             6 /  0 / 3405
+   M6             1164910        225279           19.34%             5 /  0 / 1480
+   Total          7767007       1271946           16.38%            12 /  1 / 4903
+
+The detours open the clock tree's spread and break hold, since the stage has
+no repair after routing::
+
+   report: grt slow setup WNS -127.3 ps, TNS -2645.5 ps; hold WNS -24.6 ps, TNS -670.4 ps
+   report: grt fast setup WNS 135.2 ps, TNS 0.0 ps; hold WNS -51.1 ps, TNS -9540.8 ps
+   report: grt clk slow top registers 7250, 769.9 to 957.2 ps, mean 837.6 ps; partition registers 758.8 to 824.9 ps (insertion 406.8 ps); spread through the hierarchy 198.3 ps
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router's first pass over that overflow took about half an hour and
+reached 28,000 violations at 60%, so its iterations are capped
+(``TOP_ROUTE_ITERATIONS``, 2, which the router counts as three passes). The
+passes left 42,006 and 17,609 violations.

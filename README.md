@@ -11,83 +11,81 @@ SRAMs each) do the placement, staging and commit tracking, and the top
 (`zae_top`) maps zones to channels, broadcasts commands and data, arbitrates
 flushes, distributes program-complete events and merges completions.
 
-![placed top](runs/zae_top_placed.png)
+![routed partition](runs/zae_channel_routed.png)
 
-The design is not signed off. Both levels are placed on their designed
-floorplans and have a clock tree; neither is routed yet, so there is no GDS,
-extraction, static IR drop or full sign-off run. The RTL is frozen (see below).
+The design is not signed off. Both levels have a routed database and a GDS
+at the frozen RTL. The partition routes with no violation and passes
+sign-off's routing, DRC, LVS, equivalence, crossings and IR drop checks; it
+misses setup by 38.6 ps on 8 endpoints, a slew limit on 52 pins and the
+clock-pin slew on 7. The top's global route leaves 4,903 overflowed edges in
+the spine, and its detailed route was stopped after three passes with
+violations left, so its layout, timing and sign-off are far from closed.
 
 ## Targets and results
 
-Figures name the run that made them. Bench, mutant and coverage figures come
-from CI at `5efccd2`. Flow figures are at SS with 5% derates and
-30 ps setup uncertainty and rest on the SRAM's typical-only Liberty view
-(derated 10%); the top's also rest on a partition abstract that is not the
-routed one. All of them are estimates until the routed sign-off run.
+Figures name the run that made them. Flow and sign-off figures are at SS
+with 5% derates and 30 ps setup uncertainty, and rest on the SRAM's
+typical-only Liberty view (derated 10%), so every timing, power and IR figure
+here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off, >= -50 ps at placement | placed: partition +147.1 ps, top +72.7 ps; after the clock tree: partition +23.6 ps, top -23.1 ps | `make channel-timing top-timing` at `36a8739`, runs/zae_channel_route.rst (`bd86db3`), runs/zae_top_route.rst (`e3d2cec`) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +10.0 ps, top +8.1 ps after the clock tree | same |
-| skew within a partition | <= 80 ps | 54.2 ps after the clock tree, 105.4 ps after global routing (open) | runs/zae_channel_route.rst (`6c63941`) |
-| skew through the hierarchy | <= 100 ps | 89.0 ps at SS after the top's clock tree, on placement parasitics | runs/zae_top_route.rst (`e3d2cec`) |
-| host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels, CI |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints, signed off on the routed layout; top -127.3 ps at its global route | partition sign-off at `3f87cd4`, runs/zae_channel_route.rst; runs/zae_top_route.rst |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps (sign-off); top -51.1 ps at FF at its global route | same |
+| skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst |
+| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps at its global route (open) | runs/zae_top_route.rst |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition | partition 0.190% on VDD and 0.175% on VSS at 27.94 mW (sign-off) | partition sign-off |
+| host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
-| partition cells | about 24,000 plus 4 SRAMs | 24,377 at `TRACKER_DEPTH` 16 (29,326 at 32), first synthesis | runs/zae_channel_route.rst |
-| top cells | about 15,000 | 23,433 after placement, the eight partitions as blocks | runs/zae_top_route.rst |
-| SLVT share | <= 28% | partition 0.5% after global routing; 0% placed | `make slvt`, runs/zae_channel_route.rst |
-| partition starting utilization | 54% | 55.0% (target 54 +- 2; 53.8% before the flush reader fix) | `make check-floorplan`, CI at `5efccd2` |
-| scan chains | <= 1,600 flops, one domain | partition six chains, 6,943 flops, the longest 1,359, with 151 on `ring_clk`; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI at `5efccd2` |
-| bench mutants, partition | 85% all, 70% control | 90%, 85% | `signoff --only mutants`, CI |
-| bench mutants, top | 85% all, 70% control | 96.7%, 90% | `signoff --only mutants`, CI |
+| partition cells | about 24,000 plus 4 SRAMs | 25,174 synthesised (sign-off's count), 31,588 routed without fill and taps | partition sign-off, runs/zae_channel_route.rst |
+| top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
+| SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
+| partition starting utilization | 54% | 55.0% (target 54 +- 2) | `make check-floorplan`, CI |
+| scan chains | <= 1,600 flops, one domain | partition six chains, 6,943 flops, the longest 1,359, with 151 on `ring_clk`; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI |
+| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | `signoff --only mutants` at `e802598` |
+| bench mutants, top | 85% all, 70% control | 29 of 30, 18 of 20 | same |
 | coverage, lines and branches | 90% at each level | partition 100%, top 99.8% lines and 99.5% branches | `signoff --only coverage`, CI |
-| static IR drop | <= 3% at 1.25 times the virus power | not run | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the commit protocol models
 (`make model`), the Python reference model, the RTL of every unit at full size
-with `TRACKER_DEPTH` 16, the twelve-run bench (all pass at both levels),
-mutants and coverage at both levels in CI, constraints for the three modes at
-both levels, both flows through placement with the floorplan, pin, power-grid
-and scan scripts, the clock tree stages of both levels, and the project's own
-checks: flat timing and skew across the hierarchy (`make flat-timing skew`),
-SLVT share, clock slew, IR hot spots, the scan shift simulation
-(`make check-scan`) and the four-state reset simulation (`make check-xprop`),
-each with a self-test on planted faults. The formal proofs (`make formal`)
-cover the flush reader, the DRAM writer's burst rule and the beat latency.
+with `TRACKER_DEPTH` 16, the twelve-run bench (all pass at both levels, and
+from random and all-ones starts), mutants and coverage at both levels in CI,
+constraints for the three modes at both levels, both flows from synthesis to
+a routed database and GDS, and the project's own checks: flat timing and skew
+across the hierarchy (`make flat-timing skew`), SLVT share, clock slew, IR hot
+spots, the scan shift simulation (`make check-scan`) and the four-state reset
+simulation (`make check-xprop`), each with a self-test on planted faults. The
+formal proofs (`make formal`) all end as expected: the flush reader's beat
+checks are proved by induction with writes to any bank in any cycle, the DRAM
+writer's burst rule and the beat latency without bound.
 
 RTL freeze: commit `8bf5173`, moved to `5efccd2` by the flush reader fix that a
 failing bench case called for (design review S5). Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. None was made since.
 
-Open:
+Open (each miss also stands in `signoff/pending`):
 
-- The flush reader fix (`5efccd2`, design review S5) adds about 1,900 cells
-  and 291 um2 to each partition in a mapping of the unit alone. The placed and
-  clock tree figures above come from the RTL before it; the partition has not
-  been timed with it yet.
-- Routing. The partition's detailed route stopped with 11 violations at the
-  supply via stacks after eight iterations. Its hold repair after global
-  routing now runs in a session of its own, since in the stage's session it
-  crashed twice in the router's pin access. With the taller spine the top's
-  global route came down to 40 overflowed gcell edges at its fifteenth extra
-  iteration, when it was stopped for time.
-- Clock skew after global routing in the partition (105.4 ps, limit 80), and
-  the top's clock gate enables in the DRAM writer (-23.1 ps at SS after the
-  clock tree).
-- Not run: GDS, extraction, static IR drop, the full sign-off at both levels,
-  and the project's checks on routed databases.
-- Mutant survivors, all within the bars (CI at `5efccd2`). At the top:
-  `bc_last` on a Zone Finish (ignored by the partition) and a forwarded copy of
-  a local ring request (ignored by the ring root), neither of which reaches a
-  port, and, since the flush reader fix, a reader that never takes a word
-  straight from its read register, which no run now makes it do. In the
-  partition: six, in the tracker's offset and event match and its age order,
-  the zone state's push offset, the BIST's second pass and the ingress's tail
-  lanes, which still want better tests.
-- The flush reader proof's bounded `beats` task did not finish in 50 minutes.
+- Partition timing after detailed routing: setup -38.6 ps on the flush
+  reader's `buffer_read` to `fl_data` paths, 52 pins over the data slew limit,
+  7 clock pins over 60 ps of slew at TT, and no output buffer on the six
+  `scan_out` ports. An ECO on the extracted wires closed setup but its route
+  failed and was dropped.
+- Partition skew 98.4 ps against 80: gated trees in the long SRAM channels.
+- The top's global route overflows on M4 and M6 in the spine, its detailed
+  route stopped with violations, and its timing after routing is far from met.
+  The DRAM writer's clock gate enables miss setup from the clock tree on.
+- The project's flat timing, skew, clock slew and IR hot-spot checks have not
+  yet run on the routed databases.
+- Mutant survivors: in the partition the tracker's completion offset bit 13
+  (needs a zone of 8,192 sectors, over a minute of bench time) and the
+  ingress's tail lanes on a finish (no finish reaches a partition with a first
+  beat); at the top `bc_last` on a finish, a forwarded copy of a local ring
+  request, and the flush reader's direct take, which no run makes it do. The
+  bench runs take 44 to 48 s in all, over the 40 s that keeps gatesim and
+  mutants quick.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 
@@ -102,8 +100,8 @@ this repository configures in `signoff/` but never wraps or copies.
 | --- | --- |
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
-| `make channel-cts`, `channel-grt`, `channel-route`, `channel-final` | the partition's later stages; `channel-abstract` writes its LEF and a Liberty view a corner from the final database |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top's later stages, on the partition's final abstract |
+| `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages; `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view) |
 | `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
