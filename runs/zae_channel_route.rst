@@ -390,3 +390,21 @@ the pending list::
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    figures: bench_cycles=48757 bench_host_rate_pct=99.979 synth_cells=25174 die_area_um2=17006 core_area_um2=16893 cell_area_um2=5122.6 wire_length_um=2.4612e+05 power_mw=27.965 period_ns=1 setup_slack_ns=-0.038598 hold_slack_ns=0.006231 timed_endpoints=44547 exceptions=8 excepted_endpoints=228 max_delays_ns=1
    SIGNOFF OPEN zae_channel (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR hot spots
+~~~~~~~~~~~~
+
+``make ir-hotspots`` lists the 20 worst 10 um tiles of each supply from
+sign-off's own maps of that run (the top's part failed, since the top had no
+sign-off run yet). The worst spots sit at the clock root buffer, the SRAMs'
+supply pins and clock buffers in the middle of the register area, each at
+most 1.3 um from a strap. No fix was made, since the drop is a quarter of the
+partition's share::
+
+   level        net  rank  x_um    y_um    drop_mv  drop_pct_vdd  instance
+   zae_channel  VDD  1     95.80   84.24   1.194    0.1895        clkbuf_1_0__f_clk
+   zae_channel  VDD  2     46.60   94.50   1.139    0.1808        clkbuf_leaf_72_clk_regs
+   zae_channel  VDD  3     17.34   42.19   1.012    0.1606        u_page_bank/u_sram_0/u_ram
+   zae_channel  VSS  1     95.80   84.51   1.104    0.1752        clkbuf_1_0__f_clk
+   zae_channel  VSS  2     82.19   95.31   1.065    0.1690        clkbuf_3_4__f_clk_regs
+   zae_channel  VSS  3     50.46   42.19   1.018    0.1616        u_page_bank/u_sram_1/u_ram

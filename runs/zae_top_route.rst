@@ -276,3 +276,28 @@ The router's first pass over that overflow took about half an hour and
 reached 28,000 violations at 60%, so its iterations are capped
 (``TOP_ROUTE_ITERATIONS``, 2, which the router counts as three passes). The
 passes left 42,006 and 17,609 violations.
+The third left 17,121, so further passes would have changed little while the
+spine overflows. The stage took 96.0 minutes, most of it in the router, on a
+machine shared with the partition's sign-off and CI.
+
+Of the router's last 17,121 violations, 7,196 are end-of-line keep-outs,
+4,067 shorts and 2,404 metal spacings, and they lie on M2 (6,295), M4
+(4,664) and M3 (3,222), that is in the spine's cell rows and on its
+horizontal layer. The cause is the global route's overflow, not the router's
+pass count: the spine's horizontal tracks do not carry the buses between
+the columns beside the zone map's cells. A wider spine, or the broadcast
+stages placed under their columns' pins so that fewer buses run along it,
+is the next step.
+
+Final database
+~~~~~~~~~~~~~~
+
+``top-final`` took 8.6 minutes and merged the routed partition's GDS. Its
+report on the extracted layout, with the partition's final views::
+
+   report: final slow setup WNS -186.7 ps, TNS -5055.2 ps; hold WNS -51.7 ps, TNS -2148.3 ps
+   report: final fast setup WNS 145.9 ps, TNS 0.0 ps; hold WNS -63.7 ps, TNS -11879.3 ps
+   report: final clk slow top registers 7250, 717.6 to 901.1 ps, mean 796.6 ps; partition registers 702.8 to 776.9 ps (insertion 389.1 ps); spread through the hierarchy 198.3 ps
+
+``runs/zae_top_routed.png`` (``make top-routed-picture``) shows the routed
+database's cells, partitions and bumps; it draws no wires.
