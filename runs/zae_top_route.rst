@@ -301,3 +301,74 @@ report on the extracted layout, with the partition's final views::
 
 ``runs/zae_top_routed.png`` (``make top-routed-picture``) shows the routed
 database's cells, partitions and bumps; it draws no wires.
+
+Sign-off
+~~~~~~~~
+
+The top's run was split into parts that ran side by side, each with
+``--only`` and its own folder, so that the whole set of checks fit the time
+left. Together the parts cover every check. Each part prints a partial
+verdict, so no single run gives the top's overall verdict.
+
+* ``--only lock,design,bench,coverage,mutants -j 3``: all pass. The host
+  rate is 99.979%. Mutants are 29 of 30 and 18 of 20.
+* ``--only gatesim -j 3``: 0 of 24 items pass. Every run stops on the
+  flush reader's RTL assertion ``grant_spacing``. The partitions are
+  simulated as RTL here, and the assertion is disabled by ``core_rst_n``,
+  which is itself a register with a random start.
+* ``--only drc -j 3``: see below.
+* Every other check, ``-j 6`` (the default folder, which the project's own
+  checks read), 24 minutes:
+
+::
+
+   PASS  placement, size, grid, macros, equiv, parasitics, corners, power, rtl, ir, exceptions, constrained, sdc
+   FAIL  structure    4 of 6 items passed, 87 s
+   FAIL  crossings    2 of 4 items passed, 205 s
+   FAIL  electrical   9 of 19 items passed, 521 s
+   FAIL  slack        34 of 45 items passed, 525 s
+   FAIL  lvs          6 of 7 items passed, 832 s
+   FAIL  routing      4 of 40 items passed, 1148 s
+   FAIL  clocks       15 of 24 items passed, 1463 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   figures: synth_cells=20795 die_area_um2=1.7223e+05 core_area_um2=1.7115e+05 cell_area_um2=5117.5 wire_length_um=7.3962e+05 power_mw=234.09 period_ns=1 setup_slack_ns=-0.18668 hold_slack_ns=-0.063668 timed_endpoints=53631 exceptions=16 excepted_endpoints=11470 max_delays_ns=1
+
+The static drop under the virus workload (234.09 mW with each partition at
+its own run's 27.96 mW), fed at the 528 bump points, is 1.11% on VDD and
+1.48% on VSS. The top's share is 1.6%, so IR passes. ``make ir-hotspots`` places the
+worst tiles at the die's east and west edges, 7 to 10 um beyond the last M7
+strap, and at the clock centre buffer::
+
+   level    net  rank  x_um    y_um    drop_mv  drop_pct_vdd  instance
+   zae_top  VDD  1     545.91  168.75  7.012    1.1130        FILLER_116_10099
+   zae_top  VDD  2     545.10  171.45  7.001    1.1113        output642
+   zae_top  VDD  3     269.51  157.95  6.423    1.0195        clk_centre
+   zae_top  VSS  1     0.78    144.72  9.347    1.4837        hold17228
+   zae_top  VSS  2     0.78    151.20  7.904    1.2546        hold14952
+   zae_top  VSS  3     13.88   143.64  7.427    1.1789        clkbuf_leaf_39_clk_registers_0_out
+
+Adding a strap at each edge would pull in these spots. No fix was made.
+
+The failures, largest first:
+
+============ =====================================================================================
+check        cause
+============ =====================================================================================
+routing, lvs rule breaks in 36 of 40 items and 618 shorts (VDD to VSS among them), in the
+             spine where the global route overflows and the router stopped with 17,121 violations
+slack        setup -186.7 ps at SS on 132 endpoints, first the DRAM writer's clock gate enables
+             from the partitions' ``fl_valid``; hold -63.7 ps at FF on 855 endpoints, the scan
+             paths from the DRAM writer's stages into the broadcast stages
+clocks       port registers up to 75.3 ps from the mean (limit 50), and 70.4 ps of clock-pin
+             slew at TT on 3 pins, from clock routes detoured round the overflow
+electrical   206 pins over the slew limit at SS (worst 1.776 ns on a long wire's buffer), and
+             ``scan_out[41]`` and ``scan_out[45]`` without output buffers
+crossings    7,002 unlisted crossings, led by the scan inputs and the two reset synchronisers;
+             the configuration has no [[crossing]] entry yet
+structure    56 constant outputs (the DRAM address's low bits, 0 by chunk alignment) and the
+             unread ``dram_bresp[0]`` are not listed with their reasons
+gatesim      the RTL assertion above
+levels       the partition's run is OPEN
+goals        judged in the part without the bench, so no host rate to judge
+record       no whole run of the top with ``--record``
+============ =====================================================================================
