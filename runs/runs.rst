@@ -28,9 +28,17 @@ bd86db3     zae_channel global route (a)  -996.3 ps   -30,354 ps   -76.0 ps    0
 6c63941     zae_channel global route      +0.4 ps     0            +9.7 ps     0         n/a       34,296 instances
 e3d2cec     zae_top     clock tree        -23.1 ps    -65 ps       +8.1 ps     not run   n/a       32,724
 e3d2cec     zae_top     global route      stopped     n/a          n/a         40 (b)    n/a       n/a      
+5efccd2+    zae_channel clock tree        +1.8 ps     0            +9.6 ps     not run   n/a       n/a
+5efccd2+    zae_channel global route      +1.4 ps     0            +2.6 ps     0         n/a       n/a
+5efccd2+    zae_channel sign-off          -38.6 ps    -144 ps      +6.2 ps     0         0         25,174 (synth)
+5efccd2+    zae_top     clock tree        -35.6 ps    -118 ps      +6.3 ps     not run   n/a       n/a
+5efccd2+    zae_top     global route      -127.3 ps   -2,646 ps    -51.1 ps    4,903     n/a       35,395 nets
+5efccd2+    zae_top     sign-off          -186.7 ps   -5,055 ps    -63.7 ps    4,903     17,121    20,795 (synth)
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
-(a) without the repair after global routing. (b) overflowed gcell edges at the
+(a) without the repair after global routing. Rows marked ``5efccd2+`` are
+the frozen RTL with the flow of ``19744f8``; their sign-off rows are
+sign-off's own figures, and the top's DRC column is the router's count. (b) overflowed gcell edges at the
 global router's fifteenth extra iteration; the run was stopped in the next.
 
 Records: ``placement.rst`` (first placement of both levels),

@@ -14,12 +14,14 @@ flushes, distributes program-complete events and merges completions.
 ![routed partition](runs/zae_channel_routed.png)
 
 The design is not signed off. Both levels have a routed database and a GDS
-at the frozen RTL. The partition routes with no violation and passes
-sign-off's routing, DRC, LVS, equivalence, crossings and IR drop checks; it
-misses setup by 38.6 ps on 8 endpoints, a slew limit on 52 pins and the
-clock-pin slew on 7. The top's global route leaves 4,903 overflowed edges in
-the spine, and its detailed route was stopped after three passes with
-violations left, so its layout, timing and sign-off are far from closed.
+at the frozen RTL, and `signoff run` has run on both. The partition's run is
+OPEN: it passes routing, DRC, LVS, equivalence, crossings, gate-level
+simulation and IR drop, and misses setup by 38.6 ps on 8 endpoints, a slew
+limit on 52 pins and the clock-pin slew on 7. The top's global route leaves
+4,903 overflowed edges in the spine and its detailed route 17,121 violations,
+so its routing, LVS and timing fail. Its IR drop passes (1.48% against its
+1.6% share). The records are runs/zae_channel_route.rst and
+runs/zae_top_route.rst, and every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,11 +32,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints, signed off on the routed layout; top -127.3 ps at its global route | partition sign-off at `3f87cd4`, runs/zae_channel_route.rst; runs/zae_top_route.rst |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps (sign-off); top -51.1 ps at FF at its global route | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints | sign-off of both routed levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`1dce61c`) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints | same |
 | skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps at its global route (open) | runs/zae_top_route.rst |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition | partition 0.190% on VDD and 0.175% on VSS at 27.94 mW (sign-off) | partition sign-off |
+| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps on the routed top by the flow's report (open) | runs/zae_top_route.rst |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | partition 0.190% on VDD and 0.175% on VSS at 27.97 mW; top 1.11% on VDD and 1.48% on VSS at 234.09 mW | sign-off of both levels; hot spots by `make ir-hotspots` |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -77,8 +79,13 @@ Open (each miss also stands in `signoff/pending`):
 - The top's global route overflows on M4 and M6 in the spine, its detailed
   route stopped with violations, and its timing after routing is far from met.
   The DRAM writer's clock gate enables miss setup from the clock tree on.
-- The project's flat timing, skew, clock slew and IR hot-spot checks have not
-  yet run on the routed databases.
+- The project's flat timing, skew and clock slew checks have not yet
+  finished on the routed databases. The IR hot spots are listed at both
+  levels.
+- The top's sign-off ran as parts with `--only`, side by side, for time. Its
+  configuration lacks the crossing entries and the allowed constant outputs,
+  and its gate-level runs stop on an RTL assertion whose disable is a
+  register with a random start.
 - Mutant survivors: in the partition the tracker's completion offset bit 13
   (needs a zone of 8,192 sectors, over a minute of bench time) and the
   ingress's tail lanes on a finish (no finish reaches a partition with a first
