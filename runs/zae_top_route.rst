@@ -372,3 +372,20 @@ levels       the partition's run is OPEN
 goals        judged in the part without the bench, so no host rate to judge
 record       no whole run of the top with ``--record``
 ============ =====================================================================================
+
+The DRC part had finished 27 of the top's 352 windows after 40 minutes. It
+was stopped before it ended, so the top has no DRC verdict.
+
+Flat timing across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k flat-timing skew`` on both levels' sign-off netlists and
+extraction ran only its func session at SS before the stop. It annotated
+every loaded driver, and reached all 62,921 register clock pins::
+
+   flat func SS: setup WNS -195.4 ps, TNS -5856.1 ps, 206 failing endpoints
+   flat func SS: hold WNS -53.3 ps, TNS -2737.5 ps, 142 failing endpoints
+   flat func SS: across partition edges, worst setup slack -195.4 ps, worst hold slack -3.4 ps
+
+The other five sessions, and the skew and clock slew reports that read
+them, were stopped for time.

@@ -79,9 +79,12 @@ Open (each miss also stands in `signoff/pending`):
 - The top's global route overflows on M4 and M6 in the spine, its detailed
   route stopped with violations, and its timing after routing is far from met.
   The DRAM writer's clock gate enables miss setup from the clock tree on.
-- The project's flat timing, skew and clock slew checks have not yet
-  finished on the routed databases. The IR hot spots are listed at both
-  levels.
+- Flat timing across the hierarchy ran only its func session at SS on the
+  routed databases (setup -195.4 ps, hold -53.3 ps). Its other sessions and
+  the skew and clock slew reports were stopped for time. The IR hot spots are
+  listed at both levels.
+- The top's DRC had checked 27 of its 352 windows when it was stopped, so it
+  has no verdict.
 - The top's sign-off ran as parts with `--only`, side by side, for time. Its
   configuration lacks the crossing entries and the allowed constant outputs,
   and its gate-level runs stop on an RTL assertion whose disable is a
