@@ -25,6 +25,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Fixed fields of the DRAM write port
+[[allow]]
+what = "constant_output"
+names = ["dram_awlen", "dram_awsize", "dram_awburst", "dram_wstrb"]
+reason = "every chunk goes out as one INCR burst of 64 beats of 32 bytes with every byte written, so awlen is always 63, awsize 5, awburst 1 (INCR) and wstrb all ones"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_awaddr[0]", "dram_awaddr[1]", "dram_awaddr[2]", "dram_awaddr[3]", "dram_awaddr[4]", "dram_awaddr[5]", "dram_awaddr[6]", "dram_awaddr[7]", "dram_awaddr[8]", "dram_awaddr[9]", "dram_awaddr[10]"]
+reason = "a chunk's address is {DRAM_BASE, channel, slot, offset[23:11], 11'b0}: chunks are 2 KiB and start on a 2 KiB boundary, so awaddr[10:0] is always 0"
+
+# Only bresp[1] tells a write error
+[[allow]]
+what = "unread_input"
+names = ["dram_bresp[0]"]
+reason = "a response with bresp[1] set marks the zone of bid with a write error, and SLVERR and DECERR have the same outcome. The port issues no exclusive access, so EXOKAY never comes and bit 0 decides nothing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zae_top_func.sdc"]
