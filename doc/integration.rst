@@ -15,6 +15,13 @@ relation to ``clk``. Both enter at the middle of the south edge.
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, alone
 or together. Hold each low for at least 80 ns. The engine synchronizes both.
 
+A ring request that ``ring_rst_n`` cuts off gets no response, but the ``clk``
+side may still be serving it until the reset has passed its synchronizer.
+After you assert ``ring_rst_n``, send the next request no earlier than the
+sixth ``ring_clk`` edge. The top's ring port would take an earlier request
+into the registers that the ``clk`` side still reads for the cut one, and a
+zone map write under way could then use the new address or data.
+
 The DRAM controller's write port must be reset with ``rst_n``. A burst that
 is cut by the reset is not resumed, and its response must not arrive after
 the reset.

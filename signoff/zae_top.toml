@@ -54,6 +54,54 @@ sdc = ["constraints/zae_top_shift.sdc"]
 name = "capture"
 sdc = ["constraints/zae_top_capture.sdc"]
 
+# Resets into their own clocks
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only the zae_sync pair in clk, whose output feeds only the column and top reset registers in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync.u_ring_sync.meta"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous and enters only the zae_sync pair in ring_clk, whose output feeds only the column and top reset registers in ring_clk"
+
+# Resets in scan capture
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_sync.u_core_sync.meta", "u_reset_sync.u_ring_sync.meta"]
+modes = ["capture"]
+reason = "test_mode bypasses neither synchronizer and scan_en is 0 in capture, so each reset reaches only the first stage of its own zae_sync pair, as in func"
+
+# Register ring handshake between ring_clk and clk. The ring port registers
+# go by their chain_out nets in the netlist.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_root.request", "u_ring_root.ack", "u_ring_root.armed"]
+reason = "the request level of the four-phase handshake into clk, and its acknowledge and the clk side's armed level (low while clk is in reset) into ring_clk, each through a zae_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.chain_out_write", "u_ring_root.chain_out_addr", "u_ring_root.chain_out_data"]
+reason = "the ring port registers hold the request's write bit, address and data from two ring_clk cycles before the request rises until the next request, which comes only after the response or after a ring reset has ended. The clk side reads them only in an access that it starts on its synchronized request, and drops a waiting map command once that request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_root.answer_data", "u_ring_root.answer_error"]
+reason = "the clk side writes its answer at the edge at which ack rises and changes it only for the next request. The ring side loads the response from it only in the state that it enters on seeing the synchronized ack"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_en is 0 in func and capture, so the partitions' scan flops take their functional inputs and nothing captures scan_in. The path stops at the partition pins only because the abstract hides the scan mux, and the partition's own crossing search, with scan_en held at 0, finds no register behind scan_in"
+
 [power]
 workload = "test=virus"
 
