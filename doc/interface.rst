@@ -335,6 +335,9 @@ after ``rst_n`` falls until after it rises, ``host_cmd_ready``,
 ``dram_bready`` are low. A transfer offered in the first cycle in which a
 ready is high again is accepted. From the sixth ``ring_clk`` edge after
 ``ring_rst_n`` falls, ``ring_out_valid`` is low and requests are ignored.
+Send no request before that edge. The ``clk`` side may still be serving the
+cut request until the reset has passed its synchronizer, and a zone map write
+under way could then take the new request's address or data.
 A request sent from the sixth ``ring_clk`` edge after ``ring_rst_n`` rises is
 answered.
 
