@@ -200,6 +200,7 @@ module zae_tb;
   longint release_edge = 0;
   bit cleared = 1'b0;
   bit probe_on_reset = 1'b0;
+  bit assertions_enabled = 1'b0;
 
   task automatic model_clear();
     foreach (map_state[e]) begin
@@ -1125,6 +1126,16 @@ module zae_tb;
 
   Append probe;
 
+  // The design's assertions are disabled by a reset register that holds its power-up value until
+  // the first reset reaches it, so they stay off from time 0 and come on where judging starts.
+  task automatic enable_assertions();
+    if (!assertions_enabled) begin
+      assertions_enabled = 1'b1;
+      $asserton;
+      $display("bench: design assertions on at cycle %0d", cycle);
+    end
+  endtask
+
   task automatic reset_step();
     if (!rst_n && !in_reset) begin
       in_reset = 1'b1;
@@ -1138,6 +1149,7 @@ module zae_tb;
     if (in_reset && !cleared && cycle >= reset_edge + GRACE_CYCLES) begin
       model_clear();
       cleared = 1'b1;
+      enable_assertions();
       if (probe_on_reset) begin
         probe = append(24'hFFFFFE, 1);
         probe.probe = 1'b1;
@@ -1150,6 +1162,7 @@ module zae_tb;
       if (!cleared) begin
         model_clear();
         cleared = 1'b1;
+        enable_assertions();
       end
       last_progress = cycle;
     end
@@ -2950,6 +2963,7 @@ module zae_tb;
   // ---------------------------------------------------------------------
 
   initial begin
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed))
