@@ -2,6 +2,9 @@
 include = ["signoff/zae_top.limits.toml", "signoff/zae_top_sources.toml"]
 design = "designs/zae_top.json"
 
+# Eight partitions flat in the GDS and the extraction: give every tool twice its time
+patience = 2
+
 [files]
 synth = "build/zae_top/results/asap7/zae_top/base/1_2_yosys.v"
 odb = "build/zae_top/results/asap7/zae_top/base/6_final.odb"
