@@ -133,7 +133,7 @@ define channel_abstract
 endef
 CHANNEL_ABSTRACT_INPUTS = $(addprefix $(ZAE_ROOT)/scripts/,channel_abstract.tcl channel_abstract_lef.tcl) \
   $(CHANNEL_HOOKS)/flow.sdc $(ZAE_ROOT)/constraints/zae_channel_common.tcl
-CHANNEL_ABSTRACT_OUTPUTS = $(1)/zae_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(1)/zae_channel_$(corner).lib)
+CHANNEL_ABSTRACT_OUTPUTS = $(1)/zae_channel.lef $(1)/zae_channel_blockages.tcl $(foreach corner,$(CHANNEL_CORNERS),$(1)/zae_channel_$(corner).lib)
 
 channel-abstract: channel-final
 	$(ZAE_STAGE) --name channel-abstract --stamp $(CHANNEL_STAMPS)/abstract.json --after $(CHANNEL_STAMPS)/final.json \

@@ -23,7 +23,7 @@ TOP_ORFS = $(ZAE_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL
   CHANNEL_GDS=$(TOP_CHANNEL_GDS)
 TOP_HOOKS = $(ZAE_ROOT)/flow/top
 TOP_SETTINGS = $(ZAE_ROOT)/flow/common.mk $(ZAE_ROOT)/flow/top.mk $(TOP_CONFIG)
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorplan.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl) \
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorplan.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl partition_blockages.tcl) \
   $(ZAE_ROOT)/flow/channel/scan_swap.tcl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl post_cts.tcl report.tcl flow.sdc) \
@@ -47,7 +47,7 @@ top-synth: $(TOP_ABSTRACT_TARGET)
 top-floorplan: top-synth
 	$(ZAE_STAGE) --name top-floorplan --stamp $(TOP_STAMPS)/floorplan.json --after $(TOP_STAMPS)/synth.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
-	  --inputs $(TOP_SETTINGS) $(TOP_FLOORPLAN_HOOKS) \
+	  --inputs $(TOP_SETTINGS) $(TOP_FLOORPLAN_HOOKS) $(TOP_ABSTRACT)/zae_channel_blockages.tcl \
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-floorplan
 
@@ -139,7 +139,8 @@ top-routed-picture: top-final
 # floorplan and scan targets of the placed partition and top
 CHECK_FLOORPLAN = python3 $(ZAE_ROOT)/scripts/check_floorplan.py \
   --channel-synth $(CHANNEL_RESULTS)/1_synth.odb --channel $(CHANNEL_WORK)/zae_channel_placed.odb \
-  --channel-lef $(TOP_ABSTRACT)/zae_channel.lef --channel-config $(CHANNEL_CONFIG) \
+  --channel-lef $(TOP_ABSTRACT)/zae_channel.lef --channel-blockages $(TOP_ABSTRACT)/zae_channel_blockages.tcl \
+  --channel-config $(CHANNEL_CONFIG) \
   --top $(TOP_WORK)/zae_top_placed.odb --top-config $(TOP_CONFIG) --sources $(ZAE_ROOT)/signoff/zae_top_sources.toml
 
 check-floorplan: channel-place top-place top-power-sources

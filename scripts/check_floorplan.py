@@ -278,7 +278,7 @@ def apply_case(case, blocks, configs):
 
 # Partition checks
 
-def check_partition(synth_block, block, lef, config):
+def check_partition(synth_block, block, lef, blockages, config):
     # Starting utilization: the synthesized cells and the SRAMs over the placed core
     core = block.getCoreArea()
     core_area = (core.xMax() - core.xMin()) * (core.yMax() - core.yMin())
@@ -348,10 +348,10 @@ def check_partition(synth_block, block, lef, config):
     report("partition.layers", setting == PARTITION_TOP and not high,
            f"MAX_ROUTING_LAYER {setting}, shapes above {PARTITION_TOP}: {sorted(high) or 'none'}")
 
-    # Free M6 bands: one third of the tracks, in bands of 32 in every 96, open in the abstract
+    # Free M6 bands: one third of the tracks, in bands of 32 in every 96, open in the abstract and its blockages
     layer = tech.findLayer("M6")
     tracks = sorted(block.findTrackGrid(layer).getGridY())
-    shapes = lef_shapes(lef, "M6")
+    shapes = lef_shapes(lef, "M6") + blockage_shapes(blockages, "M6")
     half = layer.getWidth() / 2
     free = [not any(y0 < t + half and t - half < y1 for y0, y1 in shapes) for t in tracks]
     supply = [(box.yMin(), box.yMax()) for net in block.getNets() if net.isSpecial()
@@ -366,6 +366,18 @@ def check_partition(synth_block, block, lef, config):
     report("partition.free_bands", bands_ok and crossed == 0,
            f"{sum(free)} of {len(tracks)} M6 tracks free in the abstract, in runs of "
            f"{sorted({length for state, length in whole if state})}, {crossed} free tracks under supply straps")
+
+
+def blockage_shapes(path, layer):
+    """Y extents of the routing obstructions of one layer that the top lays over a partition."""
+    if not pathlib.Path(path).is_file():
+        sys.exit(f"check_floorplan: {path} is missing")
+    shapes = []
+    for match in re.finditer(r"\{(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\}",
+                             pathlib.Path(path).read_text()):
+        if match.group(1) == layer:
+            shapes.append((round(float(match.group(4)) * 1000), round(float(match.group(6)) * 1000)))
+    return shapes
 
 
 def lef_shapes(path, layer):
@@ -672,6 +684,7 @@ def main():
     parser.add_argument("--channel-synth", required=True, help="synthesized partition database")
     parser.add_argument("--channel", required=True, help="placed partition database")
     parser.add_argument("--channel-lef", required=True, help="partition abstract")
+    parser.add_argument("--channel-blockages", required=True, help="routing obstructions over the partition")
     parser.add_argument("--channel-config", required=True)
     parser.add_argument("--top", required=True, help="placed top database")
     parser.add_argument("--top-config", required=True)
@@ -688,7 +701,7 @@ def main():
         apply_case(json.loads(pathlib.Path(args.case).read_text()), {"channel": channel, "top": top}, configs)
 
     print(f"check_floorplan: partition {args.channel}, top {args.top}", flush=True)
-    check_partition(channel_synth, channel, args.channel_lef, configs["channel"])
+    check_partition(channel_synth, channel, args.channel_lef, args.channel_blockages, configs["channel"])
     channel_chains = partition_chains(channel, "partition")
     check_top(top, configs["top"], channel, channel_chains, args.sources)
 

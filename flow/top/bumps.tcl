@@ -43,3 +43,5 @@ foreach net_name {VDD VSS} {
   }
   puts "Placed $pins $net_name pins on M9 under its bumps"
 }
+
+source [file join [file dirname [info script]] partition_blockages.tcl]

@@ -15,6 +15,7 @@ export SDC_FILE = $(TOP_FLOW)/flow.sdc
 # and names the SRAM, so the SRAM's Liberty keeps that a black box as well.
 CHANNEL_ABSTRACT ?= $(ZAE_ROOT)/build/zae_channel/abstract
 export ADDITIONAL_LEFS = $(CHANNEL_ABSTRACT)/zae_channel.lef
+export CHANNEL_BLOCKAGES = $(CHANNEL_ABSTRACT)/zae_channel_blockages.tcl
 CHANNEL_LIB = $(wildcard $(CHANNEL_ABSTRACT)/zae_channel_slow.lib)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_LIB)
 ifeq ($(CHANNEL_LIB),)
