@@ -4,12 +4,65 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ZAE_ROOT)/flow/top/fastroute.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Buffer every output port that timing repair left driven straight from its
+# logic, such as the last flop of a scan chain, and put the buffer at the pin.
+# Tie cells drive the constant ones alone.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || [string match BUF* $driver] || [string match TIE* $driver]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer_$buffered \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "grt: buffered [$bterm getName], driven by $driver"
+  incr buffered
+}
+puts "grt: $buffered output ports buffered"
+
+# Keep every output port's buffer through the repairs below, since buffer
+# removal on a critical path had taken two of them away
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "grt: $kept output buffers kept"
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
 
 # Take the clock tree's spacing rule off its root nets. With overflow left after the last extra iteration, the
 # router drops the rule on one congested net and starts all iterations again, which left 4,510 overflowed edges
-# where the first pass had reached 52. Then no incremental route follows, since it stops on any overflow.
+# where the first pass had reached 52.
 set count 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr count
@@ -21,6 +74,25 @@ puts "grt: spacing rule taken off $count clock nets"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(TOP_GRT_ARGS)
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+source $::env(ZAE_ROOT)/flow/top/report.tcl
+::top_report grt_before_repair
+
+# Repair slew and capacitance, then setup and hold at both corners, on the
+# global route's parasitics, and route the changed nets again
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper -max_buffer_percent 50
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 source $::env(ZAE_ROOT)/flow/top/global_route.tcl
 
