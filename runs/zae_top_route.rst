@@ -389,3 +389,61 @@ every loaded driver, and reached all 62,921 register clock pins::
 
 The other five sessions, and the skew and clock slew reports that read
 them, were stopped for time.
+
+The spine's overflow: cause and fix
+-----------------------------------
+
+Four ideas were judged at global route on the top's clock tree database
+before the cause was found. None was kept.
+
+* Bus registers anchored under their columns' pins before global placement
+  (the broadcast stages' ``out_data`` and the flush collection stages). The
+  placer had left each broadcast stage about a column west of its pins. With
+  the anchors, more nets crossed each cut through the spine (1,460 against
+  1,375 at x = 150 um, 1,272 against 1,043 at x = 300 um, counted by bounding
+  box), and after the clock tree the spread through the hierarchy was
+  112.3 ps against 79.3 ps.
+* A region adjustment over the spine (half of M2, a fifth of M4 and M6) to
+  push the buses onto the partitions' free M6 bands. At the tenth extra
+  iteration the congestion report still held 10,000 horizontal entries (the
+  report's limit) and 6,524 vertical overflows, against 2,290 entries without
+  it. The region must also stay off the partitions' edges, where the router's
+  capacity wrapped round (GRT-0113) and read M4 at -4,442% derated.
+* The CUGR router (``-use_cugr``): 48 s, but 33,055 units of wire overflow on
+  18,778 nets, and the repair after it stopped with RSZ-0074.
+* A spine of 40.992 um in place of 32.992 um. A review of the change found
+  that the worst cut would still run M4 and M6 at 88 to 94% before any
+  detour, and that it worked round the free M6 bands instead of using them.
+  It was stopped in global placement.
+
+The congestion reports held the cause. Over the partitions, 7,977 vertical
+gcell edges had a capacity of 0, most of them far from any M7 strap, and the
+horizontal ones read 0, 3 or 13. Small cases with one partition and a few
+crossing nets showed two rules of the global router for a block's
+obstructions. An obstruction on one layer takes half of the layer above it,
+and all of it when that layer is the top routing layer. The abstract blocked
+M5 and the used M6 bands, so M7 was closed over two thirds of every partition
+and each free M6 band lost half its tracks. No top net could reach the bands
+that the plan reserves for the buses, and all of them crowded the spine. The
+GRT-0053 table does not show it, since its first column already has those
+tracks taken out (M7 1,941,878 against 4,207,333 with the fix).
+
+The abstract now keeps M1 to M4 and a strip of M5 along the pin edge, and
+``scripts/channel_abstract_lef.tcl`` writes the rest of M5 and the used M6
+bands to ``zae_channel_blockages.tcl``. ``flow/top/partition_blockages.tcl``
+lays them over each partition as the top's own routing obstructions after the
+power grid, which the router does not extend. On the old clock tree database,
+with five extra iterations and no pin access:
+
+=================================== ============== ==============
+figure                              old abstract   fix
+=================================== ============== ==============
+total overflow                      15,355         5,093
+M7 overflow                         9,138          0
+M6 overflow                         2,221          1,321
+guides over the partitions, M7      8,216 um       18,262 um
+guides over the partitions, M6      3,364 um       16,167 um
+=================================== ============== ==============
+
+On a small case the detailed router then ran its wires straight over the
+partition on M7 and on the free M6 tracks, with no violation.
