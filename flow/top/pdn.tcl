@@ -38,9 +38,10 @@ foreach first [dict get $fp_m9 first] {
     -spacing [expr { [dict get $fp_m9 gap] - $m9_width }] -starts_with POWER
 }
 
-# Join the layers; the M8 to M9 cuts need the wider pitch to keep the deck's spacing
+# Join the layers. pdngen's default arrays stand 34 nm apart on V6 and too close
+# on V8, so the M2 to M7 stacks and the M8 to M9 cuts get the deck's pitches.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
