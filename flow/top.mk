@@ -96,9 +96,9 @@ top-grt-steps:
 	  | tee $(TOP_WORK)/reports/grt.txt
 	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"
 
-# Detailed route and fill cells. The global route leaves some 4,900 overflowed edges on M4 and M6 in the spine,
-# and the router's first pass took half an hour with 28,000 violations at 60%, so its iterations are capped.
-TOP_ROUTE_ITERATIONS ?= 2
+# Detailed route and fill cells. The router's passes are capped, so that a stage that does not converge ends in
+# time with its violations reported.
+TOP_ROUTE_ITERATIONS ?= 20
 top-route: top-grt
 	$(ZAE_STAGE) --name top-route --stamp $(TOP_STAMPS)/route.json --after $(TOP_STAMPS)/grt.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
