@@ -447,3 +447,42 @@ guides over the partitions, M6      3,364 um       16,167 um
 
 On a small case the detailed router then ran its wires straight over the
 partition on M7 and on the free M6 tracks, with no violation.
+
+Whole sign-off run
+------------------
+
+With the crossing and allow entries in its configuration and the bench's
+assertions held off until judging starts, the top's sign-off ran whole, on
+the routed databases above (the top of ``1dce61c``, the partition of
+``3f87cd4``), at commit ``0dd0a58``:
+``signoff run signoff/zae_top.toml -j 8 --record``, 2 h 9 min, most of it in
+DRC on 352 windows while the machine also ran layout stages::
+
+   PASS  lock, placement, size, design, structure, grid, macros, equiv, crossings, parasitics, corners,
+         bench, power, coverage, exceptions, constrained, sdc, ir, rtl, gatesim, mutants
+   OPEN  electrical   9 of 19 items passed, 747 s
+   OPEN  slack        34 of 45 items passed, 817 s
+   OPEN  clocks       15 of 24 items passed, 1529 s
+   OPEN  lvs          6 of 7 items passed, 1872 s
+   OPEN  routing      4 of 40 items passed, 2092 s
+   OPEN  drc          3 of 23 items passed, 7753 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   FAIL  goals        1 of 2 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL zae_top (not signed off): 21 passed; failed: goals, record; open: routing, drc, lvs, slack, clocks, electrical, levels
+
+Goals and record failed only because their pending rows had nothing left
+under them (the bench's host rate was judged, and ``--record`` wrote the
+top's row of ``runs/signoff.csv``). The rows are removed, so the same run
+now reads OPEN. Structure, crossings and gatesim pass, all three for the
+first time at the top. Mutants are 29 of 30 and 18 of 20, and the static
+drop is 1.48% on VSS at 234.09 mW.
+
+DRC found 43,178 markers in 20 rules. Of them 32,243 are V6 spacing in the
+grid's M2 to M7 via stacks in the spine, whose default arrays stand 34 nm
+apart against the deck's 45. ``flow/top/pdn.tcl`` now gives that connection
+a pitch of 0.078 um, and on a rebuilt floorplan database those cuts stand
+46 nm apart. 8,327 are M4 width markers along the south row's far edge,
+inside the partitions' area, which the partition's own DRC sample did not
+cover. The rest, some 2,600 spacing, bend and cut markers on M3 to M7 and V3
+to V5, lie in the spine where the router left its violations.
