@@ -482,7 +482,7 @@ DRC found 43,178 markers in 20 rules. Of them 32,243 are V6 spacing in the
 grid's M2 to M7 via stacks in the spine, whose default arrays stand 34 nm
 apart against the deck's 45. ``flow/top/pdn.tcl`` now gives that connection
 a pitch of 0.078 um, and on a rebuilt floorplan database those cuts stand
-46 nm apart. 8,327 are M4 width markers along the south row's far edge,
-inside the partitions' area, which the partition's own DRC sample did not
-cover. The rest, some 2,600 spacing, bend and cut markers on M3 to M7 and V3
+46 nm apart. 8,327 are M4 width markers spread over the partitions' area,
+which the partition's own run, on 37 of its 182 windows, did not report.
+Their cause is not yet known. The rest, some 2,600 spacing, bend and cut markers on M3 to M7 and V3
 to V5, lie in the spine where the router left its violations.
