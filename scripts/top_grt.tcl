@@ -36,22 +36,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "grt: $buffered output ports buffered"
 
-# Keep every output port's buffer through the repairs below, since buffer
-# removal on a critical path had taken two of them away
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "grt: $kept output buffers kept"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -79,13 +63,16 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 ::top_report grt_before_repair
 
 # Repair slew and capacitance, then setup and hold at both corners, on the
-# global route's parasitics, and route the changed nets again
+# global route's parasitics, and route the changed nets again. Timing repair
+# removes no buffer here, since removal on a critical path had taken the
+# buffers of two output ports away.
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
