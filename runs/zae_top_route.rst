@@ -486,3 +486,51 @@ a pitch of 0.078 um, and on a rebuilt floorplan database those cuts stand
 which the partition's own run, on 37 of its 182 windows, did not report.
 Their cause is not yet known. The rest, some 2,600 spacing, bend and cut markers on M3 to M7 and V3
 to V5, lie in the spine where the router left its violations.
+
+Routed with the partition's obstructions at the top
+---------------------------------------------------
+
+The top was built again from synthesis with the split abstract, on the
+partition's final views, with the flow of ``60ccf17`` (whose grid still has
+pdngen's default V6 pitch) and ``NUM_CORES=4``, on a machine that also ran the
+whole sign-off above, CI and the partition's ECO::
+
+   make -o channel-abstract top-grt NUM_CORES=4
+   make -o channel-abstract -o top-grt top-route NUM_CORES=4 ROUTE_CORES=12
+
+The floorplan laid 184 obstructions, 23 on each partition. The stages took
+1.7 minutes for synthesis, 3.1 for the floorplan, 18.6 for global placement,
+2.6 for detailed placement, 9.5 for the clock tree and 44.4 for the global
+route with its repair.
+
+The global route now ends with no overflow on any layer, at the first
+report and after layer assignment, where the abstract of before left 4,903
+edges::
+
+   M6             1898282        233440           12.30%             0 /  0 /  0
+   M7             3700395         36805            0.99%             0 /  0 /  0
+   Total         10501910       1232972           11.74%             0 /  0 /  0
+
+The stage now buffers the two scan outputs that had lost their buffers and
+repairs slew, setup and hold on the global route's parasitics::
+
+   report: cts slow setup WNS -29.3 ps, TNS -88.6 ps; hold WNS 10.3 ps, TNS 0.0 ps
+   report: grt_before_repair slow setup WNS -1237.1 ps, TNS -13358.7 ps; hold WNS 7.1 ps, TNS 0.0 ps
+   report: grt_before_repair fast setup WNS -911.1 ps, TNS -911.1 ps; hold WNS -36.5 ps, TNS -5000.1 ps
+   report: grt slow setup WNS -197.0 ps, TNS -817.5 ps; hold WNS 9.5 ps, TNS 0.0 ps
+   report: grt fast setup WNS 4.4 ps, TNS 0.0 ps; hold WNS 8.8 ps, TNS 0.0 ps
+
+Slew repair took the worst path from -1,237 ps to -431 ps, and setup repair
+to -197 ps on 12 endpoints, with 17 buffers and 189 resized cells. Hold
+repair added 2,206 buffers, against 6,937 after the old route, and hold is
+met at both corners. What misses setup are the DRAM writer's clock gate
+enables (``u_dram_writer.g_buffer[0].u_gate``) and a few ``dram_wdata``
+outputs. A clock gate is clocked ahead of its registers by its own tree,
+and the enable loses that time. The fix is structural (a gate at each end
+of the tree, or an enable registered a cycle earlier) and is not made.
+
+The stage's report puts the clock spread through the hierarchy at 117.7 ps
+before repair and 254.0 ps after it, where the earliest top registers moved
+from 733.8 to 566.8 ps. Repair touches no clock net, so the later figure more
+likely comes from clock nets that the incremental route left without
+parasitics than from the tree. It is not yet explained.
