@@ -14,14 +14,20 @@ flushes, distributes program-complete events and merges completions.
 ![routed partition](runs/zae_channel_routed.png)
 
 The design is not signed off. Both levels have a routed database and a GDS
-at the frozen RTL, and `signoff run` has run on both. The partition's run is
-OPEN: it passes routing, DRC, LVS, equivalence, crossings, gate-level
+at the frozen RTL, and `signoff run` has run whole on both. The partition's
+run is OPEN: it passes routing, DRC, LVS, equivalence, crossings, gate-level
 simulation and IR drop, and misses setup by 38.6 ps on 8 endpoints, a slew
-limit on 52 pins and the clock-pin slew on 7. The top's global route leaves
-4,903 overflowed edges in the spine and its detailed route 17,121 violations,
-so its routing, LVS and timing fail. Its IR drop passes (1.48% against its
-1.6% share). The records are runs/zae_channel_route.rst and
-runs/zae_top_route.rst, and every miss stands in `signoff/pending`.
+limit on 52 pins and the clock-pin slew on 7. The top's whole run, on its
+first routed database, passes 21 checks (among them structure, crossings,
+gate-level simulation and IR drop at 1.48% against its 1.6% share) and leaves
+routing, DRC, LVS, slack, clocks, electrical and levels open. That database's
+global route had overflowed in the spine, because the partition's abstract
+closed M7 and half of the free M6 bands to the global router. The partition's
+M5 and used M6 bands are now the top's own routing obstructions, and the top's
+global route ends with no overflow, with hold met at both corners and setup
+197 ps short on the DRAM writer's clock gate enables. The records are
+runs/zae_channel_route.rst and runs/zae_top_route.rst, and every miss stands
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,10 +38,10 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints | sign-off of both routed levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`1dce61c`) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints; the top rebuilt with its obstructions, -197.0 ps on 12 endpoints after its global route | whole sign-off runs of both levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`0dd0a58`); the rebuilt top's global route by the flow's report (`60ccf17`) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints; the rebuilt top +9.5 ps at SS and +8.8 ps at FF after its global route | same |
 | skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps on the routed top by the flow's report (open) | runs/zae_top_route.rst |
+| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps on the routed top by the flow's report (open); the rebuilt top 109.1 ps after its clock tree and 117.7 ps at its global route before repair | runs/zae_top_route.rst |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | partition 0.190% on VDD and 0.175% on VSS at 27.97 mW; top 1.11% on VDD and 1.48% on VSS at 234.09 mW | sign-off of both levels; hot spots by `make ir-hotspots` |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -54,7 +60,9 @@ here is an estimate.
 Closed: the specification and interface (doc/), the commit protocol models
 (`make model`), the Python reference model, the RTL of every unit at full size
 with `TRACKER_DEPTH` 16, the twelve-run bench (all pass at both levels, and
-from random and all-ones starts), mutants and coverage at both levels in CI,
+from random and all-ones starts, on the RTL and on both netlists of each
+level), mutants and coverage at both levels in CI, the crossing and constant
+port entries of both configurations,
 constraints for the three modes at both levels, both flows from synthesis to
 a routed database and GDS, and the project's own checks: flat timing and skew
 across the hierarchy (`make flat-timing skew`), SLVT share, clock slew, IR hot
@@ -73,22 +81,27 @@ Open (each miss also stands in `signoff/pending`):
 - Partition timing after detailed routing: setup -38.6 ps on the flush
   reader's `buffer_read` to `fl_data` paths, 52 pins over the data slew limit,
   7 clock pins over 60 ps of slew at TT, and no output buffer on the six
-  `scan_out` ports. An ECO on the extracted wires closed setup but its route
-  failed and was dropped.
+  `scan_out` ports. An ECO stage on the extracted wires is being built; its
+  detailed route has not yet ended clean.
 - Partition skew 98.4 ps against 80: gated trees in the long SRAM channels.
-- The top's global route overflows on M4 and M6 in the spine, its detailed
-  route stopped with violations, and its timing after routing is far from met.
-  The DRAM writer's clock gate enables miss setup from the clock tree on.
+- The top's first routed database, which the whole sign-off run judged,
+  fails routing, DRC (43,178 markers, 32,243 of them V6 spacing in the grid's
+  via stacks), LVS (618 shorts), slack, clocks and electrical, after a global
+  route that overflowed in the spine. The grid's V6 pitch is fixed in the flow
+  but not yet in a routed database. The M4 width markers that DRC found over
+  the partitions' area are not yet explained.
+- The top rebuilt with the partition's obstructions at its own level routes
+  globally with no overflow. Its detailed route, final database and sign-off
+  had not ended when these figures were written. The DRAM writer's clock gate
+  enables miss setup from the clock tree on, since a gate is clocked ahead of
+  its registers; the fix is structural and not made.
 - Flat timing across the hierarchy ran only its func session at SS on the
-  routed databases (setup -195.4 ps, hold -53.3 ps). Its other sessions and
-  the skew and clock slew reports were stopped for time. The IR hot spots are
+  first routed databases (setup -195.4 ps, hold -53.3 ps). Its other sessions
+  and the skew and clock slew reports were not run again. The IR hot spots are
   listed at both levels.
-- The top's DRC had checked 27 of its 352 windows when it was stopped, so it
-  has no verdict.
-- The top's sign-off ran as parts with `--only`, side by side, for time. Its
-  configuration lacks the crossing entries and the allowed constant outputs,
-  and its gate-level runs stop on an RTL assertion whose disable is a
-  register with a random start.
+- A ring request sent within six `ring_clk` edges of `ring_rst_n` falling
+  could change the words that a cut access still reads. The integration
+  notes forbid it, and the bench has no test of it.
 - Mutant survivors: in the partition the tracker's completion offset bit 13
   (needs a zone of 8,192 sectors, over a minute of bench time) and the
   ingress's tail lanes on a finish (no finish reaches a partition with a first
