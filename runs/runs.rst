@@ -34,12 +34,19 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 5efccd2+    zae_top     clock tree        -35.6 ps    -118 ps      +6.3 ps     not run   n/a       n/a
 5efccd2+    zae_top     global route      -127.3 ps   -2,646 ps    -51.1 ps    4,903     n/a       35,395 nets
 5efccd2+    zae_top     sign-off          -186.7 ps   -5,055 ps    -63.7 ps    4,903     17,121    20,795 (synth)
+0dd0a58     zae_top     whole sign-off    -186.7 ps   -4,827 ps    -63.7 ps    4,903     43,178    20,795 (synth)
+60ccf17     zae_top     clock tree        -29.3 ps    -89 ps       +5.6 ps     not run   n/a       n/a
+60ccf17     zae_top     global route      -197.0 ps   -818 ps      +8.8 ps     0         n/a       2,206 hold buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
 the frozen RTL with the flow of ``19744f8``; their sign-off rows are
 sign-off's own figures, and the top's DRC column is the router's count. (b) overflowed gcell edges at the
 global router's fifteenth extra iteration; the run was stopped in the next.
+The ``0dd0a58`` row is the top's whole sign-off run on the databases of the
+``5efccd2+`` rows; its DRC column is sign-off's marker count and its TNS
+sign-off's sum over the failing endpoints. The ``60ccf17`` rows are the top
+rebuilt with the partition's M5 and used M6 bands as its own obstructions.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
