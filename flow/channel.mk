@@ -10,7 +10,7 @@ CHANNEL_HOOKS = $(ZAE_ROOT)/flow/channel
 CHANNEL_SETTINGS = $(CHANNEL_CONFIG)
 
 .PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-cts channel-grt channel-route
-.PHONY: channel-route-repair
+.PHONY: channel-route-repair channel-eco
 .PHONY: channel-final channel-abstract channel-abstract-placed channel-abstract-grt channel-power-sources channel-picture channel-routed-picture
 
 # synthesis
@@ -112,13 +112,36 @@ channel-route-repair-steps:
 	tail -1 $(CHANNEL_WORK)/route_repair.txt | grep -q "^repair: done"
 	$(CHANNEL_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair on the extracted wires of the routed partition: buffers on the scan outputs, slew, setup and hold, and the
+# clock buffers of slow clock pins. The nets that it changes are routed again, in a session whose last line must
+# be its own.
+channel-eco: channel-route-repair
+	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl $(ZAE_ROOT)/scripts/channel_eco.tcl \
+	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-eco-steps
+	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_4_eco.odb
+
+.PHONY: channel-eco-steps
+channel-eco-steps:
+	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
+	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"
+
 # final database, extraction and report at each corner, and the layout
-channel-final: channel-route-repair
-	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \
+channel-final: channel-eco
+	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/eco.json \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/final_report.tcl \
 	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
-	  $(CHANNEL_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-final-steps
 	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/6_final.odb
+
+# Metal fill is off on this platform, so the flow's fill step would only copy the routed database. The repaired
+# database takes its place.
+.PHONY: channel-final-steps
+channel-final-steps:
+	cp $(CHANNEL_RESULTS)/5_4_eco.odb $(CHANNEL_RESULTS)/6_1_fill.odb
+	$(CHANNEL_LAYOUT_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Abstract for the top: LEF with the free M6 bands open, and a timing view a corner, each in its own session. The
 # views of the final database read its extracted parasitics and count the port budgets from the built tree.

@@ -1,0 +1,287 @@
+# Repair of the routed partition
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(ZAE_ROOT)/flow/channel/report.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and read them into each corner. The placement estimate comes first, so that a net that
+# the repair changes is estimated again from its pins, while every other net keeps its extracted wires.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+estimate_parasitics -placement
+extract 5_4_eco_before
+::channel_report eco_before
+
+# Clock pins of registers and clock gates whose slew, the worst over the corners, is over the limit
+proc clock_pins_over {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+      lappend found [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
+# Report the worst clock-pin slew and how many pins are over the target
+proc clock_slew_report {stage limit} {
+  set worst 0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  puts [format "%s: worst clock-pin slew %.1f ps, %d pins over %.0f ps" $stage $worst $over $limit]
+}
+
+# Remember every instance's place and master and every net's pins, to find the nets that the repair touches
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {$iterm getName}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# The incremental global route follows every change from here on, with the stage's layers and capacities.
+source $::env(ZAE_ROOT)/flow/channel/fastroute.tcl
+global_route -start_incremental
+
+# Buffer the scan outputs, which the chains' last flops drive straight
+set buffered 0
+foreach port [lsort [lmap term [$block getBTerms] {$term getName}]] {
+  if {[string match scan_out* $port]} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name scan_out_buffer
+    incr buffered
+  }
+}
+puts "eco: $buffered scan outputs buffered"
+
+# Move each clock buffer whose registers see too much slew into the middle of its loads. Sign-off judges clock
+# slew at the typical corner; the worst over the loaded corners is at least that, and the target leaves margin.
+set clock_target 50
+clock_slew_report eco_before $clock_target
+set drivers [dict create]
+foreach pin [clock_pins_over $clock_target] {
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set drivers [[$iterm getInst] getName] [$net getName]
+    }
+  }
+}
+set moved 0
+dict for {name net_name} $drivers {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    puts "eco: clock driver $name ([$master getName]) is no buffer and was left"
+    continue
+  }
+  set net [$block findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  puts [format "eco: clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), the middle of its %d loads" $name \
+    [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [llength $xs]]
+  incr moved
+}
+
+# Repair slew and capacitance, then setup with a margin, then hold with the delay cells freed
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -hold_margin 5
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -setup_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+clock_slew_report eco_estimate $clock_target
+
+# Legalize the new, resized and moved cells only: the others are locked meanwhile.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Find the nets of every new, moved or resized instance
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Add the nets whose pins changed, such as the input net of a removed buffer
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+
+# Take the wires off those nets, and the guides off every other net, so that the router routes only the touched
+# nets and keeps every other wire. The guides are kept aside for a net that must be routed again later.
+set saved [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $touched [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 970 "eco: touched net [$net getName] has no global route"
+    }
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved [$net getName] $guides
+  $net clearGuides
+}
+puts "eco: $changed instances new, moved or resized, $moved clock buffers among them; [dict size $touched] nets routed\
+ again, [dict size $saved] kept"
+
+# Give a kept net its wires up to be routed again, with its global route back
+proc release_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach guide [dict get $::saved [$net getName]] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+  }
+  dict unset ::saved [$net getName]
+  dict set ::touched [$net getName] $net
+}
+
+# Route the touched nets with the router's threads. The router can stop on a pin of a kept net that finds no access
+# point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set_thread_count $::env(CHANNEL_ROUTE_CORES)
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch {
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {[llength $pins] == 0 || $attempt >= 4} {
+    utl::error FLW 973 "eco: the router stopped in attempt $attempt: $message"
+  }
+  foreach {line name} $pins {
+    set net [[$block findITerm $name] getNet]
+    if {![dict exists $saved [$net getName]]} {
+      utl::error FLW 974 "eco: $name, on the touched net [$net getName], has no access point"
+    }
+    release_net $net
+    puts "eco: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+  }
+}
+set_thread_count $::env(NUM_CORES)
+
+# Fail on any violation or open net left
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
+if {$violations > 0} {
+  utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
+}
+if {![design_is_routed]} {
+  utl::error FLW 972 "eco: nets are left unrouted"
+}
+
+# Report on the new wires
+extract 5_4_eco
+::channel_report eco
+clock_slew_report eco $clock_target
+
+# Fill and write the stage's database
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+puts "eco: done"
