@@ -117,13 +117,16 @@ channel-route-repair-steps:
 # be its own.
 channel-eco: channel-route-repair
 	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
-	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl $(ZAE_ROOT)/scripts/channel_eco.tcl \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl \
+	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl channel_extract.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-eco-steps
 	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_4_eco.odb
 
 .PHONY: channel-eco-steps
 channel-eco-steps:
+	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  CHANNEL_EXTRACT_DB=5_2_route.odb CHANNEL_EXTRACT_SPEF=5_2_route.spef run | grep "^extract:"
 	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
 	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"

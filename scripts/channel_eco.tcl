@@ -6,18 +6,13 @@ source $::env(ZAE_ROOT)/flow/channel/report.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and read them into each corner. The placement estimate comes first, so that a net that
-# the repair changes is estimated again from its pins, while every other net keeps its extracted wires.
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
+# Read the routed wires, extracted in a session before, into each corner. The placement estimate comes first, so
+# that a net that the repair changes is estimated again from its pins, while every other net keeps its extracted
+# wires.
 estimate_parasitics -placement
-extract 5_4_eco_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
 ::channel_report eco_before
 
 # Clock pins of registers and clock gates whose slew, the worst over the corners, is over the limit
@@ -86,9 +81,13 @@ foreach port [lsort [lmap term [$block getBTerms] {$term getName}]] {
 }
 puts "eco: $buffered scan outputs buffered"
 
-# Move each clock buffer whose registers see too much slew into the middle of its loads. Sign-off judges clock
-# slew at the typical corner; the worst over the loaded corners is at least that, and the target leaves margin.
+# Mend each clock buffer whose registers see too much slew. Sign-off judges clock slew at the typical corner; the
+# worst over the loaded corners is at least that, and the target leaves margin. A buffer whose loads all lie far
+# from it moves into their middle. A buffer with only some loads far away gets a twin beside it, on the same input,
+# that drives those: an SRAM's clock pin at the end of a long wire then no longer slows the registers, and neither
+# branch gains a stage.
 set clock_target 50
+set far [ord::microns_to_dbu 15]
 clock_slew_report eco_before $clock_target
 set drivers [dict create]
 foreach pin [clock_pins_over $clock_target] {
@@ -99,7 +98,14 @@ foreach pin [clock_pins_over $clock_target] {
     }
   }
 }
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set moved 0
+set twins 0
 dict for {name net_name} $drivers {
   set inst [$block findInst $name]
   set master [$inst getMaster]
@@ -107,25 +113,63 @@ dict for {name net_name} $drivers {
     puts "eco: clock driver $name ([$master getName]) is no buffer and was left"
     continue
   }
-  set net [$block findNet $net_name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # sort the loads by their distance from the buffer
+  lassign [centre $inst] x y
+  set near {}
+  set distant {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > $far} {
+      lappend distant $iterm
+    } else {
+      lappend near $iterm
     }
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
-  lassign [$inst getLocation] old_x old_y
-  $inst setLocation $x $y
-  puts [format "eco: clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), the middle of its %d loads" $name \
-    [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [llength $xs]]
-  incr moved
+
+  if {[llength $distant] == 0} {
+    puts "eco: clock buffer $name has all its loads within [ord::dbu_to_microns $far] um and was left"
+  } elseif {[llength $near] == 0} {
+    # move the buffer into the middle of its loads
+    set xs {}
+    set ys {}
+    foreach iterm $distant {
+      lassign [centre [$iterm getInst]] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set new_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+    set new_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $new_x $new_y
+    puts [format "eco: clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), the middle of its %d loads" $name \
+      [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $new_x] \
+      [ord::dbu_to_microns $new_y] [llength $distant]]
+    incr moved
+  } else {
+    # give the distant loads a twin of the buffer on the same input
+    set twin_name clock_twin_$twins
+    set twin [odb::dbInst_create $block $master $twin_name]
+    $twin setOrient [$inst getOrient]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${twin_name}_clk]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $distant {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts "eco: clock buffer $name keeps [llength $near] loads, its twin $twin_name drives the [llength $distant]\
+ beyond [ord::dbu_to_microns $far] um: [lmap iterm $distant {$iterm getName}]"
+    incr twins
+  }
 }
+global_connect
 
 # Repair slew and capacitance, then setup with a margin, then hold with the delay cells freed
 set_dont_use $::env(DONT_USE_CELLS)
@@ -206,8 +250,8 @@ foreach net [$block getNets] {
   dict set saved [$net getName] $guides
   $net clearGuides
 }
-puts "eco: $changed instances new, moved or resized, $moved clock buffers among them; [dict size $touched] nets routed\
- again, [dict size $saved] kept"
+puts "eco: $changed instances new, moved or resized, $moved clock buffers moved and $twins twinned;\
+ [dict size $touched] nets routed again, [dict size $saved] kept"
 
 # Give a kept net its wires up to be routed again, with its global route back
 proc release_net {net} {
@@ -274,14 +318,19 @@ if {![design_is_routed]} {
   utl::error FLW 972 "eco: nets are left unrouted"
 }
 
-# Report on the new wires
-extract 5_4_eco
-::channel_report eco
-clock_slew_report eco $clock_target
-
 # Fill and write the stage's database
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Report on the new wires. The extraction comes after the database is written, since it rewrites the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+::channel_report eco
+clock_slew_report eco $clock_target
 puts "eco: done"
