@@ -408,3 +408,65 @@ partition's share::
    zae_channel  VSS  1     95.80   84.51   1.104    0.1752        clkbuf_1_0__f_clk
    zae_channel  VSS  2     82.19   95.31   1.065    0.1690        clkbuf_3_4__f_clk_regs
    zae_channel  VSS  3     50.46   42.19   1.018    0.1616        u_page_bank/u_sram_1/u_ram
+
+Repair after detailed routing
+-----------------------------
+
+The routed partition missed three sign-off checks, all on the frozen RTL. Its
+own run on the final database read::
+
+   FAIL slack       setup/func/SS -0.038598 ns (at least 0), u_flush_reader/buffer_read[0]$_SDFFE_PN0P_/QN to u_flush_reader/fl_data[79]$_SDFF_PP0_/D; 8 of 14483 endpoints miss, by 0.1444 ns in all
+   FAIL electrical  slew/func/SS 52 pins over; worst u_flush_reader/_11974_/B 0.542 ns (at most 0.32), u_flush_reader/_11976_/A1 0.542 ns (at most 0.32)
+   FAIL electrical  port_buffers 6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+   FAIL clocks      slew/func/TT 87.035 ps (at most 60), u_flush_reader/g_buffer[0].g_entry[3].entry[251]$_DFF_P_/CLK; 7 of 6943 pins over
+
+``make channel-eco`` is a stage between the route repair and the final
+database. It runs ``scripts/channel_eco.tcl`` on the repaired route
+(``5_2_route.odb``) and writes ``5_4_eco.odb``, which ``channel-final`` now
+copies in place of the fill step's copy, since metal fill is off on this
+platform. Its steps are these:
+
+#. A session of its own (``scripts/channel_extract.tcl``) extracts the routed
+   wires into ``5_2_route.spef``.
+#. The repair session reads that file into each corner over a placement
+   estimate, so that a net that the repair changes is estimated again from
+   its pins. Its slack then equals sign-off's.
+#. It buffers the six ``scan_out`` ports with ``BUFx2``.
+#. It mends the clock buffers whose registers see more than 50 ps of slew,
+   the worst over the slow and fast corners (sign-off judges 60 ps at the
+   typical corner). A buffer whose loads all lie more than 15 um away moves
+   into their middle. A buffer with only some loads that far gets a twin on
+   the same input, beside it, for those loads.
+#. ``repair_design`` with 10% slew and capacitance margins, setup repair with
+   a 10 ps margin, and hold repair with a 5 ps margin and the delay cells
+   freed.
+#. Detailed placement moves only the new, moved and resized cells, with every
+   other cell locked meanwhile, and the incremental global route, which reads
+   ``flow/channel/fastroute.tcl`` (M2 to M6 and the stage's capacities), routes
+   the changed nets.
+#. The wires of every net whose pins changed or moved are destroyed, and every
+   other net loses its guides (kept aside), so that the detailed router routes
+   only the changed nets and keeps every other wire.
+#. The detailed router runs with ``ROUTE_CORES`` threads and up to eight
+   iterations. The stage fails on any violation or open net left.
+#. Fill, the database, and then a report on its extracted wires.
+
+The stage's last line, ``eco: done``, is checked by make, and
+``scripts/channel_bands.py`` checks the free M6 bands on its database.
+
+Why the earlier ECO broke
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier try's incremental global route ran without the stage's layer
+settings, but its guides were not the cause: its router read guides on M1 to
+M6 only (the guide region query above M6 was empty). The cause is the
+extraction in the same session. ``extract_parasitics`` rewrites the wires in
+the database, and the detailed router then reads them with thousands of
+violations. The router's own check (``drt::check_drc``) on the routed
+database as read found 306 violations, and after ``extract_parasitics`` in
+the same session 74,627 (the report stops at 10,000 a type, with shorts,
+spacing, minimum area and rectangle-only rules on every layer). The first
+version of this stage, with the extraction in its session, stopped in the
+same way as the earlier try, with 385,546 violations at 30% of the first
+iteration (387,621 before). With the extraction in a session of its own,
+the first iteration ended with 1,354.
