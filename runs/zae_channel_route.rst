@@ -412,13 +412,16 @@ partition's share::
 Repair after detailed routing
 -----------------------------
 
-The routed partition missed three sign-off checks, all on the frozen RTL. Its
-own run on the final database read::
+The routed partition missed three sign-off checks, all on the frozen RTL. The
+failing items of sign-off's report on that final database, by check, item,
+status and text::
 
-   FAIL slack       setup/func/SS -0.038598 ns (at least 0), u_flush_reader/buffer_read[0]$_SDFFE_PN0P_/QN to u_flush_reader/fl_data[79]$_SDFF_PP0_/D; 8 of 14483 endpoints miss, by 0.1444 ns in all
-   FAIL electrical  slew/func/SS 52 pins over; worst u_flush_reader/_11974_/B 0.542 ns (at most 0.32), u_flush_reader/_11976_/A1 0.542 ns (at most 0.32)
-   FAIL electrical  port_buffers 6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
-   FAIL clocks      slew/func/TT 87.035 ps (at most 60), u_flush_reader/g_buffer[0].g_entry[3].entry[251]$_DFF_P_/CLK; 7 of 6943 pins over
+   slack       setup/func/SS   fail  -0.038598 ns (at least 0), u_flush_reader/buffer_read[0]$_SDFFE_PN0P_/QN to u_flush_reader/fl_data[79]$_SDFF_PP0_/D; 8 of 14483 endpoints miss, by 0.1444 ns in all
+   electrical  slew/func/SS    fail  52 pins over; worst u_flush_reader/_11974_/B 0.542 ns (at most 0.32), u_flush_reader/_11976_/A1 0.542 ns (at most 0.32)
+   electrical  port_buffers    fail  6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+   clocks      slew/func/TT    fail  87.035 ps (at most 60), u_flush_reader/g_buffer[0].g_entry[3].entry[251]$_DFF_P_/CLK; 7 of 6943 pins over
+
+The same items failed in shift and capture, and slew also at TT and FF.
 
 ``make channel-eco`` is a stage between the route repair and the final
 database. It runs ``scripts/channel_eco.tcl`` on the repaired route
@@ -470,3 +473,61 @@ version of this stage, with the extraction in its session, stopped in the
 same way as the earlier try, with 385,546 violations at 30% of the first
 iteration (387,621 before). With the extraction in a session of its own,
 the first iteration ended with 1,354.
+
+The stage's run
+~~~~~~~~~~~~~~~
+
+``make channel-eco -o channel-route-repair NUM_CORES=4 ROUTE_CORES=8`` ran
+the stage on the routed database of the previous section (``-o`` keeps make
+from running the earlier stages, whose stamps belong to another work tree).
+OpenROAD ran on 4 threads and the detailed router on 8, on a machine whose
+load stood between 20 and 29 on 15 cores. Before the repair, the stage's
+report equals sign-off's slack::
+
+   eco_before: slow setup WNS -38.6 ps, TNS -144.4 ps; hold WNS 20.2 ps, TNS 0.0 ps
+   eco_before: fast setup WNS 327.4 ps, TNS 0.0 ps; hold WNS 6.2 ps, TNS 0.0 ps
+   eco_before: clk slow mean arrival 444.5 ps, range 393.3 to 491.7 ps (spread 98.4 ps) over 6792 registers, port registers within 33.9 ps of the mean (626)
+   eco_before: worst clock-pin slew 90.7 ps, 23 pins over 50 ps
+
+The 23 clock pins hang on four buffers. Three are leaf buffers of the
+flush reader's first buffer entries, about 22 um from their registers, and
+the fourth, ``clkbuf_leaf_72_clk_regs``, drives ten aligner registers beside
+it and both SRAMs' clock pins at the foot of the die, 94 um away::
+
+   eco: clock buffer clkbuf_leaf_72_clk_regs keeps 11 loads, its twin clock_twin_0 drives the 2 beyond 15.0 um: u_page_bank/u_sram_1/u_ram/clk u_page_bank/u_sram_0/u_ram/clk
+   eco: clock buffer clkbuf_4_15__f_u_flush_reader\/g_buffer\[0\].g_entry\[3\].entry_clk moved from (39.26, 66.69) to (61.16, 85.45), the middle of its 5 loads
+
+The buffers of entries 0 and 2 kept one load each within 15 um, so they got
+a twin beside them for the other four, which leaves those four on the same
+long wire. A twin in the middle of its loads would serve them better; that
+has not been tried. Their slew was 62 ps at the slow corner, and sign-off
+did not count them over at the typical one.
+
+The repair on the extracted wires, before routing again: ``repair_design``
+found 26 slew violations and inserted 13 buffers and resized 2 cells, setup
+repair took the 12 endpoints under the 10 ps margin from -38.6 ps to an
+estimated +12.4 ps with 3 buffers and 14 threshold swaps, and hold repair
+added one buffer. In all, 43 instances were new, moved or resized, and 95
+nets were to be routed again while 32,022 kept their wires.
+
+The detailed route did not end clean, and the stage was stopped after 154.6
+minutes without writing its database:
+
+============ ===================================================================================
+attempt      router
+============ ===================================================================================
+1            stopped at once on DRT-1231, ``u_aligner/wr_data[225]$_DFF_P_/SE`` without an
+             access point (a kept scan enable net, ``net3738``); a scratch test that only
+             buffered the scan outputs stopped on the same pin
+2            with ``net3738`` routed again: 1,354 and 363 violations in the first two
+             iterations, then DRT-1231 on ``u_flush_reader/out_word[3]$_SDFFE_PP0P_/SE``
+             (``net3705``, another scan enable net) in the third
+3            with both nets routed again: 1,725, 722, 715 and 678 violations in the first
+             four iterations; stopped in the fifth
+============ ===================================================================================
+
+Pin access took about 7 minutes each time, and the first two iterations
+about 24 minutes each, since the router visits the whole die in them. The
+678 violations left after the fourth iteration were nearly all metal spacing
+on M1 (202) and M2 (422), both as many as after the first iteration, so the
+router was not clearing them.
