@@ -531,3 +531,26 @@ about 24 minutes each, since the router visits the whole die in them. The
 678 violations left after the fourth iteration were nearly all metal spacing
 on M1 (202) and M2 (422), both as many as after the first iteration, so the
 router was not clearing them.
+
+A scratch session that repeated the stage's steps up to the route and then
+ran the router's check found 300 violations, the 306 of the routed database
+less six on destroyed wires, and none beside a new, moved or resized cell. So
+the new cells do not meet the kept wires as placed. The spacing violations
+come from the router's own wires to the touched nets, which it cannot clear
+while every other net keeps its wires and has no guides to be routed by.
+
+What was not run, and what to try next:
+
+- ``channel-final``, ``channel-abstract`` and the sign-off runs
+  (``--only slack,electrical,clocks,routing,equiv`` and the whole one), since
+  the stage wrote no database. The flow now makes ``channel-final`` wait for
+  ``channel-eco``, so it cannot run until the route ends clean.
+- Keeping the guides of every net, with only the touched nets' wires
+  destroyed, as in the usual incremental recipe: the router may then move the
+  neighbours that block it. Whether it then routes every kept net again from
+  its guides, and how long that takes here, has not been seen without the
+  extraction fault.
+- Handing the router, together with the touched nets, every kept net with a
+  wire or pin within a few tracks of a touched pin, with its guides back.
+- A twin placed in the middle of its distant loads, for the flush reader's
+  entries 0 and 2.
