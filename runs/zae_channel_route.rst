@@ -480,7 +480,12 @@ The stage's run
 ``make channel-eco -o channel-route-repair NUM_CORES=4 ROUTE_CORES=8`` ran
 the stage on the routed database of the previous section (``-o`` keeps make
 from running the earlier stages, whose stamps belong to another work tree).
-OpenROAD ran on 4 threads and the detailed router on 8, on a machine whose
+Beware ``make -n`` on the channel stages: make runs any recipe line that
+calls ``$(MAKE)`` itself even then, so ``channel-grt`` and
+``channel-route-repair`` ran their stage runner, whose sub-make only printed,
+and the runner stamped both stages as done. Here that rewrote two stamps of
+the copied build and no database. OpenROAD ran on 4 threads and the detailed
+router on 8, on a machine whose
 load stood between 20 and 29 on 15 cores. Before the repair, the stage's
 report equals sign-off's slack::
 
