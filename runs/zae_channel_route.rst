@@ -552,9 +552,11 @@ What was not run, and what to try next:
   ``channel-eco``, so it cannot run until the route ends clean.
 - Keeping the guides of every net, with only the touched nets' wires
   destroyed, as in the usual incremental recipe: the router may then move the
-  neighbours that block it. Whether it then routes every kept net again from
-  its guides, and how long that takes here, has not been seen without the
-  extraction fault.
+  neighbours that block it. A scratch run of that, with the extraction in its
+  own session, gave track assignment to every net (139,885 vertical wires)
+  and stopped on DRT-1231 at the same ``wr_data[225]`` scan enable pin, so
+  that stop does not come from the missing guides. It was ended there, before
+  a first iteration finished.
 - Handing the router, together with the touched nets, every kept net with a
   wire or pin within a few tracks of a touched pin, with its guides back.
 - A twin placed in the middle of its distant loads, for the flush reader's
