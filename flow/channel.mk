@@ -10,7 +10,7 @@ CHANNEL_HOOKS = $(ZAE_ROOT)/flow/channel
 CHANNEL_SETTINGS = $(CHANNEL_CONFIG)
 
 .PHONY: channel-synth channel-floorplan channel-gp channel-place channel-timing channel-cts channel-grt channel-route
-.PHONY: channel-route-repair
+.PHONY: channel-route-repair channel-eco
 .PHONY: channel-final channel-abstract channel-abstract-placed channel-abstract-grt channel-power-sources channel-picture channel-routed-picture
 
 # synthesis
@@ -111,6 +111,25 @@ channel-route-repair-steps:
 	  RUN_LOG_NAME_STEM=5_2_route_repair run | grep "^repair:" | tee $(CHANNEL_WORK)/route_repair.txt
 	tail -1 $(CHANNEL_WORK)/route_repair.txt | grep -q "^repair: done"
 	$(CHANNEL_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Repair on the extracted wires of the routed partition: buffers on the scan outputs, slew, setup and hold, and the
+# clock buffers of slow clock pins. The nets that it changes are routed again, in a session whose last line must
+# be its own. Its route has not yet ended clean, so the final database does not take its output yet.
+channel-eco: channel-route-repair
+	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl \
+	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl channel_extract.tcl) \
+	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-eco-steps
+	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_4_eco.odb
+
+.PHONY: channel-eco-steps
+channel-eco-steps:
+	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  CHANNEL_EXTRACT_DB=5_2_route.odb CHANNEL_EXTRACT_SPEF=5_2_route.spef run | grep "^extract:"
+	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
+	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"
 
 # final database, extraction and report at each corner, and the layout
 channel-final: channel-route-repair
