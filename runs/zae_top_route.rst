@@ -534,3 +534,35 @@ before repair and 254.0 ps after it, where the earliest top registers moved
 from 733.8 to 566.8 ps. Repair touches no clock net, so the later figure more
 likely comes from clock nets that the incremental route left without
 parasitics than from the tree. It is not yet explained.
+
+Flat timing and skew across the hierarchy
+-----------------------------------------
+
+``make -k -j 2 flat-timing skew clock-slew`` ran all six sessions on the
+databases and extraction that the whole sign-off run judged, with both
+levels' netlists flat. Every session fails::
+
+   flat func SS: setup WNS -195.4 ps, TNS -5856.1 ps, 206 failing endpoints
+   flat func SS: hold WNS -53.3 ps, TNS -2737.5 ps, 142 failing endpoints
+   flat func FF: hold WNS -63.9 ps, TNS -11648.8 ps, 907 failing endpoints
+   flat shift SS: setup WNS 37.7 ps, TNS 0.0 ps, 0 failing endpoints
+   flat shift FF: hold WNS -63.9 ps, TNS -11321.0 ps, 806 failing endpoints
+   flat capture SS: setup WNS -195.4 ps, TNS -5856.1 ps, 206 failing endpoints
+   flat capture FF: hold WNS -63.9 ps, TNS -11648.8 ps, 907 failing endpoints
+   flat func FF: across partition edges, worst setup slack 177.4 ps, worst hold slack -8.0 ps
+
+The flat figures equal sign-off's own at the top (setup -186.7 ps, hold
+-63.7 ps) within 9 ps, and the worst paths across a partition edge are the
+same DRAM writer clock gate enables. Skew from the same sessions::
+
+   skew func SS clk u_channel_0: 6792 registers, mean insertion 840.6 ps, spread 98.5 ps
+   skew func SS clk hierarchy: 61586 registers, mean insertion 810.9 ps, spread 254.6 ps
+   skew func FF clk hierarchy: 61586 registers, mean insertion 497.0 ps, spread 154.2 ps
+   skew func SS ring_clk hierarchy: 1303 registers, mean insertion 570.6 ps, spread 58.3 ps
+   skew: FAIL, 30 misses
+
+Every partition copy spreads 98.4 to 98.7 ps at SS (limit 80). Through the
+hierarchy the top's registers run from 769.9 ps (the DRAM writer's stage
+registers) to 965.2 ps (column 1's broadcast registers), on clock nets that
+the router detoured round the spine's overflow. ``clock-slew`` has no limit
+to check, since no constraint file sets a clock slew limit.
