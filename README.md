@@ -40,8 +40,8 @@ here is an estimate.
 | --- | --- | --- | --- |
 | core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints; the top rebuilt with its obstructions, -197.0 ps on 12 endpoints after its global route | whole sign-off runs of both levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`0dd0a58`); the rebuilt top's global route by the flow's report (`60ccf17`) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints; the rebuilt top +9.5 ps at SS and +8.8 ps at FF after its global route | same |
-| skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 198.3 ps on the routed top by the flow's report (open); the rebuilt top 109.1 ps after its clock tree and 117.7 ps at its global route before repair | runs/zae_top_route.rst |
+| skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition, 98.4 to 98.7 ps in each copy flat (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst, `make skew` (runs/zae_top_route.rst) |
+| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 254.6 ps at SS and 154.2 ps at FF on the routed top flat (`make skew`, open); the rebuilt top 109.1 ps after its clock tree and 117.7 ps at its global route before repair | runs/zae_top_route.rst |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | partition 0.190% on VDD and 0.175% on VSS at 27.97 mW; top 1.11% on VDD and 1.48% on VSS at 234.09 mW | sign-off of both levels; hot spots by `make ir-hotspots` |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -95,10 +95,10 @@ Open (each miss also stands in `signoff/pending`):
   had not ended when these figures were written. The DRAM writer's clock gate
   enables miss setup from the clock tree on, since a gate is clocked ahead of
   its registers; the fix is structural and not made.
-- Flat timing across the hierarchy ran only its func session at SS on the
-  first routed databases (setup -195.4 ps, hold -53.3 ps). Its other sessions
-  and the skew and clock slew reports were not run again. The IR hot spots are
-  listed at both levels.
+- Flat timing across the hierarchy fails in all six sessions on the first
+  routed databases (setup -195.4 ps at SS, hold -63.9 ps at FF), and so does
+  skew: 98.5 ps inside each partition copy and 254.6 ps through the hierarchy
+  at SS. The IR hot spots are listed at both levels.
 - A ring request sent within six `ring_clk` edges of `ring_rst_n` falling
   could change the words that a cut access still reads. The integration
   notes forbid it, and the bench has no test of it.
