@@ -566,3 +566,15 @@ hierarchy the top's registers run from 769.9 ps (the DRAM writer's stage
 registers) to 965.2 ps (column 1's broadcast registers), on clock nets that
 the router detoured round the spine's overflow. ``clock-slew`` has no limit
 to check, since no constraint file sets a clock slew limit.
+
+The other checks on the same databases:
+
+* ``make check-scan`` with ``SCAN_CHANNEL_DB`` and ``SCAN_TOP_DB`` set to the
+  final databases traced and flushed every chain of both final netlists::
+
+     scan: channel, 6 chains, longest 1359 flops, 2750 shift cycles, compile 121 s, simulation 0.0 s, total 127 s
+     scan: top, 47 chains, longest 1359 flops, 2750 shift cycles, compile 304 s, simulation 3.8 s, total 316 s
+     scan: PASS, every chain traced and flushed
+
+* ``make slvt``: 285,396 standard cells over all levels, 0.62% SLVT (limit 28%).
+* ``make check-xprop``: no control output unknown after reset at either level.
