@@ -578,3 +578,19 @@ The other checks on the same databases:
 
 * ``make slvt``: 285,396 standard cells over all levels, 0.62% SLVT (limit 28%).
 * ``make check-xprop``: no control output unknown after reset at either level.
+
+Detailed route of the rebuilt top
+---------------------------------
+
+``make -o channel-abstract -o top-grt top-route`` with 12 router threads, on
+the global route above with no overflow. The first pass took 48 minutes on a
+machine loaded to about twice its cores::
+
+   [INFO DRT-0199]   Number of violations = 33792.
+   [INFO DRT-0199]   Number of violations = 12191.
+   [INFO DRT-0199]   Number of violations = 10995.
+
+Against the old route's 42,006, 17,609 and 17,121 over the same passes this
+is better, but it is not falling towards zero. With no global overflow left,
+the cause lies in the spine's cell rows, where M2 and M3 carry the cells' own
+wiring. The run was still going when this record was written.
