@@ -592,5 +592,6 @@ machine loaded to about twice its cores::
 
 Against the old route's 42,006, 17,609 and 17,121 over the same passes this
 is better, but it is not falling towards zero. With no global overflow left,
-the cause lies in the spine's cell rows, where M2 and M3 carry the cells' own
-wiring. The run was still going when this record was written.
+the violations come from local crowding, most likely in the spine's cell rows
+as before. Their places are read from the router's report, which it writes only at
+its end. The run was still going when this record was written.
