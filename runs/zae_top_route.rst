@@ -589,9 +589,10 @@ machine loaded to about twice its cores::
    [INFO DRT-0199]   Number of violations = 33792.
    [INFO DRT-0199]   Number of violations = 12191.
    [INFO DRT-0199]   Number of violations = 10995.
+   [INFO DRT-0199]   Number of violations = 5184.
 
-Against the old route's 42,006, 17,609 and 17,121 over the same passes this
-is better, but it is not falling towards zero. With no global overflow left,
+Against the old route's 42,006, 17,609 and 17,121 over its three passes this
+is better, and the fourth pass more than halved the count. With no global overflow left,
 the violations come from local crowding, most likely in the spine's cell rows
 as before. Their places are read from the router's report, which it writes only at
 its end. The run was still going when this record was written.
