@@ -590,9 +590,11 @@ machine loaded to about twice its cores::
    [INFO DRT-0199]   Number of violations = 12191.
    [INFO DRT-0199]   Number of violations = 10995.
    [INFO DRT-0199]   Number of violations = 5184.
+   [INFO DRT-0199]   Number of violations = 3502.
 
 Against the old route's 42,006, 17,609 and 17,121 over its three passes this
-is better, and the fourth pass more than halved the count. With no global overflow left,
+is better, and the count keeps falling, by about a third a pass from the
+fourth on, at about 25 minutes a pass. With no global overflow left,
 the violations come from local crowding, most likely in the spine's cell rows
 as before. Their places are read from the router's report, which it writes only at
 its end. The run was still going when this record was written.
