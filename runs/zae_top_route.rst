@@ -591,10 +591,12 @@ machine loaded to about twice its cores::
    [INFO DRT-0199]   Number of violations = 10995.
    [INFO DRT-0199]   Number of violations = 5184.
    [INFO DRT-0199]   Number of violations = 3502.
+   [INFO DRT-0199]   Number of violations = 2783.
+   [INFO DRT-0199]   Number of violations = 2488.
 
 Against the old route's 42,006, 17,609 and 17,121 over its three passes this
-is better, and the count keeps falling, by about a third a pass from the
-fourth on, at about 25 minutes a pass. With no global overflow left,
+is better. The count keeps falling, but more slowly with each pass (a
+third at the fifth, a tenth at the seventh), at 20 to 25 minutes a pass. With no global overflow left,
 the violations come from local crowding, most likely in the spine's cell rows
 as before. Their places are read from the router's report, which it writes only at
 its end. The run was still going when this record was written.

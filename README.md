@@ -91,8 +91,8 @@ Open (each miss also stands in `signoff/pending`):
   but not yet in a routed database. The M4 width markers that DRC found over
   the partitions' area are not yet explained.
 - The top rebuilt with the partition's obstructions at its own level routes
-  globally with no overflow. Its detailed route left 33,792, 12,191, 10,995,
-  5,184 and 3,502 violations after its first five passes and was still running when
+  globally with no overflow. Its detailed route left 33,792 violations after
+  its first pass and 2,488 after its seventh, and was still running when
   these figures were written, so it has no final database, GDS or sign-off
   yet. The DRAM writer's clock gate
   enables miss setup from the clock tree on, since a gate is clocked ahead of
