@@ -32,7 +32,7 @@ TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl repor
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
-.PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-python
+.PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-early-channel check-early-top check-python
 
 # synthesis with the eight partitions as hardened blocks
 top-synth: $(TOP_ABSTRACT_TARGET)
@@ -170,9 +170,13 @@ check-signoff-channel:
 check-signoff-top:
 	signoff run signoff/zae_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top
 
-check-early: channel-place top-synth
+check-early: check-early-channel check-early-top
+
+check-early-channel: channel-place
 	signoff run signoff/zae_channel.toml --early $(CHANNEL_WORK)/zae_channel_placed.odb -j $(NUM_CORES) \
 	  --out $(SIGNOFF_CI)/zae_channel.early
+
+check-early-top: top-synth
 	signoff run signoff/zae_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(SIGNOFF_CI)/zae_top.early
 
 check-python:
@@ -180,8 +184,10 @@ check-python:
 
 # The test command: sources and bench, the model, both flows through
 # placement, the early constraint checks and the floorplan and scan targets.
-# The partition's abstract comes from its placed database, so the top waits for it.
+# The partition's abstract comes from its placed database, so the top waits for it. The early checks start as
+# soon as their database is there and run beside the top's placement, which is the longest chain.
 check:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target CHANNEL_VIEW=placed \
-	  check-signoff-channel check-signoff-top check-python channel-gp top-place top-power-sources
-	$(MAKE) --no-print-directory CHANNEL_VIEW=placed check-early check-floorplan check-floorplan-selftest
+	$(MAKE) --no-print-directory -j 5 --output-sync=target CHANNEL_VIEW=placed \
+	  check-signoff-channel check-signoff-top check-python check-early-channel check-early-top \
+	  channel-gp top-place top-power-sources
+	$(MAKE) --no-print-directory CHANNEL_VIEW=placed check-floorplan check-floorplan-selftest
