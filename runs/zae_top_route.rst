@@ -600,3 +600,183 @@ third at the fifth, a tenth at the seventh), at 20 to 25 minutes a pass. With no
 the violations come from local crowding, most likely in the spine's cell rows
 as before. Their places are read from the router's report, which it writes only at
 its end. The run was still going when this record was written.
+
+M4 width markers
+----------------
+
+The whole sign-off run above checked 352 of the top's 1,760 windows and
+reported 8,327 markers of M4.W.3 over the partitions, where the partition's
+own run, on 37 of its 182 windows, reported none. The rule forbids an M4
+shape whose vertical width is an even multiple of the 24 nm minimum. The
+deck takes the vertical edges of each M4 shape narrower than 481 nm and
+flags those that are 48, 96 and up to 480 nm long. This section finds the
+step that puts them there. Every figure is from the GDS files and the
+violation list that the run judged.
+
+Where they lie
+~~~~~~~~~~~~~~
+
+``scripts/drc_markers.py`` names the shapes under each marker of a rule in
+the top's GDS and maps the marker into the partition copy below it. The
+copies' placements in the GDS match ``6_final.odb``: four at R0 along the
+south edge and four at MX along the north edge. All 8,327 markers lie over
+partitions, from 488 on ``u_channel_2`` to 1,868 on ``u_channel_7``, at 5,946
+places of the partition. Each is a vertical edge 0.096 um long, and each is
+an edge of the M4 pad of ``VIA_via4_5_216_96_2_1_250_58`` in the partition's
+cell, a 0.216 x 0.096 um rectangle over two V4 cuts. No shape of the top's
+own lies under any of them::
+
+   python3 scripts/drc_markers.py build/zae_top/results/asap7/zae_top/base/6_final.gds \
+     build/signoff/zae_top/drc/violations.txt --rule M4.W.3
+   M4.W.3: 8327 markers, 8327 over copies of zae_channel at 5946 places of the block
+         8327  zae_channel: VIA_via4_5_216_96_2_1_250_58  (4267 placed); e.g. (257.592, 6.624) at (115.320, 0.288) in the copy; ...
+
+The first marker, at (257.592, 6.624) um, is the east edge of the pad from
+(115.104, 0.288) to (115.320, 0.384) um in ``u_channel_1``.
+
+These vias are the partition's SRAM grid, which joins the M5 straps to the
+SRAMs' supply pins on M4. The partition has 4,818 of them, 2,398 on VDD and
+2,420 on VSS. Each sits where an M5 strap crosses one of an SRAM's supply
+stripes, which are 16.624 x 0.096 um, and pdngen draws its M4 pad over the
+whole crossing. ``scripts/sram_pad_markers.py`` reads the partition's DEF and
+the SRAM's LEF, and passes only if every marker is the edge of such a pad
+and the pad lies wholly on a supply pin of its own net::
+
+   python3 scripts/sram_pad_markers.py build/zae_top/results/asap7/zae_top/base/6_final.gds \
+     build/signoff/zae_top/drc/violations.txt build/zae_channel/results/asap7/zae_channel/base/6_final.def \
+     $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef
+   sram_pad_markers: 31624 grid pads on M4, 4818 of them wholly on an SRAM supply pin of their own net
+   sram_pad_markers: 8327 of 8327 markers are edges of grid pads on SRAM supply pins
+   sram_pad_markers: PASS
+
+It failed, as it should, on a list with one marker moved by 0.5 um, on a
+marker at a pad of the core grid and on a copy of the LEF with its supply
+pins swapped.
+
+The step
+~~~~~~~~
+
+The SRAM ``fakeram_256x128`` has no layout. The platform lets its cell stay
+empty in the GDS merge, so the pads stand alone in the partition's GDS and in
+the top's, and on its own each breaks M4.W.3. In a layout that drew the
+SRAM, each pad would merge into the stripe below it. The four steps that
+could have put the markers there were checked in turn.
+
+* The partition's own layout holds them. The deck gives the same 104 M4.W.3
+  markers, at the same coordinates, on a clip of the partition's GDS as on a
+  clip of the top's GDS at the same place of ``u_channel_1``.
+* The GDS merge copies the partition faithfully. The partition's cell in the
+  top's GDS holds the same number of shapes on every layer as the
+  partition's own GDS (35,125 on M4 in each), and sign-off's comparison of
+  the two passed.
+* The abstract reaches no GDS. The merge replaces its cell with the
+  partition's.
+* The top's own shapes lie under no marker.
+
+The partition's run did not miss the markers by its sample. Six of its 37
+windows lie over SRAMs and hold 174 of the pads. Sign-off draws each black
+box of the database it judges as that box's LEF pins before the deck runs,
+and leaves out markers that lie among a black box's pins on their layer. The
+partition's window files hold the SRAMs' supply stripes, which its GDS
+lacks, and the pads merge into them. At the top the SRAMs lie inside the
+partition's GDS and are not in the top's database, so nothing is drawn under
+the pads. Checked whole, the die would give about 77,000 such markers (4,818
+pads with two edges each, in eight copies).
+
+The clips below were cut from both GDS files around a 10 um square over the
+west edge of SRAM 1 in ``u_channel_1``, (38, 14) to (48, 24) um in the
+partition and (180.272, 20.336) to (190.272, 30.336) um in the top, with
+1 um of margin. Each was run through sign-off's deck in KLayout, and only
+markers that touch the square count. For the rows with pins, the SRAM's LEF
+pins were drawn by ``scripts/sram_pin_gds.py`` and read into the empty SRAM
+cell, as the flow's merge reads a macro's GDS:
+
+=================================== ======== ======== ========
+clip                                M4.W.3   M4.S.2   M4.S.3
+=================================== ======== ======== ========
+top, as judged                      104      0        0
+partition, as judged                104      0        0
+top, SRAM pins drawn                0        18       36
+partition, SRAM pins drawn          0        18       36
+partition, SRAM supply pins only    0        18       36
+=================================== ======== ======== ========
+
+Every other rule gave the same count with and without the pins.
+
+The fix
+~~~~~~~
+
+No change to the layout clears these markers honestly. With the SRAM's pins
+drawn, the pads merge and M4.W.3 clears, but M4.S.2 (40 nm of horizontal
+spacing) appears along the SRAM's pin edge. The SRAM's signal pins stand
+24 nm from the ends of its supply stripes, and the partition's wires that end
+on those pins stand 36 nm from them. Those are markers of the SRAM's own
+abstract, which the partition's run leaves out by the same rule as above.
+Pins drawn into the partition's cell at the top would also make that cell
+differ from the partition's GDS, which sign-off compares. In the partition's
+grid, pdngen draws the pad over the whole crossing whatever via it is given.
+On the partition's floorplan database, ``add_pdn_connect -max_rows 1`` gave
+one cut with 36 nm of M4 enclosure and ``-fixed_vias VIA45`` gave three cuts,
+and both pads were again 0.216 x 0.096 um.
+
+The markers therefore stand while the SRAM has no layout, and they say
+nothing about the partition's wiring. The top's ``rule/M4.W.3`` item needs a
+row on the pending list that names sign-off's limit (it draws a black box's
+pins only at the level that places the box), with
+``scripts/sram_pad_markers.py`` standing in as the check. An SRAM with a
+real layout would clear them at both levels.
+
+To confirm this at the next sign-off of the top, run the two scripts above
+on its GDS and ``violations.txt``. ``drc_markers.py`` must put every M4.W.3
+marker on ``zae_channel: VIA_via4_5_216_96_2_1_250_58`` and
+``sram_pad_markers.py`` must print PASS. A marker anywhere else is a new
+fault. The count changes with the windows that the run draws.
+
+V6 spacing markers
+~~~~~~~~~~~~~~~~~~
+
+The same count was made for V6.S.1-2-3, which wants 45 nm between V6 cuts.
+Of its 32,243 markers, 32,224 lie on the V6 arrays of the grid's M2 to M7
+stacks, on 4,629 arrays, which is 6.96 markers an array, one for each of the
+seven gaps in a row of eight cuts:
+
+========================================= ===== ======= ======= ======= =======
+V6 array                                  cuts  gap     in GDS  seen    markers
+========================================= ===== ======= ======= ======= =======
+M2 to M7 stacks, 1 x 8 at 66 nm pitch     8     34 nm   7,104   4,629   32,224
+M6 to M7 on the partitions, 7 x 7, 78 nm  49    46 nm   3,872   525     0
+routing vias (VIA67)                      1             6,383   37      19
+========================================= ===== ======= ======= ======= =======
+
+The seen column counts the arrays in the checked windows that carry any V6
+marker, their stock V6.M7.AUX.2 markers included. The arrays over the
+partitions, already at a pitch of 0.078 um, carry no spacing marker. This
+confirms the pitch as the cause and the 0.078 um pitch that
+``flow/top/pdn.tcl`` now gives the M2 to M7 stacks as the fix. At the next
+sign-off, ``drc_markers.py --rule V6.S.1-2-3`` should find markers only on
+routing vias.
+
+Other rules
+~~~~~~~~~~~
+
+Every other judged rule with over 100 markers lies in the spine, on the
+router's wires and vias, some of them against the grid's M2 to M7 stacks.
+None comes from a step:
+
+============ ======== ======================================================
+rule         markers  shapes under the markers
+============ ======== ======================================================
+M4.S.2       972      routing VIA34 and VIA45 and M4 wires
+M4.S.1       270      routing M4 and vias, half of them beside the stacks' pads
+M4.AUX.3     216      routing M4 and vias that overlap the stacks' M4 pads
+M6.S.1       198      routing M6 wires and vias, 82 beside the stacks' M6 pads
+M5.S.2       182      routing VIA45 and VIA56 and M5 wires
+V4.S.1-2-3   171      routing VIA45, 30 beside the stacks' V4 cuts
+V3.S.2       160      routing VIA34 beside the stacks' V3 cuts
+============ ======== ======================================================
+
+Among the stock rules, which sign-off does not judge, V2.M3.AUX.2,
+V4.M5.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2 and M5.W.2 come from the grids' via
+arrays at both levels, and V5.M6.AUX.2 from those and from routing vias.
+M1.S.2, LIG.S.4-5, V1.S.4, V0.S.1 and LIG.LISD.S.7 come from the library's
+cells and the vias onto their pins.
