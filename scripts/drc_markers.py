@@ -1,7 +1,4 @@
 # DRC marker owners
-#
-# Run with a Python that has the klayout module:
-#   python3 scripts/drc_markers.py GDS violations.txt [--rule NAME ...] [--least N] [--cell zae_channel]
 
 import argparse
 import collections

@@ -1,7 +1,4 @@
 # SRAM grid pad markers
-#
-# Run with a Python that has the klayout module:
-#   python3 scripts/sram_pad_markers.py TOP.gds violations.txt BLOCK.def MACRO.lef [--rule M4.W.3]
 
 import argparse
 import collections

@@ -1,7 +1,4 @@
 # SRAM pin layout
-#
-# Run with a Python that has the klayout module:
-#   python3 scripts/sram_pin_gds.py MACRO.lef OUT.gds
 
 import re
 import sys
