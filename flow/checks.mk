@@ -202,7 +202,15 @@ ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
 	  && echo "selftest: PASS, the IR list failed on the planted case" \
 	  || { echo "selftest: FAIL, the IR list did not fail on the planted case"; exit 1; }
 
+# The top's M4.W.3 markers, held to the partition's SRAM grid pads: the pads land on the SRAM's supply stripes,
+# which the black-box SRAM has no layout for at the top (signoff/pending, tool row)
+SRAM_PADS = $(or $(PYTHON_EXE),python3) $(ZAE_ROOT)/scripts/sram_pad_markers.py
+SRAM_PADS_SIGNOFF ?= $(abspath $(BUILD)/signoff/zae_top)
+sram-pads:
+	$(SRAM_PADS) $(TOP_RESULTS)/6_final.gds $(SRAM_PADS_SIGNOFF)/drc/violations.txt $(CHANNEL_RESULTS)/6_final.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
 # every check, and every check seen failing on its planted case
-checks: flat-timing skew slvt clock-slew ir-hotspots
+checks: flat-timing skew slvt clock-slew ir-hotspots sram-pads
 
 checks-selftest: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest
