@@ -100,6 +100,7 @@ module zae_ring_node
   logic [7:0]  reply_addr;
   logic        reply_write;
   logic        reply_pending;
+  logic        reply_owed;
   logic        reply_error;
   logic [31:0] reply_data;
   logic        ack_ring;
@@ -158,9 +159,12 @@ module zae_ring_node
 
   // Run the four-phase handshake. The request word is loaded one cycle before
   // req rises and holds until the handshake ends, so the clk side can take it
-  // directly once it sees req.
+  // directly once it sees req. A ring reset stops a request before req rises
+  // but never withdraws a raised req, because the clk side may already be
+  // taking the word; that handshake runs to its end and its reply is dropped.
+  // Both resets together clear it.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_q) begin
+    if (!ring_rst_q && !core_rst_n_ring) begin
       ring_state <= RING_IDLE;
       ring_req <= 1'b0;
     end else begin
@@ -171,8 +175,12 @@ module zae_ring_node
           end
         end
         RING_LOAD: begin
-          ring_req <= 1'b1;
-          ring_state <= RING_WAIT_ACK;
+          if (ring_rst_q) begin
+            ring_req <= 1'b1;
+            ring_state <= RING_WAIT_ACK;
+          end else begin
+            ring_state <= RING_IDLE;
+          end
         end
         RING_WAIT_ACK: begin
           if (ack_ring || !core_rst_n_ring) begin
@@ -196,6 +204,17 @@ module zae_ring_node
     end
   end
 
+  // note a request that a ring reset has not cut
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_q) begin
+      reply_owed <= 1'b0;
+    end else if (start) begin
+      reply_owed <= 1'b1;
+    end else if (ring_state == RING_WAIT_RELEASE && !ack_ring) begin
+      reply_owed <= 1'b0;
+    end
+  end
+
   // Queue the reply: a refusal at once, a response or a reset error once the
   // handshake has returned to idle, so that the node is free again when the
   // reply leaves.
@@ -204,7 +223,7 @@ module zae_ring_node
       reply_pending <= 1'b0;
     end else if (refuse) begin
       reply_pending <= 1'b1;
-    end else if (ring_state == RING_WAIT_RELEASE && !ack_ring) begin
+    end else if (ring_state == RING_WAIT_RELEASE && !ack_ring && reply_owed) begin
       reply_pending <= 1'b1;
     end else if (!forward) begin
       reply_pending <= 1'b0;

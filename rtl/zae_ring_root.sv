@@ -70,7 +70,9 @@ module zae_ring_root
   localparam logic [1:0] MAP_FINISH = 2'd3;
 
   // ring_clk side
+  logic              port_take;
   logic              port_valid;
+  logic              port_refused;
   logic              port_write;
   logic [3:0]        port_node;
   logic [7:0]        port_addr;
@@ -80,6 +82,7 @@ module zae_ring_root
   logic              ack_ring;
   logic              alive_ring;
   logic              held_error;
+  logic              handshake_idle;
 
   // clk side
   logic              request_core;
@@ -96,23 +99,6 @@ module zae_ring_root
   logic [31:0]       read_data;
   logic [31:0]       map_data_read;
 
-  // ring port registers, held while a request is served
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n)
-      port_valid <= 1'b0;
-    else
-      port_valid <= ring_in_valid;
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_in_valid && ring_rst_n) begin
-      port_write <= ring_in_write;
-      port_node <= ring_in_node;
-      port_addr <= ring_in_addr;
-      port_wdata <= ring_in_wdata;
-    end
-  end
-
   // bring the handshake levels into ring_clk
   zae_sync u_ack_sync (
     .clk (ring_clk),
@@ -126,14 +112,41 @@ module zae_ring_root
     .q   (alive_ring)
   );
 
+  // take a request only while the ring is idle
+  assign handshake_idle = !request && !ack_ring;
+  assign port_take = ring_in_valid && ring_state == RING_IDLE && !port_valid;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= port_take;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (port_take)
+      port_refused <= !handshake_idle;
+  end
+
+  // Load the port registers only while the handshake is idle on both sides,
+  // because the clk side reads them for as long as it serves a request. After
+  // a ring reset the clk side may still serve the cut request, and a request
+  // that arrives meanwhile is refused instead.
+  always_ff @(posedge ring_clk) begin
+    if (port_take && handshake_idle && ring_rst_n) begin
+      port_write <= ring_in_write;
+      port_node <= ring_in_node;
+      port_addr <= ring_in_addr;
+      port_wdata <= ring_in_wdata;
+    end
+  end
+
   // Serve node 0 by a four-phase handshake with the clk side, pass nodes 1
-  // to 8 down the partition chain and refuse the rest. A new handshake
-  // starts only after the acknowledge of the last one has fallen, and a
-  // clk side in reset ends the handshake with an error.
+  // to 8 down the partition chain and refuse the rest. A clk side in reset
+  // ends the handshake with an error.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_state <= RING_IDLE;
-      request <= 1'b0;
       ring_out_valid <= 1'b0;
       chain_out_valid <= 1'b0;
     end else begin
@@ -142,30 +155,26 @@ module zae_ring_root
       case (ring_state)
         RING_IDLE: begin
           if (port_valid) begin
-            if (port_node == 4'd0) begin
+            if (port_refused || port_node > 4'd8) begin
+              ring_out_valid <= 1'b1;
+            end else if (port_node == 4'd0) begin
               ring_state <= RING_START;
-            end else if (port_node <= 4'd8) begin
+            end else begin
               chain_out_valid <= 1'b1;
               ring_state <= RING_CHAIN;
-            end else begin
-              ring_out_valid <= 1'b1;
             end
           end
         end
         RING_START: begin
-          if (!ack_ring) begin
-            if (alive_ring) begin
-              request <= 1'b1;
-              ring_state <= RING_WAIT;
-            end else begin
-              ring_out_valid <= 1'b1;
-              ring_state <= RING_IDLE;
-            end
+          if (alive_ring) begin
+            ring_state <= RING_WAIT;
+          end else begin
+            ring_out_valid <= 1'b1;
+            ring_state <= RING_IDLE;
           end
         end
         RING_WAIT: begin
           if (ack_ring || !alive_ring) begin
-            request <= 1'b0;
             ring_state <= RING_DROP;
           end
         end
@@ -183,6 +192,16 @@ module zae_ring_root
         end
       endcase
     end
+  end
+
+  // Raise the request from RING_START and lower it on the acknowledge, or
+  // while the clk side is in reset. A ring reset leaves it alone, because a
+  // request that the clk side may already serve must not be withdrawn.
+  always_ff @(posedge ring_clk) begin
+    if (!alive_ring || ack_ring)
+      request <= 1'b0;
+    else if (ring_state == RING_START && ring_rst_n)
+      request <= 1'b1;
   end
 
   // Note whether the clk side answered. Its answer stays stable until the
@@ -269,9 +288,7 @@ module zae_ring_root
     endcase
   end
 
-  // Perform the access. A map command waits for the host ingress to take it
-  // and is dropped if the ring withdraws the request first, which happens
-  // only when ring_rst_n cuts the handshake.
+  // Perform the access. A map command waits for the host ingress to take it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -312,11 +329,8 @@ module zae_ring_root
         CORE_MAP: begin
           if (map_done) begin
             map_valid <= 1'b0;
-            ack <= request_core;
-            core_state <= request_core ? CORE_ACK : CORE_IDLE;
-          end else if (!request_core) begin
-            map_valid <= 1'b0;
-            core_state <= CORE_IDLE;
+            ack <= 1'b1;
+            core_state <= CORE_ACK;
           end
         end
         CORE_READ: begin
