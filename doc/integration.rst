@@ -13,14 +13,17 @@ scan shift. ``ring_clk`` runs at 100 MHz in every mode and has no phase
 relation to ``clk``. Both enter at the middle of the south edge.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, alone
-or together. Hold each low for at least 80 ns. The engine synchronizes both.
+or together. Hold each low for at least 80 ns, and assert both together at
+power-up. The engine synchronizes both.
 
-A ring request that ``ring_rst_n`` cuts off gets no response, but the ``clk``
-side may still be serving it until the reset has passed its synchronizer.
-After you assert ``ring_rst_n``, send the next request no earlier than the
-sixth ``ring_clk`` edge. The top's ring port would take an earlier request
-into the registers that the ``clk`` side still reads for the cut one, and a
-zone map write under way could then use the new address or data.
+A ring request that ``ring_rst_n`` cuts off gets no response, but a write that
+had already reached its node is still performed. You may send requests at
+any time during and after the reset. A request never changes the address or
+data of a register access under way, so a zone map write takes effect with
+its own values or not at all. The interface page (Resets, Ring reset, cycle
+by cycle) gives the outcome for each ``ring_clk`` cycle. After a ring reset,
+read back any register whose write was cut before you rely on it, and send a
+request that is answered with ``ring_out_error`` again.
 
 The DRAM controller's write port must be reset with ``rst_n``. A burst that
 is cut by the reset is not resumed, and its response must not arrive after
@@ -68,6 +71,14 @@ Each zone slot has a 16 MiB ring in a 512 MiB window whose base is
 ``DRAM_BASE``. The sequencer must read a program unit's chunks before the
 ring wraps to it, which at full rate on one zone takes 16 MiB of further
 appends to that zone.
+
+The flash sequencer must program a unit only after every DRAM write of that
+unit's chunks has completed without error. An append that an event satisfies
+then has no data in a failed chunk, and it completes OK even when a write
+error of its zone arrives before its completion has left. The engine cannot
+check this order, because a chunk's data can be read from DRAM before its
+write response reaches the engine. A sequencer that programmed a unit over a
+failed write would let appends complete OK over data that was never written.
 
 Physical hand-off
 -----------------

@@ -68,9 +68,23 @@ code   name           meaning
 (the zone's write pointer when it was admitted). It is 0 for status 1 and 2.
 
 A write error reaches the appends of its zone that still wait for their
-event, and every append of the zone admitted later. An append that an event
-has already satisfied completes OK, even if its completion has not yet left
-the partition, because its data is programmed.
+event, and every append of the zone admitted later. When an error response is
+taken at edge ``t`` (``dram_bvalid`` and ``dram_bready`` high, ``dram_bresp[1]``
+set), an event of the same slot taken at edge ``t + 1`` or earlier satisfies
+its appends first, and one taken at ``t + 2`` or later finds them marked.
+
+An append that an event has satisfied completes OK, even if its completion
+has not yet left the partition when the error arrives, because its data is
+programmed and none of it lies in the failed chunk. The responses of one
+``{channel, slot}`` return in burst order, so the failed chunk is the oldest
+chunk of that slot that was still waiting for its response. The flash
+sequencer programs a unit only after every write of its chunks has completed
+without error (see Integration notes, DRAM write buffer), so the failed chunk
+lies above every unit that an event has reported, while a satisfied append
+ends at or below the reported unit. The engine does not enforce this order
+itself. A chunk's data is in DRAM before its response reaches ``dram_b*``,
+and the page banks free a chunk once its last word has been sent, so an
+event can reach ``pgm_*`` before the responses of the chunks that it covers.
 
 Top ports
 ---------
@@ -208,8 +222,8 @@ port                     dir    width  description
 
 The ring carries one request at a time. Send the next request only after the
 response to the previous one. Every request gets exactly one response, unless
-``ring_rst_n`` is asserted before it arrives. A request to a node from 9 to 15
-is answered with ``ring_out_error``.
+``ring_rst_n`` cuts it (see Resets). A request to a node from 9 to 15 is
+answered with ``ring_out_error``.
 
 Register ring
 -------------
@@ -318,6 +332,7 @@ Resets
 Both resets are synchronized inside the design. Hold ``rst_n`` low for at
 least 80 ns (8 ``ring_clk`` cycles) and ``ring_rst_n`` low for at least 8
 ``ring_clk`` cycles. They may be asserted alone or together, in any cycle.
+After power-up, assert both together.
 
 ``rst_n`` alone returns every ``clk`` register to idle: zones closed, map
 entries IDLE, credits full, trackers and chunk buffers empty, DRAM port idle.
@@ -325,21 +340,63 @@ Data and appends in flight are lost and no completion is returned for them.
 ``ring_clk`` logic keeps its state, and a ring request to a node in reset is
 answered with ``ring_out_error``.
 
-``ring_rst_n`` alone clears the ring transport. A request in flight is lost
-and gets no response. No ``clk`` register changes.
+``ring_rst_n`` alone clears the ring transport, and a request in flight gets
+no response. A register access that has already reached the ``clk`` side of
+its node is still performed, exactly once and with its own address and data,
+and only its response is dropped. No other ``clk`` register changes.
 
 Each reset reaches the logic through a synchronizer and a column register,
 so it acts a few cycles after the pin changes. From the eighth ``clk`` edge
 after ``rst_n`` falls until after it rises, ``host_cmd_ready``,
 ``host_data_tready``, ``cpl_valid``, ``dram_awvalid``, ``dram_wvalid`` and
 ``dram_bready`` are low. A transfer offered in the first cycle in which a
-ready is high again is accepted. From the sixth ``ring_clk`` edge after
-``ring_rst_n`` falls, ``ring_out_valid`` is low and requests are ignored.
-Send no request before that edge. The ``clk`` side may still be serving the
-cut request until the reset has passed its synchronizer, and a zone map write
-under way could then take the new request's address or data.
-A request sent from the sixth ``ring_clk`` edge after ``ring_rst_n`` rises is
-answered.
+ready is high again is accepted.
+
+Ring reset, cycle by cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges here are rising ``ring_clk`` edges. Edge 1 is the first edge at which
+``ring_rst_n`` is low, and the edges before it count down from 0. Edge R1 is
+the first edge at which ``ring_rst_n`` is high again. A request is sent at
+the edge at which ``ring_in_valid`` is high. The counts hold when
+``ring_rst_n`` changes between two edges, as the other ring inputs do.
+
+===================== =========================================================
+request sent at edge  outcome
+===================== =========================================================
+0 or earlier          the request in flight, see below
+1                     a top register access (node 0) is performed without a
+                      response if no other request is in flight, and lost
+                      otherwise. A channel access is lost.
+2 and 3               lost
+4 to R3               ignored, because the ring is in reset
+R4 and later          answered, with ``ring_out_error`` while an access that
+                      the reset cut is still under way at that node
+===================== =========================================================
+
+A lost or ignored request gets no response and changes nothing. A response
+can still appear at edge 4 at the latest. From edge 5 until the response to a
+request sent at R4 or later, ``ring_out_valid`` is low.
+
+The request in flight is performed if it was sent early enough: a top
+register access at edge 1 or earlier, and an access to channel ``c`` (node
+``c + 1``) at edge ``-2c`` or earlier, because each partition on the way adds
+two ``ring_clk`` cycles. It then runs to its end on the ``clk`` side, and its
+response is dropped unless it appears by edge 4. A request in flight that was
+sent later is lost.
+
+A request never changes the address or data of an access under way. The top
+takes a request into its port registers only while its handshake with the
+``clk`` side is idle on both sides, and a partition takes one into its request
+word only while its own handshake is idle. A zone map write is therefore
+either performed once with its own entry, address and data, or lost, and the
+map then holds either the written value or the old one. A cut zone map
+command waits, like every map command, while the top's command queue is full,
+that is while four decided descriptors or Zone Finishes still wait for their
+host data. Every request that reaches the top meanwhile is answered with
+``ring_out_error``. Every other cut access ends within a few ``ring_clk``
+cycles, so after a reset of the minimum length the first request sent at R4
+is answered normally. Send a refused request again.
 
 Channel partition ports
 -----------------------

@@ -111,6 +111,8 @@ class Zone:
         self.appends = []
         self.finished = False
         self.flushed = 0          # chunks handed to DRAM so far
+        self.answered = 0         # chunks whose write response has come back
+        self.failed = []          # chunks whose write answered with an error
 
     def place(self, tag, sectors, key):
         """Place an append at the running offset and return its placement."""
@@ -168,6 +170,18 @@ class Zone:
             return None
         return needed_unit((self.offset - 1) // UNIT_BYTES)
 
+    def reportable_unit(self):
+        """Highest unit whose chunks, and those below, were all written without error.
+
+        The flash sequencer may report no unit above it. A finished zone's last
+        unit counts once its padded chunk is written.
+        """
+        good = min(self.failed) if self.failed else self.answered
+        if self.finished and good == self.flushed:
+            return self.pad_unit()
+        units = good * CHUNK_BYTES // UNIT_BYTES
+        return units - 1 if units else None
+
 
 @dataclass
 class MapEntry:
@@ -208,6 +222,7 @@ class Engine:
         self.write_error = [[False] * SLOTS for _ in range(CHANNELS)]
         self.bursts = []        # (awaddr, awid, words, zone, chunk)
         self.completions = []   # (tag, offset, status, channel, slot or -1)
+        self.cpl_ready = True
 
     # ring
     def open_slot(self, channel, slot):
@@ -315,8 +330,32 @@ class Engine:
                 e.done_status = WRITE_ERROR
         self._retire(channel)
 
+    def dram_response(self, channel, slot, error=False):
+        """Write response for bid {channel, slot}; returns the chunk that it answers.
+
+        Responses of one ID come back in burst order, so a response answers the
+        slot's oldest chunk still waiting for one. An error marks the zone.
+        """
+        zone = self.zones[channel][slot]
+        if zone.answered >= zone.flushed:
+            raise RuntimeError("write response with no burst outstanding")
+        chunk = zone.answered
+        zone.answered += 1
+        if error:
+            zone.failed.append(chunk)
+            self.dram_error(channel, slot)
+        return chunk
+
+    def set_cpl_ready(self, ready):
+        """Hold or release the completions of every channel's tracker."""
+        self.cpl_ready = ready
+        for channel in range(CHANNELS):
+            self._retire(channel)
+
     def _retire(self, channel):
         """Return done entries; each slot's entries leave in allocation order."""
+        if not self.cpl_ready:
+            return
         kept = []
         blocked = set()
         for e in self.trackers[channel]:
@@ -340,3 +379,25 @@ class Engine:
             if pad is not None:
                 events.append(pad)
         return events
+
+
+# ring reset
+def ring_reset_outcome(node, sent_edge, in_flight=False):
+    """Outcome of a request sent at a ring_clk edge around a ring reset.
+
+    Edge 1 is the first edge at which ring_rst_n is low, earlier edges count
+    down from 0, and edges after the release are given as 'R1', 'R2' and so
+    on. Returns 'performed', 'lost', 'ignored' or 'answered'. A performed
+    request gets a response only if it leaves by edge 4. A request sent at
+    edge 1 while another is in flight at the top is lost. 'answered' holds
+    after a reset of the minimum length, unless a cut zone map command still
+    waits for the host ingress.
+    """
+    if isinstance(sent_edge, str):
+        return "answered" if int(sent_edge[1:]) >= 4 else "ignored"
+    if sent_edge >= 4:
+        return "ignored"
+    if node == 0:
+        return "performed" if sent_edge <= 1 and not in_flight else "lost"
+    return "performed" if sent_edge <= -2 * (node - 1) else "lost"
+

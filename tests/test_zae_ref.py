@@ -156,3 +156,77 @@ def test_write_error_marks_waiting_and_later_appends():
     engine.finish_entry(3)
     assert engine.open_slot(0, 3)
     assert not engine.write_error[0][3]
+
+
+def test_write_error_after_an_event_keeps_ok():
+    engine = ref.Engine()
+    engine.open_slot(0, 0)
+    engine.open_entry(0, 0x40, 1000)
+    first = engine.append(0x40, 1, 47, 1)
+    engine.append(0x40, 2, 20, 2)
+    zone = engine.zones[0][0]
+    # 67 sectors end at byte 274968: 134 full chunks, units 0 to 2 are chunks 0 to 95
+    assert zone.flushed == 134
+    assert [engine.dram_response(0, 0) for _ in range(96)] == list(range(96))
+    assert zone.reportable_unit() == 2
+    # the event satisfies the first append while its completion is held back
+    engine.set_cpl_ready(False)
+    engine.event(0, 0, 2)
+    failed = engine.dram_response(0, 0, error=True)
+    assert engine.completions == []
+    # the failed chunk lies above the reported unit and holds no byte of the first append
+    assert failed == 96
+    assert failed * ref.CHUNK_BYTES // ref.UNIT_BYTES > 2
+    assert failed * ref.CHUNK_BYTES >= first.end
+    engine.set_cpl_ready(True)
+    assert engine.completions == [(1, 0, ref.OK, 0, 0), (2, 47, ref.WRITE_ERROR, 0, 0)]
+    assert zone.reportable_unit() == 2
+
+
+def test_write_error_before_the_event_marks_the_append():
+    engine = ref.Engine()
+    engine.open_slot(3, 1)
+    engine.open_entry(13, 0x41, 1000)
+    engine.append(0x41, 5, 47, 5)
+    assert engine.dram_response(3, 1) == 0
+    assert engine.dram_response(3, 1, error=True) == 1
+    assert engine.completions == [(5, 0, ref.WRITE_ERROR, 3, 1)]
+    # the sequencer may report no unit, and an event changes nothing
+    assert engine.zones[3][1].reportable_unit() is None
+    engine.event(3, 1, 2)
+    assert len(engine.completions) == 1
+
+
+def test_finished_zone_reportable_once_padded_chunk_answers():
+    engine = ref.Engine()
+    engine.open_slot(0, 2)
+    engine.open_entry(2, 0x42, 1000)
+    engine.append(0x42, 1, 1, 1)
+    engine.finish_entry(2)
+    zone = engine.zones[0][2]
+    assert zone.flushed == 3
+    engine.dram_response(0, 2)
+    engine.dram_response(0, 2)
+    assert zone.reportable_unit() is None
+    engine.dram_response(0, 2)
+    assert zone.reportable_unit() == 2
+
+
+def test_ring_reset_outcomes():
+    # top register access
+    assert ref.ring_reset_outcome(0, 1) == "performed"
+    assert ref.ring_reset_outcome(0, 1, in_flight=True) == "lost"
+    assert ref.ring_reset_outcome(0, 2) == "lost"
+    assert ref.ring_reset_outcome(0, 3) == "lost"
+    assert ref.ring_reset_outcome(0, 4) == "ignored"
+    # channel 0 is node 1, channel 7 node 8
+    assert ref.ring_reset_outcome(1, 0) == "performed"
+    assert ref.ring_reset_outcome(1, 1) == "lost"
+    assert ref.ring_reset_outcome(2, -2) == "performed"
+    assert ref.ring_reset_outcome(2, -1) == "lost"
+    assert ref.ring_reset_outcome(8, -14) == "performed"
+    assert ref.ring_reset_outcome(8, -13) == "lost"
+    # after the release
+    assert ref.ring_reset_outcome(0, "R3") == "ignored"
+    assert ref.ring_reset_outcome(8, "R4") == "answered"
+
