@@ -83,8 +83,9 @@ without error (see Integration notes, DRAM write buffer), so the failed chunk
 lies above every unit that an event has reported, while a satisfied append
 ends at or below the reported unit. The engine does not enforce this order
 itself. A chunk's data is in DRAM before its response reaches ``dram_b*``,
-and the page banks free a chunk once its last word has been sent, so an
-event can reach ``pgm_*`` before the responses of the chunks that it covers.
+and its slot in the page banks is free again once its last word has been
+loaded, so an event can reach ``pgm_*`` before the responses of the chunks
+that it covers.
 
 Top ports
 ---------
