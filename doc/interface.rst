@@ -393,9 +393,9 @@ word only while its own handshake is idle. A zone map write is therefore
 either performed once with its own entry, address and data, or lost, and the
 map then holds either the written value or the old one. A cut zone map
 command waits, like every map command, while the top's command queue is full,
-that is while four decided descriptors or Zone Finishes still wait for their
-host data. Every request that reaches the top meanwhile is answered with
-``ring_out_error``. Every other cut access ends within a few ``ring_clk``
+which happens only when a Zone Finish is queued behind three other commands
+whose host data has not all arrived. Every request that reaches the top
+meanwhile is answered with ``ring_out_error``. Every other cut access ends within a few ``ring_clk``
 cycles, so after a reset of the minimum length the first request sent at R4
 is answered normally. Send a refused request again.
 
