@@ -59,8 +59,10 @@ the error reaches the tracker, or that is allocated later, completes with
 WRITE_ERROR without waiting for an event, because the sequencer may never
 report data whose write failed. An entry marked done by an event before the
 error arrived keeps status OK. This needs the sequencer to program a unit only
-after the DRAM write responses of its data have returned, which holds because
-it reads the data from DRAM.
+after the DRAM write responses of its data have returned without error. The
+engine cannot enforce that order, since a chunk's bank slot frees when its last
+word is loaded, so the integration guide makes it a rule for the flash
+sequencer.
 
 A slot may be reused for another zone only in this order:
 

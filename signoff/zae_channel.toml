@@ -46,12 +46,12 @@ reason = "acknowledge and request of the four-phase handshake, each through a za
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_hold", "u_ring_node.response_hold"]
-reason = "request and response words of the four-phase handshake: each is held from a cycle before its strobe rises until the handshake ends, and the other side takes it in the cycle in which its synchronized req or ack is first seen"
+reason = "request and response words of the four-phase handshake: each is held from a cycle before its strobe rises until the handshake ends, and the other side takes it in the cycle in which its synchronized req or ack is first seen. The request word loads only while req and the synchronized ack are both low, and a raised req is never withdrawn by ring_rst_n"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the clk side's reset state, taken into ring_clk through a zae_sync pair so that a request in flight ends with an error reply"
+reason = "the clk side's reset state, taken into ring_clk through a zae_sync pair so that a request in flight ends with an error reply; together with ring_rst_n it clears the handshake"
 
 [power]
 workload = "test=virus"

@@ -90,7 +90,7 @@ reason = "the request level of the four-phase handshake into clk, and its acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_root.chain_out_write", "u_ring_root.chain_out_addr", "u_ring_root.chain_out_data"]
-reason = "the ring port registers hold the request's write bit, address and data from two ring_clk cycles before the request rises until the next request, which comes only after the response or after a ring reset has ended. The clk side reads them only in an access that it starts on its synchronized request, and drops a waiting map command once that request falls"
+reason = "the ring port registers load a request's write bit, address and data only while the handshake is idle on both sides (request low and the synchronized acknowledge low), two ring_clk cycles before the request rises, and hold them until the handshake ends; a ring reset never withdraws a raised request. The clk side reads them only in an access that it starts on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
