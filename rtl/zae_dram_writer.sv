@@ -8,6 +8,7 @@ module zae_dram_writer
   input  logic                            scan_en,
 
   // partition flush data
+  input  logic [CHANNELS-1:0]             fl_grant,
   input  logic [CHANNELS-1:0]             fl_valid,
   input  logic [CHANNELS-1:0]             fl_last,
   input  logic [CHANNELS-1:0][DATA_W-1:0] fl_data,
@@ -51,6 +52,15 @@ module zae_dram_writer
   localparam int BUFFER = 3;
   localparam int AW_W = AWID_W + CHUNK_OFF_W;
 
+  // column output models
+  logic [ROW-1:0]              grant_q;
+  logic [ROW-1:0]              pend_valid;
+  logic [ROW-1:0][2:0]         pend_count;
+  logic [ROW-1:0]              start;
+  logic [ROW-1:0]              column_in;
+  logic [ROW-1:0]              column_end;
+  logic [ROW-1:0]              column_valid;
+
   // collection chain, one stage for each column west of the east buffer
   logic [ROW-2:0]              stage_valid;
   logic [ROW-2:0]              stage_last;
@@ -62,9 +72,9 @@ module zae_dram_writer
   logic                        arrive;
   logic                        held;
   logic                        port_fill;
+  logic                        port_ready;
   logic                        port_clk;
   logic                        buffer_empty;
-  logic                        push;
   logic [BUFFER-1:0]           write_pointer;
   logic [BUFFER-1:0]           read_pointer;
   logic [BUFFER-1:0]           filled;
@@ -112,6 +122,41 @@ module zae_dram_writer
     end
   end
 
+  // Follow each column's flush output from its grants. The interface fixes
+  // the run edge of every beat after a grant, so column_valid is a register
+  // that equals the column's fl_valid pins. The clock gate enables below
+  // start at it and at other registers of this unit, never at a partition
+  // pin or a top input. A gate is clocked about 300 ps ahead of its
+  // registers, and an enable from the partition edge misses setup.
+  for (genvar c = 0; c < ROW; c++) begin : g_column
+    assign column_in[c] = fl_valid[c] || fl_valid[c + ROW];
+    assign column_end[c] = (fl_valid[c] && fl_last[c]) || (fl_valid[c + ROW] && fl_last[c + ROW]);
+    assign start[c] = pend_valid[c] && run && pend_count[c] == 3'(FL_LATENCY - 1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_q[c] <= 1'b0;
+        pend_valid[c] <= 1'b0;
+        pend_count[c] <= 3'd0;
+        column_valid[c] <= 1'b0;
+      end else begin
+        grant_q[c] <= fl_grant[c] || fl_grant[c + ROW];
+        if (grant_q[c]) begin
+          pend_valid[c] <= 1'b1;
+          pend_count[c] <= run ? 3'd1 : 3'd0;
+        end else if (start[c]) begin
+          pend_valid[c] <= 1'b0;
+        end else if (pend_valid[c] && run) begin
+          pend_count[c] <= pend_count[c] + 3'd1;
+        end
+        if (run)
+          column_valid[c] <= start[c] || (column_in[c] && !column_end[c]);
+        else
+          column_valid[c] <= column_in[c];
+      end
+    end
+  end
+
   // Collect the flush beats west to east, one stage per column, loading at
   // run edges only, in step with the partitions' output registers. The east
   // buffer takes the last column itself, so a beat of column c reaches the
@@ -135,10 +180,10 @@ module zae_dram_writer
       if (!rst_n)
         stage_valid[c] <= 1'b0;
       else if (run)
-        stage_valid[c] <= fl_valid[c] || fl_valid[c + ROW] || west_valid;
+        stage_valid[c] <= column_valid[c] || west_valid;
     end
 
-    assign stage_load[c] = run && (fl_valid[c] || fl_valid[c + ROW] || west_valid);
+    assign stage_load[c] = run && (column_valid[c] || west_valid);
 
     zae_clock_gate u_gate (
       .clk       (clk),
@@ -148,8 +193,7 @@ module zae_dram_writer
     );
 
     always_ff @(posedge stage_clk[c]) begin
-      stage_last[c] <= (fl_valid[c] && fl_last[c]) || (fl_valid[c + ROW] && fl_last[c + ROW])
-                       || (west_valid && west_last);
+      stage_last[c] <= column_end[c] || (west_valid && west_last);
       stage_data[c] <= ({DATA_W{fl_valid[c]}} & fl_data[c])
                        | ({DATA_W{fl_valid[c + ROW]}} & fl_data[c + ROW])
                        | ({DATA_W{west_valid}} & west_data);
@@ -157,20 +201,20 @@ module zae_dram_writer
   end
 
   // select the beat arriving at the east buffer
-  assign east_valid = fl_valid[ROW-1] || fl_valid[CHANNELS-1] || stage_valid[ROW-2];
+  assign east_valid = column_valid[ROW-1] || stage_valid[ROW-2];
   assign east_beat = ({(DATA_W + 1){fl_valid[ROW-1]}} & {fl_last[ROW-1], fl_data[ROW-1]})
                      | ({(DATA_W + 1){fl_valid[CHANNELS-1]}} & {fl_last[CHANNELS-1], fl_data[CHANNELS-1]})
                      | ({(DATA_W + 1){stage_valid[ROW-2]}} & {stage_last[ROW-2], stage_data[ROW-2]});
 
-  // The ready pin reaches only the port register, the read pointer, the
-  // count and the entry clock gates. The buffer is empty whenever the port
-  // is. A beat that finds it empty goes straight to the port, and both
-  // pointers pass over its entry, which is left unwritten.
+  // The ready pin reaches the port register's data, the read pointer, the
+  // count and the valid flag, but no clock gate enable. The buffer is empty
+  // whenever the port is. A beat that finds it empty goes straight to the
+  // port, and both pointers pass over its entry.
   assign arrive = run && east_valid;
   assign held = dram_wvalid && !dram_wready;
   assign buffer_empty = !filled[0];
   assign port_fill = !held && (arrive || !buffer_empty);
-  assign push = arrive && (held || !buffer_empty);
+  assign port_ready = arrive || !buffer_empty;
 
   // count the buffered beats, bit k high while more than k wait
   assign filled_up = {filled[BUFFER-2:0], 1'b1};
@@ -195,13 +239,15 @@ module zae_dram_writer
     end
   end
 
-  // buffer entries behind the port register
+  // Write the arriving beat into the entry at the write pointer, whether
+  // or not the port takes it. Only the ready pin tells which, and the entry
+  // that a beat passes over is never read.
   for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
     logic entry_clk;
 
     zae_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_pointer[e]),
+      .enable    (arrive && write_pointer[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -221,16 +267,23 @@ module zae_dram_writer
       head |= out_entry[e];
   end
 
-  // W port register
+  // Clock the W port register whenever it may take a beat, and hold the
+  // beat in its data path while the port stalls, so that the ready pin
+  // reaches no clock gate.
   zae_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (port_fill),
+    .enable    (port_ready),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    dram_wdata <= buffer_empty ? east_beat[DATA_W-1:0] : head[DATA_W-1:0];
+    if (held)
+      dram_wdata <= dram_wdata;
+    else if (buffer_empty)
+      dram_wdata <= east_beat[DATA_W-1:0];
+    else
+      dram_wdata <= head[DATA_W-1:0];
   end
 
   // Reset the last flag, which is a control output and must be known before
@@ -326,5 +379,9 @@ module zae_dram_writer
       end
     end
   end
+
+  // check the column models against the partitions
+  column_model: assert property (@(posedge clk) disable iff (!rst_n)
+    column_valid == column_in);
 
 endmodule

@@ -342,6 +342,7 @@ module zae_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .fl_grant      (fl_grant),
     .fl_valid      (fl_valid),
     .fl_last       (fl_last),
     .fl_data       (fl_data),
