@@ -60,6 +60,8 @@ module zae_flush_reader
   localparam int POINTER_W = (BUFFER_DEPTH > 1) ? $clog2(BUFFER_DEPTH) : 1;
   localparam int RESPONSE_W = 6;
   localparam int LEAD = BUFFER_DEPTH;
+  localparam int SLICES = 16;
+  localparam int SLICE_W = DATA_W / SLICES;
 
   // port registers
   logic                   grant_q;
@@ -107,6 +109,7 @@ module zae_flush_reader
   logic [1:0][DATA_W-1:0] head;
   logic [1:0][POINTER_W-1:0] buffer_write;
   logic [1:0][POINTER_W-1:0] buffer_read;
+  (* keep *) logic [1:0][SLICES-1:0][BUFFER_DEPTH-1:0] read_select;
   logic [1:0][COUNT_W-1:0] buffer_count;
   logic [1:0]             held;
   logic [1:0]             holding;
@@ -369,7 +372,6 @@ module zae_flush_reader
       held <= 2'b00;
       for (int b = 0; b < 2; b++) begin
         buffer_write[b] <= '0;
-        buffer_read[b] <= '0;
         buffer_count[b] <= '0;
       end
     end else begin
@@ -379,11 +381,33 @@ module zae_flush_reader
           buffer_write[b] <= (buffer_write[b] == POINTER_W'(BUFFER_DEPTH - 1))
                              ? '0 : buffer_write[b] + POINTER_W'(1);
         end
-        if (pop_buffer[b]) begin
-          buffer_read[b] <= (buffer_read[b] == POINTER_W'(BUFFER_DEPTH - 1))
-                            ? '0 : buffer_read[b] + POINTER_W'(1);
-        end
         buffer_count[b] <= buffer_count[b] + COUNT_W'(move[b]) - COUNT_W'(pop_buffer[b]);
+      end
+    end
+  end
+
+  // Keep each bank's read pointer as one-hot copies, one for every slice of
+  // 16 bits of the head select. A single pointer register drove all 256 bits
+  // of its bank through a buffer tree, which cost the path to fl_data its
+  // setup margin. The keep attribute holds the copies apart in synthesis.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (!core_rst_n)
+          read_select[b][s] <= BUFFER_DEPTH'(1);
+        else if (pop_buffer[b])
+          read_select[b][s] <= {read_select[b][s][BUFFER_DEPTH-2:0], read_select[b][s][BUFFER_DEPTH-1]};
+      end
+    end
+  end
+
+  // encode the first copy for the checks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_read[b] = '0;
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if (read_select[b][0][i])
+          buffer_read[b] = POINTER_W'(i);
       end
     end
   end
@@ -409,7 +433,14 @@ module zae_flush_reader
       assign entries[i] = entry;
     end
 
-    assign head[b] = entries[buffer_read[b]];
+    // select the head word slice by slice
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      always_comb begin
+        head[b][s*SLICE_W +: SLICE_W] = '0;
+        for (int i = 0; i < BUFFER_DEPTH; i++)
+          head[b][s*SLICE_W +: SLICE_W] |= {SLICE_W{read_select[b][s][i]}} & entries[i][s*SLICE_W +: SLICE_W];
+      end
+    end
   end
 
   // Count run edges from a grant. Word 0 loads at run edge FL_LATENCY, and a
@@ -510,6 +541,13 @@ module zae_flush_reader
   // check the word due at each run edge
   word_present: assert property (@(posedge clk) disable iff (!core_rst_n)
     !(run && due && !due_zero && !ready[due_bank]));
+
+  // check that the select copies agree and stay one-hot
+  select_copies: assert property (@(posedge clk) disable iff (!core_rst_n)
+    read_select[0][0] == BUFFER_DEPTH'(1) << buffer_read[0]
+    && read_select[1][0] == BUFFER_DEPTH'(1) << buffer_read[1]
+    && read_select[0] == {SLICES{read_select[0][0]}}
+    && read_select[1] == {SLICES{read_select[1][0]}});
 
   // check that a read never lands on a word still in the read register
   register_free: assert property (@(posedge clk) disable iff (!core_rst_n)
