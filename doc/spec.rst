@@ -54,6 +54,27 @@ and stage B (3), and reaches the bank write register (4). The SRAM takes it
 at the edge that ends cycle 4, inside the limit of 6 cycles for every complete
 word.
 
+Flush path
+----------
+
+Each partition sends its chunk as 64 beats at fixed run edges after its
+grant. The top's DRAM writer collects the beats in a chain with one stage for
+each column, so that every column's beats take the same number of run edges
+to the east end. A buffer of three entries behind the W port register absorbs
+the stall's round trip, and the registered ``fl_stall`` holds every stage and
+reader while the buffer fills.
+
+The writer's clock gates get their enables from its own registers only. A
+gate's clock pin sits about 300 ps ahead of its registers in the clock tree,
+so an enable from a partition's ``fl_valid`` pin or from ``dram_wready`` has
+too little of the cycle left. For each column the writer follows the
+partition's output from the grants (``column_valid``), as the interface fixes
+the run edge of every beat, and an assertion checks it against the column's
+``fl_valid`` pins. A beat that reaches the east end is written into the entry
+at the buffer's write pointer whether or not it goes straight to the port. The
+W port register is clocked whenever a beat may load and keeps its beat through
+its data input while ``dram_wready`` is low.
+
 Clocks, resets and modes
 ------------------------
 
