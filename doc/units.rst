@@ -88,11 +88,12 @@ The page banks hold the four ``zae_sram_256x128`` with the write and read
 registers at their pins. A write uses its bank in its cycle. The flush reader
 reads the other bank whenever it has room, including during a stall, so that
 it always has the words that its fixed-latency output needs. Each bank reader
-keeps up to four words in a buffer behind the read register. The buffer's read
-pointer is held as 16 one-hot copies, and each copy selects one 16-bit slice
-of the head word, so no pointer register drives more than 16 bits of the
-select on its way to ``fl_data``. The copies carry the keep attribute, and an
-assertion holds them equal. The reader keeps
+keeps up to four words in a buffer behind the read register. The output
+register is loaded in 16 slices of 16 bits, and each slice has its own
+registered copy of every select on its way to ``fl_data``: the buffer's read
+pointer (one-hot), whether each bank serves from its buffer, the bank of the
+word due and the zero fill. No select register then drives more than one
+slice. Assertions hold the copies equal. The reader keeps
 the chunk free list and the flush queue, drives the ``fl_*`` pins, counts
 outstanding DRAM responses and passes write errors on. The BIST engine takes
 all four SRAMs while it runs and rebuilds the free list after it.

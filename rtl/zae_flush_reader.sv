@@ -109,13 +109,19 @@ module zae_flush_reader
   logic [1:0][DATA_W-1:0] head;
   logic [1:0][POINTER_W-1:0] buffer_write;
   logic [1:0][POINTER_W-1:0] buffer_read;
-  (* keep *) logic [1:0][SLICES-1:0][BUFFER_DEPTH-1:0] read_select;
+  logic [1:0][SLICES-1:0][BUFFER_DEPTH-1:0] read_select;
+  logic [1:0][SLICES-1:0] fill_select;
+  logic [SLICES-1:0]      bank_select;
+  logic [SLICES-1:0]      zero_select;
+  logic [1:0]             fill_change;
+  logic                   bank_change;
+  logic                   zero_change;
   logic [1:0][COUNT_W-1:0] buffer_count;
+  logic [1:0][COUNT_W-1:0] count_next;
   logic [1:0]             held;
   logic [1:0]             holding;
   logic [1:0]             from_buffer;
   logic [1:0]             ready;
-  logic [1:0][DATA_W-1:0] word;
   logic [1:0]             pop;
   logic [1:0]             take_direct;
   logic [1:0]             pop_buffer;
@@ -126,10 +132,13 @@ module zae_flush_reader
   logic [2:0]             pend_count;
   logic                   start;
   logic                   burst;
+  logic                   burst_next;
   logic [5:0]             out_word;
+  logic [5:0]             out_word_next;
   logic [6:0]             out_words;
   logic [2:0]             out_chunk;
   logic                   out_zero;
+  logic                   out_zero_next;
   logic                   due;
   logic                   due_bank;
   logic                   due_zero;
@@ -358,12 +367,12 @@ module zae_flush_reader
       holding[b] = held[b] || arrive[b];
       from_buffer[b] = buffer_count[b] != '0;
       ready[b] = from_buffer[b] || holding[b];
-      word[b] = from_buffer[b] ? head[b] : rd_data[b];
       pop[b] = run && due && !due_zero && due_bank == b[0];
       take_direct[b] = pop[b] && !from_buffer[b];
       pop_buffer[b] = pop[b] && from_buffer[b];
       move[b] = holding[b] && !take_direct[b]
                 && (buffer_count[b] != COUNT_W'(BUFFER_DEPTH) || pop_buffer[b]);
+      count_next[b] = buffer_count[b] + COUNT_W'(move[b]) - COUNT_W'(pop_buffer[b]);
     end
   end
 
@@ -381,7 +390,7 @@ module zae_flush_reader
           buffer_write[b] <= (buffer_write[b] == POINTER_W'(BUFFER_DEPTH - 1))
                              ? '0 : buffer_write[b] + POINTER_W'(1);
         end
-        buffer_count[b] <= buffer_count[b] + COUNT_W'(move[b]) - COUNT_W'(pop_buffer[b]);
+        buffer_count[b] <= count_next[b];
       end
     end
   end
@@ -389,7 +398,8 @@ module zae_flush_reader
   // Keep each bank's read pointer as one-hot copies, one for every slice of
   // 16 bits of the head select. A single pointer register drove all 256 bits
   // of its bank through a buffer tree, which cost the path to fl_data its
-  // setup margin. The keep attribute holds the copies apart in synthesis.
+  // setup margin. Each copy rotates itself, so synthesis finds no two
+  // registers with equal inputs to merge.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -468,6 +478,21 @@ module zae_flush_reader
   end
 
   // step through the 64 words of the burst, zeros past the written count
+  always_comb begin
+    burst_next = burst;
+    out_word_next = out_word;
+    out_zero_next = out_zero;
+    if (run && start) begin
+      burst_next = 1'b1;
+      out_word_next = 6'd1;
+      out_zero_next = queue_words[out_head[2:0]] <= 7'd1;
+    end else if (run && burst) begin
+      burst_next = !due_last;
+      out_word_next = out_word + 6'd1;
+      out_zero_next = {1'b0, out_word} + 7'd1 >= out_words;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       burst <= 1'b0;
@@ -475,16 +500,40 @@ module zae_flush_reader
       out_words <= 7'd0;
       out_chunk <= 3'd0;
       out_zero <= 1'b0;
-    end else if (run && start) begin
-      burst <= 1'b1;
-      out_word <= 6'd1;
-      out_words <= queue_words[out_head[2:0]];
-      out_chunk <= queue_chunk[out_head[2:0]];
-      out_zero <= queue_words[out_head[2:0]] <= 7'd1;
-    end else if (run && burst) begin
-      burst <= !due_last;
-      out_word <= out_word + 6'd1;
-      out_zero <= {1'b0, out_word} + 7'd1 >= out_words;
+    end else begin
+      burst <= burst_next;
+      out_word <= out_word_next;
+      out_zero <= out_zero_next;
+      if (run && start) begin
+        out_words <= queue_words[out_head[2:0]];
+        out_chunk <= queue_chunk[out_head[2:0]];
+      end
+    end
+  end
+
+  // Keep a copy of each output select for every slice of 16 bits, as for the
+  // read pointer. A copy loads its own value flipped by the change, not the
+  // new value itself, because synthesis merges registers with equal inputs.
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      fill_change[b] = (count_next[b] != '0) != from_buffer[b];
+    bank_change = (burst_next && out_word_next[0]) != due_bank;
+    zero_change = (burst_next && out_zero_next) != due_zero;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!core_rst_n) begin
+        fill_select[0][s] <= 1'b0;
+        fill_select[1][s] <= 1'b0;
+        bank_select[s] <= 1'b0;
+        zero_select[s] <= 1'b0;
+      end else begin
+        fill_select[0][s] <= fill_select[0][s] ^ fill_change[0];
+        fill_select[1][s] <= fill_select[1][s] ^ fill_change[1];
+        bank_select[s] <= bank_select[s] ^ bank_change;
+        zero_select[s] <= zero_select[s] ^ zero_change;
+      end
     end
   end
 
@@ -508,8 +557,18 @@ module zae_flush_reader
     .gated_clk (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    fl_data <= due_zero ? '0 : word[due_bank];
+  // load each slice from its own select copies
+  for (genvar s = 0; s < SLICES; s++) begin : g_out
+    logic [1:0][SLICE_W-1:0] word;
+
+    always_comb begin
+      for (int b = 0; b < 2; b++)
+        word[b] = fill_select[b][s] ? head[b][s*SLICE_W +: SLICE_W] : rd_data[b][s*SLICE_W +: SLICE_W];
+    end
+
+    always_ff @(posedge out_clk) begin
+      fl_data[s*SLICE_W +: SLICE_W] <= zero_select[s] ? '0 : word[bank_select[s]];
+    end
   end
 
   // count DRAM responses due, one per granted chunk
@@ -548,6 +607,11 @@ module zae_flush_reader
     && read_select[1][0] == BUFFER_DEPTH'(1) << buffer_read[1]
     && read_select[0] == {SLICES{read_select[0][0]}}
     && read_select[1] == {SLICES{read_select[1][0]}});
+
+  // check the output select copies
+  output_copies: assert property (@(posedge clk) disable iff (!core_rst_n)
+    fill_select[0] == {SLICES{from_buffer[0]}} && fill_select[1] == {SLICES{from_buffer[1]}}
+    && bank_select == {SLICES{due_bank}} && zero_select == {SLICES{due_zero}});
 
   // check that a read never lands on a word still in the read register
   register_free: assert property (@(posedge clk) disable iff (!core_rst_n)
