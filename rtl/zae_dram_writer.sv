@@ -80,6 +80,11 @@ module zae_dram_writer
   logic [BUFFER-1:0]           filled;
   logic [BUFFER-1:0]           filled_up;
   logic [BUFFER-1:0]           filled_down;
+  logic [BUFFER-1:0]           filled_ready;
+  logic [BUFFER-1:0]           filled_stalled;
+  logic [BUFFER-1:0]           read_rotated;
+  logic [BUFFER-1:0]           read_ready;
+  logic [BUFFER-1:0]           read_stalled;
   logic [2:0]                  occupancy;
   logic [BUFFER-1:0][DATA_W:0] out_entry;
   logic [DATA_W:0]             head;
@@ -220,6 +225,15 @@ module zae_dram_writer
   assign filled_up = {filled[BUFFER-2:0], 1'b1};
   assign filled_down = {1'b0, filled[BUFFER-1:1]};
 
+  // Work out the count and the read pointer for both levels of the ready
+  // pin. The pin comes late in the cycle and also drives the whole W port
+  // register, so below it only selects between the two.
+  assign filled_ready = arrive ? filled : filled_down;
+  assign filled_stalled = !dram_wvalid ? filled_ready : (arrive ? filled_up : filled);
+  assign read_rotated = {read_pointer[BUFFER-2:0], read_pointer[BUFFER-1]};
+  assign read_ready = port_ready ? read_rotated : read_pointer;
+  assign read_stalled = (port_ready && !dram_wvalid) ? read_rotated : read_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= BUFFER'(1);
@@ -229,13 +243,9 @@ module zae_dram_writer
     end else begin
       if (arrive)
         write_pointer <= {write_pointer[BUFFER-2:0], write_pointer[BUFFER-1]};
-      if (port_fill)
-        read_pointer <= {read_pointer[BUFFER-2:0], read_pointer[BUFFER-1]};
-      if (held && arrive)
-        filled <= filled_up;
-      else if (!held && !arrive)
-        filled <= filled_down;
-      dram_wvalid <= held || arrive || !buffer_empty;
+      read_pointer <= dram_wready ? read_ready : read_stalled;
+      filled <= dram_wready ? filled_ready : filled_stalled;
+      dram_wvalid <= dram_wready ? port_ready : (dram_wvalid || port_ready);
     end
   end
 
