@@ -73,7 +73,10 @@ the run edge of every beat, and an assertion checks it against the column's
 ``fl_valid`` pins. A beat that reaches the east end is written into the entry
 at the buffer's write pointer whether or not it goes straight to the port. The
 W port register is clocked whenever a beat may load and keeps its beat through
-its data input while ``dram_wready`` is low.
+its data input while ``dram_wready`` is low. The buffer count, the read pointer
+and ``dram_wvalid`` have their next values worked out for both levels of
+``dram_wready``, which arrives 500 ps into the cycle and only selects between
+them.
 
 Clocks, resets and modes
 ------------------------
