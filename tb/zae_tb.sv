@@ -2959,6 +2959,51 @@ module zae_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // wide offset
+  // ---------------------------------------------------------------------
+
+  // Fill one zone of channel 0 with 8,192 sectors at full rate, so that the
+  // appends behind them complete at sector offsets with bit 13 set. The
+  // stream takes about 1.05 million cycles, the least that the host port
+  // allows.
+  task automatic test_wide_offset();
+    Append last;
+    int streamed = 0;
+    sink_percent = 100;
+    sink_low_until = 0;
+    w_percent = 100;
+    aw_percent = 100;
+    b_delay_max = 2;
+    cmd_gap_max = 0;
+    data_gap_max = 0;
+    beat_gap_percent = 0;
+    sequencer_delay_min = 4;
+    sequencer_delay_max = 12;
+    open_zone(0, 1, 24'h00E001, 9000);
+
+    // queue 255-sector appends up to sector 8,192
+    while (streamed < 8192) begin
+      int count = 8192 - streamed > 255 ? 255 : 8192 - streamed;
+      void'(append(24'h00E001, count, 1'b1));
+      streamed += count;
+    end
+
+    // two appends past the mark
+    void'(append(24'h00E001, 3, 1'b1));
+    last = append(24'h00E001, 5, 1'b1);
+    while (cmd_queue.size() > 0 || data_queue.size() > 0 || cmd_busy || data_busy) begin
+      @(posedge clk);
+      if (cycle % 100000 == 0)
+        $display("bench: wide offset stream at cycle %0d, %0d appends still to send", cycle, data_queue.size());
+    end
+    drain_all();
+    ring_check(1, CH_ZONE_WP + 1, 32'h3FFFF, 8200, "write pointer after the wide stream");
+    if (last.status_seen != 0 || last.wp != 8195)
+      fail($sformatf("the append at sector 8,195 completed with status %0d at offset %0d", last.status_seen, last.wp));
+    $display("bench: appends at sector offsets 8,192 and 8,195 completed by cycle %0d", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------
 
@@ -2999,7 +3044,7 @@ module zae_tb;
 
     case (test_name)
       "smoke": fork test_smoke(); join
-      "sustained": fork test_sustained(); join
+      "sustained": fork begin test_sustained(); test_wide_offset(); end join
       "virus": fork test_virus(); join
       "splits": fork test_splits(); join
       "zones": fork test_zones(); join
