@@ -77,3 +77,44 @@ see SRAM writes. The beat latency proof shows without bound that a bank writes
 exactly four cycles after the port operation that completed the word, and
 bounded tasks check the written address and data. Versions with one and three
 extra port stages fail it, as expected.
+
+Test plan
+---------
+
+The testbench serves both levels with the twelve runs named in the table
+above. Sign-off also draws mutants from the RTL at each level and runs the
+bench against each of them. A mutant that every run passes gets a test that
+catches it, or is listed below with the reason why no test at the top's ports
+can see it.
+
+The ``sustained`` run ends by streaming 8,192 sectors into one zone of channel
+0 and checks the completion offsets of the two appends behind them, whose bit
+13 is set. No shorter stream reaches such an offset, so the run takes about 1.1
+million cycles and well over the 40 s that a bench run should stay within.
+
+================================== ================================== ================================
+mutant                             what changes at the ports          answer
+================================== ================================== ================================
+commit tracker, ``cpl_offset`` bit the offset of every append placed   ``sustained``
+13 held at 0                       at sector 8,192 or later
+ingress, tail lane count loaded in nothing at the top, because it      a partition test that sends a
+every cycle without a finish       differs only after a Zone Finish   finish with ``bc_first`` high
+                                   with ``bc_first`` high, which the  between two beats of another
+                                   top never sends                    slot catches it
+host ingress, ``bc_last`` set on a nothing, because a queued finish   none possible
+Zone Finish                        never has its last-beat flag set
+                                   and the partition ignores
+                                   ``bc_last`` on a finish
+ring node, a request for the       only ``ring_out_rdata`` and        a partition test that watches
+partition also passed on           ``ring_out_error`` in cycles       ``ring_out`` catches it
+                                   without ``ring_out_valid``, which
+                                   the interface leaves undefined
+flush reader, no word taken        nothing seen in any run            none found
+straight from the read register
+================================== ================================== ================================
+
+A bank reader takes a word straight from its read register only when it is
+exactly two reads ahead and that word arrives in the cycle in which it is due.
+The request hold keeps four reads ahead whenever a burst is granted. No traffic
+that the interface allows was found to take two more reads from one bank
+before the bursts already granted end, so this path is not reached.
