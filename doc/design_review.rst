@@ -97,17 +97,17 @@ mutant                             what changes at the ports          answer
 ================================== ================================== ================================
 commit tracker, ``cpl_offset`` bit the offset of every append placed   ``sustained``
 13 held at 0                       at sector 8,192 or later
-ingress, tail lane count loaded in nothing at the top, because it      a partition test that sends a
+ingress, tail lane count loaded in nothing at the top, because it      a partition bench that sends a
 every cycle without a finish       differs only after a Zone Finish   finish with ``bc_first`` high
                                    with ``bc_first`` high, which the  between two beats of another
-                                   top never sends                    slot catches it
+                                   top never sends                    slot, not yet in the project
 host ingress, ``bc_last`` set on a nothing, because a queued finish   none possible
 Zone Finish                        never has its last-beat flag set
                                    and the partition ignores
                                    ``bc_last`` on a finish
-ring node, a request for the       only ``ring_out_rdata`` and        a partition test that watches
-partition also passed on           ``ring_out_error`` in cycles       ``ring_out`` catches it
-                                   without ``ring_out_valid``, which
+ring node, a request for the       only ``ring_out_rdata`` and        a partition bench that watches
+partition also passed on           ``ring_out_error`` in cycles       ``ring_out``, not yet in the
+                                   without ``ring_out_valid``, which  project
                                    the interface leaves undefined
 flush reader, no word taken        nothing seen in any run            none found
 straight from the read register
