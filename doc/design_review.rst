@@ -101,10 +101,8 @@ ingress, tail lane count loaded in nothing at the top, because it      a partiti
 every cycle without a finish       differs only after a Zone Finish   finish with ``bc_first`` high
                                    with ``bc_first`` high, which the  between two beats of another
                                    top never sends                    slot, not yet in the project
-host ingress, ``bc_last`` set on a nothing, because a queued finish   none possible
-Zone Finish                        never has its last-beat flag set
-                                   and the partition ignores
-                                   ``bc_last`` on a finish
+host ingress, ``bc_last`` set on a nothing, because the partition    none possible
+Zone Finish                        ignores ``bc_last`` on a finish
 ring node, a request for the       only ``ring_out_rdata`` and        a partition bench that watches
 partition also passed on           ``ring_out_error`` in cycles       ``ring_out``, not yet in the
                                    without ``ring_out_valid``, which  project
