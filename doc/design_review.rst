@@ -92,24 +92,27 @@ The ``sustained`` run ends by streaming 8,192 sectors into one zone of channel
 13 is set. No shorter stream reaches such an offset, so the run takes about 1.1
 million cycles and well over the 40 s that a bench run should stay within.
 
-================================== ================================== ================================
-mutant                             what changes at the ports          answer
-================================== ================================== ================================
-commit tracker, ``cpl_offset`` bit the offset of every append placed   ``sustained``
-13 held at 0                       at sector 8,192 or later
-ingress, tail lane count loaded in nothing at the top, because it      a partition bench that sends a
-every cycle without a finish       differs only after a Zone Finish   finish with ``bc_first`` high
-                                   with ``bc_first`` high, which the  between two beats of another
-                                   top never sends                    slot, not yet in the project
-host ingress, ``bc_last`` set on a nothing, because the partition    none possible
-Zone Finish                        ignores ``bc_last`` on a finish
-ring node, a request for the       only ``ring_out_rdata`` and        a partition bench that watches
-partition also passed on           ``ring_out_error`` in cycles       ``ring_out``, not yet in the
-                                   without ``ring_out_valid``, which  project
-                                   the interface leaves undefined
-flush reader, no word taken        nothing seen in any run            none found
-straight from the read register
-================================== ================================== ================================
+======================== ======================================== ==================================
+mutant                   change                                   answer
+======================== ======================================== ==================================
+tracker offset bit 13    ``cpl_offset`` bit 13 held at 0, seen    ``sustained``
+                         in every append placed at sector
+                         8,192 or later
+ingress tail lanes       tail lane count loaded in every cycle    a partition bench that sends such
+                         without a finish, seen only after a      a finish between two beats of
+                         Zone Finish with ``bc_first`` high,      another slot, not yet in the
+                         which the top never sends                project
+host ingress bc_last     ``bc_last`` set on a Zone Finish, which  none possible
+                         the partition ignores
+ring node forward        a request for the partition also         a partition bench that watches
+                         passed on, seen only in                  ``ring_out``, not yet in the
+                         ``ring_out_rdata`` and                   project
+                         ``ring_out_error`` while
+                         ``ring_out_valid`` is low, which the
+                         interface leaves undefined
+flush reader direct take no word taken straight from the read     none found
+                         register, a path that no run reaches
+======================== ======================================== ==================================
 
 A bank reader takes a word straight from its read register only when it is
 exactly two reads ahead and that word arrives in the cycle in which it is due.
