@@ -1647,7 +1647,8 @@ module zae_tb;
   // ---------------------------------------------------------------------
   //
   // smoke         a few appends on channels 0 and 7 through placement, DRAM, events and completions
-  // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9)
+  // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9), then
+  //               8,192 sectors into one zone and two appends past them (about 1.05 million cycles)
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
