@@ -85,3 +85,19 @@ check-xprop-selftest:
 	  done; \
 	done; \
 	echo "selftest: PASS, the reset check failed on every planted fault"
+
+# The wide offset run, which needs 1.05 million cycles to reach a zone offset of 8,192 sectors and so stays
+# outside sign-off's bench runs. It checks the completion offset's bit 13.
+.PHONY: sim-wide-offset
+SIM_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(*d["bench"]["files"][:1], "tb/models/fakeram_256x128.sv", "formal/ICGx1_ASAP7_75t_R.sv", *d["files"], *d["bench"]["files"][1:])' \
+  $(ZAE_ROOT)/designs/zae_top.json)
+sim-wide-offset:
+	@mkdir -p $(SIM_WORK)/wide_offset
+	cd $(ZAE_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module zae_tb \
+	  -Mdir $(SIM_WORK)/wide_offset/obj -o bench $(SIM_BENCH_FILES) > $(SIM_WORK)/wide_offset/build.log 2>&1 \
+	  || { tail -n 20 $(SIM_WORK)/wide_offset/build.log; exit 1; }
+	cd $(ZAE_ROOT) && $(SIM_WORK)/wide_offset/obj/bench +test=wide_offset +period_ns=1 2>&1 | tee $(SIM_WORK)/wide_offset/run.log
+	@grep -q "^BENCH PASS" $(SIM_WORK)/wide_offset/run.log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(SIM_WORK)/wide_offset/run.log \
+	  || { echo "sim-wide-offset: FAIL"; exit 1; }
+	@echo "sim-wide-offset: PASS"

@@ -26,17 +26,45 @@ module dram_writer_harness
 
   assign rst_n = started;
 
-  // Partition output register: a burst loads one beat at every run edge from
-  // its first to its 64th, and bursts follow each other with any gap.
+  // Partition output register: a grant loads its first beat at run edge
+  // FL_LATENCY after the edge that captures it and one beat at every run
+  // edge after that up to the 64th. Grants come at least 64 run edges apart,
+  // with any gap.
   logic                            run;
+  logic                            grant;
+  logic                            grant_q;
+  logic                            pend_valid;
+  logic [2:0]                      pend_count;
+  logic                            start;
   logic                            source_valid;
   logic [5:0]                      source_count;
   logic                            source_last;
+  logic [CHANNELS-1:0]             fl_grant;
   logic [CHANNELS-1:0]             fl_valid;
   logic [CHANNELS-1:0]             fl_last;
   logic [CHANNELS-1:0][DATA_W-1:0] fl_data;
 
   assign source_last = source_valid && source_count == 6'd63;
+  assign grant = start_try && !grant_q && !pend_valid && !(source_valid && source_count < 6'd56);
+  assign start = pend_valid && run && pend_count == 3'(FL_LATENCY - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= 1'b0;
+      pend_valid <= 1'b0;
+      pend_count <= 3'd0;
+    end else begin
+      grant_q <= grant;
+      if (grant_q) begin
+        pend_valid <= 1'b1;
+        pend_count <= run ? 3'd1 : 3'd0;
+      end else if (start) begin
+        pend_valid <= 1'b0;
+      end else if (pend_valid && run) begin
+        pend_count <= pend_count + 3'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,10 +79,15 @@ module dram_writer_harness
       end else if (source_valid && !source_last) begin
         source_count <= source_count + 6'd1;
       end else begin
-        source_valid <= start_try;
+        source_valid <= start;
         source_count <= 6'd0;
       end
     end
+  end
+
+  always_comb begin
+    fl_grant = '0;
+    fl_grant[COLUMN] = grant;
   end
 
   always_comb begin
@@ -86,6 +119,7 @@ module dram_writer_harness
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .fl_grant      (fl_grant),
     .fl_valid      (fl_valid),
     .fl_last       (fl_last),
     .fl_data       (fl_data),

@@ -1647,8 +1647,7 @@ module zae_tb;
   // ---------------------------------------------------------------------
   //
   // smoke         a few appends on channels 0 and 7 through placement, DRAM, events and completions
-  // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9), then
-  //               8,192 sectors into one zone and two appends past them (about 1.05 million cycles)
+  // sustained     two zones per channel at full host rate, FIGURE host_rate_pct (at least 99.9)
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
@@ -1667,6 +1666,8 @@ module zae_tb;
   //               satisfied appends under a later write error and a repeated event
   // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
   //               on the other seven at once, traffic after
+  // wide_offset   8,192 sectors into one zone and two appends past them, about 1.05 million cycles;
+  //               outside sign-off's twelve runs, which share 40 seconds (make sim-wide-offset)
 
   // ---------------------------------------------------------------------
   // smoke
@@ -3045,7 +3046,8 @@ module zae_tb;
 
     case (test_name)
       "smoke": fork test_smoke(); join
-      "sustained": fork begin test_sustained(); test_wide_offset(); end join
+      "sustained": fork test_sustained(); join
+      "wide_offset": fork test_wide_offset(); join
       "virus": fork test_virus(); join
       "splits": fork test_splits(); join
       "zones": fork test_zones(); join
