@@ -87,16 +87,19 @@ bench against each of them. A mutant that every run passes gets a test that
 catches it, or is listed below with the reason why no test at the top's ports
 can see it.
 
-The ``sustained`` run ends by streaming 8,192 sectors into one zone of channel
-0 and checks the completion offsets of the two appends behind them, whose bit
-13 is set. No shorter stream reaches such an offset, so the run takes about 1.1
-million cycles and well over the 40 s that a bench run should stay within.
+The ``wide_offset`` run streams 8,192 sectors into one zone of channel 0 and
+checks the completion offsets of the two appends behind them, whose bit 13 is
+set. No shorter stream reaches such an offset, so the run takes about 1.05
+million cycles, 73 s on its own, against the 40 s that all of sign-off's runs
+share. It therefore stays outside sign-off's twelve runs, and you run it with
+``make sim-wide-offset``. Sign-off's draw still counts the bit 13 mutant as a
+survivor. A copy of the RTL with that bit held at 0 fails the run.
 
 ======================== ======================================== ==================================
 mutant                   change                                   answer
 ======================== ======================================== ==================================
-tracker offset bit 13    ``cpl_offset`` bit 13 held at 0, seen    ``sustained``
-                         in every append placed at sector
+tracker offset bit 13    ``cpl_offset`` bit 13 held at 0, seen    ``make sim-wide-offset``, outside
+                         in every append placed at sector         sign-off's runs
                          8,192 or later
 ingress tail lanes       tail lane count loaded in every cycle    a partition bench that sends such
                          without a finish, seen only after a      a finish between two beats of
