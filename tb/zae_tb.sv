@@ -1658,14 +1658,21 @@ module zae_tb;
   //               bursts, SLVERR and DECERR, awready held low, hand-overs, five zones of channel 7
   //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
-  //               finish against a waiting append, tlast
+  //               finish against a waiting append, tlast, a write error after an event (errors and
+  //               late_error)
   // resets        random start, each reset alone and both, minimum lengths, sweeps over ring transfers
-  //               to channel 0 and to the top, a top request in rst_n
-  // ring          every register, refused commands, map writes against lookups
+  //               to channel 0 and to the top, a top request in rst_n; then each reset from a random
+  //               state in mid-traffic, requests in rst_n and in its first ring cycle, ring_rst_n and
+  //               both resets in each cycle of a channel read and of a map write (reset_cases)
+  // ring          every register, refused commands, map writes against lookups, then a request in
+  //               each ring cycle from ring_rst_n falling to the first answered one (ring_window)
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
   //               satisfied appends under a later write error and a repeated event
   // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
   //               on the other seven at once, traffic after
+  //
+  // reset_cases, late_error and ring_window also run alone under their own names, after the usual
+  // first reset
 
   // ---------------------------------------------------------------------
   // smoke
@@ -2359,6 +2366,89 @@ module zae_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // write error after an event
+  // ---------------------------------------------------------------------
+
+  // An append that an event has satisfied completes OK when a write error of its zone arrives
+  // before its completion leaves the partition. The append admitted after the event, which
+  // still waits for its own, and the one admitted after the error get WRITE_ERROR.
+  task automatic test_late_error();
+    Append filler [$];
+    Append satisfied;
+    Append waiting;
+    Append later;
+    logic [31:0] rdata;
+    int returned;
+    quiet_ports();
+    sequencer_auto[6] = 1'b0;
+    open_zone(6, 1, 24'h00D061, 100000);
+    open_zone(6, 0, 24'h00D060, 100000);
+
+    // hold the completions at the port; slot 1's appends are older, so once its event completes
+    // them they fill the top's buffer and the rest wait in the tracker ahead of slot 0's
+    sink_low_until = cycle + 1_000_000;
+    for (int i = 0; i < 8; i++)
+      filler.push_back(append(24'h00D061, 1));
+    satisfied = append(24'h00D060, 1);
+    wait_host_idle();
+    wait_cycles(100);
+    send_event(6, 1, 2);
+    wait_cycles(60);
+    send_event(6, 0, 2);
+    wait_cycles(60);
+
+    // a credit returns as a completion enters the top's buffer, so the credits show that the
+    // satisfied append's completion is still in the partition
+    ring_read(0, TOP_CREDITS + 6, rdata);
+    returned = int'(rdata[6:0]) - (DEPTH - 9);
+    $display("bench: %0d completions of channel 6 entered the top's buffer before the write error", returned);
+    if (returned > 8)
+      fail("bench: the satisfied append's completion left the partition before the write error");
+    if (satisfied.t_sat < 0)
+      fail("bench: no event satisfied the first append of slot 0");
+
+    // the next append completes the zone's third chunk, whose write fails
+    error_id = 24;
+    error_resp = 2;
+    error_armed = 1'b1;
+    waiting = append(24'h00D060, 1);
+    while (error_armed)
+      @(posedge clk);
+    while (!epoch_of[24].write_error)
+      @(posedge clk);
+    wait_cycles(ERROR_SLACK + 20);
+    later = append(24'h00D060, 2);
+    wait_host_idle();
+    wait_cycles(60);
+
+    // an event for the waiting append after the error changes nothing
+    send_event(6, 0, 2);
+    wait_cycles(60);
+    ring_check(7, CH_ZONE + 0, 32'h7, 32'h5, "slot 0 of channel 6 after its write error");
+
+    // release the completions: OK for the satisfied append and slot 1, WRITE_ERROR for the rest
+    sink_low_until = cycle;
+    wait_slot_appends(24);
+    wait_slot_appends(25);
+    foreach (filler[i])
+      if (filler[i].status_seen != 0)
+        fail($sformatf("tag %04h of slot 1 completed with status %0d", filler[i].tag, filler[i].status_seen));
+    if (satisfied.status_seen != 0)
+      fail($sformatf("the append that its event satisfied before the write error completed with status %0d",
+                     satisfied.status_seen));
+    if (waiting.status_seen != 3)
+      fail($sformatf("the append that waited for its event at the write error completed with status %0d",
+                     waiting.status_seen));
+    if (later.status_seen != 3)
+      fail($sformatf("the append admitted after the write error completed with status %0d", later.status_seen));
+    $display("bench: write error after an event: OK for the satisfied append, WRITE_ERROR for the waiting and later ones");
+
+    sequencer_auto[6] = 1'b1;
+    seq_update(epoch_of[25]);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
   // resets
   // ---------------------------------------------------------------------
 
@@ -2595,6 +2685,383 @@ module zae_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // reset cases
+  // ---------------------------------------------------------------------
+
+  // the state that a reset meets: open zones, and idle map entries whose fields were written
+  int state_entry [$];
+  int state_zone [$];
+  int kept_entry [$];
+  logic [23:0] kept_zone [$];
+  logic [17:0] kept_capacity [$];
+  int spare_channel = 0;
+
+  // put the port models back to steady behaviour
+  task automatic quiet_ports();
+    sink_percent = 100;
+    sink_low_until = 0;
+    w_percent = 100;
+    aw_percent = 100;
+    w_alternate = 1'b0;
+    w_drop_period = 0;
+    w_low_until = 0;
+    aw_low_until = 0;
+    b_delay_max = 6;
+    beat_gap_percent = 0;
+    beat_gap_period = 0;
+    data_gap_max = 0;
+    host_hold = 1'b0;
+    sequencer_delay_min = 16;
+    sequencer_delay_max = 48;
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b1;
+  endtask
+
+  // open zones on three random channels, write three idle map entries of a fourth channel and
+  // take it offline, pick a random DRAM_BASE and random port behaviour, then start a stream
+  task automatic random_state(int salt, int count);
+    int order [8];
+    for (int c = 0; c < 8; c++)
+      order[c] = c;
+    for (int c = 7; c > 0; c--) begin
+      int pick = urange(0, c);
+      int keep = order[c];
+      order[c] = order[pick];
+      order[pick] = keep;
+    end
+    state_entry.delete();
+    state_zone.delete();
+    kept_entry.delete();
+    kept_zone.delete();
+    kept_capacity.delete();
+    quiet_ports();
+    set_base(11'($urandom));
+    for (int i = 0; i < 3; i++) begin
+      int entry = order[i] * 4 + urange(0, 3);
+      int zone = 24'h00C000 + salt * 16 + i;
+      open_zone(order[i], entry % 4, zone, urange(2000, 200000));
+      state_entry.push_back(entry);
+      state_zone.push_back(zone);
+    end
+    spare_channel = order[3];
+    for (int s = 0; s < 3; s++) begin
+      logic [23:0] zone = 24'($urandom);
+      logic [17:0] capacity = 18'($urandom);
+      ring_write(0, TOP_MAP_SELECT, spare_channel * 4 + s);
+      ring_write(0, TOP_MAP_ZONE, {8'($urandom), zone});
+      ring_write(0, TOP_MAP_CAPACITY, {14'($urandom), capacity});
+      kept_entry.push_back(spare_channel * 4 + s);
+      kept_zone.push_back(zone);
+      kept_capacity.push_back(capacity);
+    end
+    set_offline(8'(1 << spare_channel));
+    sink_percent = urange(60, 100);
+    w_percent = urange(70, 100);
+    aw_percent = urange(70, 100);
+    b_delay_max = urange(1, 20);
+    sequencer_delay_min = urange(4, 16);
+    sequencer_delay_max = sequencer_delay_min + urange(0, 40);
+    for (int i = 0; i < count; i++)
+      void'(append(state_zone[urange(0, 2)], urange(2, 12)));
+    $display("bench: random state %0d: zones in map entries %0d, %0d and %0d, channel %0d offline, DRAM_BASE %03h",
+             salt, state_entry[0], state_entry[1], state_entry[2], spare_channel, dram_base);
+  endtask
+
+  // wait for a burst half sent while the host still streams
+  task automatic wait_mid_traffic();
+    while (!(w_count > 10 && w_count < 50 && data_busy) && (data_busy || data_queue.size() > 0))
+      @(posedge clk);
+    if (!data_busy)
+      fail("bench: the stream ended before a burst was half sent");
+  endtask
+
+  // send a request after the next ring edge, which after a settle of five edges is the sixth
+  // edge after the rise; the delay keeps the driver from taking it at the current edge
+  task automatic ring_next_edge(int node, int addr, bit write, logic [31:0] wdata, bit wait_response);
+    #1;
+    ring_issue(node, addr, write, wdata, wait_response);
+  endtask
+
+  task automatic wait_ring_response(string what);
+    for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+      @(posedge ring_clk);
+    if (!ring_got)
+      fail($sformatf("no ring response to %s", what));
+  endtask
+
+  // idle map entries keep the fields that the last completed writes put there
+  task automatic check_kept_entries(string after);
+    foreach (kept_entry[i]) begin
+      ring_write(0, TOP_MAP_SELECT, kept_entry[i]);
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, kept_zone[i], {"zone field of an idle map entry after ", after});
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, kept_capacity[i],
+                 {"capacity field of an idle map entry after ", after});
+    end
+  endtask
+
+  // ring_rst_n alone leaves every clk register as it was
+  task automatic check_state_kept(string after);
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'(1 << spare_channel), {"OFFLINE after ", after});
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(dram_base), {"DRAM_BASE after ", after});
+    foreach (state_entry[i]) begin
+      ring_write(0, TOP_MAP_SELECT, state_entry[i]);
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_OPEN, {"state of an open map entry after ", after});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, state_zone[i], {"zone of an open map entry after ", after});
+      ring_check(state_entry[i] / 4 + 1, CH_ZONE + state_entry[i] % 4, 32'h7, 32'h1, {"open slot after ", after});
+    end
+    check_kept_entries(after);
+  endtask
+
+  // rst_n returns every clk register to idle, the map's zone and capacity fields aside
+  task automatic check_state_cleared(string after, logic [10:0] base, bit pointers = 1'b0);
+    ring_read_settled(0, TOP_ID);
+    ring_read_settled(8, CH_ID);
+    ring_check(0, TOP_STATUS, 32'hFFFFFFFF, 32'h0, {"top STATUS after ", after});
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'h0, {"OFFLINE after ", after});
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(base), {"DRAM_BASE after ", after});
+    foreach (state_entry[i]) begin
+      int channel = state_entry[i] / 4;
+      int slot = state_entry[i] % 4;
+      ring_write(0, TOP_MAP_SELECT, state_entry[i]);
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, {"state of a map entry that was open, after ", after});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, state_zone[i], {"zone field of a map entry that was open, after ", after});
+      ring_check(0, TOP_CREDITS + channel, 32'hFFFFFFFF, DEPTH, {"credits after ", after});
+      ring_check(channel + 1, CH_STATUS, 32'hFFFFFFFF, 32'h2, {"channel STATUS after ", after});
+      ring_check(channel + 1, CH_ZONE + slot, 32'hFFFFFFFF, 32'h0, {"slot that was open, after ", after});
+      if (pointers)
+        ring_check(channel + 1, CH_ZONE_WP + slot, 32'hFFFFFFFF, 32'h0, {"write pointer after ", after});
+    end
+    ring_check(0, TOP_CREDITS + spare_channel, 32'hFFFFFFFF, DEPTH, {"credits of the offline channel after ", after});
+    check_kept_entries(after);
+    offline_mask = '0;
+  endtask
+
+  task automatic test_reset_cases();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [10:0] base;
+    logic [23:0] old_zone;
+    logic [23:0] new_zone;
+    bit error;
+    longint start;
+    int node;
+    int trip;
+    int top_trip;
+    int responses;
+    int answered = 0;
+    int refused = 0;
+
+    probe_on_reset = 1'b1;
+
+    // ring_rst_n alone at its minimum length, from a random state in mid-traffic, with a request
+    // in flight to a random node; the request sent at the sixth edge after the rise is answered,
+    // and no clk register changes
+    random_state(1, 12);
+    wait_mid_traffic();
+    node = urange(0, 8);
+    fork
+      ring_issue(node, node == 0 ? TOP_ID : CH_ID, 1'b0, 32'b0);
+      begin
+        repeat (urange(0, 3)) @(posedge ring_clk);
+        ring_reset(RESET_NS, 5);
+      end
+    join
+    ring_next_edge(0, TOP_DRAM_BASE, 1'b0, 32'b0, 1'b1);
+    if (ring_error || ring_data != 32'(dram_base))
+      fail($sformatf("DRAM_BASE read at the sixth ring edge after ring_rst_n: error %0d, data %08h, expected %03h",
+                     ring_error, ring_data, dram_base));
+    check_state_kept("ring_rst_n alone in mid-traffic");
+    $display("bench: ring_rst_n alone with a request to node %0d in flight done by cycle %0d", node, cycle);
+
+    // rst_n alone at its minimum length in the same stream, at a random cycle of a read of the
+    // farthest node, which gets exactly one response; the descriptor and data offered through
+    // the reset are taken when the readies rise, and no lost append completes
+    for (int i = 0; i < 6; i++)
+      void'(append(state_zone[urange(0, 2)], urange(2, 12)));
+    wait_mid_traffic();
+    responses = ring_responses;
+    fork
+      ring_issue(8, CH_ID, 1'b0, 32'b0);
+      begin
+        repeat (urange(0, 30)) @(posedge ring_clk);
+        core_reset();
+      end
+    join
+    wait_ring_response("a read of node 8 met by rst_n");
+    if (!ring_error && ring_data != (32'h5A430000 | DEPTH))
+      fail($sformatf("channel 7 ID reads %08h after rst_n met its read", ring_data));
+    repeat (8) @(posedge ring_clk);
+    if (ring_responses != responses + 1)
+      fail("a read of node 8 met by rst_n had more than one response");
+    while (!armed || in_reset)
+      @(posedge clk);
+    check_state_cleared("rst_n alone in mid-traffic", 11'h0, 1'b1);
+    wait_completions();
+    if (probe.status_seen != 1)
+      fail("the descriptor offered through rst_n did not complete with INVALID");
+    $display("bench: rst_n alone in mid-traffic done by cycle %0d", cycle);
+
+    // rst_n alone held longer: a request to channel 0 and then one to channel 7, both sent while
+    // it is low, reach their nodes in reset and are answered with an error
+    fork
+      core_reset(600.0);
+      begin
+        repeat (2) @(posedge ring_clk);
+        ring_issue(1, CH_ID, 1'b0, 32'b0, 1'b1);
+        if (!ring_error)
+          fail("a read of channel 0 sent while rst_n is low was answered without an error");
+        ring_issue(8, CH_ZONE_WP, 1'b0, 32'b0, 1'b1);
+        if (!ring_error)
+          fail("a read of channel 7 sent while rst_n is low was answered without an error");
+      end
+    join
+
+    // rst_n alone at its minimum length with a DRAM_BASE write in the first ring cycle after it
+    // rises: refused and without effect, or taken
+    while (!armed || in_reset)
+      @(posedge clk);
+    wait_cycles(200);
+    base = 11'($urandom) | 11'h1;
+    core_reset();
+    ring_issue(0, TOP_DRAM_BASE, 1'b1, {21'b0, base}, 1'b1);
+    if (ring_error) begin
+      base = 11'h0;
+      $display("bench: a DRAM_BASE write in the first ring cycle after rst_n was refused");
+    end else
+      $display("bench: a DRAM_BASE write in the first ring cycle after rst_n was taken");
+    dram_base = base;
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(base), "DRAM_BASE after a write in the first ring cycle after rst_n");
+    wait_completions();
+
+    // both resets at their minimum length from a random state in mid-traffic, with a write to an
+    // idle map entry's zone in flight; the entry holds the old zone or the new one
+    random_state(2, 12);
+    ring_write(0, TOP_MAP_SELECT, kept_entry[0]);
+    wait_mid_traffic();
+    old_zone = kept_zone[0];
+    new_zone = old_zone ^ 24'h5A5A5A;
+    fork
+      ring_issue(0, TOP_MAP_ZONE, 1'b1, {8'b0, new_zone});
+      begin
+        repeat (urange(0, 12)) @(posedge ring_clk);
+        both_reset(RESET_NS, 5);
+      end
+    join
+    ring_next_edge(0, TOP_ID, 1'b0, 32'b0, 1'b1);
+    if (ring_error || ring_data != (32'h5A450000 | DEPTH))
+      fail($sformatf("top ID read at the sixth ring edge after both resets: error %0d, data %08h", ring_error, ring_data));
+    while (!armed || in_reset)
+      @(posedge clk);
+    ring_write(0, TOP_MAP_SELECT, kept_entry[0]);
+    ring_read(0, TOP_MAP_ZONE, rdata);
+    if (rdata != {8'b0, old_zone} && rdata != {8'b0, new_zone})
+      fail($sformatf("map entry %0d holds zone %06h after both resets cut a write of %06h over %06h",
+                     kept_entry[0], rdata, new_zone, old_zone));
+    kept_zone[0] = rdata[23:0];
+    check_state_cleared("both resets in mid-traffic", 11'h0);
+    wait_completions();
+    $display("bench: both resets in mid-traffic done by cycle %0d", cycle);
+
+    // ring_rst_n alone, then both resets, in each ring cycle of a read of channel 0. The second read
+    // goes out at the sixth edge after ring_rst_n rises and is cut by both resets, and a third one
+    // at the sixth edge after they rise must get its own register. A cut read that is answered
+    // anyway must get its own register too.
+    quiet_ports();
+    open_zone(0, 3, 24'h00C100, 100000);
+    void'(append(24'h00C100, 3));
+    void'(append(24'h00C100, 5));
+    wait_host_idle();
+    wait_cycles(100);
+    start = ring_cycle;
+    ring_access(1, CH_ID, 1'b0, 32'b0, error, rdata);
+    trip = int'(ring_cycle - start);
+    start = ring_cycle;
+    ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
+    top_trip = int'(ring_cycle - start);
+    for (int k = 0; k <= trip + 1; k++) begin
+      logic [31:0] id_value = 32'h5A430000 | DEPTH;
+      logic [31:0] pointer = k == 0 ? 32'd8 : 32'd0;
+      responses = ring_responses;
+      fork
+        ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
+        begin
+          repeat (k) @(posedge ring_clk);
+          ring_reset(RESET_NS, 5);
+        end
+      join
+      if (ring_responses > responses) begin
+        answered++;
+        if (!ring_error && ring_data != pointer)
+          fail($sformatf("channel 0 write pointer reads %08h when ring_rst_n falls %0d ring cycles into its read",
+                         ring_data, k));
+      end
+      responses = ring_responses;
+      #1;
+      fork
+        ring_issue(1, CH_ID, 1'b0, 32'b0);
+        begin
+          repeat (k) @(posedge ring_clk);
+          repeat ((7 * k) % 10) @(posedge clk);
+          both_reset(RESET_NS, 5);
+        end
+      join
+      if (ring_responses > responses) begin
+        refused++;
+        if (!ring_error && ring_data != id_value)
+          fail($sformatf("channel 0 ID reads %08h when both resets fall %0d ring cycles into its read", ring_data, k));
+      end
+      ring_next_edge(1, k % 2 == 0 ? CH_STATUS : CH_ZONE_WP + 3, 1'b0, 32'b0, 1'b1);
+      if (ring_error || ring_data != (k % 2 == 0 ? 32'h2 : 32'h0))
+        fail($sformatf("channel 0 register read at the sixth edge after both resets: error %0d, data %08h",
+                       ring_error, ring_data));
+    end
+    if (answered == trip + 2 || refused == trip + 2)
+      fail("the resets cut none of the reads of channel 0");
+    wait_completions();
+    $display("bench: ring_rst_n and both resets in each of %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
+             trip + 2, cycle, answered, refused);
+
+    // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
+    // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
+    answered = 0;
+    for (int k = 0; k <= top_trip + 1; k++) begin
+      old_zone = kept_zone[1];
+      new_zone = 24'($urandom);
+      ring_write(0, TOP_MAP_SELECT, kept_entry[1]);
+      responses = ring_responses;
+      fork
+        ring_issue(0, TOP_MAP_ZONE, 1'b1, {8'b0, new_zone});
+        begin
+          repeat (k) @(posedge ring_clk);
+          repeat ((3 * k) % 10) @(posedge clk);
+          both_reset(RESET_NS, 5);
+        end
+      join
+      if (ring_responses > responses)
+        answered++;
+      ring_next_edge(0, TOP_MAP_SELECT, 1'b1, kept_entry[1], 1'b1);
+      if (ring_error)
+        fail($sformatf("a MAP_SELECT write at the sixth ring edge after both resets met a map write %0d ring cycles in was refused", k));
+      ring_read(0, TOP_MAP_ZONE, rdata);
+      if (rdata != {8'b0, old_zone} && rdata != {8'b0, new_zone})
+        fail($sformatf("map entry %0d holds zone %06h after both resets %0d ring cycles into a write of %06h over %06h",
+                       kept_entry[1], rdata, k, new_zone, old_zone));
+      kept_zone[1] = rdata[23:0];
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, kept_capacity[1], "capacity field after both resets cut a zone write");
+    end
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of an idle entry after both resets cut its zone writes");
+    if (answered == top_trip + 2)
+      fail("both resets cut none of the map writes");
+    wait_completions();
+    $display("bench: both resets in each of %0d ring cycles of a map write by cycle %0d", top_trip + 2, cycle);
+
+    // traffic is correct afterwards
+    quiet_ports();
+    traffic(5, 6);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
   // ring
   // ---------------------------------------------------------------------
 
@@ -2718,6 +3185,187 @@ module zae_tb;
     while (!decided(epoch_of[11]))
       @(posedge clk);
     set_offline(8'h00);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ring reset window
+  // ---------------------------------------------------------------------
+
+  // what the interface promises a request sent after ring edge F + m, where ring_rst_n falls
+  // just after edge F and is held for its minimum length
+  localparam int ANSWER_FREE = 0;
+  localparam int ANSWER_NONE = 1;
+  localparam int ANSWER_SURE = 2;
+
+  function automatic int window_answer(int m);
+    int low_edges = RESET_NS / 10;
+    if (m >= RING_GRACE_CYCLES && m <= low_edges)
+      return ANSWER_NONE;
+    if (m >= low_edges + RING_SETTLE_CYCLES)
+      return ANSWER_SURE;
+    return ANSWER_FREE;
+  endfunction
+
+  // drive a request pulse for the ring cycle after the current edge
+  task automatic ring_drive(int node, int addr, bit write, logic [31:0] wdata);
+    ring_in_valid <= 1'b1;
+    ring_in_write <= write;
+    ring_in_node <= node[3:0];
+    ring_in_addr <= addr[7:0];
+    ring_in_wdata <= wdata;
+    ring_busy = 1'b1;
+    ring_got = 1'b0;
+  endtask
+
+  // A zone write to an idle map entry reaches the top at edge F, and ring_rst_n falls just after
+  // it. A capacity write to the same entry follows after edge F + m, for each m from the fall to
+  // the sixth edge after the rise. A descriptor that waits for a credit is looked up in every
+  // cycle meanwhile. The entry must hold the old zone or the cut one, and the old capacity or the
+  // new one as the capacity write's answer says; its select and state stay as they were.
+  task automatic test_ring_window();
+    logic [31:0] rdata;
+    logic [23:0] zone_now;
+    logic [17:0] capacity_now;
+    logic [23:0] zone_cut;
+    logic [17:0] capacity_sent;
+    string zone_outcome;
+    string answer;
+    int entry = 30;
+    int responses;
+    int zone_responses;
+    int capacity_responses;
+    bit capacity_error;
+    int last_m = RESET_NS / 10 + RING_SETTLE_CYCLES;
+    quiet_ports();
+
+    // fill channel 3's tracker, so that one more descriptor waits and is looked up every cycle
+    sequencer_auto[3] = 1'b0;
+    open_zone(3, 2, 24'h00E032, 100000);
+    for (int i = 0; i < DEPTH + 1; i++)
+      void'(append(24'h00E032, 1));
+    wait_host_stalled(200);
+
+    // zone values carry 10 in bits 17:16 and capacities 01, so a word that lands in the other
+    // field shows
+    zone_now = 24'hA6C0FE;
+    capacity_now = 18'h1ABCD;
+    ring_write(0, TOP_MAP_SELECT, entry);
+    ring_write(0, TOP_MAP_ZONE, {8'b0, zone_now});
+    ring_write(0, TOP_MAP_CAPACITY, {14'b0, capacity_now});
+    for (int m = 0; m <= last_m; m++) begin
+      zone_cut = 24'hA60000 | 24'(16'h1111 * (m + 1));
+      capacity_sent = 18'h10000 | 18'(16'h0F0F * (m + 1));
+      ring_write(0, TOP_MAP_SELECT, entry);
+      responses = ring_responses;
+      zone_responses = 0;
+      fork
+        // the zone write is taken at edge F and the capacity write sent after edge F + m
+        begin
+          @(posedge ring_clk);
+          #0.1;
+          ring_drive(0, TOP_MAP_ZONE, 1'b1, {8'b0, zone_cut});
+          @(posedge ring_clk);
+          #0.1;
+          ring_in_valid <= 1'b0;
+          repeat (m) @(posedge ring_clk);
+          if (m > 0)
+            #0.1;
+          ring_drive(0, TOP_MAP_CAPACITY, 1'b1, {14'b0, capacity_sent});
+          @(posedge ring_clk);
+          #0.1;
+          ring_in_valid <= 1'b0;
+        end
+        // ring_rst_n falls just after edge F for its minimum length; a response up to the
+        // sixth edge belongs to the cut zone write, and any later one to the capacity write
+        begin
+          realtime fall;
+          @(posedge ring_clk);
+          @(posedge ring_clk);
+          #1.3;
+          ring_rst_n = 1'b0;
+          fall = $realtime;
+          while (ring_low_cycles < RING_GRACE_CYCLES)
+            @(posedge ring_clk);
+          #0.01;
+          zone_responses = ring_responses - responses;
+          if (m < RING_GRACE_CYCLES)
+            ring_busy = 1'b1;
+          #(fall + RESET_NS - $realtime);
+          ring_rst_n = 1'b1;
+        end
+      join
+
+      // wait until a capacity write sent at the sixth edge after the rise is surely answered
+      for (int waited = 0; waited < 25 && !(m == last_m && ring_got); waited++)
+        @(posedge ring_clk);
+      if (m == last_m && !ring_got)
+        fail("no answer to a capacity write sent at the sixth ring edge after ring_rst_n rises");
+      capacity_responses = ring_responses - responses - zone_responses;
+      capacity_error = ring_error;
+      ring_busy = 1'b0;
+
+      // the first request after the window is answered, and the entry holds what the writes put there
+      ring_read(0, TOP_MAP_SELECT, rdata);
+      if (rdata != entry)
+        fail($sformatf("MAP_SELECT reads %0d after the ring reset window with m = %0d", rdata, m));
+      ring_read(0, TOP_MAP_ZONE, rdata);
+      if (rdata != {8'b0, zone_now} && rdata != {8'b0, zone_cut})
+        fail($sformatf("map zone field reads %06h after a cut write of %06h over %06h, with a capacity write after ring edge %0d",
+                       rdata, zone_cut, zone_now, m));
+      if (zone_responses > 0 && !capacity_error && rdata != {8'b0, zone_cut})
+        fail("a zone write answered before ring_rst_n cut the ring left the old zone");
+      if (rdata == {8'b0, zone_cut})
+        zone_outcome = "cut zone write taken";
+      else
+        zone_outcome = "cut zone write lost";
+      zone_now = rdata[23:0];
+      ring_read(0, TOP_MAP_CAPACITY, rdata);
+      if (rdata != {14'b0, capacity_now} && rdata != {14'b0, capacity_sent})
+        fail($sformatf("map capacity field reads %05h after a capacity write of %05h over %05h sent after ring edge %0d",
+                       rdata, capacity_sent, capacity_now, m));
+      if (capacity_responses > 1)
+        fail($sformatf("a capacity write sent after ring edge %0d had %0d answers", m, capacity_responses));
+      case (window_answer(m))
+        ANSWER_NONE: begin
+          if (capacity_responses != 0)
+            fail($sformatf("a capacity write sent after ring edge %0d, while ring_rst_n is low, was answered", m));
+          if (rdata != {14'b0, capacity_now})
+            fail($sformatf("a capacity write sent after ring edge %0d, while ring_rst_n is low, changed the entry", m));
+        end
+        ANSWER_SURE: begin
+          if (capacity_responses != 1 || capacity_error || rdata != {14'b0, capacity_sent})
+            fail($sformatf("a capacity write at the sixth edge after ring_rst_n rises: %0d answers, error %0d, field %05h",
+                           capacity_responses, capacity_error, rdata));
+        end
+        default: begin
+          if (capacity_responses == 1 && !capacity_error && rdata != {14'b0, capacity_sent})
+            fail($sformatf("a capacity write sent after ring edge %0d was answered but not taken", m));
+          if (capacity_responses == 1 && capacity_error && rdata != {14'b0, capacity_now})
+            fail($sformatf("a capacity write sent after ring edge %0d was refused but taken", m));
+        end
+      endcase
+      if (capacity_responses == 0)
+        answer = "no answer";
+      else if (capacity_error)
+        answer = "refused";
+      else
+        answer = "answered";
+      if (rdata == {14'b0, capacity_sent})
+        answer = {answer, ", taken"};
+      else
+        answer = {answer, ", not taken"};
+      $display("bench: ring reset window, capacity write after edge F + %0d: %s; %s", m, answer, zone_outcome);
+      capacity_now = rdata[17:0];
+    end
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of the idle entry after the ring reset window");
+
+    // the waiting descriptor's entry is untouched, then its zone is finished and all completes
+    ring_write(0, TOP_MAP_SELECT, 14);
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_OPEN, "state of the entry with a waiting descriptor");
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 24'h00E032, "zone of the entry with a waiting descriptor");
+    sequencer_auto[3] = 1'b1;
+    finish_zone(14);
     drain_all();
   endtask
 
@@ -3005,11 +3653,14 @@ module zae_tb;
       "zones": fork test_zones(); join
       "tracker_full": fork test_tracker_full(); join
       "dram": fork test_dram(); join
-      "errors": fork test_errors(); join
-      "resets": fork test_resets(); join
-      "ring": fork test_ring(); join
+      "errors": fork begin test_errors(); test_late_error(); end join
+      "resets": fork begin test_resets(); test_reset_cases(); end join
+      "ring": fork begin test_ring(); test_ring_window(); end join
       "events": fork test_events(); join
       "mbist": fork test_mbist(); join
+      "reset_cases": fork test_reset_cases(); join
+      "late_error": fork test_late_error(); join
+      "ring_window": fork test_ring_window(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,168 @@
+Test plan
+=========
+
+The engine is verified by one self-checking testbench, ``tb/zae_tb.sv``,
+written from the interface specification. It drives the host port, the DRAM
+write port, the program-complete events and the register ring of ``zae_top``,
+and keeps its own model of the zone map, the slots and every append. Each burst
+on the DRAM port is compared byte for byte with the placement that the model
+expects, and each completion with its tag, offset, status and order. The same
+bench tests the partition where it stands, as ``dut.u_channel_0``.
+
+You select a run with ``+test=NAME`` and a seed with ``+seed=N``. A run ends
+with ``BENCH PASS``, or stops at its first failed check with a ``BENCH FAIL``
+line that names the check, the cycle and the time. ``signoff run
+signoff/zae_top.toml --only bench`` builds the bench and runs the twelve runs
+that ``designs/zae_top.json`` lists, and the partition's configuration runs the
+same list.
+
+Runs
+----
+
+============== ==================================================================
+run            what it checks
+============== ==================================================================
+smoke          a few appends on channels 0 and 7, through placement, DRAM,
+               events and completions
+sustained      two zones per channel at full host rate; prints the host rate,
+               which must be at least 99.9%
+virus          the power workload, eight channels at full rate, then one
+splits         the reference model's vectors, then page, unit and group splits
+zones          interleaved zones, a finish against traffic, capacity reached and
+               exceeded, slots opened again
+tracker_full   one-sector appends fill the tracker over one, four and eight
+               channels, recovered by a finish
+dram           long and alternating ``wready`` stalls, SLVERR and DECERR,
+               ``awready`` held low, hand-overs between channels
+errors         error completions of the top, ``tlast`` errors, a finish against a
+               waiting append, then a write error after an event
+resets         each reset alone and both together, as listed below
+ring           every register and refused command, map writes against lookups,
+               then the ring reset window
+events         wordline pairing, late units, events against admissions, the
+               10-cycle event latency
+mbist          BIST refused in traffic, passing and failing on an offline
+               channel, traffic afterwards
+============== ==================================================================
+
+The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
+run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
+bench's usual first reset. The runs with these cases took 1.3 s, 6.1 s and
+2.7 s on a loaded machine, and their own cases 0.4 s, 3.3 s and 0.9 s.
+
+Resets
+------
+
+Each reset is held for its minimum length of 80 ns. The bench checks the
+following in every run that applies a reset. From the eighth ``clk`` edge
+after ``rst_n`` falls, ``host_cmd_ready``, ``host_data_tready``,
+``cpl_valid``, ``dram_awvalid``, ``dram_wvalid`` and ``dram_bready`` are low.
+From the sixth ``ring_clk`` edge after ``ring_rst_n`` falls, no response
+leaves the ring, and a response that comes without a request fails the run.
+No append that ``rst_n`` cut off completes, and no burst of a slot from before
+the reset reaches the DRAM port.
+
+The ``resets`` run begins from a random state, with every input driven at
+random and both resets high, and then applies both resets together. It goes
+on with these cases:
+
+- ``rst_n`` alone in mid-traffic with a burst half sent, and a ring read of
+  channel 0 in the first ring cycle after it.
+- A stale event after ``rst_n`` that must complete nothing.
+- ``rst_n`` alone in each ring cycle of a read of channel 0 and of a map
+  write at the top. Each request gets exactly one response, right or an error.
+- Requests to the top while ``rst_n`` is low, answered with an error.
+- ``ring_rst_n`` alone in a ring transfer while traffic flows, and a request
+  sent while it is low, which is ignored.
+- ``ring_rst_n`` alone in each ring cycle of a write of ``DRAM_BASE``, which
+  holds the old value or the new one.
+- A request at the first allowed cycle after each kind of reset.
+
+The ``reset_cases`` part then builds a random state three times: zones open
+on three random channels, three idle map entries of a fourth channel with
+written zone and capacity fields, that channel offline, a random
+``DRAM_BASE``, and random behaviour of the completion, DRAM and event ports
+under a stream of appends. On that state:
+
+=========================================== ===================================================
+case                                        expected
+=========================================== ===================================================
+``ring_rst_n`` alone in mid-traffic, a      the request at the sixth edge after the rise is
+request to a random node in flight          answered; ``OFFLINE``, ``DRAM_BASE``, the open
+                                            entries and slots and the idle entries' fields
+                                            are unchanged; the stream completes correctly
+``rst_n`` alone in mid-traffic, at a        one response, right or an error; every map entry
+random cycle of a read of channel 7         IDLE, credits full, slots closed, write pointers
+                                            0, ``STATUS`` registers at rest, ``OFFLINE`` and
+                                            ``DRAM_BASE`` 0; the idle entries keep their zone
+                                            and capacity fields; the descriptor offered
+                                            through the reset completes with INVALID
+``rst_n`` held 600 ns, reads of channel 0   both answered with an error
+and channel 7 sent while it is low
+``rst_n`` alone, a ``DRAM_BASE`` write in   refused and without effect, or taken
+the first ring cycle after it
+both resets in mid-traffic, a write of an   the entry holds the old zone or the new one; the
+idle entry's zone in flight                 top answers at the sixth edge after the rise;
+                                            every register as after ``rst_n``
+``ring_rst_n``, then both resets, in each   a cut read that is answered returns its own
+ring cycle of a read of channel 0, both     register; the read at the sixth edge after the
+resets also at a ``clk`` phase that steps   rise returns its own register, never the cut one's
+through the ring period
+both resets in each ring cycle of a map     the entry holds the old zone or the new one,
+write, at a stepping ``clk`` phase          keeps its capacity and stays IDLE; the first
+                                            request after the rise is answered
+=========================================== ===================================================
+
+A stream of appends after the last case must complete correctly.
+
+Ring reset window
+-----------------
+
+The ``ring_window`` part holds one descriptor waiting for a credit, so that
+the zone map is looked up in every cycle. A write of an idle entry's zone
+reaches the top at ring edge F, and ``ring_rst_n`` falls just after F for its
+minimum length. A write of the same entry's capacity follows after edge F + m,
+for every m from 0 to 14, which is the sixth edge after the rise. After each,
+the first request is answered, ``MAP_SELECT`` is unchanged, and the entry
+holds the old zone or the cut one, and the old capacity or the new one. The
+capacity write must get what the Resets section of the interface
+specification says for its cycle:
+
+================ =============================================================
+m                capacity write
+================ =============================================================
+0 to 5           answered and taken, refused and not taken, or lost, with or
+                 without effect
+6 to 8           ignored: no answer and no effect (``ring_rst_n`` is low)
+9 to 13          as for 0 to 5
+14               answered and taken
+================ =============================================================
+
+Write error after an event
+--------------------------
+
+The ``late_error`` part holds the completions back, so that the top's buffer
+for channel 6 fills and an append whose event has arrived keeps its
+completion in the partition. ``CREDITS_6`` shows that it has not left. A
+write of the zone's next chunk then returns SLVERR. The satisfied append must
+complete OK, as the interface specification says under Completion status. The
+append admitted after the event, which still waits for its own, and the append
+admitted after the error complete with WRITE_ERROR, and an event for them after
+the error changes nothing. The slot's ``ZONE`` register shows the write error.
+
+Faults that the cases catch
+---------------------------
+
+Each new check was seen to fail once. Three faults were planted in a copy of
+the RTL, and the other checks were given a wrong expectation for one run:
+
+===================================================== ==========================================
+planted fault                                         first failing check
+===================================================== ==========================================
+the tracker marks done entries with a zone's write    WRITE_ERROR for an append that an event
+error                                                 satisfied before the error
+``rst_n`` clears the map's capacity fields            capacity field of an idle entry after
+                                                      ``rst_n``
+a ring node answers a request in ``clk`` reset        read of channel 0 while ``rst_n`` is low
+without an error                                      answered without an error
+===================================================== ==========================================
