@@ -47,8 +47,9 @@ mbist          BIST refused in traffic, passing and failing on an offline
 
 The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
 run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
-bench's usual first reset. The runs with these cases took 1.3 s, 6.1 s and
-2.7 s on a loaded machine, and their own cases 0.4 s, 3.3 s and 0.9 s.
+bench's usual first reset. They lengthen ``errors`` from 15,887 to 22,637
+cycles, ``resets`` from 60,267 to 135,077 and ``ring`` from 38,707 to 58,627,
+so the twelve runs take 729,354 cycles together instead of 627,874.
 
 Resets
 ------
