@@ -8,10 +8,11 @@ module zae_tb;
 
   localparam int DEPTH = zae_pkg::TRACKER_DEPTH;
   localparam int GRACE_CYCLES = 8;
-  // ring_out_valid may still rise in the first ring cycles of ring_rst_n, while the reset crosses
-  // its synchronizer, and a request is taken only after the same settle time once it ends
-  localparam int RING_GRACE_CYCLES = 6;
-  localparam int RING_SETTLE_CYCLES = 6;
+  // a response may still appear up to the fourth ring edge at which ring_rst_n is low, and a
+  // request sent at the fourth edge at which it is high again (R4) is answered; a reset task
+  // that returns two edges after the rise lets the next request go out at R4
+  localparam int RING_GRACE_CYCLES = 5;
+  localparam int RING_SETTLE_CYCLES = 2;
   localparam int RESET_NS = 80;
   localparam int LATENCY_LIMIT = 10;
   // an event reaches the completion port within 10 cycles, so it reaches the tracker
@@ -2671,8 +2672,9 @@ module zae_tb;
       if (ring_responses > responses + 1)
         fail("a ring request met by ring_rst_n had more than one response");
       ring_read(0, TOP_DRAM_BASE, rdata);
-      if (rdata[10:0] != old_base && rdata[10:0] != new_base)
-        fail($sformatf("DRAM_BASE is %03h after a cut write of %03h over %03h", rdata[10:0], new_base, old_base));
+      if (rdata[10:0] != new_base)
+        fail($sformatf("DRAM_BASE is %03h after a write of %03h, sent before ring_rst_n fell, over %03h",
+                       rdata[10:0], new_base, old_base));
       dram_base = rdata[10:0];
     end
 
@@ -2775,8 +2777,9 @@ module zae_tb;
       fail("bench: the stream ended before a burst was half sent");
   endtask
 
-  // send a request after the next ring edge, which after a settle of five edges is the sixth
-  // edge after the rise; the delay keeps the driver from taking it at the current edge
+  // send a request after the next ring edge, so that it is sent at the edge after that one; after
+  // a reset task with RING_SETTLE_CYCLES that is R4, and the delay keeps the driver from taking
+  // it at the current edge
   task automatic ring_next_edge(int node, int addr, bit write, logic [31:0] wdata, bit wait_response);
     #1;
     ring_issue(node, addr, write, wdata, wait_response);
@@ -2854,8 +2857,7 @@ module zae_tb;
     probe_on_reset = 1'b1;
 
     // ring_rst_n alone at its minimum length, from a random state in mid-traffic, with a request
-    // in flight to a random node; the request sent at the sixth edge after the rise is answered,
-    // and no clk register changes
+    // in flight to a random node; the request sent at R4 is answered, and no clk register changes
     random_state(1, 12);
     wait_mid_traffic();
     node = urange(0, 8);
@@ -2863,12 +2865,12 @@ module zae_tb;
       ring_issue(node, node == 0 ? TOP_ID : CH_ID, 1'b0, 32'b0);
       begin
         repeat (urange(0, 3)) @(posedge ring_clk);
-        ring_reset(RESET_NS, 5);
+        ring_reset(RESET_NS, RING_SETTLE_CYCLES);
       end
     join
     ring_next_edge(0, TOP_DRAM_BASE, 1'b0, 32'b0, 1'b1);
     if (ring_error || ring_data != 32'(dram_base))
-      fail($sformatf("DRAM_BASE read at the sixth ring edge after ring_rst_n: error %0d, data %08h, expected %03h",
+      fail($sformatf("DRAM_BASE read at R4 after ring_rst_n: error %0d, data %08h, expected %03h",
                      ring_error, ring_data, dram_base));
     check_state_kept("ring_rst_n alone in mid-traffic");
     $display("bench: ring_rst_n alone with a request to node %0d in flight done by cycle %0d", node, cycle);
@@ -2944,12 +2946,12 @@ module zae_tb;
       ring_issue(0, TOP_MAP_ZONE, 1'b1, {8'b0, new_zone});
       begin
         repeat (urange(0, 12)) @(posedge ring_clk);
-        both_reset(RESET_NS, 5);
+        both_reset(RESET_NS, RING_SETTLE_CYCLES);
       end
     join
     ring_next_edge(0, TOP_ID, 1'b0, 32'b0, 1'b1);
     if (ring_error || ring_data != (32'h5A450000 | DEPTH))
-      fail($sformatf("top ID read at the sixth ring edge after both resets: error %0d, data %08h", ring_error, ring_data));
+      fail($sformatf("top ID read at R4 after both resets: error %0d, data %08h", ring_error, ring_data));
     while (!armed || in_reset)
       @(posedge clk);
     ring_write(0, TOP_MAP_SELECT, kept_entry[0]);
@@ -2963,9 +2965,9 @@ module zae_tb;
     $display("bench: both resets in mid-traffic done by cycle %0d", cycle);
 
     // ring_rst_n alone, then both resets, in each ring cycle of a read of channel 0. The second read
-    // goes out at the sixth edge after ring_rst_n rises and is cut by both resets, and a third one
-    // at the sixth edge after they rise must get its own register. A cut read that is answered
-    // anyway must get its own register too.
+    // goes out at R4 after ring_rst_n and is cut by both resets, and a third one, sent at R4 after
+    // both, must get its own register. A cut read that is answered anyway must get its own
+    // register too.
     quiet_ports();
     open_zone(0, 3, 24'h00C100, 100000);
     void'(append(24'h00C100, 3));
@@ -2986,7 +2988,7 @@ module zae_tb;
         ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
         begin
           repeat (k) @(posedge ring_clk);
-          ring_reset(RESET_NS, 5);
+          ring_reset(RESET_NS, RING_SETTLE_CYCLES);
         end
       join
       if (ring_responses > responses) begin
@@ -3002,7 +3004,7 @@ module zae_tb;
         begin
           repeat (k) @(posedge ring_clk);
           repeat ((7 * k) % 10) @(posedge clk);
-          both_reset(RESET_NS, 5);
+          both_reset(RESET_NS, RING_SETTLE_CYCLES);
         end
       join
       if (ring_responses > responses) begin
@@ -3012,7 +3014,7 @@ module zae_tb;
       end
       ring_next_edge(1, k % 2 == 0 ? CH_STATUS : CH_ZONE_WP + 3, 1'b0, 32'b0, 1'b1);
       if (ring_error || ring_data != (k % 2 == 0 ? 32'h2 : 32'h0))
-        fail($sformatf("channel 0 register read at the sixth edge after both resets: error %0d, data %08h",
+        fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
                        ring_error, ring_data));
     end
     if (answered == trip + 2 || refused == trip + 2)
@@ -3034,14 +3036,14 @@ module zae_tb;
         begin
           repeat (k) @(posedge ring_clk);
           repeat ((3 * k) % 10) @(posedge clk);
-          both_reset(RESET_NS, 5);
+          both_reset(RESET_NS, RING_SETTLE_CYCLES);
         end
       join
       if (ring_responses > responses)
         answered++;
       ring_next_edge(0, TOP_MAP_SELECT, 1'b1, kept_entry[1], 1'b1);
       if (ring_error)
-        fail($sformatf("a MAP_SELECT write at the sixth ring edge after both resets met a map write %0d ring cycles in was refused", k));
+        fail($sformatf("a MAP_SELECT write at R4 after both resets met a map write %0d ring cycles in was refused", k));
       ring_read(0, TOP_MAP_ZONE, rdata);
       if (rdata != {8'b0, old_zone} && rdata != {8'b0, new_zone})
         fail($sformatf("map entry %0d holds zone %06h after both resets %0d ring cycles into a write of %06h over %06h",
@@ -3192,20 +3194,11 @@ module zae_tb;
   // ring reset window
   // ---------------------------------------------------------------------
 
-  // what the interface promises a request sent after ring edge F + m, where ring_rst_n falls
-  // just after edge F and is held for its minimum length
-  localparam int ANSWER_FREE = 0;
-  localparam int ANSWER_NONE = 1;
-  localparam int ANSWER_SURE = 2;
-
-  function automatic int window_answer(int m);
-    int low_edges = RESET_NS / 10;
-    if (m >= RING_GRACE_CYCLES && m <= low_edges)
-      return ANSWER_NONE;
-    if (m >= low_edges + RING_SETTLE_CYCLES)
-      return ANSWER_SURE;
-    return ANSWER_FREE;
-  endfunction
+  // Ring edges are counted as the interface does: edge 1 is the first at which ring_rst_n is low,
+  // the edges before it count down from 0, and R1 is the first at which it is high again. A
+  // request is sent at the edge at which ring_in_valid is high.
+  localparam int LOW_EDGES = RESET_NS / 10;
+  localparam int EDGE_R4 = LOW_EDGES + 4;
 
   // drive a request pulse for the ring cycle after the current edge
   task automatic ring_drive(int node, int addr, bit write, logic [31:0] wdata);
@@ -3218,25 +3211,78 @@ module zae_tb;
     ring_got = 1'b0;
   endtask
 
-  // A zone write to an idle map entry reaches the top at edge F, and ring_rst_n falls just after
-  // it. A capacity write to the same entry follows after edge F + m, for each m from the fall to
-  // the sixth edge after the rise. A descriptor that waits for a credit is looked up in every
-  // cycle meanwhile. The entry must hold the old zone or the cut one, and the old capacity or the
-  // new one as the capacity write's answer says; its select and state stay as they were.
+  // Send a request at edge first_edge, and optionally a second one at a later edge second_edge,
+  // around ring_rst_n held low for its minimum length. Returns with the count of
+  // responses up to edge 4 and after it; the bench's monitor fails on a response from edge 5
+  // while ring_rst_n is low, and on one that comes with no request.
+  task automatic ring_window_pulse(int node, int addr, bit write, logic [31:0] wdata, int first_edge,
+                                   bit second, int second_node, int second_addr, logic [31:0] second_wdata,
+                                   int second_edge, output int early, output int late);
+    int responses = ring_responses;
+    int quiet = 0;
+    int start_edge = (first_edge < 1 ? first_edge : 1) - 1;
+    fork
+      begin
+        @(posedge ring_clk);
+        repeat (first_edge - 1 - start_edge) @(posedge ring_clk);
+        #0.1;
+        ring_drive(node, addr, write, wdata);
+        @(posedge ring_clk);
+        #0.1;
+        ring_in_valid <= 1'b0;
+        if (second) begin
+          repeat (second_edge - first_edge - 1) @(posedge ring_clk);
+          if (second_edge - first_edge > 1)
+            #0.1;
+          ring_drive(second_node, second_addr, 1'b1, second_wdata);
+          @(posedge ring_clk);
+          #0.1;
+          ring_in_valid <= 1'b0;
+        end
+      end
+      begin
+        realtime fall;
+        @(posedge ring_clk);
+        repeat (-start_edge) @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b0;
+        fall = $realtime;
+        while (ring_low_cycles < RING_GRACE_CYCLES - 1)
+          @(posedge ring_clk);
+        #0.01;
+        early = ring_responses - responses;
+        #(fall + RESET_NS - $realtime);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // a request sent by R4 is answered within a top round trip
+    while (quiet < 30 && !(second && second_edge >= EDGE_R4 && ring_got)) begin
+      @(posedge ring_clk);
+      quiet++;
+    end
+    late = ring_responses - responses - early;
+    ring_busy = 1'b0;
+  endtask
+
+  // A zone write to an idle map entry is sent at edge 0, so it is in flight when ring_rst_n falls
+  // and must be performed. A capacity write to the same entry follows at each edge from 1 to R4.
+  // The one at edge 1 is lost because the zone write is in flight, those at 2 and 3 are lost, those
+  // from 4 to R3 ignored, and the one at R4 answered and performed. Without a request in flight, a
+  // capacity write at edge 1 is performed without a response. A descriptor that waits for a credit
+  // is looked up in every cycle meanwhile. After each, the entry is read back through the ring.
+  // Then a write that clears channel c's BIST flags is sent at edge -2c - 1, -2c and -2c + 1, of
+  // which only the first two reach the node in time to be performed.
   task automatic test_ring_window();
     logic [31:0] rdata;
     logic [23:0] zone_now;
     logic [17:0] capacity_now;
     logic [23:0] zone_cut;
     logic [17:0] capacity_sent;
-    string zone_outcome;
-    string answer;
     int entry = 30;
-    int responses;
-    int zone_responses;
-    int capacity_responses;
-    bit capacity_error;
-    int last_m = RESET_NS / 10 + RING_SETTLE_CYCLES;
+    int early;
+    int late;
+    bit performed;
     quiet_ports();
 
     // fill channel 3's tracker, so that one more descriptor waits and is looked up every cycle
@@ -3253,112 +3299,68 @@ module zae_tb;
     ring_write(0, TOP_MAP_SELECT, entry);
     ring_write(0, TOP_MAP_ZONE, {8'b0, zone_now});
     ring_write(0, TOP_MAP_CAPACITY, {14'b0, capacity_now});
-    for (int m = 0; m <= last_m; m++) begin
-      zone_cut = 24'hA60000 | 24'(16'h1111 * (m + 1));
-      capacity_sent = 18'h10000 | 18'(16'h0F0F * (m + 1));
-      ring_write(0, TOP_MAP_SELECT, entry);
-      responses = ring_responses;
-      zone_responses = 0;
-      fork
-        // the zone write is taken at edge F and the capacity write sent after edge F + m
-        begin
-          @(posedge ring_clk);
-          #0.1;
-          ring_drive(0, TOP_MAP_ZONE, 1'b1, {8'b0, zone_cut});
-          @(posedge ring_clk);
-          #0.1;
-          ring_in_valid <= 1'b0;
-          repeat (m) @(posedge ring_clk);
-          if (m > 0)
-            #0.1;
-          ring_drive(0, TOP_MAP_CAPACITY, 1'b1, {14'b0, capacity_sent});
-          @(posedge ring_clk);
-          #0.1;
-          ring_in_valid <= 1'b0;
-        end
-        // ring_rst_n falls just after edge F for its minimum length; a response up to the
-        // sixth edge belongs to the cut zone write, and any later one to the capacity write
-        begin
-          realtime fall;
-          @(posedge ring_clk);
-          @(posedge ring_clk);
-          #1.3;
-          ring_rst_n = 1'b0;
-          fall = $realtime;
-          while (ring_low_cycles < RING_GRACE_CYCLES)
-            @(posedge ring_clk);
-          #0.01;
-          zone_responses = ring_responses - responses;
-          if (m < RING_GRACE_CYCLES)
-            ring_busy = 1'b1;
-          #(fall + RESET_NS - $realtime);
-          ring_rst_n = 1'b1;
-        end
-      join
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int edge_sent = 1; edge_sent <= (pass == 0 ? EDGE_R4 : 4); edge_sent++) begin
+        bit taken;
+        zone_cut = 24'hA60000 | 24'(16'h1111 * (edge_sent + 16 * pass));
+        capacity_sent = 18'h10000 | 18'(16'h0F0F * (edge_sent + 16 * pass));
+        ring_write(0, TOP_MAP_SELECT, entry);
+        if (pass == 0)
+          ring_window_pulse(0, TOP_MAP_ZONE, 1'b1, {8'b0, zone_cut}, 0,
+                            1'b1, 0, TOP_MAP_CAPACITY, {14'b0, capacity_sent}, edge_sent, early, late);
+        else
+          ring_window_pulse(0, TOP_MAP_CAPACITY, 1'b1, {14'b0, capacity_sent}, edge_sent,
+                            1'b0, 0, 0, 0, 0, early, late);
+        if (early != 0)
+          fail($sformatf("a response by edge 4 to a top request, pass %0d, edge %0d", pass, edge_sent));
 
-      // wait until a capacity write sent at the sixth edge after the rise is surely answered
-      for (int waited = 0; waited < 25 && !(m == last_m && ring_got); waited++)
-        @(posedge ring_clk);
-      if (m == last_m && !ring_got)
-        fail("no answer to a capacity write sent at the sixth ring edge after ring_rst_n rises");
-      capacity_responses = ring_responses - responses - zone_responses;
-      capacity_error = ring_error;
-      ring_busy = 1'b0;
-
-      // the first request after the window is answered, and the entry holds what the writes put there
-      ring_read(0, TOP_MAP_SELECT, rdata);
-      if (rdata != entry)
-        fail($sformatf("MAP_SELECT reads %0d after the ring reset window with m = %0d", rdata, m));
-      ring_read(0, TOP_MAP_ZONE, rdata);
-      if (rdata != {8'b0, zone_now} && rdata != {8'b0, zone_cut})
-        fail($sformatf("map zone field reads %06h after a cut write of %06h over %06h, with a capacity write after ring edge %0d",
-                       rdata, zone_cut, zone_now, m));
-      if (zone_responses > 0 && !capacity_error && rdata != {8'b0, zone_cut})
-        fail("a zone write answered before ring_rst_n cut the ring left the old zone");
-      if (rdata == {8'b0, zone_cut})
-        zone_outcome = "cut zone write taken";
-      else
-        zone_outcome = "cut zone write lost";
-      zone_now = rdata[23:0];
-      ring_read(0, TOP_MAP_CAPACITY, rdata);
-      if (rdata != {14'b0, capacity_now} && rdata != {14'b0, capacity_sent})
-        fail($sformatf("map capacity field reads %05h after a capacity write of %05h over %05h sent after ring edge %0d",
-                       rdata, capacity_sent, capacity_now, m));
-      if (capacity_responses > 1)
-        fail($sformatf("a capacity write sent after ring edge %0d had %0d answers", m, capacity_responses));
-      case (window_answer(m))
-        ANSWER_NONE: begin
-          if (capacity_responses != 0)
-            fail($sformatf("a capacity write sent after ring edge %0d, while ring_rst_n is low, was answered", m));
-          if (rdata != {14'b0, capacity_now})
-            fail($sformatf("a capacity write sent after ring edge %0d, while ring_rst_n is low, changed the entry", m));
-        end
-        ANSWER_SURE: begin
-          if (capacity_responses != 1 || capacity_error || rdata != {14'b0, capacity_sent})
-            fail($sformatf("a capacity write at the sixth edge after ring_rst_n rises: %0d answers, error %0d, field %05h",
-                           capacity_responses, capacity_error, rdata));
-        end
-        default: begin
-          if (capacity_responses == 1 && !capacity_error && rdata != {14'b0, capacity_sent})
-            fail($sformatf("a capacity write sent after ring edge %0d was answered but not taken", m));
-          if (capacity_responses == 1 && capacity_error && rdata != {14'b0, capacity_now})
-            fail($sformatf("a capacity write sent after ring edge %0d was refused but taken", m));
-        end
-      endcase
-      if (capacity_responses == 0)
-        answer = "no answer";
-      else if (capacity_error)
-        answer = "refused";
-      else
-        answer = "answered";
-      if (rdata == {14'b0, capacity_sent})
-        answer = {answer, ", taken"};
-      else
-        answer = {answer, ", not taken"};
-      $display("bench: ring reset window, capacity write after edge F + %0d: %s; %s", m, answer, zone_outcome);
-      capacity_now = rdata[17:0];
+        // the first request after the window is answered; the entry holds what the writes put there
+        ring_read(0, TOP_MAP_SELECT, rdata);
+        if (rdata != entry)
+          fail($sformatf("MAP_SELECT reads %0d after ring_rst_n cut a map write", rdata));
+        ring_read(0, TOP_MAP_ZONE, rdata);
+        if (pass == 0 && rdata != {8'b0, zone_cut})
+          fail($sformatf("zone field %06h after a zone write sent at edge 0 (%06h over %06h), capacity write at edge %0d",
+                         rdata, zone_cut, zone_now, edge_sent));
+        if (pass == 1 && rdata != {8'b0, zone_now})
+          fail($sformatf("zone field %06h after a capacity write at edge %0d, expected %06h", rdata, edge_sent, zone_now));
+        zone_now = rdata[23:0];
+        ring_read(0, TOP_MAP_CAPACITY, rdata);
+        taken = rdata == {14'b0, capacity_sent};
+        if (!taken && rdata != {14'b0, capacity_now})
+          fail($sformatf("capacity field %05h after a capacity write of %05h over %05h at edge %0d",
+                         rdata, capacity_sent, capacity_now, edge_sent));
+        if (edge_sent >= EDGE_R4) begin
+          if (late != 1 || ring_error || !taken)
+            fail($sformatf("a capacity write at R4: %0d answers, error %0d, taken %0d", late, ring_error, taken));
+        end else if (late != 0)
+          fail($sformatf("a capacity write sent at edge %0d, pass %0d, was answered", edge_sent, pass));
+        else if (taken != (pass == 1 && edge_sent == 1))
+          fail($sformatf("a capacity write sent at edge %0d, pass %0d, was performed %0d times", edge_sent, pass, taken));
+        capacity_now = rdata[17:0];
+        $display("bench: ring reset window pass %0d, capacity write at edge %0d: %0d answers, performed %0d times",
+                 pass, edge_sent, late, taken);
+      end
     end
     ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of the idle entry after the ring reset window");
+
+    // a channel write in flight is performed only if it left early enough to reach its node
+    for (int pick = 0; pick < 2; pick++) begin
+      int c = pick == 0 ? 0 : 3;
+      for (int edge_sent = -2 * c - 1; edge_sent <= -2 * c + 1; edge_sent++) begin
+        ring_write(c + 1, CH_CONTROL, 32'h1, 1'b1);
+        ring_check(c + 1, CH_STATUS, 32'h200, 32'h200, "BIST refused flag before the cut clear");
+        ring_window_pulse(c + 1, CH_CONTROL, 1'b1, 32'h2, edge_sent, 1'b0, 0, 0, 0, 0, early, late);
+        if (late != 0)
+          fail($sformatf("a response after edge 4 to a channel %0d write sent at edge %0d", c, edge_sent));
+        ring_read(c + 1, CH_STATUS, rdata);
+        performed = !rdata[9];
+        if (performed != (edge_sent <= -2 * c))
+          fail($sformatf("a write to channel %0d sent at edge %0d was performed %0d times", c, edge_sent, performed));
+        $display("bench: ring reset window, channel %0d write at edge %0d: %0d answers by edge 4, performed %0d times",
+                 c, edge_sent, early, performed);
+      end
+    end
 
     // the waiting descriptor's entry is untouched, then its zone is finished and all completes
     ring_write(0, TOP_MAP_SELECT, 14);
