@@ -58,8 +58,11 @@ Each reset is held for its minimum length of 80 ns. The bench checks the
 following in every run that applies a reset. From the eighth ``clk`` edge
 after ``rst_n`` falls, ``host_cmd_ready``, ``host_data_tready``,
 ``cpl_valid``, ``dram_awvalid``, ``dram_wvalid`` and ``dram_bready`` are low.
-From the sixth ``ring_clk`` edge after ``ring_rst_n`` falls, no response
+From the fifth ``ring_clk`` edge at which ``ring_rst_n`` is low, no response
 leaves the ring, and a response that comes without a request fails the run.
+The request after a ring reset goes out at R4, the fourth edge at which
+``ring_rst_n`` is high again, which the interface specification names as the
+first at which requests are answered.
 No append that ``rst_n`` cut off completes, and no burst of a slot from before
 the reset reaches the DRAM port.
 
@@ -75,8 +78,8 @@ on with these cases:
 - Requests to the top while ``rst_n`` is low, answered with an error.
 - ``ring_rst_n`` alone in a ring transfer while traffic flows, and a request
   sent while it is low, which is ignored.
-- ``ring_rst_n`` alone in each ring cycle of a write of ``DRAM_BASE``, which
-  holds the old value or the new one.
+- ``ring_rst_n`` alone in each ring cycle of a write of ``DRAM_BASE``. The
+  write was sent before the reset fell, so it must be performed.
 - A request at the first allowed cycle after each kind of reset.
 
 The ``reset_cases`` part then builds a random state three times: zones open
@@ -88,10 +91,10 @@ under a stream of appends. On that state:
 =========================================== ===================================================
 case                                        expected
 =========================================== ===================================================
-``ring_rst_n`` alone in mid-traffic, a      the request at the sixth edge after the rise is
-request to a random node in flight          answered; ``OFFLINE``, ``DRAM_BASE``, the open
-                                            entries and slots and the idle entries' fields
-                                            are unchanged; the stream completes correctly
+``ring_rst_n`` alone in mid-traffic, a      the request at R4 is answered; ``OFFLINE``,
+request to a random node in flight          ``DRAM_BASE``, the open entries and slots and the
+                                            idle entries' fields are unchanged; the stream
+                                            completes correctly
 ``rst_n`` alone in mid-traffic, at a        one response, right or an error; every map entry
 random cycle of a read of channel 7         IDLE, credits full, slots closed, write pointers
                                             0, ``STATUS`` registers at rest, ``OFFLINE`` and
@@ -103,11 +106,11 @@ and channel 7 sent while it is low
 ``rst_n`` alone, a ``DRAM_BASE`` write in   refused and without effect, or taken
 the first ring cycle after it
 both resets in mid-traffic, a write of an   the entry holds the old zone or the new one; the
-idle entry's zone in flight                 top answers at the sixth edge after the rise;
-                                            every register as after ``rst_n``
+idle entry's zone in flight                 top answers at R4; every register as after
+                                            ``rst_n``
 ``ring_rst_n``, then both resets, in each   a cut read that is answered returns its own
-ring cycle of a read of channel 0, both     register; the read at the sixth edge after the
-resets also at a ``clk`` phase that steps   rise returns its own register, never the cut one's
+ring cycle of a read of channel 0, both     register; the read at R4 returns its own
+resets also at a ``clk`` phase that steps   register, never the cut one's
 through the ring period
 both resets in each ring cycle of a map     the entry holds the old zone or the new one,
 write, at a stepping ``clk`` phase          keeps its capacity and stays IDLE; the first
@@ -119,25 +122,29 @@ A stream of appends after the last case must complete correctly.
 Ring reset window
 -----------------
 
-The ``ring_window`` part holds one descriptor waiting for a credit, so that
-the zone map is looked up in every cycle. A write of an idle entry's zone
-reaches the top at ring edge F, and ``ring_rst_n`` falls just after F for its
-minimum length. A write of the same entry's capacity follows after edge F + m,
-for every m from 0 to 14, which is the sixth edge after the rise. After each,
-the first request is answered, ``MAP_SELECT`` is unchanged, and the entry
-holds the old zone or the cut one, and the old capacity or the new one. The
-capacity write must get what the Resets section of the interface
-specification says for its cycle:
+Edges are counted as in the interface specification (Resets, Ring reset,
+cycle by cycle): edge 1 is the first ``ring_clk`` edge at which ``ring_rst_n``
+is low, the edges before it count down from 0, and R1 is the first edge at
+which it is high again. With a reset of 80 ns, R4 is edge 12. The
+``ring_window`` part holds one descriptor waiting for a credit, so that the
+zone map is looked up in every cycle, and reads every written map entry back
+through the ring after each case:
 
-================ =============================================================
-m                capacity write
-================ =============================================================
-0 to 5           answered and taken, refused and not taken, or lost, with or
-                 without effect
-6 to 8           ignored: no answer and no effect (``ring_rst_n`` is low)
-9 to 13          as for 0 to 5
-14               answered and taken
-================ =============================================================
+============================================ ====================================================
+case                                         expected
+============================================ ====================================================
+a zone write to an idle entry sent at edge   the zone write is performed and not answered; the
+0, then a capacity write to the same entry   capacity write is lost at edges 1 to 3, ignored
+at each edge from 1 to 12                    from 4 to 11, answered and performed at 12
+a capacity write alone at edge 1             performed without a response
+a capacity write alone at edges 2, 3 and 4   lost or ignored, no response, no change
+a write that clears channel ``c``'s BIST     performed at edges -2c - 1 and -2c, lost at -2c + 1,
+flags, for channels 0 and 3                  and never answered after edge 4
+============================================ ====================================================
+
+``MAP_SELECT`` and the entry's state must not change, and a value that lands
+in the other field of the entry shows, since zone and capacity values differ
+in bits 17 and 16.
 
 Write error after an event
 --------------------------
@@ -150,6 +157,11 @@ complete OK, as the interface specification says under Completion status. The
 append admitted after the event, which still waits for its own, and the append
 admitted after the error complete with WRITE_ERROR, and an event for them after
 the error changes nothing. The slot's ``ZONE`` register shows the write error.
+
+The same part then takes an error response on each slot of channel 4 at edge
+``t`` and an event for that slot's append at edge ``t + d``, for ``d`` from 0
+to 3. The append completes OK for ``d`` of 0 and 1 and with WRITE_ERROR for 2
+and 3, as the interface specification states under Completion status.
 
 Faults that the cases catch
 ---------------------------

@@ -2446,7 +2446,54 @@ module zae_tb;
 
     sequencer_auto[6] = 1'b1;
     seq_update(epoch_of[25]);
+    error_event_edges();
     drain_all();
+  endtask
+
+  // An error response taken at edge t and an event of the same slot taken at edge t + d, for d
+  // from 0 to 3 on the four slots of channel 4: the event satisfies the append first for d of 1
+  // or less, and finds it marked from d = 2 on.
+  task automatic error_event_edges();
+    Append victim [4];
+    int held;
+    longint at;
+    sequencer_auto[4] = 1'b0;
+    for (int s = 0; s < 4; s++)
+      open_zone(4, s, 24'h00D140 + s, 100000);
+    for (int s = 0; s < 4; s++) begin
+      error_id = 16 + s;
+      error_resp = 2;
+      error_armed = 1'b1;
+      victim[s] = append(24'h00D140 + s, 1);
+      while (error_armed)
+        @(posedge clk);
+
+      // hold the error response until the event is scheduled beside it
+      held = -1;
+      foreach (b_id[k])
+        if (held < 0 && b_id[k] == 16 + s && b_resp[k] == 2)
+          held = k;
+      if (held < 0)
+        fail("bench: the error response of channel 4 is not queued");
+      b_due[held] = cycle + 1_000_000;
+      wait_host_idle();
+      wait_cycles(60);
+      while (!(b_id.size() > 0 && b_id[0] == 16 + s && b_resp[0] == 2))
+        @(posedge clk);
+      at = cycle + 10;
+      b_due[0] = at;
+      schedule_event(4, s, 2, at + s);
+      while (!victim[s].done)
+        @(posedge clk);
+      if (epoch_of[16 + s].t_error != at + 1 || victim[s].t_sat != at + s + 1)
+        fail($sformatf("bench: error response taken at %0d and event at %0d, planned %0d and %0d",
+                       epoch_of[16 + s].t_error, victim[s].t_sat, at + 1, at + s + 1));
+      if (victim[s].status_seen != (s <= 1 ? 0 : 3))
+        fail($sformatf("an event taken %0d edges after a write error response completed its append with status %0d",
+                       s, victim[s].status_seen));
+      $display("bench: event taken %0d edges after the error response: status %0d", s, victim[s].status_seen);
+    end
+    sequencer_auto[4] = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------
