@@ -47,9 +47,11 @@ mbist          BIST refused in traffic, passing and failing on an offline
 
 The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
 run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
-bench's usual first reset. They lengthen ``errors`` from 15,887 to 22,637
-cycles, ``resets`` from 60,267 to 135,077 and ``ring`` from 38,707 to 58,627,
-so the twelve runs take 729,354 cycles together instead of 627,874.
+bench's usual first reset. With them ``errors`` runs 29,097 cycles,
+``resets`` 131,547 and ``ring`` 68,197, and the twelve runs take 741,854
+cycles, about 45 s one after another on one core. That is over the 40 s that
+sign-off allows for all runs together before gate-level simulation and mutants
+grow slow, and most of it is the reset sweeps, one ring round trip each.
 
 Resets
 ------
