@@ -168,7 +168,7 @@ and 3, as the interface specification states under Completion status.
 Faults that the cases catch
 ---------------------------
 
-Each new check was seen to fail once. Three faults were planted in a copy of
+Each new check was seen to fail once. Four faults were planted in a copy of
 the RTL, and the other checks were given a wrong expectation for one run:
 
 ===================================================== ==========================================
@@ -180,4 +180,7 @@ error                                                 satisfied before the error
                                                       ``rst_n``
 a ring node answers a request in ``clk`` reset        read of channel 0 while ``rst_n`` is low
 without an error                                      answered without an error
+the ring root and node from before their request      the zone write sent at edge 0 is lost,
+words were held during an access                      since the capacity write at edge 1 took
+                                                      its place
 ===================================================== ==========================================
