@@ -77,3 +77,45 @@ see SRAM writes. The beat latency proof shows without bound that a bank writes
 exactly four cycles after the port operation that completed the word, and
 bounded tasks check the written address and data. Versions with one and three
 extra port stages fail it, as expected.
+
+Test plan
+---------
+
+The testbench serves both levels with the twelve runs named in the table
+above. Sign-off also draws mutants from the RTL at each level and runs the
+bench against each of them. A mutant that every run passes gets a test that
+catches it, or is listed below with the reason why no test at the top's ports
+can see it.
+
+The ``sustained`` run ends by streaming 8,192 sectors into one zone of channel
+0 and checks the completion offsets of the two appends behind them, whose bit
+13 is set. No shorter stream reaches such an offset, so the run takes about 1.1
+million cycles and well over the 40 s that a bench run should stay within.
+
+======================== ======================================== ==================================
+mutant                   change                                   answer
+======================== ======================================== ==================================
+tracker offset bit 13    ``cpl_offset`` bit 13 held at 0, seen    ``sustained``
+                         in every append placed at sector
+                         8,192 or later
+ingress tail lanes       tail lane count loaded in every cycle    a partition bench that sends such
+                         without a finish, seen only after a      a finish between two beats of
+                         Zone Finish with ``bc_first`` high,      another slot, not yet in the
+                         which the top never sends                project
+host ingress bc_last     ``bc_last`` set on a Zone Finish, which  none possible
+                         the partition ignores
+ring node forward        a request for the partition also         a partition bench that watches
+                         passed on, seen only in                  ``ring_out``, not yet in the
+                         ``ring_out_rdata`` and                   project
+                         ``ring_out_error`` while
+                         ``ring_out_valid`` is low, which the
+                         interface leaves undefined
+flush reader direct take no word taken straight from the read     none found
+                         register, a path that no run reaches
+======================== ======================================== ==================================
+
+A bank reader takes a word straight from its read register only when it is
+exactly two reads ahead and that word arrives in the cycle in which it is due.
+The request hold keeps four reads ahead whenever a burst is granted. No traffic
+that the interface allows was found to take two more reads from one bank
+before the bursts already granted end, so this path is not reached.
