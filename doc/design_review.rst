@@ -82,7 +82,9 @@ Test plan
 ---------
 
 The testbench serves both levels with the twelve runs named in the table
-above. Sign-off also draws mutants from the RTL at each level and runs the
+above. The Test plan page lists what each run checks, among them the resets
+at their minimum length, the ring reset window and a write error after an
+event. Sign-off also draws mutants from the RTL at each level and runs the
 bench against each of them. A mutant that every run passes gets a test that
 catches it, or is listed below with the reason why no test at the top's ports
 can see it.

@@ -25,7 +25,8 @@ run            what it checks
 smoke          a few appends on channels 0 and 7, through placement, DRAM,
                events and completions
 sustained      two zones per channel at full host rate; prints the host rate,
-               which must be at least 99.9%
+               which must be at least 99.9%; then 8,192 sectors into one zone,
+               for completion offsets with bit 13 set
 virus          the power workload, eight channels at full rate, then one
 splits         the reference model's vectors, then page, unit and group splits
 zones          interleaved zones, a finish against traffic, capacity reached and
@@ -47,11 +48,12 @@ mbist          BIST refused in traffic, passing and failing on an offline
 
 The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
 run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
-bench's usual first reset. With them ``errors`` runs 29,097 cycles,
-``resets`` 131,547 and ``ring`` 68,197, and the twelve runs take 741,854
-cycles, about 45 s one after another on one core. That is over the 40 s that
-sign-off allows for all runs together before gate-level simulation and mutants
-grow slow, and most of it is the reset sweeps, one ring round trip each.
+bench's usual first reset. With them ``errors`` runs 29,097 cycles
+(1.8 s), ``resets`` 131,547 (6.8 s) and ``ring`` 68,197 (4.7 s), which is
+114,000 cycles more than without them. Most of that is the reset sweeps, one
+ring round trip for each cycle swept. All twelve runs take 1,798,594 cycles
+and 98 s, most of it in ``sustained``, against the 40 s that sign-off allows
+for all runs together before gate-level simulation and mutants grow slow.
 
 Resets
 ------
