@@ -2900,7 +2900,7 @@ module zae_tb;
     int top_trip;
     int responses;
     int answered = 0;
-    int refused = 0;
+    int answered_both = 0;
 
     probe_on_reset = 1'b1;
 
@@ -3056,7 +3056,7 @@ module zae_tb;
         end
       join
       if (ring_responses > responses) begin
-        refused++;
+        answered_both++;
         if (!ring_error && ring_data != id_value)
           fail($sformatf("channel 0 ID reads %08h when both resets fall %0d ring cycles into its read", ring_data, k));
       end
@@ -3065,11 +3065,11 @@ module zae_tb;
         fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
                        ring_error, ring_data));
     end
-    if (answered == trip + 2 || refused == trip + 2)
+    if (answered == trip + 2 || answered_both == trip + 2)
       fail("the resets cut none of the reads of channel 0");
     wait_completions();
     $display("bench: ring_rst_n and both resets in each of %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
-             trip + 2, cycle, answered, refused);
+             trip + 2, cycle, answered, answered_both);
 
     // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
     // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
