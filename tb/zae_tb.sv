@@ -8,10 +8,11 @@ module zae_tb;
 
   localparam int DEPTH = zae_pkg::TRACKER_DEPTH;
   localparam int GRACE_CYCLES = 8;
-  // ring_out_valid may still rise in the first ring cycles of ring_rst_n, while the reset crosses
-  // its synchronizer, and a request is taken only after the same settle time once it ends
-  localparam int RING_GRACE_CYCLES = 6;
-  localparam int RING_SETTLE_CYCLES = 6;
+  // a response may still appear up to the fourth ring edge at which ring_rst_n is low, and a
+  // request sent at the fourth edge at which it is high again (R4) is answered; a reset task
+  // that returns two edges after the rise lets the next request go out at R4
+  localparam int RING_GRACE_CYCLES = 5;
+  localparam int RING_SETTLE_CYCLES = 2;
   localparam int RESET_NS = 80;
   localparam int LATENCY_LIMIT = 10;
   // an event reaches the completion port within 10 cycles, so it reaches the tracker
@@ -1658,16 +1659,23 @@ module zae_tb;
   //               bursts, SLVERR and DECERR, awready held low, hand-overs, five zones of channel 7
   //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
-  //               finish against a waiting append, tlast
+  //               finish against a waiting append, tlast, a write error after an event (errors and
+  //               late_error)
   // resets        random start, each reset alone and both, minimum lengths, sweeps over ring transfers
-  //               to channel 0 and to the top, a top request in rst_n
-  // ring          every register, refused commands, map writes against lookups
+  //               to channel 0 and to the top, a top request in rst_n; then each reset from a random
+  //               state in mid-traffic, requests in rst_n and in its first ring cycle, ring_rst_n and
+  //               both resets in each cycle of a channel read and of a map write (reset_cases)
+  // ring          every register, refused commands, map writes against lookups, then a request in
+  //               each ring cycle from ring_rst_n falling to the first answered one (ring_window)
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
   //               satisfied appends under a later write error and a repeated event
   // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
   //               on the other seven at once, traffic after
   // wide_offset   8,192 sectors into one zone and two appends past them, about 1.05 million cycles;
   //               outside sign-off's twelve runs, which share 40 seconds (make sim-wide-offset)
+  //
+  // reset_cases, late_error and ring_window also run alone under their own names, after the usual
+  // first reset
 
   // ---------------------------------------------------------------------
   // smoke
@@ -2361,6 +2369,136 @@ module zae_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // write error after an event
+  // ---------------------------------------------------------------------
+
+  // An append that an event has satisfied completes OK when a write error of its zone arrives
+  // before its completion leaves the partition. The append admitted after the event, which
+  // still waits for its own, and the one admitted after the error get WRITE_ERROR.
+  task automatic test_late_error();
+    Append filler [$];
+    Append satisfied;
+    Append waiting;
+    Append later;
+    logic [31:0] rdata;
+    int returned;
+    quiet_ports();
+    sequencer_auto[6] = 1'b0;
+    open_zone(6, 1, 24'h00D061, 100000);
+    open_zone(6, 0, 24'h00D060, 100000);
+
+    // hold the completions at the port; slot 1's appends are older, so once its event completes
+    // them they fill the top's buffer and the rest wait in the tracker ahead of slot 0's
+    sink_low_until = cycle + 1_000_000;
+    for (int i = 0; i < 8; i++)
+      filler.push_back(append(24'h00D061, 1));
+    satisfied = append(24'h00D060, 1);
+    wait_host_idle();
+    wait_cycles(100);
+    send_event(6, 1, 2);
+    wait_cycles(60);
+    send_event(6, 0, 2);
+    wait_cycles(60);
+
+    // a credit returns as a completion enters the top's buffer, so the credits show that the
+    // satisfied append's completion is still in the partition
+    ring_read(0, TOP_CREDITS + 6, rdata);
+    returned = int'(rdata[6:0]) - (DEPTH - 9);
+    $display("bench: %0d completions of channel 6 entered the top's buffer before the write error", returned);
+    if (returned > 8)
+      fail("bench: the satisfied append's completion left the partition before the write error");
+    if (satisfied.t_sat < 0)
+      fail("bench: no event satisfied the first append of slot 0");
+
+    // the next append completes the zone's third chunk, whose write fails
+    error_id = 24;
+    error_resp = 2;
+    error_armed = 1'b1;
+    waiting = append(24'h00D060, 1);
+    while (error_armed)
+      @(posedge clk);
+    while (!epoch_of[24].write_error)
+      @(posedge clk);
+    wait_cycles(ERROR_SLACK + 20);
+    later = append(24'h00D060, 2);
+    wait_host_idle();
+    wait_cycles(60);
+
+    // an event for the waiting append after the error changes nothing
+    send_event(6, 0, 2);
+    wait_cycles(60);
+    ring_check(7, CH_ZONE + 0, 32'h7, 32'h5, "slot 0 of channel 6 after its write error");
+
+    // release the completions: OK for the satisfied append and slot 1, WRITE_ERROR for the rest
+    sink_low_until = cycle;
+    wait_slot_appends(24);
+    wait_slot_appends(25);
+    foreach (filler[i])
+      if (filler[i].status_seen != 0)
+        fail($sformatf("tag %04h of slot 1 completed with status %0d", filler[i].tag, filler[i].status_seen));
+    if (satisfied.status_seen != 0)
+      fail($sformatf("the append that its event satisfied before the write error completed with status %0d",
+                     satisfied.status_seen));
+    if (waiting.status_seen != 3)
+      fail($sformatf("the append that waited for its event at the write error completed with status %0d",
+                     waiting.status_seen));
+    if (later.status_seen != 3)
+      fail($sformatf("the append admitted after the write error completed with status %0d", later.status_seen));
+    $display("bench: write error after an event: OK for the satisfied append, WRITE_ERROR for the waiting and later ones");
+
+    sequencer_auto[6] = 1'b1;
+    seq_update(epoch_of[25]);
+    error_event_edges();
+    drain_all();
+  endtask
+
+  // An error response taken at edge t and an event of the same slot taken at edge t + d, for d
+  // from 0 to 3 on the four slots of channel 4: the event satisfies the append first for d of 1
+  // or less, and finds it marked from d = 2 on.
+  task automatic error_event_edges();
+    Append victim [4];
+    int held;
+    longint at;
+    sequencer_auto[4] = 1'b0;
+    for (int s = 0; s < 4; s++)
+      open_zone(4, s, 24'h00D140 + s, 100000);
+    for (int s = 0; s < 4; s++) begin
+      error_id = 16 + s;
+      error_resp = 2;
+      error_armed = 1'b1;
+      victim[s] = append(24'h00D140 + s, 1);
+      while (error_armed)
+        @(posedge clk);
+
+      // hold the error response until the event is scheduled beside it
+      held = -1;
+      foreach (b_id[k])
+        if (held < 0 && b_id[k] == 16 + s && b_resp[k] == 2)
+          held = k;
+      if (held < 0)
+        fail("bench: the error response of channel 4 is not queued");
+      b_due[held] = cycle + 1_000_000;
+      wait_host_idle();
+      wait_cycles(60);
+      while (!(b_id.size() > 0 && b_id[0] == 16 + s && b_resp[0] == 2))
+        @(posedge clk);
+      at = cycle + 10;
+      b_due[0] = at;
+      schedule_event(4, s, 2, at + s);
+      while (!victim[s].done)
+        @(posedge clk);
+      if (epoch_of[16 + s].t_error != at + 1 || victim[s].t_sat != at + s + 1)
+        fail($sformatf("bench: error response taken at %0d and event at %0d, planned %0d and %0d",
+                       epoch_of[16 + s].t_error, victim[s].t_sat, at + 1, at + s + 1));
+      if (victim[s].status_seen != (s <= 1 ? 0 : 3))
+        fail($sformatf("an event taken %0d edges after a write error response completed its append with status %0d",
+                       s, victim[s].status_seen));
+      $display("bench: event taken %0d edges after the error response: status %0d", s, victim[s].status_seen);
+    end
+    sequencer_auto[4] = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
   // resets
   // ---------------------------------------------------------------------
 
@@ -2583,8 +2721,9 @@ module zae_tb;
       if (ring_responses > responses + 1)
         fail("a ring request met by ring_rst_n had more than one response");
       ring_read(0, TOP_DRAM_BASE, rdata);
-      if (rdata[10:0] != old_base && rdata[10:0] != new_base)
-        fail($sformatf("DRAM_BASE is %03h after a cut write of %03h over %03h", rdata[10:0], new_base, old_base));
+      if (rdata[10:0] != new_base)
+        fail($sformatf("DRAM_BASE is %03h after a write of %03h, sent before ring_rst_n fell, over %03h",
+                       rdata[10:0], new_base, old_base));
       dram_base = rdata[10:0];
     end
 
@@ -2594,6 +2733,383 @@ module zae_tb;
     both_reset(RESET_NS, RING_SETTLE_CYCLES);
     ring_check(0, TOP_ID, 32'hFFFFFFFF, 32'h5A450000 | DEPTH, "top ID in the first cycle after both resets settle");
     wait_completions();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // reset cases
+  // ---------------------------------------------------------------------
+
+  // the state that a reset meets: open zones, and idle map entries whose fields were written
+  int state_entry [$];
+  int state_zone [$];
+  int kept_entry [$];
+  logic [23:0] kept_zone [$];
+  logic [17:0] kept_capacity [$];
+  int spare_channel = 0;
+
+  // put the port models back to steady behaviour
+  task automatic quiet_ports();
+    sink_percent = 100;
+    sink_low_until = 0;
+    w_percent = 100;
+    aw_percent = 100;
+    w_alternate = 1'b0;
+    w_drop_period = 0;
+    w_low_until = 0;
+    aw_low_until = 0;
+    b_delay_max = 6;
+    beat_gap_percent = 0;
+    beat_gap_period = 0;
+    data_gap_max = 0;
+    host_hold = 1'b0;
+    sequencer_delay_min = 16;
+    sequencer_delay_max = 48;
+    foreach (sequencer_auto[c])
+      sequencer_auto[c] = 1'b1;
+  endtask
+
+  // open zones on three random channels, write three idle map entries of a fourth channel and
+  // take it offline, pick a random DRAM_BASE and random port behaviour, then start a stream
+  task automatic random_state(int salt, int count);
+    int order [8];
+    for (int c = 0; c < 8; c++)
+      order[c] = c;
+    for (int c = 7; c > 0; c--) begin
+      int pick = urange(0, c);
+      int keep = order[c];
+      order[c] = order[pick];
+      order[pick] = keep;
+    end
+    state_entry.delete();
+    state_zone.delete();
+    kept_entry.delete();
+    kept_zone.delete();
+    kept_capacity.delete();
+    quiet_ports();
+    set_base(11'($urandom));
+    for (int i = 0; i < 3; i++) begin
+      int entry = order[i] * 4 + urange(0, 3);
+      int zone = 24'h00C000 + salt * 16 + i;
+      open_zone(order[i], entry % 4, zone, urange(2000, 200000));
+      state_entry.push_back(entry);
+      state_zone.push_back(zone);
+    end
+    spare_channel = order[3];
+    for (int s = 0; s < 3; s++) begin
+      logic [23:0] zone = 24'($urandom);
+      logic [17:0] capacity = 18'($urandom);
+      ring_write(0, TOP_MAP_SELECT, spare_channel * 4 + s);
+      ring_write(0, TOP_MAP_ZONE, {8'($urandom), zone});
+      ring_write(0, TOP_MAP_CAPACITY, {14'($urandom), capacity});
+      kept_entry.push_back(spare_channel * 4 + s);
+      kept_zone.push_back(zone);
+      kept_capacity.push_back(capacity);
+    end
+    set_offline(8'(1 << spare_channel));
+    sink_percent = urange(60, 100);
+    w_percent = urange(70, 100);
+    aw_percent = urange(70, 100);
+    b_delay_max = urange(1, 20);
+    sequencer_delay_min = urange(4, 16);
+    sequencer_delay_max = sequencer_delay_min + urange(0, 40);
+    for (int i = 0; i < count; i++)
+      void'(append(state_zone[urange(0, 2)], urange(2, 12)));
+    $display("bench: random state %0d: zones in map entries %0d, %0d and %0d, channel %0d offline, DRAM_BASE %03h",
+             salt, state_entry[0], state_entry[1], state_entry[2], spare_channel, dram_base);
+  endtask
+
+  // wait for a burst half sent while the host still streams
+  task automatic wait_mid_traffic();
+    while (!(w_count > 10 && w_count < 50 && data_busy) && (data_busy || data_queue.size() > 0))
+      @(posedge clk);
+    if (!data_busy)
+      fail("bench: the stream ended before a burst was half sent");
+  endtask
+
+  // send a request after the next ring edge, so that it is sent at the edge after that one; after
+  // a reset task with RING_SETTLE_CYCLES that is R4, and the delay keeps the driver from taking
+  // it at the current edge
+  task automatic ring_next_edge(int node, int addr, bit write, logic [31:0] wdata, bit wait_response);
+    #1;
+    ring_issue(node, addr, write, wdata, wait_response);
+  endtask
+
+  task automatic wait_ring_response(string what);
+    for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
+      @(posedge ring_clk);
+    if (!ring_got)
+      fail($sformatf("no ring response to %s", what));
+  endtask
+
+  // idle map entries keep the fields that the last completed writes put there
+  task automatic check_kept_entries(string after);
+    foreach (kept_entry[i]) begin
+      ring_write(0, TOP_MAP_SELECT, kept_entry[i]);
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, kept_zone[i], {"zone field of an idle map entry after ", after});
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, kept_capacity[i],
+                 {"capacity field of an idle map entry after ", after});
+    end
+  endtask
+
+  // ring_rst_n alone leaves every clk register as it was
+  task automatic check_state_kept(string after);
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'(1 << spare_channel), {"OFFLINE after ", after});
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(dram_base), {"DRAM_BASE after ", after});
+    foreach (state_entry[i]) begin
+      ring_write(0, TOP_MAP_SELECT, state_entry[i]);
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_OPEN, {"state of an open map entry after ", after});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, state_zone[i], {"zone of an open map entry after ", after});
+      ring_check(state_entry[i] / 4 + 1, CH_ZONE + state_entry[i] % 4, 32'h7, 32'h1, {"open slot after ", after});
+    end
+    check_kept_entries(after);
+  endtask
+
+  // rst_n returns every clk register to idle, the map's zone and capacity fields aside
+  task automatic check_state_cleared(string after, logic [10:0] base, bit pointers = 1'b0);
+    ring_read_settled(0, TOP_ID);
+    ring_read_settled(8, CH_ID);
+    ring_check(0, TOP_STATUS, 32'hFFFFFFFF, 32'h0, {"top STATUS after ", after});
+    ring_check(0, TOP_OFFLINE, 32'hFFFFFFFF, 32'h0, {"OFFLINE after ", after});
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(base), {"DRAM_BASE after ", after});
+    foreach (state_entry[i]) begin
+      int channel = state_entry[i] / 4;
+      int slot = state_entry[i] % 4;
+      ring_write(0, TOP_MAP_SELECT, state_entry[i]);
+      ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, {"state of a map entry that was open, after ", after});
+      ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, state_zone[i], {"zone field of a map entry that was open, after ", after});
+      ring_check(0, TOP_CREDITS + channel, 32'hFFFFFFFF, DEPTH, {"credits after ", after});
+      ring_check(channel + 1, CH_STATUS, 32'hFFFFFFFF, 32'h2, {"channel STATUS after ", after});
+      ring_check(channel + 1, CH_ZONE + slot, 32'hFFFFFFFF, 32'h0, {"slot that was open, after ", after});
+      if (pointers)
+        ring_check(channel + 1, CH_ZONE_WP + slot, 32'hFFFFFFFF, 32'h0, {"write pointer after ", after});
+    end
+    ring_check(0, TOP_CREDITS + spare_channel, 32'hFFFFFFFF, DEPTH, {"credits of the offline channel after ", after});
+    check_kept_entries(after);
+    offline_mask = '0;
+  endtask
+
+  task automatic test_reset_cases();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [10:0] base;
+    logic [23:0] old_zone;
+    logic [23:0] new_zone;
+    bit error;
+    longint start;
+    int node;
+    int trip;
+    int top_trip;
+    int responses;
+    int answered = 0;
+    int answered_both = 0;
+
+    probe_on_reset = 1'b1;
+
+    // ring_rst_n alone at its minimum length, from a random state in mid-traffic, with a request
+    // in flight to a random node; the request sent at R4 is answered, and no clk register changes
+    random_state(1, 12);
+    wait_mid_traffic();
+    node = urange(0, 8);
+    fork
+      ring_issue(node, node == 0 ? TOP_ID : CH_ID, 1'b0, 32'b0);
+      begin
+        repeat (urange(0, 3)) @(posedge ring_clk);
+        ring_reset(RESET_NS, RING_SETTLE_CYCLES);
+      end
+    join
+    ring_next_edge(0, TOP_DRAM_BASE, 1'b0, 32'b0, 1'b1);
+    if (ring_error || ring_data != 32'(dram_base))
+      fail($sformatf("DRAM_BASE read at R4 after ring_rst_n: error %0d, data %08h, expected %03h",
+                     ring_error, ring_data, dram_base));
+    check_state_kept("ring_rst_n alone in mid-traffic");
+    $display("bench: ring_rst_n alone with a request to node %0d in flight done by cycle %0d", node, cycle);
+
+    // rst_n alone at its minimum length in the same stream, at a random cycle of a read of the
+    // farthest node, which gets exactly one response; the descriptor and data offered through
+    // the reset are taken when the readies rise, and no lost append completes
+    for (int i = 0; i < 6; i++)
+      void'(append(state_zone[urange(0, 2)], urange(2, 12)));
+    wait_mid_traffic();
+    responses = ring_responses;
+    fork
+      ring_issue(8, CH_ID, 1'b0, 32'b0);
+      begin
+        repeat (urange(0, 30)) @(posedge ring_clk);
+        core_reset();
+      end
+    join
+    wait_ring_response("a read of node 8 met by rst_n");
+    if (!ring_error && ring_data != (32'h5A430000 | DEPTH))
+      fail($sformatf("channel 7 ID reads %08h after rst_n met its read", ring_data));
+    repeat (8) @(posedge ring_clk);
+    if (ring_responses != responses + 1)
+      fail("a read of node 8 met by rst_n had more than one response");
+    while (!armed || in_reset)
+      @(posedge clk);
+    check_state_cleared("rst_n alone in mid-traffic", 11'h0, 1'b1);
+    wait_completions();
+    if (probe.status_seen != 1)
+      fail("the descriptor offered through rst_n did not complete with INVALID");
+    $display("bench: rst_n alone in mid-traffic done by cycle %0d", cycle);
+
+    // rst_n alone held longer: a request to channel 0 and then one to channel 7, both sent while
+    // it is low, reach their nodes in reset and are answered with an error
+    fork
+      core_reset(600.0);
+      begin
+        repeat (2) @(posedge ring_clk);
+        ring_issue(1, CH_ID, 1'b0, 32'b0, 1'b1);
+        if (!ring_error)
+          fail("a read of channel 0 sent while rst_n is low was answered without an error");
+        ring_issue(8, CH_ZONE_WP, 1'b0, 32'b0, 1'b1);
+        if (!ring_error)
+          fail("a read of channel 7 sent while rst_n is low was answered without an error");
+      end
+    join
+
+    // rst_n alone at its minimum length with a DRAM_BASE write in the first ring cycle after it
+    // rises: refused and without effect, or taken
+    while (!armed || in_reset)
+      @(posedge clk);
+    wait_cycles(200);
+    base = 11'($urandom) | 11'h1;
+    core_reset();
+    ring_issue(0, TOP_DRAM_BASE, 1'b1, {21'b0, base}, 1'b1);
+    if (ring_error) begin
+      base = 11'h0;
+      $display("bench: a DRAM_BASE write in the first ring cycle after rst_n was refused");
+    end else
+      $display("bench: a DRAM_BASE write in the first ring cycle after rst_n was taken");
+    dram_base = base;
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(base), "DRAM_BASE after a write in the first ring cycle after rst_n");
+    wait_completions();
+
+    // both resets at their minimum length from a random state in mid-traffic, with a write to an
+    // idle map entry's zone in flight; the entry holds the old zone or the new one
+    random_state(2, 12);
+    ring_write(0, TOP_MAP_SELECT, kept_entry[0]);
+    wait_mid_traffic();
+    old_zone = kept_zone[0];
+    new_zone = old_zone ^ 24'h5A5A5A;
+    fork
+      ring_issue(0, TOP_MAP_ZONE, 1'b1, {8'b0, new_zone});
+      begin
+        repeat (urange(0, 12)) @(posedge ring_clk);
+        both_reset(RESET_NS, RING_SETTLE_CYCLES);
+      end
+    join
+    ring_next_edge(0, TOP_ID, 1'b0, 32'b0, 1'b1);
+    if (ring_error || ring_data != (32'h5A450000 | DEPTH))
+      fail($sformatf("top ID read at R4 after both resets: error %0d, data %08h", ring_error, ring_data));
+    while (!armed || in_reset)
+      @(posedge clk);
+    ring_write(0, TOP_MAP_SELECT, kept_entry[0]);
+    ring_read(0, TOP_MAP_ZONE, rdata);
+    if (rdata != {8'b0, old_zone} && rdata != {8'b0, new_zone})
+      fail($sformatf("map entry %0d holds zone %06h after both resets cut a write of %06h over %06h",
+                     kept_entry[0], rdata, new_zone, old_zone));
+    kept_zone[0] = rdata[23:0];
+    check_state_cleared("both resets in mid-traffic", 11'h0);
+    wait_completions();
+    $display("bench: both resets in mid-traffic done by cycle %0d", cycle);
+
+    // ring_rst_n alone, then both resets, in each ring cycle of a read of channel 0. The second read
+    // goes out at R4 after ring_rst_n and is cut by both resets, and a third one, sent at R4 after
+    // both, must get its own register. A cut read that is answered anyway must get its own
+    // register too.
+    quiet_ports();
+    open_zone(0, 3, 24'h00C100, 100000);
+    void'(append(24'h00C100, 3));
+    void'(append(24'h00C100, 5));
+    wait_host_idle();
+    wait_cycles(100);
+    start = ring_cycle;
+    ring_access(1, CH_ID, 1'b0, 32'b0, error, rdata);
+    trip = int'(ring_cycle - start);
+    start = ring_cycle;
+    ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
+    top_trip = int'(ring_cycle - start);
+    for (int k = 0; k <= trip + 1; k++) begin
+      logic [31:0] id_value = 32'h5A430000 | DEPTH;
+      logic [31:0] pointer = k == 0 ? 32'd8 : 32'd0;
+      responses = ring_responses;
+      fork
+        ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
+        begin
+          repeat (k) @(posedge ring_clk);
+          ring_reset(RESET_NS, RING_SETTLE_CYCLES);
+        end
+      join
+      if (ring_responses > responses) begin
+        answered++;
+        if (!ring_error && ring_data != pointer)
+          fail($sformatf("channel 0 write pointer reads %08h when ring_rst_n falls %0d ring cycles into its read",
+                         ring_data, k));
+      end
+      responses = ring_responses;
+      #1;
+      fork
+        ring_issue(1, CH_ID, 1'b0, 32'b0);
+        begin
+          repeat (k) @(posedge ring_clk);
+          repeat ((7 * k) % 10) @(posedge clk);
+          both_reset(RESET_NS, RING_SETTLE_CYCLES);
+        end
+      join
+      if (ring_responses > responses) begin
+        answered_both++;
+        if (!ring_error && ring_data != id_value)
+          fail($sformatf("channel 0 ID reads %08h when both resets fall %0d ring cycles into its read", ring_data, k));
+      end
+      ring_next_edge(1, k % 2 == 0 ? CH_STATUS : CH_ZONE_WP + 3, 1'b0, 32'b0, 1'b1);
+      if (ring_error || ring_data != (k % 2 == 0 ? 32'h2 : 32'h0))
+        fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
+                       ring_error, ring_data));
+    end
+    if (answered == trip + 2 || answered_both == trip + 2)
+      fail("the resets cut none of the reads of channel 0");
+    wait_completions();
+    $display("bench: ring_rst_n and both resets in each of %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
+             trip + 2, cycle, answered, answered_both);
+
+    // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
+    // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
+    answered = 0;
+    for (int k = 0; k <= top_trip + 1; k++) begin
+      old_zone = kept_zone[1];
+      new_zone = 24'($urandom);
+      ring_write(0, TOP_MAP_SELECT, kept_entry[1]);
+      responses = ring_responses;
+      fork
+        ring_issue(0, TOP_MAP_ZONE, 1'b1, {8'b0, new_zone});
+        begin
+          repeat (k) @(posedge ring_clk);
+          repeat ((3 * k) % 10) @(posedge clk);
+          both_reset(RESET_NS, RING_SETTLE_CYCLES);
+        end
+      join
+      if (ring_responses > responses)
+        answered++;
+      ring_next_edge(0, TOP_MAP_SELECT, 1'b1, kept_entry[1], 1'b1);
+      if (ring_error)
+        fail($sformatf("a MAP_SELECT write at R4 after both resets met a map write %0d ring cycles in was refused", k));
+      ring_read(0, TOP_MAP_ZONE, rdata);
+      if (rdata != {8'b0, old_zone} && rdata != {8'b0, new_zone})
+        fail($sformatf("map entry %0d holds zone %06h after both resets %0d ring cycles into a write of %06h over %06h",
+                       kept_entry[1], rdata, k, new_zone, old_zone));
+      kept_zone[1] = rdata[23:0];
+      ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, kept_capacity[1], "capacity field after both resets cut a zone write");
+    end
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of an idle entry after both resets cut its zone writes");
+    if (answered == top_trip + 2)
+      fail("both resets cut none of the map writes");
+    wait_completions();
+    $display("bench: both resets in each of %0d ring cycles of a map write by cycle %0d", top_trip + 2, cycle);
+
+    // traffic is correct afterwards
+    quiet_ports();
+    traffic(5, 6);
+    drain_all();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2720,6 +3236,187 @@ module zae_tb;
     while (!decided(epoch_of[11]))
       @(posedge clk);
     set_offline(8'h00);
+    drain_all();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ring reset window
+  // ---------------------------------------------------------------------
+
+  // Ring edges are counted as the interface does: edge 1 is the first at which ring_rst_n is low,
+  // the edges before it count down from 0, and R1 is the first at which it is high again. A
+  // request is sent at the edge at which ring_in_valid is high.
+  localparam int LOW_EDGES = RESET_NS / 10;
+  localparam int EDGE_R4 = LOW_EDGES + 4;
+
+  // drive a request pulse for the ring cycle after the current edge
+  task automatic ring_drive(int node, int addr, bit write, logic [31:0] wdata);
+    ring_in_valid <= 1'b1;
+    ring_in_write <= write;
+    ring_in_node <= node[3:0];
+    ring_in_addr <= addr[7:0];
+    ring_in_wdata <= wdata;
+    ring_busy = 1'b1;
+    ring_got = 1'b0;
+  endtask
+
+  // Send a request at edge first_edge, and optionally a second one at a later edge second_edge,
+  // around ring_rst_n held low for its minimum length. Returns with the count of
+  // responses up to edge 4 and after it; the bench's monitor fails on a response from edge 5
+  // while ring_rst_n is low, and on one that comes with no request.
+  task automatic ring_window_pulse(int node, int addr, bit write, logic [31:0] wdata, int first_edge,
+                                   bit second, int second_node, int second_addr, logic [31:0] second_wdata,
+                                   int second_edge, output int early, output int late);
+    int responses = ring_responses;
+    int quiet = 0;
+    int start_edge = (first_edge < 1 ? first_edge : 1) - 1;
+    fork
+      begin
+        @(posedge ring_clk);
+        repeat (first_edge - 1 - start_edge) @(posedge ring_clk);
+        #0.1;
+        ring_drive(node, addr, write, wdata);
+        @(posedge ring_clk);
+        #0.1;
+        ring_in_valid <= 1'b0;
+        if (second) begin
+          repeat (second_edge - first_edge - 1) @(posedge ring_clk);
+          if (second_edge - first_edge > 1)
+            #0.1;
+          ring_drive(second_node, second_addr, 1'b1, second_wdata);
+          @(posedge ring_clk);
+          #0.1;
+          ring_in_valid <= 1'b0;
+        end
+      end
+      begin
+        realtime fall;
+        @(posedge ring_clk);
+        repeat (-start_edge) @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b0;
+        fall = $realtime;
+        while (ring_low_cycles < RING_GRACE_CYCLES - 1)
+          @(posedge ring_clk);
+        #0.01;
+        early = ring_responses - responses;
+        #(fall + RESET_NS - $realtime);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // a request sent by R4 is answered within a top round trip
+    while (quiet < 30 && !(second && second_edge >= EDGE_R4 && ring_got)) begin
+      @(posedge ring_clk);
+      quiet++;
+    end
+    late = ring_responses - responses - early;
+    ring_busy = 1'b0;
+  endtask
+
+  // A zone write to an idle map entry is sent at edge 0, so it is in flight when ring_rst_n falls
+  // and must be performed. A capacity write to the same entry follows at each edge from 1 to R4.
+  // The one at edge 1 is lost because the zone write is in flight, those at 2 and 3 are lost, those
+  // from 4 to R3 ignored, and the one at R4 answered and performed. Without a request in flight, a
+  // capacity write at edge 1 is performed without a response. A descriptor that waits for a credit
+  // is looked up in every cycle meanwhile. After each, the entry is read back through the ring.
+  // Then a write that clears channel c's BIST flags is sent at edge -2c - 1, -2c and -2c + 1, of
+  // which only the first two reach the node in time to be performed.
+  task automatic test_ring_window();
+    logic [31:0] rdata;
+    logic [23:0] zone_now;
+    logic [17:0] capacity_now;
+    logic [23:0] zone_cut;
+    logic [17:0] capacity_sent;
+    int entry = 30;
+    int early;
+    int late;
+    bit performed;
+    quiet_ports();
+
+    // fill channel 3's tracker, so that one more descriptor waits and is looked up every cycle
+    sequencer_auto[3] = 1'b0;
+    open_zone(3, 2, 24'h00E032, 100000);
+    for (int i = 0; i < DEPTH + 1; i++)
+      void'(append(24'h00E032, 1));
+    wait_host_stalled(200);
+
+    // zone values carry 10 in bits 17:16 and capacities 01, so a word that lands in the other
+    // field shows
+    zone_now = 24'hA6C0FE;
+    capacity_now = 18'h1ABCD;
+    ring_write(0, TOP_MAP_SELECT, entry);
+    ring_write(0, TOP_MAP_ZONE, {8'b0, zone_now});
+    ring_write(0, TOP_MAP_CAPACITY, {14'b0, capacity_now});
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int edge_sent = 1; edge_sent <= (pass == 0 ? EDGE_R4 : 4); edge_sent++) begin
+        bit taken;
+        zone_cut = 24'hA60000 | 24'(16'h1111 * (edge_sent + 16 * pass));
+        capacity_sent = 18'h10000 | 18'(16'h0F0F * (edge_sent + 16 * pass));
+        ring_write(0, TOP_MAP_SELECT, entry);
+        if (pass == 0)
+          ring_window_pulse(0, TOP_MAP_ZONE, 1'b1, {8'b0, zone_cut}, 0,
+                            1'b1, 0, TOP_MAP_CAPACITY, {14'b0, capacity_sent}, edge_sent, early, late);
+        else
+          ring_window_pulse(0, TOP_MAP_CAPACITY, 1'b1, {14'b0, capacity_sent}, edge_sent,
+                            1'b0, 0, 0, 0, 0, early, late);
+        if (early != 0)
+          fail($sformatf("a response by edge 4 to a top request, pass %0d, edge %0d", pass, edge_sent));
+
+        // the first request after the window is answered; the entry holds what the writes put there
+        ring_read(0, TOP_MAP_SELECT, rdata);
+        if (rdata != entry)
+          fail($sformatf("MAP_SELECT reads %0d after ring_rst_n cut a map write", rdata));
+        ring_read(0, TOP_MAP_ZONE, rdata);
+        if (pass == 0 && rdata != {8'b0, zone_cut})
+          fail($sformatf("zone field %06h after a zone write sent at edge 0 (%06h over %06h), capacity write at edge %0d",
+                         rdata, zone_cut, zone_now, edge_sent));
+        if (pass == 1 && rdata != {8'b0, zone_now})
+          fail($sformatf("zone field %06h after a capacity write at edge %0d, expected %06h", rdata, edge_sent, zone_now));
+        zone_now = rdata[23:0];
+        ring_read(0, TOP_MAP_CAPACITY, rdata);
+        taken = rdata == {14'b0, capacity_sent};
+        if (!taken && rdata != {14'b0, capacity_now})
+          fail($sformatf("capacity field %05h after a capacity write of %05h over %05h at edge %0d",
+                         rdata, capacity_sent, capacity_now, edge_sent));
+        if (edge_sent >= EDGE_R4) begin
+          if (late != 1 || ring_error || !taken)
+            fail($sformatf("a capacity write at R4: %0d answers, error %0d, taken %0d", late, ring_error, taken));
+        end else if (late != 0)
+          fail($sformatf("a capacity write sent at edge %0d, pass %0d, was answered", edge_sent, pass));
+        else if (taken != (pass == 1 && edge_sent == 1))
+          fail($sformatf("a capacity write sent at edge %0d, pass %0d, was performed %0d times", edge_sent, pass, taken));
+        capacity_now = rdata[17:0];
+        $display("bench: ring reset window pass %0d, capacity write at edge %0d: %0d answers, performed %0d times",
+                 pass, edge_sent, late, taken);
+      end
+    end
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of the idle entry after the ring reset window");
+
+    // a channel write in flight is performed only if it left early enough to reach its node
+    for (int pick = 0; pick < 2; pick++) begin
+      int c = pick == 0 ? 0 : 3;
+      for (int edge_sent = -2 * c - 1; edge_sent <= -2 * c + 1; edge_sent++) begin
+        ring_write(c + 1, CH_CONTROL, 32'h1, 1'b1);
+        ring_check(c + 1, CH_STATUS, 32'h200, 32'h200, "BIST refused flag before the cut clear");
+        ring_window_pulse(c + 1, CH_CONTROL, 1'b1, 32'h2, edge_sent, 1'b0, 0, 0, 0, 0, early, late);
+        if (late != 0)
+          fail($sformatf("a response after edge 4 to a channel %0d write sent at edge %0d", c, edge_sent));
+        ring_read(c + 1, CH_STATUS, rdata);
+        performed = !rdata[9];
+        if (performed != (edge_sent <= -2 * c))
+          fail($sformatf("a write to channel %0d sent at edge %0d was performed %0d times", c, edge_sent, performed));
+        $display("bench: ring reset window, channel %0d write at edge %0d: %0d answers by edge 4, performed %0d times",
+                 c, edge_sent, early, performed);
+      end
+    end
+
+    // the waiting descriptor's entry is untouched, then its zone is finished and all completes
+    ring_write(0, TOP_MAP_SELECT, 14);
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_OPEN, "state of the entry with a waiting descriptor");
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, 24'h00E032, "zone of the entry with a waiting descriptor");
+    sequencer_auto[3] = 1'b1;
+    finish_zone(14);
     drain_all();
   endtask
 
@@ -3053,11 +3750,14 @@ module zae_tb;
       "zones": fork test_zones(); join
       "tracker_full": fork test_tracker_full(); join
       "dram": fork test_dram(); join
-      "errors": fork test_errors(); join
-      "resets": fork test_resets(); join
-      "ring": fork test_ring(); join
+      "errors": fork begin test_errors(); test_late_error(); end join
+      "resets": fork begin test_resets(); test_reset_cases(); end join
+      "ring": fork begin test_ring(); test_ring_window(); end join
       "events": fork test_events(); join
       "mbist": fork test_mbist(); join
+      "reset_cases": fork test_reset_cases(); join
+      "late_error": fork test_late_error(); join
+      "ring_window": fork test_ring_window(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
