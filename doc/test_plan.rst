@@ -25,8 +25,7 @@ run            what it checks
 smoke          a few appends on channels 0 and 7, through placement, DRAM,
                events and completions
 sustained      two zones per channel at full host rate; prints the host rate,
-               which must be at least 99.9%; then 8,192 sectors into one zone,
-               for completion offsets with bit 13 set
+               which must be at least 99.9%
 virus          the power workload, eight channels at full rate, then one
 splits         the reference model's vectors, then page, unit and group splits
 zones          interleaved zones, a finish against traffic, capacity reached and
@@ -51,9 +50,14 @@ run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
 bench's usual first reset. With them ``errors`` runs 29,097 cycles
 (1.8 s), ``resets`` 131,547 (6.8 s) and ``ring`` 68,197 (4.7 s), which is
 114,000 cycles more than without them. Most of that is the reset sweeps, one
-ring round trip for each cycle swept. All twelve runs take 1,798,594 cycles
-and 98 s, most of it in ``sustained``, against the 40 s that sign-off allows
-for all runs together before gate-level simulation and mutants grow slow.
+ring round trip for each cycle swept.
+
+A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
+completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
+own, more than the 40 s that sign-off allows for all runs together, so it stays
+outside sign-off's runs and you run it with ``make sim-wide-offset``. A copy of
+the RTL with that offset bit held at 0 fails it
+(``BENCH FAIL tag 0022 completed at offset 0, expected 8192``).
 
 Resets
 ------
