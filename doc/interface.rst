@@ -222,7 +222,8 @@ port                     dir    width  description
 ======================== ====== ====== ===========================================
 
 The ring carries one request at a time. Send the next request only after the
-response to the previous one. Every request gets exactly one response, unless
+response to the previous one. ``ring_out_error`` and ``ring_out_rdata`` are
+defined only in a cycle with ``ring_out_valid`` high. Every request gets exactly one response, unless
 ``ring_rst_n`` cuts it (see Resets). A request to a node from 9 to 15 is
 answered with ``ring_out_error``.
 
@@ -258,7 +259,9 @@ addr   name             access fields
 ====== ================ ====== =====================================================
 
 ``MAP_ZONE`` and ``MAP_CAPACITY`` can be written only while the selected entry
-is IDLE. They have no reset value and read undefined until written. A read of
+is IDLE. They have no reset value and read undefined until written, and
+``rst_n`` leaves the values written before it. ``rst_n`` sets ``MAP_SELECT``
+to 0. A read of
 ``MAP_COMMAND``, or a command value other than 1 or 2, is answered with
 ``ring_out_error``. OPEN moves an IDLE entry to OPEN and is refused otherwise. FINISH
 moves an OPEN entry to FINISHING and is refused otherwise. An entry also
@@ -513,7 +516,8 @@ into channel 0, whose ``ring_out`` feeds channel 1 and so on, and channel 7's
 ``ring_out`` returns to the root. A partition that sees a request with node 0
 performs it and sends the response (``resp`` high, ``error``, ``data``). It
 forwards any other request with ``node`` decreased by one, and any response
-unchanged, one ``ring_clk`` cycle later.
+unchanged. A packet passes each partition in two ``ring_clk`` cycles, as the
+top sees it.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
