@@ -16,6 +16,7 @@ parser.add_argument("--source", required=True, help="what made the maps, for the
 parser.add_argument("--vdd", type=float, required=True, help="supply of the power nets in volts")
 parser.add_argument("--tile", type=float, default=10.0, help="um; one spot is listed for each tile")
 parser.add_argument("--count", type=int, default=20, help="spots listed for each net")
+parser.add_argument("--over", type=float, help="percent of the supply; every tile over it is listed too")
 parser.add_argument("--out", type=Path, required=True, help="table of the spots")
 args = parser.parse_args()
 COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
@@ -69,6 +70,19 @@ def straps(net):
     return found
 
 
+# Macros and blocks, to tell over which one a spot lies
+areas = [(inst.getName().replace("\\", ""), [value / units for value in
+          (inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax())])
+         for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def place(point):
+    for name, (x0, y0, x1, y1) in areas:
+        if x0 <= point[0] <= x1 and y0 <= point[1] <= y1:
+            return f"over {name}"
+    return "between the macros"
+
+
 def nearest(point, shapes):
     def distance(shape):
         _, x0, y0, x1, y1 = shape
@@ -94,20 +108,25 @@ for name, readings in voltages.items():
         key = (int(node[1] // args.tile), int(node[2] // args.tile))
         if key not in tiles or node[0] > tiles[key][0]:
             tiles[key] = node
-    spots = sorted(tiles.values(), reverse=True)[: args.count]
+    ranked = sorted(tiles.values(), reverse=True)
+    spots = ranked[: args.count]
+    over = [] if args.over is None else [spot for spot in ranked[args.count:] if 100 * spot[0] / args.vdd > args.over]
     shapes = straps(net)
+    beyond = "" if args.over is None else f", and {len(over)} more over {args.over:g}%"
     print(f"ir {args.level} {name}: {len(nodes)} nodes from {args.source}, worst {1e3 * spots[0][0]:.2f} mV "
-          f"({100 * spots[0][0] / args.vdd:.3f}% of {args.vdd:g} V), the {len(spots)} worst {args.tile:g} um tiles:")
+          f"({100 * spots[0][0] / args.vdd:.3f}% of {args.vdd:g} V), the {len(spots)} worst {args.tile:g} um tiles{beyond}:")
+    spots += over
     for rank, (drop, x, y, instance) in enumerate(spots, 1):
         strap = nearest((x, y), shapes) if shapes else "no strap above the rails"
+        where = place((x, y))
         rows_out.append([args.level, name, rank, f"{x:.2f}", f"{y:.2f}", f"{1e3 * drop:.3f}",
-                         f"{100 * drop / args.vdd:.4f}", instance, strap])
-        print(f"  {rank:2d}  ({x:8.2f}, {y:8.2f}) um  {1e3 * drop:7.3f} mV  {100 * drop / args.vdd:6.3f}%  {instance}  {strap}")
+                         f"{100 * drop / args.vdd:.4f}", instance, where, strap])
+        print(f"  {rank:2d}  ({x:8.2f}, {y:8.2f}) um  {1e3 * drop:7.3f} mV  {100 * drop / args.vdd:6.3f}%  {instance}  {where}  {strap}")
 
 # table
 args.out.parent.mkdir(parents=True, exist_ok=True)
 with open(args.out, "w", newline="") as stream:
     writer = csv.writer(stream, delimiter="\t")
-    writer.writerow(["level", "net", "rank", "x_um", "y_um", "drop_mv", "drop_pct_vdd", "instance", "nearest_strap"])
+    writer.writerow(["level", "net", "rank", "x_um", "y_um", "drop_mv", "drop_pct_vdd", "instance", "place", "nearest_strap"])
     writer.writerows(rows_out)
 print(f"ir {args.level}: wrote {args.out}; maps from {args.source}; the limit is judged by the sign-off command, not here")

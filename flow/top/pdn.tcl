@@ -23,6 +23,19 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr { [dict get $fp_m7 VSS] - [dict get $fp_m7 VDD] - $m7_width }] \
   -starts_with POWER
 
+# Close the edge strips. The strap pitch leaves the west edge 8 um from the first VSS strap and the east
+# edge 11 um from the last VDD strap, and the port registers there drew their current that far along the
+# rails, so each edge gets the missing net's strap on the M7 track nearest the core's edge.
+set m7_track 0.064
+set m7_inset [expr { $m7_width + $m7_track }]
+lassign $fp_core core_lx core_ly core_ux core_uy
+set west_strap [expr { 0.016 + ceil(($core_lx + $m7_inset - 0.016) / $m7_track) * $m7_track }]
+set east_strap [expr { 0.016 + floor(($core_ux - $m7_inset - 0.016) / $m7_track) * $m7_track }]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $west_strap - $core_lx }] \
+  -nets VSS -number_of_straps 1
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $east_strap - $core_lx }] \
+  -nets VDD -number_of_straps 1
+
 # Lay M8 straps across the die
 set m8_width [dict get $fp_m8 width]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch [dict get $fp_m8 pitch] \
