@@ -1,81 +1,272 @@
 Integration notes
 =================
 
-These notes list what the chip around ``zae_top`` must do for the engine to
-work as specified. Ports, registers and their timing are in the interface
-page.
+The zone append engine (``zae_top``) is one hard block of the SSD controller.
+It holds eight copies of the channel partition ``zae_channel`` in two rows of
+four, with the top's own logic in a spine between the rows, and it is built
+in ASAP7 for 1.0 GHz at SS. This guide tells you how to place the block, feed
+its supplies and clocks, drive its resets and test ports, and which views you
+get. Ports, registers and their cycle rules are in the interface page, and
+are not repeated here.
 
-Clocks and resets
------------------
+Every timing, power and drop figure below rests on the SRAM's typical-only
+Liberty view and on the block's first routed top database, so each is an
+estimate. The design is not signed off (see the README).
 
-``clk`` runs at 1.0 GHz in the functional and capture modes and at 100 MHz in
-scan shift. ``ring_clk`` runs at 100 MHz in every mode and has no phase
-relation to ``clk``. Both enter at the middle of the south edge.
+Outline and pins
+----------------
 
-``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, alone
-or together. Hold each low for at least 80 ns. The engine synchronizes both.
+The block is a rectangle of 546.624 x 315.072 um. Each partition is
+126.144 x 134.816 um. The south row stands in R0 and the north row in MX, so
+every partition's pin edge faces the spine.
 
-A ring request that ``ring_rst_n`` cuts off gets no response, but the ``clk``
-side may still be serving it until the reset has passed its synchronizer.
-After you assert ``ring_rst_n``, send the next request no earlier than the
-sixth ``ring_clk`` edge. The top's ring port would take an earlier request
-into the registers that the ``clk`` side still reads for the cut one, and a
-zone map write under way could then use the new address or data.
+============== ============================================ =====================================
+edge           ports                                        layers
+============== ============================================ =====================================
+west           ``host_cmd_*``, ``host_data_*``, ``cpl_*``   M4 and M6 in turn, spread over
+                                                            120 um centred on the spine
+east           ``dram_*``                                   M4 and M6 in turn, same span
+north          ``pgm_*``                                    M5 and M7, over the middle channel
+south          ``clk``, ``ring_clk``, ``rst_n``,            M5 and M7; both clocks on M7 at the
+               ``ring_rst_n``, ``ring_*``, ``scan_*``,      middle of the edge, the rest in the
+               ``test_mode``                                channel nearest the partitions served
+============== ============================================ =====================================
 
-The DRAM controller's write port must be reset with ``rst_n``. A burst that
-is cut by the reset is not resumed, and its response must not arrive after
-the reset.
+Signals route on M1 to M7, and M8 and M9 carry power only, so the chip
+cannot route over the block. Inside a partition, one M6 band of 32 tracks in
+every 96 is left free for the top's broadcast and flush returns.
+
+Supplies
+--------
+
+The block has one supply (``VDD``, 0.7 V nominal, 0.63 V at SS) and one
+ground (``VSS``). Both are fed from bumps on a 50 um pitch in an alternating
+VDD and VSS array centred on the block: 11 columns by 6 rows, 66 bumps in
+all, 33 of each net, with 16 um pads. The block's grid is as follows.
+
+========= ========================================================== ===========
+layer     straps                                                      direction
+========= ========================================================== ===========
+M9        two VDD and two VSS straps of 1.6 um under each bump        vertical
+          column, 4 um apart
+M8        1.6 um straps, VDD and VSS on an 8 um pitch                 horizontal
+M7        0.544 um straps on an 11.328 um pitch, plus one VSS strap   vertical
+          at the west core edge and one VDD strap at the east
+M6, M5    the partitions' own straps, fed where the top's M7 crosses  M6 across,
+          their M6 straps                                             M5 upright
+M1, M2    row rails                                                   horizontal
+========= ========================================================== ===========
+
+The drop limit of the specification is 3% per rail at 1.25 times the virus
+power, which is 2.4% at the virus power. It is shared as 0.8% inside a
+partition and 1.6% from the bumps to the partition pins and the top's own
+cells. Sign-off takes every bump as an ideal source, so the drop in the
+package, the bumps and the chip's grid above M9 is not in these figures.
+That part must come out of the chip's own budget, not out of the block's 3%.
+
+================================== ========= ========= ====================================
+run (at SS, 0.63 V)                VDD drop  VSS drop  figure from
+================================== ========= ========= ====================================
+partition, virus, 27.96 mW         0.190%    0.175%    sign-off ``zae_channel``
+partition, channel 0 busy window,  0.231%    0.214%    sign-off ``zae_channel_window``
+35.40 mW
+top, virus, 234.09 mW              1.113%    1.484%    sign-off ``zae_top``, grid before
+                                                       the edge straps
+top, every partition at the busy   1.529%    1.864%    sign-off ``zae_top_window``, grid
+window's power, 296.06 mW                                 before the edge straps
+================================== ========= ========= ====================================
+
+The top's figures predate the edge straps, which runs/ir_hotspots.rst
+judges. On a scratch grid with them, the flow's own solve gives 0.96% on VDD
+and 1.09% on VSS at the virus power. The worst total at the virus power is
+then about 1.3% to 1.7% of the 2.4%, which leaves at least a quarter of the
+block's budget as margin. That margin is the block's, and the chip's drop
+above the bumps needs a budget of its own.
+
+Each VDD and VSS bump carries about 11 mA at the virus power. Current density
+is not judged by sign-off on ASAP7.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz in the functional and capture modes and at 100 MHz
+in scan shift. ``ring_clk`` runs at 100 MHz in every mode and has no phase
+relation to ``clk``. Both enter on M7 at the middle of the south edge, run up
+the middle channel to the spine's centre and branch along the spine to four
+column taps. The block balances its own registers to the partitions'
+registers, so treat the mean register arrival below as the block's insertion
+delay when you balance the chip's tree to it.
+
+======== ====== ================================ ================================
+clock    corner top's registers, from its pin    partition's registers, from its pin
+======== ====== ================================ ================================
+clk      SS     717.6 to 901.1 ps, mean 796.6 ps mean 383.8 ps
+clk      TT     not reported                     mean 281.7 ps
+clk      FF     415.8 to 560.7 ps, mean 470.1 ps mean 222.4 ps
+ring_clk SS     510.0 to 533.5 ps, mean 523.8 ps mean 86.2 ps
+ring_clk TT     not reported                     mean 64.2 ps
+ring_clk FF     319.0 to 340.2 ps, mean 327.4 ps mean 51.7 ps
+======== ====== ================================ ================================
+
+The top's figures come from the final report of its first routed database
+(``make top-final``), where the partitions' registers sit 702.8 to 776.9 ps
+from the block's ``clk`` pin at SS. The partition's figures come from its
+abstract views of its final database (``make channel-abstract``). The spread through the hierarchy
+on that database is 198.3 ps at SS against the 100 ps target, which is still
+open.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's registers,
+so the insertion delay above costs no port budget. Each value is the time
+that the chip may take outside the block, within a 1.0 ns ``clk`` period or a
+10 ns ``ring_clk`` or shift period. Every port is registered inside the block.
+
+============================== ========== ========= ============ ===============
+ports                          edge       func      capture      shift
+============================== ========== ========= ============ ===============
+``host_*`` in and out          west       450 ps    450 ps       idle
+``cpl_*`` in and out           west       400 ps    400 ps       idle
+``pgm_*`` in                   north      400 ps    400 ps       idle
+``dram_*`` in and out          east       500 ps    500 ps       idle
+``ring_in_*``, ``ring_out_*``  south      4 ns      4 ns         4 ns
+``scan_*``, ``test_mode``      south      held      held         4 ns
+============================== ========== ========= ============ ===============
+
+Drive every input with at least the strength of a ``BUFx2`` and load every
+output with no more than 5 fF, since the budgets were closed with these.
+
+Resets
+------
+
+Both resets are active low and synchronized inside the block, so you may
+assert and release them at any time, alone or together.
+
+============== ============ ===================================================
+reset          clock        minimum length
+============== ============ ===================================================
+``rst_n``      ``clk``      80 ns, which is 8 ``ring_clk`` cycles
+``ring_rst_n`` ``ring_clk`` 8 ``ring_clk`` cycles
+============== ============ ===================================================
+
+You must reset the DRAM controller's write port with ``rst_n``. A burst cut
+by the reset is not resumed, and its response must not arrive after the
+reset.
 
 The flash sequencer must discard, when ``rst_n`` is asserted, every pending
 and future program-complete event of a program that it started before that
 reset. An event from before the reset would otherwise complete a new append
 in the same slot before its data is programmed.
 
-Opening and closing zones
--------------------------
+A ring request that ``ring_rst_n`` cuts off gets no response, but the ``clk``
+side may still be serving it until the reset has passed its synchronizer.
+After you assert ``ring_rst_n``, send the next request no earlier than the
+sixth ``ring_clk`` edge. An earlier request would be taken into the registers
+that the ``clk`` side still reads for the cut one.
 
-To open a zone, open its slot in the channel first (``ZONE_s`` of that
-channel's node), then write ``MAP_ZONE`` and ``MAP_CAPACITY`` of the map entry
-``{channel, slot}`` and issue OPEN. The channel refuses to open a busy slot,
-and the map refuses to open an entry that is not IDLE. Read both responses.
+Scan and test
+-------------
 
-Open a slot again only after the flash sequencer has sent its last event for
-the slot's previous zone. A late event for the old zone would otherwise be
-taken as an event of the new one.
+The block has full scan with 47 chains, none longer than 1,600 flops, and
+every chain stays in one clock domain, so no lockup latch is needed.
+
+============== =================================================================
+chains         flops
+============== =================================================================
+0 to 39        partition ``c`` holds ``clk`` chains ``5c`` to ``5c+4``
+40 to 45       the top's ``clk`` flops
+46             every ``ring_clk`` flop, through the top and all eight
+               partitions in turn
+============== =================================================================
+
+================= ============ ============== ===================================
+mode              ``scan_en``  ``test_mode``  clocks
+================= ============ ============== ===================================
+functional        0            0              ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+scan shift        1            1              both at 100 MHz
+scan capture      0            1              ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+================= ============ ============== ===================================
+
+Clock gates open on ``scan_en``. ``test_mode`` bypasses neither reset
+synchronizer, so a reset in capture acts as it does in the functional mode.
+
+Register ring
+-------------
+
+The ring starts at the top (node 0) and passes the eight partitions as nodes
+1 to 8. One request travels at a time, and every request gets one response.
+To bring a channel up, read its ``ID`` to check the tracker depth, then open
+a zone as below.
+
+====== ====== ==================== ===========================================
+node   addr   register             use at start
+====== ====== ==================== ===========================================
+0      0x00   ``ID``               ``0x5A450000 | TRACKER_DEPTH``
+0      0x03   ``DRAM_BASE``        bits 39:29 of every DRAM chunk address
+0      0x02   ``OFFLINE``          one bit per channel, 0 after reset
+1 to 8 0x00   ``ID``               ``0x5A430000 | TRACKER_DEPTH``
+1 to 8 0x04+s ``ZONE_s``           a write opens slot ``s`` of the channel
+0      0x04   ``MAP_SELECT``       map entry ``{channel, slot}``, then
+                                   ``MAP_ZONE``, ``MAP_CAPACITY`` and OPEN
+                                   through ``MAP_COMMAND``
+====== ====== ==================== ===========================================
+
+To open a zone, open its slot in the channel first, then write ``MAP_ZONE``
+and ``MAP_CAPACITY`` of the map entry and issue OPEN. The channel refuses to
+open a busy slot, and the map refuses to open an entry that is not IDLE, so
+read both responses. Open a slot again only after the flash sequencer has
+sent its last event for the slot's previous zone.
 
 A zone is closed by FINISH through the top, or when an admitted append takes
-its remaining capacity to 0. The top then sends the Zone Finish to the channel
-after the zone's admitted appends. The sequencer must then pad and program the
-zone's open wordline group, so that the waiting appends complete. Read the
-zone's write pointer (``ZONE_WP_s``) to find where its data ends.
+its remaining capacity to 0. The sequencer must then pad and program the
+zone's open wordline group, so that the waiting appends complete. Small
+appends to one zone fill the channel's tracker before a wordline group is
+complete. The interface page gives the sizes that stream without a finish.
+For smaller ones, watch the channel's ``STATUS.tracker full`` and head slot
+and issue a FINISH for that zone.
 
-Small appends to one zone fill the channel's tracker before a wordline group
-is complete. The interface page gives the sizes that stream without a finish.
-For smaller appends, watch ``STATUS.tracker full`` and the head slot and issue
-a FINISH for that zone.
+For memory BIST, set the channel's bit in ``OFFLINE``, wait until its
+``STATUS.drained`` is high, start BIST through ``CONTROL`` and clear the bit
+after ``STATUS.BIST done``.
 
-Memory BIST
------------
+Each zone slot has a 16 MiB ring in a 512 MiB window of the DRAM write buffer
+whose base is ``DRAM_BASE``. The sequencer must read a program unit's chunks
+before the ring wraps to it.
 
-Set the channel's bit in ``OFFLINE``, wait until its ``STATUS.drained`` is
-high, then start BIST through ``CONTROL``. Zones of an offline channel reject
-appends with INVALID. Clear the bit after ``STATUS.BIST done``.
+Hand-off views
+--------------
 
-DRAM write buffer
------------------
+``make handoff`` writes every view from the final databases into
+``build/handoff/``. Run it after both levels are routed and their sign-off
+runs (the virus, sustained and window configurations) have written their
+power and drop maps. Where the final databases must not be rebuilt, add
+``-o channel-final -o channel-abstract -o top-final``.
 
-Each zone slot has a 16 MiB ring in a 512 MiB window whose base is
-``DRAM_BASE``. The sequencer must read a program unit's chunks before the
-ring wraps to it, which at full rate on one zone takes 16 MiB of further
-appends to that zone.
+========================= ===================================================================
+file                      contents
+========================= ===================================================================
+``LEVEL.gds``             the layout; the top's holds the eight partitions
+``LEVEL.lef``             abstract: the partition's keeps its free M6 bands open, the top's is
+                          written by ``write_abstract_lef``
+``LEVEL_CORNER.lib``      timing views at SS, TT and FF, one corner a session, from the
+                          extracted wires and the functional constraints
+``LEVEL.v``               the final netlist
+``LEVEL.spef``            the extracted wires, since the kit's one set of extraction rules
+                          serves every corner
+``LEVEL_MODE.sdc``        the constraints of func, shift and capture, written as one file each
+``ir/RUN_NET.png``        the drop of each rail, in mV and percent, worst tiles marked
+``ir/RUN_hotspots.tsv``   the 20 worst 10 um tiles of each rail and every tile over half the
+                          level's share
+``virus.saif``            in ``activity/``, the activity of the virus run, whole (0 to 48,748 ns)
+``virus_window.saif``     in ``activity/``, the same for 29,500 to 40,500 ns, the window in which
+                          channel 0 takes a beat every cycle and flushes at full rate
+``manifest.txt``          every file with its SHA-256
+========================= ===================================================================
 
-Physical hand-off
------------------
-
-The hand-off views of each level are its GDS, LEF abstract, Liberty timing
-views (one per corner), netlist, SPEF and SDC. Until the design is routed,
-``make channel-abstract`` gives the partition's LEF and timing views from its
-placed database. The top's pins and their sides are set by the floorplan
-scripts. M8 and M9 carry
-power only, and the bumps sit on a 50 um alternating VDD and VSS array over
-the block.
+``LEVEL`` is ``zae_channel`` or ``zae_top``. The partition's timing views and
+LEF are those of ``make channel-abstract``, which the top was built on. The
+activity files come from the testbench's virus run on the RTL, with seed 1,
+and cover every net of the design. Sign-off's own power run uses the same
+test on the final netlist. Its whole-run figures read the complete run, and
+its window configurations read 29,500 to 40,500 ns.

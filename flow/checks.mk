@@ -5,7 +5,7 @@ ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
 SIGNOFF_OUT = $(abspath $(BUILD)/signoff)
 
-.PHONY: checks checks-selftest checks-views flat-timing skew slvt clock-slew ir-hotspots
+.PHONY: checks checks-selftest checks-views flat-timing skew slvt clock-slew ir-hotspots ir-maps handoff
 .PHONY: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest
 
 # Stage of the databases. At final, the routed databases are timed with the parasitics that sign-off extracted.
@@ -29,7 +29,7 @@ FLAT_CORNERS = SS FF
 FLAT_MODES = func shift capture
 CHECKS_LIBERTY = $(CHECKS_WORK)/liberty
 checks_libs = $(foreach vt,$(CHECKS_VT),$(filter-out %_SEQ_$(vt)_$(1)_nldm_220123.lib, \
-  $(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+  $(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(ASAP7_NLDM)/fakeram_256x128.lib
 CHECKS_SEQ = $(foreach vt,$(CHECKS_VT),$(foreach corner,$(FLAT_CORNERS), \
   $(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
@@ -158,39 +158,79 @@ clock-slew-selftest: | $(CHECKS_WORK)/selftest
 	  && echo "selftest: PASS, the clock slew failed on the planted case" \
 	  || { echo "selftest: FAIL, the clock slew did not fail on the planted case"; exit 1; }
 
-# IR hot spots before fixes. The maps are sign-off's own, from its ir folder. Where its run left none, OpenROAD
-# solves the grid with the instance power of sign-off's virus run. The list locates spots, and sign-off judges the limit.
+# IR hot spots of each sign-off run: the virus run of each level, the sustained run and the virus run's phase on
+# channel 0 alone. The maps are sign-off's own, from its ir folder. Where a run left none, OpenROAD solves the grid
+# with the instance power of that run. The list locates spots, and sign-off judges the limit.
 # supply at the slow corner, where sign-off measures the virus power
 IR_VDD = 0.63
 IR_NETS = VDD VSS
 IR_COUNT = 20
 IR_CHANNEL_DB ?= $(FLAT_CHANNEL_DB)
 IR_TOP_DB ?= $(FLAT_TOP_DB)
-ir_level = \
-	out=$(CHECKS_WORK)/ir/$(1); signoff_out=$(SIGNOFF_OUT)/$(1); mkdir -p $$out; \
+IR_RUNS_zae_channel ?= zae_channel zae_channel_sustained zae_channel_window
+IR_RUNS_zae_top ?= zae_top zae_top_sustained zae_top_window
+IR_DB_zae_channel = $(IR_CHANNEL_DB)
+IR_DB_zae_top = $(IR_TOP_DB)
+
+# Each level's share of the drop, from its locked limits. Every tile over half of it is listed too.
+ir_share = $(shell python3 -c "import tomllib; print(tomllib.load(open('$(ZAE_ROOT)/signoff/$(1).limits.toml', 'rb'))['limits']['ir_drop_pct'])")
+IR_SHARE_zae_channel := $(call ir_share,zae_channel)
+IR_SHARE_zae_top := $(call ir_share,zae_top)
+
+# A solve needs each macro's own power, which the instance table leaves out: the SRAM's fixed share in the
+# partition, and at the top each partition copy's share of the run's macro power.
+ir_macro_mw = $(if $(filter zae_top,$(1)),zae_channel $$(python3 -c "import json, sys; \
+  print(json.load(open(sys.argv[1]))['figures']['macro_power_mw'] / 8)" $(2)/report.json),fakeram_256x128 2.5)
+
+# level, run, database
+ir_run = \
+	out=$(CHECKS_WORK)/ir/$(2); signoff_out=$(SIGNOFF_OUT)/$(2); mkdir -p $$out; \
 	if ls $$signoff_out/ir/*.voltage.csv > /dev/null 2>&1; then \
 	  maps=$$signoff_out/ir; source="sign-off's ir maps in $$maps"; \
-	elif [ -f $$signoff_out/power/instances.tsv ]; then \
-	  maps=$$out/maps; source="OpenROAD analyze_power_grid with the instance power of sign-off's virus run"; \
-	  echo "ir $(1): sign-off left no ir map; solving with $$signoff_out/power/instances.tsv"; \
-	  IR_LEVEL=$(1) IR_OUT=$$maps IR_DB=$(2) IR_POWER=$$signoff_out/power/instances.tsv IR_RC=$(ASAP7_RC) \
-	    IR_VDD=$(IR_VDD) IR_NETS="$(IR_NETS)" IR_LIBS="$(call checks_libs,SS)" \
+	elif [ -f $$signoff_out/power/instances.tsv ] && [ -f $$signoff_out/report.json ]; then \
+	  maps=$$out/maps; source="OpenROAD analyze_power_grid with the instance power of sign-off's run $(2)"; \
+	  echo "ir $(2): sign-off left no ir map; solving with $$signoff_out/power/instances.tsv"; \
+	  IR_LEVEL=$(1) IR_OUT=$$maps IR_DB=$(3) IR_POWER=$$signoff_out/power/instances.tsv IR_VDD=$(IR_VDD) \
+	    IR_NETS="$(IR_NETS)" IR_SOURCES=$(ZAE_ROOT)/signoff/$(1)_sources.toml \
+	    IR_MACRO_MW="$(call ir_macro_mw,$(1),$$signoff_out)" \
 	    openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid.tcl > $$out/grid.log 2>&1; \
 	  solved=$$?; grep "^ir \|^FAIL \|Error\|Worstcase IR drop\|Percentage drop" $$out/grid.log; \
-	  [ $$solved -eq 0 ] || { echo "FAIL ir $(1): the grid solve stopped, see $$out/grid.log"; exit 1; }; \
+	  [ $$solved -eq 0 ] || { echo "FAIL ir $(2): the grid solve stopped, see $$out/grid.log"; exit 1; }; \
 	else \
-	  echo "FAIL ir $(1): neither an ir map nor the virus run's power in $$signoff_out; run sign-off's power and ir checks"; \
+	  echo "FAIL ir $(2): neither an ir map nor the run's power in $$signoff_out; run sign-off's power and ir checks"; \
 	  exit 1; \
 	fi; \
-	openroad -python -no_init -exit $(ZAE_ROOT)/scripts/ir_hotspots.py --level $(1) --odb $(2) --maps $$maps \
-	  --source "$$source" --vdd $(IR_VDD) --count $(IR_COUNT) --out $$out/hotspots.tsv > $$out/hotspots.log 2>&1; \
+	echo "$$source" > $$out/source.txt; \
+	openroad -python -no_init -exit $(ZAE_ROOT)/scripts/ir_hotspots.py --level $(1) --odb $(3) --maps $$maps \
+	  --source "$$source" --vdd $(IR_VDD) --count $(IR_COUNT) --over $$(python3 -c "print($(IR_SHARE_$(1)) / 2)") \
+	  --out $$out/hotspots.tsv > $$out/hotspots.log 2>&1; \
 	status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components" $$out/hotspots.log; exit $$status
 
 ir-hotspots: $(CHECKS_SEQ)
 	@status=0; \
-	( $(call ir_level,zae_channel,$(IR_CHANNEL_DB)) ) || status=1; \
-	( $(call ir_level,zae_top,$(IR_TOP_DB)) ) || status=1; \
+	$(foreach level,zae_channel zae_top,$(foreach run,$(IR_RUNS_$(level)), \
+	  ( $(call ir_run,$(level),$(run),$(IR_DB_$(level))) ) || status=1;)) \
 	if [ $$status = 1 ]; then echo "ir hot spots: FAIL"; exit 1; fi; echo "ir hot spots: listed"
+
+# A picture of each rail's drop from each run's maps, with its worst tiles marked. Those of the virus runs also go
+# to runs/. matplotlib comes from the first Python that has it.
+IR_PLOT_PYTHON ?= $(firstword $(foreach python,python3 /usr/bin/python3,$(shell $(python) -c "import matplotlib" 2> /dev/null && echo $(python))))
+IR_MAP_BIN_zae_channel = 0.5
+IR_MAP_BIN_zae_top = 2
+.PHONY: ir-maps
+ir-maps: ir-hotspots
+	@[ -n "$(IR_PLOT_PYTHON)" ] || { echo "FAIL ir maps: no Python with matplotlib"; exit 1; }
+	@$(foreach level,zae_channel zae_top,$(foreach run,$(IR_RUNS_$(level)), \
+	  out=$(CHECKS_WORK)/ir/$(run); \
+	  maps=$$( [ -d $(SIGNOFF_OUT)/$(run)/ir ] && ls $(SIGNOFF_OUT)/$(run)/ir/*.voltage.csv > /dev/null 2>&1 \
+	    && echo $(SIGNOFF_OUT)/$(run)/ir || echo $$out/maps ); \
+	  $(IR_PLOT_PYTHON) $(ZAE_ROOT)/scripts/ir_maps.py --level $(level) --maps $$maps --hotspots $$out/hotspots.tsv \
+	    --run "sign-off run $(run), $$(python3 -c "import json, sys; \
+	      print(f'{json.load(open(sys.argv[1]))[\"figures\"][\"power_mw\"]:.2f} mW')" $(SIGNOFF_OUT)/$(run)/report.json)" \
+	    --vdd $(IR_VDD) --share $(IR_SHARE_$(level)) --bin $(IR_MAP_BIN_$(level)) --out $$out/pictures || exit 1;)) \
+	for level in zae_channel zae_top; do for net in $(IR_NETS); do \
+	  cp $(CHECKS_WORK)/ir/$$level/pictures/$${level}_$$net.png $(ZAE_ROOT)/runs/ir_$${level}_$$net.png; done; done
+	@echo "ir maps: drawn, the virus runs' in runs/"
 
 IR_CASE = $(ZAE_ROOT)/tests/cases/ir_hotspots_unreadable
 ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
@@ -206,3 +246,60 @@ ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
 checks: flat-timing skew slvt clock-slew ir-hotspots
 
 checks-selftest: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest
+
+# Hand-off views of both levels, built from the final databases into build/handoff/<level>/: GDS, LEF abstract,
+# Liberty at SS, TT and FF (one corner a session), the netlist, the extracted parasitics, the constraints of each
+# mode, the IR maps and hot spots of every run, and the virus run's activity. Nothing here is committed.
+HANDOFF = $(abspath $(BUILD)/handoff)
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift capture
+handoff_libs = $(foreach vt,$(CHECKS_VT),$(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
+  $(ASAP7_NLDM)/fakeram_256x128.lib
+HANDOFF_ABSTRACT_SS = slow
+HANDOFF_ABSTRACT_TT = typ
+HANDOFF_ABSTRACT_FF = fast
+handoff_views = HANDOFF_LEVEL=$(1) HANDOFF_STEP=$(2) HANDOFF_OUT=$(HANDOFF)/$(1) $(3) \
+  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/handoff_views.tcl > $(HANDOFF)/logs/$(1)_$(4).log 2>&1 \
+  && grep "^handoff " $(HANDOFF)/logs/$(1)_$(4).log || { tail -n 5 $(HANDOFF)/logs/$(1)_$(4).log; \
+  echo "FAIL handoff $(1): $(4), see $(HANDOFF)/logs/$(1)_$(4).log"; exit 1; }
+
+# The window of the virus run that the window configurations read
+handoff_window = $(shell python3 -c "import tomllib; power = tomllib.load(open('$(ZAE_ROOT)/signoff/zae_channel_window.toml', \
+  'rb'))['power']; print(power['$(1)'])")
+
+handoff: channel-final channel-abstract top-final ir-maps
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/logs $(HANDOFF)/zae_channel $(HANDOFF)/zae_top $(HANDOFF)/activity
+	@echo "handoff: partition views from $(CHANNEL_RESULTS)/6_final.odb and its abstract"
+	cp $(CHANNEL_RESULTS)/6_final.gds $(HANDOFF)/zae_channel/zae_channel.gds
+	cp $(CHANNEL_WORK)/abstract/zae_channel.lef $(HANDOFF)/zae_channel/zae_channel.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(CHANNEL_WORK)/abstract/zae_channel_$(HANDOFF_ABSTRACT_$(corner)).lib \
+	  $(HANDOFF)/zae_channel/zae_channel_$(corner).lib;)
+	cp $(CHANNEL_RESULTS)/6_final.v $(HANDOFF)/zae_channel/zae_channel.v
+	cp $(CHANNEL_RESULTS)/6_final.spef $(HANDOFF)/zae_channel/zae_channel.spef
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_views,zae_channel,sdc,HANDOFF_MODE=$(mode) \
+	  HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_DB=$(CHANNEL_RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_channel_$(mode).sdc,sdc_$(mode));)
+	@echo "handoff: top views from $(TOP_RESULTS)/6_final.odb"
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/zae_top/zae_top.gds
+	@$(call handoff_views,zae_top,lef,HANDOFF_LIBS="$(call handoff_libs,SS) $(TOP_ABSTRACT)/zae_channel_slow.lib" \
+	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb,lef)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,zae_top,liberty,HANDOFF_CORNER=$(corner) \
+	  HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(TOP_ABSTRACT)/zae_channel_$(HANDOFF_ABSTRACT_$(corner)).lib" \
+	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_top_func.sdc,liberty_$(corner));)
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/zae_top/zae_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/zae_top/zae_top.spef
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_views,zae_top,sdc,HANDOFF_MODE=$(mode) \
+	  HANDOFF_LIBS="$(call handoff_libs,SS) $(TOP_ABSTRACT)/zae_channel_slow.lib" HANDOFF_DB=$(TOP_RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_top_$(mode).sdc,sdc_$(mode));)
+	@echo "handoff: IR maps and hot spots of every run"
+	@$(foreach level,zae_channel zae_top,mkdir -p $(HANDOFF)/$(level)/ir; $(foreach run,$(IR_RUNS_$(level)), \
+	  for picture in $(CHECKS_WORK)/ir/$(run)/pictures/*.png; do \
+	    cp $$picture $(HANDOFF)/$(level)/ir/$(run)_$${picture##*_}; done; \
+	  cp $(CHECKS_WORK)/ir/$(run)/hotspots.tsv $(HANDOFF)/$(level)/ir/$(run)_hotspots.tsv;))
+	@echo "handoff: the virus run's activity, whole and from $(call handoff_window,from_ns) to $(call handoff_window,to_ns) ns"
+	python3 $(ZAE_ROOT)/scripts/handoff_activity.py --root $(ZAE_ROOT) --work $(HANDOFF)/logs/activity \
+	  --out $(HANDOFF)/activity --from-ns $(call handoff_window,from_ns) --to-ns $(call handoff_window,to_ns) \
+	  --jobs $(NUM_CORES)
+	@cd $(HANDOFF) && find zae_channel zae_top activity -type f | sort | xargs sha256sum > manifest.txt
+	@echo "handoff: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"

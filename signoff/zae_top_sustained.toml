@@ -1,13 +1,11 @@
 # Top on the sustained workload, for the power and ir checks alone. The database, netlist, extraction and
-# port loads are those of signoff/zae_top.toml. Each partition copy counts with the power of the partition's
-# own sustained run, which channel_report names (signoff/zae_channel_sustained.toml, run first).
+# port loads are those of signoff/zae_top.toml. Each partition copy counts with the 25.23 mW of the partition's
+# own sustained run (signoff/zae_channel_sustained.toml): a run of the power and ir checks alone records no GDS,
+# so sign-off cannot find it as the partition's own run.
 include = ["signoff/zae_top.limits.toml", "signoff/zae_top_sources.toml"]
 design = "designs/zae_top.json"
 name = "zae_top_sustained"
 patience = 2
-
-[vars]
-channel_report = "build/signoff/zae_channel_sustained/report.json"
 
 [files]
 synth = "build/zae_top/results/asap7/zae_top/base/1_2_yosys.v"
@@ -23,7 +21,6 @@ name = "zae_channel"
 lef = "build/zae_channel/abstract/zae_channel.lef"
 gds = "build/zae_channel/results/asap7/zae_channel/base/6_final.gds"
 lib = { slow = "build/zae_channel/abstract/zae_channel_slow.lib", typical = "build/zae_channel/abstract/zae_channel_typ.lib", fast = "build/zae_channel/abstract/zae_channel_fast.lib" }
-report = "$channel_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -45,3 +42,4 @@ sdc = ["constraints/zae_top_capture.sdc"]
 
 [power]
 workload = "test=sustained"
+macro_mw.zae_channel = 25.2258
