@@ -212,6 +212,35 @@ ir-hotspots: $(CHECKS_SEQ)
 	  ( $(call ir_run,$(level),$(run),$(IR_DB_$(level))) ) || status=1;)) \
 	if [ $$status = 1 ]; then echo "ir hot spots: FAIL"; exit 1; fi; echo "ir hot spots: listed"
 
+# Judge a change of the top's grid before a rebuild: build the grid of IR_TRIAL_HOOKS (flow/top, or a folder with
+# its own pdn.tcl and numbers.tcl) on a copy of the final top stripped of its wires, and solve it with the instance
+# power of the sign-off run IR_TRIAL_RUN. The figures are the flow's own solve, not sign-off's.
+IR_TRIAL_HOOKS ?= $(TOP_HOOKS)
+IR_TRIAL_RUN ?= zae_top
+IR_TRIAL_NAME ?= $(notdir $(IR_TRIAL_HOOKS))
+IR_TRIAL_WORK = $(CHECKS_WORK)/ir_trial/$(IR_TRIAL_NAME)
+.PHONY: ir-trial
+ir-trial:
+	@mkdir -p $(IR_TRIAL_WORK)
+	IR_TRIAL_DB=$(IR_TOP_DB) IR_TRIAL_OUT=$(IR_TRIAL_WORK)/grid.odb IR_TRIAL_HOOKS=$(IR_TRIAL_HOOKS) \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid_trial.tcl > $(IR_TRIAL_WORK)/grid.log 2>&1 \
+	  || { tail -n 5 $(IR_TRIAL_WORK)/grid.log; echo "FAIL ir trial: the grid did not build"; exit 1; }
+	@grep "^ir trial" $(IR_TRIAL_WORK)/grid.log
+	IR_LEVEL=zae_top IR_OUT=$(IR_TRIAL_WORK)/maps IR_DB=$(IR_TRIAL_WORK)/grid.odb \
+	  IR_POWER=$(SIGNOFF_OUT)/$(IR_TRIAL_RUN)/power/instances.tsv IR_VDD=$(IR_VDD) IR_NETS="$(IR_NETS)" \
+	  IR_SOURCES=$(ZAE_ROOT)/signoff/zae_top_sources.toml \
+	  IR_MACRO_MW="$(call ir_macro_mw,zae_top,$(SIGNOFF_OUT)/$(IR_TRIAL_RUN))" \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid.tcl > $(IR_TRIAL_WORK)/solve.log 2>&1 \
+	  || { tail -n 5 $(IR_TRIAL_WORK)/solve.log; echo "FAIL ir trial: the solve stopped"; exit 1; }
+	@grep "^ir \|Percentage drop" $(IR_TRIAL_WORK)/solve.log
+	@set -o pipefail; openroad -python -no_init -exit $(ZAE_ROOT)/scripts/ir_hotspots.py --level zae_top --odb $(IR_TRIAL_WORK)/grid.odb \
+	  --maps $(IR_TRIAL_WORK)/maps --source "the flow's solve of $(IR_TRIAL_NAME) with the power of $(IR_TRIAL_RUN)" \
+	  --vdd $(IR_VDD) --count $(IR_COUNT) --over $$(python3 -c "print($(IR_SHARE_zae_top) / 2)") \
+	  --out $(IR_TRIAL_WORK)/hotspots.tsv 2>&1 | grep "^ir \|^  \|^FAIL"
+	@[ -z "$(IR_PLOT_PYTHON)" ] || $(IR_PLOT_PYTHON) $(ZAE_ROOT)/scripts/ir_maps.py --level zae_top --maps $(IR_TRIAL_WORK)/maps \
+	  --hotspots $(IR_TRIAL_WORK)/hotspots.tsv --run "the flow's solve of the $(IR_TRIAL_NAME) grid, power of $(IR_TRIAL_RUN)" \
+	  --vdd $(IR_VDD) --share $(IR_SHARE_zae_top) --bin $(IR_MAP_BIN_zae_top) --out $(IR_TRIAL_WORK)/pictures
+
 # A picture of each rail's drop from each run's maps, with its worst tiles marked. Those of the virus runs also go
 # to runs/. matplotlib comes from the first Python that has it.
 IR_PLOT_PYTHON ?= $(firstword $(foreach python,python3 /usr/bin/python3,$(shell $(python) -c "import matplotlib" 2> /dev/null && echo $(python))))

@@ -28,11 +28,10 @@ foreach name {VDD VSS} {
 }
 puts "ir trial: $stripped signal nets and the supply grid removed"
 
-# Build the grid and the bump pins from the trial's hooks
+# Build the grid from the trial's hooks. The solve feeds the nets at sign-off's points, so no bump pin is needed.
 puts "ir trial: grid from $hooks/pdn.tcl"
 source $hooks/pdn.tcl
 pdngen
-source $hooks/bumps.tcl
 
 # Count the straps of each layer
 foreach name {VDD VSS} {
