@@ -214,9 +214,11 @@ ir-hotspots: $(CHECKS_SEQ)
 
 # Judge a change of the top's grid before a rebuild: build the grid of IR_TRIAL_HOOKS (flow/top, or a folder with
 # its own pdn.tcl and numbers.tcl) on a copy of the final top stripped of its wires, and solve it with the instance
-# power of the sign-off run IR_TRIAL_RUN. The figures are the flow's own solve, not sign-off's.
+# power of the sign-off run IR_TRIAL_RUN. The figures are the flow's own solve, not sign-off's. IR_TRIAL_MACRO_MW
+# gives the partitions other powers, by master or by instance, in place of the run's.
 IR_TRIAL_HOOKS ?= $(TOP_HOOKS)
 IR_TRIAL_RUN ?= zae_top
+IR_TRIAL_MACRO_MW ?=
 IR_TRIAL_NAME ?= $(notdir $(IR_TRIAL_HOOKS))
 IR_TRIAL_WORK = $(CHECKS_WORK)/ir_trial/$(IR_TRIAL_NAME)
 .PHONY: ir-trial
@@ -229,7 +231,7 @@ ir-trial:
 	IR_LEVEL=zae_top IR_OUT=$(IR_TRIAL_WORK)/maps IR_DB=$(IR_TRIAL_WORK)/grid.odb \
 	  IR_POWER=$(SIGNOFF_OUT)/$(IR_TRIAL_RUN)/power/instances.tsv IR_VDD=$(IR_VDD) IR_NETS="$(IR_NETS)" \
 	  IR_SOURCES=$(ZAE_ROOT)/signoff/zae_top_sources.toml \
-	  IR_MACRO_MW="$(call ir_macro_mw,zae_top,$(SIGNOFF_OUT)/$(IR_TRIAL_RUN))" \
+	  IR_MACRO_MW="$(or $(IR_TRIAL_MACRO_MW),$(call ir_macro_mw,zae_top,$(SIGNOFF_OUT)/$(IR_TRIAL_RUN)))" \
 	  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid.tcl > $(IR_TRIAL_WORK)/solve.log 2>&1 \
 	  || { tail -n 5 $(IR_TRIAL_WORK)/solve.log; echo "FAIL ir trial: the solve stopped"; exit 1; }
 	@grep "^ir \|Percentage drop" $(IR_TRIAL_WORK)/solve.log
