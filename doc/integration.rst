@@ -49,7 +49,7 @@ layer     straps                                                      direction
 ========= ========================================================== ===========
 M9        two VDD and two VSS straps of 1.6 um under each bump        vertical
           column, 4 um apart
-M8        1.6 um straps, VDD and VSS on an 8 um pitch                 horizontal
+M8        2 um straps, a VDD and a VSS strap every 6 um                horizontal
 M7        0.544 um straps on an 11.328 um pitch, plus one VSS strap   vertical
           at the west core edge and one VDD strap at the east
 M6, M5    the partitions' own straps, fed where the top's M7 crosses  M6 across,
@@ -76,12 +76,14 @@ top, every partition at the busy   1.529%    1.864%    sign-off ``zae_top_window
 window's power, 296.06 mW                                 before the edge straps
 ================================== ========= ========= ====================================
 
-The top's figures predate the edge straps, which runs/ir_hotspots.rst
-judges. On a scratch grid with them, the flow's own solve gives 0.96% on VDD
-and 1.09% on VSS at the virus power. The worst total at the virus power is
-then about 1.3% to 1.7% of the 2.4%, which leaves at least a quarter of the
-block's budget as margin. That margin is the block's, and the chip's drop
-above the bumps needs a budget of its own.
+The top's figures predate the edge straps and the wider M8, which the
+record of IR hot spots in runs/ judges. On a scratch grid with both, the
+flow's own solve gives 0.79% on VDD and 0.94% on VSS at the virus power, and
+1.17% on VSS with partition 0 busy in the window. With a partition's own
+drop the worst total is then about 1.2% to 1.5% of the 2.4%, which leaves
+close to 40% of the block's budget as margin. That margin is the block's, and the
+chip's drop above the bumps needs a budget of its own. These figures await
+sign-off on the rebuilt top.
 
 Each VDD and VSS bump carries about 11 mA at the virus power. Current density
 is not judged by sign-off on ASAP7.
