@@ -276,7 +276,7 @@ ir-hotspots-selftest: | $(CHECKS_WORK)/selftest
 # every check, and every check seen failing on its planted case
 checks: flat-timing skew slvt clock-slew ir-hotspots
 
-checks-selftest: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest
+checks-selftest: flat-timing-selftest skew-selftest slvt-selftest clock-slew-selftest ir-hotspots-selftest signoff-workloads-selftest
 
 # Hand-off views of both levels, built from the final databases into build/handoff/<level>/: GDS, LEF abstract,
 # Liberty at SS, TT and FF (one corner a session), the netlist, the extracted parasitics, the constraints of each
@@ -334,3 +334,28 @@ handoff: channel-final channel-abstract top-final ir-maps
 	  --jobs $(NUM_CORES)
 	@cd $(HANDOFF) && find zae_channel zae_top activity -type f | sort | xargs sha256sum > manifest.txt
 	@echo "handoff: $$(wc -l < $(HANDOFF)/manifest.txt) files in $(HANDOFF), listed in manifest.txt"
+
+# Sign-off's power and ir checks on the sustained run and on the virus run's window in which partition 0 is
+# busiest, at both levels, each into a folder of its own under build/signoff. The top's configurations give each
+# partition copy the power of the partition's run of the same workload as a number, so the top's runs wait until
+# the partition's runs are seen to give those numbers.
+IR_WORKLOAD_PAIRS = zae_top_sustained:zae_channel_sustained zae_top_window:zae_channel_window
+ir_macro_power = python3 $(ZAE_ROOT)/scripts/ir_macro_power.py --signoff $(1) \
+  $(foreach pair,$(IR_WORKLOAD_PAIRS),--pair $(ZAE_ROOT)/signoff/$(word 1,$(subst :, ,$(pair))).toml $(word 2,$(subst :, ,$(pair))))
+.PHONY: signoff-workloads signoff-workloads-selftest
+signoff-workloads:
+	$(foreach pair,$(IR_WORKLOAD_PAIRS),signoff run signoff/$(word 2,$(subst :, ,$(pair))).toml --only power,ir \
+	  -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(word 2,$(subst :, ,$(pair))) || exit 1;)
+	$(call ir_macro_power,$(SIGNOFF_OUT))
+	@status=0; $(foreach pair,$(IR_WORKLOAD_PAIRS),signoff run signoff/$(word 1,$(subst :, ,$(pair))).toml \
+	  --only power,ir -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(pair))) || status=1;) exit $$status
+
+# A partition run that measured other power than a top configuration states must stop the top's runs.
+IR_MACRO_CASE = $(ZAE_ROOT)/tests/cases/ir_macro_power
+signoff-workloads-selftest: | $(CHECKS_WORK)/selftest
+	@echo "selftest: macro power with $(IR_MACRO_CASE)"
+	@$(call ir_macro_power,$(IR_MACRO_CASE)) > $(CHECKS_WORK)/selftest/macro_power.log 2>&1; status=$$?; \
+	  cat $(CHECKS_WORK)/selftest/macro_power.log; \
+	  grep -q "^FAIL macro power: .*zae_top_sustained.toml gives each partition" $(CHECKS_WORK)/selftest/macro_power.log \
+	  && [ $$status -ne 0 ] && echo "selftest: PASS, the macro power check failed on the planted case" \
+	  || { echo "selftest: FAIL, the macro power check did not fail on the planted case"; exit 1; }

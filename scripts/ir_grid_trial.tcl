@@ -6,11 +6,13 @@ puts "ir trial: reading $::env(IR_TRIAL_DB)"
 read_db $::env(IR_TRIAL_DB)
 set block [ord::get_db_block]
 
-# Strip the signal wires, the supply grid and the bump pins, since the floorplan stage builds the grid on none
+# Strip the signal wires, the supply grid and the bump pins, since the floorplan stage builds the grid on none.
+# For a database that sign-off extracts, the signal wires stay.
 set stripped 0
+set keep [expr {[info exists ::env(IR_TRIAL_KEEP_WIRES)] && $::env(IR_TRIAL_KEEP_WIRES)}]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && !$keep} {
     odb::dbWire_destroy $wire
     incr stripped
   }
