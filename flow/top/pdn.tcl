@@ -27,10 +27,11 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
 # edge 11 um from the last VDD strap, and the port registers there drew their current that far along the
 # rails, so each edge gets the missing net's strap on the M7 track nearest the core's edge.
 set m7_track 0.064
+set m7_first_track 0.016
 set m7_inset [expr { $m7_width + $m7_track }]
 lassign $fp_core core_lx core_ly core_ux core_uy
-set west_strap [expr { 0.016 + ceil(($core_lx + $m7_inset - 0.016) / $m7_track) * $m7_track }]
-set east_strap [expr { 0.016 + floor(($core_ux - $m7_inset - 0.016) / $m7_track) * $m7_track }]
+set west_strap [expr { $m7_first_track + ceil(($core_lx + $m7_inset - $m7_first_track) / $m7_track) * $m7_track }]
+set east_strap [expr { $m7_first_track + floor(($core_ux - $m7_inset - $m7_first_track) / $m7_track) * $m7_track }]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $west_strap - $core_lx }] \
   -nets VSS -number_of_straps 1
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $east_strap - $core_lx }] \
