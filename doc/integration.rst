@@ -240,9 +240,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view from the final databases into
-``build/handoff/``. Run it after both levels are routed and their sign-off
-runs (the virus, sustained and window configurations) have written their
-power and drop maps. Where the final databases must not be rebuilt, add
+``build/handoff/``. Run it after both levels are routed and signed off
+(``make signoff``) and after ``make signoff-workloads`` has run the
+sustained and window configurations, since the maps come from those runs. Where the final databases must not be rebuilt, add
 ``-o channel-final -o channel-abstract -o top-final``.
 
 ========================= ===================================================================

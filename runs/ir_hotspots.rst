@@ -272,6 +272,13 @@ points (not followed further).
 How the figures were obtained
 -----------------------------
 
+The runs are repeated by ``make signoff-workloads`` (the sustained and window
+configurations, after the whole sign-off runs of ``make signoff``), the lists
+by ``make ir-hotspots``, the pictures by ``make ir-maps`` and a grid trial by
+``make ir-trial IR_TRIAL_HOOKS=FOLDER``. The sign-off runs of this record
+were made with ``--out`` folders of their own and read through
+``SIGNOFF_OUT``.
+
 The flow's solve (``scripts/ir_grid.tcl``) reads the database alone, gives
 each instance the power of sign-off's instance table plus each partition
 copy's own power, feeds the nets at sign-off's feed points
