@@ -162,6 +162,56 @@ VSS  19   (118.4, 53.7)  clkbuf_leaf_6_clk            between the macros        
 VSS  20   (104.6, 115.8) FILLER_428_1937              between the macros         0.106 0.103     0.122
 ==== ==== ============== ============================ ========================== ===== ========= ======
 
+In the busy window the aligner's and the ingress's clock buffers and the
+cells beside SRAM 3 join the list, as the plan expected of the banks and the
+aligner, but none passes 0.231%. The window run's own 20 worst tiles of each
+rail follow, with the same columns.
+
+==== ==== ============== ======================================= ========================== ===== ========= ======
+rail rank place (um)     instance                                over                       virus sustained window
+==== ==== ============== ======================================= ========================== ===== ========= ======
+VDD  1    (95.8, 84.2)   clkbuf_1_0__f_clk                       between the macros         0.190 0.175     0.231
+VDD  2    (13.9, 130.1)  clkbuf_leaf_2_u_aligner/a_data_clk      between the macros         0.076 0.034     0.219
+VDD  3    (40.8, 74.0)   FILLER_273_755                          between the macros         0.070 0.017     0.217
+VDD  4    (40.6, 65.9)   u_page_bank/u_sram_3/place3224          between the macros         0.065 0.016     0.202
+VDD  5    (35.0, 132.8)  clkbuf_leaf_4_u_ingress/data_clk        between the macros         0.079 0.036     0.197
+VDD  6    (28.8, 130.1)  clkbuf_leaf_5_u_aligner/a_data_clk      between the macros         0.070 0.034     0.196
+VDD  7    (46.6, 94.5)   clkbuf_leaf_72_clk_regs                 between the macros         0.181 0.176     0.195
+VDD  8    (39.9, 72.4)   FILLER_267_735                          between the macros         0.063 0.015     0.193
+VDD  9    (19.6, 126.4)  clkbuf_1_0__f_u_aligner/a_data_clk      between the macros         0.063 0.020     0.186
+VDD  10   (9.2, 132.3)   clkbuf_leaf_1_u_ingress/data_clk        between the macros         0.074 0.032     0.184
+VDD  11   (29.7, 126.9)  clkload299                              between the macros         0.063 0.021     0.183
+VDD  12   (40.7, 85.3)   FILLER_314_752                          between the macros         0.059 0.038     0.183
+VDD  13   (39.8, 85.3)   clkbuf_4_7_0_u_aligner/residue_clk[0]   between the macros         0.058 0.014     0.181
+VDD  14   (30.6, 90.2)   clkbuf_0_u_aligner/residue_clk[0]       between the macros         0.084 0.064     0.179
+VDD  15   (39.7, 65.9)   u_page_bank/place3106                   between the macros         0.057 0.014     0.173
+VDD  16   (87.6, 83.7)   clkbuf_leaf_60_clk_regs                 between the macros         0.142 0.130     0.173
+VDD  17   (100.3, 89.1)  FILLER_329_1856                         between the macros         0.151 0.144     0.170
+VDD  18   (97.5, 132.3)  clkbuf_leaf_4_u_flush_reader/out_clk    between the macros         0.063 0.032     0.165
+VDD  19   (17.3, 42.2)   u_page_bank/u_sram_0/u_ram              u_page_bank/u_sram_0/u_ram 0.161 0.160     0.162
+VDD  20   (28.6, 63.7)   u_aligner/hold4474                      between the macros         0.050 0.010     0.161
+VSS  1    (24.1, 108.3)  clkbuf_1_0__f_u_aligner/b_data_clk      between the macros         0.067 0.013     0.214
+VSS  2    (95.8, 84.5)   clkbuf_1_0__f_clk                       between the macros         0.175 0.163     0.210
+VSS  3    (30.6, 90.5)   clkbuf_0_u_aligner/residue_clk[0]       between the macros         0.070 0.044     0.210
+VSS  4    (33.3, 129.9)  clkbuf_leaf_5_u_ingress/data_clk        between the macros         0.076 0.056     0.207
+VSS  5    (33.2, 73.7)   clkbuf_1_0__f_u_aligner/write_data_clk  between the macros         0.064 0.019     0.190
+VSS  6    (40.7, 73.7)   u_page_bank/u_sram_3/place3250          between the macros         0.064 0.020     0.187
+VSS  7    (33.9, 66.7)   clkbuf_leaf_10_u_aligner/write_data_clk between the macros         0.062 0.019     0.184
+VSS  8    (21.9, 129.3)  clkbuf_leaf_3_u_aligner/a_data_clk      between the macros         0.069 0.028     0.180
+VSS  9    (120.3, 130.4) clkbuf_leaf_8_u_flush_reader/out_clk    between the macros         0.056 0.012     0.176
+VSS  10   (82.2, 95.3)   clkbuf_3_4__f_clk_regs                  between the macros         0.169 0.167     0.174
+VSS  11   (119.4, 130.4) u_flush_reader/fl_data[243]$_SDFF_PP0_  between the macros         0.055 0.012     0.171
+VSS  12   (13.6, 129.9)  clkbuf_leaf_0_u_ingress/data_clk        between the macros         0.059 0.018     0.170
+VSS  13   (87.6, 83.4)   clkbuf_leaf_60_clk_regs                 between the macros         0.147 0.139     0.170
+VSS  14   (50.5, 42.2)   u_page_bank/u_sram_1/u_ram              u_page_bank/u_sram_1/u_ram 0.162 0.161     0.164
+VSS  15   (108.1, 42.2)  u_page_bank/u_sram_3/u_ram              u_page_bank/u_sram_3/u_ram 0.159 0.158     0.161
+VSS  16   (39.8, 85.0)   clkbuf_4_7_0_u_aligner/residue_clk[0]   between the macros         0.053 0.017     0.155
+VSS  17   (30.5, 130.4)  clkbuf_1_1__f_u_ingress/data_clk        between the macros         0.054 0.031     0.154
+VSS  18   (40.1, 67.8)   u_page_bank/_1356_                      between the macros         0.054 0.018     0.153
+VSS  19   (42.0, 129.9)  FILLER_479_777                          between the macros         0.124 0.113     0.153
+VSS  20   (18.8, 132.6)  clkbuf_leaf_2_u_ingress/data_clk        between the macros         0.055 0.022     0.152
+==== ==== ============== ======================================= ========================== ===== ========= ======
+
 Top
 ~~~
 
@@ -227,9 +277,18 @@ VSS  20   (477.2, 73.6)  u_channel_3                                            
 ==== ==== ============== ========================================================== ================== ======== ====== ===== =====
 
 Under the sustained run the same spots lead, with the clock centre first
-(0.972% on VDD and 1.307% on VSS at ``hold17228`` in sign-off's map). With
-both fixes the flow's solve of the sustained run gives 0.77% on VDD and
-0.82% on VSS.
+(0.972% on VDD and 1.307% on VSS at ``hold17228`` in sign-off's map), and
+only two of its 40 tiles are not in the virus run's list. With both fixes the
+flow's solve of the sustained run gives 0.77% on VDD and 0.82% on VSS.
+
+The window run at the top, with all eight copies at 35.40 mW on the grid
+before the fixes, lists 113 tiles over 0.8% on VDD and 87 on VSS; its table
+is ``zae_top_window_hotspots.tsv`` of the hand-off. With both fixes the
+flow's solve of the same load leaves 12 on VDD and 11 on VSS (the partition
+pins, the clock centre and column 0's broadcast stage at the west end of the
+spine, at most 1.19%), and with only partition 0 busy 8 and 6 (at most
+1.17%). After both fixes under the virus run, two VSS tiles stay over 0.8%,
+and under the sustained run one.
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
