@@ -345,14 +345,15 @@ copy's own power, feeds the nets at sign-off's feed points
 the flow stored in the database. On the final top database it gives 1.06% on
 VDD and 1.41% on VSS against sign-off's 1.113% and 1.484%, about 5% lower,
 most likely because the flow's M8 and M9 sheet resistances (0.336 and
-0.356 ohm) are below sign-off's (0.401). Until this change the same script read the
-Liberty files first, and its drops then came out near 60%; it now reads
-none.
+0.356 ohm) are below sign-off's (0.401). Until this change the same script
+read the Liberty files first, and its drops then came out near 60%; it now
+reads none.
 
 ``make ir-trial`` copies the final top database, removes every signal wire,
 the supply grid and the bump pins, builds the grid again from a folder of
-hooks with pdngen, and runs the solve. pdngen then builds the grid as the floorplan stage does, with the
-partitions and rows in place, and the placed cells only draw their power.
+hooks with pdngen, and runs the solve. pdngen then builds the grid as the
+floorplan stage does, with the partitions and rows in place, and the placed
+cells only draw their power.
 The trial's ``before`` grid solves to 1.19% and 1.43% where the final
 database's own grid solves to 1.06% and 1.41%. The likely cause is the V6
 cut pitch that ``flow/top/pdn.tcl`` has set since that database was built,
