@@ -215,16 +215,19 @@ ir-hotspots: $(CHECKS_SEQ)
 # Judge a change of the top's grid before a rebuild: build the grid of IR_TRIAL_HOOKS (flow/top, or a folder with
 # its own pdn.tcl and numbers.tcl) on a copy of the final top stripped of its wires, and solve it with the instance
 # power of the sign-off run IR_TRIAL_RUN. The figures are the flow's own solve, not sign-off's. IR_TRIAL_MACRO_MW
-# gives the partitions other powers, by master or by instance, in place of the run's.
+# gives the partitions other powers, by master or by instance, in place of the run's. With IR_TRIAL_KEEP_WIRES=1 and
+# IR_TRIAL_NAME=top_wired the signal wires stay, and signoff/zae_top_grid_trial.toml judges that database.
 IR_TRIAL_HOOKS ?= $(TOP_HOOKS)
 IR_TRIAL_RUN ?= zae_top
 IR_TRIAL_MACRO_MW ?=
+IR_TRIAL_KEEP_WIRES ?= 0
 IR_TRIAL_NAME ?= $(notdir $(IR_TRIAL_HOOKS))
 IR_TRIAL_WORK = $(CHECKS_WORK)/ir_trial/$(IR_TRIAL_NAME)
 .PHONY: ir-trial
 ir-trial:
 	@mkdir -p $(IR_TRIAL_WORK)
 	IR_TRIAL_DB=$(IR_TOP_DB) IR_TRIAL_OUT=$(IR_TRIAL_WORK)/grid.odb IR_TRIAL_HOOKS=$(IR_TRIAL_HOOKS) \
+	  IR_TRIAL_KEEP_WIRES=$(IR_TRIAL_KEEP_WIRES) \
 	  openroad -threads $(NUM_CORES) -no_init -exit $(ZAE_ROOT)/scripts/ir_grid_trial.tcl > $(IR_TRIAL_WORK)/grid.log 2>&1 \
 	  || { tail -n 5 $(IR_TRIAL_WORK)/grid.log; echo "FAIL ir trial: the grid did not build"; exit 1; }
 	@grep "^ir trial" $(IR_TRIAL_WORK)/grid.log
