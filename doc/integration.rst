@@ -77,9 +77,10 @@ window's power, 296.06 mW                                 before the edge straps
 ================================== ========= ========= ====================================
 
 The top's figures predate the edge straps and the wider M8, which the
-record of IR hot spots in runs/ judges. On a scratch grid with both, the
-flow's own solve gives 0.79% on VDD and 0.94% on VSS at the virus power, and
-1.17% on VSS with partition 0 busy in the window. With a partition's own
+record of IR hot spots in runs/ judges. With both, sign-off measures 0.820%
+on VDD and 0.997% on VSS at the virus power on a copy of the final database
+whose grid was built again, and the flow's own solve gives 1.17% on VSS with
+partition 0 busy in the window. With a partition's own
 drop the worst total is then about 1.2% to 1.5% of the 2.4%, which leaves
 close to 40% of the block's budget as margin. That margin is the block's, and the
 chip's drop above the bumps needs a budget of its own. These figures await

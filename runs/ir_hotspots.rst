@@ -217,64 +217,78 @@ Top
 
 The columns are: ``sign-off``, sign-off's map of the virus run on the final
 database; ``before``, the flow's solve of the grid that ``flow/top/pdn.tcl``
-built before these changes; ``edge``, the same with the edge straps; and
-``after``, with the edge straps and the wider M8. The last three use the
-virus run's instance power and are made by ``make ir-trial``, with the hooks
-of the earlier ``flow/top/pdn.tcl`` for ``before`` and that of commit
-``3fa277c`` (edge straps alone) for ``edge``.
+built before these changes; ``edge``, the same with the edge straps;
+``after``, with the edge straps and the wider M8; and ``sign-off after``,
+sign-off's own power and ir checks (``signoff/zae_top_grid_trial.toml``) on
+a copy of the final database whose grid was built again with both fixes and
+whose signal wires were kept. The flow's columns use the virus run's
+instance power and are made by ``make ir-trial``, with the hooks of the
+earlier ``flow/top/pdn.tcl`` for ``before`` and that of commit ``3fa277c``
+(edge straps alone) for ``edge``.
 
-==== ==== ============== ========================================================== ================== ======== ====== ===== =====
-rail rank place (um)     instance                                                   over               sign-off before edge  after
-==== ==== ============== ========================================================== ================== ======== ====== ===== =====
-VDD  1    (545.9, 168.8) FILLER_116_10099                                           between the macros 1.113    1.015  0.605 0.481
-VDD  2    (545.1, 171.4) output642                                                  between the macros 1.111    1.190  0.692 0.565
-VDD  3    (269.5, 157.9) clk_centre                                                 between the macros 1.020    0.960  0.960 0.792
-VDD  4    (341.3, 73.5)  u_channel_2                                                u_channel_2        1.019    0.939  0.939 0.717
-VDD  5    (545.3, 144.4) output677                                                  between the macros 0.996    0.914  0.474 0.402
-VDD  6    (341.3, 241.8) u_channel_6                                                u_channel_6        0.975    0.900  0.899 0.716
-VDD  7    (270.3, 157.9) clkbuf_2_1__f_u_cpl_merge.g_buffer[3].g_entry[2].entry_clk between the macros 0.958    0.904  0.905 0.736
-VDD  8    (201.5, 157.9) clk_tap_1                                                  between the macros 0.957    0.908  0.908 0.726
-VDD  9    (205.3, 73.5)  u_channel_1                                                u_channel_1        0.955    0.885  0.885 0.679
-VDD  10   (539.5, 171.4) output651                                                  between the macros 0.945    1.028  0.713 0.587
-VDD  11   (539.9, 168.8) u_dram_writer.g_buffer[2].entry[217]$_DFF_P_               between the macros 0.913    0.809  0.643 0.533
-VDD  12   (347.7, 142.3) clkbuf_2_0__f_clk_registers_2_out                          between the macros 0.911    0.743  0.743 0.552
-VDD  13   (199.8, 157.9) FILLER_76_3687                                             between the macros 0.909    0.857  0.857 0.673
-VDD  14   (205.3, 241.8) u_channel_5                                                u_channel_5        0.906    0.842  0.842 0.679
-VDD  15   (337.4, 157.9) clk_tap_2                                                  between the macros 0.897    0.856  0.855 0.694
-VDD  16   (9.4, 172.0)   hold10760                                                  between the macros 0.873    0.832  0.832 0.710
-VDD  17   (10.2, 172.0)  FILLER_127_177                                             between the macros 0.872    0.830  0.830 0.708
-VDD  18   (17.9, 169.8)  FILLER_119_320                                             between the macros 0.866    0.802  0.802 0.693
-VDD  19   (7.3, 169.3)   hold11937                                                  between the macros 0.863    0.823  0.823 0.704
-VDD  20   (65.6, 157.9)  clk_tap_0                                                  between the macros 0.856    0.835  0.835 0.695
-VDD  21   (477.2, 73.5)  u_channel_3                                                u_channel_3        0.850    0.799  0.796 0.630
-VDD  22   (122.8, 156.3) clkbuf_3_0_0_clk_gates_1_out                               between the macros 0.848    0.887  0.887 0.775
-VDD  23   (539.8, 144.4) u_dram_writer.dram_wdata[15]$_DFF_P_                       between the macros 0.839    0.727  0.454 0.383
-VDD  24   (20.2, 169.8)  FILLER_119_362                                             between the macros 0.834    0.782  0.782 0.676
-VDD  25   (342.7, 5.1)   FILLER_16_6325                                             between the macros 0.829    0.749  0.748 0.546
-VDD  26   (133.5, 157.9) FILLER_76_2460                                             between the macros 0.812    0.772  0.772 0.640
-VDD  27   (350.5, 5.1)   FILLER_16_6470                                             between the macros 0.809    0.725  0.724 0.536
-VDD  28   (20.1, 171.4)  hold15806                                                  between the macros 0.802    0.787  0.787 0.676
-VSS  1    (0.8, 144.7)   hold17228                                                  between the macros 1.484    1.428  0.974 0.813
-VSS  2    (0.8, 151.2)   hold14952                                                  between the macros 1.255    1.200  0.828 0.697
-VSS  3    (13.9, 143.6)  clkbuf_leaf_39_clk_registers_0_out                         between the macros 1.179    1.160  1.090 0.940
-VSS  4    (0.8, 171.2)   input229                                                   between the macros 1.054    1.024  0.655 0.556
-VSS  5    (205.3, 241.7) u_channel_5                                                u_channel_5        1.030    0.951  0.951 0.711
-VSS  6    (205.3, 73.6)  u_channel_1                                                u_channel_1        1.026    0.947  0.948 0.732
-VSS  7    (69.4, 73.6)   u_channel_0                                                u_channel_0        0.970    0.911  0.910 0.729
-VSS  8    (0.8, 162.5)   hold17197                                                  between the macros 0.944    0.893  0.680 0.591
-VSS  9    (69.4, 241.7)  u_channel_4                                                u_channel_4        0.939    0.883  0.883 0.680
-VSS  10   (23.5, 144.2)  hold11200                                                  between the macros 0.936    0.861  0.879 0.752
-VSS  11   (341.3, 241.7) u_channel_6                                                u_channel_6        0.899    0.842  0.842 0.636
-VSS  12   (7.2, 4.9)     FILLER_16_112                                              between the macros 0.881    0.815  0.823 0.629
-VSS  13   (10.8, 4.9)    FILLER_16_178                                              between the macros 0.873    0.807  0.809 0.618
-VSS  14   (153.7, 163.6) clkbuf_3_2_0_clk_gates_1_out                               between the macros 0.856    0.739  0.769 0.658
-VSS  15   (10.4, 150.7)  FILLER_49_180                                              between the macros 0.855    0.793  0.759 0.659
-VSS  16   (20.2, 4.9)    FILLER_16_354                                              between the macros 0.842    0.776  0.777 0.595
-VSS  17   (341.3, 73.6)  u_channel_2                                                u_channel_2        0.814    0.769  0.768 0.607
-VSS  18   (196.8, 157.7) clkload490                                                 between the macros 0.813    0.769  0.762 0.655
-VSS  19   (30.9, 1.6)    FILLER_4_552                                               between the macros 0.809    0.744  0.745 0.568
-VSS  20   (477.2, 73.6)  u_channel_3                                                u_channel_3        0.793    0.748  0.748 0.596
-==== ==== ============== ========================================================== ================== ======== ====== ===== =====
+Sign-off's run on the rebuilt grid measured the same 234.09 mW and passes
+with 0.820% on VDD and 0.997% on VSS, against 1.113% and 1.484% before::
+
+   PASS  ir           2 of 2 items passed, 644 s
+   figures: power_mw=234.09
+   drop/VDD 0.81984 % (at most 1.6), 5.16 mV at clk_centre (269.514, 157.95)
+   drop/VSS 0.99698 % (at most 1.6), 6.28 mV at clkbuf_leaf_39_clk_registers_0_out (13.878, 143.64)
+
+In its map one VDD tile (the clock centre, 0.820%) and three VSS tiles at
+the west end of the spine (at most 0.997%) stay over 0.8%.
+
+==== ==== ============== ========================================================== ================== ======== ====== ===== ===== ==============
+rail rank place (um)     instance                                                   over               sign-off before edge  after sign-off after
+==== ==== ============== ========================================================== ================== ======== ====== ===== ===== ==============
+VDD  1    (545.9, 168.8) FILLER_116_10099                                           between the macros 1.113    1.015  0.605 0.481 0.524
+VDD  2    (545.1, 171.4) output642                                                  between the macros 1.111    1.190  0.692 0.565 0.608
+VDD  3    (269.5, 157.9) clk_centre                                                 between the macros 1.020    0.960  0.960 0.792 0.820
+VDD  4    (341.3, 73.5)  u_channel_2                                                u_channel_2        1.019    0.939  0.939 0.717 0.776
+VDD  5    (545.3, 144.4) output677                                                  between the macros 0.996    0.914  0.474 0.402 0.431
+VDD  6    (341.3, 241.8) u_channel_6                                                u_channel_6        0.975    0.900  0.899 0.716 0.773
+VDD  7    (270.3, 157.9) clkbuf_2_1__f_u_cpl_merge.g_buffer[3].g_entry[2].entry_clk between the macros 0.958    0.904  0.905 0.736 0.764
+VDD  8    (201.5, 157.9) clk_tap_1                                                  between the macros 0.957    0.908  0.908 0.726 0.764
+VDD  9    (205.3, 73.5)  u_channel_1                                                u_channel_1        0.955    0.885  0.885 0.679 0.731
+VDD  10   (539.5, 171.4) output651                                                  between the macros 0.945    1.028  0.713 0.587 0.630
+VDD  11   (539.9, 168.8) u_dram_writer.g_buffer[2].entry[217]$_DFF_P_               between the macros 0.913    0.809  0.643 0.533 0.572
+VDD  12   (347.7, 142.3) clkbuf_2_0__f_clk_registers_2_out                          between the macros 0.911    0.743  0.743 0.552 0.599
+VDD  13   (199.8, 157.9) FILLER_76_3687                                             between the macros 0.909    0.857  0.857 0.673 0.712
+VDD  14   (205.3, 241.8) u_channel_5                                                u_channel_5        0.906    0.842  0.842 0.679 0.729
+VDD  15   (337.4, 157.9) clk_tap_2                                                  between the macros 0.897    0.856  0.855 0.694 0.730
+VDD  16   (9.4, 172.0)   hold10760                                                  between the macros 0.873    0.832  0.832 0.710 0.753
+VDD  17   (10.2, 172.0)  FILLER_127_177                                             between the macros 0.872    0.830  0.830 0.708 0.751
+VDD  18   (17.9, 169.8)  FILLER_119_320                                             between the macros 0.866    0.802  0.802 0.693 0.734
+VDD  19   (7.3, 169.3)   hold11937                                                  between the macros 0.863    0.823  0.823 0.704 0.747
+VDD  20   (65.6, 157.9)  clk_tap_0                                                  between the macros 0.856    0.835  0.835 0.695 0.717
+VDD  21   (477.2, 73.5)  u_channel_3                                                u_channel_3        0.850    0.799  0.796 0.630 0.669
+VDD  22   (122.8, 156.3) clkbuf_3_0_0_clk_gates_1_out                               between the macros 0.848    0.887  0.887 0.775 0.798
+VDD  23   (539.8, 144.4) u_dram_writer.dram_wdata[15]$_DFF_P_                       between the macros 0.839    0.727  0.454 0.383 0.411
+VDD  24   (20.2, 169.8)  FILLER_119_362                                             between the macros 0.834    0.782  0.782 0.676 0.716
+VDD  25   (342.7, 5.1)   FILLER_16_6325                                             between the macros 0.829    0.749  0.748 0.546 0.607
+VDD  26   (133.5, 157.9) FILLER_76_2460                                             between the macros 0.812    0.772  0.772 0.640 0.664
+VDD  27   (350.5, 5.1)   FILLER_16_6470                                             between the macros 0.809    0.725  0.724 0.536 0.597
+VDD  28   (20.1, 171.4)  hold15806                                                  between the macros 0.802    0.787  0.787 0.676 0.716
+VSS  1    (0.8, 144.7)   hold17228                                                  between the macros 1.484    1.428  0.974 0.813 0.872
+VSS  2    (0.8, 151.2)   hold14952                                                  between the macros 1.255    1.200  0.828 0.697 0.757
+VSS  3    (13.9, 143.6)  clkbuf_leaf_39_clk_registers_0_out                         between the macros 1.179    1.160  1.090 0.940 0.997
+VSS  4    (0.8, 171.2)   input229                                                   between the macros 1.054    1.024  0.655 0.556 0.605
+VSS  5    (205.3, 241.7) u_channel_5                                                u_channel_5        1.030    0.951  0.951 0.711 0.768
+VSS  6    (205.3, 73.6)  u_channel_1                                                u_channel_1        1.026    0.947  0.948 0.732 0.791
+VSS  7    (69.4, 73.6)   u_channel_0                                                u_channel_0        0.970    0.911  0.910 0.729 0.776
+VSS  8    (0.8, 162.5)   hold17197                                                  between the macros 0.944    0.893  0.680 0.591 0.644
+VSS  9    (69.4, 241.7)  u_channel_4                                                u_channel_4        0.939    0.883  0.883 0.680 0.723
+VSS  10   (23.5, 144.2)  hold11200                                                  between the macros 0.936    0.861  0.879 0.752 0.804
+VSS  11   (341.3, 241.7) u_channel_6                                                u_channel_6        0.899    0.842  0.842 0.636 0.677
+VSS  12   (7.2, 4.9)     FILLER_16_112                                              between the macros 0.881    0.815  0.823 0.629 0.683
+VSS  13   (10.8, 4.9)    FILLER_16_178                                              between the macros 0.873    0.807  0.809 0.618 0.671
+VSS  14   (153.7, 163.6) clkbuf_3_2_0_clk_gates_1_out                               between the macros 0.856    0.739  0.769 0.658 0.702
+VSS  15   (10.4, 150.7)  FILLER_49_180                                              between the macros 0.855    0.793  0.759 0.659 0.711
+VSS  16   (20.2, 4.9)    FILLER_16_354                                              between the macros 0.842    0.776  0.777 0.595 0.647
+VSS  17   (341.3, 73.6)  u_channel_2                                                u_channel_2        0.814    0.769  0.768 0.607 0.642
+VSS  18   (196.8, 157.7) clkload490                                                 between the macros 0.813    0.769  0.762 0.655 0.700
+VSS  19   (30.9, 1.6)    FILLER_4_552                                               between the macros 0.809    0.744  0.745 0.568 0.618
+VSS  20   (477.2, 73.6)  u_channel_3                                                u_channel_3        0.793    0.748  0.748 0.596 0.631
+==== ==== ============== ========================================================== ================== ======== ====== ===== ===== ==============
 
 Under the sustained run the same spots lead, with the clock centre first
 (0.972% on VDD and 1.307% on VSS at ``hold17228`` in sign-off's map), and
@@ -314,8 +328,9 @@ The partition pins fall from about 0.94% to 0.72%, and the clock centre from
 0.960% to 0.792%. ``clk_centre`` itself draws 32 uW, so its spot is the
 spine's drop and not its own.
 
-Two VSS tiles stay over 0.8% after both fixes: ``clkbuf_leaf_39`` at
-0.940% and ``hold17228`` at 0.813%, both at the west end of the spine, the
+In the flow's solve two VSS tiles stay over 0.8% after both fixes:
+``clkbuf_leaf_39`` at 0.940% and ``hold17228`` at 0.813% (sign-off: 0.997%
+and 0.872%), both at the west end of the spine, the
 farthest point from a VSS bump (40 um to the one at (23.3, 182.5)). They
 stay with this reason, within the top's share of 1.6%. A further step would
 need a bump nearer the west edge, which the bump array of the specification
@@ -363,9 +378,10 @@ further.
 Not run
 -------
 
-* The top was not rebuilt with the new grid, so no figure above comes from
-  sign-off on a routed database with the fixes. The rebuild is the next
-  layout run, and sign-off's ``ir`` on it will be the judgement. Its timing,
+* The top was not rebuilt with the new grid. Sign-off's figures after the
+  fixes come from the final database with its grid built again over the
+  routed wires, where the new straps may cross signal wires. The rebuild is
+  the next layout run, and sign-off's ``ir`` on it will be the judgement. Its timing,
   routing and DRC after the change are likewise not known yet. Each edge
   strap covers about nine M7 tracks of its side strip.
 * The floorplan check's test that the M7 VDD straps are evenly spaced will
