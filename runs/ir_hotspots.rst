@@ -360,7 +360,8 @@ copy's own power, feeds the nets at sign-off's feed points
 the flow stored in the database. On the final top database it gives 1.06% on
 VDD and 1.41% on VSS against sign-off's 1.113% and 1.484%, about 5% lower,
 most likely because the flow's M8 and M9 sheet resistances (0.336 and
-0.356 ohm) are below sign-off's (0.401). Until this change the same script
+0.356 ohm) are below sign-off's (0.401). On the partition, whose grid ends
+on M6, it gives 1.19 mV and 1.10 mV, sign-off's own figures. Until this change the same script
 read the Liberty files first, and its drops then came out near 60%; it now
 reads none.
 

@@ -14,13 +14,29 @@ read_db $::env(IR_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# The solver takes each layer's sheet resistance from the database, where the flow's floorplan stage left it.
-# No Liberty is read: with one loaded, the solver's drops came out some fifty times too large.
-foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL" || [$layer getResistance] <= 0} {
-    puts "FAIL ir $level: layer $name has no resistance in the database"
-    exit 1
+# The solver takes each layer's sheet resistance from the database, where the flow's floorplan stage left it, so
+# every layer up to the grid's top one must have one. No Liberty is read: with one loaded, the solver's drops came
+# out some fifty times too large.
+set top_level 1
+foreach name $::env(IR_NETS) {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+}
+for {set index 1} {$index <= $top_level} {incr index} {
+  foreach name [list M$index V$index] {
+    if {$name eq "V$top_level"} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getResistance] <= 0} {
+      puts "FAIL ir $level: layer $name of the grid has no resistance in the database"
+      exit 1
+    }
   }
 }
 
