@@ -80,11 +80,11 @@ The top's figures predate the edge straps and the wider M8, which the
 record of IR hot spots in runs/ judges. With both, sign-off measures 0.820%
 on VDD and 0.997% on VSS at the virus power on a copy of the final database
 whose grid was built again, and the flow's own solve gives 1.17% on VSS with
-partition 0 busy in the window. With a partition's own
-drop the worst total is then about 1.2% to 1.5% of the 2.4%, which leaves
-close to 40% of the block's budget as margin. That margin is the block's, and the
-chip's drop above the bumps needs a budget of its own. These figures await
-sign-off on the rebuilt top.
+partition 0 busy in the window. With a partition's own drop the worst total
+is then about 1.2% to 1.5% of the 2.4%, which leaves close to 40% of the
+block's budget as margin. That margin is the block's, and the chip's drop
+above the bumps needs a budget of its own. These figures await sign-off on
+the rebuilt top.
 
 Each VDD and VSS bump carries about 11 mA at the virus power. Current density
 is not judged by sign-off on ASAP7.
@@ -100,23 +100,23 @@ column taps. The block balances its own registers to the partitions'
 registers, so treat the mean register arrival below as the block's insertion
 delay when you balance the chip's tree to it.
 
-======== ====== ================================ ================================
+======== ====== ================================ ====================================
 clock    corner top's registers, from its pin    partition's registers, from its pin
-======== ====== ================================ ================================
+======== ====== ================================ ====================================
 clk      SS     717.6 to 901.1 ps, mean 796.6 ps mean 383.8 ps
 clk      TT     not reported                     mean 281.7 ps
 clk      FF     415.8 to 560.7 ps, mean 470.1 ps mean 222.4 ps
 ring_clk SS     510.0 to 533.5 ps, mean 523.8 ps mean 86.2 ps
 ring_clk TT     not reported                     mean 64.2 ps
 ring_clk FF     319.0 to 340.2 ps, mean 327.4 ps mean 51.7 ps
-======== ====== ================================ ================================
+======== ====== ================================ ====================================
 
 The top's figures come from the final report of its first routed database
 (``make top-final``), where the partitions' registers sit 702.8 to 776.9 ps
 from the block's ``clk`` pin at SS. The partition's figures come from its
-abstract views of its final database (``make channel-abstract``). The spread through the hierarchy
-on that database is 198.3 ps at SS against the 100 ps target, which is still
-open.
+abstract views of its final database (``make channel-abstract``). The spread
+through the hierarchy on that database is 198.3 ps at SS against the 100 ps
+target, which is still open.
 
 Port budgets
 ------------
