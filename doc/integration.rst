@@ -206,13 +206,13 @@ a zone as below.
 node   addr   register             use at start
 ====== ====== ==================== ===========================================
 0      0x00   ``ID``               ``0x5A450000 | TRACKER_DEPTH``
-0      0x03   ``DRAM_BASE``        bits 39:29 of every DRAM chunk address
 0      0x02   ``OFFLINE``          one bit per channel, 0 after reset
-1 to 8 0x00   ``ID``               ``0x5A430000 | TRACKER_DEPTH``
-1 to 8 0x04+s ``ZONE_s``           a write opens slot ``s`` of the channel
+0      0x03   ``DRAM_BASE``        bits 39:29 of every DRAM chunk address
 0      0x04   ``MAP_SELECT``       map entry ``{channel, slot}``, then
                                    ``MAP_ZONE``, ``MAP_CAPACITY`` and OPEN
                                    through ``MAP_COMMAND``
+1 to 8 0x00   ``ID``               ``0x5A430000 | TRACKER_DEPTH``
+1 to 8 0x04+s ``ZONE_s``           a write opens slot ``s`` of the channel
 ====== ====== ==================== ===========================================
 
 To open a zone, open its slot in the channel first, then write ``MAP_ZONE``
@@ -243,8 +243,9 @@ Hand-off views
 ``make handoff`` writes every view from the final databases into
 ``build/handoff/``. Run it after both levels are routed and signed off
 (``make signoff``) and after ``make signoff-workloads`` has run the
-sustained and window configurations, since the maps come from those runs. Where the final databases must not be rebuilt, add
-``-o channel-final -o channel-abstract -o top-final``.
+sustained and window configurations, since the maps come from those runs.
+Where the final databases must not be rebuilt, add ``-o channel-final -o
+channel-abstract -o top-final``.
 
 ========================= ===================================================================
 file                      contents
@@ -269,6 +270,10 @@ file                      contents
 
 ``LEVEL`` is ``zae_channel`` or ``zae_top``. The partition's timing views and
 LEF are those of ``make channel-abstract``, which the top was built on. The
+top's timing views are written from its functional constraints, which put a
+``BUFx2`` driver on every input, ``clk`` included, so its clock arcs include
+that driver's delay. They have not yet been compared with the flat timing of
+both levels. The
 activity files come from the testbench's virus run on the RTL, with seed 1,
 and cover every net of the design. Sign-off's own power run uses the same
 test on the final netlist. Its whole-run figures read the complete run, and
