@@ -376,6 +376,21 @@ cut pitch that ``flow/top/pdn.tcl`` has set since that database was built,
 which leaves fewer cuts in the M2 to M7 stacks; this was not examined
 further.
 
+Hand-off
+--------
+
+``make handoff -o channel-final -o channel-abstract -o top-final`` ran on the
+same databases and wrote 40 files (577 MB) into ``build/handoff``: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both
+levels, the maps and lists of all six runs, and the activity of the virus
+run, whole and for the window. Its last lines::
+
+   activity: window 29500.0 to 40500.0 ns, 11000 cycles, host 11000 beats, channel 0 took 11000 beats and sent 10999 flush beats
+   activity: wrote .../build/handoff/activity/virus.saif (0 to the end of the run) and .../build/handoff/activity/virus_window.saif (29500 to 40500 ns)
+   handoff: 40 files in .../build/handoff, listed in manifest.txt
+
+The window file's clock toggles 22,000 times in 11,000,000 ps, as it should.
+
 Not run
 -------
 
