@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--spots", type=Path, required=True, help="hot spot table of make ir-hotspots before the fixes")
+parser.add_argument("--spots", nargs="+", required=True, metavar="NAME=TABLE",
+                    help="hot spot tables of make ir-hotspots before the fixes; a tile listed twice is shown once")
 parser.add_argument("--maps", nargs="+", required=True, metavar="NAME=FOLDER",
                     help="folders of NET.voltage.csv files, each a column of the table")
 parser.add_argument("--vdd", type=float, required=True)
@@ -38,10 +39,20 @@ columns = []
 for entry in args.maps:
     name, _, folder = entry.partition("=")
     columns.append((name, Path(folder)))
-with open(args.spots, newline="") as stream:
-    spots = list(csv.DictReader(stream, delimiter="\t"))
-if not spots:
-    fail(f"{args.spots} lists no spot")
+spots = []
+listed = set()
+for entry in args.spots:
+    name, _, table = entry.partition("=")
+    with open(table, newline="") as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows:
+        fail(f"{table} lists no spot")
+    for row in rows:
+        key = (row["net"], int(float(row["x_um"]) // args.tile), int(float(row["y_um"]) // args.tile))
+        if key not in listed:
+            listed.add(key)
+            spots.append(row | {"rank": f"{name} {row['rank']}"})
+spots.sort(key=lambda row: row["net"])
 
 # One row a spot: its place, instance and the drop of its tile in every map
 rows = []
