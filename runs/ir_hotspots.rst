@@ -287,8 +287,8 @@ is ``zae_top_window_hotspots.tsv`` of the hand-off. With both fixes the
 flow's solve of the same load leaves 12 on VDD and 11 on VSS (the partition
 pins, the clock centre and column 0's broadcast stage at the west end of the
 spine, at most 1.19%), and with only partition 0 busy 8 and 6 (at most
-1.17%). After both fixes under the virus run, two VSS tiles stay over 0.8%,
-and under the sustained run one.
+1.17%). After both fixes the flow's solve leaves two VSS tiles over 0.8%
+under the virus run and one under the sustained run.
 
 Causes and fixes
 ~~~~~~~~~~~~~~~~
