@@ -514,9 +514,13 @@ def check_top(block, config, channel_block, channel_chains, sources):
     for box in south + north:
         if box.xMin() % grid:
             faults.append(f"partition at x {um(box.xMin())} is off the {GRID} um grid")
+    # The regular straps over the partition columns; the grid closes each side strip with one strap of its own
+    # at the core's edge.
+    columns = (min(box.xMin() for box in south + north), max(box.xMax() for box in south + north))
     straps = sorted({(box.xMin() + box.xMax()) // 2 for net in block.getNets() if net.getName() == "VDD"
                      for swire in net.getSWires() for box in swire.getWires()
-                     if not box.isVia() and box.getTechLayer().getName() == "M7"})
+                     if not box.isVia() and box.getTechLayer().getName() == "M7"
+                     and columns[0] <= (box.xMin() + box.xMax()) // 2 <= columns[1]})
     steps = {b - a for a, b in zip(straps, straps[1:])}
     strap_pitch = min(steps) if steps else 0
     if len(steps) != 1:

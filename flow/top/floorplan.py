@@ -31,8 +31,8 @@ ROWS = 2
 M7_STRAP_AIM = 12000
 M7_STRAP_RANGE = (10000, 14000)
 M7_WIDTH = 544
-M8_WIDTH = 1600
-M8_PITCH = 8000
+M8_WIDTH = 2000
+M8_PITCH = 6000
 M9_WIDTH = 1600
 # Two VDD and VSS pairs under each bump column, 4 um apart, all under a 16 um pad
 M9_PAIRS = (-6000, 2000)

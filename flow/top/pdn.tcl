@@ -38,13 +38,12 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [ex
   -nets VDD -number_of_straps 1
 
 # Lay M8 straps across the die at the layer's widest, 2 um, with a VDD and a VSS strap every 6 um, which keeps the
-# 1 um that the deck asks between long wide M8 edges. M8 carries power only, and the floorplan's 1.6 um every 8 um
+# 1 um that the deck asks between long wide M8 edges. M8 carries power only, and 1.6 um every 8 um
 # left the partitions' pins and the spine 0.9 to 1.0% down on the lateral path from the bumps.
-set m8_width 2.0
-set m8_pitch 6.0
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch \
+set m8_width [dict get $fp_m8 width]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch [dict get $fp_m8 pitch] \
   -offset [expr { [dict get $fp_m8 VDD] - $core_ly }] \
-  -spacing [expr { $m8_pitch / 2 - $m8_width }] \
+  -spacing [expr { [dict get $fp_m8 VSS] - [dict get $fp_m8 VDD] - $m8_width }] \
   -starts_with POWER
 
 # Lay M9 straps under every bump column, two pairs of VDD and VSS under each pad
