@@ -14,7 +14,8 @@ signoff-top: top-final top-power-sources
 	signoff run signoff/zae_top.toml -j $(NUM_CORES)
 
 # Flat timing, skew, SLVT, clock slew and IR hot spots read the sign-off runs' extraction and power, so they
-# follow both runs. The scan shift simulation runs on the final netlists.
+# follow both runs, and the sustained and window workloads' power and drop runs go first. The scan shift simulation runs on the final netlists.
 signoff-checks: signoff-channel signoff-top
+	$(MAKE) --no-print-directory signoff-workloads
 	$(MAKE) --no-print-directory -k checks check-xprop check-scan \
 	  SCAN_CHANNEL_DB=$(CHANNEL_RESULTS)/6_final.odb SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb
