@@ -37,6 +37,8 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 0dd0a58     zae_top     whole sign-off    -186.7 ps   -4,827 ps    -63.7 ps    4,903     43,178    20,795 (synth)
 60ccf17     zae_top     clock tree        -29.3 ps    -89 ps       +5.6 ps     not run   n/a       n/a
 60ccf17     zae_top     global route      -197.0 ps   -818 ps      +8.8 ps     0         n/a       2,206 hold buffers
+4f60fc8     zae_top     clock tree        +11.9 ps    0            +8.1 ps     not run   n/a       21,116 (synth)
+60ccf17+    zae_top     detailed route    stopped     n/a          n/a         0         n/a       n/a
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -47,6 +49,13 @@ The ``0dd0a58`` row is the top's whole sign-off run on the databases of the
 ``5efccd2+`` rows; its DRC column is sign-off's marker count and its TNS
 sign-off's sum over the failing endpoints. The ``60ccf17`` rows are the top
 rebuilt with the partition's M5 and used M6 bands as its own obstructions.
+The ``4f60fc8`` row is the top at the RTL freeze of that commit (the DRAM
+writer's gate enables from its own registers), built through its clock tree on
+the partition's routed abstract; every writer gate enable has positive slack at
+SS, the worst +242.1 ps. The ``60ccf17+`` row is the rebuilt top's global route
+with the grid's M6 to M7 stack vias respaced to 78 nm; its detailed route was
+stopped a third of the way through its first pass, on a machine loaded three
+times over, so that the cores served the partition and the placement runs.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
