@@ -780,3 +780,42 @@ V4.M5.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2 and M5.W.2 come from the grids' via
 arrays at both levels, and V5.M6.AUX.2 from those and from routing vias.
 M1.S.2, LIG.S.4-5, V1.S.4, V0.S.1 and LIG.LISD.S.7 come from the library's
 cells and the vias onto their pins.
+
+DRAM writer gate enables at the clock tree
+------------------------------------------
+
+The gates of ``u_dram_writer`` are clocked about 300 ps ahead of their
+registers, and their enables started at the partitions' ``fl_valid`` pins and
+at ``dram_wready``. The writer now follows each column's flush output from its
+grants, since the interface fixes the run edge of every beat after a grant, so
+``column_valid`` is a register equal to the column's ``fl_valid`` pins, held so
+by the assertion ``column_model``. Every gate enable starts at the writer's own
+registers. ``dram_wready`` selects between precomputed next values of the
+count, the read pointer and ``dram_wvalid``, and the W port register keeps its
+beat through its data input while the port stalls.
+
+The figures below are slacks at SS in func with OCV and uncertainty, read from
+each run's ``4_cts.odb`` with the functional constraints and the tree marked
+built. The first column is the earlier top's tree on the partition's
+global-routed abstract; the other two are built with
+``make -o channel-abstract top-cts NUM_CORES=3`` on the partition's routed
+abstract. These rest on the SRAM's typical-only view and are estimates.
+
+======================================= ====================== ================= ===========================
+endpoint                                before                 writer of 13d8c13 writer of 403fe9d (freeze)
+======================================= ====================== ================= ===========================
+entry gate enables 0, 1, 2              -39.2, -37.4, -33.6 ps +348.8, +325.0,   +268.5, +287.8, +277.8 ps
+                                                               +331.4 ps
+stage gate enables 0, 1, 2              +57.7, +14.4, +243.4   +227.3, +187.6,   +244.3, +242.1, +402.8 ps
+                                                               +249.7 ps
+port gate enable                        -22.4 ps               +339.6 ps         +277.3 ps
+``dram_wdata`` outputs, worst           +232.1 ps              +239.2 ps         +220.9 ps
+``dram_wready`` to count, read pointer  +58.4, +85.9 ps        -6.6, -3.5 ps     +31.9, +34.9 ps
+whole design, setup SS and hold FF      -39.2, +6.3 ps         -6.6, +7.8 ps     +11.9, +8.1 ps
+======================================= ====================== ================= ===========================
+
+The flow's own stage report of the last run gives setup +11.9 ps at SS, hold
++19.1 ps at SS and +8.1 ps at FF, and a clock spread through the hierarchy of
+110.6 ps at SS. The top's synthesis has 21,116 cells against 20,803 before.
+The writer now writes a 257-bit buffer entry on every beat at full rate, and
+``dram_wready`` drives the 256 hold multiplexers of the W port register.
