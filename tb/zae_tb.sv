@@ -1666,7 +1666,8 @@ module zae_tb;
   //               state in mid-traffic, requests in rst_n and in its first ring cycle, ring_rst_n and
   //               both resets in each cycle of a channel read and of a map write (reset_cases)
   // ring          every register, refused commands, map writes against lookups, then a request in
-  //               each ring cycle from ring_rst_n falling to the first answered one (ring_window)
+  //               each ring cycle from ring_rst_n falling to the first answered one, and a FINISH cut
+  //               while the command queue is full (ring_window)
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
   //               satisfied appends under a later write error and a repeated event
   // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
@@ -3420,6 +3421,90 @@ module zae_tb;
     drain_all();
   endtask
 
+  // A map command that meets a full command queue waits for room, so ring_rst_n can cut it while it
+  // waits. Three appends of channel 0 are admitted with their data held back, and a finish of their
+  // zone queues a Zone Finish behind them, which fills the queue. A FINISH of an entry of channel 1
+  // is then sent and cut. Requests from R4 on, a select of another entry, a state read and a
+  // DRAM_BASE write, are answered with an error while it waits and change nothing. Once the host
+  // data arrives the cut FINISH lands on its own entry and finishes that entry's slot.
+  task automatic test_ring_queue_cut();
+    logic [31:0] rdata;
+    int held_entry = 2;
+    int cut_entry = 6;
+    int other_entry = 7;
+    logic [10:0] base = dram_base;
+    longint start;
+    int top_trip;
+    int tries = 0;
+    quiet_ports();
+
+    // three admitted appends without data, then a Zone Finish behind them
+    open_zone(0, 2, 24'h00E002, 100000);
+    open_zone(1, 2, 24'h00E012, 100000);
+    host_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(append(24'h00E002, 1));
+    while (cmd_queue.size() > 0 || cmd_busy)
+      @(posedge clk);
+    wait_cycles(40);
+    ring_check(0, TOP_CREDITS + 0, 32'hFFFFFFFF, DEPTH - 3, "credits of channel 0 with three appends held");
+    finish_zone(held_entry);
+
+    // a FINISH that meets the full queue waits unanswered, and ring_rst_n cuts it
+    start = ring_cycle;
+    ring_write(0, TOP_MAP_SELECT, cut_entry);
+    top_trip = int'(ring_cycle - start);
+    ring_issue(0, TOP_MAP_COMMAND, 1'b1, 32'h2);
+    repeat (top_trip + 4) @(posedge ring_clk);
+    if (ring_got)
+      fail("a FINISH was answered while the command queue was full");
+    ring_reset(RESET_NS, RING_SETTLE_CYCLES);
+    map_state[cut_entry] = MAP_FINISHING;
+    epoch_of[cut_entry].finish_requested = 1'b1;
+    epoch_of[cut_entry].finished = 1'b1;
+    seq_update(epoch_of[cut_entry]);
+
+    // requests from R4 on are refused while the cut FINISH waits
+    ring_next_edge(0, TOP_MAP_SELECT, 1'b1, other_entry, 1'b1);
+    if (!ring_error)
+      fail("a MAP_SELECT write at R4 was answered without an error while a cut FINISH waited");
+    ring_issue(0, TOP_MAP_STATE, 1'b0, 32'b0, 1'b1);
+    if (!ring_error)
+      fail("a MAP_STATE read was answered without an error while a cut FINISH waited");
+    ring_issue(0, TOP_DRAM_BASE, 1'b1, {21'b0, ~base}, 1'b1);
+    if (!ring_error)
+      fail("a DRAM_BASE write was answered without an error while a cut FINISH waited");
+    $display("bench: three requests from R4 refused while a cut FINISH waits, by cycle %0d", cycle);
+
+    // the host data frees the queue, the cut FINISH lands, and the ring answers again
+    host_hold = 1'b0;
+    ring_error = 1'b1;
+    while (ring_error) begin
+      if (++tries > 40)
+        fail("the top still refuses requests long after the host data of the full queue arrived");
+      wait_cycles(20);
+      ring_issue(0, TOP_MAP_SELECT, 1'b0, 32'b0, 1'b1);
+    end
+    if (ring_data != cut_entry)
+      fail($sformatf("MAP_SELECT reads %0d after a cut FINISH landed, expected %0d", ring_data, cut_entry));
+    ring_read(0, TOP_MAP_STATE, rdata);
+    if (rdata[1:0] == MAP_OPEN)
+      fail("the FINISH cut by ring_rst_n while the command queue was full was lost");
+    ring_check(0, TOP_DRAM_BASE, 32'hFFFFFFFF, 32'(base), "DRAM_BASE after a refused write");
+    ring_check(2, CH_ZONE + 2, 32'hF, 32'h2, "slot finished by a cut FINISH");
+    $display("bench: the cut FINISH landed on entry %0d, first answer after %0d tries, by cycle %0d",
+             cut_entry, tries, cycle);
+
+    // the held appends complete, and their zone is flushed whole
+    wait_completions();
+    wait_cycles(100);
+    if (flushed_short(epoch_of[held_entry]))
+      fail("the zone finished behind the held appends was not flushed whole");
+    if (aw_addr_queue.size() != 0 || w_done.size() != 0 || w_count != 0)
+      fail("DRAM port left a burst incomplete");
+    ring_check(0, TOP_CREDITS + 0, 32'hFFFFFFFF, DEPTH, "credits of channel 0 after the held appends");
+  endtask
+
   // ---------------------------------------------------------------------
   // events
   // ---------------------------------------------------------------------
@@ -3752,12 +3837,12 @@ module zae_tb;
       "dram": fork test_dram(); join
       "errors": fork begin test_errors(); test_late_error(); end join
       "resets": fork begin test_resets(); test_reset_cases(); end join
-      "ring": fork begin test_ring(); test_ring_window(); end join
+      "ring": fork begin test_ring(); test_ring_window(); test_ring_queue_cut(); end join
       "events": fork test_events(); join
       "mbist": fork test_mbist(); join
       "reset_cases": fork test_reset_cases(); join
       "late_error": fork test_late_error(); join
-      "ring_window": fork test_ring_window(); join
+      "ring_window": fork begin test_ring_window(); test_ring_queue_cut(); end join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
