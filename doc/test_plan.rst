@@ -38,7 +38,8 @@ errors         error completions of the top, ``tlast`` errors, a finish against 
                waiting append, then a write error after an event
 resets         each reset alone and both together, as listed below
 ring           every register and refused command, map writes against lookups,
-               then the ring reset window
+               then the ring reset window and a map command cut while the
+               command queue is full
 events         wordline pairing, late units, events against admissions, the
                10-cycle event latency
 mbist          BIST refused in traffic, passing and failing on an offline
@@ -154,6 +155,36 @@ flags, for channels 0 and 3                  and never answered after edge 4
 in the other field of the entry shows, since zone and capacity values differ
 in bits 17 and 16.
 
+A map command cut on a full queue
+---------------------------------
+
+A map command waits while the top's command queue is full, and a ring reset
+can cut it in that wait. The ``ring_window`` part ends with this case. Three
+one-sector appends to a zone of channel 0 are admitted while the bench holds
+their host data back, and ``CREDITS_0`` shows the three credits taken. A
+FINISH of that zone then queues its Zone Finish behind them, which fills the
+queue. A FINISH of an open entry of channel 1 is sent next, and the bench
+checks that it gets no response within a top round trip and four cycles.
+``ring_rst_n`` then falls for its minimum length.
+
+============================================ ====================================================
+request                                      expected
+============================================ ====================================================
+a ``MAP_SELECT`` write of another entry,     answered with ``ring_out_error``
+sent at R4
+a ``MAP_STATE`` read and a ``DRAM_BASE``     answered with ``ring_out_error``
+write, sent next
+reads of ``MAP_SELECT`` every 20 cycles      errors until the cut FINISH has landed, then the
+after the host data is released              cut entry's number
+============================================ ====================================================
+
+Once the host data arrives, the cut FINISH must land on its own entry. The
+entry is no longer OPEN, the channel's ``ZONE`` register shows the slot
+finished, and ``DRAM_BASE`` keeps its value. The three held appends complete,
+their zone is flushed whole and channel 0 has all its credits back. No
+response to the cut FINISH may appear, because the ring monitor fails on a
+response that has no request.
+
 Write error after an event
 --------------------------
 
@@ -175,7 +206,13 @@ Faults that the cases catch
 ---------------------------
 
 Each new check was seen to fail once. Four faults were planted in a copy of
-the RTL, and the other checks were given a wrong expectation for one run:
+the RTL, and the other checks were given a wrong expectation for one run.
+In the case of a map command cut on a full queue, a copy of the bench that
+expects the ``MAP_SELECT`` write at R4 to be answered without an error stops
+with ``BENCH FAIL a MAP_SELECT write at R4 was answered without an error while
+a cut FINISH waited``, and one that expects the cut entry to stay OPEN stops
+with ``BENCH FAIL the FINISH cut by ring_rst_n while the command queue was
+full was lost``. The planted faults were these:
 
 ===================================================== ==========================================
 planted fault                                         first failing check
@@ -190,3 +227,39 @@ the ring root and node from before their request      the zone write sent at edg
 words were held during an access                      since the capacity write at edge 1 took
                                                       its place
 ===================================================== ==========================================
+
+Memory BIST on the netlists
+---------------------------
+
+Sign-off's gate-level simulation runs every bench run, ``mbist`` among them,
+on two netlists of each level: the synthesized netlist (``files.synth``) and
+the final netlist of the routed database. Each netlist run starts four times,
+from three random states of the flops, memories and bench variables and from
+all ones. Sign-off names them ``test=mbist.seed1``, ``seed2`` and ``seed3`` for
+the random starts and ``test=mbist.ones`` for all ones, under ``gatesim/synth``
+and ``gatesim/final`` in the level's sign-off folder. The ``mbist`` run checks
+that BIST is refused in traffic, then starts it through the ring on an
+offline, drained channel and checks a pass, a stuck bit in channel 0, the same
+bit stuck in the seven other channels at once, and traffic afterwards.
+
+============ ================================= ======================================= =========
+level        netlist                           RTL beside it                           result
+============ ================================= ======================================= =========
+partition    ``zae_channel`` synthesized       the top's logic                         passes
+partition    ``zae_channel`` final             the top's logic                         passes
+top          ``zae_top`` synthesized           the eight partitions                    passes
+top          ``zae_top`` final                 the eight partitions                    passes
+============ ================================= ======================================= =========
+
+Each row passes from all four starts, in 40,457 cycles, and the first BIST
+finishes 3,130 cycles after its start. At the partition level the
+partition's netlist takes the place of its RTL, so the BIST engine and the
+ring node are in gates and the SRAMs are their behavioural model. These runs
+test the engine itself. At the top the partitions are RTL, so these runs test
+BIST started and read through the top's ring root and ring path in gates.
+
+These results come from the last whole sign-off runs of both levels, which
+were made on the RTL before the current freeze (the RTL of commit
+``5efccd2``). The ring root and node, the flush reader and the DRAM writer
+have changed since, and the netlist runs have not yet been repeated on the
+current RTL.
