@@ -49,9 +49,11 @@ mbist          BIST refused in traffic, passing and failing on an offline
 The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
 run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
 bench's usual first reset. With them ``errors`` runs 29,097 cycles
-(1.8 s), ``resets`` 131,547 (6.8 s) and ``ring`` 68,197 (4.7 s), which is
-114,000 cycles more than without them. Most of that is the reset sweeps, one
-ring round trip for each cycle swept.
+(1.8 s), ``resets`` 131,547 (6.8 s) and ``ring`` 71,957 (5.0 s), which is
+about 118,000 cycles more than without them. Most of that is the reset sweeps,
+one ring round trip for each cycle swept. The map command cut on a full queue
+adds 3,760 cycles, or about 0.3 s, to ``ring``, nearly all of them ring
+requests of about 13 ``ring_clk`` cycles each.
 
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
@@ -252,7 +254,7 @@ top          ``zae_top`` final                 the eight partitions             
 ============ ================================= ======================================= =========
 
 Each row passes from all four starts, in 40,457 cycles, and the first BIST
-finishes 3,130 cycles after its start. At the partition level the
+is seen done within 3,130 cycles of its start. At the partition level the
 partition's netlist takes the place of its RTL, so the BIST engine and the
 ring node are in gates and the SRAMs are their behavioural model. These runs
 test the engine itself. At the top the partitions are RTL, so these runs test
