@@ -394,13 +394,16 @@ takes a request into its port registers only while its handshake with the
 ``clk`` side is idle on both sides, and a partition takes one into its request
 word only while its own handshake is idle. A zone map write is therefore
 either performed once with its own entry, address and data, or lost, and the
-map then holds either the written value or the old one. A cut zone map
-command waits, like every map command, while the top's command queue is full,
-which happens only when a Zone Finish is queued behind three other commands
-whose host data has not all arrived. Every request that reaches the top
-meanwhile is answered with ``ring_out_error``. Every other cut access ends within a few ``ring_clk``
-cycles, so after a reset of the minimum length the first request sent at R4
-is answered normally. Send a refused request again.
+map then holds either the written value or the old one. A cut ``MAP_COMMAND``
+write waits, like every ``MAP_COMMAND`` write, while the top's command queue is
+full. That queue is shared by all channels, and it is full only when a Zone
+Finish is queued behind three other commands whose host data has not all
+arrived. Every request that reaches the top meanwhile is answered with
+``ring_out_error``, and so are the few that arrive in the ``ring_clk`` cycles
+in which the command's completion passes the handshake back. Every other cut
+access ends within a few ``ring_clk`` cycles, so after a reset of the minimum
+length the first request sent at R4 is answered normally. Send a refused
+request again.
 
 Channel partition ports
 -----------------------
