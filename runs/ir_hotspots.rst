@@ -393,3 +393,28 @@ Not run
 * The busy window at the top was judged only with all eight copies at its
   power (sign-off) or in the flow's solve, since sign-off gives one power to
   every copy of a macro.
+
+Both levels together
+--------------------
+
+The top's figures are the drop from the bumps to the partitions' pins, and a
+partition's own drop comes on top of them. Static drop is linear in the
+current, so each sum below is scaled by 1.25 from sign-off's figures at the
+workload's power. These rest on the SRAM's typical-only view and are
+estimates.
+
+======================================== ============ ============ ===================
+workload and top grid                    sum, VDD     sum, VSS     at 1.25 times, VDD
+                                                                   and VSS (limit 3%)
+======================================== ============ ============ ===================
+virus, first routed grid                 1.303%       1.659%       1.629%, 2.074%
+virus, grid with edge straps and M8      1.010%       1.172%       1.263%, 1.465%
+channel 0 window, first routed grid      1.760%       2.078%       2.200%, 2.598%
+======================================== ============ ============ ===================
+
+The first two rows add the partition's virus figures (0.190% and 0.175%) to
+the top's (1.113% and 1.484% on the first grid, 0.820% and 0.997% with the
+grid trial, `signoff/zae_top_grid_trial.toml`). The window row adds the
+partition's window figures (0.231% and 0.214%) to the top's window run, in
+which sign-off loads every partition copy at the window's power (1.529% and
+1.864%). Every sum stays under 3% per rail.

@@ -11,23 +11,21 @@ SRAMs each) do the placement, staging and commit tracking, and the top
 (`zae_top`) maps zones to channels, broadcasts commands and data, arbitrates
 flushes, distributes program-complete events and merges completions.
 
-![routed partition](runs/zae_channel_routed.png)
+![the routed top, first routed database](runs/zae_top_routed.png)
 
-The design is not signed off. Both levels have a routed database and a GDS
-at the frozen RTL, and `signoff run` has run whole on both. The partition's
-run is OPEN: it passes routing, DRC, LVS, equivalence, crossings, gate-level
-simulation and IR drop, and misses setup by 38.6 ps on 8 endpoints, a slew
-limit on 52 pins and the clock-pin slew on 7. The top's whole run, on its
-first routed database, passes 21 checks (among them structure, crossings,
-gate-level simulation and IR drop at 1.48% against its 1.6% share) and leaves
-routing, DRC, LVS, slack, clocks, electrical and levels open. That database's
-global route had overflowed in the spine, because the partition's abstract
-closed M7 and half of the free M6 bands to the global router. The partition's
-M5 and used M6 bands are now the top's own routing obstructions, and the top's
-global route ends with no overflow, with hold met at both corners and setup
-197 ps short on the DRAM writer's clock gate enables. The records are
-runs/zae_channel_route.rst and runs/zae_top_route.rst, and every miss stands
-in `signoff/pending`.
+The design is not signed off, and this is not release 1.0. The RTL freeze
+moved to `4f60fc8`, for four changes that reports and reviews
+called for (listed below). Bench, mutants and coverage pass on it at both
+levels, and the top's clock tree meets setup at SS (+11.9 ps, every DRAM
+writer gate enable positive). Neither level has been routed at the new
+freeze yet. The last whole sign-off runs are on the earlier freeze: the
+partition's at `3f87cd4` is OPEN (setup, electrical, clocks), and the top's
+at `0dd0a58`, on its first routed database, is OPEN with routing, DRC, LVS,
+slack, clocks, electrical and levels failing. Every miss stands in
+`signoff/pending`, and the records are runs/zae_channel_route.rst,
+runs/zae_top_route.rst and runs/ir_hotspots.rst. The figures below name
+their commit; this README was written at the commit that adds it, and CI
+passed at `7355841` (35 minutes for the one before, `d9b6416`).
 
 ## Targets and results
 
@@ -38,11 +36,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints; the top rebuilt with its obstructions, -197.0 ps on 12 endpoints after its global route | whole sign-off runs of both levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`0dd0a58`); the rebuilt top's global route by the flow's report (`60ccf17`) |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints; the top rebuilt with its obstructions, -197.0 ps on 12 endpoints after its global route; at the new freeze, the top's clock tree +11.9 ps with every DRAM writer gate enable at +242.1 ps or more | whole sign-off runs of both levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`0dd0a58`); the rebuilt top's global route by the flow's report (`60ccf17`); the clock tree at `4f60fc8` (runs/zae_top_route.rst, DRAM writer gate enables) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints; the rebuilt top +9.5 ps at SS and +8.8 ps at FF after its global route | same |
 | skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition, 98.4 to 98.7 ps in each copy flat (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst, `make skew` (runs/zae_top_route.rst) |
 | skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 254.6 ps at SS and 154.2 ps at FF on the routed top flat (`make skew`, open); the rebuilt top 109.1 ps after its clock tree and 117.7 ps at its global route before repair | runs/zae_top_route.rst |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | partition 0.190% on VDD and 0.175% on VSS at 27.97 mW; top 1.11% on VDD and 1.48% on VSS at 234.09 mW | sign-off of both levels; hot spots by `make ir-hotspots` |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.190% on VDD and 0.175% on VSS at 27.96 mW; top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -51,9 +49,9 @@ here is an estimate.
 | SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
 | partition starting utilization | 54% | 55.0% (target 54 +- 2) | `make check-floorplan`, CI |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 6,943 flops, the longest 1,359, with 151 on `ring_clk`; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI |
-| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | `signoff --only mutants` at `e802598` |
-| bench mutants, top | 85% all, 70% control | 29 of 30, 18 of 20 | same |
-| coverage, lines and branches | 90% at each level | partition 100%, top 99.8% lines and 99.5% branches | `signoff --only coverage`, CI |
+| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | CI at `d9b6416` |
+| bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20 | same |
+| coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `d9b6416` |
 
 ## What is closed and what is open
 
