@@ -58,8 +58,8 @@ here is an estimate.
 Closed: the specification and interface (doc/), the commit protocol models
 (`make model`), the Python reference model, the RTL of every unit at full size
 with `TRACKER_DEPTH` 16, the twelve-run bench (all pass at both levels, and
-from random and all-ones starts, on the RTL and on both netlists of each
-level), mutants and coverage at both levels in CI, the crossing and constant
+from random and all-ones starts, on the RTL, and on both netlists of each
+level at the earlier freeze), mutants and coverage at both levels in CI, the crossing and constant
 port entries of both configurations,
 constraints for the three modes at both levels, both flows from synthesis to
 a routed database and GDS, and the project's own checks: flat timing and skew
@@ -71,44 +71,71 @@ checks are proved by induction with writes to any bank in any cycle, the DRAM
 writer's burst rule and the beat latency without bound.
 
 RTL freeze: commit `8bf5173`, moved to `5efccd2` by the flush reader fix that a
-failing bench case called for (design review S5). Later RTL changes need a
-reason from a report, a review or a failing test. None was made since.
+failing bench case called for (design review S5), and to `4f60fc8` by four
+changes, each with its reason:
+
+- The DRAM writer's clock gate enables come from the writer's own registers,
+  which follow each column's flush output from its grants (top sign-off
+  setup -186.7 ps on those enables). At the clock tree every enable has
+  positive slack, the worst +242.1 ps.
+- The flush reader's output selects are copied per 16-bit slice of `fl_data`
+  (partition sign-off setup -38.6 ps and 52 slew misses on that select). No
+  select register drives more than one slice in the synthesized netlist.
+- The ring's held request words load only while the handshake is idle on both
+  sides, and a ring reset never withdraws a raised request. The integration
+  rule against requests in the six `ring_clk` cycles after `ring_rst_n` falls
+  is gone, and the interface gives the outcome of a request in each cycle.
+- A write error after an append's event leaves that append OK. This was left
+  open before; the interface and the reference model now state it, and the
+  integration notes ask the flash sequencer to program a unit only after its
+  chunks' writes have answered without error. The RTL did not change for it.
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Tests added at the new freeze: the reset cases from a random state, the ring
+reset window in each `ring_clk` cycle, a map command cut while the command
+queue is full, and the write error after an event (in the `resets`, `ring`
+and `errors` runs, doc/test_plan.rst). The run for the completion offset's
+bit 13 needs 1.05 million cycles, so it stands outside sign-off's runs as
+`make sim-wide-offset` (73 s), and it fails on the RTL with that bit held at 0.
 
 Open (each miss also stands in `signoff/pending`):
 
-- Partition timing after detailed routing: setup -38.6 ps on the flush
-  reader's `buffer_read` to `fl_data` paths, 52 pins over the data slew limit,
-  7 clock pins over 60 ps of slew at TT, and no output buffer on the six
-  `scan_out` ports. An ECO stage on the extracted wires is being built; its
-  detailed route has not yet ended clean.
-- Partition skew 98.4 ps against 80: gated trees in the long SRAM channels.
-- The top's first routed database, which the whole sign-off run judged,
-  fails routing, DRC (43,178 markers, 32,243 of them V6 spacing in the grid's
-  via stacks), LVS (618 shorts), slack, clocks and electrical, after a global
-  route that overflowed in the spine. The grid's V6 pitch is fixed in the flow
-  but not yet in a routed database. The M4 width markers that DRC found over
-  the partitions' area are not yet explained.
-- The top rebuilt with the partition's obstructions at its own level routes
-  globally with no overflow. Its detailed route left 33,792 violations after
-  its first pass and 2,488 after its seventh, and was still running when
-  these figures were written, so it has no final database, GDS or sign-off
-  yet. The DRAM writer's clock gate
-  enables miss setup from the clock tree on, since a gate is clocked ahead of
-  its registers; the fix is structural and not made.
-- Flat timing across the hierarchy fails in all six sessions on the first
-  routed databases (setup -195.4 ps at SS, hold -63.9 ps at FF), and so does
-  skew: 98.5 ps inside each partition copy and 254.6 ps through the hierarchy
-  at SS. The IR hot spots are listed at both levels.
-- A ring request sent within six `ring_clk` edges of `ring_rst_n` falling
-  could change the words that a cut access still reads. The integration
-  notes forbid it, and the bench has no test of it.
-- Mutant survivors: in the partition the tracker's completion offset bit 13
-  (needs a zone of 8,192 sectors, over a minute of bench time) and the
-  ingress's tail lanes on a finish (no finish reaches a partition with a first
-  beat); at the top `bc_last` on a finish, a forwarded copy of a local ring
-  request, and the flush reader's direct take, which no run makes it do. The
-  bench runs take 44 to 48 s in all, over the 40 s that keeps gatesim and
-  mutants quick.
+- Neither level is routed at the new freeze. The whole sign-off runs and the
+  figures of the first routed databases below are on the earlier freeze.
+- Partition timing after detailed routing (earlier freeze): setup -38.6 ps,
+  52 pins over the data slew limit, 7 clock pins over 60 ps at TT, no output
+  buffer on the six `scan_out` ports, and skew 98.4 ps against 80. The
+  partition flow now buffers the scan outputs after the stitch, estimates
+  clock wires on M4 and M5, holds gates among their registers and no longer
+  lets the balance on the global routes delay every branch (it had raised
+  them by 240 ps); its routed figures are not yet in.
+- The top's first routed database fails routing, DRC (43,178 markers), LVS
+  (618 shorts), slack, clocks and electrical, after a global route that
+  overflowed in the spine. Of the DRC markers, 32,224 V6 spacing markers sit
+  on the grid's stack arrays, whose pitch the flow now sets, and all 8,327 M4
+  width markers are edges of the partition's grid pads on the SRAMs' supply
+  pins, which the black-box SRAM has no layout for at the top (a `tool:` row
+  in `signoff/pending`; `make sram-pads` stands in).
+- The top rebuilt with the partition's obstructions routes globally with no
+  overflow, but its detailed route left 2,488 violations after seven passes,
+  crowded in the spine's cell rows at x 125 to 175 um, and it has no final
+  database.
+- Flat timing and skew across the hierarchy fail on the first routed
+  databases (setup -195.4 ps, hold -63.9 ps at FF, spread 254.6 ps at SS).
+- The top's drop in channel 0's full-rate window, with every partition copy
+  loaded at that power, is 1.864% on VSS against 1.6% on the first routed
+  grid. The grid's edge straps and wider M8 are in the flow but not yet in a
+  routed database.
+- Mutant survivors: the offset bit 13 (tested outside sign-off's runs), the
+  ingress tail lanes on a finish with `bc_first` (no top input makes one),
+  `bc_last` on a finish (the partition ignores it), the forwarded copy of a
+  local ring request (only visible while `ring_out_valid` is low, where the
+  outputs are undefined) and the flush reader's direct take, which no run
+  reaches. Partition benches that catch two of them are not yet in the
+  project.
+- The twelve bench runs take 49 to 52 s together on a loaded machine, over
+  the 40 s that keeps gate simulation and mutants quick.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 
@@ -129,6 +156,11 @@ this repository configures in `signoff/` but never wraps or copies.
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
 | `make formal` | the SBY proofs of the flush reader, the DRAM writer and the beat latency |
+| `make sim-wide-offset` | the bench run for completion offsets of 8,192 sectors and more, outside sign-off's runs |
+| `make sram-pads` | holds the top's M4.W.3 markers to the partition's grid pads on SRAM supply pins, after the top's sign-off |
+| `make signoff-workloads`, `make ir-hotspots ir-maps` | sign-off's power and drop checks of the sustained run and of channel 0's full-rate window at both levels, then the worst tiles of every run and a picture of each rail's drop |
+| `make ir-trial` | a grid from the flow's hooks built on the final top and solved with a sign-off run's power, to judge a grid change before a rebuild |
+| `make handoff` | the views for chip integration from the final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, IR maps and the virus run's activity |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make model` | the Murphi models of the commit protocol (outside CI, needs the `rumur` package) |
 
