@@ -65,7 +65,10 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 # Repair slew and capacitance, then setup and hold at both corners, on the
 # global route's parasitics, and route the changed nets again. Timing repair
 # removes no buffer here, since removal on a critical path had taken the
-# buffers of two output ports away.
+# buffers of two output ports away. The clock cells are held, so that the
+# tree keeps its balance.
+source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
+::top_clock_dont_touch 1
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -74,6 +77,7 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_buffer_percent 50
+::top_clock_dont_touch 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

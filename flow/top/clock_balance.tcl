@@ -106,6 +106,13 @@ proc ::balance_points {points arrivals clock target} {
       continue
     }
     set count [expr { int(($target - $mean) / $::balance_step + 0.5) }]
+
+    # Round down at the partitions. A delay buffer there drives two partition
+    # pins and adds some 45 ps, so rounding up overshot the target, which the
+    # partitions then raised by about 40 ps a pass.
+    if { [string match *_partitions_* $key] } {
+      set count [expr { int(($target - $mean) / $::balance_step) }]
+    }
     if { $count < 1 } {
       continue
     }
@@ -134,10 +141,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
       }
       set points [list [list ${clock}_partitions_$column $partitions [lmap pin $partitions { $pin getInst }]]]
-      set registers [$block findInst "${clock}_registers_$column"]
-      if { $registers != "NULL" } {
-        lappend points [list ${clock}_registers_$column [list [$registers findITerm A]] \
-          [::balance_sinks [[$registers findITerm Y] getNet]]]
+      foreach kind {registers remote} {
+        set buffer [$block findInst "${clock}_${kind}_$column"]
+        if { $buffer != "NULL" } {
+          lappend points [list ${clock}_${kind}_$column [list [$buffer findITerm A]] \
+            [::balance_sinks [[$buffer findITerm Y] getNet]]]
+        }
       }
 
       # A gate behind another gate is a point of its own, and each gate
@@ -217,6 +226,51 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       [lindex $means 0] [lindex $means end]]
   }
   puts "clock: balance pass $pass added $added delay buffers"
+  if { $added == 0 } {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Set each remote group between the corners. Its delay chain loses more of
+# its delay at FF than the tree's wires do, so lengthen the chain while the
+# group lies further before the mean at FF than after it at SS.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set added 0
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    set sums {slow 0.0 fast 0.0}
+    dict for {pin corners} [dict get $latencies $clock] {
+      dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+      foreach corner {slow fast} {
+        dict set sums $corner [expr { [dict get $sums $corner] + [dict get $corners $corner] * 1e12 }]
+      }
+    }
+    foreach column {0 1 2 3} {
+      set buffer [$block findInst "${clock}_remote_$column"]
+      if { $buffer == "NULL" } {
+        continue
+      }
+      set offsets {}
+      foreach corner {slow fast} {
+        set times {}
+        foreach inst [::balance_sinks [[$buffer findITerm Y] getNet]] {
+          lappend times [expr { [dict get $arrivals [$inst getName] $corner] * 1e12 }]
+        }
+        set mean [expr { [dict get $sums $corner] / [dict size $arrivals] }]
+        dict set offsets $corner [expr { [tcl::mathop::+ {*}$times] / [llength $times] - $mean }]
+      }
+      puts [format "clock: remote %s_%d at %+.1f ps from the mean at SS, %+.1f ps at FF" $clock $column \
+        [dict get $offsets slow] [dict get $offsets fast]]
+      if { [dict get $offsets slow] + [dict get $offsets fast] < 0
+           && [dict get $offsets slow] + $::balance_step < 40.0 } {
+        ::balance_delay [list [$buffer findITerm A]] 1 "${clock}_balance_[incr ::balance_serial]"
+        incr added
+      }
+    }
+  }
   if { $added == 0 } {
     break
   }

@@ -22,6 +22,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the trunk buffers off the spine's keep-outs as well
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin] } {
+      dict lappend ::fixed_spans [$row_box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 # Put a cell on the free site nearest x, y in um, in that row's orientation
 proc place_on_row {inst x y} {
   set block [ord::get_db_block]
@@ -141,7 +152,10 @@ foreach clock {clk ring_clk} {
   }
 
   # Sort the sinks by column: a partition by its number, a register or clock
-  # gate by the nearest tap
+  # gate by the nearest tap. A register more than 20 um outside the spine,
+  # such as a reset synchroniser's first stage by its port, is remote: in the
+  # tree builder's clusters its long leaf wire broke the clock slew limit.
+  set remote_margin 20.0
   set groups [dict create]
   foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -151,30 +165,46 @@ foreach clock {clk ring_clk} {
       dict lappend groups [list [expr { $index % 4 }] partitions] $iterm
       continue
     }
-    lassign [pin_centre $iterm] x
+    lassign [pin_centre $iterm] x y
     set column 0
     foreach tap_x $taps_x index {0 1 2 3} {
       if { abs($x - $tap_x) < abs($x - [lindex $taps_x $column]) } {
         set column $index
       }
     }
-    dict lappend groups [list $column [expr { [string match ICG* $master] ? "gates" : "registers" }]] $iterm
+    set kind registers
+    if { [string match ICG* $master] } {
+      set kind gates
+    } elseif { $y < $spine_ly - $remote_margin || $y > $spine_uy + $remote_margin } {
+      set kind remote
+    }
+    dict lappend groups [list $column $kind] $iterm
   }
 
   # Each tap drives its two partition pins, and one buffer each for its
   # registers and its clock gates, whose trees the tree builder grows. The
-  # partitions, the registers and the gates can then be delayed apart.
+  # partitions, the registers and the gates can then be delayed apart. The
+  # remote registers get a buffer of their own beside them, with no tree, fed
+  # from the root's net by the south edge. Hung on the tap, the long branch
+  # had slowed the tap's edge at the partition pins to 225 ps, and the balance
+  # chased the partitions 260 ps up. Fed by a relay beside the tap, the
+  # branch read 46 ps slower on the global route than on placement estimates.
   set counts {}
   foreach column {0 1 2 3} tap $taps {
     set tap_x [lindex $taps_x $column]
-    foreach kind {partitions registers gates} offset {0 -3 3} {
+    foreach kind {partitions registers gates remote} offset {0 -3 3 0} {
       if { ![dict exists $groups [list $column $kind]] } {
         lappend counts "$kind 0"
         continue
       }
       set pins [dict get $groups [list $column $kind]]
       set net $tap
-      if { $kind != "partitions" } {
+      if { $kind == "remote" } {
+        set xs [lmap iterm $pins { lindex [pin_centre $iterm] 0 }]
+        set ys [lmap iterm $pins { lindex [pin_centre $iterm] 1 }]
+        set net [trunk_buffer "${clock}_${kind}_$column" [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+          [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }] $trunk]
+      } elseif { $kind != "partitions" } {
         set net [trunk_buffer "${clock}_${kind}_$column" [expr { $tap_x + $offset }] $spine_y $tap]
         lappend tree_nets [$net getName]
       }

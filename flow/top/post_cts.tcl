@@ -4,7 +4,7 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 
 # Show where legalization put the trunk buffers
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^(ring_)?clk_(root|centre|west|east|tap_\d)$} [$inst getName]] } {
+  if { [regexp {^(ring_)?clk_(root|centre|west|east|tap_\d|remote_\d)$} [$inst getName]] } {
     lassign [$inst getLocation] x y
     puts [format "clock: %s at (%.1f, %.1f)" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
@@ -29,7 +29,10 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners. Every port input and every path
 # between columns needs hold buffers against the 10% spread of the early and
 # late clock below the taps, so allow more of them than the default.
+source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
+::top_clock_dont_touch 1
 repair_timing_helper -max_buffer_percent 50
+::top_clock_dont_touch 0
 detailed_placement
 check_placement -verbose
 global_connect

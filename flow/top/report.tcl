@@ -30,6 +30,82 @@ proc ::top_insertion_delay {library pin} {
   return [expr { ([lindex $delays 0] + [lindex $delays 1]) / 2.0 }]
 }
 
+# Find the registers on port paths, which sign-off holds within 50 ps of the
+# mean arrival: walk from each functional port through logic to the first
+# registers. Clock, reset and scan ports are left out.
+proc ::top_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]
+         || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    if { [$bterm getIoType] == "INPUT" } {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+
+  # Follow the inputs to data pins, other than the scan pins
+  set seen {}
+  while { [llength $forward] } {
+    set forward [lassign $forward net]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || $master == "zae_channel" || [string match ICG* $master] } {
+        continue
+      }
+      if { [regexp {^(DFF|SDF|DHL)} $master] } {
+        if { [[$iterm getMTerm] getName] ni {SI SE} } {
+          dict set registers $inst 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Follow the outputs back to their drivers
+  set seen {}
+  while { [llength $backward] } {
+    set backward [lassign $backward net]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isOutputSignal] || $master == "zae_channel" } {
+        continue
+      }
+      if { [regexp {^(DFF|SDF|DHL)} $master] } {
+        dict set registers $inst 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "SIGNAL" } {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Report each corner's slack, and the clock arrival at the top's registers
 # against the partitions' registers behind their clock pins
 proc ::top_report {stage} {
@@ -47,18 +123,36 @@ proc ::top_report {stage} {
 
   # Arrivals are the midpoint of early and late latency, as the port budgets count them
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set ports [::top_port_registers]
   foreach clock {clk ring_clk} {
     foreach name $::env(CORNERS) {
       set library [lsearch -inline -glob $::env([string toupper $name]_LIB_FILES) *zae_channel_*.lib]
       set insertion [::top_insertion_delay $library $clock]
 
-      # Take the top's registers
+      # Take the top's registers, and those on port paths apart
       set top {}
+      set port {}
       dict for {pin corners} [dict get $latencies $clock] {
-        lappend top [expr { [dict get $corners $name] * 1e12 }]
+        set arrival [expr { [dict get $corners $name] * 1e12 }]
+        lappend top $arrival
+        if { [dict exists $ports [sta::sta_to_db_inst [$pin instance]]] } {
+          lappend port $arrival
+        }
       }
       set top [lsort -real $top]
       set mean [expr { [tcl::mathop::+ {*}$top] / [llength $top] }]
+      set port [lsort -real $port]
+      if { [llength $port] } {
+        set over 0
+        foreach arrival $port {
+          if { abs($arrival - $mean) > 50.0 } {
+            incr over
+          }
+        }
+        puts [format "report: %s %s %s port registers %d, %+.1f to %+.1f ps from the mean, %d over 50 ps" \
+          $stage $clock $name [llength $port] [expr { [lindex $port 0] - $mean }] \
+          [expr { [lindex $port end] - $mean }] $over]
+      }
 
       # Take each partition's registers as its pin's arrival plus its insertion delay
       set partitions {}
@@ -78,4 +172,17 @@ proc ::top_report {stage} {
         [lindex $partitions 0] [lindex $partitions end] $insertion [expr { [lindex $all end] - [lindex $all 0] }]]
     }
   }
+
+  # Show the slowest clock edge at a top register, at the slow corner
+  set worst {0 ""}
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > [lindex $worst 0] } {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  puts [format "report: %s worst top register clock-pin slew %.1f ps at %s" $stage {*}$worst]
 }
