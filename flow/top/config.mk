@@ -49,14 +49,6 @@ export MACRO_PLACE_HALO = 1.08 1.08
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
-
-# The spine between x = 110 and 190 um carries the most buses between the
-# columns over the zone map's cells. Cap its cell density there and keep cells
-# 0.4 um clear of the M7 straps' via stacks.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/spine_density.tcl
-export TOP_CROWDED_SPAN = 110 190
-export TOP_CROWDED_DENSITY = 80
-export TOP_STRAP_KEEPOUT = 0.4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ZAE_ROOT)/flow/channel/detail_place.tcl
 
