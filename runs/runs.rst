@@ -37,6 +37,11 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 0dd0a58     zae_top     whole sign-off    -186.7 ps   -4,827 ps    -63.7 ps    4,903     43,178    20,795 (synth)
 60ccf17     zae_top     clock tree        -29.3 ps    -89 ps       +5.6 ps     not run   n/a       n/a
 60ccf17     zae_top     global route      -197.0 ps   -818 ps      +8.8 ps     0         n/a       2,206 hold buffers
+9a89f6c (c) zae_top     clock tree        -17.4 ps    -66 ps       +6.2 ps     not run   n/a       10,666 hold buffers
+9a89f6c (c) zae_top     global route      -176.8 ps   -6,135 ps    -18.7 ps    0         n/a       1,318 hold buffers
+9a89f6c (c) zae_top     detailed route    not run     n/a          n/a         0         38,780    second pass 16,196
+bc39790     zae_top     clock tree        -29.6 ps    -90 ps       +5.6 ps     not run   n/a       7,296 hold buffers
+bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0         n/a       77 hold buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -47,6 +52,11 @@ The ``0dd0a58`` row is the top's whole sign-off run on the databases of the
 ``5efccd2+`` rows; its DRC column is sign-off's marker count and its TNS
 sign-off's sum over the failing endpoints. The ``60ccf17`` rows are the top
 rebuilt with the partition's M5 and used M6 bands as its own obstructions.
+(c) Run A of the top route record, placed again with the spine's density
+cap of ``9a89f6c``, whose tree stage still fed the remote registers from the
+root unbalanced between the corners; its DRC column is the router's count
+after its first and second passes. The ``bc39790`` rows are the rebuilt top's
+placement with the new tree stage (run B4).
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

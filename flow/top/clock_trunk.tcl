@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the trunk buffers off the spine's keep-outs as well
+# Keep the trunk buffers off the placement blockages as well
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach row [$block getRows] {
