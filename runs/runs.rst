@@ -39,6 +39,11 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 60ccf17     zae_top     global route      -197.0 ps   -818 ps      +8.8 ps     0         n/a       2,206 hold buffers
 4f60fc8     zae_top     clock tree        +11.9 ps    0            +8.1 ps     not run   n/a       21,116 (synth)
 60ccf17+    zae_top     detailed route    stopped     n/a          n/a         0         n/a       n/a
+9a89f6c (c) zae_top     clock tree        -17.4 ps    -66 ps       +6.2 ps     not run   n/a       10,666 hold buffers
+9a89f6c (c) zae_top     global route      -176.8 ps   -6,135 ps    -18.7 ps    0         n/a       1,318 hold buffers
+9a89f6c (c) zae_top     detailed route    not run     n/a          n/a         0         38,780    second pass 16,196
+bc39790     zae_top     clock tree        -29.6 ps    -90 ps       +5.6 ps     not run   n/a       7,296 hold buffers
+bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0         n/a       77 hold buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -56,6 +61,11 @@ SS, the worst +242.1 ps. The ``60ccf17+`` row is the rebuilt top's global route
 with the grid's M6 to M7 stack vias respaced to 78 nm; its detailed route was
 stopped a third of the way through its first pass, on a machine loaded three
 times over, so that the cores served the partition and the placement runs.
+(c) Run A of the top route record, placed again with the spine's density
+cap of ``9a89f6c``, whose tree stage still fed the remote registers from the
+root unbalanced between the corners; its DRC column is the router's count
+after its first and second passes. The ``bc39790`` rows are the rebuilt top's
+placement with the new tree stage (run B4).
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
