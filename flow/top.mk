@@ -26,9 +26,9 @@ TOP_SETTINGS = $(ZAE_ROOT)/flow/common.mk $(ZAE_ROOT)/flow/top.mk $(TOP_CONFIG)
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorplan.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl partition_blockages.tcl) \
   $(ZAE_ROOT)/flow/channel/scan_swap.tcl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
-TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl post_cts.tcl report.tcl flow.sdc) \
+TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl clock_dont_touch.tcl post_cts.tcl report.tcl flow.sdc) \
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl report.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_dont_touch.tcl report.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
