@@ -119,8 +119,21 @@ Open (each miss also stands in `signoff/pending`):
   in `signoff/pending`; `make sram-pads` stands in).
 - The top rebuilt with the partition's obstructions routes globally with no
   overflow, but its detailed route left 2,488 violations after seven passes,
-  crowded in the spine's cell rows at x 125 to 175 um, and it has no final
-  database.
+  and it has no final database. Four in five of them lie within a micron of
+  the M7 VSS straps at x = 144.4, 155.8 and 167.1 um, whose via stacks to
+  every M2 rail leave no M3 passage, where the zone map's, the DRAM writer's
+  and the host ingress's buses take 93% of the M4 tracks. A density cap there
+  made the router's first two passes worse (38,780 and 16,196 against 33,792
+  and 12,191) and was taken out; fewer stack vias under those straps, or
+  padding on the zone map's cells, are the next tries.
+- The top's clock spread after repair (254 ps) came from setup repair
+  swapping 14 cells of the DRAM writer's clock path to SLVT. The tree stage
+  now keeps repair off the clock cells, and gives the four south-edge ring
+  registers a buffer of their own (70.4 ps clock-pin slew at TT before). At
+  global route the spread stays at 164.6 ps and the clk port registers lie
+  within -29.2 and +14.3 ps of the mean, but setup is -167.7 ps (DRAM writer,
+  at the earlier freeze) and hold at FF -18.7 ps on one endpoint; ring_clk's
+  remote group reads -58.2 ps at FF against 50.
 - Flat timing and skew across the hierarchy fail on the first routed
   databases (setup -195.4 ps, hold -63.9 ps at FF, spread 254.6 ps at SS).
 - The top's drop in channel 0's full-rate window, with every partition copy
