@@ -1,8 +1,40 @@
 # Before the clock tree
 
-# Clock wires keep the platform's estimate. With M5's resistance in its place, the tree builder saw the gate
-# branches' long nets into the SRAM channels as short, and after global routing their registers came 160 ps after
-# the others.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M4 and M5, where the global router keeps every clock net above the leaves. The platform's
+# 51 ohm/um is M2's figure: the tree builder then saw the long trunks as slow, and once routed on 20 ohm/um they came
+# up to 23 ps early while long leaf nets on M2 and M3 came 20 ps late. Small sink clusters keep the leaves short.
+set_wire_rc -clock -h_resistance 2.03083E-02 -h_capacitance 1.89434E-01 \
+  -v_resistance 1.93005E-02 -v_capacitance 1.71593E-01
+
+# Buffer each scan output beside its pin. The chains are stitched after the flow buffers its ports, so the last
+# flop of each chain drives its port directly. The buffer drives the port alone, and is kept from timing repair.
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set name "scan_out_buffer_$buffered"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $port disconnect
+  $port connect $out
+  set box [$port getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  incr buffered
+}
+puts "cts: $buffered scan outputs buffered at their pins"
 
 # Take the SRAMs' clock pins off their nets. The tree builder would put them on a macro tree of their own, clocked
 # apart from the registers that talk to them. They hang on the register tree once it is built.
@@ -24,7 +56,6 @@ puts "cts: [llength $::channel_sram_clocks] SRAM clock pins taken off the tree"
 # Give each SRAM channel its own copy of a clock gate whose registers lie in more than one channel. The channels
 # between the SRAMs are open only to the north, so one gate's tree reached the far channel across the SRAMs, where
 # its wires detour on M6 between the straps and the tree builder, which balances straight wires, came 100 ps late.
-set block [ord::get_db_block]
 set sram_top 0
 set edges {}
 foreach inst [$block getInsts] {
@@ -115,3 +146,49 @@ foreach gate [$block getInsts] {
   }
 }
 puts "cts: $clones clock gates copied into the SRAM channels"
+
+# Place each clock gate at the middle of its registers, so that its tree starts among them and not at its enable
+# logic. A middle over an SRAM goes to the nearest register instead; legalisation after the tree settles it.
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  if {[::channel_zone $x $y $sram_top $edges] == -1 && $y < $sram_top} {
+    set best 1e18
+    foreach rx $xs ry $ys {
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [list $rx $ry]
+      }
+    }
+    lassign $nearest x y
+  }
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation $x $y
+  incr moved
+  if {abs($old_x - $x) + abs($old_y - $y) > 20 * $dbu} {
+    puts [format "cts: %s moved %.1f um to the middle of its %d registers" [$gate getName] \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}] [llength $xs]]
+  }
+}
+puts "cts: $moved clock gates placed among their registers"

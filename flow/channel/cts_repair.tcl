@@ -52,7 +52,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM's clock pin on the nearest leaf buffer of the tree that grew from its old net.
+# Give each SRAM clock pin a leaf buffer of its own beside it, a twin of the nearest leaf buffer of the tree that
+# grew from its old net, on that buffer's input. Hung on the leaf net itself, the pin sat at the end of a wire of up to
+# 94 um and slowed every register on it past the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
+set twins 0
 foreach entry $::channel_sram_clocks {
   lassign $entry name root_name
   set sram [$block findInst $name]
@@ -82,9 +86,28 @@ foreach entry $::channel_sram_clocks {
     continue
   }
   lassign $best root buffer net
-  $pin connect $net
-  puts [format "cts: %s on %s from %s, %.1f um away" $name [$net getName] [$buffer getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set feed [[$buffer findITerm A] getNet]
+  set twin_name "sram_clock_buffer_$twins"
+  set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
+  set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $feed
+  [$twin findITerm Y] connect $twin_net
+  $pin connect $twin_net
+
+  # Stand the twin in the channel just off the SRAM's pin edge.
+  set box [$sram getBBox]
+  set gap [expr {2 * $dbu}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set twin_x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+  } else {
+    set twin_x [expr {[$box xMax] + $gap}]
+  }
+  $twin setLocation $twin_x [expr {$y - $dbu}]
+  $twin setPlacementStatus PLACED
+  incr twins
+  puts [format "cts: %s on %s beside its pin, fed like %s %.1f um away" $name $twin_name [$buffer getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 # Read the constraints again: the port budgets now count from the tree's mean arrival at the registers.
@@ -98,6 +121,9 @@ estimate_parasitics -placement
 source $::env(ZAE_ROOT)/flow/channel/clock_balance.tcl
 ::channel_balance_clock 50 20 3 0
 ::channel_report cts_balanced
+
+# Repair slew and capacitance on the tree's placement, with the stage's margins.
+repair_design_helper
 
 # Repair setup and hold at both corners. The platform bars every *xp* cell, the delay cells too, but a scan hop
 # between two flops needs 20 to 40 ps at the fast corner, which one delay cell gives: free them for this repair.

@@ -13,7 +13,18 @@ export PRE_CTS_TCL = $(CHANNEL_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(CHANNEL_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Sink clusters of at most 20 um keep leaf nets short, since the global router routes leaves as signals on M2 and
+# M3 and only the nets above them on the clock layers. Clock gates cluster within 50 um for the same reason, and
+# every clock net gets the tree's spacing rule, which the router keeps on M4 and M5.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 50 -apply_ndr full
+
+# Setup lost 40 ps from global to detailed routing, so timing repair aims 40 ps above it until then. Slew and
+# capacitance keep 20% in hand for the same loss.
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/fastroute.tcl
