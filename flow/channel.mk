@@ -71,15 +71,17 @@ channel-cts: channel-place
 channel-grt: channel-cts
 	$(ZAE_STAGE) --name channel-grt --stamp $(CHANNEL_STAMPS)/grt.json --after $(CHANNEL_STAMPS)/cts.json \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,fastroute.tcl global_route.tcl) \
-	    $(ZAE_ROOT)/scripts/channel_hold.tcl \
+	    $(addprefix $(ZAE_ROOT)/scripts/,channel_grt_balance.tcl channel_hold.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-grt-steps
 
-# The route and its slew and setup repair in the stage's session, then setup and hold repair in a session of its own.
-# In the stage's session, hold repair crashed twice in the detailed router's pin access (signal 11).
+# The route and its slew and setup repair in the stage's session, the clock balance on the routes in a session of its
+# own, then setup and hold repair in a third. In the stage's session, hold repair crashed twice in the detailed
+# router's pin access (signal 11).
 .PHONY: channel-grt-steps
 channel-grt-steps:
 	$(CHANNEL_LAYOUT_ORFS) do-5_1_grt
+	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_grt_balance.tcl RUN_LOG_NAME_STEM=5_1_grt_balance run
 	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold run
 
 # clock arrivals at the slow corner grouped by clock gate, for the clock tree or the global route

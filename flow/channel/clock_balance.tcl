@@ -49,10 +49,9 @@ proc ::channel_branch_arrivals {} {
 }
 
 # Put a buffer in front of a branch pin, next to it.
-proc ::channel_delay_branch {pin master index} {
+proc ::channel_delay_branch {pin master name} {
   set block [ord::get_db_block]
   set net [$pin getNet]
-  set name "clock_balance_$index"
   set buffer [odb::dbInst_create $block $master $name]
   set delayed [odb::dbNet_create $block "${name}_net"]
   $delayed setSigType CLOCK
@@ -67,8 +66,8 @@ proc ::channel_delay_branch {pin master index} {
 
 # Delay the early branches, in rounds, until the earliest register of each branch comes no more than the window
 # before the latest register of all. The tree builder balances the gated branches on estimated wires only, and
-# those that cross the SRAM channels come out late once routed.
-proc ::channel_balance_clock {window step rounds routed} {
+# those that cross the SRAM channels come out late once routed. Buffer names begin with the prefix, one a stage.
+proc ::channel_balance_clock {window step rounds routed prefix} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -101,7 +100,7 @@ proc ::channel_balance_clock {window step rounds routed} {
     }
     dict for {branch count} $plan {
       for {set k 0} {$k < $count} {incr k} {
-        ::channel_delay_branch $branch $master $inserted
+        ::channel_delay_branch $branch $master "${prefix}_$inserted"
         incr inserted
       }
     }

@@ -147,8 +147,10 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $clones clock gates copied into the SRAM channels"
 
-# Place each clock gate at the middle of its registers, so that its tree starts among them and not at its enable
-# logic. A middle over an SRAM goes to the nearest register instead; legalisation after the tree settles it.
+# Place each clock gate among its registers: at their middle when most of them lie north of the SRAMs, or else at
+# the north mouth of the channel that holds most of them. The tree builder joins sinks by straight wires, and a net
+# between gates in two channels is routed round the SRAM between them: at mid-channel such a net came 100 ps late.
+set mouth [expr {$sram_top + 2 * $dbu}]
 set moved 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -160,35 +162,52 @@ foreach gate [$block getInsts] {
   }
   set xs {}
   set ys {}
+  set zones {}
   foreach iterm [$gated getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       lassign [[$iterm getInst] getLocation] x y
       lappend xs $x
       lappend ys $y
+      dict lappend zones [::channel_zone $x $y $sram_top $edges] $x
     }
   }
   if {![llength $xs]} {
     continue
   }
-  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  if {[::channel_zone $x $y $sram_top $edges] == -1 && $y < $sram_top} {
-    set best 1e18
-    foreach rx $xs ry $ys {
-      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest [list $rx $ry]
-      }
-    }
-    lassign $nearest x y
+  set largest [lindex [lsort -stride 2 -index 1 -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} \
+    $zones] 0]
+  if {$largest == -1} {
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set y [expr {max($y, $mouth)}]
+  } else {
+    set channel_xs [lsort -integer [dict get $zones $largest]]
+    set x [lindex $channel_xs [expr {[llength $channel_xs] / 2}]]
+    set y $mouth
   }
   lassign [$gate getLocation] old_x old_y
   $gate setLocation $x $y
   incr moved
   if {abs($old_x - $x) + abs($old_y - $y) > 20 * $dbu} {
-    puts [format "cts: %s moved %.1f um to the middle of its %d registers" [$gate getName] \
-      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}] [llength $xs]]
+    puts [format "cts: %s moved %.1f um to (%.1f %.1f), among its %d registers" [$gate getName] \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [llength $xs]]
   }
 }
 puts "cts: $moved clock gates placed among their registers"
+
+# Legalise the moved cells, and fix the clock gates through the tree. The tree builder otherwise moves each gate to
+# the middle of its tree, which for a gate of a channel lies over the SRAM beside it. The gates are free again after
+# the tree.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set ::channel_fixed_gates {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && [$gate getPlacementStatus] eq "PLACED"} {
+    $gate setPlacementStatus FIRM
+    lappend ::channel_fixed_gates [$gate getName]
+  }
+}
+puts "cts: [llength $::channel_fixed_gates] clock gates fixed for the tree"

@@ -3,6 +3,11 @@
 source $::env(ZAE_ROOT)/flow/channel/report.tcl
 set block [ord::get_db_block]
 
+# free the clock gates again
+foreach name $::channel_fixed_gates {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 # The net that a clock net hangs from through buffers and inverters, or NULL behind any other cell
 proc ::channel_tree_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -119,7 +124,7 @@ estimate_parasitics -placement
 # Delay the early clock branches to within 50 ps of the latest register, in BUFx2 steps of about 20 ps. The tree
 # builder balances the gated branches against the free ones only coarsely.
 source $::env(ZAE_ROOT)/flow/channel/clock_balance.tcl
-::channel_balance_clock 50 20 3 0
+::channel_balance_clock 50 20 3 0 clock_balance
 ::channel_report cts_balanced
 
 # Repair slew and capacitance on the tree's placement, with the stage's margins.

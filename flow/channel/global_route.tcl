@@ -2,6 +2,11 @@
 
 source $::env(ZAE_ROOT)/flow/channel/report.tcl
 
+# clock arrivals and slack on the global routes before any repair
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+::channel_report grt_unrepaired
+
 # Repair slew, capacitance and setup on the global routes, and route the changed nets again. The stage's own repair
 # is skipped, since its hold repair crashed in the detailed router's pin access, which the stage starts before
 # routing: the router follows each buffer that hold repair tries and takes back. Hold is repaired in a session of

@@ -15,10 +15,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # Sink clusters of at most 20 um keep leaf nets short, since the global router routes leaves as signals on M2 and
-# M3 and only the nets above them on the clock layers. Clock gates cluster within 50 um for the same reason, and
-# every clock net gets the tree's spacing rule, which the router keeps on M4 and M5.
+# M3 and only the nets above them on the clock layers. Clock gates cluster within 50 um for the same reason. The
+# spacing rule stays on the root nets: on every clock net, with the gates at the channel mouths, the global route
+# had not cleared its overflow after 30 extra rounds and began them again.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 50 -apply_ndr full
+  -macro_clustering_size 4 -macro_clustering_max_diameter 50 -apply_ndr root_only
 
 # Setup lost 40 ps from global to detailed routing, so timing repair aims 40 ps above it until then. Slew and
 # capacitance keep 20% in hand for the same loss.
