@@ -23,7 +23,23 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr { [dict get $fp_m7 VSS] - [dict get $fp_m7 VDD] - $m7_width }] \
   -starts_with POWER
 
-# Lay M8 straps across the die
+# Close the edge strips. The strap pitch leaves the west edge 8 um from the first VSS strap and the east
+# edge 11 um from the last VDD strap, and the port registers there drew their current that far along the
+# rails, so each edge gets the missing net's strap on the M7 track nearest the core's edge.
+set m7_track 0.064
+set m7_first_track 0.016
+set m7_inset [expr { $m7_width + $m7_track }]
+lassign $fp_core core_lx core_ly core_ux core_uy
+set west_strap [expr { $m7_first_track + ceil(($core_lx + $m7_inset - $m7_first_track) / $m7_track) * $m7_track }]
+set east_strap [expr { $m7_first_track + floor(($core_ux - $m7_inset - $m7_first_track) / $m7_track) * $m7_track }]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $west_strap - $core_lx }] \
+  -nets VSS -number_of_straps 1
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr { $east_strap - $core_lx }] \
+  -nets VDD -number_of_straps 1
+
+# Lay M8 straps across the die at the layer's widest, 2 um, with a VDD and a VSS strap every 6 um, which keeps the
+# 1 um that the deck asks between long wide M8 edges. M8 carries power only, and 1.6 um every 8 um
+# left the partitions' pins and the spine 0.9 to 1.0% down on the lateral path from the bumps.
 set m8_width [dict get $fp_m8 width]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch [dict get $fp_m8 pitch] \
   -offset [expr { [dict get $fp_m8 VDD] - $core_ly }] \
