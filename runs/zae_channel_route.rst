@@ -563,3 +563,162 @@ What was not run, and what to try next:
   wire or pin within a few tracks of a touched pin, with its guides back.
 - A twin placed in the middle of its distant loads, for the flush reader's
   entries 0 and 2.
+
+Closing in the main flow
+------------------------
+
+This section covers the partition from the clock tree on, with the repairs
+that the ECO stage made moved into the flow's own stages. Every OpenROAD
+session ran on three threads and the detailed router on four. The first runs
+used the RTL of commit ``32170b4``; the flush reader's output select and the
+ring node's held request word then landed on main, and the flow was run again
+from synthesis on the merged RTL (see the end of this section)::
+
+   make NUM_CORES=3 ROUTE_CORES=4 channel-grt
+   make NUM_CORES=3 ROUTE_CORES=4 channel-abstract
+
+On the RTL of ``32170b4``, placement was unchanged and its slow-corner timing
+with ideal clocks was::
+
+   timing: func setup WNS 118.0 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -6.3 ps with ideal clocks
+   timing: capture setup WNS 118.0 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -6.3 ps with ideal clocks
+   timing: shift setup WNS 606.9 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -6.3 ps with ideal clocks
+
+Clock wires against their estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage estimated clock wires at the platform's 51 ohm/um and
+0.145 fF/um. The global router routes only the nets above the leaves on the
+clock layers (M4 to M6). A leaf net, which drives registers, is routed as a
+signal. On the globally routed database of the previous section, the route
+guides of the clock nets were, in um of guide by layer::
+
+   nets                   M2       M3       M4      M5      M6
+   230 above the leaves      547      591   2,968   3,549     177
+   489 leaves             11,020   10,302   1,479     113      93
+
+So the upper nets ran at about 20 ohm/um (M4 has 20, M5 19) and the leaves at
+36 to 46 ohm/um with more capacitance. Timed on the same database, once with
+the placement estimate and once with the global routes, the delay of each
+clock net stage (from its driver's input to its latest sink) fell by 1.1 ps on
+average over the 211 nets routed mostly above M3 and rose by 2.0 ps over the
+507 routed mostly on M2 and M3.
+The register arrivals went from 455.1 to 509.4 ps (spread 54.2 ps) on the
+estimate to 431.7 to 529.9 ps (98.2 ps) on the routes. Branches with long
+upper nets came early, and branches with long leaves in the SRAM channels
+came late. The stage's database itself did not change them, since the placement
+estimate on the globally routed database gave 455.7 to 509.4 ps, as at the
+clock tree.
+
+The clock tree stage now estimates clock wires with the M4 and M5 figures
+(``set_wire_rc -clock`` with horizontal and vertical values), and sink
+clusters of at most 20 um keep the leaf nets, which the estimate misses, short.
+
+Clock gates and the tree builder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_tree_synthesis`` moves each clock gate to the middle of its tree. A
+scratch session on the placed database placed the gate of the flush reader's
+first buffer entry at the mouth of its channel, (32.6, 86.3) um, and found it
+at (46.6, 44.1) um after the tree, over the SRAM beside the channel, and the
+legaliser then put it at (39.9, 42.9) um, half way down the channel. The
+first run of the new settings (gates as the tree builder left them) then put
+two gates from each side of that SRAM on one leaf net of the gates' tree.
+Estimated as a straight 22 um across the SRAM, the net was routed round its
+north end over about 270 um, and its stage grew from 69.8 to 171.2 ps::
+
+   grt_setup: clk slow mean arrival 442.3 ps, range 408.8 to 665.1 ps (spread 256.3 ps) over 6792 registers, port registers within 32.2 ps of the mean (626)
+
+The stage now places each gate among its registers (at their middle when most
+of them lie north of the SRAMs, else at the north mouth of the channel that
+holds most of them), legalises it, and holds it FIRM through the tree. The
+gates are free again after it. Each channel's gate tree then starts at the
+channel's open end, and no clock net crosses an SRAM.
+
+Balancing on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier record found that balancing on global-route parasitics raised
+every branch by about 200 ps. That did not come back. One round of the
+balance, run on the previous section's globally routed database with global
+routes estimated before and after, both with and without the stage's layer
+settings, put 34 buffers in front of 31 early branches and moved the
+register arrivals from 431.7 to 529.9 ps to 473.0 to 529.9 ps. The arrivals
+at the root net's loads stayed at 52.8 and 61.5 ps, and the latest register
+did not move. The balance after the clock tree had named its buffers
+``clock_balance_N``, so a second balance on the same database created no
+instance (``dbInst_create`` gives NULL for a name in use) and stopped, so each
+stage now gives its balance buffers a prefix of its own.
+
+The stage's global route now balances once more on its own routes, in a
+session of its own between the route and the hold repair
+(``scripts/channel_grt_balance.tcl``). In the stage's session, setup and
+slew repair after the balance stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, as did a scratch
+``repair_timing`` after a balance in one session. Read afresh from the
+written database, the repair ran.
+
+Clock layers and the spacing rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the tree's spacing rule on every clock net (``-apply_ndr full``),
+clock layers limited to M4 and M5, and the gates at the channel mouths, the
+global route had overflow left after its 30 extra rounds and began them
+again, and it was stopped. The rule is back on the root nets only
+(``-apply_ndr root_only``) and clock nets may use M4 to M6, which routed
+without overflow.
+
+Margins and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup lost 40.0 ps from the global route (+1.4 ps) to the routed and
+extracted database (-38.6 ps) in the previous section. Timing repair at the
+clock tree and the global route now aims 40 ps above zero
+(``SETUP_SLACK_MARGIN``), and ``repair_design`` runs with 20% slew and
+capacitance margins after the tree and after the global route. The six
+``scan_out`` ports get a ``BUFx4`` beside their pins before the tree, after
+the stitch, and the buffer drives the port alone and is kept from timing repair.
+Each SRAM clock pin gets a buffer of its own beside the pin, a twin of the
+nearest leaf buffer on that buffer's input. The nearest leaf buffers stood
+29.8, 13.4, 4.7 and 2.4 um from the four pins.
+
+Slow clock pins after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sink cluster can still reach from a channel to registers north of the next
+SRAM. On the global routes of the run below, nine clock pins of the flush
+reader's first buffer entries saw more than 55 ps of slew at the slow corner,
+the worst 122.0 ps, all on leaf nets whose buffer stood in the first bank's
+channel at (39.3, 66.7) um with four of its five registers at about
+(62, 86) um. The balance session now first gives each leaf buffer with a
+register over 45 ps a twin on the same input, in the middle of its registers
+that lie more than 15 um away, or moves the buffer there when all of them do.
+On a copy of that run's globally routed database this made one twin and one
+move. The worst clock-pin slew fell to 38.8 ps at the slow corner, and the
+register spread from 53.1 to 42.9 ps, before any balance buffer.
+
+Stage figures on the RTL of ``32170b4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack is the stage's own report at the slow and fast corners; spread is that
+of the registers' clock arrivals (midpoint of early and late latency) at the
+slow corner. The global route had no overflow after 11 extra rounds, with
+32.3% of the derated resources used.
+
+============================= ============ ============= ============ =========
+stage                         setup SS     hold SS/FF    clk spread   time
+============================= ============ ============= ============ =========
+clock tree                    +67.6 ps     +29.0/+9.8    54.5 ps      4.2 min
+global route, before repair   -878.8 ps    -86.9/-52.5   122.3 ps
+after slew and setup repair   +46.7 ps     -96.3/-52.5   122.3 ps
+after the balance             +0.6 ps      -51.8/-24.4   54.8 ps
+after setup and hold repair   +40.1 ps     +19.5/+8.0    53.1 ps      30.5 min
+============================= ============ ============= ============ =========
+
+Slew repair after the global route found 309 violations with its 20% margin.
+The balance put 250 buffers in front of early branches in three rounds and
+raised the mean register arrival from 475.6 to 540.7 ps, since the latest
+branch lay 122 ps after the earliest. The database then had 36,134
+instances. Its detailed route was started and stopped after the RTL changes
+landed on main, so the loss from the global to the detailed route has not yet
+been measured on this flow.
