@@ -639,16 +639,33 @@ Balancing on the global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The earlier record found that balancing on global-route parasitics raised
-every branch by about 200 ps. That did not come back. One round of the
-balance, run on the previous section's globally routed database with global
-routes estimated before and after, both with and without the stage's layer
-settings, put 34 buffers in front of 31 early branches and moved the
-register arrivals from 431.7 to 529.9 ps to 473.0 to 529.9 ps. The arrivals
-at the root net's loads stayed at 52.8 and 61.5 ps, and the latest register
-did not move. The balance after the clock tree had named its buffers
-``clock_balance_N``, so a second balance on the same database created no
-instance (``dbInst_create`` gives NULL for a name in use) and stopped, so each
-stage now gives its balance buffers a prefix of its own.
+every branch by about 200 ps. One round of the balance, run on the previous
+section's globally routed database, with the global routes estimated before
+and after and both with and without the stage's layer settings, did not show
+it. It put 34 buffers in front of 31 early branches and moved the register
+arrivals from 431.7 to 529.9 ps to 473.0 to 529.9 ps, and the latest register
+did not move.
+
+The first run on the merged RTL showed it again, and its cause. A branch was
+then the clock pin of the gate above a register, and the registers under one
+gate spread by up to 120 ps on the routes. Every branch whose earliest register
+lay more than 50 ps before the latest register of all got buffers, the branch
+that held the latest register too, so that register moved up with the others
+in every round::
+
+   balance: round 1, registers from 491.7 to 616.8 ps, 133 of 133 branches early
+   balance: round 2, registers from 554.4 to 694.0 ps, 133 of 133 branches early
+   balance: round 3, registers from 641.2 to 777.1 ps, 133 of 133 branches early
+   balance: 1252 clock buffers put in front of early branches
+   grt_balanced: clk slow mean arrival 753.8 ps, range 730.4 to 854.1 ps (spread 123.7 ps) over 6980 registers, port registers within 22.2 ps of the mean (626)
+
+A branch is now the input of the leaf buffer that drives a register (or the
+gate's clock pin where a gate drives registers directly), and no branch gets
+more delay than lies between its own latest register and the latest of all.
+A second balance on the same database also created no instance, since the
+balance after the clock tree had named its buffers ``clock_balance_N``
+(``dbInst_create`` gives NULL for a name in use), so each stage now gives its
+balance buffers a prefix of its own.
 
 The stage's global route now balances once more on its own routes, in a
 session of its own between the route and the hold repair

@@ -1,32 +1,22 @@
 # Clock branch balancing
 
-# The input pin of the branch that a register's clock hangs from: the clock pin of the nearest clock gate above
-# it, or else the input of the leaf buffer that drives it.
+# The input pin of the branch that a register's clock hangs from: the input of the leaf buffer that drives it, or
+# the clock pin of the clock gate that drives it directly. Registers under one gate spread by up to 120 ps once
+# routed, more than the window, so the gates themselves are no branches.
 proc ::channel_branch_pin {net} {
-  set leaf NULL
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $leaf
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst findITerm CLK]
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return NULL
-    }
-    set input [$inst findITerm A]
-    if {$leaf eq "NULL"} {
-      set leaf $input
-    }
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      return $leaf
-    }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
   }
-  return $leaf
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
 }
 
 # Slow-corner arrivals of clk at the registers, grouped by branch: a dict from branch pin to arrival times in ps
@@ -78,14 +68,19 @@ proc ::channel_balance_clock {window step rounds routed prefix} {
     }
     set floor [expr {$latest - $window}]
 
-    # Count the buffers that each early branch needs at the estimated delay of one.
+    # Count the buffers that each early branch needs at the estimated delay of one, never so many that its own
+    # latest register passes the latest of all. Without that bound a branch wider than the window was delayed too,
+    # the latest register with it, and three rounds raised every register by 240 ps.
     set plan {}
     set earliest 1e9
     dict for {branch times} $branches {
       set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
       set earliest [expr {min($earliest, $low)}]
-      if {$floor - $low > $step / 4.0} {
-        dict set plan $branch [expr {max(1, int(round(($floor - $low) / $step)))}]
+      set delay [expr {min($floor - $low, $latest - $high)}]
+      set count [expr {int(($delay + $step / 4.0) / $step)}]
+      if {$count > 0} {
+        dict set plan $branch $count
       }
     }
     puts [format "balance: round %d, registers from %.1f to %.1f ps, %d of %d branches early" $round $earliest $latest \
