@@ -62,7 +62,7 @@ CHANNEL_LAYOUT_SETTINGS = $(CHANNEL_CONFIG) $(CHANNEL_LAYOUT_CONFIG) $(CHANNEL_H
 # clock tree, then timing repair against the budgets that the tree sets
 channel-cts: channel-place
 	$(ZAE_STAGE) --name channel-cts --stamp $(CHANNEL_STAMPS)/cts.json --after $(CHANNEL_STAMPS)/place.json \
-	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,cts_prepare.tcl cts_repair.tcl flow.sdc) \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,cts_prepare.tcl cts_repair.tcl clock_balance.tcl flow.sdc) \
 	    $(ZAE_ROOT)/constraints/zae_channel_common.tcl \
 	  --outputs $(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_RESULTS)/4_cts.sdc -- \
 	  $(CHANNEL_LAYOUT_ORFS) do-4_1_cts do-4_cts
@@ -70,7 +70,7 @@ channel-cts: channel-place
 # global route with repair on its parasitics
 channel-grt: channel-cts
 	$(ZAE_STAGE) --name channel-grt --stamp $(CHANNEL_STAMPS)/grt.json --after $(CHANNEL_STAMPS)/cts.json \
-	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,fastroute.tcl global_route.tcl) \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl) \
 	    $(addprefix $(ZAE_ROOT)/scripts/,channel_grt_balance.tcl channel_hold.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-grt-steps
