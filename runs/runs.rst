@@ -39,6 +39,8 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 60ccf17     zae_top     global route      -197.0 ps   -818 ps      +8.8 ps     0         n/a       2,206 hold buffers
 4f60fc8     zae_top     clock tree        +11.9 ps    0            +8.1 ps     not run   n/a       21,116 (synth)
 60ccf17+    zae_top     detailed route    stopped     n/a          n/a         0         n/a       n/a
+9d0db13     zae_channel clock tree        +67.6 ps    0            +9.8 ps     not run   n/a       n/a
+9d0db13     zae_channel global route      +40.1 ps    0            +8.0 ps     0         n/a       36,134 instances
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -56,6 +58,10 @@ SS, the worst +242.1 ps. The ``60ccf17+`` row is the rebuilt top's global route
 with the grid's M6 to M7 stack vias respaced to 78 nm; its detailed route was
 stopped a third of the way through its first pass, on a machine loaded three
 times over, so that the cores served the partition and the placement runs.
+The ``9d0db13`` rows are the partition on the RTL of ``32170b4`` with the
+flow of that commit (clock gates held among their registers through the tree,
+a balance on the global routes, 40 ps setup and 20% slew margins); their
+detailed route was stopped when the RTL changed on main.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -17,8 +17,10 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Give each leaf buffer with a register over 45 ps of clock slew a twin on the same input, in the middle of its
-# registers that lie more than 15 um away, or move it there when all of them do. Sink clusters can reach from a
-# channel to the registers north of the next SRAM, and those registers saw 122 ps of clock slew on the routes.
+# registers that lie more than 15 um away, or move it there, with the tree's dummy loads, when all of them do. Sink
+# clusters can reach from a channel to the registers north of the next SRAM, and the tree builder put some leaf
+# buffers in the channel beside their registers' own, which the route reaches round the SRAM: those registers saw
+# up to 300 ps of clock slew on the routes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set far [expr {15 * $dbu}]
@@ -51,9 +53,14 @@ foreach name [dict keys $slow_buffers] {
   }
   set near {}
   set distant {}
+  set dummies {}
   lassign [$buffer getLocation] bx by
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
       continue
     }
     if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -82,7 +89,12 @@ foreach name [dict keys $slow_buffers] {
   set middle_y [expr {$sum_y / [llength $distant]}]
   if {![llength $near]} {
     $buffer setLocation $middle_x $middle_y
+    foreach dummy $dummies {
+      $dummy setLocation $middle_x $middle_y
+    }
     incr moved
+    puts [format "balance: %s moved to its %d registers at (%.1f %.1f)" [$buffer getName] [llength $distant] \
+      [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
     continue
   }
   set name "clock_leaf_twin_$twins"
