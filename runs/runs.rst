@@ -41,6 +41,9 @@ e3d2cec     zae_top     global route      stopped     n/a          n/a         4
 60ccf17+    zae_top     detailed route    stopped     n/a          n/a         0         n/a       n/a
 9d0db13     zae_channel clock tree        +67.6 ps    0            +9.8 ps     not run   n/a       n/a
 9d0db13     zae_channel global route      +40.1 ps    0            +8.0 ps     0         n/a       36,134 instances
+162d6e9     zae_channel placed            +125.6 ps   0            -8.5 ps     not run   n/a       25,342 (synth)
+162d6e9     zae_channel clock tree        +41.0 ps    0            +9.8 ps     not run   n/a       n/a
+162d6e9     zae_channel global route      +21.2 ps    0            -1.5 ps     0         n/a       40,155 instances
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -62,6 +65,9 @@ The ``9d0db13`` rows are the partition on the RTL of ``32170b4`` with the
 flow of that commit (clock gates held among their registers through the tree,
 a balance on the global routes, 40 ps setup and 20% slew margins); their
 detailed route was stopped when the RTL changed on main.
+The ``162d6e9`` rows are the partition on the merged RTL of ``99a8ec9`` with
+the flow of that commit; its detailed route was stopped for the clock slew
+fix of ``942bcaa``.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -739,3 +739,61 @@ branch lay 122 ps after the earliest. The database then had 36,134
 instances. Its detailed route was started and stopped after the RTL changes
 landed on main, so the loss from the global to the detailed route has not yet
 been measured on this flow.
+
+Stage figures on the merged RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of main at ``99a8ec9`` (flush reader output selects copied per
+16-bit slice, ring node request word held while the handshake is busy) was
+merged, and the partition ran again from synthesis with the flow of
+``162d6e9``. Synthesis gave 25,342 cells, and the tree has 6,980 registers on
+``clk`` under 50 clock gates. Placed timing at the slow corner, with ideal
+clocks::
+
+   timing: func setup WNS 125.6 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -8.5 ps with ideal clocks
+   timing: capture setup WNS 125.6 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -8.5 ps with ideal clocks
+   timing: shift setup WNS 662.5 ps, TNS 0.0 ps, 0 failing endpoints; hold WNS -8.5 ps with ideal clocks
+
+============================= ============ ============= ============ =========
+stage                         setup SS     hold SS/FF    clk spread   time
+============================= ============ ============= ============ =========
+clock tree                    +41.0 ps     +10.9/+9.8    65.0 ps      5.0 min
+global route, before repair   -770.8 ps    -181.2/-181.1 184.0 ps
+after slew and setup repair   +40.3 ps     -177.9/-178.5 183.0 ps     23.6 min
+after the twins and balance   -99.2 ps     -77.6/-68.1   65.0 ps
+after setup and hold repair   +21.2 ps     +1.3/-1.5     67.2 ps      17.2 min
+============================= ============ ============= ============ =========
+
+The clock tree's balance, now by leaf, put 138 buffers in front of early
+leaves. After the global route, slew repair found 207 violations with its 20%
+margin and inserted 424 buffers. The global route had no overflow after its
+extra rounds, with 32.4% of the derated resources used. The balance session
+moved six leaf buffers among their distant registers and made no twin, and
+its three rounds put 2,639 buffers in front of early leaves, since the latest
+registers lay 183 ps after the earliest. That raised the mean arrival at the
+slow corner from 505.3 to 643.5 ps. The latest registers were those of the
+flush reader's first buffer entries (about 650 to 685 ps after the balance).
+Speeding up those branches, in place of delaying every other one, has not
+been tried.
+
+Setup and hold repair after the balance reached only +21.2 ps of its 40 ps
+setup margin, and left two fast-corner hold endpoints at -1.5 ps (-2.2 ps in
+all). The database has 40,155 instances::
+
+   grt: slow setup WNS 21.2 ps, TNS 0.0 ps; hold WNS 1.3 ps, TNS 0.0 ps
+   grt: fast setup WNS 301.1 ps, TNS 0.0 ps; hold WNS -1.5 ps, TNS -2.2 ps
+   grt: clk slow mean arrival 645.4 ps, range 628.2 to 695.4 ps (spread 67.2 ps) over 6980 registers, port registers within 33.5 ps of the mean (626)
+   grt: clk fast mean arrival 339.7 ps, range 320.9 to 377.8 ps (spread 56.9 ps) over 6980 registers, port registers within 18.2 ps of the mean (626)
+
+On these routes 29 clock pins saw more than 55 ps of slew at the slow corner,
+the worst 300.2 ps, on the leaf of the flush reader's entry 0 of its first
+buffer. The tree builder had put that leaf buffer at (60.0, 54.5) um, in the
+channel east of the first bank's second SRAM, and its five registers at about
+(34.6, 43.2) um in the channel west of it, so the net runs round the SRAM's
+north end. The balance session skipped the buffer, because a dummy load of the
+tree stood beside it. It now moves such a buffer to its registers together
+with the tree's dummy loads. A detailed route of this global route was started
+and stopped for that, and the global route and the stages after it were
+started again with the fix (``make NUM_CORES=3 ROUTE_CORES=4
+channel-abstract``). Their figures, the loss from the global to the detailed
+route, and the sign-off runs are not part of this record yet.
