@@ -633,7 +633,8 @@ The stage now places each gate among its registers (at their middle when most
 of them lie north of the SRAMs, else at the north mouth of the channel that
 holds most of them), legalises it, and holds it FIRM through the tree. The
 gates are free again after it. Each channel's gate tree then starts at the
-channel's open end, and no clock net crosses an SRAM.
+channel's open end. The tree builder can still put a leaf buffer across an
+SRAM from its registers (see the end of this section).
 
 Balancing on the global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
