@@ -107,9 +107,16 @@ Open (each miss also stands in `signoff/pending`):
   52 pins over the data slew limit, 7 clock pins over 60 ps at TT, no output
   buffer on the six `scan_out` ports, and skew 98.4 ps against 80. The
   partition flow now buffers the scan outputs after the stitch, estimates
-  clock wires on M4 and M5, holds gates among their registers and no longer
-  lets the balance on the global routes delay every branch (it had raised
-  them by 240 ps); its routed figures are not yet in.
+  clock wires with M4 and M5 resistance (the platform's 51 ohm/um had put
+  long upper nets 23 ps late and long leaves 20 ps early against the routes),
+  holds each clock gate among its registers, gives each SRAM clock pin a
+  buffer beside it, repairs with 40 ps setup and 20% slew margins, and
+  balances by leaf without delaying any branch past the latest register
+  (balancing by gate had raised every register by 240 ps). At the new freeze
+  its global route has no overflow, setup +21.2 ps, hold -1.5 ps at FF on two
+  endpoints and a spread of 67.2 ps (flow `162d6e9`), but the balance needed
+  2,639 buffers for a few late flush reader branches. No detailed route of
+  this flow has ended, so its routed figures are not in.
 - The top's first routed database fails routing, DRC (43,178 markers), LVS
   (618 shorts), slack, clocks and electrical, after a global route that
   overflowed in the spine. Of the DRC markers, 32,224 V6 spacing markers sit
