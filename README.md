@@ -24,8 +24,9 @@ at `0dd0a58`, on its first routed database, is OPEN with routing, DRC, LVS,
 slack, clocks, electrical and levels failing. Every miss stands in
 `signoff/pending`, and the records are runs/zae_channel_route.rst,
 runs/zae_top_route.rst and runs/ir_hotspots.rst. The figures below name
-their commit; this README was written at the commit that adds it, and CI
-passed at `7355841` (35 minutes for the one before, `d9b6416`).
+their commit. CI (`.ci/run` from a fresh clone with an empty HOME) passed at
+`4602863` in 30 minutes; later commits change only the README and the text of
+`signoff/pending` rows.
 
 ## Targets and results
 
@@ -47,8 +48,8 @@ here is an estimate.
 | partition cells | about 24,000 plus 4 SRAMs | 25,174 synthesised (sign-off's count), 31,588 routed without fill and taps | partition sign-off, runs/zae_channel_route.rst |
 | top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
 | SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
-| partition starting utilization | 54% | 55.0% (target 54 +- 2) | `make check-floorplan`, CI |
-| scan chains | <= 1,600 flops, one domain | partition six chains, 6,943 flops, the longest 1,359, with 151 on `ring_clk`; the `ring_clk` chain through the top and all partitions 1,303 | `make check-floorplan`, CI |
+| partition starting utilization | 54% | 55.5% at the new freeze (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
+| scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
 | bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | CI at `d9b6416` |
 | bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20 | same |
 | coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `d9b6416` |
@@ -154,8 +155,8 @@ Open (each miss also stands in `signoff/pending`):
   outputs are undefined) and the flush reader's direct take, which no run
   reaches. Partition benches that catch two of them are not yet in the
   project.
-- The twelve bench runs take 49 to 52 s together on a loaded machine, over
-  the 40 s that keeps gate simulation and mutants quick.
+- The twelve bench runs take 49 to 53 s together (53 s in CI at `4602863`),
+  over the 40 s that keeps gate simulation and mutants quick.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 
