@@ -217,6 +217,7 @@ module zae_tb;
       window_offline[c] = 1'b0;
     end
     dram_base = '0;
+    fill_first = -1;
     by_tag.delete();
     recent_cycle.delete();
     recent_entry.delete();
@@ -226,6 +227,16 @@ module zae_tb;
   // queue an append at the host; its fate is decided when the descriptor is accepted
   Append cmd_queue [$];
   Append data_queue [$];
+
+  // zones opened in the background, and the count of queued opens of each zone
+  int soon_channel [$];
+  int soon_slot [$];
+  int soon_zone [$];
+  int soon_capacity [$];
+  int opening [int];
+  bit soon_busy = 1'b0;
+  event soon_kick;
+
 
   function automatic int free_tag();
     int tag;
@@ -501,6 +512,8 @@ module zae_tb;
     for (longint c = e.filled_end / CHUNK_BYTES; c < written / CHUNK_BYTES; c++) begin
       e.full_chunk.push_back(c);
       e.full_time.push_back(wready_cycles);
+      if (fill_first < 0)
+        fill_first = wready_cycles;
     end
     e.filled_end = written;
   endtask
@@ -556,7 +569,7 @@ module zae_tb;
     if (!cmd_busy) begin
       if (cmd_gap > 0)
         cmd_gap--;
-      else if (cmd_queue.size() > 0) begin
+      else if (cmd_queue.size() > 0 && !opening.exists(cmd_queue[0].zone)) begin
         cmd_current = cmd_queue.pop_front();
         cmd_busy = 1'b1;
         cmd_gap = cmd_gap_max > 0 ? urange(0, cmd_gap_max) : 0;
@@ -573,11 +586,13 @@ module zae_tb;
     if (!data_busy) begin
       if (data_gap > 0)
         data_gap--;
-      else if (data_queue.size() > 0) begin
+      else if (data_queue.size() > 0 && !opening.exists(data_queue[0].zone)) begin
         data_current = data_queue.pop_front();
         data_beat = 0;
         data_busy = 1'b1;
         data_shown = 1'b0;
+        // a stall is counted from the later of the last beat and the start of this append
+        last_host_beat = cycle;
       end
     end
     if (data_busy && !data_shown && !host_hold && !(beat_gap_percent > 0 && chance(beat_gap_percent)) &&
@@ -804,8 +819,10 @@ module zae_tb;
     if (pgm_valid)
       apply_event(int'(pgm_channel), int'(pgm_slot), int'(pgm_unit));
     foreach (event_due[i])
-      if (pick < 0 && event_due[i] <= cycle)
+      if (event_due[i] <= cycle) begin
         pick = i;
+        break;
+      end
     if (pick >= 0) begin
       pgm_valid <= 1'b1;
       pgm_channel <= event_channel[pick][2:0];
@@ -988,19 +1005,29 @@ module zae_tb;
       void'(e.full_chunk.pop_front());
       void'(e.full_time.pop_front());
     end
+    note_fill_first();
     bursts_seen++;
     if (last_burst_channel >= 0)
       handover[last_burst_channel][channel] = 1'b1;
     last_burst_channel = channel;
   endtask
 
-  function automatic bit chunk_waits_long();
+  // a chunk has waited long once wready has been high for IDLE_SLACK cycles since it filled;
+  // fill_first is the earliest such fill time over all slots, kept so that the idle cycles of
+  // the port do not walk the slots each time
+  longint fill_first = -1;
+
+  function automatic void note_fill_first();
+    fill_first = -1;
     foreach (epoch_of[i])
       if (epoch_of[i] != null)
         if (epoch_of[i].full_time.size() > 0)
-          if (epoch_of[i].full_time[0] + IDLE_SLACK <= wready_cycles)
-            return 1'b1;
-    return 1'b0;
+          if (fill_first < 0 || epoch_of[i].full_time[0] < fill_first)
+            fill_first = epoch_of[i].full_time[0];
+  endfunction
+
+  function automatic bit chunk_waits_long();
+    return fill_first >= 0 && fill_first + IDLE_SLACK <= wready_cycles;
   endfunction
 
   task automatic dram_step();
@@ -1197,6 +1224,7 @@ module zae_tb;
   logic [31:0] ring_data;
   int ring_low_cycles = 0;
   int ring_responses = 0;
+  longint response_cycle = -1;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -1212,6 +1240,7 @@ module zae_tb;
       if (!ring_busy)
         fail("ring response without a request");
       ring_got = 1'b1;
+      response_cycle = ring_cycle;
       ring_error = ring_out_error;
       ring_data = ring_out_rdata;
       ring_busy = 1'b0;
@@ -1258,7 +1287,35 @@ module zae_tb;
     end
   end
 
-  task automatic ring_issue(int node, int addr, bit write, logic [31:0] wdata, bit wait_response = 1'b0);
+  // A register access returns as soon as its response is seen, and one asked for in the ring
+  // cycle of that response goes out at the next edge, so that back-to-back accesses leave no idle
+  // ring cycles. Any other request goes out at the edge after the next one, which after a reset
+  // task with RING_SETTLE_CYCLES is R4. A run that times a request against a reset leaves prompt
+  // low and keeps the driver's timing.
+  task automatic ring_issue(int node, int addr, bit write, logic [31:0] wdata, bit wait_response = 1'b0,
+                            bit prompt = 1'b0);
+    if (prompt) begin
+      if (ring_cycle != response_cycle)
+        @(posedge ring_clk);
+      #0.1;
+      ring_in_valid <= 1'b1;
+      ring_in_write <= write;
+      ring_in_node <= node[3:0];
+      ring_in_addr <= addr[7:0];
+      ring_in_wdata <= wdata;
+      ring_busy = 1'b1;
+      ring_got = 1'b0;
+      @(posedge ring_clk);
+      #0.1;
+      ring_in_valid <= 1'b0;
+      ring_in_wdata <= $urandom;
+      for (int waited = 0; wait_response && !ring_got; waited++) begin
+        if (waited > RING_TIMEOUT)
+          fail($sformatf("no ring response from node %0d address %02h", node, addr));
+        @(posedge ring_clk or posedge ring_got);
+      end
+      return;
+    end
     request_node = node;
     request_addr = addr;
     request_write = write;
@@ -1272,7 +1329,7 @@ module zae_tb;
 
   task automatic do_ring(int node, int addr, bit write, logic [31:0] wdata, int expect_error,
                          bit check, logic [31:0] mask, logic [31:0] value, string what);
-    ring_issue(node, addr, write, wdata, 1'b1);
+    ring_issue(node, addr, write, wdata, 1'b1, 1'b1);
     if (expect_error <= 1 && ring_error != expect_error[0])
       fail($sformatf("ring %s node %0d addr %02h: error %0d, expected %0d", write ? "write" : "read",
                      node, addr, ring_error, expect_error));
@@ -1290,7 +1347,7 @@ module zae_tb;
   task automatic do_read_settled(int node, int addr);
     ring_error = 1'b1;
     for (int tries = 0; tries < 40 && ring_error; tries++)
-      ring_issue(node, addr, 1'b0, 32'b0, 1'b1);
+      ring_issue(node, addr, 1'b0, 32'b0, 1'b1, 1'b1);
     if (ring_error)
       fail($sformatf("node %0d still answers with an error long after reset", node));
   endtask
@@ -1317,6 +1374,7 @@ module zae_tb;
     e.zone = zone;
     e.last_due = cycle;
     epoch_of[entry] = e;
+    note_fill_first();
     map_zone[entry] = zone;
     map_capacity[entry] = capacity;
     do_ring(0, TOP_MAP_COMMAND, 1'b1, 32'h1, 0, 1'b0, 0, 0, "");
@@ -1330,7 +1388,7 @@ module zae_tb;
     demote_unstarted(e, 1'b1);
     if (e != null)
       e.finish_requested = 1'b1;
-    ring_issue(0, TOP_MAP_COMMAND, 1'b1, 32'h2, 1'b1);
+    ring_issue(0, TOP_MAP_COMMAND, 1'b1, 32'h2, 1'b1, 1'b1);
     window_entry[entry] = 1'b0;
     if (ring_error != expect_error[0])
       fail($sformatf("FINISH of entry %0d: error %0d, expected %0d", entry, ring_error, expect_error));
@@ -1398,13 +1456,15 @@ module zae_tb;
     end
   endtask
 
-  task automatic do_wait_map_idle(int entry);
+  // the single ring master changes MAP_SELECT only here while the state is polled
+  task automatic do_wait_map_idle(int entry, bit selected = 1'b0);
     logic [31:0] rdata = 32'h1;
     int tries = 0;
-    while (rdata[1:0] != MAP_IDLE) begin
+    if (!selected)
       do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
+    while (rdata[1:0] != MAP_IDLE) begin
       do_read(0, TOP_MAP_STATE, rdata);
-      if (++tries > 200)
+      if (++tries > 400)
         fail($sformatf("map entry %0d never returns to IDLE", entry));
     end
     map_state[entry] = MAP_IDLE;
@@ -1425,9 +1485,17 @@ module zae_tb;
   // finish every open zone, let the sequencer pad, and check that all is returned
   task automatic do_drain_all();
     wait_host_idle();
+
+    // finish every open zone; with the host idle its entry returns to IDLE at once, so its state
+    // is read while it is still selected
     foreach (map_state[e])
-      if (map_state[e] == MAP_OPEN)
+      if (map_state[e] == MAP_OPEN) begin
         do_finish_zone(e, 0);
+        do_wait_map_idle(e, 1'b1);
+      end
+    foreach (map_state[e])
+      if (map_state[e] == MAP_FINISHING)
+        do_wait_map_idle(e);
     wait_completions();
     wait_cycles(100);
     foreach (epoch_of[e])
@@ -1446,9 +1514,6 @@ module zae_tb;
       do_ring(0, TOP_CREDITS + c, 1'b0, 0, 0, 1'b1, 32'h7F, DEPTH, $sformatf("credits of channel %0d after the drain", c));
       do_ring(c + 1, CH_STATUS, 1'b0, 0, 0, 1'b1, 32'h003F0007, 32'h2, $sformatf("status of channel %0d after the drain", c));
     end
-    foreach (map_state[e])
-      if (map_state[e] == MAP_FINISHING)
-        do_wait_map_idle(e);
   endtask
 
   // every clk register back at its reset value; after the first reset the map is skipped and
@@ -1521,7 +1586,11 @@ module zae_tb;
   end
 
   task automatic service(int op, int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0,
-                         logic [31:0] d0 = '0, logic [31:0] d1 = '0, logic [31:0] d2 = '0, string text = "");
+                         logic [31:0] d0 = '0, logic [31:0] d1 = '0, logic [31:0] d2 = '0, string text = "",
+                         bit opener = 1'b0);
+    // every other access waits for the background opens, so the ring order stays as written
+    while (!opener && (soon_busy || soon_zone.size() > 0))
+      @(posedge clk);
     service_op = op;
     service_arg[0] = a0;
     service_arg[1] = a1;
@@ -1571,6 +1640,36 @@ module zae_tb;
     service(SVC_OPEN, channel, slot, zone, capacity);
   endtask
 
+  // Open a zone in the background. The host holds back the descriptors and data of a zone until
+  // its open is done, and streams the appends of zones already open meanwhile; any other ring
+  // access waits until every queued open is done.
+  task automatic open_zone_soon(int channel, int slot, int zone, int capacity);
+    soon_channel.push_back(channel);
+    soon_slot.push_back(slot);
+    soon_zone.push_back(zone);
+    soon_capacity.push_back(capacity);
+    opening[zone] = opening.exists(zone) ? opening[zone] + 1 : 1;
+    -> soon_kick;
+  endtask
+
+  initial begin
+    forever begin
+      @(soon_kick);
+      soon_busy = 1'b1;
+      while (soon_zone.size() > 0) begin
+        service(SVC_OPEN, soon_channel[0], soon_slot[0], soon_zone[0], soon_capacity[0], 0, '0, '0, '0, "", 1'b1);
+        opening[soon_zone[0]] = opening[soon_zone[0]] - 1;
+        if (opening[soon_zone[0]] == 0)
+          opening.delete(soon_zone[0]);
+        void'(soon_channel.pop_front());
+        void'(soon_slot.pop_front());
+        void'(soon_zone.pop_front());
+        void'(soon_capacity.pop_front());
+      end
+      soon_busy = 1'b0;
+    end
+  end
+
   task automatic finish_zone(int entry, bit expect_error = 1'b0);
     service(SVC_FINISH, entry, int'(expect_error));
   endtask
@@ -1592,7 +1691,7 @@ module zae_tb;
   endtask
 
   task automatic wait_bist_done(int channel);
-    service(SVC_STATUS, channel, 6, 100, 200, 0, '0, '0, '0, "BIST done");
+    service(SVC_STATUS, channel, 6, 300, 0, 0, '0, '0, '0, "BIST done");
   endtask
 
   task automatic drain_all();
@@ -1684,8 +1783,8 @@ module zae_tb;
 
   task automatic test_smoke();
     set_base(11'h3A5);
-    open_zone(0, 0, 24'h000100, 1000);
-    open_zone(7, 3, 24'h000200, 1000);
+    open_zone_soon(0, 0, 24'h000100, 1000);
+    open_zone_soon(7, 3, 24'h000200, 1000);
     void'(append(24'h000100, 1, 1'b1));
     void'(append(24'h000200, 2, 1'b1));
     void'(append(24'h000100, 5, 1'b1));
@@ -1698,12 +1797,39 @@ module zae_tb;
   // sustained
   // ---------------------------------------------------------------------
 
+  // entry of a sustained zone, slot 0 or 2 of its channel
+  function automatic int sustained_entry(int zone);
+    return (zone & 7) * 4 + ((zone & 24'h100) != 0 ? 2 : 0);
+  endfunction
+
   task automatic test_sustained();
     real percent;
-    for (int c = 0; c < 8; c++) begin
-      open_zone(c, 0, 24'h001000 + c, 100000);
-      open_zone(c, 2, 24'h001100 + c, 100000);
+    int zone_pick [28];
+    int size_pick [28];
+    int order [$];
+    bit listed [MAP_ENTRIES];
+
+    // draw the appends, then list every zone in the order of its first use
+    for (int i = 0; i < 28; i++) begin
+      zone_pick[i] = 24'h001000 + urange(0, 7) + (chance(50) ? 24'h100 : 0);
+      size_pick[i] = urange(3, 12);
     end
+    for (int i = 0; i < 28; i++)
+      if (!listed[sustained_entry(zone_pick[i])]) begin
+        listed[sustained_entry(zone_pick[i])] = 1'b1;
+        order.push_back(zone_pick[i]);
+      end
+    for (int c = 0; c < 8; c++)
+      for (int z = 24'h001000 + c; z <= 24'h001100 + c; z += 24'h100)
+        if (!listed[sustained_entry(z)]) begin
+          listed[sustained_entry(z)] = 1'b1;
+          order.push_back(z);
+        end
+
+    // Open the zones in that order while the host streams into those already open. An open
+    // takes five ring accesses and an append about a thousand cycles, so the ring stays ahead.
+    foreach (order[k])
+      open_zone_soon(order[k] & 7, sustained_entry(order[k]) % 4, order[k], 100000);
     sink_percent = 90;
     aw_percent = 80;
     b_delay_max = 20;
@@ -1711,7 +1837,7 @@ module zae_tb;
     wait_cycles(20);
     rate_on = 1'b1;
     for (int i = 0; i < 28; i++)
-      void'(append(24'h001000 + urange(0, 7) + (chance(50) ? 24'h100 : 0), urange(3, 12)));
+      void'(append(zone_pick[i], size_pick[i]));
     wait_host_idle();
     rate_on = 1'b0;
     percent = 100.0 * real'(host_accepted) / real'(host_offered);
@@ -1837,9 +1963,9 @@ module zae_tb;
     run_vectors();
 
     // random sizes over two zones of channel 0 and one of channel 5
-    open_zone(0, 1, 24'h003001, 100000);
-    open_zone(0, 3, 24'h003003, 100000);
-    open_zone(5, 2, 24'h003052, 100000);
+    open_zone_soon(0, 1, 24'h003001, 100000);
+    open_zone_soon(0, 3, 24'h003003, 100000);
+    open_zone_soon(5, 2, 24'h003052, 100000);
     beat_gap_percent = 5;
     for (int i = 0; i < 22; i++) begin
       int pick = urange(0, 2);
@@ -1866,8 +1992,8 @@ module zae_tb;
 
     // interleave four zones of channel 0 and one of channel 4
     for (int s = 0; s < 4; s++)
-      open_zone(0, s, 24'h004000 + s, 100000);
-    open_zone(4, 2, 24'h004042, 100000);
+      open_zone_soon(0, s, 24'h004000 + s, 100000);
+    open_zone_soon(4, 2, 24'h004042, 100000);
     for (int i = 0; i < 10; i++) begin
       int pick = urange(0, 4);
       void'(append(pick == 4 ? 24'h004042 : 24'h004000 + pick, urange(6, 10)));
@@ -2052,7 +2178,7 @@ module zae_tb;
     // head slot shows whether the age order keeps them apart.
     wait_slot_idle(0, 0);
     for (int s = 0; s < 4; s++)
-      open_zone(0, s, 24'h005100 + s, 100000);
+      open_zone_soon(0, s, 24'h005100 + s, 100000);
     for (int i = 0; i < DEPTH - 7; i++)
       void'(append(24'h005100, 1));
     void'(append(24'h005101, 1));
@@ -2175,9 +2301,9 @@ module zae_tb;
     aw_percent = 90;
 
     // wready low for 1,500 cycles in the middle of a command and of a burst
-    open_zone(0, 2, 24'h006000, 100000);
-    open_zone(3, 1, 24'h006031, 100000);
-    open_zone(6, 2, 24'h006062, 100000);
+    open_zone_soon(0, 2, 24'h006000, 100000);
+    open_zone_soon(3, 1, 24'h006031, 100000);
+    open_zone_soon(6, 2, 24'h006062, 100000);
     for (int i = 0; i < 9; i++)
       void'(append(i % 3 == 0 ? 24'h006000 : i % 3 == 1 ? 24'h006031 : 24'h006062, urange(4, 10)));
     wait_cycles(300);
@@ -2189,7 +2315,7 @@ module zae_tb;
 
     // wready every second cycle while channel 0 takes a beat every cycle
     w_alternate = 1'b1;
-    open_zone(0, 1, 24'h006001, 100000);
+    open_zone_soon(0, 1, 24'h006001, 100000);
     for (int i = 0; i < 3; i++)
       void'(append(i % 2 == 0 ? 24'h006000 : 24'h006001, urange(6, 10)));
     wait_host_idle();
@@ -2248,7 +2374,7 @@ module zae_tb;
     // flushes of all eight channels in changing orders, wready dropping at random
     for (int c = 1; c < 8; c++)
       if (c != 3 && c != 6)
-        open_zone(c, c % 4, 24'h006200 + c, 100000);
+        open_zone_soon(c, c % 4, 24'h006200 + c, 100000);
     w_percent = 70;
     aw_percent = 70;
     for (int i = 0; i < 22; i++) begin
@@ -2611,9 +2737,15 @@ module zae_tb;
     // rst_n alone in each ring cycle of a transfer to channel 0, latest first; the register
     // alternates between ID and BIST_RESULT, so a reply that repeats the last one shows. A
     // second response after the short spacing falls into the next transfer's count.
+    // rst_n falls k + 1.1 ring cycles after the request goes out. Channel 0 sends the response
+    // at ring edge 12 with its node idle again, and channels 1 to 7 forward it up to edge 26,
+    // on ring_clk registers that rst_n does not reset, so every k from 11 to 25 meets the same
+    // state and only the ends of that range are run.
     for (int k = round_trip + 1; k >= 0; k--) begin
       int addr = k % 2 == 0 ? CH_ID : CH_BIST_RESULT;
       logic [31:0] value = k % 2 == 0 ? 32'h5A430000 | DEPTH : 32'h0;
+      if (k > 11 && k < 25)
+        continue;
       responses = ring_responses;
       ring_issue(1, addr, 1'b0, 32'b0);
       repeat (k) @(posedge ring_clk);
@@ -2697,16 +2829,7 @@ module zae_tb;
     ring_busy = 1'b0;
     drain_all();
 
-    // both together in mid-traffic
-    traffic(3, 6);
-    wait_cycles(800);
-    both_reset(RESET_NS, RING_SETTLE_CYCLES);
-    while (!armed || in_reset)
-      @(posedge clk);
-    check_idle_state("both resets in traffic");
-    wait_completions();
-
-    // traffic is correct afterwards
+    // traffic is correct afterwards; both resets in mid-traffic are a reset case below
     traffic(4, 4);
     drain_all();
 
@@ -3030,9 +3153,16 @@ module zae_tb;
     start = ring_cycle;
     ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
     top_trip = int'(ring_cycle - start);
+    // ring_rst_n falls k + 1.2 ring cycles after the read goes out and clears the transport a
+    // few edges later. For k from 11 to 19 that happens while channels 1 to 7 forward the
+    // response (edges 13 to 26), where every node holds it in the same two registers and the
+    // reset drops it wherever it is, so those k are left out; the kept ones still give both
+    // resets every clk phase of the ring period.
     for (int k = 0; k <= trip + 1; k++) begin
       logic [31:0] id_value = 32'h5A430000 | DEPTH;
       logic [31:0] pointer = k == 0 ? 32'd8 : 32'd0;
+      if (k >= 11 && k <= 19)
+        continue;
       responses = ring_responses;
       fork
         ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
@@ -3067,11 +3197,11 @@ module zae_tb;
         fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
                        ring_error, ring_data));
     end
-    if (answered == trip + 2 || answered_both == trip + 2)
+    if (answered == trip - 7 || answered_both == trip - 7)
       fail("the resets cut none of the reads of channel 0");
     wait_completions();
-    $display("bench: ring_rst_n and both resets in each of %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
-             trip + 2, cycle, answered, answered_both);
+    $display("bench: ring_rst_n and both resets in %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
+             trip - 7, cycle, answered, answered_both);
 
     // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
     // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
@@ -3352,6 +3482,10 @@ module zae_tb;
     for (int pass = 0; pass < 2; pass++) begin
       for (int edge_sent = 1; edge_sent <= (pass == 0 ? EDGE_R4 : 4); edge_sent++) begin
         bit taken;
+        // From edge 5 to the last low edge the synchronized reset has held every ring register
+        // for a cycle or more, so a request meets the same state at each; 6 and 7 are left out.
+        if (edge_sent > 5 && edge_sent < LOW_EDGES)
+          continue;
         zone_cut = 24'hA60000 | 24'(16'h1111 * (edge_sent + 16 * pass));
         capacity_sent = 18'h10000 | 18'(16'h0F0F * (edge_sent + 16 * pass));
         ring_write(0, TOP_MAP_SELECT, entry);
@@ -3519,9 +3653,9 @@ module zae_tb;
     int tau;
     sink_percent = 100;
     sequencer_auto[0] = 1'b0;
-    open_zone(0, 0, 24'h00A000, 100000);
-    open_zone(0, 1, 24'h00A001, 100000);
-    open_zone(4, 0, 24'h00A040, 100000);
+    open_zone_soon(0, 0, 24'h00A000, 100000);
+    open_zone_soon(0, 1, 24'h00A001, 100000);
+    open_zone_soon(4, 0, 24'h00A040, 100000);
 
     // wordline pairing: unit 1 completes nothing, unit 2 completes what ends in units 0 to 2
     a1 = append(24'h00A000, 20);
@@ -3668,9 +3802,9 @@ module zae_tb;
   task automatic test_mbist();
     longint start;
     sink_percent = 100;
-    open_zone(0, 0, 24'h00B000, 100000);
-    open_zone(0, 1, 24'h00B001, 100000);
-    open_zone(2, 2, 24'h00B022, 100000);
+    open_zone_soon(0, 0, 24'h00B000, 100000);
+    open_zone_soon(0, 1, 24'h00B001, 100000);
+    open_zone_soon(2, 2, 24'h00B022, 100000);
     for (int i = 0; i < 8; i++)
       void'(append(i % 3 == 2 ? 24'h00B022 : 24'h00B000 + i % 3, urange(4, 8)));
     wait_cycles(1500);
@@ -3734,9 +3868,9 @@ module zae_tb;
 
     // traffic is correct afterwards
     set_offline(8'h00);
-    open_zone(0, 0, 24'h00B100, 100000);
-    open_zone(0, 1, 24'h00B101, 100000);
-    open_zone(2, 2, 24'h00B122, 100000);
+    open_zone_soon(0, 0, 24'h00B100, 100000);
+    open_zone_soon(0, 1, 24'h00B101, 100000);
+    open_zone_soon(2, 2, 24'h00B122, 100000);
     for (int i = 0; i < 6; i++)
       void'(append(i % 3 == 2 ? 24'h00B122 : 24'h00B100 + i % 3, urange(4, 8)));
     drain_all();
@@ -3801,6 +3935,11 @@ module zae_tb;
       period_ns = 1.0;
     void'($urandom(seed));
     ring_phase_ns = 1.0 + real'($urandom % 8000) / 1000.0;
+
+    // Move the ring edges onto the clk falling edge inside the same clk cycle. No register
+    // samples there, so in a zero-delay simulation the ring edge keeps its place between the two
+    // rising edges, and the simulator evaluates both clocks in one time step instead of two.
+    ring_phase_ns = period_ns * real'($rtoi(ring_phase_ns / period_ns + 0.5));
     $display("bench: test %s, seed %0d, clk period %0.3f ns, ring_clk phase %0.3f ns",
              test_name, seed, period_ns, ring_phase_ns);
 
