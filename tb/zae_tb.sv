@@ -1225,6 +1225,7 @@ module zae_tb;
   int ring_low_cycles = 0;
   int ring_responses = 0;
   longint response_cycle = -1;
+  bit ring_prompt_on = 1'b1;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -1294,7 +1295,7 @@ module zae_tb;
   // low and keeps the driver's timing.
   task automatic ring_issue(int node, int addr, bit write, logic [31:0] wdata, bit wait_response = 1'b0,
                             bit prompt = 1'b0);
-    if (prompt) begin
+    if (prompt && ring_prompt_on) begin
       if (ring_cycle != response_cycle)
         @(posedge ring_clk);
       #0.1;
@@ -1463,6 +1464,8 @@ module zae_tb;
     if (!selected)
       do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
     while (rdata[1:0] != MAP_IDLE) begin
+      if (tries > 0 && !ring_prompt_on)
+        do_ring(0, TOP_MAP_SELECT, 1'b1, entry, 0, 1'b0, 0, 0, "");
       do_read(0, TOP_MAP_STATE, rdata);
       if (++tries > 400)
         fail($sformatf("map entry %0d never returns to IDLE", entry));
@@ -1486,16 +1489,20 @@ module zae_tb;
   task automatic do_drain_all();
     wait_host_idle();
 
-    // finish every open zone; with the host idle its entry returns to IDLE at once, so its state
-    // is read while it is still selected
+    // Finish every open zone. With the host idle its entry returns to IDLE at once, so its state
+    // is read while it is still selected, and the completions drain meanwhile. The virus run keeps
+    // the order of finishes, completions and then states, which sets its length and so the
+    // average power that the power checks take from it.
     foreach (map_state[e])
       if (map_state[e] == MAP_OPEN) begin
         do_finish_zone(e, 0);
-        do_wait_map_idle(e, 1'b1);
+        if (ring_prompt_on)
+          do_wait_map_idle(e, 1'b1);
       end
-    foreach (map_state[e])
-      if (map_state[e] == MAP_FINISHING)
-        do_wait_map_idle(e);
+    if (ring_prompt_on)
+      foreach (map_state[e])
+        if (map_state[e] == MAP_FINISHING)
+          do_wait_map_idle(e);
     wait_completions();
     wait_cycles(100);
     foreach (epoch_of[e])
@@ -1514,6 +1521,9 @@ module zae_tb;
       do_ring(0, TOP_CREDITS + c, 1'b0, 0, 0, 1'b1, 32'h7F, DEPTH, $sformatf("credits of channel %0d after the drain", c));
       do_ring(c + 1, CH_STATUS, 1'b0, 0, 0, 1'b1, 32'h003F0007, 32'h2, $sformatf("status of channel %0d after the drain", c));
     end
+    foreach (map_state[e])
+      if (map_state[e] == MAP_FINISHING)
+        do_wait_map_idle(e);
   endtask
 
   // every clk register back at its reset value; after the first reset the map is skipped and
@@ -1853,6 +1863,10 @@ module zae_tb;
   // ---------------------------------------------------------------------
 
   task automatic test_virus();
+    // Keep the driver's original ring timing here. The partition's full-rate window in the power
+    // runs is fixed in time (29,500 to 40,500 ns), and shorter opens would move channel 0's
+    // phase out from under it.
+    ring_prompt_on = 1'b0;
     for (int c = 0; c < 8; c++)
       open_zone(c, c % 4, 24'h002000 + c, 100000);
     open_zone(0, 1, 24'h002100, 100000);
