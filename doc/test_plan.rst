@@ -48,12 +48,105 @@ mbist          BIST refused in traffic, passing and failing on an offline
 
 The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
 run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
-bench's usual first reset. With them ``errors`` runs 29,097 cycles
-(1.8 s), ``resets`` 131,547 (6.8 s) and ``ring`` 71,957 (5.0 s), which is
-about 118,000 cycles more than without them. Most of that is the reset sweeps,
-one ring round trip for each cycle swept. The map command cut on a full queue
-adds 3,760 cycles, or about 0.3 s, to ``ring``, nearly all of them ring
-requests of about 13 ``ring_clk`` cycles each.
+bench's usual first reset.
+
+Run time
+--------
+
+Sign-off repeats the twelve runs for every gate-level start and every mutant,
+so they share a budget of 40 s. Nearly all of a run's time goes into the
+design itself, and an idle cycle costs about as much as a busy one, so the
+bench saves time by leaving fewer cycles idle. Most idle cycles wait on the
+register ring, where a request to the top takes 10 ``ring_clk`` cycles and one
+to a channel 28, since every response goes round all eight partitions.
+
+The bench was changed in these ways, none of which drops a check:
+
+- A register access returns in the ring cycle in which its response arrives,
+  and the next one goes out at the following edge. The driver used to poll for
+  the response and for the next request on later edges, which cost two or three
+  ring cycles for each of the 2,300 accesses of the twelve runs. A request that
+  a run times against a reset keeps the old timing, in which it goes out at the
+  edge after the next.
+- A zone can be opened in the background while the host streams into the zones
+  already open. The host holds the descriptors and data of a zone back until
+  its open is done, and every other ring access waits until all queued opens
+  are done, so the ring order stays as the run writes it. The smoke,
+  sustained, splits, zones, tracker_full, dram, events and mbist runs use it
+  where appends follow the opens.
+- A drain reads each entry's state right after its FINISH, while it is still
+  selected. With the host idle the Zone Finish leaves at once, so the entry is
+  already IDLE, and the later select and read are saved. A wait for an IDLE
+  entry selects it once and then polls its state alone.
+- Ring edges fall on ``clk`` falling edges, inside the same ``clk`` cycle as the
+  phase that the seed draws. No register samples there, so the order of events
+  is unchanged, and the simulator evaluates both clocks in one time step.
+- The end of BIST is polled with back-to-back reads, and the check for a
+  DRAM port left idle keeps the earliest fill time of a waiting chunk instead
+  of walking every slot in each idle cycle.
+
+The virus run keeps the original ring and drain timing. Channel 0's full-rate
+window of the power configurations is fixed at 29,500 to 40,500 ns, and the
+run's length sets its average power. Its 48,757 cycles are unchanged, and
+channel 0's phase still ends at cycle 40,929.
+
+Three sweeps were also cut where the dropped cycles meet a state that a kept
+cycle already meets:
+
+- ``rst_n`` alone during a read of channel 0 (``resets``). The read goes out at
+  ring edge 0, channel 0 sends the response at edge 12 with its node idle
+  again, and channels 1 to 7 forward it up to edge 26. A reset that falls in
+  that range changes no register on the response's path, because ``rst_n``
+  resets no ``ring_clk`` register and the top's chain state ignores the
+  ``clk`` side. The sweep keeps the falls at 12.1 and 26.1 edges and leaves out
+  the 13 between them.
+- ``ring_rst_n`` and then both resets during a read of channel 0
+  (``reset_cases``). The ring reset falls k + 1.2 edges after the read and
+  clears the transport a few edges later. For k from 11 to 19 that happens
+  while channels 1 to 7 forward the response, each holding it in the same two
+  registers, and the reset drops it wherever it is, so those nine values of k
+  are left out. The kept values still step the ``clk`` phase of the second
+  reset through every cycle of the ring period.
+- The ring reset window (``ring_window``). From edge 5 to edge 8 the pin is
+  low and the synchronized reset has held every ring register for a cycle or
+  more, so a request meets the same state at each. Edges 6 and 7 are left out.
+
+``rst_n`` and ``ring_rst_n`` together in mid-traffic ran twice, once in
+``resets`` and once in ``reset_cases``. The first copy is left out, because
+the second meets the same reset from a random state, with a map write in
+flight, and checks every register that the first read.
+
+The runs took these cycles, and these times in sign-off's bench check at the
+top level (seconds from the simulator's own report, on a shared machine
+whose load moves them by a fifth either way):
+
+============== ============ ============ ========= =========
+run            cycles       cycles       time      time
+               before       after        before    after
+============== ============ ============ ========= =========
+smoke          5,407        4,557        0.40      0.33
+sustained      52,387       35,867       4.95      2.62
+virus          48,757       48,757       3.74      3.50
+splits         38,847       35,047       2.98      2.52
+zones          82,857       78,717       8.02      5.85
+tracker_full   71,947       60,437       5.36      4.15
+dram           142,867      136,977      12.36     12.04
+errors         29,097       25,967       2.16      1.95
+resets         131,547      95,197       10.61     6.73
+ring           71,957       63,427       6.42      4.60
+events         29,487       26,867       3.23      2.05
+mbist          40,457       34,297       3.93      2.22
+all            745,614      646,114      64.2      48.5
+============== ============ ============ ========= =========
+
+Sign-off's own total was 60 s before and 48 s after at the top, and 43 s
+after at the partition, where the same runs are checked. The times move with
+the machine's load: a state of these runs 8,000 cycles longer took 42 s at
+the top in a quieter hour, and the cycles, which do not move, fell by 13%. The total is still above 40 s on a
+loaded machine. The rest of the time goes to appends that the cases need at
+full length (the six zones of the ``dram`` run and the 257-sector zone of
+``zones`` alone take 111,000 cycles) and to register accesses that run at the
+ring's own latency.
 
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
@@ -84,8 +177,9 @@ on with these cases:
 - ``rst_n`` alone in mid-traffic with a burst half sent, and a ring read of
   channel 0 in the first ring cycle after it.
 - A stale event after ``rst_n`` that must complete nothing.
-- ``rst_n`` alone in each ring cycle of a read of channel 0 and of a map
-  write at the top. Each request gets exactly one response, right or an error.
+- ``rst_n`` alone in each ring cycle of a map write at the top, and of a read
+  of channel 0 but for the cycles in which channels 1 to 7 forward its response
+  (see Run time). Each request gets exactly one response, right or an error.
 - Requests to the top while ``rst_n`` is low, answered with an error.
 - ``ring_rst_n`` alone in a ring transfer while traffic flows, and a request
   sent while it is low, which is ignored.
@@ -93,7 +187,7 @@ on with these cases:
   write was sent before the reset fell, so it must be performed.
 - A request at the first allowed cycle after each kind of reset.
 
-The ``reset_cases`` part then builds a random state three times: zones open
+The ``reset_cases`` part then builds a random state twice: zones open
 on three random channels, three idle map entries of a fourth channel with
 written zone and capacity fields, that channel offline, a random
 ``DRAM_BASE``, and random behaviour of the completion, DRAM and event ports
@@ -120,9 +214,11 @@ both resets in mid-traffic, a write of an   the entry holds the old zone or the 
 idle entry's zone in flight                 top answers at R4; every register as after
                                             ``rst_n``
 ``ring_rst_n``, then both resets, in each   a cut read that is answered returns its own
-ring cycle of a read of channel 0, both     register; the read at R4 returns its own
-resets also at a ``clk`` phase that steps   register, never the cut one's
-through the ring period
+ring cycle of a read of channel 0 but       register; the read at R4 returns its own
+those in which channels 1 to 7 forward      register, never the cut one's
+its response, both resets also at a
+``clk`` phase that steps through the ring
+period
 both resets in each ring cycle of a map     the entry holds the old zone or the new one,
 write, at a stepping ``clk`` phase          keeps its capacity and stays IDLE; the first
                                             request after the rise is answered
@@ -146,7 +242,7 @@ case                                         expected
 ============================================ ====================================================
 a zone write to an idle entry sent at edge   the zone write is performed and not answered; the
 0, then a capacity write to the same entry   capacity write is lost at edges 1 to 3, ignored
-at each edge from 1 to 12                    from 4 to 11, answered and performed at 12
+at each edge from 1 to 12 but 6 and 7        from 4 to 11, answered and performed at 12
 a capacity write alone at edge 1             performed without a response
 a capacity write alone at edges 2, 3 and 4   lost or ignored, no response, no change
 a write that clears channel ``c``'s BIST     performed at edges -2c - 1 and -2c, lost at -2c + 1,
@@ -229,6 +325,78 @@ the ring root and node from before their request      the zone write sent at edg
 words were held during an access                      since the capacity write at edge 1 took
                                                       its place
 ===================================================== ==========================================
+
+Mutant survivors
+----------------
+
+Sign-off draws mutants from the RTL at both levels and runs the twelve runs
+against each. The last draws left the survivors below. Each was taken to the
+interface specification to see whether any legal input at the top can make
+the mutant differ at an output. The partition level runs this same bench
+with the partition where it stands, so its ports are driven by the top
+there too.
+
+================================= ============================================ ======================================
+mutant                            what it changes                              answer
+================================= ============================================ ======================================
+``zae_commit_tracker``,           ``cpl_offset`` bit 13 held at 0, seen only   ``make sim-wide-offset``, outside the
+``cpl_offset[13]`` stuck at 0     in an append placed at sector 8,192 or       twelve runs. A zone's write pointer
+(partition)                       later                                        starts at 0 when it opens and the host
+                                                                               port carries one beat a cycle, so the
+                                                                               offset needs 1,050,624 beats, more than
+                                                                               the 40 s of all runs allow
+``zae_ingress``, the load of      the tail lane count is reloaded in every     no input at the top reaches it. The
+``tail_lanes`` with               cycle without a finish, so it differs only   top raises ``bc_first`` only with a
+``in_valid && in_first`` stuck    after a Zone Finish with ``bc_first`` high   beat taken for an append at the head of
+at 1 (partition)                  has reloaded ``in_sectors`` between two      its command queue, and sends a finish
+                                  beats of another slot's append               only in a cycle without a beat, so a
+                                                                               finish never has ``bc_first``. The
+                                                                               partition's contract allows that input
+                                                                               and ignores it, so a bench at the
+                                                                               partition's own ports would catch the
+                                                                               mutant; the project has none
+``zae_host_ingress``, ``consume`` ``bc_last`` also high while no beat is       no input reaches it. A partition reads
+stuck at 1 in ``bus_last``        taken and on a Zone Finish                   ``bc_last`` only with ``bc_valid`` high
+(top)                                                                          on an append, and the top raises
+                                                                               ``bc_valid`` for an append only in a
+                                                                               cycle that takes a beat, where the two
+                                                                               values agree
+``zae_flush_reader``, the value   bank 0's reader would stay busy after a      no input reaches it. A queued chunk has
+loaded into ``read_ok`` when      chunk with no words for it                   1 to 64 words written, and bank 0 reads
+``look_count`` is 0 stuck at 1                                                 half of them rounded up, never none.
+(top)                                                                          The same mutant in bank 1's reader
+                                                                               meets a one-word chunk, which the
+                                                                               one-sector zones of ``tracker_full``
+                                                                               give every channel; a copy of the RTL
+                                                                               with it in channel 3 fails there
+                                                                               (``DRAM burst 000f000000 of channel 3
+                                                                               slot 3 chunk 0``)
+``zae_ring_node``,                a local request is also forwarded, as a      no input reaches it through a defined
+``!local_request`` stuck at 1     request for node 15 that counts down         output. The stray request never reaches
+in ``forward`` (top)              through the later channels and that the      node 0 and carries no ``resp``, so the
+                                  top ignores                                  top waits on for the real response.
+                                                                               Only ``ring_out_rdata`` and
+                                                                               ``ring_out_error`` change, while
+                                                                               ``ring_out_valid`` is low, where the
+                                                                               interface leaves them undefined
+``zae_flush_reader``,             bank 0's reader never takes a word straight  open. A direct take happens only when
+``from_buffer[0]`` stuck at 1     from its read register, so a word that       a bank reader is exactly two reads
+in ``take_direct`` (top)          arrives in the cycle in which it is due      ahead and the older read arrives in the
+                                  would be kept twice                          cycle its word is due. No run reaches
+                                                                               that: a copy of the RTL that reports
+                                                                               every direct take saw none in the
+                                                                               twelve runs
+================================= ============================================ ======================================
+
+The direct take is left as a known gap. The request hold keeps four reads of
+each bank ahead whenever a burst is granted, and the Partition units page
+counts two reads that a bank can lose before that burst ends, one at a change
+of zone and one at a Zone Finish between two beats. Losing both in one bank
+within that window, with both ports at full rate, is the case that would reach
+a direct take. It needs the finish to land at an append boundary of the same
+channel, which a FINISH from the ring does when it is queued between two
+appends, with the words on both sides of it in one bank. No run builds that
+case yet.
 
 Memory BIST on the netlists
 ---------------------------
