@@ -393,10 +393,14 @@ each bank ahead whenever a burst is granted, and the Partition units page
 counts two reads that a bank can lose before that burst ends, one at a change
 of zone and one at a Zone Finish between two beats. Losing both in one bank
 within that window, with both ports at full rate, is the case that would reach
-a direct take. It needs the finish to land at an append boundary of the same
-channel, which a FINISH from the ring does when it is queued between two
-appends, with the words on both sides of it in one bank. No run builds that
-case yet.
+a direct take. At the top a finish lands only at an append boundary, when a
+FINISH from the ring is queued between two appends of the same channel. A
+search outside the twelve runs put such a finish, of a zone holding one, two,
+three, five, six or seven sectors, between appends of 20 to 25 and of 6
+sectors, with none to three sectors already in the second zone, all at full
+rate on both ports. At none of those 144 boundaries did a bank reader come
+closer than three reads ahead, so the case that reaches a direct take is
+still not known.
 
 Memory BIST on the netlists
 ---------------------------
