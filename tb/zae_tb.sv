@@ -237,7 +237,6 @@ module zae_tb;
   bit soon_busy = 1'b0;
   event soon_kick;
 
-
   function automatic int free_tag();
     int tag;
     while (by_tag.exists(next_tag) || next_tag == 0)
@@ -1457,7 +1456,8 @@ module zae_tb;
     end
   endtask
 
-  // the single ring master changes MAP_SELECT only here while the state is polled
+  // Select the entry once and poll its state, since nothing else writes MAP_SELECT meanwhile.
+  // The virus and sustained runs select it again before each poll, as they always did.
   task automatic do_wait_map_idle(int entry, bit selected = 1'b0);
     logic [31:0] rdata = 32'h1;
     int tries = 0;
@@ -1490,9 +1490,9 @@ module zae_tb;
     wait_host_idle();
 
     // Finish every open zone. With the host idle its entry returns to IDLE at once, so its state
-    // is read while it is still selected, and the completions drain meanwhile. The virus run keeps
-    // the order of finishes, completions and then states, which sets its length and so the
-    // average power that the power checks take from it.
+    // is read while it is still selected, and the completions drain meanwhile. The virus and
+    // sustained runs keep the order of finishes, completions and then states, which sets their
+    // length and so the average power that the power checks take from them.
     foreach (map_state[e])
       if (map_state[e] == MAP_OPEN) begin
         do_finish_zone(e, 0);
@@ -1807,39 +1807,17 @@ module zae_tb;
   // sustained
   // ---------------------------------------------------------------------
 
-  // entry of a sustained zone, slot 0 or 2 of its channel
-  function automatic int sustained_entry(int zone);
-    return (zone & 7) * 4 + ((zone & 24'h100) != 0 ? 2 : 0);
-  endfunction
-
   task automatic test_sustained();
     real percent;
-    int zone_pick [28];
-    int size_pick [28];
-    int order [$];
-    bit listed [MAP_ENTRIES];
 
-    // draw the appends, then list every zone in the order of its first use
-    for (int i = 0; i < 28; i++) begin
-      zone_pick[i] = 24'h001000 + urange(0, 7) + (chance(50) ? 24'h100 : 0);
-      size_pick[i] = urange(3, 12);
+    // Keep the driver's original ring and drain timing here too. The power checks of the
+    // sustained configurations average over the whole run, and the virus run must stay the
+    // busier of the two, so this run keeps its length.
+    ring_prompt_on = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      open_zone(c, 0, 24'h001000 + c, 100000);
+      open_zone(c, 2, 24'h001100 + c, 100000);
     end
-    for (int i = 0; i < 28; i++)
-      if (!listed[sustained_entry(zone_pick[i])]) begin
-        listed[sustained_entry(zone_pick[i])] = 1'b1;
-        order.push_back(zone_pick[i]);
-      end
-    for (int c = 0; c < 8; c++)
-      for (int z = 24'h001000 + c; z <= 24'h001100 + c; z += 24'h100)
-        if (!listed[sustained_entry(z)]) begin
-          listed[sustained_entry(z)] = 1'b1;
-          order.push_back(z);
-        end
-
-    // Open the zones in that order while the host streams into those already open. An open
-    // takes five ring accesses and an append about a thousand cycles, so the ring stays ahead.
-    foreach (order[k])
-      open_zone_soon(order[k] & 7, sustained_entry(order[k]) % 4, order[k], 100000);
     sink_percent = 90;
     aw_percent = 80;
     b_delay_max = 20;
@@ -1847,7 +1825,7 @@ module zae_tb;
     wait_cycles(20);
     rate_on = 1'b1;
     for (int i = 0; i < 28; i++)
-      void'(append(zone_pick[i], size_pick[i]));
+      void'(append(24'h001000 + urange(0, 7) + (chance(50) ? 24'h100 : 0), urange(3, 12)));
     wait_host_idle();
     rate_on = 1'b0;
     percent = 100.0 * real'(host_accepted) / real'(host_offered);
