@@ -71,9 +71,12 @@ The bench was changed in these ways, none of which drops a check:
 - A zone can be opened in the background while the host streams into the zones
   already open. The host holds the descriptors and data of a zone back until
   its open is done, and every other ring access waits until all queued opens
-  are done, so the ring order stays as the run writes it. The smoke,
-  sustained, splits, zones, tracker_full, dram, events and mbist runs use it
-  where appends follow the opens.
+  are done, so the ring order stays as the run writes it. The smoke, splits,
+  zones, tracker_full, dram, events and mbist runs use it where appends follow
+  the opens. The eight-channel phase of ``dram`` does not, because its
+  ``awready`` stall must meet every channel streaming to fill the DRAM
+  writer's address queue, which a copy of the run with those opens in the
+  background left unreached.
 - A drain reads each entry's state right after its FINISH, while it is still
   selected. With the host idle the Zone Finish leaves at once, so the entry is
   already IDLE, and the later select and read are saved. A wait for an IDLE
@@ -85,10 +88,14 @@ The bench was changed in these ways, none of which drops a check:
   DRAM port left idle keeps the earliest fill time of a waiting chunk instead
   of walking every slot in each idle cycle.
 
-The virus run keeps the original ring and drain timing. Channel 0's full-rate
-window of the power configurations is fixed at 29,500 to 40,500 ns, and the
-run's length sets its average power. Its 48,757 cycles are unchanged, and
-channel 0's phase still ends at cycle 40,929.
+The virus and sustained runs keep the original ring and drain timing and open
+their zones before the traffic, because the power checks read them. Channel
+0's full-rate window of the power configurations is fixed at 29,500 to 40,500
+ns in the virus run, and both runs' lengths set their average power, of which
+the virus run's must stay the higher. A sustained run without its idle opens
+would carry more host beats per cycle than the virus run. Both keep their
+cycles (48,757 and 52,387), channel 0's phase still ends at cycle 40,929, and
+the host rate is still 99.979%.
 
 Three sweeps were also cut where the dropped cycles meet a state that a kept
 cycle already meets:
@@ -125,7 +132,7 @@ run            cycles       cycles       time      time
                before       after        before    after
 ============== ============ ============ ========= =========
 smoke          5,407        4,557        0.40      0.33
-sustained      52,387       35,867       4.95      2.62
+sustained      52,387       52,387       4.95      @SUS@
 virus          48,757       48,757       3.74      3.50
 splits         38,847       35,047       2.98      2.52
 zones          82,857       78,717       8.02      5.85
@@ -136,13 +143,13 @@ resets         131,547      95,197       10.61     6.73
 ring           71,957       63,427       6.42      4.60
 events         29,487       26,867       3.23      2.05
 mbist          40,457       34,297       3.93      2.22
-all            745,614      646,114      64.2      48.5
+all            745,614      662,634      64.2      @ALLT@
 ============== ============ ============ ========= =========
 
 Sign-off's own total was 60 s before and 48 s after at the top, and 43 s
 after at the partition, where the same runs are checked. The times move with
 the machine's load: a state of these runs 8,000 cycles longer took 42 s at
-the top in a quieter hour, and the cycles, which do not move, fell by 13%. The total is still above 40 s on a
+the top in a quieter hour, and the cycles, which do not move, fell by 11%. The total is still above 40 s on a
 loaded machine. The rest of the time goes to appends that the cases need at
 full length (the six zones of the ``dram`` run and the 257-sector zone of
 ``zones`` alone take 111,000 cycles) and to register accesses that run at the
@@ -330,7 +337,10 @@ Mutant survivors
 ----------------
 
 Sign-off draws mutants from the RTL at both levels and runs the twelve runs
-against each. The last draws left the survivors below. Each was taken to the
+against each. With the runs as they stand, the bench catches 29 of the 30
+mutants of the full draw and 17 of the 20 in control logic at the top, where
+one more was proved to change no output, and 29 of 30 and 19 of 20 in the
+partition. The draws left the survivors below. Each was taken to the
 interface specification to see whether any legal input at the top can make
 the mutant differ at an output. The partition level runs this same bench
 with the partition where it stands, so its ports are driven by the top
@@ -362,9 +372,9 @@ stuck at 1 in ``bus_last``        taken and on a Zone Finish                   `
                                                                                cycle that takes a beat, where the two
                                                                                values agree
 ``zae_flush_reader``, the value   bank 0's reader would stay busy after a      no input reaches it. A queued chunk has
-loaded into ``read_ok`` when      chunk with no words for it                   1 to 64 words written, and bank 0 reads
-``look_count`` is 0 stuck at 1                                                 half of them rounded up, never none.
-(top)                                                                          The same mutant in bank 1's reader
+loaded into ``read_ok`` when      chunk with no words for it (the drawn copy   1 to 64 words written, and bank 0 reads
+``look_count`` is 0 stuck at 1    adds 1 to the word count before halving it,  half of them rounded up, never none.
+(top)                             so it is bank 0's)                           The same mutant in bank 1's reader
                                                                                meets a one-word chunk, which the
                                                                                one-sector zones of ``tracker_full``
                                                                                give every channel; a copy of the RTL
@@ -378,7 +388,10 @@ in ``forward`` (top)              through the later channels and that the      n
                                                                                Only ``ring_out_rdata`` and
                                                                                ``ring_out_error`` change, while
                                                                                ``ring_out_valid`` is low, where the
-                                                                               interface leaves them undefined
+                                                                               interface leaves them undefined. The
+                                                                               partition's own ``ring_out_valid``
+                                                                               shows the stray packet, so a bench at
+                                                                               its ports would catch it
 ``zae_flush_reader``,             bank 0's reader never takes a word straight  open. A direct take happens only when
 ``from_buffer[0]`` stuck at 1     from its read register, so a word that       a bank reader is exactly two reads
 in ``take_direct`` (top)          arrives in the cycle in which it is due      ahead and the older read arrives in the

@@ -2363,10 +2363,12 @@ module zae_tb;
     ring_check(1, CH_ZONE + 2, 32'h4, 32'h0, "write error cleared by the open");
     ring_check(1, CH_STATUS, 32'h1000, 32'h0, "write error flag cleared by the open");
 
-    // flushes of all eight channels in changing orders, wready dropping at random
+    // Flush all eight channels in changing orders, wready dropping at random. These zones open
+    // before the traffic, so that every channel streams when awready is held low below and a
+    // second address waits in the DRAM writer's queue.
     for (int c = 1; c < 8; c++)
       if (c != 3 && c != 6)
-        open_zone_soon(c, c % 4, 24'h006200 + c, 100000);
+        open_zone(c, c % 4, 24'h006200 + c, 100000);
     w_percent = 70;
     aw_percent = 70;
     for (int i = 0; i < 22; i++) begin
