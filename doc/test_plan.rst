@@ -124,36 +124,38 @@ the second meets the same reset from a random state, with a map write in
 flight, and checks every register that the first read.
 
 The runs took these cycles, and these times in sign-off's bench check at the
-top level (seconds from the simulator's own report, on a shared machine
-whose load moves them by a fifth either way):
+top level (seconds from the simulator's own report). The machine is shared,
+and the times move with its load: the run before had a load of about 6, the
+run after one of about 16.
 
 ============== ============ ============ ========= =========
 run            cycles       cycles       time      time
                before       after        before    after
 ============== ============ ============ ========= =========
-smoke          5,407        4,557        0.40      0.33
-sustained      52,387       52,387       4.95      @SUS@
-virus          48,757       48,757       3.74      3.50
-splits         38,847       35,047       2.98      2.52
-zones          82,857       78,717       8.02      5.85
-tracker_full   71,947       60,437       5.36      4.15
-dram           142,867      136,977      12.36     12.04
-errors         29,097       25,967       2.16      1.95
-resets         131,547      95,197       10.61     6.73
-ring           71,957       63,427       6.42      4.60
-events         29,487       26,867       3.23      2.05
-mbist          40,457       34,297       3.93      2.22
-all            745,614      662,634      64.2      @ALLT@
+smoke          5,407        4,557        0.40      0.47
+sustained      52,387       52,387       4.95      3.80
+virus          48,757       48,757       3.74      5.25
+splits         38,847       35,047       2.98      2.49
+zones          82,857       78,717       8.02      7.00
+tracker_full   71,947       60,437       5.36      4.50
+dram           142,867      137,127      12.36     10.02
+errors         29,097       25,967       2.16      2.02
+resets         131,547      95,197       10.61     6.77
+ring           71,957       63,427       6.42      4.74
+events         29,487       26,867       3.23      2.15
+mbist          40,457       34,297       3.93      2.45
+all            745,614      662,784      64.2      51.7
 ============== ============ ============ ========= =========
 
-Sign-off's own total was 60 s before and 48 s after at the top, and 43 s
-after at the partition, where the same runs are checked. The times move with
-the machine's load: a state of these runs 8,000 cycles longer took 42 s at
-the top in a quieter hour, and the cycles, which do not move, fell by 11%. The total is still above 40 s on a
-loaded machine. The rest of the time goes to appends that the cases need at
-full length (the six zones of the ``dram`` run and the 257-sector zone of
-``zones`` alone take 111,000 cycles) and to register accesses that run at the
-ring's own latency.
+Sign-off's own total was 60 s before and 51 s after at the top, and 52 s after
+at the partition, where the same runs are checked. Run back to back at one
+machine load with sign-off's build settings, the twelve runs took 52.7 s before
+and 42.5 s after, and the cycles, which do not move, fell by 11%. The total is
+still above 40 s on a loaded machine. The rest of the time goes to appends
+that the cases need at full length (the six zones of the ``dram`` run and the
+257-sector zone of ``zones`` alone take 111,000 cycles), to register accesses
+that now run at the ring's own latency, and to the virus and sustained runs,
+whose lengths the power checks depend on.
 
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
@@ -338,9 +340,12 @@ Mutant survivors
 
 Sign-off draws mutants from the RTL at both levels and runs the twelve runs
 against each. With the runs as they stand, the bench catches 29 of the 30
-mutants of the full draw and 17 of the 20 in control logic at the top, where
-one more was proved to change no output, and 29 of 30 and 19 of 20 in the
-partition. The draws left the survivors below. Each was taken to the
+mutants of the full draw and 18 of the 20 in control logic at the top, where
+one more was proved to change no output and the ``read_ok`` mutant below was
+set aside by sign-off's rule for changes that only a RAM's unused reads see,
+and 29 of 30 and 19 of 20 in the partition. An earlier draw on the same RTL
+kept the ``read_ok`` mutant as a survivor, at 17 of 20. The draws left the
+survivors below. Each was taken to the
 interface specification to see whether any legal input at the top can make
 the mutant differ at an output. The partition level runs this same bench
 with the partition where it stands, so its ports are driven by the top
