@@ -49,6 +49,7 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 162d6e9     zae_channel placed            +125.6 ps   0            -8.5 ps     not run   n/a       25,342 (synth)
 162d6e9     zae_channel clock tree        +41.0 ps    0            +9.8 ps     not run   n/a       n/a
 162d6e9     zae_channel global route      +21.2 ps    0            -1.5 ps     0         n/a       40,155 instances
+4f60fc8     zae_channel global route      +41.7 ps    0            +5.1 ps     0         n/a       36,839 instances
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -78,6 +79,8 @@ detailed route was stopped when the RTL changed on main.
 The ``162d6e9`` rows are the partition on the merged RTL of ``99a8ec9`` with
 the flow of that commit; its detailed route was stopped for the clock slew
 fix of ``942bcaa``.
+The ``4f60fc8`` partition rows are the RTL freeze of that commit (the
+partition's sources equal those of ``99a8ec9``) with the flow of ``a2c49a7``.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
