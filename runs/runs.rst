@@ -50,6 +50,8 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 162d6e9     zae_channel clock tree        +41.0 ps    0            +9.8 ps     not run   n/a       n/a
 162d6e9     zae_channel global route      +21.2 ps    0            -1.5 ps     0         n/a       40,155 instances
 4f60fc8     zae_channel global route      +41.7 ps    0            +5.1 ps     0         n/a       36,839 instances
+4f60fc8     zae_channel detailed route    n/a         n/a          n/a         0         0         251,012 um wire
+4f60fc8     zae_channel final             +9.3 ps     0            +0.6 ps     0         0         32,860 / 5,314 um2
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
