@@ -114,11 +114,15 @@ channel-route-repair-steps:
 	tail -1 $(CHANNEL_WORK)/route_repair.txt | grep -q "^repair: done"
 	$(CHANNEL_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
+CHANNEL_ECO_WINDOW = 0.5
+
 # Repair on the extracted wires of the routed partition: buffers on the scan outputs, slew, setup and hold, and the
 # clock buffers of slow clock pins. The nets that it changes are routed again, in a session whose last line must
 # be its own. Its route has not yet ended clean, so the final database does not take its output yet.
 channel-eco: channel-route-repair
 	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
+	  --setting window=$(CHANNEL_ECO_WINDOW) \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl \
 	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl channel_extract.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
@@ -129,7 +133,8 @@ channel-eco: channel-route-repair
 channel-eco-steps:
 	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  CHANNEL_EXTRACT_DB=5_2_route.odb CHANNEL_EXTRACT_SPEF=5_2_route.spef run | grep "^extract:"
-	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
+	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) CHANNEL_ECO_WINDOW=$(CHANNEL_ECO_WINDOW) \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
 	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"
 

@@ -70,14 +70,20 @@ foreach net [$block getNets] {
 source $::env(ZAE_ROOT)/flow/channel/fastroute.tcl
 global_route -start_incremental
 
-# Buffer the scan outputs, which the chains' last flops drive straight
+# Buffer a scan output that its chain's last flop drives straight. The clock tree stage buffers them already, and
+# this catches a database from before that.
 set buffered 0
 foreach port [lsort [lmap term [$block getBTerms] {$term getName}]] {
-  if {[string match scan_out* $port]} {
-    set net [[$block findBTerm $port] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name scan_out_buffer
-    incr buffered
+  if {![string match scan_out* $port]} {
+    continue
   }
+  set net [[$block findBTerm $port] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name scan_out_buffer
+  incr buffered
 }
 puts "eco: $buffered scan outputs buffered"
 
@@ -225,33 +231,83 @@ foreach net [$block getNets] {
   }
 }
 
-# Take the wires off those nets, and the guides off every other net, so that the router routes only the touched
-# nets and keeps every other wire. The guides are kept aside for a net that must be routed again later.
-set saved [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[dict exists $touched [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Route again, with their guides, the signal nets whose wires on M1 to M3 pass within the window of a touched net's
+# pin. The router could not clear the spacing between its new wires and the kept ones round a new or resized cell:
+# after four iterations, 624 violations on M1 and M2 stood as after the first.
+set window [ord::microns_to_dbu $::env(CHANNEL_ECO_WINDOW)]
+set bin [ord::microns_to_dbu 5]
+set bins [dict create]
+set windows 0
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    lassign $area x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend bins $bx,$by $area
+      }
     }
-    if {[llength [$net getGuides]] == 0} {
-      utl::error FLW 970 "eco: touched net [$net getName] has no global route"
-    }
-    continue
+    incr windows
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set saved [$net getName] $guides
-  $net clearGuides
 }
-puts "eco: $changed instances new, moved or resized, $moved clock buffers moved and $twins twinned;\
- [dict size $touched] nets routed again, [dict size $saved] kept"
+
+proc in_window {x1 y1 x2 y2} {
+  for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+    for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+      if {![dict exists $::bins $bx,$by]} {
+        continue
+      }
+      foreach area [dict get $::bins $bx,$by] {
+        lassign $area a b c d
+        if {$x2 >= $a && $x1 <= $c && $y2 >= $b && $y1 <= $d} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set low_layers {M1 M2 M3}
+set neighbours 0
+set reach [expr {$window + $bin}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {![in_window [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMax] + $reach}]]} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[[$piece cget -layer] getName] in $low_layers
+          && [in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    odb::dbWire_destroy $wire
+    dict set touched [$net getName] $net
+    incr neighbours
+  }
+}
+puts "eco: $neighbours neighbouring nets within [ord::dbu_to_microns $window] um of $windows touched pins routed again"
 
 # Give a kept net its wires up to be routed again, with its global route back
 proc release_net {net} {
@@ -270,52 +326,85 @@ proc release_net {net} {
   dict set ::touched [$net getName] $net
 }
 
-# Route the touched nets with the router's threads. The router can stop on a pin of a kept net that finds no access
-# point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set_thread_count $::env(CHANNEL_ROUTE_CORES)
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {
-    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set handle [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {[llength $pins] == 0 || $attempt >= 4} {
-    utl::error FLW 973 "eco: the router stopped in attempt $attempt: $message"
-  }
-  foreach {line name} $pins {
-    set net [[$block findITerm $name] getNet]
-    if {![dict exists $saved [$net getName]]} {
-      utl::error FLW 974 "eco: $name, on the touched net [$net getName], has no access point"
+# Route only when the repair changed a net. A repair that changed nothing keeps the routed database as it is.
+if {[dict size $touched] == 0} {
+  puts "eco: no net changed, so nothing is routed again"
+} else {
+  # Take the wires off those nets, and the guides off every other net, so that the router routes only the touched
+  # nets and keeps every other wire. The guides are kept aside for a net that must be routed again later.
+  set saved [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    release_net $net
-    puts "eco: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+    if {[dict exists $touched [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getGuides]] == 0} {
+        utl::error FLW 970 "eco: touched net [$net getName] has no global route"
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+    $net clearGuides
   }
-}
-set_thread_count $::env(NUM_CORES)
+  puts "eco: $changed instances new, moved or resized, $moved clock buffers moved and $twins twinned;\
+   [dict size $touched] nets routed again, [dict size $saved] kept"
 
-# Fail on any violation or open net left
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
-if {$violations > 0} {
-  utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
-}
-if {![design_is_routed]} {
-  utl::error FLW 972 "eco: nets are left unrouted"
+  # Route the touched nets with the router's threads. The router can stop on a pin of a kept net that finds no access
+  # point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again.
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set_thread_count $::env(CHANNEL_ROUTE_CORES)
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set handle [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {[llength $pins] == 0 || $attempt >= 4} {
+      utl::error FLW 973 "eco: the router stopped in attempt $attempt: $message"
+    }
+    foreach {line name} $pins {
+      set net [[$block findITerm $name] getNet]
+      if {![dict exists $saved [$net getName]]} {
+        utl::error FLW 974 "eco: $name, on the touched net [$net getName], has no access point"
+      }
+      release_net $net
+      puts "eco: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+    }
+  }
+  set_thread_count $::env(NUM_CORES)
+
+  # Fail on any violation or open net left
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
+  if {$violations > 0} {
+    utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 972 "eco: nets are left unrouted"
+  }
 }
 
 # Fill and write the stage's database
