@@ -56,8 +56,12 @@ foreach first [dict get $fp_m9 first] {
 
 # Join the layers. pdngen's default arrays stand 34 nm apart on V6 and too close
 # on V8, so the M2 to M7 stacks and the M8 to M9 cuts get the deck's pitches.
+# Keep the M2 to M7 stacks two cuts wide. Across the whole strap, their M3 and M4
+# pads closed some 15 M3 tracks under every strap at every rail, and the router
+# left its violations in the spine there; the stack's single V5 cut carries the
+# current in any case.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
