@@ -49,6 +49,10 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 162d6e9     zae_channel placed            +125.6 ps   0            -8.5 ps     not run   n/a       25,342 (synth)
 162d6e9     zae_channel clock tree        +41.0 ps    0            +9.8 ps     not run   n/a       n/a
 162d6e9     zae_channel global route      +21.2 ps    0            -1.5 ps     0         n/a       40,155 instances
+878ab2f     zae_top     placed            +63.5 ps    0            +13.4 ps    not run   n/a       21,414 (synth)
+878ab2f     zae_top     clock tree        +10.7 ps    0            +7.2 ps     not run   n/a       7,906 hold buffers
+878ab2f     zae_top     global route      +1.2 ps     0            -3.8 ps     0         n/a       292 hold buffers
+878ab2f     zae_top     detailed route    running     n/a          n/a         0         29,372    second pass 9,417
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -78,6 +82,12 @@ detailed route was stopped when the RTL changed on main.
 The ``162d6e9`` rows are the partition on the merged RTL of ``99a8ec9`` with
 the flow of that commit; its detailed route was stopped for the clock slew
 fix of ``942bcaa``.
+The ``878ab2f`` rows are the top at the RTL of ``4f60fc8`` with the grid's
+M2 to M7 stacks two cuts wide, placed on the partition's placed view and
+built from the clock tree on its global-routed view. The placed row is
+``make top-timing`` with ideal clocks. The detailed route row gives the
+router's count after its first and second passes, against 33,792 and 12,191
+for the ``60ccf17+`` route.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
