@@ -86,8 +86,8 @@ above. The Test plan page lists what each run checks, among them the resets
 at their minimum length, the ring reset window and a write error after an
 event. Sign-off also draws mutants from the RTL at each level and runs the
 bench against each of them. A mutant that every run passes gets a test that
-catches it, or is listed below with the reason why no test at the top's ports
-can see it.
+catches it, or is listed with the reason why no test at the top's ports can
+see it.
 
 The ``wide_offset`` run streams 8,192 sectors into one zone of channel 0 and
 checks the completion offsets of the two appends behind them, whose bit 13 is
@@ -97,30 +97,7 @@ share. It therefore stays outside sign-off's twelve runs, and you run it with
 ``make sim-wide-offset``. Sign-off's draw still counts the bit 13 mutant as a
 survivor. A copy of the RTL with that bit held at 0 fails the run.
 
-======================== ======================================== ==================================
-mutant                   change                                   answer
-======================== ======================================== ==================================
-tracker offset bit 13    ``cpl_offset`` bit 13 held at 0, seen    ``make sim-wide-offset``, outside
-                         in every append placed at sector         sign-off's runs
-                         8,192 or later
-ingress tail lanes       tail lane count loaded in every cycle    a partition bench that sends such
-                         without a finish, seen only after a      a finish between two beats of
-                         Zone Finish with ``bc_first`` high,      another slot, not yet in the
-                         which the top never sends                project
-host ingress bc_last     ``bc_last`` set on a Zone Finish, which  none possible
-                         the partition ignores
-ring node forward        a request for the partition also         a partition bench that watches
-                         passed on, seen only in                  ``ring_out``, not yet in the
-                         ``ring_out_rdata`` and                   project
-                         ``ring_out_error`` while
-                         ``ring_out_valid`` is low, which the
-                         interface leaves undefined
-flush reader direct take no word taken straight from the read     none found
-                         register, a path that no run reaches
-======================== ======================================== ==================================
-
-A bank reader takes a word straight from its read register only when it is
-exactly two reads ahead and that word arrives in the cycle in which it is due.
-The request hold keeps four reads ahead whenever a burst is granted. No traffic
-that the interface allows was found to take two more reads from one bank
-before the bursts already granted end, so this path is not reached.
+The survivors of the last draws, with what each changes and why no run
+catches it, are in the Test plan page under Mutant survivors. One of them, the
+flush reader's direct take, is still open: no run reaches it, and a search for
+the traffic that would reach it found none.
