@@ -138,13 +138,29 @@ channel-eco-steps:
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
 	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"
 
-# final database, extraction and report at each corner, and the layout
+# Final database, extraction and report at each corner, and the layout. Hold misses at the fast corner are first
+# mended by threshold swaps on the extracted wires, in a session whose last line must be its own.
+CHANNEL_SWAP_HOLD_MARGIN = 10
+CHANNEL_SWAP_SETUP_MARGIN = 10
 channel-final: channel-route-repair
 	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \
-	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/final_report.tcl \
+	  --setting hold=$(CHANNEL_SWAP_HOLD_MARGIN) setup=$(CHANNEL_SWAP_SETUP_MARGIN) \
+	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,final_report.tcl flow.sdc) \
+	    $(addprefix $(ZAE_ROOT)/scripts/,channel_extract.tcl channel_hold_swap.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
-	  $(CHANNEL_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-final-steps
 	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/6_final.odb
+
+.PHONY: channel-final-steps
+channel-final-steps:
+	$(CHANNEL_LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=6_1_fill_extract \
+	  CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run | grep "^extract:"
+	$(CHANNEL_LAYOUT_ORFS) CHANNEL_SWAP_HOLD_MARGIN=$(CHANNEL_SWAP_HOLD_MARGIN) \
+	  CHANNEL_SWAP_SETUP_MARGIN=$(CHANNEL_SWAP_SETUP_MARGIN) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap" | tee $(CHANNEL_WORK)/final_swap.txt
+	tail -1 $(CHANNEL_WORK)/final_swap.txt | grep -q "^swap: done"
+	$(CHANNEL_LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds
 
 # Abstract for the top: LEF with the free M6 bands open, and a timing view a corner, each in its own session. The
 # views of the final database read its extracted parasitics and count the port budgets from the built tree.
