@@ -52,6 +52,8 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 4f60fc8     zae_channel global route      +41.7 ps    0            +5.1 ps     0         n/a       36,839 instances
 4f60fc8     zae_channel detailed route    n/a         n/a          n/a         0         0         251,012 um wire
 4f60fc8     zae_channel final             +9.3 ps     0            +0.6 ps     0         0         32,860 / 5,314 um2
+4f60fc8     zae_channel sign-off          +9.3 ps     0            -4.2 ps     0         0         25,338 (synth)
+4f60fc8+    zae_channel sign-off (d)      +9.3 ps     0            -1.7 ps     0         n/a       42 threshold swaps
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -83,6 +85,11 @@ the flow of that commit; its detailed route was stopped for the clock slew
 fix of ``942bcaa``.
 The ``4f60fc8`` partition rows are the RTL freeze of that commit (the
 partition's sources equal those of ``99a8ec9``) with the flow of ``a2c49a7``.
+Its final row is the stage's own report, whose hold reads the constraints
+stored at the global route; its sign-off row is the whole run on that
+database. (d) The same database after the final stage's threshold swaps,
+judged by ``--only slack,electrical,grid,routing,equiv``, so DRC was not run
+on it.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

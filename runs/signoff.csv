@@ -1,19 +1,19 @@
 name,figure,value
 zae_channel,bench_cycles,48757
 zae_channel,bench_host_rate_pct,99.979
-zae_channel,cell_area_um2,5122.61
+zae_channel,cell_area_um2,5314.21
 zae_channel,core_area_um2,16893.2
 zae_channel,die_area_um2,17006.2
 zae_channel,excepted_endpoints,228
 zae_channel,exceptions,8
-zae_channel,hold_slack_ns,0.006231
+zae_channel,hold_slack_ns,-0.004187
 zae_channel,max_delays_ns,1
 zae_channel,period_ns,1
-zae_channel,power_mw,27.9647
-zae_channel,setup_slack_ns,-0.038598
-zae_channel,synth_cells,25174
-zae_channel,timed_endpoints,44547
-zae_channel,wire_length_um,246122
+zae_channel,power_mw,28.6246
+zae_channel,setup_slack_ns,0.009292
+zae_channel,synth_cells,25338
+zae_channel,timed_endpoints,45696
+zae_channel,wire_length_um,251013
 zae_top,bench_cycles,48757
 zae_top,bench_host_rate_pct,99.979
 zae_top,cell_area_um2,5117.46
