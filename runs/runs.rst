@@ -88,8 +88,8 @@ partition's sources equal those of ``99a8ec9``) with the flow of ``a2c49a7``.
 Its final row is the stage's own report, whose hold reads the constraints
 stored at the global route; its sign-off row is the whole run on that
 database. (d) The same database after the final stage's threshold swaps,
-judged by ``--only slack,electrical,grid,routing,equiv``, so DRC was not run
-on it.
+judged by ``--only slack,electrical,grid,routing,equiv`` and ``--only ir``
+(0.201% of drop), so DRC was not run on it.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
