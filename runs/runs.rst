@@ -55,7 +55,9 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 878ab2f     zae_top     placed            +63.5 ps    0            +13.4 ps    not run   n/a       21,414 (synth)
 878ab2f     zae_top     clock tree        +10.7 ps    0            +7.2 ps     not run   n/a       7,906 hold buffers
 878ab2f     zae_top     global route      +1.2 ps     0            -3.8 ps     0         n/a       292 hold buffers
-878ab2f     zae_top     detailed route    running     n/a          n/a         0         29,372    second pass 9,417
+878ab2f     zae_top     detailed route    stopped     n/a          n/a         0         29,372    third pass 8,711
+4f60fc8     zae_channel sign-off          +9.3 ps     0            -4.2 ps     0         0         25,338 (synth)
+4f60fc8+    zae_channel sign-off (d)      +9.3 ps     0            -1.7 ps     0         n/a       42 threshold swaps
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -91,8 +93,14 @@ The ``878ab2f`` rows are the top at the RTL of ``4f60fc8`` with the grid's
 M2 to M7 stacks two cuts wide, placed on the partition's placed view and
 built from the clock tree on its global-routed view. The placed row is
 ``make top-timing`` with ideal clocks. The detailed route row gives the
-router's count after its first and second passes, against 33,792 and 12,191
-for the ``60ccf17+`` route.
+router's count after its first pass and its third, against 33,792 and 10,995
+for the ``60ccf17+`` route. It ended in its fourth pass, when the session
+that ran it stopped, and has no final database.
+Its final row is the stage's own report, whose hold reads the constraints
+stored at the global route; its sign-off row is the whole run on that
+database. (d) The same database after the final stage's threshold swaps,
+judged by ``--only slack,electrical,grid,routing,equiv`` and ``--only ir``
+(0.201% of drop), so DRC was not run on it.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
