@@ -14,19 +14,18 @@ flushes, distributes program-complete events and merges completions.
 ![the routed top, first routed database](runs/zae_top_routed.png)
 
 The design is not signed off, and this is not release 1.0. The RTL freeze
-moved to `4f60fc8`, for four changes that reports and reviews
-called for (listed below). Bench, mutants and coverage pass on it at both
-levels, and the top's clock tree meets setup at SS (+11.9 ps, every DRAM
-writer gate enable positive). Neither level has been routed at the new
-freeze yet. The last whole sign-off runs are on the earlier freeze: the
-partition's at `3f87cd4` is OPEN (setup, electrical, clocks), and the top's
-at `0dd0a58`, on its first routed database, is OPEN with routing, DRC, LVS,
-slack, clocks, electrical and levels failing. Every miss stands in
+is `4f60fc8`. At that freeze the partition is routed clean, and its sign-off
+misses only hold at FF, by 1.7 ps on three input endpoints, which need hold
+buffers from the scripted ECO stage. The top has been rebuilt at the freeze
+with a narrower grid via stack that opens M3 tracks in the spine. It routes
+globally with no overflow, setup +1.2 ps and hold -3.8 ps at FF on one
+endpoint, but its detailed route stopped in its fourth pass at 8,711
+violations and it has no final database. Every miss stands in
 `signoff/pending`, and the records are runs/zae_channel_route.rst,
 runs/zae_top_route.rst and runs/ir_hotspots.rst. The figures below name
 their commit. CI (`.ci/run` from a fresh clone with an empty HOME) passed at
-`4602863` in 30 minutes; later commits change only the README and the text of
-`signoff/pending` rows.
+`cbd1c10` in 44 minutes on a loaded machine; later commits add the
+partition's final-stage hold swaps, which CI does not reach, and records.
 
 ## Targets and results
 
@@ -37,22 +36,22 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition -38.6 ps on 8 endpoints; top -186.7 ps on 132 endpoints; the top rebuilt with its obstructions, -197.0 ps on 12 endpoints after its global route; at the new freeze, the top's clock tree +11.9 ps with every DRAM writer gate enable at +242.1 ps or more | whole sign-off runs of both levels, runs/zae_channel_route.rst (`3f87cd4`), runs/zae_top_route.rst (`0dd0a58`); the rebuilt top's global route by the flow's report (`60ccf17`); the clock tree at `4f60fc8` (runs/zae_top_route.rst, DRAM writer gate enables) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +6.2 ps; top -63.7 ps at FF on 855 endpoints; the rebuilt top +9.5 ps at SS and +8.8 ps at FF after its global route | same |
-| skew within a partition | <= 80 ps | 98.4 ps at SS on the routed partition, 98.4 to 98.7 ps in each copy flat (open); port registers within 33.9 ps of the mean (sign-off's limit 50 ps) | runs/zae_channel_route.rst, `make skew` (runs/zae_top_route.rst) |
-| skew through the hierarchy | <= 100 ps | 79.3 ps at SS after the top's clock tree, 254.6 ps at SS and 154.2 ps at FF on the routed top flat (`make skew`, open); the rebuilt top 109.1 ps after its clock tree and 117.7 ps at its global route before repair | runs/zae_top_route.rst |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.190% on VDD and 0.175% on VSS at 27.96 mW; top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +9.3 ps at sign-off (+41.7 ps at its global route, so 32.4 ps lost in detailed routing); top +1.2 ps after its global route's repair, not yet routed; the first routed top at the earlier freeze -186.7 ps | partition sign-off at `4f60fc8` (whole run, and `--only slack` after the final stage's swaps, runs/zae_channel_route.rst); the top's global route at `878ab2f` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition -1.7 ps at FF on 3 input endpoints (-4.2 ps on 7 before the final stage's threshold swaps); top -3.8 ps at FF on one endpoint after its global route, -4.1 ps with the partition's routed views | same |
+| skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 28.4 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
+| skew through the hierarchy | <= 100 ps | the top at the new freeze: 78.9 ps at SS after its clock tree, 127.1 ps at SS and 137.7 ps at FF at its global route (open); 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201% at the new freeze (0.190% on VDD and 0.175% on VSS at 27.96 mW at the earlier one); top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
-| partition cells | about 24,000 plus 4 SRAMs | 25,174 synthesised (sign-off's count), 31,588 routed without fill and taps | partition sign-off, runs/zae_channel_route.rst |
+| partition cells | about 24,000 plus 4 SRAMs | 25,338 synthesised at the new freeze (sign-off's count) | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
 | top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
 | SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
 | partition starting utilization | 54% | 55.5% at the new freeze (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
-| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | CI at `d9b6416` |
-| bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20 | same |
-| coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `d9b6416` |
+| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | CI at `cbd1c10` |
+| bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20 (a later draw 18 of 20, doc/test_plan.rst) | same |
+| coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `cbd1c10` |
 
 ## What is closed and what is open
 
@@ -102,61 +101,65 @@ bit 13 needs 1.05 million cycles, so it stands outside sign-off's runs as
 
 Open (each miss also stands in `signoff/pending`):
 
-- Neither level is routed at the new freeze. The whole sign-off runs and the
-  figures of the first routed databases below are on the earlier freeze.
-- Partition timing after detailed routing (earlier freeze): setup -38.6 ps,
-  52 pins over the data slew limit, 7 clock pins over 60 ps at TT, no output
-  buffer on the six `scan_out` ports, and skew 98.4 ps against 80. The
-  partition flow now buffers the scan outputs after the stitch, estimates
-  clock wires with M4 and M5 resistance (the platform's 51 ohm/um had put
-  long upper nets 23 ps late and long leaves 20 ps early against the routes),
-  holds each clock gate among its registers, gives each SRAM clock pin a
-  buffer beside it, repairs with 40 ps setup and 20% slew margins, and
-  balances by leaf without delaying any branch past the latest register
-  (balancing by gate had raised every register by 240 ps). At the new freeze
-  its global route has no overflow, setup +21.2 ps, hold -1.5 ps at FF on two
-  endpoints and a spread of 67.2 ps (flow `162d6e9`), but the balance needed
-  2,639 buffers for a few late flush reader branches. No detailed route of
-  this flow has ended, so its routed figures are not in.
-- The top's first routed database fails routing, DRC (43,178 markers), LVS
-  (618 shorts), slack, clocks and electrical, after a global route that
-  overflowed in the spine. Of the DRC markers, 32,224 V6 spacing markers sit
-  on the grid's stack arrays, whose pitch the flow now sets, and all 8,327 M4
-  width markers are edges of the partition's grid pads on the SRAMs' supply
-  pins, which the black-box SRAM has no layout for at the top (a `tool:` row
-  in `signoff/pending`; `make sram-pads` stands in).
-- The top rebuilt with the partition's obstructions routes globally with no
-  overflow, but its detailed route left 2,488 violations after seven passes,
-  and it has no final database. Four in five of them lie within a micron of
-  the M7 VSS straps at x = 144.4, 155.8 and 167.1 um, whose via stacks to
-  every M2 rail leave no M3 passage, where the zone map's, the DRAM writer's
-  and the host ingress's buses take 93% of the M4 tracks. A density cap there
-  made the router's first two passes worse (38,780 and 16,196 against 33,792
-  and 12,191) and was taken out; fewer stack vias under those straps, or
-  padding on the zone map's cells, are the next tries.
-- The top's clock spread after repair (254 ps) came from setup repair
-  swapping 14 cells of the DRAM writer's clock path to SLVT. The tree stage
-  now keeps repair off the clock cells, and gives the four south-edge ring
-  registers a buffer of their own (70.4 ps clock-pin slew at TT before). At
-  global route the spread stays at 164.6 ps and the clk port registers lie
-  within -29.2 and +14.3 ps of the mean, but setup is -167.7 ps (DRAM writer,
-  at the earlier freeze) and hold at FF -18.7 ps on one endpoint; ring_clk's
-  remote group reads -58.2 ps at FF against 50.
+- Partition hold at FF: -1.7 ps on three endpoints from the `bc_data`
+  inputs to the ingress's `in_data` registers. The final stage now swaps
+  low-threshold cells on short hold paths to RVT on the extracted wires
+  (-4.2 ps on seven endpoints before), and those three paths have no LVT or
+  SLVT cell left. They need hold buffers from the scripted ECO stage
+  (`make channel-eco`), whose router now also reroutes the nets next to each
+  changed pin; it has not yet run on this database. The partition's whole
+  sign-off ran on the final database before the swaps (`--record`): it
+  passed drc, lvs, routing, equiv, gatesim, crossings and power, and failed
+  grid and ir on the six scan output buffers' unconnected supply pins, which
+  the final stage now ties (`--only grid` and `--only ir` then pass, 0.201%).
+  The whole run has not been repeated on the current database.
+- The partition flow's changes at the new freeze: a leaf buffer that the tree
+  builder put across an SRAM from its registers moves to them after the
+  global route, which took the latest register from 664 to 576 ps and cut
+  the balance from 2,639 buffers to 466; the route then ended clean in nine
+  iterations (177 minutes at six threads).
+- The top at the new freeze has no final database. Its grid's M2 to M7
+  via stacks are now two cuts wide (`flow/top/pdn.tcl`), which leaves about
+  12 more M3 tracks free under each strap; the flow's own solve of the grid
+  moves from 0.95% to 1.09% on VSS in the virus run. The detailed router
+  fell to 29,372, 9,417 and 8,711 violations after its first three passes,
+  against 33,792, 12,191 and 10,995 before, nearly all in the spine: M6
+  spacing beside the narrower stack pads and a cluster at the spine's west
+  end where the host ports enter. The run ended in its fourth pass when the
+  session that ran it stopped.
+- The top's first routed database (earlier freeze) fails routing, DRC
+  (43,178 markers), LVS (618 shorts), slack, clocks and electrical. Of the
+  DRC markers, 32,224 V6 spacing markers sit on the grid's stack arrays,
+  whose pitch the flow now sets, and all 8,327 M4 width markers are edges of
+  the partition's grid pads on the SRAMs' supply pins, which the black-box
+  SRAM has no layout for at the top (a `tool:` row in `signoff/pending`;
+  `make sram-pads` stands in). Whether sign-off still reads them so waits
+  for a routed top at the new freeze.
+- The top's clock tree at the new freeze keeps repair off the clock cells
+  (a setup repair had swapped 14 of them to SLVT at the earlier freeze, the
+  cause of the 254 ps spread) and gives the four south-edge ring registers a
+  buffer of their own. Its spread is 78.9 ps at SS after the tree, but
+  127.1 ps at SS and 137.7 ps at FF at the global route, eight `ring_clk`
+  port registers lie more than 50 ps early at FF, and the worst register
+  clock-pin slew there is 119.3 ps at SS. The tree was balanced to the
+  partition's global-routed views; the routed views arrive 23.6 ps earlier
+  at SS, so the next top tree is built on them.
 - Flat timing and skew across the hierarchy fail on the first routed
   databases (setup -195.4 ps, hold -63.9 ps at FF, spread 254.6 ps at SS).
 - The top's drop in channel 0's full-rate window, with every partition copy
   loaded at that power, is 1.864% on VSS against 1.6% on the first routed
-  grid. The grid's edge straps and wider M8 are in the flow but not yet in a
-  routed database.
-- Mutant survivors: the offset bit 13 (tested outside sign-off's runs), the
-  ingress tail lanes on a finish with `bc_first` (no top input makes one),
-  `bc_last` on a finish (the partition ignores it), the forwarded copy of a
-  local ring request (only visible while `ring_out_valid` is low, where the
-  outputs are undefined) and the flush reader's direct take, which no run
-  reaches. Partition benches that catch two of them are not yet in the
-  project.
-- The twelve bench runs take 49 to 53 s together (53 s in CI at `4602863`),
-  over the 40 s that keeps gate simulation and mutants quick.
+  grid. With the grid's edge straps, wider M8 and two-cut stacks, the flow's
+  own solve of a rebuilt grid reads 1.10% on VDD and 1.38% on VSS for this
+  case, not yet on a routed database.
+- Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
+  `make sim-wide-offset`), and four that no input at the top's ports can
+  make differ at a defined output, each with its argument in
+  doc/test_plan.rst. The flush reader's direct take is still open: no run
+  reaches it, and a search of 144 finish boundaries at full rate found none.
+- The twelve bench runs take 44 s at the top and 50 s at the partition in CI
+  at `cbd1c10` (53 s before), over the 40 s that keeps gate simulation and
+  mutants quick. The cuts, 11% of the cycles with no check dropped, are
+  listed in doc/test_plan.rst.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 
