@@ -24,8 +24,7 @@ violations and it has no final database. Every miss stands in
 `signoff/pending`, and the records are runs/zae_channel_route.rst,
 runs/zae_top_route.rst and runs/ir_hotspots.rst. The figures below name
 their commit. CI (`.ci/run` from a fresh clone with an empty HOME) passed at
-`cbd1c10` in 44 minutes on a loaded machine; later commits add the
-partition's final-stage hold swaps, which CI does not reach, and records.
+`f174a3e` in 38 minutes; the commit after it changes only the README.
 
 ## Targets and results
 
@@ -112,7 +111,11 @@ Open (each miss also stands in `signoff/pending`):
   passed drc, lvs, routing, equiv, gatesim, crossings and power, and failed
   grid and ir on the six scan output buffers' unconnected supply pins, which
   the final stage now ties (`--only grid` and `--only ir` then pass, 0.201%).
-  The whole run has not been repeated on the current database.
+  A whole run on the current database, at `f174a3e`, was stopped before its
+  drc, gatesim and mutants checks ended; of the checks it finished, only
+  slack is open (the hold above), and grid, ir (passes 0.8%), electrical,
+  clocks, routing, lvs, equiv, crossings, power and the constraint checks
+  pass.
 - The partition flow's changes at the new freeze: a leaf buffer that the tree
   builder put across an SRAM from its registers moves to them after the
   global route, which took the latest register from 664 to 576 ps and cut
