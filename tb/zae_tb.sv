@@ -2066,7 +2066,10 @@ module zae_tb;
 
     // 257 sectors end one lane past a chunk boundary, and the last beat of the append that
     // reaches the capacity completes that chunk, so the finish queues the one-lane chunk
-    // right behind it
+    // right behind it. Both ports run at full rate here, since stalls would only lengthen its
+    // 33,000 beats.
+    w_percent = 100;
+    beat_gap_percent = 0;
     open_zone(3, 2, 24'h004032, 257);
     void'(append(24'h004032, 253));
     void'(append(24'h004032, 4));
