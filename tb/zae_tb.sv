@@ -2073,6 +2073,11 @@ module zae_tb;
     open_zone(3, 2, 24'h004032, 257);
     void'(append(24'h004032, 253));
     void'(append(24'h004032, 4));
+
+    // the map entries of channels 1, 5, 6 and 7, which carry no zone in this run, take patterns
+    // while the data streams
+    map_patterns(32'hFFF000F0, 7);
+    $display("bench: map entry patterns checked by cycle %0d", cycle);
     wait_host_idle();
     wait_map_idle(14);
     ring_check(4, CH_ZONE_WP + 2, 32'h3FFFF, 257, "write pointer of a zone closed one lane into a chunk");
@@ -2141,7 +2146,6 @@ module zae_tb;
   endtask
 
   task automatic test_tracker_full();
-    logic [31:0] idle_entries;
     sink_percent = 100;
 
     // one zone: DEPTH one-sector appends never reach the end of a wordline group, so the
@@ -2217,22 +2221,16 @@ module zae_tb;
     // capacity of 1, slot A takes the other DEPTH - 1; the sequencer waits meanwhile
     foreach (sequencer_auto[c])
       sequencer_auto[c] = 1'b0;
-    idle_entries = '1;
     for (int c = 0; c < 8; c++) begin
       int slot_a = c % 4;
       int slot_b = (c + 1) % 4;
       open_zone(c, slot_b, 24'h005280 + c, 1);
       open_zone(c, slot_a, 24'h005200 + c, 100000);
-      idle_entries[c * 4 + slot_a] = 1'b0;
-      idle_entries[c * 4 + slot_b] = 1'b0;
       void'(append(24'h005280 + c, 1));
       for (int i = 0; i < DEPTH - 1; i++)
         void'(append(24'h005200 + c, 1));
     end
 
-    // the map entries that carry no zone take patterns while the data streams
-    map_patterns(idle_entries, 7);
-    $display("bench: map entry patterns checked by cycle %0d", cycle);
     wait_host_idle();
     $display("bench: all eight trackers filled by cycle %0d", cycle);
     wait_cycles(100);
@@ -2700,17 +2698,14 @@ module zae_tb;
     check_idle_state("both resets from a random start", 1'b1);
     wait_completions();
 
-    // rst_n alone in mid-traffic with a burst half sent; the ring answers from the first cycle
-    traffic(1, 6);
-    while (!(w_count > 10 && w_count < 50))
-      @(posedge clk);
+    // rst_n alone, with an event and a read of channel 0 in the first cycles after it; the ring
+    // answers from the first cycle. The reset cases below meet rst_n alone in mid-traffic.
     core_reset();
     @(posedge clk);
     send_event(0, 1, 15'h7FFF);
     ring_access(1, CH_ID, 1'b0, 32'b0, error, rdata);
     if (!error && rdata != (32'h5A430000 | DEPTH))
       fail("channel ID in the first ring cycle after rst_n");
-    check_idle_state("rst_n alone");
     wait_completions();
 
     // a stale event for a slot with no entry, then appends that it must not complete
@@ -2739,18 +2734,20 @@ module zae_tb;
     // rst_n alone in each ring cycle of a transfer to channel 0, latest first; the register
     // alternates between ID and BIST_RESULT, so a reply that repeats the last one shows. A
     // second response after the short spacing falls into the next transfer's count.
-    // rst_n falls k + 1.1 ring cycles after the request goes out. Channel 0 sends the response
-    // at ring edge 12 with its node idle again, and channels 1 to 7 forward it up to edge 26,
-    // on ring_clk registers that rst_n does not reset, so every k from 11 to 25 meets the same
-    // state and only the ends of that range are run.
+    // rst_n falls in ring cycle k + 1 after the request goes out, at a clk cycle of that ring
+    // cycle that steps with k, so that the kept values meet every clk phase of the ring period.
+    // Channel 0 sends the response at ring edge 12 with its node idle again, and channels 1 to 7
+    // and the top's ring path pass it on up to ring_out on ring_clk registers that rst_n does
+    // not reset, so every later k meets the same state and only 11 and 25 are run.
     for (int k = round_trip + 1; k >= 0; k--) begin
       int addr = k % 2 == 0 ? CH_ID : CH_BIST_RESULT;
       logic [31:0] value = k % 2 == 0 ? 32'h5A430000 | DEPTH : 32'h0;
-      if (k > 11 && k < 25)
+      if (k > 11 && k != 25)
         continue;
       responses = ring_responses;
       ring_issue(1, addr, 1'b0, 32'b0);
       repeat (k) @(posedge ring_clk);
+      repeat ((7 * k) % 10) @(posedge clk);
       core_reset();
       for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
         @(posedge ring_clk);
@@ -2768,12 +2765,14 @@ module zae_tb;
       fail("no ring request met rst_n in the channel");
     wait_completions();
 
-    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once
+    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once; the
+    // clk cycle of rst_n inside the ring cycle steps as above
     reset_errors = 0;
     for (int k = top_trip + 1; k >= 0; k--) begin
       responses = ring_responses;
       ring_issue(0, TOP_MAP_CAPACITY, 1'b1, 32'h155);
       repeat (k) @(posedge ring_clk);
+      repeat ((7 * k) % 10) @(posedge clk);
       core_reset();
       for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
         @(posedge ring_clk);
