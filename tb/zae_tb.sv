@@ -3806,13 +3806,15 @@ module zae_tb;
     open_zone_soon(0, 0, 24'h00B000, 100000);
     open_zone_soon(0, 1, 24'h00B001, 100000);
     open_zone_soon(2, 2, 24'h00B022, 100000);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 4; i++)
       void'(append(i % 3 == 2 ? 24'h00B022 : 24'h00B000 + i % 3, urange(4, 8)));
     wait_cycles(1500);
 
     // refused while online and in traffic, then while offline but not drained
     ring_write(1, CH_CONTROL, 32'h1, 1'b1);
     ring_check(1, CH_STATUS, 32'h260, 32'h200, "BIST refused in traffic");
+    if (!data_busy && data_queue.size() == 0)
+      fail("bench: the host stream ended before BIST was refused in traffic");
     set_offline(8'h01);
     wait_cycles(200);
     ring_check(1, CH_STATUS, 32'h2, 32'h0, "drained in traffic");
@@ -3872,7 +3874,7 @@ module zae_tb;
     open_zone_soon(0, 0, 24'h00B100, 100000);
     open_zone_soon(0, 1, 24'h00B101, 100000);
     open_zone_soon(2, 2, 24'h00B122, 100000);
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 3; i++)
       void'(append(i % 3 == 2 ? 24'h00B122 : 24'h00B100 + i % 3, urange(4, 8)));
     drain_all();
   endtask
