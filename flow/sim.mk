@@ -101,3 +101,16 @@ sim-wide-offset:
 	@grep -q "^BENCH PASS" $(SIM_WORK)/wide_offset/run.log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(SIM_WORK)/wide_offset/run.log \
 	  || { echo "sim-wide-offset: FAIL"; exit 1; }
 	@echo "sim-wide-offset: PASS"
+
+# The flush reader's lead at the top's append boundaries, from a model of one bank reader. It must
+# pass as the top can drive the partition, and fail with two words written between appends.
+.PHONY: sim-flush-lead
+sim-flush-lead:
+	@mkdir -p $(SIM_WORK)
+	python3 $(ZAE_ROOT)/tb/flush_lead.py
+	@echo "sim-flush-lead: checking that two words between appends fail"
+	@if python3 $(ZAE_ROOT)/tb/flush_lead.py --same-bank 2 > $(SIM_WORK)/flush_lead_selftest.log 2>&1; then \
+	  cat $(SIM_WORK)/flush_lead_selftest.log; echo "sim-flush-lead: FAIL, the model passed two words between appends"; exit 1; \
+	fi
+	@tail -n 2 $(SIM_WORK)/flush_lead_selftest.log
+	@echo "sim-flush-lead: PASS"

@@ -1761,11 +1761,11 @@ module zae_tb;
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
-  //               zone that reaches its capacity one lane into a chunk
+  //               zone that reaches its capacity one lane into a chunk, map entry patterns meanwhile
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
-  //               once; head slot, write error, busy slots, map entry patterns
+  //               once; head slot, write error, busy slots
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
-  //               bursts, SLVERR and DECERR, awready held low, hand-overs, five zones of channel 7
+  //               bursts, SLVERR and DECERR, awready held low, hand-overs, six zones of channel 7
   //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
   //               finish against a waiting append, tlast, a write error after an event (errors and
