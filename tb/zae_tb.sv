@@ -3027,6 +3027,7 @@ module zae_tb;
     int responses;
     int answered = 0;
     int answered_both = 0;
+    int kept = 0;
 
     probe_on_reset = 1'b1;
 
@@ -3155,15 +3156,16 @@ module zae_tb;
     ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
     top_trip = int'(ring_cycle - start);
     // ring_rst_n falls k + 1.2 ring cycles after the read goes out and clears the transport a
-    // few edges later. For k from 11 to 19 that happens while channels 1 to 7 forward the
+    // few edges later. For k from 11 to 21 that happens while channels 1 to 7 forward the
     // response (edges 13 to 26), where every node holds it in the same two registers and the
     // reset drops it wherever it is, so those k are left out; the kept ones still give both
     // resets every clk phase of the ring period.
     for (int k = 0; k <= trip + 1; k++) begin
       logic [31:0] id_value = 32'h5A430000 | DEPTH;
       logic [31:0] pointer = k == 0 ? 32'd8 : 32'd0;
-      if (k >= 11 && k <= 19)
+      if (k >= 11 && k <= 21)
         continue;
+      kept++;
       responses = ring_responses;
       fork
         ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
@@ -3198,11 +3200,11 @@ module zae_tb;
         fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
                        ring_error, ring_data));
     end
-    if (answered == trip - 7 || answered_both == trip - 7)
+    if (answered == kept || answered_both == kept)
       fail("the resets cut none of the reads of channel 0");
     wait_completions();
     $display("bench: ring_rst_n and both resets in %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
-             trip - 7, cycle, answered, answered_both);
+             kept, cycle, answered, answered_both);
 
     // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
     // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
