@@ -29,11 +29,12 @@ sustained      two zones per channel at full host rate; prints the host rate,
 virus          the power workload, eight channels at full rate, then one
 splits         the reference model's vectors, then page, unit and group splits
 zones          interleaved zones, a finish against traffic, capacity reached and
-               exceeded, slots opened again
+               exceeded, slots opened again, patterns in the idle map entries
 tracker_full   one-sector appends fill the tracker over one, four and eight
                channels, recovered by a finish
 dram           long and alternating ``wready`` stalls, SLVERR and DECERR,
-               ``awready`` held low, hand-overs between channels
+               ``awready`` held low, hand-overs between channels, changes of
+               zone against back-to-back bursts
 errors         error completions of the top, ``tlast`` errors, a finish against a
                waiting append, then a write error after an event
 resets         each reset alone and both together, as listed below
@@ -54,19 +55,23 @@ Run time
 --------
 
 Sign-off repeats the twelve runs for every gate-level start and every mutant,
-so they share a budget of 40 s. Nearly all of a run's time goes into the
-design itself, and an idle cycle costs about as much as a busy one, so the
-bench saves time by leaving fewer cycles idle. Most idle cycles wait on the
-register ring, where a request to the top takes 10 ``ring_clk`` cycles and one
-to a channel 28, since every response goes round all eight partitions.
+so they share a budget of 40 s. Nearly all of that time goes into the design
+itself. A sampling profile of the ``zones`` run puts about 7% of it in the
+bench: its clocked process, the counting of its class handles, its waiting
+processes and the scheduler that resumes them. The simulator evaluates the
+design at both edges of ``clk`` (9,158 evaluations in the 4,557 cycles of
+``smoke``), also when nothing moves, and a run that only waits 30,000 cycles
+takes as long per cycle as a run with traffic, some 16,000 cycles a second on
+the shared machine. The bench therefore saves time by running fewer cycles,
+not by doing less in each. Many cycles wait on the register ring, where a
+request to the top takes 10 ``ring_clk`` cycles and one to a channel 28, since
+every response goes round all eight partitions.
 
-The bench was changed in these ways, none of which drops a check:
+The bench runs fewer cycles in these ways, none of which drops a check:
 
 - A register access returns in the ring cycle in which its response arrives,
-  and the next one goes out at the following edge. The driver used to poll for
-  the response and for the next request on later edges, which cost two or three
-  ring cycles for each of the 2,300 accesses of the twelve runs. A request that
-  a run times against a reset keeps the old timing, in which it goes out at the
+  and the next one goes out at the following edge. A request that a run times
+  against a reset keeps the driver's older timing, in which it goes out at the
   edge after the next.
 - A zone can be opened in the background while the host streams into the zones
   already open. The host holds the descriptors and data of a zone back until
@@ -97,65 +102,111 @@ would carry more host beats per cycle than the virus run. Both keep their
 cycles (48,757 and 52,387), channel 0's phase still ends at cycle 40,929, and
 the host rate is still 99.979%.
 
-Three sweeps were also cut where the dropped cycles meet a state that a kept
-cycle already meets:
+Cycles were also cut where the dropped ones meet a state, or check a thing,
+that kept ones already meet or check:
 
 - ``rst_n`` alone during a read of channel 0 (``resets``). The read goes out at
-  ring edge 0, channel 0 sends the response at edge 12 with its node idle
-  again, and channels 1 to 7 forward it up to edge 26. A reset that falls in
-  that range changes no register on the response's path, because ``rst_n``
-  resets no ``ring_clk`` register and the top's chain state ignores the
-  ``clk`` side. The sweep keeps the falls at 12.1 and 26.1 edges and leaves out
-  the 13 between them.
+  ring edge 0, and channel 0 sends the response at edge 12 with its node idle
+  again. From there channels 1 to 7 and the top's ring path pass it on to
+  ``ring_out`` on ``ring_clk`` registers, and ``rst_n`` resets no ``ring_clk``
+  register and the top's chain state ignores the ``clk`` side. A reset that
+  falls after edge 12 therefore changes nothing on the response's path, and
+  once the response is out the transfer has ended. The sweep keeps the falls
+  in ring cycles 12 and 26 and leaves out the 17 after 12.
 - ``ring_rst_n`` and then both resets during a read of channel 0
   (``reset_cases``). The ring reset falls k + 1.2 edges after the read and
-  clears the transport a few edges later. For k from 11 to 19 that happens
-  while channels 1 to 7 forward the response, each holding it in the same two
-  registers, and the reset drops it wherever it is, so those nine values of k
-  are left out. The kept values still step the ``clk`` phase of the second
-  reset through every cycle of the ring period.
+  clears the transport two or three edges later. For k from 11 to 21 that
+  happens while channels 1 to 7 forward the response, up to edge 26, each
+  holding it in the same two registers, and the reset drops it wherever it is,
+  so those eleven values of k are left out. The kept values still step the
+  ``clk`` phase of the second reset through every cycle of the ring period.
 - The ring reset window (``ring_window``). From edge 5 to edge 8 the pin is
   low and the synchronized reset has held every ring register for a cycle or
   more, so a request meets the same state at each. Edges 6 and 7 are left out.
+- ``rst_n`` and ``ring_rst_n`` together in mid-traffic ran twice, once in
+  ``resets`` and once in ``reset_cases``. The first copy is left out, because
+  the second meets the same reset from a random state, with a map write in
+  flight, and checks every register that the first read.
+- ``rst_n`` alone in mid-traffic also ran twice. The copy in ``resets`` is
+  left out, because the one in ``reset_cases`` meets it from a random state
+  with a burst half sent, as the first did, and checks a superset of its
+  registers. ``resets`` keeps the event and the read of channel 0 in the first
+  cycles after ``rst_n`` alone.
+- The six zones of channel 7 in ``dram``. Zones 0 and 1 now close at 25
+  sectors instead of 249. The dropped cycles streamed the middle of two
+  appends of 248 sectors, each into one zone with no change of zone. The five
+  changes of zone that write bank 0 in two cycles running are kept: at each
+  capacity close the padded word is in bank 0 and the next zone starts its
+  first word there too, and three plain changes follow. So are the re-opens of
+  slots 0 and 1 while appends still stream, and the back-to-back bursts. A
+  copy of the RTL that reports the flush reader's lead shows channel 7's bank
+  readers down to three reads ahead in this phase, as with 249 sectors. The
+  padded word is now word 6 of its chunk instead of word 62, so the burst of
+  that partial chunk carries 7 words instead of 63. Both counts are odd, so
+  bank 1's reader still reads one word fewer than bank 0's, as before.
+- The eight-channel phase of ``tracker_full`` reads the zone slots of channels
+  0 to 3 only, and ``STATUS`` and the credits of all eight. Channel ``c + 4``
+  has the same slot roles as channel ``c`` (slot A is ``c mod 4``, slot B the
+  next) and the same write-error choice (odd channels), and the partition is
+  one module.
+- ``mbist`` streams four appends before its refusals instead of eight, and
+  three after BIST instead of six. The bench checks that the host still
+  streams when BIST is refused in traffic. The dropped appends streamed on
+  after both refusals and were drained, and after BIST one append into each of
+  the three zones shows that traffic is placed right.
+- The idle map entries take their patterns in the ``zones`` run, while its
+  257-sector zone streams for 33,000 cycles and the ring has nothing else to
+  do. In ``tracker_full``, where they were taken before, the ring was what
+  held the eight-channel phase up, with 16 opens and 128 pattern accesses
+  against 16,500 cycles of host data. The same 16 entries are written and read
+  back in the same order. The one-sector descriptors of ``tracker_full`` were
+  looked up meanwhile, and those lookups are not met any more; the
+  ``ring_window`` part meets map writes with a lookup in every cycle.
+- The 257-sector zone of ``zones`` streams with both ports at full rate. The
+  boundary that it is there for is the same at any rate, and the rest of the
+  run keeps its ``wready`` drops and host gaps.
 
-``rst_n`` and ``ring_rst_n`` together in mid-traffic ran twice, once in
-``resets`` and once in ``reset_cases``. The first copy is left out, because
-the second meets the same reset from a random state, with a map write in
-flight, and checks every register that the first read.
+One change adds a case at no cost: the ``clk`` cycle at which ``rst_n`` falls
+in the two ``rst_n`` sweeps of ``resets`` now steps through the ring period,
+as the second reset of ``reset_cases`` already did.
 
-The runs took these cycles, and these times in sign-off's bench check at the
-top level (seconds from the simulator's own report). The machine is shared,
-and the times move with its load: the run before had a load of about 6, the
-run after one of about 16.
+The runs took these cycles, and these times in sign-off's bench check (seconds
+of processor time from the simulator's own report). The first round of cuts
+had taken the cycles from 745,614 to 662,784. The machine is shared, and the
+times move with its load, so the same build can differ by a quarter from one
+run to the next.
 
-============== ============ ============ ========= =========
-run            cycles       cycles       time      time
-               before       after        before    after
-============== ============ ============ ========= =========
-smoke          5,407        4,557        0.40      0.47
-sustained      52,387       52,387       4.95      3.80
-virus          48,757       48,757       3.74      5.25
-splits         38,847       35,047       2.98      2.49
-zones          82,857       78,717       8.02      7.00
-tracker_full   71,947       60,437       5.36      4.50
-dram           142,867      137,127      12.36     10.02
-errors         29,097       25,967       2.16      2.02
-resets         131,547      95,197       10.61     6.77
-ring           71,957       63,427       6.42      4.74
-events         29,487       26,867       3.23      2.15
-mbist          40,457       34,297       3.93      2.45
-all            745,614      662,784      64.2      51.7
-============== ============ ============ ========= =========
+============== ========= ========= ====== ====== ========= =========
+run            cycles    cycles    top    top    partition partition
+               before    after     before after  before    after
+============== ========= ========= ====== ====== ========= =========
+smoke              4,557     4,557   0.33   0.35      0.26      0.31
+sustained         52,387    52,387   4.48   3.63      2.60      3.38
+virus             48,757    48,757   4.10   3.27      2.38      3.35
+splits            35,047    35,047   3.23   2.44      1.72      2.71
+zones             78,717    75,367   6.07   5.09      3.90      4.15
+tracker_full      60,437    50,017   5.14   3.39      2.98      2.83
+dram             137,127    79,697  11.96   5.51      7.01      4.34
+errors            25,967    25,967   1.94   1.48      1.41      2.36
+resets            95,197    87,867   7.49   5.04      4.57      5.73
+ring              63,427    63,427   5.54   5.31      3.16      3.19
+events            26,867    26,867   1.96   1.87      1.92      1.38
+mbist             34,297    28,087   2.42   1.94      1.83      1.72
+all              662,784   578,044   54.7   39.3      33.7      35.5
+============== ========= ========= ====== ====== ========= =========
 
-Sign-off's own total was 60 s before and 51 s after at the top, and 52 s after
-at the partition, where the same runs are checked. Run back to back at one
-machine load with sign-off's build settings, the twelve runs took 52.7 s before
-and 42.5 s after, and the cycles, which do not move, fell by 11%. The total is
-still above 40 s on a loaded machine. The rest of the time goes to appends
-that the cases need at full length (the six zones of the ``dram`` run and the
-257-sector zone of ``zones`` alone take 111,000 cycles), to register accesses
-that now run at the ring's own latency, and to the virus and sustained runs,
-whose lengths the power checks depend on.
+Sign-off's bench check at the top printed no note about the time after the
+cuts, which it does above 40 s, and it had printed 55 s before them; the
+partition's check printed none either time. The same build took 33.7 s at the
+partition and 54.7 s at the top before the cuts, which shows how far the
+machine's load moves these times. Run side by side with sign-off's own
+builds, two at a time, so that each pair met the same load, the twelve runs
+took 42.9 s before and 33.6 s after at the top, and 39.2 s and 35.3 s at the
+partition. The cycles, which do not move with the load, fell by 12.8%. At the
+slowest rate seen on this machine, some 13,300 cycles a second, the 578,044
+cycles would still take 43 s, so the total can pass 40 s again on a loaded
+machine. The virus and sustained runs hold 101,144 of those cycles, which the
+power checks depend on.
 
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
@@ -183,12 +234,15 @@ The ``resets`` run begins from a random state, with every input driven at
 random and both resets high, and then applies both resets together. It goes
 on with these cases:
 
-- ``rst_n`` alone in mid-traffic with a burst half sent, and a ring read of
-  channel 0 in the first ring cycle after it.
+- ``rst_n`` alone, with an event and a ring read of channel 0 in the first
+  cycles after it.
 - A stale event after ``rst_n`` that must complete nothing.
 - ``rst_n`` alone in each ring cycle of a map write at the top, and of a read
-  of channel 0 but for the cycles in which channels 1 to 7 forward its response
-  (see Run time). Each request gets exactly one response, right or an error.
+  of channel 0 but for the cycles in which channels 1 to 7 and the top's ring
+  path pass its response on (see Run time). Inside each ring cycle the
+  ``clk`` cycle at which ``rst_n`` falls steps with the ring cycle, so that
+  each sweep meets all ten ``clk`` phases of the ring period. Each request
+  gets exactly one response, right or an error.
 - Requests to the top while ``rst_n`` is low, answered with an error.
 - ``ring_rst_n`` alone in a ring transfer while traffic flows, and a request
   sent while it is low, which is ignored.
@@ -234,6 +288,58 @@ write, at a stepping ``clk`` phase          keeps its capacity and stays IDLE; t
 =========================================== ===================================================
 
 A stream of appends after the last case must complete correctly.
+
+Where the required cases run
+----------------------------
+
+The requirements ask for each reset alone and both together at the minimum
+length, from a random start state, in mid-traffic and with an access in the
+first cycle after each reset ends, and for the ring handshake with each reset
+in each cycle of a transfer between ``clk`` and ``ring_clk``. This table names
+the run of each. ``reset_cases`` is the second part of the ``resets`` run.
+
+=============================== ================= ==================================================
+case                            run               what it checks
+=============================== ================= ==================================================
+both resets, from a random      ``resets``        inputs driven at random for 300 cycles with both
+start                                             resets high, then both low for 80 ns; both IDs,
+                                                  ``OFFLINE``, ``DRAM_BASE``, seven map entries,
+                                                  the credits and ``STATUS`` of all eight
+                                                  channels and channel 0's zone slots at rest
+``ring_rst_n`` alone, random    ``reset_cases``   zones on three random channels, an offline
+state, mid-traffic                                channel and random port behaviour, a request to a
+                                                  random node in flight; the table above
+``rst_n`` alone, random state,  ``reset_cases``   the same stream with a burst half sent and a read
+mid-traffic                                       of channel 7 in flight; the table above
+both resets, random state,      ``reset_cases``   a second random state with a map write in
+mid-traffic                                       flight; the table above
+access in the first cycle       ``resets``,       after ``rst_n`` alone an event and a read of
+after each reset                ``reset_cases``   channel 0 (``resets``), a ``DRAM_BASE`` write
+                                                  (``reset_cases``) and the descriptor that the
+                                                  host offered through the reset, which completes
+                                                  with INVALID; after ``ring_rst_n`` alone and after
+                                                  both, a top read at R4, the first edge at which
+                                                  requests are answered, in both parts
+``rst_n`` alone in each cycle   ``resets``        each ring cycle of a map write at the top, and of
+of a transfer                                     a read of channel 0 up to the cycle in which
+                                                  channel 0 answers, and one after it; the ``clk``
+                                                  cycle of the fall steps through all ten of the
+                                                  ring period
+``ring_rst_n`` alone in each    ``resets``,       each ring cycle of a ``DRAM_BASE`` write at the
+cycle of a transfer             ``reset_cases``   top (``resets``) and of a read of channel 0 but
+                                                  those in which channels 1 to 7 forward the
+                                                  response (``reset_cases``)
+both resets in each cycle of a  ``reset_cases``   the same cycles of a read of channel 0, and each
+transfer                                          ring cycle of a map write at the top, at a
+                                                  ``clk`` phase that steps through the ring period
+BIST started from the ring on   ``mbist``         sign-off's gate-level simulation runs every run,
+a netlist at each level                           ``mbist`` among them, on both netlists of each
+                                                  level; see Memory BIST on the netlists
+=============================== ================= ==================================================
+
+The power-up random start is met by both resets together only. Each reset
+alone meets a random state that traffic and register writes built, not a
+random power-up state.
 
 Ring reset window
 -----------------
@@ -397,61 +503,86 @@ in ``forward`` (top)              through the later channels and that the      n
                                                                                partition's own ``ring_out_valid``
                                                                                shows the stray packet, so a bench at
                                                                                its ports would catch it
-``zae_flush_reader``,             bank 0's reader never takes a word straight  open. A direct take happens only when
-``from_buffer[0]`` stuck at 1     from its read register, so a word that       a bank reader is exactly two reads
-in ``take_direct`` (top)          arrives in the cycle in which it is due      ahead and the older read arrives in the
-                                  would be kept twice                          cycle its word is due. No run reaches
-                                                                               that: a copy of the RTL that reports
-                                                                               every direct take saw none in the
-                                                                               twelve runs
+``zae_flush_reader``,             bank 0's reader never takes a word straight  no input reaches it. A direct take
+``from_buffer[0]`` stuck at 1     from its read register, so a word that       needs bank 0's reader two reads ahead
+in ``take_direct`` (top)          arrives in the cycle in which it is due      of the output, and under the request
+                                  would be kept twice                          hold it never falls below three; see
+                                                                               below
 ================================= ============================================ ======================================
 
-The direct take is left as a known gap. The request hold keeps four reads of
-each bank ahead whenever a burst is granted, and the Partition units page
-counts two reads that a bank can lose before that burst ends, one at a change
-of zone and one at a Zone Finish between two beats. Losing both in one bank
-within that window, with both ports at full rate, is the case that would reach
-a direct take. At the top a finish lands only at an append boundary, when a
-FINISH from the ring is queued between two appends of the same channel. A
-search outside the twelve runs put such a finish, of a zone holding one, two,
-three, five, six or seven sectors, between appends of 20 to 25 and of 6
-sectors, with none to three sectors already in the second zone, all at full
-rate on both ports. At none of those 144 boundaries did a bank reader come
-closer than three reads ahead, so the case that reaches a direct take is
-still not known.
+Why no input reaches the direct take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank reader takes a word straight from its read register only when its
+buffer is empty as the word falls due, so that the word arrives in the cycle
+in which it is due. With both ports at full rate, each bank is written in
+every second cycle and read in the cycles between, and its words fall due in
+every second cycle. The reads then fall either on the cycles in which words
+are due or between them. Only in the second case can a read arrive in the
+cycle of its word, and then only when the reader is exactly two reads ahead.
+
+A bank loses a read when it is written in two cycles running. That moves its
+reads from one case to the other, and the move from between the due cycles
+onto them costs the reader one read, while the move back costs nothing. A
+cycle in which the bank is not written gives a read back. Between the last
+word of one append and the first word of the next, the top can put one Zone
+Finish, whose padded word may fall in either bank, and an idle cycle. A
+second finish there keeps the next append out of the top's command queue of
+four until the first append leaves it, which leaves idle cycles. One append
+boundary therefore writes a bank at most three times running and costs a
+reader at most one read.
+
+The request hold keeps both readers four reads ahead whenever a request is
+seen. A loss after that lasts until the burst that the request starts has
+ended, about 80 cycles later, and a gap then lets the readers refill. An
+append carries at least one sector, 129 beats, so at most one boundary of a
+channel falls in that window, and the reader never falls below three reads
+ahead. ``tb/flush_lead.py`` (``make sim-flush-lead``) models one bank reader
+cycle by cycle as the RTL has it (credits, three-cycle reads, a buffer of
+four) and runs it over every pattern of two such boundaries, 129 to 300
+cycles apart, at both phases of the output. It finds the lead never below
+three and no direct take, and it fails as it should when two words may be
+written between appends, which brings the lead to two.
+
+A copy of the RTL that reports every direct take and the lowest lead of each
+burst saw no direct take in the twelve runs, and a lowest lead of three, in
+``dram``, ``events`` and ``sustained``. A copy without the request hold also
+passes all twelve runs: its lowest lead is three as well, and with the
+249-sector zones that ``dram`` had before it fell to two, in the case where a
+read arrives a cycle before its word. No run catches the hold's removal,
+because five changes of zone on one channel do not cost enough reads without
+it. A run that did would need some eight changes of zone, each writing one
+bank twice running, inside one stretch of back-to-back bursts.
 
 Memory BIST on the netlists
 ---------------------------
 
-Sign-off's gate-level simulation runs every bench run, ``mbist`` among them,
-on two netlists of each level: the synthesized netlist (``files.synth``) and
-the final netlist of the routed database. Each netlist run starts four times,
-from three random states of the flops, memories and bench variables and from
-all ones. Sign-off names them ``test=mbist.seed1``, ``seed2`` and ``seed3`` for
-the random starts and ``test=mbist.ones`` for all ones, under ``gatesim/synth``
-and ``gatesim/final`` in the level's sign-off folder. The ``mbist`` run checks
-that BIST is refused in traffic, then starts it through the ring on an
-offline, drained channel and checks a pass, a stuck bit in channel 0, the same
-bit stuck in the seven other channels at once, and traffic afterwards.
+Sign-off's gate-level simulation runs every run of the bench list on two
+netlists of each level, the synthesized netlist (``files.synth``) and the
+final netlist of the routed database, each from three random starts of the
+flops, memories and bench variables and from all ones. ``mbist`` is one of
+those runs, so BIST started and read back through the ring runs on both
+netlists at both levels, with no configuration of its own. It checks that
+BIST is refused in traffic, then starts it through the ring on an offline,
+drained channel and checks a pass, a stuck bit in channel 0, the same bit
+stuck in the seven other channels at once, and traffic afterwards.
 
-============ ================================= ======================================= =========
-level        netlist                           RTL beside it                           result
-============ ================================= ======================================= =========
-partition    ``zae_channel`` synthesized       the top's logic                         passes
-partition    ``zae_channel`` final             the top's logic                         passes
-top          ``zae_top`` synthesized           the eight partitions                    passes
-top          ``zae_top`` final                 the eight partitions                    passes
-============ ================================= ======================================= =========
+============ ================================= ======================================= ==================
+level        netlist                           RTL beside it                           what is in gates
+============ ================================= ======================================= ==================
+partition    ``zae_channel`` synthesized,      the top's logic                         the BIST engine
+             ``zae_channel`` final                                                     and the ring node
+top          ``zae_top`` synthesized,          the eight partitions                    the ring root and
+             ``zae_top`` final                                                         the ring path
+============ ================================= ======================================= ==================
 
-Each row passes from all four starts, in 40,457 cycles, and the first BIST
-is seen done within 3,130 cycles of its start. At the partition level the
-partition's netlist takes the place of its RTL, so the BIST engine and the
-ring node are in gates and the SRAMs are their behavioural model. These runs
-test the engine itself. At the top the partitions are RTL, so these runs test
-BIST started and read through the top's ring root and ring path in gates.
+The SRAMs are their behavioural model at both levels.
 
-These results come from the last whole sign-off runs of both levels, which
-were made on the RTL before the current freeze (the RTL of commit
-``5efccd2``). The ring root and node, the flush reader and the DRAM writer
-have changed since, and the netlist runs have not yet been repeated on the
-current RTL.
+The last gate-level results are those of the whole sign-off runs in the route
+records of each level, made on the RTL and bench of an earlier freeze: the
+partition passed all 24 items there (the twelve runs on both netlists), and
+the top's gate-level simulation passed on its first routed database. Neither
+has been repeated with the current RTL and bench. The partition's whole run
+at the current freeze stopped before its gate-level simulation ended, and the
+top at the current freeze has no final netlist yet, so no netlist run of
+``mbist`` on the current RTL exists.
