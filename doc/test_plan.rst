@@ -302,10 +302,11 @@ the run of each. ``reset_cases`` is the second part of the ``resets`` run.
 case                            run               what it checks
 =============================== ================= ==================================================
 both resets, from a random      ``resets``        inputs driven at random for 300 cycles with both
-start                                             resets high, then both low for 80 ns; both IDs,
-                                                  ``OFFLINE``, ``DRAM_BASE``, seven map entries,
-                                                  the credits and ``STATUS`` of all eight
-                                                  channels and channel 0's zone slots at rest
+start                                             resets high, then both low for 80 ns; the IDs of
+                                                  the top and channel 7, ``OFFLINE``,
+                                                  ``DRAM_BASE``, seven map entries, the credits
+                                                  and ``STATUS`` of all eight channels and channel
+                                                  0's zone slots at rest
 ``ring_rst_n`` alone, random    ``reset_cases``   zones on three random channels, an offline
 state, mid-traffic                                channel and random port behaviour, a request to a
                                                   random node in flight; the table above
@@ -445,17 +446,17 @@ Mutant survivors
 ----------------
 
 Sign-off draws mutants from the RTL at both levels and runs the twelve runs
-against each. With the runs as they stand, the bench catches 29 of the 30
-mutants of the full draw and 18 of the 20 in control logic at the top, where
-one more was proved to change no output and the ``read_ok`` mutant below was
-set aside by sign-off's rule for changes that only a RAM's unused reads see,
-and 29 of 30 and 19 of 20 in the partition. An earlier draw on the same RTL
-kept the ``read_ok`` mutant as a survivor, at 17 of 20. The draws left the
-survivors below. Each was taken to the
-interface specification to see whether any legal input at the top can make
-the mutant differ at an output. The partition level runs this same bench
-with the partition where it stands, so its ports are driven by the top
-there too.
+against each. With the runs as they stand, after the cuts under Run time, the
+default draw gives the same scores as before them. At the top the bench
+catches 29 of the 30 mutants of the full draw and 18 of the 20 in control
+logic, where one more was proved to change no output and the ``read_ok``
+mutant below was set aside by sign-off's rule for changes that only a RAM's
+unused reads see. In the partition it catches 29 of 30 and 19 of 20. An
+earlier draw on the same RTL kept the ``read_ok`` mutant as a survivor, at 17
+of 20. The draws left the survivors below. Each was taken to the interface
+specification to see whether any legal input at the top can make the mutant
+differ at an output. The partition level runs this same bench with the
+partition where it stands, so its ports are driven by the top there too.
 
 ================================= ============================================ ======================================
 mutant                            what it changes                              answer
