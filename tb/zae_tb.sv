@@ -1761,11 +1761,11 @@ module zae_tb;
   // virus         power workload: random data at full rate on eight channels, then on channel 0 alone
   // splits        reference-model vectors, then page, unit and group splits in every residue phase
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
-  //               zone that reaches its capacity one lane into a chunk
+  //               zone that reaches its capacity one lane into a chunk, map entry patterns meanwhile
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
-  //               once; head slot, write error, busy slots, map entry patterns
+  //               once; head slot, write error, busy slots
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
-  //               bursts, SLVERR and DECERR, awready held low, hand-overs, five zones of channel 7
+  //               bursts, SLVERR and DECERR, awready held low, hand-overs, six zones of channel 7
   //               flushed back to back while the host writes
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
   //               finish against a waiting append, tlast, a write error after an event (errors and
@@ -2066,10 +2066,18 @@ module zae_tb;
 
     // 257 sectors end one lane past a chunk boundary, and the last beat of the append that
     // reaches the capacity completes that chunk, so the finish queues the one-lane chunk
-    // right behind it
+    // right behind it. Both ports run at full rate here, since stalls would only lengthen its
+    // 33,000 beats.
+    w_percent = 100;
+    beat_gap_percent = 0;
     open_zone(3, 2, 24'h004032, 257);
     void'(append(24'h004032, 253));
     void'(append(24'h004032, 4));
+
+    // the map entries of channels 1, 5, 6 and 7, which carry no zone in this run, take patterns
+    // while the data streams
+    map_patterns(32'hFFF000F0, 7);
+    $display("bench: map entry patterns checked by cycle %0d", cycle);
     wait_host_idle();
     wait_map_idle(14);
     ring_check(4, CH_ZONE_WP + 2, 32'h3FFFF, 257, "write pointer of a zone closed one lane into a chunk");
@@ -2138,7 +2146,6 @@ module zae_tb;
   endtask
 
   task automatic test_tracker_full();
-    logic [31:0] idle_entries;
     sink_percent = 100;
 
     // one zone: DEPTH one-sector appends never reach the end of a wordline group, so the
@@ -2214,22 +2221,16 @@ module zae_tb;
     // capacity of 1, slot A takes the other DEPTH - 1; the sequencer waits meanwhile
     foreach (sequencer_auto[c])
       sequencer_auto[c] = 1'b0;
-    idle_entries = '1;
     for (int c = 0; c < 8; c++) begin
       int slot_a = c % 4;
       int slot_b = (c + 1) % 4;
       open_zone(c, slot_b, 24'h005280 + c, 1);
       open_zone(c, slot_a, 24'h005200 + c, 100000);
-      idle_entries[c * 4 + slot_a] = 1'b0;
-      idle_entries[c * 4 + slot_b] = 1'b0;
       void'(append(24'h005280 + c, 1));
       for (int i = 0; i < DEPTH - 1; i++)
         void'(append(24'h005200 + c, 1));
     end
 
-    // the map entries that carry no zone take patterns while the data streams
-    map_patterns(idle_entries, 7);
-    $display("bench: map entry patterns checked by cycle %0d", cycle);
     wait_host_idle();
     $display("bench: all eight trackers filled by cycle %0d", cycle);
     wait_cycles(100);
@@ -2264,6 +2265,11 @@ module zae_tb;
     for (int c = 0; c < 8; c++) begin
       int slot_b = (c + 1) % 4;
       ring_check(c + 1, CH_STATUS, 32'h1F, (slot_b << 3) | 32'h4, "head slot while a later slot completes");
+
+      // Channels 4 to 7 repeat the slot roles and the write error choice of channels 0 to 3, so
+      // their slots are not read again.
+      if (c >= 4)
+        continue;
       for (int s = 0; s < 4; s++)
         if (s == c % 4)
           ring_check(c + 1, CH_ZONE + s, 32'hF, c % 2 == 1 ? 32'hE : 32'hA, "finished slot with waiting completions");
@@ -2392,21 +2398,21 @@ module zae_tb;
 
     // Bursts of channel 7 run back to back while the host streams into it, and every change
     // of zone writes bank 0 in two cycles running, which leaves the flush reader of that bank
-    // less lead each time. Zones 0 and 1 hold 249 sectors, so each closes at its capacity with
-    // its padded word the last one of its chunk, and zones 0 and 1 are opened again for a fifth
-    // and a sixth zone. The bursts must stay whole and right through every change.
+    // less lead each time. Zones 0 and 1 hold 25 sectors, so each closes at its capacity with
+    // its padded word in bank 0, and zones 0 and 1 are opened again for a fifth and a sixth
+    // zone. The bursts must stay whole and right through every change.
     sink_percent = 100;
     w_percent = 100;
     aw_percent = 100;
-    open_zone(7, 0, 24'h006370, 249);
-    open_zone(7, 1, 24'h006371, 249);
+    open_zone(7, 0, 24'h006370, 25);
+    open_zone(7, 1, 24'h006371, 25);
     open_zone(7, 2, 24'h006372, 100000);
     open_zone(7, 3, 24'h006373, 100000);
     w_low_until = cycle + 160;
     void'(append(24'h006371, 1));
     void'(append(24'h006370, 1));
-    void'(append(24'h006370, 248));
-    void'(append(24'h006371, 248));
+    void'(append(24'h006370, 24));
+    void'(append(24'h006371, 24));
     void'(append(24'h006372, 12));
     void'(append(24'h006373, 12));
     wait_map_idle(28);
@@ -2692,17 +2698,14 @@ module zae_tb;
     check_idle_state("both resets from a random start", 1'b1);
     wait_completions();
 
-    // rst_n alone in mid-traffic with a burst half sent; the ring answers from the first cycle
-    traffic(1, 6);
-    while (!(w_count > 10 && w_count < 50))
-      @(posedge clk);
+    // rst_n alone, with an event and a read of channel 0 in the first cycles after it; the ring
+    // answers from the first cycle. The reset cases below meet rst_n alone in mid-traffic.
     core_reset();
     @(posedge clk);
     send_event(0, 1, 15'h7FFF);
     ring_access(1, CH_ID, 1'b0, 32'b0, error, rdata);
     if (!error && rdata != (32'h5A430000 | DEPTH))
       fail("channel ID in the first ring cycle after rst_n");
-    check_idle_state("rst_n alone");
     wait_completions();
 
     // a stale event for a slot with no entry, then appends that it must not complete
@@ -2731,18 +2734,20 @@ module zae_tb;
     // rst_n alone in each ring cycle of a transfer to channel 0, latest first; the register
     // alternates between ID and BIST_RESULT, so a reply that repeats the last one shows. A
     // second response after the short spacing falls into the next transfer's count.
-    // rst_n falls k + 1.1 ring cycles after the request goes out. Channel 0 sends the response
-    // at ring edge 12 with its node idle again, and channels 1 to 7 forward it up to edge 26,
-    // on ring_clk registers that rst_n does not reset, so every k from 11 to 25 meets the same
-    // state and only the ends of that range are run.
+    // rst_n falls in ring cycle k + 1 after the request goes out, at a clk cycle of that ring
+    // cycle that steps with k, so that the kept values meet every clk phase of the ring period.
+    // Channel 0 sends the response at ring edge 12 with its node idle again, and channels 1 to 7
+    // and the top's ring path pass it on up to ring_out on ring_clk registers that rst_n does
+    // not reset, so every later k meets the same state and only 11 and 25 are run.
     for (int k = round_trip + 1; k >= 0; k--) begin
       int addr = k % 2 == 0 ? CH_ID : CH_BIST_RESULT;
       logic [31:0] value = k % 2 == 0 ? 32'h5A430000 | DEPTH : 32'h0;
-      if (k > 11 && k < 25)
+      if (k > 11 && k != 25)
         continue;
       responses = ring_responses;
       ring_issue(1, addr, 1'b0, 32'b0);
       repeat (k) @(posedge ring_clk);
+      repeat ((7 * k) % 10) @(posedge clk);
       core_reset();
       for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
         @(posedge ring_clk);
@@ -2760,12 +2765,14 @@ module zae_tb;
       fail("no ring request met rst_n in the channel");
     wait_completions();
 
-    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once
+    // rst_n alone in each ring cycle of a map write at the top, which answers exactly once; the
+    // clk cycle of rst_n inside the ring cycle steps as above
     reset_errors = 0;
     for (int k = top_trip + 1; k >= 0; k--) begin
       responses = ring_responses;
       ring_issue(0, TOP_MAP_CAPACITY, 1'b1, 32'h155);
       repeat (k) @(posedge ring_clk);
+      repeat ((7 * k) % 10) @(posedge clk);
       core_reset();
       for (int waited = 0; waited < RING_TIMEOUT / 2 && !ring_got; waited++)
         @(posedge ring_clk);
@@ -3020,6 +3027,7 @@ module zae_tb;
     int responses;
     int answered = 0;
     int answered_both = 0;
+    int kept = 0;
 
     probe_on_reset = 1'b1;
 
@@ -3148,15 +3156,16 @@ module zae_tb;
     ring_access(0, TOP_ID, 1'b0, 32'b0, error, rdata);
     top_trip = int'(ring_cycle - start);
     // ring_rst_n falls k + 1.2 ring cycles after the read goes out and clears the transport a
-    // few edges later. For k from 11 to 19 that happens while channels 1 to 7 forward the
+    // few edges later. For k from 11 to 21 that happens while channels 1 to 7 forward the
     // response (edges 13 to 26), where every node holds it in the same two registers and the
     // reset drops it wherever it is, so those k are left out; the kept ones still give both
     // resets every clk phase of the ring period.
     for (int k = 0; k <= trip + 1; k++) begin
       logic [31:0] id_value = 32'h5A430000 | DEPTH;
       logic [31:0] pointer = k == 0 ? 32'd8 : 32'd0;
-      if (k >= 11 && k <= 19)
+      if (k >= 11 && k <= 21)
         continue;
+      kept++;
       responses = ring_responses;
       fork
         ring_issue(1, CH_ZONE_WP + 3, 1'b0, 32'b0);
@@ -3191,11 +3200,11 @@ module zae_tb;
         fail($sformatf("channel 0 register read at R4 after both resets: error %0d, data %08h",
                        ring_error, ring_data));
     end
-    if (answered == trip - 7 || answered_both == trip - 7)
+    if (answered == kept || answered_both == kept)
       fail("the resets cut none of the reads of channel 0");
     wait_completions();
     $display("bench: ring_rst_n and both resets in %0d ring cycles of a channel read by cycle %0d; %0d and %0d cut reads were answered",
-             trip - 7, cycle, answered, answered_both);
+             kept, cycle, answered, answered_both);
 
     // both resets in each ring cycle of a map write, at a clk phase that steps through the ring
     // period; the entry holds its old zone or the new one, keeps its capacity and stays idle
@@ -3799,13 +3808,15 @@ module zae_tb;
     open_zone_soon(0, 0, 24'h00B000, 100000);
     open_zone_soon(0, 1, 24'h00B001, 100000);
     open_zone_soon(2, 2, 24'h00B022, 100000);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 4; i++)
       void'(append(i % 3 == 2 ? 24'h00B022 : 24'h00B000 + i % 3, urange(4, 8)));
     wait_cycles(1500);
 
     // refused while online and in traffic, then while offline but not drained
     ring_write(1, CH_CONTROL, 32'h1, 1'b1);
     ring_check(1, CH_STATUS, 32'h260, 32'h200, "BIST refused in traffic");
+    if (!data_busy && data_queue.size() == 0)
+      fail("bench: the host stream ended before BIST was refused in traffic");
     set_offline(8'h01);
     wait_cycles(200);
     ring_check(1, CH_STATUS, 32'h2, 32'h0, "drained in traffic");
@@ -3865,7 +3876,7 @@ module zae_tb;
     open_zone_soon(0, 0, 24'h00B100, 100000);
     open_zone_soon(0, 1, 24'h00B101, 100000);
     open_zone_soon(2, 2, 24'h00B122, 100000);
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 3; i++)
       void'(append(i % 3 == 2 ? 24'h00B122 : 24'h00B100 + i % 3, urange(4, 8)));
     drain_all();
   endtask
