@@ -117,12 +117,18 @@ channel-route-repair-steps:
 # Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
 CHANNEL_ECO_WINDOW = 0.5
 
+# Repairs of the ECO stage. The routed partition meets setup and slew at sign-off, so hold alone is repaired: a
+# repair of all three changed 84 pins, where hold alone changed 25.
+CHANNEL_ECO_REPAIRS = hold
+
 # Repair on the extracted wires of the routed partition: buffers on the scan outputs, slew, setup and hold, and the
 # clock buffers of slow clock pins. The nets that it changes are routed again, in a session whose last line must
-# be its own. Its route has not yet ended clean, so the final database does not take its output yet.
+# be its own, and the stage fails on any violation that the router leaves. Its router's first pass over the whole
+# block takes some 25 minutes and ends with thousands of violations round the kept wires, so the final database
+# does not take its output.
 channel-eco: channel-route-repair
 	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
-	  --setting window=$(CHANNEL_ECO_WINDOW) \
+	  --setting window=$(CHANNEL_ECO_WINDOW) repairs='$(CHANNEL_ECO_REPAIRS)' \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl \
 	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl channel_extract.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
@@ -134,17 +140,21 @@ channel-eco-steps:
 	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  CHANNEL_EXTRACT_DB=5_2_route.odb CHANNEL_EXTRACT_SPEF=5_2_route.spef run | grep "^extract:"
 	$(CHANNEL_LAYOUT_ORFS) CHANNEL_ROUTE_CORES=$(ROUTE_CORES) CHANNEL_ECO_WINDOW=$(CHANNEL_ECO_WINDOW) \
+	  CHANNEL_ECO_REPAIRS='$(CHANNEL_ECO_REPAIRS)' \
 	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:" | tee $(CHANNEL_WORK)/route_eco.txt
 	tail -1 $(CHANNEL_WORK)/route_eco.txt | grep -q "^eco: done"
 
 # Final database, extraction and report at each corner, and the layout. Hold misses at the fast corner are first
-# mended by threshold swaps on the extracted wires, in a session whose last line must be its own.
+# mended by threshold swaps on the extracted wires, in a session whose last line must be its own: LVT and SLVT
+# cells on the data paths go to RVT, then the clock buffers below the last branch point of a register still under
+# the clock margin go to LVT. Neither moves a wire, where a hold buffer from the ECO stage costs another route.
 CHANNEL_SWAP_HOLD_MARGIN = 10
 CHANNEL_SWAP_SETUP_MARGIN = 10
+CHANNEL_SWAP_CLOCK_MARGIN = 3
 channel-final: channel-route-repair
 	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \
-	  --setting hold=$(CHANNEL_SWAP_HOLD_MARGIN) setup=$(CHANNEL_SWAP_SETUP_MARGIN) \
+	  --setting hold=$(CHANNEL_SWAP_HOLD_MARGIN) setup=$(CHANNEL_SWAP_SETUP_MARGIN) clock=$(CHANNEL_SWAP_CLOCK_MARGIN) \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,final_report.tcl flow.sdc) \
 	    $(addprefix $(ZAE_ROOT)/scripts/,channel_extract.tcl channel_hold_swap.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
@@ -157,7 +167,8 @@ channel-final-steps:
 	$(CHANNEL_LAYOUT_ORFS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl RUN_LOG_NAME_STEM=6_1_fill_extract \
 	  CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run | grep "^extract:"
 	$(CHANNEL_LAYOUT_ORFS) CHANNEL_SWAP_HOLD_MARGIN=$(CHANNEL_SWAP_HOLD_MARGIN) \
-	  CHANNEL_SWAP_SETUP_MARGIN=$(CHANNEL_SWAP_SETUP_MARGIN) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold_swap.tcl \
+	  CHANNEL_SWAP_SETUP_MARGIN=$(CHANNEL_SWAP_SETUP_MARGIN) CHANNEL_SWAP_CLOCK_MARGIN=$(CHANNEL_SWAP_CLOCK_MARGIN) \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap" | tee $(CHANNEL_WORK)/final_swap.txt
 	tail -1 $(CHANNEL_WORK)/final_swap.txt | grep -q "^swap: done"
 	$(CHANNEL_LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds

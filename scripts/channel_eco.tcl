@@ -175,14 +175,22 @@ dict for {name net_name} $drivers {
     incr twins
   }
 }
-global_connect
 
-# Repair slew and capacitance, then setup with a margin, then hold with the delay cells freed
+# Repair slew and capacitance, then setup with a margin, then hold with the delay cells freed. Each repair runs
+# only when CHANNEL_ECO_REPAIRS names it, since every changed net costs the router a pass over the whole block.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -hold_margin 5
+set repairs $::env(CHANNEL_ECO_REPAIRS)
+puts "eco: repairs $repairs"
+if {"slew" in $repairs} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 10 -hold_margin 5
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -setup_margin 5
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin 5 -setup_margin 5
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 clock_slew_report eco_estimate $clock_target
 
@@ -407,7 +415,8 @@ if {[dict size $touched] == 0} {
   }
 }
 
-# Fill and write the stage's database
+# Fill and write the stage's database. The new cells' supplies are connected only here: global_connect on a design
+# with parasitics read from SPEF leaves the estimator in a state that stops every later repair (EST-0104).
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

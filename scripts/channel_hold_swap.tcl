@@ -65,6 +65,84 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "swap: $swapped cells swapped to RVT, [dict size $kept] kept for setup"
 
+# Worst setup slack over the corners, worst hold slack, and the sum of each hold endpoint's shortfall against the
+# margin
+proc clock_swap_slacks {margin} {
+  set setup 1e9
+  foreach corner $::env(CORNERS) {
+    set setup [expr {min($setup, [worst_slack -max -corner $corner])}]
+  }
+  set hold 1e9
+  set shortfall 0
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    set hold [expr {min($hold, $slack)}]
+    set shortfall [expr {$shortfall + $slack - $margin}]
+  }
+  return [list $setup $hold $shortfall]
+}
+
+# The clock buffers between a register's clock pin and the nearest clock gate or branch point, leaf first
+proc clock_buffers {inst} {
+  set found {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] > 2} {
+      break
+    }
+  }
+  return $found
+}
+
+# Where a hold endpoint stays under the clock margin with no data-path cell left to swap, bring its register's
+# clock earlier: swap the RVT buffers on its clock branch below the last branch point for their LVT twins, which
+# share outline and pins. A swap stays only while the endpoints' shortfall against the margin shrinks, the worst
+# hold slack does not fall and the worst setup slack keeps its margin.
+set clock_margin $::env(CHANNEL_SWAP_CLOCK_MARGIN)
+set clock_swapped 0
+lassign [clock_swap_slacks $clock_margin] setup_before hold_before shortfall_before
+set captures {}
+foreach end [find_timing_paths -path_delay min -slack_max $clock_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set capture [sta::sta_to_db_inst [[get_property $end endpoint] instance]]
+  if {[$capture findITerm CLK] ne "NULL" && [[$capture findITerm CLK] getNet] ne "NULL"} {
+    dict set captures [$capture getName] $capture
+  }
+}
+puts [format "swap: %d registers under the clock margin of %.1f ps, worst hold %.1f ps" [dict size $captures] \
+  $clock_margin $hold_before]
+dict for {capture_name capture} $captures {
+  foreach buffer [clock_buffers $capture] {
+    set name [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+      continue
+    }
+    replace_cell $name [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    lassign [clock_swap_slacks $clock_margin] setup hold shortfall
+    if {$shortfall <= $shortfall_before || $hold < $hold_before || $setup < min($setup_before, $setup_margin)} {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    puts [format "swap: clock buffer %s to LVT, worst hold under the margin %.1f to %s, worst setup %.1f ps" $name \
+      $hold_before [expr {$hold < 1e8 ? [format "%.1f ps" $hold] : "none"}] $setup]
+    set hold_before $hold
+    set shortfall_before $shortfall
+    incr clock_swapped
+  }
+}
+puts "swap: $clock_swapped clock buffers swapped to LVT"
+
 # Tie the supply pins of the dont_touch cells, the scan output buffers of the clock tree stage. The final report's
 # global_connect passes them by (ODB-0383), and their VDD and VSS pins stayed on no net. They stay dont_touch.
 set held {}
