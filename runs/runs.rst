@@ -58,6 +58,9 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 878ab2f     zae_top     detailed route    stopped     n/a          n/a         0         29,372    third pass 8,711
 4f60fc8     zae_channel sign-off          +9.3 ps     0            -4.2 ps     0         0         25,338 (synth)
 4f60fc8+    zae_channel sign-off (d)      +9.3 ps     0            -1.7 ps     0         n/a       42 threshold swaps
+9a07eaa     zae_channel final             +18.6 ps    0            +3.3 ps     0         0         10 clock buffers LVT
+9a07eaa     zae_channel sign-off          +18.6 ps    0            +3.3 ps     0         0         SIGNOFF PASS
+878ab2f     zae_top     detailed route    stopped     n/a          n/a         0         29,372    second pass at 80%
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -101,6 +104,12 @@ stored at the global route; its sign-off row is the whole run on that
 database. (d) The same database after the final stage's threshold swaps,
 judged by ``--only slack,electrical,grid,routing,equiv`` and ``--only ir``
 (0.201% of drop), so DRC was not run on it.
+The ``9a07eaa`` partition rows are the same routed database with the final
+stage of that commit, which also swaps ten clock buffers to LVT, and the
+whole sign-off run on it (``--record``, 28 checks passed). The last
+``878ab2f`` row is the top's detailed route started again at ten threads; it
+was stopped in its second pass, since its 14 passes could not end within the
+session.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -6,11 +6,11 @@ zae_channel,core_area_um2,16893.2
 zae_channel,die_area_um2,17006.2
 zae_channel,excepted_endpoints,228
 zae_channel,exceptions,8
-zae_channel,hold_slack_ns,-0.004187
+zae_channel,hold_slack_ns,0.0033
 zae_channel,max_delays_ns,1
 zae_channel,period_ns,1
-zae_channel,power_mw,28.6246
-zae_channel,setup_slack_ns,0.009292
+zae_channel,power_mw,28.63
+zae_channel,setup_slack_ns,0.018571
 zae_channel,synth_cells,25338
 zae_channel,timed_endpoints,45696
 zae_channel,wire_length_um,251013
