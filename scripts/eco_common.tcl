@@ -1,0 +1,415 @@
+# Shared steps of the ECO stages
+
+namespace eval eco {
+  variable before {}
+  variable pins_before {}
+  variable touched {}
+  variable saved {}
+  variable bins {}
+  variable bin 0
+}
+
+# Clock pins of registers and clock gates whose slew, the worst over the corners, is over the limit
+proc eco::clock_pins_over {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+      lappend found [$inst findITerm CLK]
+    }
+  }
+  return $found
+}
+
+# Report the worst clock-pin slew and how many pins are over the target
+proc eco::clock_slew_report {stage limit} {
+  set worst 0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  puts [format "%s: worst clock-pin slew %.1f ps, %d pins over %.0f ps" $stage $worst $over $limit]
+}
+
+proc eco::net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {$iterm getName}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+# Remember every instance's place and master and every net's pins, to find the nets that the repair touches
+proc eco::remember {} {
+  variable before
+  variable pins_before
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [eco::net_pins $net]
+  }
+}
+
+proc eco::unchanged {inst} {
+  variable before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+    && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+
+# Place a cell of the master in the middle of the pins' instances: the lower left corner that centres it there
+proc eco::middle {iterms master} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [eco::centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$master getHeight] / 2}]
+  return [list $x $y]
+}
+
+proc eco::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mend each clock buffer whose registers see more slew than the target. A buffer whose loads all lie farther than
+# far (dbu) from it moves into their middle. A buffer with only some loads far away gets a twin on the same input
+# that drives those, placed beside it or, with twin_place middle, in the middle of those loads. Returns the counts
+# of moved and twinned buffers.
+proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach pin [eco::clock_pins_over $target] {
+    set net [$pin getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$net getName]
+      }
+    }
+  }
+
+  set moved 0
+  set twins 0
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      puts "eco: clock driver $name ([$master getName]) is no buffer and was left"
+      continue
+    }
+
+    # sort the loads by their distance from the buffer
+    lassign [eco::centre $inst] x y
+    set near {}
+    set distant {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [eco::centre [$iterm getInst]] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $far} {
+        lappend distant $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+
+    if {[llength $distant] == 0} {
+      puts "eco: clock buffer $name has all its loads within [ord::dbu_to_microns $far] um and was left"
+    } elseif {[llength $near] == 0} {
+      # move the buffer into the middle of its loads
+      lassign [eco::middle $distant $master] new_x new_y
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation $new_x $new_y
+      puts [format "eco: clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), the middle of its %d loads" $name \
+        [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $new_x] \
+        [ord::dbu_to_microns $new_y] [llength $distant]]
+      incr moved
+    } else {
+      # give the distant loads a twin of the buffer on the same input
+      set twin_name ${prefix}_$twins
+      set twin [odb::dbInst_create $block $master $twin_name]
+      $twin setOrient [$inst getOrient]
+      if {$twin_place eq "middle"} {
+        $twin setLocation {*}[eco::middle $distant $master]
+      } else {
+        $twin setLocation {*}[$inst getLocation]
+      }
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block ${twin_name}_clk]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm Y] connect $twin_net
+      foreach iterm $distant {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      puts "eco: clock buffer $name keeps [llength $near] loads, its twin $twin_name drives the [llength $distant]\
+ beyond [ord::dbu_to_microns $far] um: [lmap iterm $distant {$iterm getName}]"
+      if {$twin_place eq "middle"} {
+        lassign [$twin getLocation] twin_x twin_y
+        puts [format "eco: twin %s placed at (%.2f, %.2f), the middle of its loads" $twin_name \
+          [ord::dbu_to_microns $twin_x] [ord::dbu_to_microns $twin_y]]
+      }
+      incr twins
+    }
+  }
+  return [list $moved $twins]
+}
+
+# Legalize the new, resized and moved cells only: the others are locked meanwhile.
+proc eco::legalize {} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco::unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Find the nets of every new, moved or resized instance, and the nets whose pins changed, such as the input net of
+# a removed buffer. Returns the count of changed instances.
+proc eco::find_touched {} {
+  variable pins_before
+  variable touched
+  set touched [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco::unchanged $inst]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco::net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  return $changed
+}
+
+proc eco::in_window {x1 y1 x2 y2} {
+  variable bin
+  variable bins
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach area [dict get $bins $bx,$by] {
+        lassign $area a b c d
+        if {$x2 >= $a && $x1 <= $c && $y2 >= $b && $y1 <= $d} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Route again, with their guides, the signal nets whose wires on M1 to M3 pass within the window (um) of a touched
+# net's pin. The router could not clear the spacing between its new wires and the kept ones round a new or resized
+# cell: after four iterations, 624 violations on M1 and M2 stood as after the first.
+proc eco::add_neighbours {window_um} {
+  variable touched
+  variable bin
+  variable bins
+  set block [ord::get_db_block]
+  set window [ord::microns_to_dbu $window_um]
+  set bin [ord::microns_to_dbu 5]
+  set bins [dict create]
+  set windows 0
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+      lassign $area x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          dict lappend bins $bx,$by $area
+        }
+      }
+      incr windows
+    }
+  }
+
+  set low_layers {M1 M2 M3}
+  set neighbours 0
+  set reach [expr {$window + $bin}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {![eco::in_window [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+        [expr {[$box yMax] + $reach}]]} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set near 0
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[[$piece cget -layer] getName] in $low_layers
+            && [eco::in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      dict set touched [$net getName] $net
+      incr neighbours
+    }
+  }
+  puts "eco: $neighbours neighbouring nets within $window_um um of $windows touched pins routed again"
+}
+
+# Give a kept net its wires up to be routed again, with its global route back
+proc eco::release_net {net} {
+  variable saved
+  variable touched
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach guide [dict get $saved [$net getName]] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+  }
+  dict unset saved [$net getName]
+  dict set touched [$net getName] $net
+}
+
+# Take the wires off the touched nets, and the guides off every other net, so that the router routes only the
+# touched nets and keeps every other wire. The guides are kept aside for a net that must be routed again later.
+# Returns the count of kept nets.
+proc eco::hold_kept_nets {} {
+  variable touched
+  variable saved
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[dict exists $touched [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getGuides]] == 0} {
+        utl::error FLW 970 "eco: touched net [$net getName] has no global route"
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+    $net clearGuides
+  }
+  return [dict size $saved]
+}
+
+# Route the touched nets with the given threads. The router can stop on a pin of a kept net that finds no access
+# point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again. The stage
+# fails on any violation or open net left.
+proc eco::route {threads iterations drc_report log_stem} {
+  variable touched
+  variable saved
+  set block [ord::get_db_block]
+  set_thread_count $threads
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    set log $::env(LOG_DIR)/${log_stem}_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {
+      detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+        -droute_end_iter $iterations -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set handle [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {[llength $pins] == 0 || $attempt >= 4} {
+      utl::error FLW 973 "eco: the router stopped in attempt $attempt: $message"
+    }
+    foreach {line name} $pins {
+      set net [[$block findITerm $name] getNet]
+      if {![dict exists $saved [$net getName]]} {
+        utl::error FLW 974 "eco: $name, on the touched net [$net getName], has no access point"
+      }
+      eco::release_net $net
+      puts "eco: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+    }
+  }
+  set_thread_count $::env(NUM_CORES)
+
+  # Fail on any violation or open net left
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
+  if {$violations > 0} {
+    utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 972 "eco: nets are left unrouted"
+  }
+}
