@@ -31,7 +31,7 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.t
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_dont_touch.tcl report.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
-.PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-power-sources top-picture top-routed-picture
+.PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-power-sources top-picture top-routed-picture
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-early-channel check-early-top check-python
 
 # synthesis with the eight partitions as hardened blocks
@@ -107,13 +107,50 @@ top-route: top-grt
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, extraction and report, and the GDS with the partitions' GDS merged in
-top-final: top-route
-	$(ZAE_STAGE) --name top-final --stamp $(TOP_STAMPS)/final.json --after $(TOP_STAMPS)/route.json \
+# Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
+TOP_ECO_WINDOW = 0.5
+TOP_ECO_ITERATIONS = 8
+TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl) \
+  $(addprefix $(TOP_HOOKS)/,fastroute.tcl report.tcl clock_dont_touch.tcl)
+
+# Repair on the extracted wires of the routed top: the clock buffers of slow clock pins, delay cells in front of
+# early port registers, then slew, setup and hold. The changed nets and the signal nets beside their pins are
+# routed again, and the stage fails on any violation that the router leaves. Extraction and repair run in sessions
+# of their own, and the repair's last line must be its own.
+top-eco: top-route
+	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
+	    iterations=$(TOP_ECO_ITERATIONS) \
+	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
+	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-eco-steps
+
+.PHONY: top-eco-steps
+top-eco-steps:
+	@mkdir -p $(TOP_WORK)/reports
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract CHANNEL_EXTRACT_DB=5_route.odb CHANNEL_EXTRACT_SPEF=5_route.spef run \
+	  | grep "^extract:"
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
+	tail -1 $(TOP_WORK)/reports/eco.txt | grep -q "^eco: done"
+
+# Final database, extraction and report, and the GDS with the partitions' GDS merged in. The top has no metal fill,
+# so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones.
+top-final: top-eco
+	$(ZAE_STAGE) --name top-final --stamp $(TOP_STAMPS)/final.json --after $(TOP_STAMPS)/eco.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_FINAL_HOOKS) $(wildcard $(TOP_CHANNEL_GDS)) \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-final-steps
+
+.PHONY: top-final-steps
+top-final-steps:
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-6_report do-gds
 
 # feed points of the top's supplies for signoff's [power] table
 top-power-sources: $(TOP_ABSTRACT_TARGET)

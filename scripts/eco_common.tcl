@@ -95,7 +95,7 @@ proc eco::centre {inst} {
 # Mend each clock buffer whose registers see more slew than the target. A buffer whose loads all lie farther than
 # far (dbu) from it moves into their middle. A buffer with only some loads far away gets a twin on the same input
 # that drives those, placed beside it or, with twin_place middle, in the middle of those loads. Returns the counts
-# of moved and twinned buffers.
+# of moved and twinned buffers, and for each moved buffer or twin its name and the place beside the old buffer.
 proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}} {
   set block [ord::get_db_block]
   set drivers [dict create]
@@ -110,6 +110,7 @@ proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}
 
   set moved 0
   set twins 0
+  set mends {}
   dict for {name net_name} $drivers {
     set inst [$block findInst $name]
     set master [$inst getMaster]
@@ -141,6 +142,7 @@ proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}
       lassign [eco::middle $distant $master] new_x new_y
       lassign [$inst getLocation] old_x old_y
       $inst setLocation $new_x $new_y
+      lappend mends $name [list $old_x $old_y]
       puts [format "eco: clock buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), the middle of its %d loads" $name \
         [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $new_x] \
         [ord::dbu_to_microns $new_y] [llength $distant]]
@@ -150,6 +152,7 @@ proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}
       set twin_name ${prefix}_$twins
       set twin [odb::dbInst_create $block $master $twin_name]
       $twin setOrient [$inst getOrient]
+      lappend mends $twin_name [$inst getLocation]
       if {$twin_place eq "middle"} {
         $twin setLocation {*}[eco::middle $distant $master]
       } else {
@@ -174,7 +177,7 @@ proc eco::mend_clock_buffers {target far {prefix clock_twin} {twin_place beside}
       incr twins
     }
   }
-  return [list $moved $twins]
+  return [list $moved $twins $mends]
 }
 
 # Legalize the new, resized and moved cells only: the others are locked meanwhile.
