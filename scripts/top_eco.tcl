@@ -139,8 +139,8 @@ source $::env(ZAE_ROOT)/flow/top/fastroute.tcl
 global_route -start_incremental
 
 # Open the repair's incremental parasitics with a hold repair that finds nothing. After a direct edit of the
-# database ahead of the first repair command, every repair command stops with EST-0104 (inconsistent parasitics
-# state).
+# database ahead of the first repair command, such as a twin, every repair command stops with EST-0104 (inconsistent
+# parasitics state).
 repair_timing -hold -hold_margin -1000 -setup_margin 0
 
 # Mend each clock buffer whose registers see too much slew. Sign-off judges 60 ps at the typical corner, and the
@@ -273,7 +273,6 @@ proc repair_round {round} {
       dict set places $inst [$inst getLocation]
     }
   }
-  global_connect
   eco::legalize
   set far 0
   set farthest {0 ""}
@@ -340,7 +339,8 @@ if {[dict size $::eco::touched] == 0} {
     5_4_eco_route
 }
 
-# Fill and write the stage's database and constraints
+# Fill and write the stage's database and constraints. The new cells' supplies are connected only here, since
+# global_connect on a design with parasitics from a SPEF file makes every later repair command stop with EST-0104.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
