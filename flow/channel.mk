@@ -130,7 +130,7 @@ channel-eco: channel-route-repair
 	$(ZAE_STAGE) --name channel-eco --stamp $(CHANNEL_STAMPS)/eco.json --after $(CHANNEL_STAMPS)/route_repair.json \
 	  --setting window=$(CHANNEL_ECO_WINDOW) repairs='$(CHANNEL_ECO_REPAIRS)' \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(CHANNEL_HOOKS)/fastroute.tcl \
-	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl channel_extract.tcl) \
+	    $(addprefix $(ZAE_ROOT)/scripts/,channel_eco.tcl eco_common.tcl channel_extract.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/5_4_eco.odb -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) channel-eco-steps
 	python3 $(ZAE_ROOT)/scripts/channel_bands.py $(CHANNEL_RESULTS)/5_4_eco.odb
