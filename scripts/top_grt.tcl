@@ -66,7 +66,7 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 # global route's parasitics, and route the changed nets again. Timing repair
 # removes no buffer here, since removal on a critical path had taken the
 # buffers of two output ports away. The clock cells are held, so that the
-# tree keeps its balance.
+# tree keeps its balance, and the delay cells are free for hold alone.
 source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
 ::top_clock_dont_touch 1
 repair_design_helper
@@ -76,7 +76,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -max_buffer_percent 50
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 ::top_clock_dont_touch 0
 global_route -start_incremental
 detailed_placement

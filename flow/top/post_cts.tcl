@@ -26,12 +26,17 @@ read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 ::top_report cts_before_repair
 
-# Repair setup and hold at both corners. Every port input and every path
+# Repair setup, then hold, at both corners. Every port input and every path
 # between columns needs hold buffers against the 10% spread of the early and
-# late clock below the taps, so allow more of them than the default.
+# late clock below the taps, so allow more of them than the default. The
+# platform bars the delay cells with every *xp* cell; free them for hold
+# alone, since one gives what takes a string of BUFx2 at FF.
 source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
 ::top_clock_dont_touch 1
-repair_timing_helper -max_buffer_percent 50
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 ::top_clock_dont_touch 0
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
-# Top scan chains stitched by location
+# Top scan chains stitched by clock branch and location
 
+source [file join [file dirname [info script]] numbers.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,6 +30,66 @@ proc clock_port {iterm} {
     }
   }
   return ""
+}
+
+# Follow a clock pin back through buffers and inverters to the clock gate it sits behind
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Find a clock's column taps as clock_trunk.tcl places them, at the mean x of
+# each column's partition clock pins
+proc column_taps {clock} {
+  set block [ord::get_db_block]
+  set column_x [dict create]
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] == "zae_channel" } {
+      regexp {(\d+)\D*$} [$inst getName] -> index
+      set box [$iterm getBBox]
+      dict lappend column_x [expr { $index % 4 }] [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+  if { [dict size $column_x] != 4 } {
+    error "scan: $clock reaches [dict size $column_x] partition columns, not 4"
+  }
+  set taps {}
+  foreach column {0 1 2 3} {
+    set xs [dict get $column_x $column]
+    lappend taps [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  }
+  return $taps
+}
+
+# Name the column whose tap is nearest to x
+proc nearest_column {taps x} {
+  set best 0
+  foreach tap $taps column {0 1 2 3} {
+    if { abs($x - $tap) < abs($x - [lindex $taps $best]) } {
+      set best $column
+    }
+  }
+  return $best
 }
 
 # Follow a net forward through buffers and inverters to the scan flops whose D it feeds
@@ -99,6 +160,37 @@ dict for {name clock} $domain_of {
   }
 }
 
+# Give each unit the clock branch that its first flop will sit on: the clock
+# gate that it sits behind, or else its column's register tree, which
+# clock_trunk.tcl feeds from the nearest tap, or its column's remote buffer
+# for a flop more than 20 um outside the spine. A scan hop between branches
+# sees their whole difference in arrival, which scales differently from SS
+# to FF, and a Q to SI hop has no logic delay to cover it.
+lassign $fp_spine - spine_ly - spine_uy
+set remote_low [ord::microns_to_dbu [expr { $spine_ly - 20.0 }]]
+set remote_high [ord::microns_to_dbu [expr { $spine_uy + 20.0 }]]
+dict for {clock list} $units {
+  set taps [column_taps $clock]
+  set keyed {}
+  foreach unit $list {
+    set pin [[lindex $unit 2 0] findITerm CLK]
+    set gate [clock_gate $pin]
+    if { $gate != "NULL" } {
+      lassign [$gate getLocation] x
+      set branch [list [nearest_column $taps $x] gate [$gate getName]]
+    } else {
+      set box [$pin getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set kind [expr { $y < $remote_low || $y > $remote_high ? "remote" : "registers" }]
+      set branch [list [nearest_column $taps $x] $kind]
+    }
+    lappend keyed [concat $unit [list $branch]]
+  }
+  dict set units $clock $keyed
+  puts "scan: $clock taps at x [join [lmap tap $taps { format %.1f [expr { $tap / double($dbu) }] }] { }]"
+}
+
 # Whether a flop takes its D, through buffers and inverters only, from a flop
 # of the other clock or from an asynchronous input: a synchronizer's first
 # stage or a handshake's data register, neither of which may end a chain
@@ -128,8 +220,8 @@ proc takes_crossing {inst domain_of} {
   return 0
 }
 
-# Split units into slices of equal flop count, west to east
-proc split_even {units parts} {
+# Cut a sequence of units into parts of equal flop count, keeping its order
+proc split_run {units parts} {
   set total 0
   foreach unit $units {
     incr total [llength [lindex $unit 2]]
@@ -137,7 +229,7 @@ proc split_even {units parts} {
   set pieces {}
   set piece {}
   set done 0
-  foreach unit [lsort -integer -index 0 $units] {
+  foreach unit $units {
     lappend piece $unit
     incr done [llength [lindex $unit 2]]
     if { [llength $pieces] < $parts - 1 && $done * $parts >= $total * ([llength $pieces] + 1) } {
@@ -149,20 +241,40 @@ proc split_even {units parts} {
   return $pieces
 }
 
-# Walk a slice in columns about 14 um wide, north to south and back
-proc chain_order {units dbu} {
+# Walk units in columns about 14 um wide, north to south and back
+proc walk_units {units dbu} {
   set xs [lsort -integer [lmap unit $units { lindex $unit 0 }]]
   set width [expr { ([lindex $xs end] - [lindex $xs 0]) / double($dbu) }]
   set order {}
   set column 0
-  foreach piece [split_even $units [expr { max(1, int(round($width / 14.0))) }]] {
+  foreach piece [split_run [lsort -integer -index 0 $units] [expr { max(1, int(round($width / 14.0))) }]] {
     set direction [expr { $column % 2 ? "-increasing" : "-decreasing" }]
-    foreach unit [lsort -integer $direction -index 1 $piece] {
-      lappend order {*}[lindex $unit 2]
-    }
+    lappend order {*}[lsort -integer $direction -index 1 $piece]
     incr column
   }
   return $order
+}
+
+# Walk a clock's units branch by branch, column by column from west to east:
+# in each column its register tree, then its clock gates from west to east,
+# then its remote flops
+proc branch_order {units dbu} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set keys {}
+  dict for {branch members} $groups {
+    set xs [lmap unit $members { lindex $unit 0 }]
+    set mean [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
+    lassign $branch column kind
+    lappend keys [list $column [lsearch {registers gate remote} $kind] $mean $branch]
+  }
+  set order {}
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keys]]] {
+    lappend order {*}[walk_units [dict get $groups [lindex $key 3]] $dbu]
+  }
+  return [list $order [dict size $groups]]
 }
 
 # Give a port a net
@@ -239,8 +351,19 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
   if { ![dict exists $units $clock] } {
     error "scan: no scan flop on $clock"
   }
-  foreach chain $chains slice [split_even [dict get $units $clock] [llength $chains]] {
-    set flops [chain_order $slice $dbu]
+  lassign [branch_order [dict get $units $clock] $dbu] order branches
+  puts "scan: $clock has [llength $order] units on $branches clock branches"
+  foreach chain $chains slice [split_run $order [llength $chains]] {
+    set flops {}
+    set changes 0
+    set previous ""
+    foreach unit $slice {
+      lappend flops {*}[lindex $unit 2]
+      if { $previous != "" && [lindex $unit 3] != $previous } {
+        incr changes
+      }
+      set previous [lindex $unit 3]
+    }
 
     # Move the last flop that takes no crossing, and pairs with no synchronizer, to the end
     set index [expr { [llength $flops] - 1 }]
@@ -277,8 +400,8 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
     drive_port "scan_out\[$chain\]" $net
     lassign [[lindex $flops 0] getLocation] x0 y0
     lassign [[lindex $flops end] getLocation] x1 y1
-    puts [format "scan: chain %d on %s from %s, %d flops, (%.1f %.1f) to (%.1f %.1f)" $chain $clock $start \
-      [llength $flops] [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] \
+    puts [format "scan: chain %d on %s from %s, %d flops, %d branch changes, (%.1f %.1f) to (%.1f %.1f)" $chain \
+      $clock $start [llength $flops] $changes [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] \
       [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
     lappend report [list $chain $clock $start [lmap flop $flops { $flop getName }]]
   }
