@@ -59,6 +59,13 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(TOP_GRT_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets count from the mean
+# arrival on the global route's parasitics. The stored constraints name the
+# register that was nearest the mean after the tree, and on the global route
+# it lay 76 ps after the mean at SS.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
 source $::env(ZAE_ROOT)/flow/top/report.tcl
 ::top_report grt_before_repair
 
