@@ -84,9 +84,10 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set delay_cells [get_lib_cells [lmap name $::env(TOP_HOLD_DELAY_CELLS) { format "*/%s_ASAP7_75t_*" $name }]]
+unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 50
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $delay_cells
 ::top_clock_dont_touch 0
 global_route -start_incremental
 detailed_placement

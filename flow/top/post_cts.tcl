@@ -34,9 +34,10 @@ estimate_parasitics -placement
 source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
 ::top_clock_dont_touch 1
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set delay_cells [get_lib_cells [lmap name $::env(TOP_HOLD_DELAY_CELLS) { format "*/%s_ASAP7_75t_*" $name }]]
+unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 50
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $delay_cells
 ::top_clock_dont_touch 0
 detailed_placement
 check_placement -verbose
