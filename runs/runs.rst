@@ -58,6 +58,12 @@ bc39790     zae_top     global route      -167.7 ps   -389 ps      -18.7 ps    0
 878ab2f     zae_top     detailed route    stopped     n/a          n/a         0         29,372    third pass 8,711
 4f60fc8     zae_channel sign-off          +9.3 ps     0            -4.2 ps     0         0         25,338 (synth)
 4f60fc8+    zae_channel sign-off (d)      +9.3 ps     0            -1.7 ps     0         n/a       42 threshold swaps
+f307fa4 (e) zae_top     clock tree        +10.1 ps    0            +1.6 ps     not run   n/a       1,066 hold buffers
+f307fa4 (e) zae_top     global route      -42.5 ps    -43 ps       +8.5 ps     0         n/a       1,750 hold buffers
+f307fa4 (e) zae_top     detailed route    stopped     n/a          n/a         0         28,281    second pass stopped
+745b495 (e) zae_top     global route      -34.3 ps    -195 ps      +2.2 ps     0         n/a       1,819 hold buffers
+870eda1 (e) zae_top     clock tree        +10.1 ps    0            +6.2 ps     not run   n/a       1,453 hold buffers
+870eda1 (e) zae_top     global route      -16.4 ps    -16 ps       +9.1 ps     0         n/a       2,842 hold buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -101,6 +107,15 @@ stored at the global route; its sign-off row is the whole run on that
 database. (d) The same database after the final stage's threshold swaps,
 judged by ``--only slack,electrical,grid,routing,equiv`` and ``--only ir``
 (0.201% of drop), so DRC was not run on it.
+
+(e) The top at the RTL of ``4f60fc8`` with its scan chains stitched branch
+by branch and the delay cells freed for hold repair, placed on the
+partition's placed view and built from the clock tree on its final view.
+The ``745b495`` row repeats the global route with the constraints read again
+on the route, and the ``870eda1`` rows free only ``HB1xp67`` and ``HB2xp67``.
+The detailed route row gives the router's count after its first pass. Its
+second pass was stopped at 80% (13,022, against 13,007 for the ``878ab2f``
+route at the same point).
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
