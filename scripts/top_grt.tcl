@@ -59,6 +59,13 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(TOP_GRT_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Read the constraints again, so that the port budgets count from the mean
+# arrival on the global route's parasitics. The stored constraints name the
+# register that was nearest the mean after the tree, and on the global route
+# it lay 76 ps after the mean at SS.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
 source $::env(ZAE_ROOT)/flow/top/report.tcl
 ::top_report grt_before_repair
 
@@ -66,7 +73,7 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 # global route's parasitics, and route the changed nets again. Timing repair
 # removes no buffer here, since removal on a critical path had taken the
 # buffers of two output ports away. The clock cells are held, so that the
-# tree keeps its balance.
+# tree keeps its balance, and the delay cells are free for hold alone.
 source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
 ::top_clock_dont_touch 1
 repair_design_helper
@@ -76,7 +83,11 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -max_buffer_percent 50
+repair_timing_helper -setup
+set delay_cells [get_lib_cells [lmap name $::env(TOP_HOLD_DELAY_CELLS) { format "*/%s_ASAP7_75t_*" $name }]]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use $delay_cells
 ::top_clock_dont_touch 0
 global_route -start_incremental
 detailed_placement
