@@ -13,18 +13,21 @@ flushes, distributes program-complete events and merges completions.
 
 ![the routed top, first routed database](runs/zae_top_routed.png)
 
-The design is not signed off, and this is not release 1.0. The RTL freeze
-is `4f60fc8`. At that freeze the partition is routed clean, and its sign-off
-misses only hold at FF, by 1.7 ps on three input endpoints, which need hold
-buffers from the scripted ECO stage. The top has been rebuilt at the freeze
-with a narrower grid via stack that opens M3 tracks in the spine. It routes
-globally with no overflow, setup +1.2 ps and hold -3.8 ps at FF on one
-endpoint, but its detailed route stopped in its fourth pass at 8,711
-violations and it has no final database. Every miss stands in
-`signoff/pending`, and the records are runs/zae_channel_route.rst,
-runs/zae_top_route.rst and runs/ir_hotspots.rst. The figures below name
-their commit. CI (`.ci/run` from a fresh clone with an empty HOME) passed at
-`f174a3e` in 38 minutes; the commit after it changes only the README.
+The design is not signed off as a whole, and this is not release 1.0. The
+RTL freeze is `4f60fc8`. At that freeze the partition `zae_channel` is
+routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
+SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
++3.3 ps at FF, 0.201% of IR drop). The top has been rebuilt at the freeze and
+routes globally with no overflow, but it has no routed database: its
+detailed router converges too slowly in the spine to end within a session,
+and the route was stopped in its second pass. The spine's cell rows hold
+9,927 hold buffers, most of them on scan shift paths, and the work on that
+cause is in runs/zae_top_route.rst. Every miss stands in `signoff/pending`,
+and the records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
+runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
+from a fresh clone with an empty HOME) passed at `7819b77` in 35 minutes;
+later commits change records, the README and the top's scan stitching and
+hold repair, which CI runs again.
 
 ## Targets and results
 
@@ -35,9 +38,9 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +9.3 ps at sign-off (+41.7 ps at its global route, so 32.4 ps lost in detailed routing); top +1.2 ps after its global route's repair, not yet routed; the first routed top at the earlier freeze -186.7 ps | partition sign-off at `4f60fc8` (whole run, and `--only slack` after the final stage's swaps, runs/zae_channel_route.rst); the top's global route at `878ab2f` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition -1.7 ps at FF on 3 input endpoints (-4.2 ps on 7 before the final stage's threshold swaps); top -3.8 ps at FF on one endpoint after its global route, -4.1 ps with the partition's routed views | same |
-| skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 28.4 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top +1.2 ps after its global route's repair, not yet routed; the first routed top at the earlier freeze -186.7 ps | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's global route at `878ab2f` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -3.8 ps at FF on one endpoint after its global route, -4.1 ps with the partition's routed views, +3.0 ps after the top ECO stage's trial on that global route | same; the ECO trial in runs/zae_top_route.rst |
+| skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | the top at the new freeze: 78.9 ps at SS after its clock tree, 127.1 ps at SS and 137.7 ps at FF at its global route (open); 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201% at the new freeze (0.190% on VDD and 0.175% on VSS at 27.96 mW at the earlier one); top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
@@ -48,8 +51,8 @@ here is an estimate.
 | SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
 | partition starting utilization | 54% | 55.5% at the new freeze (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
-| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | CI at `cbd1c10` |
-| bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20 (a later draw 18 of 20, doc/test_plan.rst) | same |
+| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | partition sign-off at `9a07eaa` |
+| bench mutants, top | 85% all, 70% control | 29 of 30, 18 of 20 | `signoff run --only mutants` on the bench of `61ade0e` (doc/test_plan.rst) |
 | coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `cbd1c10` |
 
 ## What is closed and what is open
@@ -98,55 +101,57 @@ and `errors` runs, doc/test_plan.rst). The run for the completion offset's
 bit 13 needs 1.05 million cycles, so it stands outside sign-off's runs as
 `make sim-wide-offset` (73 s), and it fails on the RTL with that bit held at 0.
 
+Closed at the new freeze: the partition. Its final stage swaps LVT and SLVT
+cells on short hold paths to RVT, and then, where a register's hold slack at
+FF stays under 3 ps with no data-path cell left to swap, swaps the RVT
+buffers of its clock branch below the last branch point to LVT. Neither
+moves a wire. Ten clock buffers moved, hold at FF went from -2.0 to +3.3 ps
+in the flow's report, and the whole sign-off run passed every check (its
+figures in runs/zae_channel_route.rst and runs/signoff.csv). The scripted
+ECO stage (`make channel-eco`) now repairs only what `CHANNEL_ECO_REPAIRS`
+names, but its router's first pass over the whole block left thousands of
+violations round the kept wires, so the final database does not take it.
+
 Open (each miss also stands in `signoff/pending`):
 
-- Partition hold at FF: -1.7 ps on three endpoints from the `bc_data`
-  inputs to the ingress's `in_data` registers. The final stage now swaps
-  low-threshold cells on short hold paths to RVT on the extracted wires
-  (-4.2 ps on seven endpoints before), and those three paths have no LVT or
-  SLVT cell left. They need hold buffers from the scripted ECO stage
-  (`make channel-eco`), whose router now also reroutes the nets next to each
-  changed pin; it has not yet run on this database. The partition's whole
-  sign-off ran on the final database before the swaps (`--record`): it
-  passed drc, lvs, routing, equiv, gatesim, crossings and power, and failed
-  grid and ir on the six scan output buffers' unconnected supply pins, which
-  the final stage now ties (`--only grid` and `--only ir` then pass, 0.201%).
-  A whole run on the current database, at `f174a3e`, was stopped before its
-  drc, gatesim and mutants checks ended; of the checks it finished, only
-  slack is open (the hold above), and grid, ir (passes 0.8%), electrical,
-  clocks, routing, lvs, equiv, crossings, power and the constraint checks
-  pass.
-- The partition flow's changes at the new freeze: a leaf buffer that the tree
-  builder put across an SRAM from its registers moves to them after the
-  global route, which took the latest register from 664 to 576 ps and cut
-  the balance from 2,639 buffers to 466; the route then ended clean in nine
-  iterations (177 minutes at six threads).
-- The top at the new freeze has no final database. Its grid's M2 to M7
-  via stacks are now two cuts wide (`flow/top/pdn.tcl`), which leaves about
-  12 more M3 tracks free under each strap; the flow's own solve of the grid
-  moves from 0.95% to 1.09% on VSS in the virus run. The detailed router
-  fell to 29,372, 9,417 and 8,711 violations after its first three passes,
-  against 33,792, 12,191 and 10,995 before, nearly all in the spine: M6
-  spacing beside the narrower stack pads and a cluster at the spine's west
-  end where the host ports enter. The run ended in its fourth pass when the
-  session that ran it stopped.
+- The top at the new freeze has no routed database. Its detailed router
+  took 35 minutes for its first pass at ten threads and fell only to 29,372,
+  9,417 and 8,711 violations in its first three passes (an earlier run, six
+  threads), nearly all in the spine's cell rows at x = 100 to 260 um. The
+  route allowed 14 passes, which cannot end within a session, and it was
+  stopped in its second. The spine holds 9,927 hold buffers against 21,414
+  synthesised cells, and 3,612 of their chains end on a scan flop's SI: the
+  chains are stitched by location alone, so neighbours in a chain sit on
+  clock branches whose arrivals differ at FF. Stitching each chain branch by
+  branch (`flow/top/scan_stitch.tcl`, with the delay cells freed for hold
+  repair) cut the branch changes along the chains from 4,732 to 122 and the
+  hold buffers on the global route from 9,927 to 1,750, nearly all
+  HB4xp67. But setup at SS now misses by 34.3 ps (TNS -194.8 ps) on the
+  `host_data_tdata` inputs, where one delay cell is too coarse a step in the
+  port window, and the router's first pass ended only 3.7% lower (28,281),
+  since the longer scan wire keeps the spine's M2 to M4 demand. The spine's
+  routing demand, not its cell count, is what the next rebuild must lower.
+- The scripted ECO stage of the top (`make top-eco`, between `top-route` and
+  `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
+  in front of early port registers, repairs slew, setup and hold, and routes
+  the changed nets again. Its trial on the global route took the worst
+  register clock-pin slew from 119.3 to 55.3 ps, the `ring_clk` port
+  registers at FF from -55.9 to -39.8 ps and hold at FF from -4.1 to +3.0 ps.
+  It has not run on a routed top, and it fails on any router violation, so
+  it passes only on a route that ends clean.
+- Clock spread through the hierarchy: 159.4 ps at SS with the partition's
+  routed views on the top's global route (limit 100). The top's own
+  registers span 113 ps at SS, so no delay at the partitions' pins brings
+  the spread under 100 ps (one delay buffer a column gave 113.1 ps and
+  setup -82.4 ps); the top's tree has to be rebuilt for it.
 - The top's first routed database (earlier freeze) fails routing, DRC
   (43,178 markers), LVS (618 shorts), slack, clocks and electrical. Of the
   DRC markers, 32,224 V6 spacing markers sit on the grid's stack arrays,
   whose pitch the flow now sets, and all 8,327 M4 width markers are edges of
   the partition's grid pads on the SRAMs' supply pins, which the black-box
   SRAM has no layout for at the top (a `tool:` row in `signoff/pending`;
-  `make sram-pads` stands in). Whether sign-off still reads them so waits
-  for a routed top at the new freeze.
-- The top's clock tree at the new freeze keeps repair off the clock cells
-  (a setup repair had swapped 14 of them to SLVT at the earlier freeze, the
-  cause of the 254 ps spread) and gives the four south-edge ring registers a
-  buffer of their own. Its spread is 78.9 ps at SS after the tree, but
-  127.1 ps at SS and 137.7 ps at FF at the global route, eight `ring_clk`
-  port registers lie more than 50 ps early at FF, and the worst register
-  clock-pin slew there is 119.3 ps at SS. The tree was balanced to the
-  partition's global-routed views; the routed views arrive 23.6 ps earlier
-  at SS, so the next top tree is built on them.
+  `make sram-pads` stands in). That row could not be tried again, since no
+  routed top exists at the new freeze.
 - Flat timing and skew across the hierarchy fail on the first routed
   databases (setup -195.4 ps, hold -63.9 ps at FF, spread 254.6 ps at SS).
 - The top's drop in channel 0's full-rate window, with every partition copy
@@ -156,15 +161,19 @@ Open (each miss also stands in `signoff/pending`):
   case, not yet on a routed database.
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
-  make differ at a defined output, each with its argument in
-  doc/test_plan.rst. The flush reader's direct take is still open: no run
-  reaches it, and a search of 144 finish boundaries at full rate found none.
-- The twelve bench runs take 44 s at the top and 50 s at the partition in CI
-  at `cbd1c10` (53 s before), over the 40 s that keeps gate simulation and
-  mutants quick. The cuts, 11% of the cycles with no check dropped, are
-  listed in doc/test_plan.rst.
+  make differ at a defined output, the flush reader's direct take among
+  them, each with its argument in doc/test_plan.rst. For the direct take, a
+  cycle model of one bank reader (`make sim-flush-lead`) shows its lead
+  never below three reads over every boundary pattern that the top can
+  write. With the request hold taken out of the RTL, all twelve runs still
+  pass; this weakness is listed in the test plan.
+- The twelve bench runs take 578,044 cycles, 39.3 s at the top and 35.5 s at
+  the partition in sign-off's bench check on the bench of `61ade0e`. On a
+  loaded machine the same cycles can still exceed 40 s.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
+- Issue work still waiting for a routed top: the hot-spot tables after the
+  fixes, `make handoff` on signed-off databases and release 1.0.
 
 ## Using it
 
@@ -177,13 +186,14 @@ this repository configures in `signoff/` but never wraps or copies.
 | --- | --- |
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
-| `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages; `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view) |
+| `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages (`channel-eco` is the scripted ECO stage, which the final stage does not take); `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again |
 | `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
 | `make formal` | the SBY proofs of the flush reader, the DRAM writer and the beat latency |
 | `make sim-wide-offset` | the bench run for completion offsets of 8,192 sectors and more, outside sign-off's runs |
+| `make sim-flush-lead` | the cycle model of a flush bank reader's lead over every append boundary pattern of the top |
 | `make sram-pads` | holds the top's M4.W.3 markers to the partition's grid pads on SRAM supply pins, after the top's sign-off |
 | `make signoff-workloads`, `make ir-hotspots ir-maps` | sign-off's power and drop checks of the sustained run and of channel 0's full-rate window at both levels, then the worst tiles of every run and a picture of each rail's drop |
 | `make ir-trial` | a grid from the flow's hooks built on the final top and solved with a sign-off run's power, to judge a grid change before a rebuild |
