@@ -20,14 +20,13 @@ SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
 +3.3 ps at FF, 0.201% of IR drop). The top has been rebuilt at the freeze and
 routes globally with no overflow, but it has no routed database: its
 detailed router converges too slowly in the spine to end within a session,
-and the route was stopped in its second pass. The spine's cell rows hold
-9,927 hold buffers, most of them on scan shift paths, and the work on that
-cause is in runs/zae_top_route.rst. Every miss stands in `signoff/pending`,
+and the route was stopped in its second pass. The spine's cell rows held
+9,927 hold buffers, most of them on scan shift paths; the scan chains are
+now stitched by clock branch, which leaves 1,750 (runs/zae_top_route.rst). Every miss stands in `signoff/pending`,
 and the records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `7819b77` in 35 minutes;
-later commits change records, the README and the top's scan stitching and
-hold repair, which CI runs again.
+from a fresh clone with an empty HOME) passed at `07745d5` in 27 minutes;
+the commit after it changes only the README.
 
 ## Targets and results
 
@@ -119,9 +118,9 @@ Open (each miss also stands in `signoff/pending`):
   9,417 and 8,711 violations in its first three passes (an earlier run, six
   threads), nearly all in the spine's cell rows at x = 100 to 260 um. The
   route allowed 14 passes, which cannot end within a session, and it was
-  stopped in its second. The spine holds 9,927 hold buffers against 21,414
-  synthesised cells, and 3,612 of their chains end on a scan flop's SI: the
-  chains are stitched by location alone, so neighbours in a chain sit on
+  stopped in its second. The spine held 9,927 hold buffers against 21,414
+  synthesised cells, and 3,612 of their chains ended on a scan flop's SI: the
+  chains were stitched by location alone, so neighbours in a chain sat on
   clock branches whose arrivals differ at FF. Stitching each chain branch by
   branch (`flow/top/scan_stitch.tcl`, with the delay cells freed for hold
   repair) cut the branch changes along the chains from 4,732 to 122 and the
