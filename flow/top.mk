@@ -28,7 +28,7 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorpl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl clock_dont_touch.tcl post_cts.tcl report.tcl flow.sdc) \
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_dont_touch.tcl report.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-power-sources top-picture top-routed-picture
@@ -81,9 +81,11 @@ top-cts: top-place
 # stopping, and leaves what is left to the detailed router. By the fifteenth extra iteration the overflow was down
 # to 52 gcells in the spine, and later iterations took four minutes each.
 TOP_GRT_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# 1 balances the clock groups again on the global routes (scripts/top_grt.tcl)
+TOP_GRT_BALANCE ?= 0
 top-grt: top-cts
 	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
-	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' balance=$(TOP_GRT_BALANCE) \
 	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) $(ZAE_ROOT)/scripts/top_grt.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-grt-steps
@@ -91,7 +93,7 @@ top-grt: top-cts
 .PHONY: top-grt-steps
 top-grt-steps:
 	@mkdir -p $(TOP_WORK)/reports
-	TOP_GRT_ARGS='$(TOP_GRT_ARGS)' $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' \
+	TOP_GRT_ARGS='$(TOP_GRT_ARGS)' TOP_GRT_BALANCE=$(TOP_GRT_BALANCE) $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' \
 	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt run | grep "^grt:\|^report:\|GRT-0102" \
 	  | tee $(TOP_WORK)/reports/grt.txt
 	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"
@@ -110,6 +112,11 @@ top-route: top-grt
 # Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
 TOP_ECO_WINDOW = 0.5
 TOP_ECO_ITERATIONS = 8
+# 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and
+# sign-off's reports; its routing, DRC and LVS checks then fail on them
+TOP_ECO_ACCEPT_VIOLATIONS ?= 0
+# 1 passes the routed database on unchanged, for a route whose violations the ECO's router would spend hours on
+TOP_ECO_SKIP ?= 0
 TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl) \
   $(addprefix $(TOP_HOOKS)/,fastroute.tcl report.tcl clock_dont_touch.tcl)
 
@@ -120,7 +127,7 @@ TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl chan
 top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
-	    iterations=$(TOP_ECO_ITERATIONS) \
+	    iterations=$(TOP_ECO_ITERATIONS) accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-eco-steps
@@ -128,13 +135,20 @@ top-eco: top-route
 .PHONY: top-eco-steps
 top-eco-steps:
 	@mkdir -p $(TOP_WORK)/reports
+ifeq ($(TOP_ECO_SKIP),1)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco.sdc
+	echo "eco: skipped, the routed database is passed on unchanged" | tee $(TOP_WORK)/reports/eco.txt
+else
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract CHANNEL_EXTRACT_DB=5_route.odb CHANNEL_EXTRACT_SPEF=5_route.spef run \
 	  | grep "^extract:"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
+	  ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
 	tail -1 $(TOP_WORK)/reports/eco.txt | grep -q "^eco: done"
+endif
 
 # Final database, extraction and report, and the GDS with the partitions' GDS merged in. The top has no metal fill,
 # so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones.

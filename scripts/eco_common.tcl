@@ -366,7 +366,8 @@ proc eco::hold_kept_nets {} {
 
 # Route the touched nets with the given threads. The router can stop on a pin of a kept net that finds no access
 # point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again. The stage
-# fails on any violation or open net left.
+# fails on any violation or open net left, unless ECO_ACCEPT_VIOLATIONS is 1, which lets a route that the main
+# router left unclean go on to the final database for measurement.
 proc eco::route {threads iterations drc_report log_stem} {
   variable touched
   variable saved
@@ -410,7 +411,10 @@ proc eco::route {threads iterations drc_report log_stem} {
   }
   puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
   if {$violations > 0} {
-    utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
+    if {![info exists ::env(ECO_ACCEPT_VIOLATIONS)] || !$::env(ECO_ACCEPT_VIOLATIONS)} {
+      utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"
+    }
+    utl::warn FLW 975 "eco: the router left $violations violations, listed in $drc_report, kept for measurement"
   }
   if {![design_is_routed]} {
     utl::error FLW 972 "eco: nets are left unrouted"

@@ -67,6 +67,23 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 source $::env(ZAE_ROOT)/flow/top/report.tcl
+
+# With TOP_GRT_BALANCE at 1, balance the clock groups again on the global
+# routes. The router detours the trunk and the tap nets round the spine's
+# crowded rows, which the placement estimate that the tree stage balanced on
+# does not see: on one global route the four taps lay 75 ps apart at SS.
+# Repair then stops with EST-0104 on the state that the balance's incremental
+# routes leave, unless the wires are estimated from placement and from the
+# routes again.
+if {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE)} {
+  ::top_report grt_before_balance
+  set ::balance_on_routes 1
+  set ::balance_prefix route_balance
+  source $::env(ZAE_ROOT)/flow/top/clock_balance.tcl
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  read_sdc $::env(TOP_FLOW_SDC)
+}
 ::top_report grt_before_repair
 
 # Repair slew and capacitance, then setup and hold at both corners, on the

@@ -8,6 +8,32 @@ source $::env(ZAE_ROOT)/flow/top/report.tcl
 
 set ::balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set ::balance_step 25.0
+if { ![info exists ::balance_prefix] } {
+  set ::balance_prefix balance
+}
+
+# Estimate the wires again after each pass: from placement after the tree, or from the global routes once the new
+# buffers' nets are routed. On the routes, the router must follow a pass's edits from their start.
+proc ::balance_routed {} {
+  return [expr { [info exists ::balance_on_routes] && $::balance_on_routes }]
+}
+
+proc ::balance_begin {} {
+  if { [::balance_routed] } {
+    global_route -start_incremental
+  }
+}
+
+proc ::balance_update {} {
+  if { [::balance_routed] } {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    global_connect
+    estimate_parasitics -placement
+  }
+}
 
 # Collect the registers, clock gates and partitions below a net, through buffers
 proc ::balance_sinks {net {through_gates 1}} {
@@ -116,7 +142,7 @@ proc ::balance_points {points arrivals clock target} {
     if { $count < 1 } {
       continue
     }
-    ::balance_delay $pins $count "${clock}_balance_[incr ::balance_serial]"
+    ::balance_delay $pins $count "${clock}_${::balance_prefix}_[incr ::balance_serial]"
     dict set moved $key 1
     incr added $count
   }
@@ -126,6 +152,7 @@ proc ::balance_points {points arrivals clock target} {
 set block [ord::get_db_block]
 set ::balance_serial 0
 for {set pass 1} {$pass <= 6} {incr pass} {
+  ::balance_begin
   set arrivals [::balance_arrivals]
   set added 0
   foreach clock {clk ring_clk} {
@@ -226,17 +253,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       [lindex $means 0] [lindex $means end]]
   }
   puts "clock: balance pass $pass added $added delay buffers"
+  ::balance_update
   if { $added == 0 } {
     break
   }
-  global_connect
-  estimate_parasitics -placement
 }
 
 # Set each remote group between the corners. Its delay chain loses more of
 # its delay at FF than the tree's wires do, so lengthen the chain while the
 # group lies further before the mean at FF than after it at SS.
 for {set pass 1} {$pass <= 4} {incr pass} {
+  ::balance_begin
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   set added 0
   foreach clock {clk ring_clk} {
@@ -266,14 +293,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         [dict get $offsets slow] [dict get $offsets fast]]
       if { [dict get $offsets slow] + [dict get $offsets fast] < 0
            && [dict get $offsets slow] + $::balance_step < 40.0 } {
-        ::balance_delay [list [$buffer findITerm A]] 1 "${clock}_balance_[incr ::balance_serial]"
+        ::balance_delay [list [$buffer findITerm A]] 1 "${clock}_${::balance_prefix}_[incr ::balance_serial]"
         incr added
       }
     }
   }
+  ::balance_update
   if { $added == 0 } {
     break
   }
-  global_connect
-  estimate_parasitics -placement
 }

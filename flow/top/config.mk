@@ -75,7 +75,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # delay cells freed for hold repair alone, after the tree and at global route
-export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67
 export SETUP_SLACK_MARGIN = 10
 
 # routing
