@@ -67,6 +67,8 @@ f307fa4 (e) zae_top     detailed route    stopped     n/a          n/a         0
 745b495 (e) zae_top     global route      -34.3 ps    -195 ps      +2.2 ps     0         n/a       1,819 hold buffers
 870eda1 (e) zae_top     clock tree        +10.1 ps    0            +6.2 ps     not run   n/a       1,453 hold buffers
 870eda1 (e) zae_top     global route      -16.4 ps    -16 ps       +9.1 ps     0         n/a       2,842 hold buffers
+870eda1 (e) zae_top     detailed route    not run     n/a          n/a         0         1,850     seven passes, 3 h 21 min
+7d51c0f (f) zae_top     global route      -146.6 ps   -939 ps      -0.4 ps     0         n/a       603 balance buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -125,6 +127,15 @@ on the route, and the ``870eda1`` rows free only ``HB1xp67`` and ``HB2xp67``.
 The detailed route row gives the router's count after its first pass. Its
 second pass was stopped at 80% (13,022, against 13,007 for the ``878ab2f``
 route at the same point).
+
+The ``870eda1`` detailed route row is the router's count after its seventh
+and last pass on run C's global route (seven threads).
+
+(f) The same placement, its clock tree built with a repeater halfway along
+each half of the H (not kept), and the clock groups balanced again on the
+global routes (``TOP_GRT_BALANCE=1``): the ``clk`` spread through the
+hierarchy is 70.6 ps at SS and 120.9 ps at FF, for 148 ps more insertion
+delay than run C.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -17,16 +17,16 @@ The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `4f60fc8`. At that freeze the partition `zae_channel` is
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
 SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
-+3.3 ps at FF, 0.201% of IR drop). The top has been rebuilt at the freeze and
-routes globally with no overflow, but it has no routed database: its
-detailed router converges too slowly in the spine to end within a session,
-and the route was stopped in its second pass. The spine's cell rows held
-9,927 hold buffers, most of them on scan shift paths; the scan chains are
-now stitched by clock branch, which leaves 1,750 (runs/zae_top_route.rst). Every miss stands in `signoff/pending`,
-and the records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
++3.3 ps at FF, 0.201% of IR drop). The top now has a detailed route at the
+freeze: seven router passes over the global route of its branch-stitched
+scan chains took 3 hours 21 minutes and left 1,850 violations, nearly all
+short and spacing markers on M2 to M4 in the spine (runs/zae_top_route.rst).
+Its clock spread through the hierarchy is 180.3 ps at SS on that global
+route against 100, since the router detours the clock trunk in the spine's
+crowded west half. Every miss stands in `signoff/pending`, and the records
+are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `07745d5` in 27 minutes;
-the commit after it changes only the README.
+from a fresh clone with an empty HOME) passed at `07745d5` in 27 minutes.
 
 ## Targets and results
 
@@ -37,10 +37,10 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top +1.2 ps after its global route's repair, not yet routed; the first routed top at the earlier freeze -186.7 ps | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's global route at `878ab2f` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -3.8 ps at FF on one endpoint after its global route, -4.1 ps with the partition's routed views, +3.0 ps after the top ECO stage's trial on that global route | same; the ECO trial in runs/zae_top_route.rst |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -16.4 ps on one endpoint after its global route's repair, routed with 1,850 router violations left; the first routed top at the earlier freeze -186.7 ps | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's global route and detailed route at `870eda1` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +9.1 ps at FF after its global route's repair | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top at the new freeze: 78.9 ps at SS after its clock tree, 127.1 ps at SS and 137.7 ps at FF at its global route (open); 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst |
+| skew through the hierarchy | <= 100 ps | the top at the new freeze: 72.2 ps at SS after its clock tree, 180.3 ps at SS and 172.7 ps at FF at its global route (open); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst, `870eda1` and `7d51c0f` |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201% at the new freeze (0.190% on VDD and 0.175% on VSS at 27.96 mW at the earlier one); top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -113,36 +113,36 @@ violations round the kept wires, so the final database does not take it.
 
 Open (each miss also stands in `signoff/pending`):
 
-- The top at the new freeze has no routed database. Its detailed router
-  took 35 minutes for its first pass at ten threads and fell only to 29,372,
-  9,417 and 8,711 violations in its first three passes (an earlier run, six
-  threads), nearly all in the spine's cell rows at x = 100 to 260 um. The
-  route allowed 14 passes, which cannot end within a session, and it was
-  stopped in its second. The spine held 9,927 hold buffers against 21,414
-  synthesised cells, and 3,612 of their chains ended on a scan flop's SI: the
-  chains were stitched by location alone, so neighbours in a chain sat on
-  clock branches whose arrivals differ at FF. Stitching each chain branch by
-  branch (`flow/top/scan_stitch.tcl`, with the delay cells freed for hold
-  repair) cut the branch changes along the chains from 4,732 to 122 and the
-  hold buffers on the global route from 9,927 to 1,750, nearly all
-  HB4xp67. But setup at SS now misses by 34.3 ps (TNS -194.8 ps) on the
-  `host_data_tdata` inputs, where one delay cell is too coarse a step in the
-  port window, and the router's first pass ended only 3.7% lower (28,281),
-  since the longer scan wire keeps the spine's M2 to M4 demand. The spine's
-  routing demand, not its cell count, is what the next rebuild must lower.
+- The top at the new freeze is routed but not clean. Its scan chains are
+  stitched branch by branch (`flow/top/scan_stitch.tcl`), which cut the hold
+  buffers on the global route from 9,927 to 1,750, and hold repair uses only
+  `HB1xp67` and `HB2xp67`, which brings the `host_data_tdata` inputs within
+  16.4 ps of setup at SS on the global route (one endpoint). Seven detailed
+  router passes fell from 28,885 to 1,850 violations in 3 hours 21 minutes,
+  the later passes taking 14 to 27 minutes each, so a longer route fits
+  within a session. The violations left are shorts and spacing on M2 to M4
+  in the spine.
 - The scripted ECO stage of the top (`make top-eco`, between `top-route` and
   `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
   in front of early port registers, repairs slew, setup and hold, and routes
   the changed nets again. Its trial on the global route took the worst
   register clock-pin slew from 119.3 to 55.3 ps, the `ring_clk` port
   registers at FF from -55.9 to -39.8 ps and hold at FF from -4.1 to +3.0 ps.
-  It has not run on a routed top, and it fails on any router violation, so
-  it passes only on a route that ends clean.
-- Clock spread through the hierarchy: 159.4 ps at SS with the partition's
-  routed views on the top's global route (limit 100). The top's own
-  registers span 113 ps at SS, so no delay at the partitions' pins brings
-  the spread under 100 ps (one delay buffer a column gave 113.1 ps and
-  setup -82.4 ps); the top's tree has to be rebuilt for it.
+  It has not run on a routed top. It fails on any router violation unless
+  `TOP_ECO_ACCEPT_VIOLATIONS=1`, and `TOP_ECO_SKIP=1` passes the routed
+  database on unchanged, so that an unclean route still reaches the final
+  database and sign-off's reports.
+- Clock spread through the hierarchy: 180.3 ps at SS on the top's global
+  route (limit 100). The tree stage balances it to 71 ps on the placement
+  estimate, but the global router detours the trunk and tap nets in the
+  spine's crowded west half: the centre's net, whose two sinks lie 136 um
+  apart, took 344 um of guides, and the four taps arrive 75 ps apart. Upper
+  clock layers, more capacity held back on M2 to M4, or a repeater on each
+  half of the H made it no better (up to 471 ps). Balancing the groups again
+  on the global routes (`TOP_GRT_BALANCE=1`) gave 70.6 ps at SS and
+  120.9 ps at FF, but with 148 ps more insertion delay setup then missed by
+  146.6 ps (the `rst_n` crossing bound and the host data inputs), so it
+  stays off. A trunk that the router cannot move is the next step.
 - The top's first routed database (earlier freeze) fails routing, DRC
   (43,178 markers), LVS (618 shorts), slack, clocks and electrical. Of the
   DRC markers, 32,224 V6 spacing markers sit on the grid's stack arrays,
