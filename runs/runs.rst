@@ -68,6 +68,8 @@ f307fa4 (e) zae_top     detailed route    stopped     n/a          n/a         0
 870eda1 (e) zae_top     clock tree        +10.1 ps    0            +6.2 ps     not run   n/a       1,453 hold buffers
 870eda1 (e) zae_top     global route      -16.4 ps    -16 ps       +9.1 ps     0         n/a       2,842 hold buffers
 870eda1 (e) zae_top     detailed route    not run     n/a          n/a         0         1,850     seven passes, 3 h 21 min
+870eda1 (e) zae_top     final             -68.3 ps    -1,612 ps    -49.3 ps    0         1,850     ECO stage skipped
+beb5052 (g) zae_top     sign-off groups   -68.3 ps    -1,710 ps    -16.0 ps    0         1,758     188 LVS shorts
 7d51c0f (f) zae_top     global route      -146.6 ps   -939 ps      -0.4 ps     0         n/a       603 balance buffers
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
@@ -136,6 +138,11 @@ each half of the H (not kept), and the clock groups balanced again on the
 global routes (``TOP_GRT_BALANCE=1``): the ``clk`` spread through the
 hierarchy is 70.6 ps at SS and 120.9 ps at FF, for 148 ps more insertion
 delay than run C.
+
+(g) Sign-off run by groups on the ``870eda1`` final database: the layout
+group, lvs, the timing group, power, ir and levels. The logic checks,
+gatesim and drc were not run on it. Its DRC column is sign-off's recount of
+the router's markers.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -11,22 +11,28 @@ SRAMs each) do the placement, staging and commit tracking, and the top
 (`zae_top`) maps zones to channels, broadcasts commands and data, arbitrates
 flushes, distributes program-complete events and merges completions.
 
-![the routed top, first routed database](runs/zae_top_routed.png)
-
 The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `4f60fc8`. At that freeze the partition `zae_channel` is
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
 SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
-+3.3 ps at FF, 0.201% of IR drop). The top now has a detailed route at the
-freeze: seven router passes over the global route of its branch-stitched
-scan chains took 3 hours 21 minutes and left 1,850 violations, nearly all
-short and spacing markers on M2 to M4 in the spine (runs/zae_top_route.rst).
-Its clock spread through the hierarchy is 180.3 ps at SS on that global
-route against 100, since the router detours the clock trunk in the spine's
-crowded west half. Every miss stands in `signoff/pending`, and the records
++3.3 ps at FF, 0.201% of IR drop). The top now has a routed final database
+at the freeze: seven router passes over the global route of its
+branch-stitched scan chains took 3 hours 21 minutes and left 1,850
+violations, nearly all in the spine's crowded stretch at x = 120 to 240 um,
+where the zone map sits. Sign-off, run on it by groups, passes placement,
+macros, grid, parasitics, corners, sdc, constrained, exceptions, levels,
+power and IR drop (1.200% at 239.83 mW under the virus run, 1.356% in channel
+0's window, against 1.6%), and finds routing (1,758 markers, 594 shorts),
+LVS (188 shorts), slack (setup -68.3 ps at SS, hold -16.0 ps at FF), clocks
+and electrical open; its DRC check was stopped unfinished
+(runs/zae_top_route.rst). The clock spread through the hierarchy is
+181.9 ps at SS against 100, since the router detours the clock trunk in
+that same stretch. Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `07745d5` in 27 minutes.
+from a fresh clone with an empty HOME) passed at `beb5052` in 33 minutes.
+
+![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
 ## Targets and results
 
@@ -37,11 +43,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -16.4 ps on one endpoint after its global route's repair, routed with 1,850 router violations left; the first routed top at the earlier freeze -186.7 ps | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's global route and detailed route at `870eda1` (runs/zae_top_route.rst); the top's whole sign-off at `0dd0a58` |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +9.1 ps at FF after its global route's repair | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -68.3 ps at SS on 99 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups at `beb5052` on the final database of the `870eda1` route (runs/zae_top_route.rst) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -13.3 ps at SS and -16.0 ps at FF | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | the top at the new freeze: 72.2 ps at SS after its clock tree, 180.3 ps at SS and 172.7 ps at FF at its global route (open); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst, `870eda1` and `7d51c0f` |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201% at the new freeze (0.190% on VDD and 0.175% on VSS at 27.96 mW at the earlier one); top 1.113% and 1.484% at 234.09 mW, and 0.820% and 0.997% with the top grid's edge straps and wider M8 on the same database; channel 0's full-rate window: partition 0.231% (passes 0.8%), top 1.864% on VSS with every copy loaded at the window's power (fails 1.6%, open); both levels summed at 1.25 times the power at most 2.598% on VSS (window) | sign-off's power and ir checks, runs/ir_hotspots.rst (first routed databases, grid trial by `signoff/zae_top_grid_trial.toml`) |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.200% on VDD and 1.008% on VSS at 239.83 mW; sustained: partition 0.199%, top 1.127% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.356% at 303.67 mW with every copy at the window's power; both levels summed at 1.25 times the power at most 2.000% (window) | sign-off's power and ir checks on the signed-off partition and on the routed top at the freeze (runs/ir_hotspots.rst, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -120,8 +126,13 @@ Open (each miss also stands in `signoff/pending`):
   16.4 ps of setup at SS on the global route (one endpoint). Seven detailed
   router passes fell from 28,885 to 1,850 violations in 3 hours 21 minutes,
   the later passes taking 14 to 27 minutes each, so a longer route fits
-  within a session. The violations left are shorts and spacing on M2 to M4
-  in the spine.
+  within a session. On the final database sign-off finds 1,758 router
+  markers, 594 shorts and 188 LVS shorts, all but a few at x = 120 to
+  240 um, where the zone map's CAM fills the spine; setup there misses by
+  68.3 ps at SS. Hold misses by 16.0 ps at FF (the reset synchronizer's scan
+  hop) and 13.3 ps at SS (`pgm_*` into the event distributor), 110 pins
+  break the slew limit at SS, 13 port registers lie up to 50.9 ps from the
+  mean and 7 clock pins reach 83.2 ps of slew at TT.
 - The scripted ECO stage of the top (`make top-eco`, between `top-route` and
   `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
   in front of early port registers, repairs slew, setup and hold, and routes
@@ -143,21 +154,19 @@ Open (each miss also stands in `signoff/pending`):
   120.9 ps at FF, but with 148 ps more insertion delay setup then missed by
   146.6 ps (the `rst_n` crossing bound and the host data inputs), so it
   stays off. A trunk that the router cannot move is the next step.
-- The top's first routed database (earlier freeze) fails routing, DRC
-  (43,178 markers), LVS (618 shorts), slack, clocks and electrical. Of the
-  DRC markers, 32,224 V6 spacing markers sit on the grid's stack arrays,
-  whose pitch the flow now sets, and all 8,327 M4 width markers are edges of
-  the partition's grid pads on the SRAMs' supply pins, which the black-box
-  SRAM has no layout for at the top (a `tool:` row in `signoff/pending`;
-  `make sram-pads` stands in). That row could not be tried again, since no
-  routed top exists at the new freeze.
-- Flat timing and skew across the hierarchy fail on the first routed
-  databases (setup -195.4 ps, hold -63.9 ps at FF, spread 254.6 ps at SS).
-- The top's drop in channel 0's full-rate window, with every partition copy
-  loaded at that power, is 1.864% on VSS against 1.6% on the first routed
-  grid. With the grid's edge straps, wider M8 and two-cut stacks, the flow's
-  own solve of a rebuilt grid reads 1.10% on VDD and 1.38% on VSS for this
-  case, not yet on a routed database.
+- The top's DRC check was stopped after 48 of its 352 windows, since the
+  rest would have taken over four hours at four threads. Those windows show
+  cuts narrower than the wide straps they sit in (`V5.M6.AUX.2`,
+  `V7.M8.AUX.2`, on the grid's two-cut stacks and under the wider M8) and
+  `LIG.S.4-5` inside `SDFHx1` scan flops, which the first routed top did not
+  have. The `tool:` row on the SRAM supply pads (`M4.W.3`, `make sram-pads`
+  stands in) could not be tried again, since those windows hold no SRAM.
+- Flat timing across the hierarchy, on the final databases at the freeze
+  with sign-off's extraction: the func session at SS misses setup by
+  108.6 ps on 416 endpoints (the host data inputs, whose budget counts from
+  the flat mean arrival) and by 62.2 ps across a partition edge; hold passes
+  there (+11.7 ps). The other five sessions and `make skew` had not ended
+  when this was written.
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
   make differ at a defined output, the flush reader's direct take among
@@ -171,8 +180,9 @@ Open (each miss also stands in `signoff/pending`):
   loaded machine the same cycles can still exceed 40 s.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
-- Issue work still waiting for a routed top: the hot-spot tables after the
-  fixes, `make handoff` on signed-off databases and release 1.0.
+- `make handoff` has not run on the routed top, and release 1.0 waits for a
+  top that signs off. The top's hot spots on its routed database at the
+  freeze are in runs/ir_hotspots.rst, with its IR maps in runs/.
 
 ## Using it
 
