@@ -26,8 +26,8 @@ power and IR drop (1.200% at 239.83 mW under the virus run, 1.356% in channel
 LVS (188 shorts), slack (setup -68.3 ps at SS, hold -16.0 ps at FF), clocks
 and electrical open; its DRC check was stopped unfinished
 (runs/zae_top_route.rst). The clock spread through the hierarchy is
-181.9 ps at SS against 100, since the router detours the clock trunk in
-that same stretch. Every miss stands in `signoff/pending`, and the records
+195.5 ps at SS against 100 (`make skew`), since the router detours the
+clock trunk in that same stretch. Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
 from a fresh clone with an empty HOME) passed at `beb5052` in 33 minutes.
@@ -46,7 +46,7 @@ here is an estimate.
 | core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -68.3 ps at SS on 99 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups at `beb5052` on the final database of the `870eda1` route (runs/zae_top_route.rst) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -13.3 ps at SS and -16.0 ps at FF | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top at the new freeze: 72.2 ps at SS after its clock tree, 180.3 ps at SS and 172.7 ps at FF at its global route (open); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; 254.6 ps at SS on the first routed top flat (`make skew`, earlier freeze) | runs/zae_top_route.rst, `870eda1` and `7d51c0f` |
+| skew through the hierarchy | <= 100 ps | the top at the new freeze: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 195.5 ps at SS and 212.3 ps at FF flat on the final databases (`make skew`, open); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f` and `make skew` at `94f55ea` |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.200% on VDD and 1.008% on VSS at 239.83 mW; sustained: partition 0.199%, top 1.127% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.356% at 303.67 mW with every copy at the window's power; both levels summed at 1.25 times the power at most 2.000% (window) | sign-off's power and ir checks on the signed-off partition and on the routed top at the freeze (runs/ir_hotspots.rst, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -139,21 +139,24 @@ Open (each miss also stands in `signoff/pending`):
   the changed nets again. Its trial on the global route took the worst
   register clock-pin slew from 119.3 to 55.3 ps, the `ring_clk` port
   registers at FF from -55.9 to -39.8 ps and hold at FF from -4.1 to +3.0 ps.
-  It has not run on a routed top. It fails on any router violation unless
-  `TOP_ECO_ACCEPT_VIOLATIONS=1`, and `TOP_ECO_SKIP=1` passes the routed
-  database on unchanged, so that an unclean route still reaches the final
-  database and sign-off's reports.
-- Clock spread through the hierarchy: 180.3 ps at SS on the top's global
-  route (limit 100). The tree stage balances it to 71 ps on the placement
-  estimate, but the global router detours the trunk and tap nets in the
-  spine's crowded west half: the centre's net, whose two sinks lie 136 um
-  apart, took 344 um of guides, and the four taps arrive 75 ps apart. Upper
-  clock layers, more capacity held back on M2 to M4, or a repeater on each
-  half of the H made it no better (up to 471 ps). Balancing the groups again
-  on the global routes (`TOP_GRT_BALANCE=1`) gave 70.6 ps at SS and
-  120.9 ps at FF, but with 148 ps more insertion delay setup then missed by
-  146.6 ps (the `rst_n` crossing bound and the host data inputs), so it
-  stays off. A trunk that the router cannot move is the next step.
+  It fails on any router violation unless `TOP_ECO_ACCEPT_VIOLATIONS=1`,
+  and `TOP_ECO_SKIP=1` passes the routed database on unchanged. On the
+  routed top at the freeze it stopped in its first `repair_design` with
+  RSZ-0074 (the stored global route of one net reaches one of its two
+  pins), so the final database did not take it.
+- Clock spread through the hierarchy (`make skew` on the final databases):
+  195.5 ps at SS and 212.3 ps at FF on `clk`, 109.0 and 123.4 ps on
+  `ring_clk` (limit 100). Inside each partition copy it is 76.4 ps (limit
+  80). The tree stage balances the top to 71 ps on the placement estimate,
+  but the global router detours the trunk and tap nets in the spine's
+  crowded west half: the centre's net, whose two sinks lie 136 um apart,
+  took 344 um of guides, and the four taps arrive 75 ps apart. Upper clock
+  layers, more capacity held back on M2 to M4, or a repeater on each half of
+  the H made it no better (up to 471 ps). Balancing the groups again on the
+  global routes (`TOP_GRT_BALANCE=1`) gave 70.6 ps at SS and 120.9 ps at FF
+  in the flow's figure, but with 148 ps more insertion delay setup then
+  missed by 146.6 ps (the `rst_n` crossing bound and the host data inputs),
+  so it stays off. A trunk that the router cannot move is the next step.
 - The top's DRC check was stopped after 48 of its 352 windows, since the
   rest would have taken over four hours at four threads. Those windows show
   cuts narrower than the wide straps they sit in (`V5.M6.AUX.2`,
@@ -161,12 +164,13 @@ Open (each miss also stands in `signoff/pending`):
   `LIG.S.4-5` inside `SDFHx1` scan flops, which the first routed top did not
   have. The `tool:` row on the SRAM supply pads (`M4.W.3`, `make sram-pads`
   stands in) could not be tried again, since those windows hold no SRAM.
-- Flat timing across the hierarchy, on the final databases at the freeze
-  with sign-off's extraction: the func session at SS misses setup by
-  108.6 ps on 416 endpoints (the host data inputs, whose budget counts from
-  the flat mean arrival) and by 62.2 ps across a partition edge; hold passes
-  there (+11.7 ps). The other five sessions and `make skew` had not ended
-  when this was written.
+- Flat timing across the hierarchy (`make flat-timing`), on the final
+  databases at the freeze with sign-off's extraction, fails in all six
+  sessions: setup -108.6 ps at SS in func and capture (the host data inputs,
+  whose budget counts from the flat mean arrival; -62.2 ps across a
+  partition edge), hold -32.4 ps at FF (`pgm_*` into the event
+  distributor), and in shift setup -53.7 ps on `rst_n` and hold -15.1 ps at
+  FF on the reset synchronizer's scan hop.
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
   make differ at a defined output, the flush reader's direct take among
