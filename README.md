@@ -30,7 +30,8 @@ and electrical open; its DRC check was stopped unfinished
 clock trunk in that same stretch. Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `beb5052` in 33 minutes.
+from a fresh clone with an empty HOME) passed at `6c3435f` in 36 minutes;
+the commit after it changes only the README.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -127,8 +128,8 @@ Open (each miss also stands in `signoff/pending`):
   router passes fell from 28,885 to 1,850 violations in 3 hours 21 minutes,
   the later passes taking 14 to 27 minutes each, so a longer route fits
   within a session. On the final database sign-off finds 1,758 router
-  markers, 594 shorts and 188 LVS shorts, all but a few at x = 120 to
-  240 um, where the zone map's CAM fills the spine; setup there misses by
+  markers, all but 18 of them at x = 120 to 240 um, where the zone map's
+  CAM fills the spine, 594 shorts and 188 LVS shorts; setup there misses by
   68.3 ps at SS. Hold misses by 16.0 ps at FF (the reset synchronizer's scan
   hop) and 13.3 ps at SS (`pgm_*` into the event distributor), 110 pins
   break the slew limit at SS, 13 port registers lie up to 50.9 ps from the
