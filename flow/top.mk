@@ -28,7 +28,8 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py floorpl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl check.tcl check_mode.tcl)
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl clock_dont_touch.tcl post_cts.tcl report.tcl flow.sdc) \
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl \
+  thin_stacks.tcl numbers.tcl floorplan.py)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-power-sources top-picture top-routed-picture
@@ -108,6 +109,21 @@ top-route: top-grt
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# More router passes over a routed database (scripts/top_route_more.tcl), which thins the grid's via stacks first as
+# the global route stage does. It is not part of the chain that make follows: run it by hand on a route whose
+# passes ended with violations. It takes the stamps of the stages after the route away, so that they follow from
+# its database.
+TOP_ROUTE_MORE_ITERATIONS ?= 5
+.PHONY: top-route-more
+top-route-more:
+	@mkdir -p $(TOP_WORK)/reports
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) \
+	  TOP_ROUTE_MORE_ITERATIONS=$(TOP_ROUTE_MORE_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_route_more.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_more run | grep "^more:" | tee $(TOP_WORK)/reports/route_more.txt
+	tail -1 $(TOP_WORK)/reports/route_more.txt | grep -q "^more: done"
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
 
 # Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
 TOP_ECO_WINDOW = 0.5

@@ -7,6 +7,12 @@ source $::env(ZAE_ROOT)/flow/top/fastroute.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Thin the grid's via stacks in the spine's crowded stretch, now that the clock trunk's buffers stand
+source $::env(ZAE_ROOT)/flow/top/thin_stacks.tcl
+if {[llength $::env(TOP_THIN_SPAN)] == 2} {
+  puts "grt: thin: [top_thin_stacks {*}$::env(TOP_THIN_SPAN)]"
+}
+
 # Buffer every output port that timing repair left driven straight from its
 # logic, such as the last flop of a scan chain, and put the buffer at the pin.
 # Tie cells drive the constant ones alone.

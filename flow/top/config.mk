@@ -76,6 +76,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # delay cells freed for hold repair alone, after the tree and at global route
 export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67
+# The span of the spine (x1 x2 in um) where each rail keeps the grid's via stacks of every second M7 strap only
+# (flow/top/thin_stacks.tcl, at the start of the global route); empty for none
+export TOP_THIN_SPAN ?= 110 180
 export SETUP_SLACK_MARGIN = 10
 
 # routing

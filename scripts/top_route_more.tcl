@@ -1,0 +1,62 @@
+# More detailed router passes on a routed top database
+#
+# The router's search and repair works on the markers that a route has left. This session reads a routed database,
+# thins the grid's via stacks in TOP_THIN_SPAN as the global route stage now does (flow/top/thin_stacks.tcl; a
+# database that is thinned already loses nothing more), and runs TOP_ROUTE_MORE_ITERATIONS passes over the old
+# wires. A pin that finds no access point beside the old wires stops the router (DRT-1231): that net's wires are
+# taken off, so that it is routed again on its stored global route, and the route starts again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+source $::env(ZAE_ROOT)/flow/top/thin_stacks.tcl
+if {[llength $::env(TOP_THIN_SPAN)] == 2} {
+  puts "more: thin: [top_thin_stacks {*}$::env(TOP_THIN_SPAN)]"
+}
+
+set_thread_count $::env(NUM_CORES)
+for {set attempt 1} {1} {incr attempt} {
+  set log $::env(LOG_DIR)/5_2_route_more_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_more.log \
+      -droute_end_iter $::env(TOP_ROUTE_MORE_ITERATIONS) -verbose 1 -drc_report_iter_step 1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {[llength $pins] == 0 || $attempt >= 8} {
+    utl::error FLW 980 "more: the router stopped in attempt $attempt: $message"
+  }
+  foreach {line name} $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 981 "more: the router names a pin $name that the database does not hold"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 982 "more: [$net getName] has no stored global route to be routed again on"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "more: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+  }
+}
+
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "more: done in $attempt attempts, $violations violations left"
