@@ -22,6 +22,19 @@ if {$trial} {
   load_design 5_route.odb 5_route.sdc
   set_propagated_clock [all_clocks]
   remove_fillers
+
+  # On the routed database the repair commands build their trees from the stored global routes, and stop
+  # (RSZ-0074) where the router's guides of a short net no longer reach all of its pins. The guides are taken off
+  # before any command reads them, so that every repair estimates its nets from their pins, and the nets get fresh
+  # global routes after the repair.
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: stored global routes taken off $cleared nets"
   foreach corner $::env(CORNERS) {
     dict set spef $corner $::env(RESULTS_DIR)/5_route.spef
   }
@@ -136,12 +149,18 @@ port_report eco_before $offsets $port_limit
 # capacities
 eco::remember
 source $::env(ZAE_ROOT)/flow/top/fastroute.tcl
-global_route -start_incremental
+if {$trial} {
+  global_route -start_incremental
+}
 
-# Open the repair's incremental parasitics with a hold repair that finds nothing. After a direct edit of the
-# database ahead of the first repair command, such as a twin, every repair command stops with EST-0104 (inconsistent
-# parasitics state).
-repair_timing -hold -hold_margin -1000 -setup_margin 0
+# Repair slew and capacitance first. This also opens the repair's incremental parasitics: after a direct edit of
+# the database ahead of the first repair command, such as a twin, every repair command stops with EST-0104
+# (inconsistent parasitics state). Run after any other repair command, repair_design stopped with RSZ-0074 on the
+# routed database, though no net had a global route.
+::top_clock_dont_touch 1
+repair_design -slew_margin 10 -cap_margin 10
+::top_clock_dont_touch 0
+::top_report eco_design
 
 # Mend each clock buffer whose registers see too much slew. Sign-off judges 60 ps at the typical corner, and the
 # worst over the slow and fast corners is above that, so a pin within 60 ps here passes. A buffer with only some
@@ -243,19 +262,15 @@ set offsets [port_offsets]
 port_report eco_ports $offsets $port_limit
 ::top_report eco_ports
 
-# Repair slew and capacitance, then setup and hold with margins. The clock cells and the port delay cells are held,
-# so that the tree keeps its balance. Setup repair removes no buffer, as in the global route stage. Hold repair keeps
-# the flow's buffers: with the delay cells freed and a margin of 10 ps, it put an HB4xp67 of 139 ps at SS on an input
-# path with 9.2 ps of hold at FF, and the path then missed setup by 57 ps on the global routes. Then legalize the
+# Repair setup and hold with margins. The clock cells and the port delay cells are held, so that the tree keeps its
+# balance. Setup repair removes no buffer, as in the global route stage. Hold repair keeps the flow's buffers: with
+# the delay cells freed and a margin of 10 ps, it put an HB4xp67 of 139 ps at SS on an input path with 9.2 ps of
+# hold at FF, and the path then missed setup by 57 ps on the global routes. Then legalize the
 # new, resized and moved cells only, route their nets on the global grid, and estimate them again where they stand.
 proc repair_round {round} {
   ::top_clock_dont_touch 1
   foreach inst $::port_delays {
     $inst setDoNotTouch 1
-  }
-  if {$round == 1} {
-    repair_design -slew_margin 10 -cap_margin 10
-    ::top_report eco_design
   }
   repair_timing -setup -setup_margin 10 -hold_margin 10 -skip_buffer_removal
   ::top_report eco_setup_$round
@@ -289,7 +304,9 @@ proc repair_round {round} {
   }
   puts [format "eco: legalization moved %d of %d new or changed cells more than 5 um, the farthest %.1f um (%s)" \
     $far [dict size $places] {*}$farthest]
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  if {$::trial} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  }
   eco::find_touched
   refresh [dict values $::eco::touched]
   ::top_report eco_legal_$round
@@ -306,7 +323,9 @@ while {$round < 3} {
   if {$worst >= 0} {
     break
   }
-  global_route -start_incremental
+  if {$trial} {
+    global_route -start_incremental
+  }
   repair_round [incr round]
 }
 
@@ -327,6 +346,17 @@ if {$trial} {
 # wires on M1 to M3 pass near a touched pin
 set changed [eco::find_touched]
 eco::add_neighbours $::env(TOP_ECO_WINDOW)
+
+# Global routes for the touched nets, with the stage's layers and capacities. The global router skips every net
+# that has wires, so the touched nets lose theirs first; the detailed router then keeps every other net's wires.
+if {[dict size $::eco::touched] > 0} {
+  dict for {name net} $::eco::touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+}
 
 # Route only when the repair changed a net. A repair that changed nothing keeps the routed database as it is.
 if {[dict size $::eco::touched] == 0} {
