@@ -265,8 +265,8 @@ port_report eco_ports $offsets $port_limit
 # Repair setup and hold with margins. The clock cells and the port delay cells are held, so that the tree keeps its
 # balance. Setup repair removes no buffer, as in the global route stage. Hold repair keeps the flow's buffers: with
 # the delay cells freed and a margin of 10 ps, it put an HB4xp67 of 139 ps at SS on an input path with 9.2 ps of
-# hold at FF, and the path then missed setup by 57 ps on the global routes. Then legalize the
-# new, resized and moved cells only, route their nets on the global grid, and estimate them again where they stand.
+# hold at FF, and the path then missed setup by 57 ps on the global routes. Then legalize the new, resized and moved
+# cells only, and estimate their nets again where they stand (a trial also routes them on the global grid).
 proc repair_round {round} {
   ::top_clock_dont_touch 1
   foreach inst $::port_delays {

@@ -3,8 +3,9 @@
 # The router's search and repair works on the markers that a route has left. This session reads a routed database,
 # thins the grid's via stacks in TOP_THIN_SPAN as the global route stage now does (flow/top/thin_stacks.tcl; a
 # database that is thinned already loses nothing more), and runs TOP_ROUTE_MORE_ITERATIONS passes over the old
-# wires. A pin that finds no access point beside the old wires stops the router (DRT-1231): that net's wires are
-# taken off, so that it is routed again on its stored global route, and the route starts again.
+# wires. A pin that finds no access point beside the old wires stops the router (DRT-1231), and so does a net that
+# a pass leaves broken (DRT-0206): that net's wires are taken off, so that it is routed again on its stored global
+# route, and the route starts again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -29,26 +30,35 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set handle [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {[llength $pins] == 0 || $attempt >= 8} {
-    utl::error FLW 980 "more: the router stopped in attempt $attempt: $message"
-  }
-  foreach {line name} $pins {
+  set nets {}
+  foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       utl::error FLW 981 "more: the router names a pin $name that the database does not hold"
     }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
+    lappend nets [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  }
+  # A net that a pass left broken stops the router after its passes (DRT-0206)
+  foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    lappend nets [$block findNet $name]
+  }
+  if {[llength $nets] == 0 || $attempt >= 8} {
+    utl::error FLW 980 "more: the router stopped in attempt $attempt: $message"
+  }
+  foreach net $nets {
+    if {$net eq "NULL"} {
+      utl::error FLW 983 "more: the router names a net that the database does not hold"
+    }
     if {[llength [$net getGuides]] == 0} {
       utl::error FLW 982 "more: [$net getName] has no stored global route to be routed again on"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "more: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
+    puts "more: attempt $attempt stopped at [$net getName], which is routed again"
   }
 }
 
