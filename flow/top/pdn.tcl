@@ -69,3 +69,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # stands too close for the deck, so space the cuts out.
 define_pdn_grid -name partitions -macro -cells zae_channel -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Build the grid here and rework its vias to the kit's self-aligned rules. The
+# flow's own pdngen call that follows then finds no grid left to build.
+pdngen
+source [file join [file dirname [info script]] grid_vias.tcl]
+pdngen -reset
