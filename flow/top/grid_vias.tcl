@@ -6,12 +6,17 @@ set strap_half [ord::microns_to_dbu 0.272]
 set bucket [ord::microns_to_dbu 1.0]
 
 # Closest approach that a new pad or cut may take to another net's metal, along
-# x and along y, from the deck's spacing, tip-to-tip and corner rules
+# x and along y, from the deck's spacing and tip-to-tip rules and the LEF's 72 nm
+# next to wide M5; the end zones of the M4 and M6 pads, from the LEF's end-of-line
+# keep-out; and the LEF's corner-to-corner spacing
 set clearance {
-  M3 {18 40} M4 {40 24} M5 {24 40} M6 {40 32}
+  M3 {18 40} M4 {40 24} M5 {72 72} M6 {40 32}
   V3 {30 30} V4 {33 33} V5 {33 33} V6 {45 45}
 }
+set end_zone {M4 {48 25} M6 {48 33}}
+set corner_spacing {M3 20 M4 40 M5 40 M6 40}
 
+# Place a via's boxes at x y
 proc via_boxes { via x y } {
   set boxes {}
   foreach box [$via getBoxes] {
@@ -22,6 +27,7 @@ proc via_boxes { via x y } {
   return $boxes
 }
 
+# Test two boxes for a gap under the margin along both axes
 proc near { box other margin } {
   lassign $box xl yl xh yh
   lassign $other oxl oyl oxh oyh
@@ -29,6 +35,7 @@ proc near { box other margin } {
   return [expr { max($oxl - $xh, $xl - $oxh) < $mx && max($oyl - $yh, $yl - $oyh) < $my }]
 }
 
+# List the index buckets that a box covers under the straps
 proc shape_buckets { layer xl yl xh yh } {
   set keys {}
   for { set i [expr { $xl / $::bucket }] } { $i <= $xh / $::bucket } { incr i } {
@@ -42,12 +49,32 @@ proc shape_buckets { layer xl yl xh yh } {
   return $keys
 }
 
+# Test two boxes for contact
 proc touches { box other } {
   lassign $box xl yl xh yh
   lassign $other oxl oyl oxh oyh
   return [expr { max($oxl - $xh, $xl - $oxh) <= 0 && max($oyl - $yh, $yl - $oyh) <= 0 }]
 }
 
+# Test whether another net's shape sits in a pad's end zone or too near its corner
+proc at_corner { box other layer } {
+  lassign $box xl yl xh yh
+  lassign $other oxl oyl oxh oyh
+  set gap_x [expr { max($oxl - $xh, $xl - $oxh) }]
+  set gap_y [expr { max($oyl - $yh, $yl - $oyh) }]
+  if { [dict exists $::end_zone $layer] } {
+    lassign [dict get $::end_zone $layer] zone_x zone_y
+    if { $gap_x >= 0 && $gap_x < $zone_x && $gap_y < $zone_y } {
+      return 1
+    }
+  }
+  if { [dict exists $::corner_spacing $layer] && $gap_x > 0 && $gap_y > 0 } {
+    return [expr { hypot($gap_x, $gap_y) < [dict get $::corner_spacing $layer] }]
+  }
+  return 0
+}
+
+# Cut a box out of a list of boxes
 proc subtract { pieces cover } {
   lassign $cover cxl cyl cxh cyh
   set left {}
@@ -67,6 +94,7 @@ proc subtract { pieces cover } {
   return $left
 }
 
+# Find the indexed shapes of other nets around a box
 proc others_near { layer xl yl xh yh } {
   lassign [dict get $::clearance $layer] mx my
   set found {}
@@ -82,8 +110,9 @@ proc others_near { layer xl yl xh yh } {
   return $found
 }
 
-# A new box is refused where it touches another net's shape, or where the part
-# of it that the stack's old boxes did not cover comes too close to one
+# A new box is refused where it touches another net's shape, where the part of
+# it that the stack's old boxes did not cover comes too close to one, or where it
+# puts one in its end zone or near its corner that no old box had there
 proc blocked { new_boxes old_boxes } {
   foreach box $new_boxes {
     lassign $box layer xl yl xh yh
@@ -110,6 +139,18 @@ proc blocked { new_boxes old_boxes } {
           return 1
         }
       }
+      if { [at_corner [lrange $box 1 4] $other $layer] } {
+        set before 0
+        foreach old $old_boxes {
+          if { [lindex $old 0] == $layer && [at_corner [lrange $old 1 4] $other $layer] } {
+            set before 1
+            break
+          }
+        }
+        if { !$before } {
+          return 1
+        }
+      }
     }
   }
   return 0
@@ -131,17 +172,20 @@ proc touching { boxes } {
   return 0
 }
 
+# Find the routing track nearest to y
 proc nearest_track { layer_name y } {
   set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
   lassign [$grid getGridPatternY 0] origin count step
   return [expr { $origin + round(double($y - $origin) / $step) * $step }]
 }
 
+# Read a layer's track pitch
 proc track_pitch { layer_name } {
   set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
   return [lindex [$grid getGridPatternY 0] 2]
 }
 
+# Make a via from its boxes, once
 proc grid_via { name boxes } {
   set via [$::block findVia $name]
   if { $via != "NULL" } {
@@ -155,6 +199,7 @@ proc grid_via { name boxes } {
   return $via
 }
 
+# Move boxes down by dy
 proc shifted { boxes dy } {
   return [lmap box $boxes {
     lassign $box layer_name xl yl xh yh
@@ -162,6 +207,7 @@ proc shifted { boxes dy } {
   }]
 }
 
+# Spell an offset for a via name
 proc offset_name { value } {
   return [string map {- m} $value]
 }
@@ -208,6 +254,7 @@ proc stack_vias { dy4 { dy6 "" } { bar 1 } } {
   return [shift_vias $vias]
 }
 
+# Put each via's origin on its cuts
 proc shift_vias { vias } {
   set moved {}
   foreach {name dy boxes} $vias {
@@ -250,7 +297,10 @@ foreach net_name {VDD VSS} {
           }
         }
         if { $part == "V6" && $m6_height >= 2 * $strap_half } {
-          lappend crossings $sbox
+          set bounds [[$sbox getBlockVia] getBBox]
+          if { [$bounds getDX] == 2 * $strap_half && [$bounds getDY] == 2 * $strap_half } {
+            lappend crossings $sbox
+          }
           continue
         }
       } elseif { [$sbox getWireShapeType] == "DRCFILL" } {
