@@ -313,11 +313,14 @@ foreach net_name {VDD VSS} {
       if { $part ni {V3 V4 V5 V6 M5 M6} || $rails == {} } {
         continue
       }
-      # Stack parts sit within a track or two of their rail
+      # Group stack parts by their rail, which they sit within two tracks of
       set index [lsearch -sorted -integer -bisect $rails $y]
       set rail [lindex $rails [expr { max($index, 0) }]]
       if { $index + 1 < [llength $rails] && abs([lindex $rails [expr { $index + 1 }]] - $y) < abs($rail - $y) } {
         set rail [lindex $rails [expr { $index + 1 }]]
+      }
+      if { abs($rail - $y) > [ord::microns_to_dbu 0.1] } {
+        continue
       }
       set key [list $net_name $x $rail]
       dict set parts $key $part $sbox
