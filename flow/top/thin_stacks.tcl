@@ -50,7 +50,7 @@ proc top_thin_stacks {x1 x2} {
           if {$via eq "NULL"} {
             continue
           }
-          if {![regexp -nocase {^via(23|34|45|5_6|6_7)_} [$via getName]]} {
+          if {![regexp -nocase {^(grid_)?via(23|34|45|5_6|56|6_7|67)_} [$via getName]]} {
             continue
           }
         } elseif {[[$box getTechLayer] getName] ni $stack_layers} {
