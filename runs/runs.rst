@@ -71,6 +71,10 @@ f307fa4 (e) zae_top     detailed route    stopped     n/a          n/a         0
 870eda1 (e) zae_top     final             -68.3 ps    -1,612 ps    -49.3 ps    0         1,850     ECO stage skipped
 beb5052 (g) zae_top     sign-off groups   -68.3 ps    -1,710 ps    -16.0 ps    0         1,758     188 LVS shorts
 7d51c0f (f) zae_top     global route      -146.6 ps   -939 ps      -0.4 ps     0         n/a       603 balance buffers
+b43136f (h) zae_top     ECO               +10.0 ps    0            +5.0 ps     n/a       stopped   368 cells changed
+dfd7124 (i) zae_top     detailed route    not run     n/a          n/a         0         629       five more passes, 1 h 29 min
+dfd7124 (i) zae_top     final             -71.3 ps    -1,704 ps    -48.9 ps    0         629       ECO stage skipped
+dfd7124 (j) zae_top     sign-off groups   -71.3 ps    -1,803 ps    -16.0 ps    0         589       96 LVS shorts
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -143,6 +147,22 @@ delay than run C.
 group, lvs, the timing group, power, ir and levels. The logic checks,
 gatesim and drc were not run on it. Its DRC column is sign-off's recount of
 the router's markers.
+
+(h) The ECO stage (``make top-eco``, ``TOP_ECO_WINDOW=0``) on run C's
+routed database after its repair was made to run there: the figures are its
+own report on estimates after legalisation. Its router's first pass over
+the 5,002 touched nets had 7,297 violations at a tenth, and the run was
+stopped.
+
+(i) Run C's routed database with the grid's stacks thinned at x = 110 to
+180 um and five more router passes (``make top-route-more``, eight threads),
+the stacks' vias then rebuilt in place (``flow/top/grid_vias.tcl``), and the
+final stage with the ECO skipped.
+
+(j) Sign-off by groups on the final database of (i): the layout group, lvs,
+the timing group, power, ir and levels. The logic checks, gatesim and drc
+were not run on it. Its DRC column is sign-off's recount of the router's
+markers.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -15,23 +15,25 @@ The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `4f60fc8`. At that freeze the partition `zae_channel` is
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
 SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
-+3.3 ps at FF, 0.201% of IR drop). The top now has a routed final database
-at the freeze: seven router passes over the global route of its
-branch-stitched scan chains took 3 hours 21 minutes and left 1,850
-violations, nearly all in the spine's crowded stretch at x = 120 to 240 um,
-where the zone map sits. Sign-off, run on it by groups, passes placement,
-macros, grid, parasitics, corners, sdc, constrained, exceptions, levels,
-power and IR drop (1.200% at 239.83 mW under the virus run, 1.356% in channel
-0's window, against 1.6%), and finds routing (1,758 markers, 594 shorts),
-LVS (188 shorts), slack (setup -68.3 ps at SS, hold -16.0 ps at FF), clocks
-and electrical open; its DRC check was stopped unfinished
-(runs/zae_top_route.rst). The clock spread through the hierarchy is
-195.5 ps at SS against 100 (`make skew`), since the router detours the
-clock trunk in that same stretch. Every miss stands in `signoff/pending`, and the records
-are runs/zae_channel_route.rst, runs/zae_top_route.rst and
++3.3 ps at FF, 0.201% of IR drop), and `signoff run --release` passed on the
+same database at `2b084f4`. The top has a routed final database at the
+freeze, which is not clean. Its route is run C's seven router passes, with
+the grid's via stacks thinned in the spine's crowded stretch and five more
+passes (`make top-route-more`), which took the router's violations from
+1,850 to 629, and with the stacks' vias rebuilt onto the routing tracks
+(`flow/top/grid_vias.tcl`). Sign-off, run on it by groups with the flow of
+`dfd7124`, passes placement, macros, grid, parasitics, corners, sdc,
+constrained, exceptions, levels, power and IR drop (1.042% at 239.83 mW under
+the virus run, against 1.6%). It finds routing (589 markers, 191 shorts), LVS
+(96 shorts), slack (setup -71.3 ps at SS into the zone map, hold -16.0 ps at
+FF), clocks and electrical open, and its DRC has not run to its end
+(runs/zae_top_route.rst). The clock spread through the hierarchy is 182.6 ps
+at SS against 100 in the flow's report, since the router detours the clock
+trunk in that same stretch. Every miss stands in `signoff/pending`, and the
+records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `6c3435f` in 36 minutes;
-the commit after it changes only the README.
+from a fresh clone with an empty HOME) passed at `dfd7124` in 34 minutes;
+the commits after it change only records, the README and `signoff/pending`.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -44,11 +46,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -68.3 ps at SS on 99 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups at `beb5052` on the final database of the `870eda1` route (runs/zae_top_route.rst) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -13.3 ps at SS and -16.0 ps at FF | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -71.3 ps at SS on 100 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route; the ECO stage reaches +10.0 ps on its estimates but its route is not clean | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups with the flow of `dfd7124` on its final database (runs/zae_top_route.rst) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -12.8 ps at SS and -16.0 ps at FF | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top at the new freeze: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 195.5 ps at SS and 212.3 ps at FF flat on the final databases (`make skew`, open); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f` and `make skew` at `94f55ea` |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.200% on VDD and 1.008% on VSS at 239.83 mW; sustained: partition 0.199%, top 1.127% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.356% at 303.67 mW with every copy at the window's power; both levels summed at 1.25 times the power at most 2.000% (window) | sign-off's power and ir checks on the signed-off partition and on the routed top at the freeze (runs/ir_hotspots.rst, runs/zae_top_route.rst) |
+| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 182.6 ps at SS and 200.2 ps at FF in the final stage's report on the current final database; 195.5 ps at SS and 212.3 ps at FF flat on the earlier final database (`make skew`, not run again); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `dfd7124` and `make skew` at `94f55ea` |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.042% on VDD and 0.991% on VSS at 239.83 mW on the current final database (1.200% and 1.008% on the earlier one); sustained: partition 0.199%, top 1.127% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.356% at 303.67 mW with every copy at the window's power; both levels summed at 1.25 times the power at most 2.000% (window) | sign-off's power and ir checks on the signed-off partition and on the routed top (the sustained and window runs on the earlier final database; runs/ir_hotspots.rst, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -121,52 +123,63 @@ violations round the kept wires, so the final database does not take it.
 Open (each miss also stands in `signoff/pending`):
 
 - The top at the new freeze is routed but not clean. Its scan chains are
-  stitched branch by branch (`flow/top/scan_stitch.tcl`), which cut the hold
-  buffers on the global route from 9,927 to 1,750, and hold repair uses only
-  `HB1xp67` and `HB2xp67`, which brings the `host_data_tdata` inputs within
-  16.4 ps of setup at SS on the global route (one endpoint). Seven detailed
-  router passes fell from 28,885 to 1,850 violations in 3 hours 21 minutes,
-  the later passes taking 14 to 27 minutes each, so a longer route fits
-  within a session. On the final database sign-off finds 1,758 router
-  markers, all but 18 of them at x = 120 to 240 um, where the zone map's
-  CAM fills the spine, 594 shorts and 188 LVS shorts; setup there misses by
-  68.3 ps at SS. Hold misses by 16.0 ps at FF (the reset synchronizer's scan
-  hop) and 13.3 ps at SS (`pgm_*` into the event distributor), 110 pins
-  break the slew limit at SS, 13 port registers lie up to 50.9 ps from the
-  mean and 7 clock pins reach 83.2 ps of slew at TT.
+  stitched branch by branch (`flow/top/scan_stitch.tcl`), and hold repair
+  uses only `HB1xp67` and `HB2xp67`. Seven router passes fell from 28,885
+  to 1,850 violations in 3 hours 21 minutes. Four in five of them lay
+  within half a micron of an M7 strap, whose via stacks to every rail close
+  M3 and M4 tracks. The global route stage now keeps, at x = 110 to 180 um,
+  the stacks of every second strap on each rail (`flow/top/thin_stacks.tcl`,
+  the drop stays at 1.04%), and five more passes over the thinned route
+  (`make top-route-more`) left 629 violations in 1 hour 29 minutes. The
+  grid's stacks are now rebuilt with their pads on the routing tracks and a
+  V6 bar as wide as the strap (`flow/top/grid_vias.tcl`, run by the grid
+  stage and, for this database, on the routed top). On the final database
+  sign-off finds 589 router markers, 407 of the router's at x = 120 to
+  160 um, where the zone map's CAM fills the spine, 191 shorts and 96 LVS
+  shorts; setup there misses by 71.3 ps at SS. Hold misses by 16.0 ps at
+  FF (the reset synchronizer's scan hop) and 12.8 ps at SS (`pgm_*` into the
+  event distributor), 112 pins break the slew limit at SS, 12 port
+  registers lie up to 50.9 ps from the mean and 7 clock pins reach 83.1 ps
+  of slew at TT.
 - The scripted ECO stage of the top (`make top-eco`, between `top-route` and
   `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
   in front of early port registers, repairs slew, setup and hold, and routes
-  the changed nets again. Its trial on the global route took the worst
-  register clock-pin slew from 119.3 to 55.3 ps, the `ring_clk` port
-  registers at FF from -55.9 to -39.8 ps and hold at FF from -4.1 to +3.0 ps.
-  It fails on any router violation unless `TOP_ECO_ACCEPT_VIOLATIONS=1`,
-  and `TOP_ECO_SKIP=1` passes the routed database on unchanged. On the
-  routed top at the freeze it stopped in its first `repair_design` with
-  RSZ-0074 (the stored global route of one net reaches one of its two
-  pins), so the final database did not take it.
-- Clock spread through the hierarchy (`make skew` on the final databases):
-  195.5 ps at SS and 212.3 ps at FF on `clk`, 109.0 and 123.4 ps on
-  `ring_clk` (limit 100). Inside each partition copy it is 76.4 ps (limit
-  80). The tree stage balances the top to 71 ps on the placement estimate,
-  but the global router detours the trunk and tap nets in the spine's
-  crowded west half: the centre's net, whose two sinks lie 136 um apart,
-  took 344 um of guides, and the four taps arrive 75 ps apart. Upper clock
-  layers, more capacity held back on M2 to M4, or a repeater on each half of
-  the H made it no better (up to 471 ps). Balancing the groups again on the
-  global routes (`TOP_GRT_BALANCE=1`) gave 70.6 ps at SS and 120.9 ps at FF
-  in the flow's figure, but with 148 ps more insertion delay setup then
-  missed by 146.6 ps (the `rst_n` crossing bound and the host data inputs),
-  so it stays off. A trunk that the router cannot move is the next step.
-- The top's DRC check was stopped after 48 of its 352 windows, since the
-  rest would have taken over four hours at four threads. Those windows show
-  cuts narrower than the wide straps they sit in (`V5.M6.AUX.2`,
-  `V7.M8.AUX.2`, on the grid's two-cut stacks and under the wider M8) and
-  `LIG.S.4-5` inside `SDFHx1` scan flops, which the first routed top did not
-  have. The `tool:` row on the SRAM supply pads (`M4.W.3`, `make sram-pads`
-  stands in) could not be tried again, since those windows hold no SRAM.
-- Flat timing across the hierarchy (`make flat-timing`), on the final
-  databases at the freeze with sign-off's extraction, fails in all six
+  the changed nets again. It now takes the stored global routes off and runs
+  `repair_design` first, which removed the RSZ-0074 stop on the routed top.
+  On run C's routed database its repairs reach setup +10.0 ps and hold
+  +5.0 ps on their estimates, with 368 cells new, moved or resized. But the
+  nets to route again numbered 5,002 even with no window round the touched
+  pins, since legalisation moves the new cells' neighbours, and the router's
+  first pass had 7,297 violations at a tenth, so the run was stopped and the
+  final database does not take the ECO.
+- Clock spread through the hierarchy (`make skew` on the earlier final
+  databases): 195.5 ps at SS and 212.3 ps at FF on `clk`, 109.0 and 123.4 ps
+  on `ring_clk` (limit 100); the final stage's report on the current
+  database reads 182.6 ps at SS. Inside each partition copy it is 76.4 ps
+  (limit 80). The tree stage balances the top to 71 ps on the placement
+  estimate, but the global router detours the trunk and tap nets in the
+  spine's crowded west half: the centre's net, whose two sinks lie 136 um
+  apart, is 309 um long. Upper clock layers, more capacity held back on M2
+  to M4, or a repeater on each half of the H made it no better (up to
+  471 ps). Balancing the groups again on the global routes
+  (`TOP_GRT_BALANCE=1`) gave 70.6 ps at SS and 120.9 ps at FF, but setup
+  then missed by 146.6 ps, so it stays off. With the 18 trunk nets on
+  straight wires, an estimate puts the taps within 1 ps and the spread at
+  about 106 ps at SS and 77 ps at FF, since the top's own registers still
+  span 106 ps; rerouting the trunk straight on the routed top added 469
+  router violations in its first pass and was stopped, and the balance
+  would have to be done again on a straight trunk.
+- The top has no DRC verdict: sign-off's DRC there takes about six hours at
+  six threads, and it was stopped after 18 of its 352 windows. Beyond the
+  classes that sign-off leaves unjudged, which the signed-off partition has
+  too, the markers in those windows lie mostly at the grid's M2 to M7
+  stacks; `flow/top/grid_vias.tcl` took those from 86 to 28 on six windows
+  under the kit's own deck. The `tool:` row on the SRAM supply pads
+  (`M4.W.3`, `make sram-pads` stands in) could not be tried again, since the
+  check did not reach the windows over the partitions.
+- Flat timing across the hierarchy (`make flat-timing`), on the earlier
+  final databases at the freeze with sign-off's extraction (not run again on
+  the current one), fails in all six
   sessions: setup -108.6 ps at SS in func and capture (the host data inputs,
   whose budget counts from the flat mean arrival; -62.2 ps across a
   partition edge), hold -32.4 ps at FF (`pgm_*` into the event
@@ -186,7 +199,7 @@ Open (each miss also stands in `signoff/pending`):
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 - `make handoff` has not run on the routed top, and release 1.0 waits for a
-  top that signs off. The top's hot spots on its routed database at the
+  top that signs off. The partition alone passes `signoff run --release`. The top's hot spots on its routed database at the
   freeze are in runs/ir_hotspots.rst, with its IR maps in runs/.
 
 ## Using it
@@ -201,7 +214,7 @@ this repository configures in `signoff/` but never wraps or copies.
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
 | `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages (`channel-eco` is the scripted ECO stage, which the final stage does not take); `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again; `top-route-more` runs more router passes over a routed top, by hand |
 | `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
