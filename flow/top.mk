@@ -111,9 +111,9 @@ top-route: top-grt
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # More router passes over a routed database (scripts/top_route_more.tcl), which thins the grid's via stacks first as
-# the global route stage does. It is not part of the chain that make follows: run it by hand on a route whose
-# passes ended with violations. It takes the stamps of the stages after the route away, so that they follow from
-# its database.
+# the global route stage does, and rebuilds the stack vias on the routing tracks after the passes. It is not part of
+# the chain that make follows: run it by hand on a route whose passes ended with violations. It takes the stamps of
+# the stages after the route away, so that they follow from its database.
 TOP_ROUTE_MORE_ITERATIONS ?= 5
 .PHONY: top-route-more
 top-route-more:

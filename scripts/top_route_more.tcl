@@ -5,7 +5,7 @@
 # database that is thinned already loses nothing more), and runs TOP_ROUTE_MORE_ITERATIONS passes over the old
 # wires. A pin that finds no access point beside the old wires stops the router (DRT-1231), and so does a net that
 # a pass leaves broken (DRT-0206): that net's wires are taken off, so that it is routed again on its stored global
-# route, and the route starts again.
+# route, and the route starts again. The grid's stack vias are then rebuilt on the routing tracks.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -68,5 +68,7 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
+# Rebuild the grid's stack vias on the routing tracks, as the grid stage now builds them, keeping clear of the wires
+source $::env(ZAE_ROOT)/flow/top/grid_vias.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "more: done in $attempt attempts, $violations violations left"

@@ -33,7 +33,7 @@ trunk in that same stretch. Every miss stands in `signoff/pending`, and the
 records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
 from a fresh clone with an empty HOME) passed at `dfd7124` in 34 minutes;
-the commits after it change only records, the README and `signoff/pending`.
+the commits after it change only records, the README, `signoff/pending` and the hand-run `make top-route-more`.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
