@@ -32,8 +32,9 @@ at SS against 100 in the flow's report, since the router detours the clock
 trunk in that same stretch. Every miss stands in `signoff/pending`, and the
 records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
 runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `dfd7124` in 34 minutes;
-the commits after it change only records, the README, `signoff/pending` and the hand-run `make top-route-more`.
+from a fresh clone with an empty HOME) passed at `952057f` in 27 minutes;
+the commits after it change only the hand-run `make top-route-more` and
+the README.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
