@@ -320,20 +320,20 @@ handoff: channel-final channel-abstract top-final ir-maps
 	cp $(CHANNEL_RESULTS)/6_final.spef $(HANDOFF)/zae_channel/zae_channel.spef
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_views,zae_channel,sdc,HANDOFF_MODE=$(mode) \
 	  HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_DB=$(CHANNEL_RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_channel_$(mode).sdc,sdc_$(mode));)
+	  HANDOFF_SPEF=$(CHANNEL_RESULTS)/6_final.spef HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_channel_$(mode).sdc,sdc_$(mode));)
 	@echo "handoff: top views from $(TOP_RESULTS)/6_final.odb"
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/zae_top/zae_top.gds
 	@$(call handoff_views,zae_top,lef,HANDOFF_LIBS="$(call handoff_libs,SS) $(TOP_ABSTRACT)/zae_channel_slow.lib" \
 	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb,lef)
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,zae_top,liberty,HANDOFF_CORNER=$(corner) \
 	  HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(TOP_ABSTRACT)/zae_channel_$(HANDOFF_ABSTRACT_$(corner)).lib" \
-	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_MODE=func \
 	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_top_func.sdc,liberty_$(corner));)
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/zae_top/zae_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/zae_top/zae_top.spef
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_views,zae_top,sdc,HANDOFF_MODE=$(mode) \
 	  HANDOFF_LIBS="$(call handoff_libs,SS) $(TOP_ABSTRACT)/zae_channel_slow.lib" HANDOFF_DB=$(TOP_RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_top_$(mode).sdc,sdc_$(mode));)
+	  HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_SDC=$(ZAE_ROOT)/constraints/zae_top_$(mode).sdc,sdc_$(mode));)
 	@echo "handoff: IR maps and hot spots of every run"
 	@$(foreach level,zae_channel zae_top,mkdir -p $(HANDOFF)/$(level)/ir; $(foreach run,$(IR_RUNS_$(level)), \
 	  for picture in $(CHECKS_WORK)/ir/$(run)/pictures/*.png; do \
