@@ -125,7 +125,7 @@ top-route-more:
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
 
-# Signal nets with wires on M1 to M3 within this many um of a pin of a changed net are routed again with it.
+# Signal nets with wires on M1 to M3 within this many um of a pin of a new, moved or resized instance are routed again with it.
 TOP_ECO_WINDOW = 0.5
 TOP_ECO_ITERATIONS = 8
 # 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and

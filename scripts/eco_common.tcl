@@ -4,7 +4,8 @@ namespace eval eco {
   variable before {}
   variable pins_before {}
   variable touched {}
-  variable saved {}
+  variable frozen {}
+  variable guides {}
   variable bins {}
   variable bin 0
 }
@@ -246,9 +247,11 @@ proc eco::in_window {x1 y1 x2 y2} {
   return 0
 }
 
-# Route again, with their guides, the signal nets whose wires on M1 to M3 pass within the window (um) of a touched
-# net's pin. The router could not clear the spacing between its new wires and the kept ones round a new or resized
-# cell: after four iterations, 624 violations on M1 and M2 stood as after the first.
+# Route again, with their guides, the signal nets whose wires on M1 to M3 pass within the window (um) of a pin of a
+# new, moved or resized instance. The router could not clear the spacing between its new wires and the kept ones
+# round a new or resized cell: after four iterations, 624 violations on M1 and M2 stood as after the first. Pins of
+# unchanged instances on a touched net keep their neighbours, since nothing moved there: with their windows too,
+# run C's ECO gave 4,242 neighbours to 368 changed cells.
 proc eco::add_neighbours {window_um} {
   variable touched
   variable bin
@@ -258,8 +261,15 @@ proc eco::add_neighbours {window_um} {
   set bin [ord::microns_to_dbu 5]
   set bins [dict create]
   set windows 0
-  dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
+  foreach inst [$block getInsts] {
+    if {[eco::unchanged $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
       set box [$iterm getBBox]
       set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
         [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
@@ -310,17 +320,37 @@ proc eco::add_neighbours {window_um} {
       incr neighbours
     }
   }
-  puts "eco: $neighbours neighbouring nets within $window_um um of $windows touched pins routed again"
+  puts "eco: $neighbours neighbouring nets within $window_um um of $windows pins of changed instances routed again"
 }
 
-# Give a kept net its wires up to be routed again, with its global route back
-proc eco::release_net {net} {
-  variable saved
-  variable touched
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Take the stored global routes off every signal net, and keep them aside for the nets that the repair leaves
+proc eco::take_guides {} {
+  variable guides
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $boxes
+    $net clearGuides
   }
-  foreach guide [dict get $saved [$net getName]] {
+  return [dict size $guides]
+}
+
+# Give a kept net its stored global route back
+proc eco::restore_guides {net} {
+  variable guides
+  if {![dict exists $guides [$net getName]]} {
+    return 0
+  }
+  $net clearGuides
+  foreach guide [dict get $guides [$net getName]] {
     lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
     set rect [odb::Rect]
     $rect init $x1 $y1 $x2 $y2
@@ -328,17 +358,32 @@ proc eco::release_net {net} {
     $copy setIsJumper $jumper
     $copy setIsConnectedToTerm $to_term
   }
-  dict unset saved [$net getName]
+  return 1
+}
+
+# Give a held net up to be routed again: its wires go, and it gets a global route of its own
+proc eco::release_net {net} {
+  variable touched
+  variable frozen
+  if {[dict exists $frozen [$net getName]]} {
+    set net [eco::thaw_net [$net getName]]
+  }
+  odb::dbWire_destroy [$net getWire]
   dict set touched [$net getName] $net
 }
 
-# Take the wires off the touched nets, and the guides off every other net, so that the router routes only the
-# touched nets and keeps every other wire. The guides are kept aside for a net that must be routed again later.
+# Hold every kept net's wires as fixed shapes, so that the router routes the touched nets only. The router moves
+# a kept net that it can see, however its wires are marked, and its first pass over run C's top with 5,002
+# touched nets had 7,297 violations at a tenth. Each kept net becomes special for the route: its wire is detached
+# and its shapes are copied into a special wire, which eco::thaw_kept_nets removes before the wire goes back.
+# With ECO_HOLD=guides, the kept nets get their stored global routes back instead and the router may move them.
 # Returns the count of kept nets.
 proc eco::hold_kept_nets {} {
   variable touched
-  variable saved
-  set saved [dict create]
+  variable frozen
+  set frozen [dict create]
+  set shapes 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
@@ -352,16 +397,82 @@ proc eco::hold_kept_nets {} {
       }
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    incr kept
+    if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "guides"} {
+      eco::restore_guides $net
+      continue
     }
-    dict set saved [$net getName] $guides
     $net clearGuides
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$piece cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set frozen [$net getName] [list $net $wire $swire]
   }
-  return [dict size $saved]
+  if {[dict size $frozen] == 0} {
+    puts "eco: $kept kept nets keep their wires and stored global routes"
+    return $kept
+  }
+  puts "eco: [dict size $frozen] kept nets held as $shapes fixed shapes"
+
+  # Clear the stored access points. With them, the router stopped as it wrote its new access points back, on a pin
+  # of a held net (a failed free on the top, DRT-0300 on the partition).
+  set indices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set indices [$inst getMaster] [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  dict for {master used} $indices {
+    foreach index [dict keys $used] {
+      if {$index >= 0} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+  return $kept
+}
+
+# Give a held net its own wires back
+proc eco::thaw_net {name} {
+  variable frozen
+  lassign [dict get $frozen $name] net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+  dict unset frozen $name
+  return $net
+}
+
+proc eco::thaw_kept_nets {} {
+  variable frozen
+  foreach name [dict keys $frozen] {
+    eco::thaw_net $name
+  }
 }
 
 # Route the touched nets with the given threads. The router can stop on a pin of a kept net that finds no access
@@ -370,7 +481,7 @@ proc eco::hold_kept_nets {} {
 # router left unclean go on to the final database for measurement.
 proc eco::route {threads iterations drc_report log_stem} {
   variable touched
-  variable saved
+  variable frozen
   set block [ord::get_db_block]
   set_thread_count $threads
   for {set attempt 1} {1} {incr attempt} {
@@ -393,14 +504,16 @@ proc eco::route {threads iterations drc_report log_stem} {
     }
     foreach {line name} $pins {
       set net [[$block findITerm $name] getNet]
-      if {![dict exists $saved [$net getName]]} {
+      if {[dict exists $touched [$net getName]]} {
         utl::error FLW 974 "eco: $name, on the touched net [$net getName], has no access point"
       }
       eco::release_net $net
       puts "eco: attempt $attempt stopped at $name, whose net [$net getName] is routed again"
     }
+    global_route -verbose
   }
   set_thread_count $::env(NUM_CORES)
+  eco::thaw_kept_nets
 
   # Fail on any violation or open net left
   set violations 0

@@ -27,14 +27,7 @@ if {$trial} {
   # (RSZ-0074) where the router's guides of a short net no longer reach all of its pins. The guides are taken off
   # before any command reads them, so that every repair estimates its nets from their pins, and the nets get fresh
   # global routes after the repair.
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "eco: stored global routes taken off $cleared nets"
+  puts "eco: stored global routes taken off [eco::take_guides] nets"
   foreach corner $::env(CORNERS) {
     dict set spef $corner $::env(RESULTS_DIR)/5_route.spef
   }
@@ -343,12 +336,13 @@ if {$trial} {
 }
 
 # Find the nets of every new, moved or resized instance, and those whose pins changed, and add the signal nets whose
-# wires on M1 to M3 pass near a touched pin
+# wires on M1 to M3 pass near a pin of a changed instance
 set changed [eco::find_touched]
 eco::add_neighbours $::env(TOP_ECO_WINDOW)
 
 # Global routes for the touched nets, with the stage's layers and capacities. The global router skips every net
-# that has wires, so the touched nets lose theirs first; the detailed router then keeps every other net's wires.
+# that has wires, so the touched nets lose theirs first; the detailed router then routes only those, with every
+# other net held as fixed shapes.
 if {[dict size $::eco::touched] > 0} {
   dict for {name net} $::eco::touched {
     if {[$net getWire] ne "NULL"} {
