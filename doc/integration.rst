@@ -282,11 +282,15 @@ file                      contents
 
 ``LEVEL`` is ``zae_channel`` or ``zae_top``. The partition's timing views and
 LEF are those of ``make channel-abstract``, which the top was built on. The
-top's timing views are written from its functional constraints, which put a
-``BUFx2`` driver on every input, ``clk`` included, so its clock arcs include
-that driver's delay. They have not yet been compared with the flat timing of
-both levels. The
-activity files come from the testbench's virus run on the RTL, with seed 1,
-and cover every net of the design. Sign-off's own power run uses the same
+top's timing views and both levels' SDC views are timed on the extracted
+wires with the built clock tree, as sign-off times them, and the timing views
+leave out the input drivers of the functional constraints, since
+``write_timing_model`` would count a driver into every arc. Read back in a
+plain timing session, the top's netlist, SPEF and func SDC give the same SS
+slack as sign-off on the same database (runs/handoff.rst). The top's timing
+views have not been compared with the flat timing of both levels.
+
+The activity files come from the testbench's virus run on the RTL, with seed
+1, and cover every net of the design. Sign-off's own power run uses the same
 test on the final netlist. Its whole-run figures read the complete run, and
 its window configurations read 29,500 to 40,500 ns.

@@ -153,11 +153,10 @@ Open (each miss also stands in `signoff/pending`):
   pins, since legalisation moves the new cells' neighbours, and the router's
   first pass had 7,297 violations at a tenth, so the run was stopped and the
   final database does not take the ECO.
-- Clock spread through the hierarchy (`make skew` on the earlier final
-  databases): 195.5 ps at SS and 212.3 ps at FF on `clk`, 109.0 and 123.4 ps
-  on `ring_clk` (limit 100); the final stage's report on the current
-  database reads 182.6 ps at SS. Inside each partition copy it is 76.4 ps
-  (limit 80). The tree stage balances the top to 71 ps on the placement
+- Clock spread through the hierarchy (`make skew` on the final databases):
+  196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
+  `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
+  registers. Inside each partition copy it is 76.4 ps (limit 80). The tree stage balances the top to 71 ps on the placement
   estimate, but the global router detours the trunk and tap nets in the
   spine's crowded west half: the centre's net, whose two sinks lie 136 um
   apart, is 309 um long. Upper clock layers, more capacity held back on M2
@@ -170,22 +169,21 @@ Open (each miss also stands in `signoff/pending`):
   span 106 ps; rerouting the trunk straight on the routed top added 469
   router violations in its first pass and was stopped, and the balance
   would have to be done again on a straight trunk.
-- The top has no DRC verdict: sign-off's DRC there takes about six hours at
-  six threads, and it was stopped after 18 of its 352 windows. Beyond the
-  classes that sign-off leaves unjudged, which the signed-off partition has
-  too, the markers in those windows lie mostly at the grid's M2 to M7
-  stacks; `flow/top/grid_vias.tcl` took those from 86 to 28 on six windows
-  under the kit's own deck. The `tool:` row on the SRAM supply pads
-  (`M4.W.3`, `make sram-pads` stands in) could not be tried again, since the
-  check did not reach the windows over the partitions.
-- Flat timing across the hierarchy (`make flat-timing`), on the earlier
-  final databases at the freeze with sign-off's extraction (not run again on
-  the current one), fails in all six
-  sessions: setup -108.6 ps at SS in func and capture (the host data inputs,
-  whose budget counts from the flat mean arrival; -62.2 ps across a
-  partition edge), hold -32.4 ps at FF (`pgm_*` into the event
-  distributor), and in shift setup -53.7 ps on `rst_n` and hold -15.1 ps at
-  FF on the reset synchronizer's scan hop.
+- Sign-off's DRC ran to its end on the top's final database (its 352
+  windows in 2 hours 21 minutes at four threads). Beyond the classes that
+  sign-off leaves unjudged, which the signed-off partition has too, it finds
+  57 markers in 8 rules, all at x = 127 to 224 um and y = 147 to 170 um, the
+  stretch of the spine where the router left its violations. The `tool:` row
+  on the SRAM supply pads (`M4.W.3`) was tried again with sign-off 1.6d and
+  stands: its 8,041 markers are all edges of grid pads on SRAM supply pins of
+  their own net, as `make sram-pads` shows.
+- Flat timing across the hierarchy (`make flat-timing`) on the final
+  databases with sign-off's extraction fails in all six sessions: setup
+  -108.7 ps at SS in func and capture (the host data inputs, whose budget
+  counts from the flat mean arrival; -63.7 ps across a partition edge), hold
+  -32.9 ps at FF (`pgm_*` into the event distributor), and in shift setup
+  -54.2 ps on `rst_n` and hold -15.1 ps at FF on the reset synchronizer's
+  scan hop (runs/handoff.rst).
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
   make differ at a defined output, the flush reader's direct take among
@@ -199,9 +197,11 @@ Open (each miss also stands in `signoff/pending`):
   loaded machine the same cycles can still exceed 40 s.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
-- `make handoff` has not run on the routed top, and release 1.0 waits for a
-  top that signs off. The partition alone passes `signoff run --release`. The top's hot spots on its routed database at the
-  freeze are in runs/ir_hotspots.rst, with its IR maps in runs/.
+- `make handoff` builds every view from the final databases of both levels,
+  40 files (runs/handoff.rst), but the top's are views of a database that is
+  not signed off, so release 1.0 waits for a top that signs off. The
+  partition alone passes `signoff run --release`. The top's hot spots on its
+  final database are in runs/ir_hotspots.rst, with its IR maps in runs/.
 
 ## Using it
 
