@@ -173,7 +173,8 @@ Open (each miss also stands in `signoff/pending`):
   windows in 2 hours 21 minutes at four threads). Beyond the classes that
   sign-off leaves unjudged, which the signed-off partition has too, it finds
   57 markers in 8 rules, all at x = 127 to 224 um and y = 147 to 170 um, the
-  stretch of the spine where the router left its violations. The `tool:` row
+  stretch of the spine where the router left its violations, and 53 of them
+  within half a micron of an M7 strap. The `tool:` row
   on the SRAM supply pads (`M4.W.3`) was tried again with sign-off 1.6d and
   stands: its 8,041 markers are all edges of grid pads on SRAM supply pins of
   their own net, as `make sram-pads` shows.
