@@ -5,7 +5,6 @@ namespace eval eco {
   variable pins_before {}
   variable touched {}
   variable frozen {}
-  variable guides {}
   variable bins {}
   variable bin 0
 }
@@ -323,44 +322,6 @@ proc eco::add_neighbours {window_um} {
   puts "eco: $neighbours neighbouring nets within $window_um um of $windows pins of changed instances routed again"
 }
 
-# Take the stored global routes off every signal net, and keep them aside for the nets that the repair leaves
-proc eco::take_guides {} {
-  variable guides
-  set guides [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [llength [$net getGuides]] == 0} {
-      continue
-    }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $boxes
-    $net clearGuides
-  }
-  return [dict size $guides]
-}
-
-# Give a kept net its stored global route back
-proc eco::restore_guides {net} {
-  variable guides
-  if {![dict exists $guides [$net getName]]} {
-    return 0
-  }
-  $net clearGuides
-  foreach guide [dict get $guides [$net getName]] {
-    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-    set rect [odb::Rect]
-    $rect init $x1 $y1 $x2 $y2
-    set copy [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-    $copy setIsJumper $jumper
-    $copy setIsConnectedToTerm $to_term
-  }
-  return 1
-}
-
 # Give a held net up to be routed again: its wires go, and it gets a global route of its own
 proc eco::release_net {net} {
   variable touched
@@ -368,7 +329,9 @@ proc eco::release_net {net} {
   if {[dict exists $frozen [$net getName]]} {
     set net [eco::thaw_net [$net getName]]
   }
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   dict set touched [$net getName] $net
 }
 
@@ -376,7 +339,6 @@ proc eco::release_net {net} {
 # a kept net that it can see, however its wires are marked, and its first pass over run C's top with 5,002
 # touched nets had 7,297 violations at a tenth. Each kept net becomes special for the route: its wire is detached
 # and its shapes are copied into a special wire, which eco::thaw_kept_nets removes before the wire goes back.
-# With ECO_HOLD=guides, the kept nets get their stored global routes back instead and the router may move them.
 # Returns the count of kept nets.
 proc eco::hold_kept_nets {} {
   variable touched
@@ -392,16 +354,9 @@ proc eco::hold_kept_nets {} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      if {[llength [$net getGuides]] == 0} {
-        utl::error FLW 970 "eco: touched net [$net getName] has no global route"
-      }
       continue
     }
     incr kept
-    if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "guides"} {
-      eco::restore_guides $net
-      continue
-    }
     $net clearGuides
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -431,10 +386,6 @@ proc eco::hold_kept_nets {} {
     $wire detach
     $net setSpecial
     dict set frozen [$net getName] [list $net $wire $swire]
-  }
-  if {[dict size $frozen] == 0} {
-    puts "eco: $kept kept nets keep their wires and stored global routes"
-    return $kept
   }
   puts "eco: [dict size $frozen] kept nets held as $shapes fixed shapes"
 
@@ -483,6 +434,11 @@ proc eco::route {threads iterations drc_report log_stem} {
   variable touched
   variable frozen
   set block [ord::get_db_block]
+  dict for {name net} $touched {
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 970 "eco: touched net $name has no global route"
+    }
+  }
   set_thread_count $threads
   for {set attempt 1} {1} {incr attempt} {
     file delete $drc_report

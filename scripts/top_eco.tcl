@@ -27,7 +27,14 @@ if {$trial} {
   # (RSZ-0074) where the router's guides of a short net no longer reach all of its pins. The guides are taken off
   # before any command reads them, so that every repair estimates its nets from their pins, and the nets get fresh
   # global routes after the repair.
-  puts "eco: stored global routes taken off [eco::take_guides] nets"
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: stored global routes taken off $cleared nets"
   foreach corner $::env(CORNERS) {
     dict set spef $corner $::env(RESULTS_DIR)/5_route.spef
   }
