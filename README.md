@@ -26,15 +26,20 @@ passes (`make top-route-more`), which took the router's violations from
 constrained, exceptions, levels, power and IR drop (1.042% at 239.83 mW under
 the virus run, against 1.6%). It finds routing (589 markers, 191 shorts), LVS
 (96 shorts), slack (setup -71.3 ps at SS into the zone map, hold -16.0 ps at
-FF), clocks and electrical open, and its DRC has not run to its end
-(runs/zae_top_route.rst). The clock spread through the hierarchy is 182.6 ps
-at SS against 100 in the flow's report, since the router detours the clock
-trunk in that same stretch. Every miss stands in `signoff/pending`, and the
-records are runs/zae_channel_route.rst, runs/zae_top_route.rst and
-runs/ir_hotspots.rst. The figures below name their commit. CI (`.ci/run`
-from a fresh clone with an empty HOME) passed at `952057f` in 27 minutes;
-the commits after it change only the hand-run `make top-route-more` and
-the README.
+FF), clocks and electrical open. Its DRC, run to its end with sign-off 1.6d,
+finds 57 markers in 8 judged rules, all in that stretch of the spine and 53
+of them within half a micron of an M7 strap, besides the `tool:` row on the
+SRAM supply pads (runs/zae_top_route.rst). The clock spread through the
+hierarchy is 196.2 ps at SS against 100 (`make skew`), since the router
+detours the clock trunk in that same stretch. The ECO stage now routes only
+the nets that its repair touches, with every other net held as fixed
+shapes, but the spine has no room for the nets of its 376 new and moved
+cells, so the final database does not take it. `make handoff` builds every
+view of both levels from the final databases (runs/handoff.rst). Every miss
+stands in `signoff/pending`, and the records are runs/zae_channel_route.rst,
+runs/zae_top_route.rst, runs/ir_hotspots.rst and runs/handoff.rst. The
+figures below name their commit. CI (`.ci/run` from a fresh clone with an
+empty HOME) passed at `b0ff9a1` in 29 minutes.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -47,11 +52,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -71.3 ps at SS on 100 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route; the ECO stage reaches +10.0 ps on its estimates but its route is not clean | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups with the flow of `dfd7124` on its final database (runs/zae_top_route.rst) |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -71.3 ps at SS on 100 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route; the ECO stage reaches +14.7 ps on its estimates but its route is not clean | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups with the flow of `dfd7124` on its final database, the ECO with the flow of `b0ff9a1` (runs/zae_top_route.rst) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -12.8 ps at SS and -16.0 ps at FF | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 182.6 ps at SS and 200.2 ps at FF in the final stage's report on the current final database; 195.5 ps at SS and 212.3 ps at FF flat on the earlier final database (`make skew`, not run again); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `dfd7124` and `make skew` at `94f55ea` |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.042% on VDD and 0.991% on VSS at 239.83 mW on the current final database (1.200% and 1.008% on the earlier one); sustained: partition 0.199%, top 1.127% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.356% at 303.67 mW with every copy at the window's power; both levels summed at 1.25 times the power at most 2.000% (window) | sign-off's power and ir checks on the signed-off partition and on the routed top (the sustained and window runs on the earlier final database; runs/ir_hotspots.rst, runs/zae_top_route.rst) |
+| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 182.6 ps at SS and 200.2 ps at FF in the final stage's report; 196.2 ps at SS and 213.3 ps at FF flat on the final databases (`make skew`); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `dfd7124`, and `make skew` on the final databases (runs/handoff.rst) |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.042% on VDD and 0.991% on VSS at 239.83 mW; sustained: partition 0.199%, top 1.026% and 1.023% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.238% and 1.229% at 303.67 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.844% (window, VDD) | sign-off's power and ir checks on the signed-off partition and on the top's final database (`make signoff-workloads`, runs/handoff.rst and runs/ir_hotspots.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
@@ -145,14 +150,17 @@ Open (each miss also stands in `signoff/pending`):
 - The scripted ECO stage of the top (`make top-eco`, between `top-route` and
   `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
   in front of early port registers, repairs slew, setup and hold, and routes
-  the changed nets again. It now takes the stored global routes off and runs
-  `repair_design` first, which removed the RSZ-0074 stop on the routed top.
-  On run C's routed database its repairs reach setup +10.0 ps and hold
-  +5.0 ps on their estimates, with 368 cells new, moved or resized. But the
-  nets to route again numbered 5,002 even with no window round the touched
-  pins, since legalisation moves the new cells' neighbours, and the router's
-  first pass had 7,297 violations at a tenth, so the run was stopped and the
-  final database does not take the ECO.
+  the changed nets again. The router now routes only the touched nets: every
+  other net is held as fixed shapes for the route and gets its wires back
+  after it. On the top's final database its repairs reach setup +14.7 ps
+  and hold +5.0 ps on their estimates, with 376 cells new, moved or resized.
+  But legalisation moves 82 of them more than 5 um, since the rows round the
+  zone map are full, 5,634 nets are routed again (2,154 with no window round
+  the changed pins), and the router's first pass ends with 15,325
+  violations among the held wires. The spine there has no room for the nets
+  of a few hundred new cells, so the final database does not take the ECO,
+  and the repair has to move ahead of the detailed route
+  (runs/zae_top_route.rst).
 - Clock spread through the hierarchy (`make skew` on the final databases):
   196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
