@@ -75,6 +75,8 @@ b43136f (h) zae_top     ECO               +10.0 ps    0            +5.0 ps     n
 dfd7124 (i) zae_top     detailed route    not run     n/a          n/a         0         629       five more passes, 1 h 29 min
 dfd7124 (i) zae_top     final             -71.3 ps    -1,704 ps    -48.9 ps    0         629       ECO stage skipped
 dfd7124 (j) zae_top     sign-off groups   -71.3 ps    -1,803 ps    -16.0 ps    0         589       96 LVS shorts
+dfd7124 (k) zae_top     sign-off drc      n/a         n/a          n/a         0         57        8 judged rules
+b0ff9a1 (l) zae_top     ECO               +14.7 ps    0            +5.0 ps     n/a       15,325    376 cells changed
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -163,6 +165,17 @@ final stage with the ECO skipped.
 the timing group, power, ir and levels. The logic checks, gatesim and drc
 were not run on it. Its DRC column is sign-off's recount of the router's
 markers.
+
+(k) Sign-off's drc check alone on the final database of (i), run to its end
+(352 windows in 2 h 21 min at four threads, sign-off 1.6d). Its DRC column
+counts the markers of the rules that sign-off judges, besides the 8,041
+``M4.W.3`` markers of the ``tool:`` row, which ``make sram-pads`` holds to
+the SRAM supply pads.
+
+(l) The ECO stage on the final database of (i), with every kept net held as
+fixed shapes for the route of the 5,634 touched nets: the timing figures
+are its own report on estimates after legalisation, and its DRC column is
+the router's count after the first pass, when the run was stopped.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),
