@@ -125,9 +125,13 @@ top-route-more:
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
 
-# Signal nets with wires on M1 to M3 within this many um of a pin of a new, moved or resized instance are routed again with it.
+# Signal nets with wires on M1 to M3 within this many um of a pin of a new, moved or resized instance are routed
+# again with it.
 TOP_ECO_WINDOW = 0.5
 TOP_ECO_ITERATIONS = 8
+# the repairs to run: design (slew and capacitance), clock (clock-pin slew), ports (port register arrivals), setup
+# and hold; the clock and port repairs need the design repair
+TOP_ECO_REPAIRS ?= design clock ports setup hold
 # 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and
 # sign-off's reports; its routing, DRC and LVS checks then fail on them
 TOP_ECO_ACCEPT_VIOLATIONS ?= 0
@@ -143,7 +147,8 @@ TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl chan
 top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
-	    iterations=$(TOP_ECO_ITERATIONS) accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) \
+	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) \
+	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-eco-steps
@@ -160,7 +165,7 @@ else
 	  RUN_LOG_NAME_STEM=5_4_eco_extract CHANNEL_EXTRACT_DB=5_route.odb CHANNEL_EXTRACT_SPEF=5_route.spef run \
 	  | grep "^extract:"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
-	  ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
+	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
 	tail -1 $(TOP_WORK)/reports/eco.txt | grep -q "^eco: done"

@@ -153,14 +153,24 @@ if {$trial} {
   global_route -start_incremental
 }
 
+# Run only the repairs that TOP_ECO_REPAIRS names (design, clock, ports, setup, hold), since the router has to find
+# room for every changed cell's nets in the crowded spine
+set repairs $::env(TOP_ECO_REPAIRS)
+puts "eco: repairs $repairs"
+if {("clock" in $repairs || "ports" in $repairs) && "design" ni $repairs} {
+  utl::error FLW 976 "eco: the clock and port repairs edit the database directly, so they need the design repair first"
+}
+
 # Repair slew and capacitance first. This also opens the repair's incremental parasitics: after a direct edit of
 # the database ahead of the first repair command, such as a twin, every repair command stops with EST-0104
 # (inconsistent parasitics state). Run after any other repair command, repair_design stopped with RSZ-0074 on the
 # routed database, though no net had a global route.
-::top_clock_dont_touch 1
-repair_design -slew_margin 10 -cap_margin 10
-::top_clock_dont_touch 0
-::top_report eco_design
+if {"design" in $repairs} {
+  ::top_clock_dont_touch 1
+  repair_design -slew_margin 10 -cap_margin 10
+  ::top_clock_dont_touch 0
+  ::top_report eco_design
+}
 
 # Mend each clock buffer whose registers see too much slew. Sign-off judges 60 ps at the typical corner, and the
 # worst over the slow and fast corners is above that, so a pin within 60 ps here passes. A buffer with only some
@@ -168,9 +178,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # twin, and its registers hang on a short one.
 set clock_target 60
 eco::clock_slew_report eco_before $clock_target
-lassign [eco::mend_clock_buffers $clock_target [ord::microns_to_dbu 15] clock_twin middle] moved twins mends
-eco::find_touched
-refresh [dict values $::eco::touched]
+lassign {0 0 {}} moved twins mends
+if {"clock" in $repairs} {
+  lassign [eco::mend_clock_buffers $clock_target [ord::microns_to_dbu 15] clock_twin middle] moved twins mends
+  eco::find_touched
+  refresh [dict values $::eco::touched]
+}
 
 # Put a moved buffer or a twin back beside the old buffer where it takes a port register that was within the
 # limit beyond it, as a long wire ahead of the twin delays its registers.
@@ -211,7 +224,7 @@ set port_target 45
 set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set offsets [port_offsets]
 set groups {}
-dict for {clock registers} $offsets {
+dict for {clock registers} [expr {"ports" in $repairs ? $offsets : {}}] {
   dict for {name corners} $registers {
     if {[tcl::mathfunc::min {*}[dict values $corners]] < -$port_target} {
       dict lappend groups [list $clock [[[$block findInst $name] findITerm CLK] getNet]] $name
@@ -272,10 +285,14 @@ proc repair_round {round} {
   foreach inst $::port_delays {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin 10 -hold_margin 10 -skip_buffer_removal
-  ::top_report eco_setup_$round
-  repair_timing -hold -hold_margin 5 -setup_margin 5
-  ::top_report eco_hold_$round
+  if {"setup" in $::repairs} {
+    repair_timing -setup -setup_margin 10 -hold_margin 10 -skip_buffer_removal
+    ::top_report eco_setup_$round
+  }
+  if {"hold" in $::repairs} {
+    repair_timing -hold -hold_margin 5 -setup_margin 5
+    ::top_report eco_hold_$round
+  }
   ::top_clock_dont_touch 0
   foreach inst $::port_delays {
     $inst setDoNotTouch 0
@@ -318,7 +335,12 @@ repair_round $round
 while {$round < 3} {
   set worst 0
   foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack -corner $corner -max], [sta::worst_slack -corner $corner -min])}]
+    if {"setup" in $repairs} {
+      set worst [expr {min($worst, [sta::worst_slack -corner $corner -max])}]
+    }
+    if {"hold" in $repairs} {
+      set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
+    }
   }
   if {$worst >= 0} {
     break
