@@ -485,7 +485,10 @@ proc eco::route {threads iterations drc_report log_stem} {
     }
     utl::warn FLW 975 "eco: the router left $violations violations, listed in $drc_report, kept for measurement"
   }
-  if {![design_is_routed]} {
-    utl::error FLW 972 "eco: nets are left unrouted"
+  if {![design_is_routed -verbose]} {
+    if {![info exists ::env(ECO_ACCEPT_VIOLATIONS)] || !$::env(ECO_ACCEPT_VIOLATIONS)} {
+      utl::error FLW 972 "eco: nets are left unrouted"
+    }
+    utl::warn FLW 977 "eco: nets are left unrouted, kept for measurement"
   }
 }
