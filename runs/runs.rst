@@ -77,6 +77,7 @@ dfd7124 (i) zae_top     final             -71.3 ps    -1,704 ps    -48.9 ps    0
 dfd7124 (j) zae_top     sign-off groups   -71.3 ps    -1,803 ps    -16.0 ps    0         589       96 LVS shorts
 dfd7124 (k) zae_top     sign-off drc      n/a         n/a          n/a         0         57        8 judged rules
 b0ff9a1 (l) zae_top     ECO               +14.7 ps    0            +5.0 ps     n/a       15,325    376 cells changed
+4e00fea (m) zae_top     ECO, hold only    -71.3 ps    -1,712 ps    +5.0 ps     n/a       17        134 cells changed
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -176,6 +177,11 @@ the SRAM supply pads.
 fixed shapes for the route of the 5,634 touched nets: the timing figures
 are its own report on estimates after legalisation, and its DRC column is
 the router's count after the first pass, when the run was stopped.
+
+(m) The ECO stage on the same database with the hold repair alone
+(``TOP_ECO_REPAIRS=hold``): timing from its own report on estimates after
+legalisation, and the router's count after its fifth pass. The stage then
+stopped on nets left without wires, and wrote no database.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

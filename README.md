@@ -160,7 +160,12 @@ Open (each miss also stands in `signoff/pending`):
   violations among the held wires. The spine there has no room for the nets
   of a few hundred new cells, so the final database does not take the ECO,
   and the repair has to move ahead of the detailed route
-  (runs/zae_top_route.rst).
+  (runs/zae_top_route.rst). `TOP_ECO_REPAIRS` now names the repairs to run.
+  With the hold repair alone, 134 cells changed, hold reached +5.0 ps on the
+  estimates, and the 1,468 touched nets routed among the held wires to 17
+  violations in five passes (29 minutes at ten threads), but the stage then
+  stopped on nets left without wires, so this ECO is not in the final
+  database either.
 - Clock spread through the hierarchy (`make skew` on the final databases):
   196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
