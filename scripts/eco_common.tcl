@@ -199,8 +199,8 @@ proc eco::legalize {} {
   check_placement -verbose
 }
 
-# Find the nets of every new, moved or resized instance, and the nets whose pins changed, such as the input net of
-# a removed buffer. Returns the count of changed instances.
+# Find the nets of every new, moved or resized instance, the nets whose pins changed, such as the input net of a
+# removed buffer, and the nets left without wires. Returns the count of changed instances.
 proc eco::find_touched {} {
   variable pins_before
   variable touched
@@ -218,9 +218,16 @@ proc eco::find_touched {} {
       }
     }
   }
+  # A repair can also take a net's wires off and leave its pins as they were, as the hold repair did on ten nets of
+  # the top, which then stayed unrouted: such a net is routed again too.
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco::net_pins $net])} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [eco::net_pins $net]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins
+        || ([$net getWire] eq "NULL" && [llength $pins] > 1)} {
       dict set touched $name $net
     }
   }
