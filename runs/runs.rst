@@ -181,7 +181,8 @@ the router's count after the first pass, when the run was stopped.
 (m) The ECO stage on the same database with the hold repair alone
 (``TOP_ECO_REPAIRS=hold``): timing from its own report on estimates after
 legalisation, and the router's count after its fifth pass. The stage then
-stopped on nets left without wires, and wrote no database.
+stopped on ten nets that the repair had left without wires, and wrote no
+database.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

@@ -39,7 +39,8 @@ view of both levels from the final databases (runs/handoff.rst). Every miss
 stands in `signoff/pending`, and the records are runs/zae_channel_route.rst,
 runs/zae_top_route.rst, runs/ir_hotspots.rst and runs/handoff.rst. The
 figures below name their commit. CI (`.ci/run` from a fresh clone with an
-empty HOME) passed at `b0ff9a1` in 29 minutes.
+empty HOME) passed at `4a05894` in 36 minutes; the commits after it change
+the ECO stage, which CI does not run, and the records.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -163,9 +164,10 @@ Open (each miss also stands in `signoff/pending`):
   (runs/zae_top_route.rst). `TOP_ECO_REPAIRS` now names the repairs to run.
   With the hold repair alone, 134 cells changed, hold reached +5.0 ps on the
   estimates, and the 1,468 touched nets routed among the held wires to 17
-  violations in five passes (29 minutes at ten threads), but the stage then
-  stopped on nets left without wires, so this ECO is not in the final
-  database either.
+  violations in five passes (29 minutes at ten threads), but ten nets whose
+  wires the repair had taken off, with their pins unchanged, were left
+  unrouted. The stage now routes such nets too; it has not run again since,
+  so this ECO is not in the final database either.
 - Clock spread through the hierarchy (`make skew` on the final databases):
   196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
