@@ -166,8 +166,12 @@ Open (each miss also stands in `signoff/pending`):
   estimates, and the 1,468 touched nets routed among the held wires to 17
   violations in five passes (29 minutes at ten threads), but ten nets whose
   wires the repair had taken off, with their pins unchanged, were left
-  unrouted. The stage now routes such nets too; it has not run again since,
-  so this ECO is not in the final database either.
+  unrouted. The stage now routes such nets too: run again, it left no net
+  unrouted and 25 router violations after six passes, and its extraction
+  read hold -2.7 ps at SS and -9.9 ps at FF (from -48.9 and -37.1 ps in the
+  same report) and setup -79.3 ps. Sign-off has not run on it, and its
+  violations come on top of the route's own, so this ECO is not in the
+  final database either.
 - Clock spread through the hierarchy (`make skew` on the final databases):
   196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
