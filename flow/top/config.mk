@@ -78,7 +78,7 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67
 # The span of the spine (x1 x2 in um) where each rail keeps the grid's via stacks of every second M7 strap only
 # (flow/top/thin_stacks.tcl, at the start of the global route); empty for none
-export TOP_THIN_SPAN ?= 110 180
+export TOP_THIN_SPAN ?= 110 230
 export SETUP_SLACK_MARGIN = 10
 
 # routing

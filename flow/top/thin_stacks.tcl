@@ -16,13 +16,15 @@ proc top_thin_stacks {x1 x2} {
   set stack_layers {M3 M4 M5 M6}
   # Keep the stacks near the clock trunk's buffers whole. With every second stack gone from x = 100 to 260 um, the
   # drop on VSS at a tap buffer rose from 1.01% to 1.66% of the supply. With the trunk guarded it was 1.38%, at the
-  # root buffer of a gated tree at x = 186 um, so the span now ends at 180 um.
+  # root buffer of a gated tree at x = 186 um (clkbuf_0_clk_gates_1_out, the first buffer below column 1's gate
+  # tap), so the roots of the trees below the taps (clkbuf_0_clk_gates_*, clkbuf_0_clk_registers_* and their
+  # ring_clk twins) are kept whole too.
   set keep_x 6.0
   set keep_y 1.5
   set guarded {}
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
-    if {[regexp {^((clk|ring_clk)_(root|centre|west|east|tap|half|gates|registers))} [$inst getName]]} {
+    if {[regexp {^(clkbuf_0_)?((clk|ring_clk)_(root|centre|west|east|tap|half|gates|registers))} [$inst getName]]} {
       set box [$inst getBBox]
       lappend guarded [list \
         [expr {[$box xMin] / double($dbu) - $keep_x}] [expr {[$box yMin] / double($dbu) - $keep_y}] \
