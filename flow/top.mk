@@ -30,7 +30,8 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.t
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl \
   thin_stacks.tcl numbers.tcl floorplan.py)
-TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl)
+TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl) \
+  $(addprefix $(ZAE_ROOT)/scripts/,top_vt_swap.tcl channel_extract.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-power-sources top-picture top-routed-picture
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-early-channel check-early-top check-python
@@ -172,19 +173,38 @@ else
 endif
 
 # Final database, extraction and report, and the GDS with the partitions' GDS merged in. The top has no metal fill,
-# so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones.
+# so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones. Before the
+# report, threshold swaps on the extracted wires (scripts/top_vt_swap.tcl) mend slew, setup and hold misses without
+# moving a wire, in a session whose last line must be its own. The margins are the flow's figure against the limit:
+# slew in ps against sign-off's 320 ps, setup and hold slack in ps, and the SLVT share as a fraction. Leaf clock
+# buffers whose registers arrive more than TOP_SWAP_LATE_LEAF ps after their clock's mean at SS step faster.
+TOP_SWAP_SLEW_LIMIT = 300
+TOP_SWAP_LATE_LEAF = 30
+TOP_SWAP_SETUP_MARGIN = 10
+TOP_SWAP_HOLD_MARGIN = 5
+TOP_SWAP_SLVT_SHARE = 0.20
+TOP_SWAP_ARGS = TOP_SWAP_SLEW_LIMIT=$(TOP_SWAP_SLEW_LIMIT) TOP_SWAP_SETUP_MARGIN=$(TOP_SWAP_SETUP_MARGIN) \
+  TOP_SWAP_LATE_LEAF=$(TOP_SWAP_LATE_LEAF) \
+  TOP_SWAP_HOLD_MARGIN=$(TOP_SWAP_HOLD_MARGIN) TOP_SWAP_SLVT_SHARE=$(TOP_SWAP_SLVT_SHARE)
 top-final: top-eco
 	$(ZAE_STAGE) --name top-final --stamp $(TOP_STAMPS)/final.json --after $(TOP_STAMPS)/eco.json \
-	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' '$(TOP_SWAP_ARGS)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_FINAL_HOOKS) $(wildcard $(TOP_CHANNEL_GDS)) \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-final-steps
 
 .PHONY: top-final-steps
 top-final-steps:
+	@mkdir -p $(TOP_WORK)/reports
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
+	  RUN_LOG_NAME_STEM=6_1_fill_extract CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run \
+	  | grep "^extract:"
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' $(TOP_SWAP_ARGS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap\|^report:" | tee $(TOP_WORK)/reports/swap.txt
+	tail -1 $(TOP_WORK)/reports/swap.txt | grep -q "^swap: done"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-6_report do-gds
 
 # feed points of the top's supplies for signoff's [power] table
