@@ -138,18 +138,20 @@ TOP_ECO_REPAIRS ?= design clock ports setup hold
 TOP_ECO_ACCEPT_VIOLATIONS ?= 0
 # 1 passes the routed database on unchanged, for a route whose violations the ECO's router would spend hours on
 TOP_ECO_SKIP ?= 0
-TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl) \
+TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl top_vt_swap.tcl) \
   $(addprefix $(TOP_HOOKS)/,fastroute.tcl report.tcl clock_dont_touch.tcl)
 
-# Repair on the extracted wires of the routed top: the clock buffers of slow clock pins, delay cells in front of
-# early port registers, then slew, setup and hold. The changed nets and the signal nets beside their pins are
-# routed again, and the stage fails on any violation that the router leaves. Extraction and repair run in sessions
-# of their own, and the repair's last line must be its own.
+# Repair on the extracted wires of the routed top. Swaps of cells with the same outline come first
+# (scripts/top_vt_swap.tcl, as in the final stage), since they move no wire; then, on the swapped database's own
+# extraction, the clock buffers of slow clock pins, delay cells in front of early port registers, slew, setup and
+# hold. The changed nets and the signal nets beside their pins are routed again, and the stage fails on any violation
+# that the router leaves. Extraction, swaps and repair run in sessions of their own, and each one's last line must be
+# its own.
 top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
 	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) \
-	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) \
+	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) '$(TOP_SWAP_ARGS)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-eco-steps
@@ -165,7 +167,15 @@ else
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_extract CHANNEL_EXTRACT_DB=5_route.odb CHANNEL_EXTRACT_SPEF=5_route.spef run \
 	  | grep "^extract:"
-	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_swap.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' $(TOP_SWAP_ARGS) TOP_SWAP_IN=5_route TOP_SWAP_OUT=5_4_swap \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_vt_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run \
+	  | grep "^swap\|^report:" | tee $(TOP_WORK)/reports/eco_swap.txt
+	tail -1 $(TOP_WORK)/reports/eco_swap.txt | grep -q "^swap: done"
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_swap_extract CHANNEL_EXTRACT_DB=5_4_swap.odb CHANNEL_EXTRACT_SPEF=5_4_swap.spef run \
+	  | grep "^extract:"
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_DB=5_4_swap TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
 	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
@@ -202,8 +212,8 @@ top-final-steps:
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_1_fill_extract CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run \
 	  | grep "^extract:"
-	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' $(TOP_SWAP_ARGS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_vt_swap.tcl \
-	  RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap\|^report:" | tee $(TOP_WORK)/reports/swap.txt
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' $(TOP_SWAP_ARGS) TOP_SWAP_IN=6_1_fill TOP_SWAP_OUT=6_1_fill \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_vt_swap.tcl RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap\|^report:" | tee $(TOP_WORK)/reports/swap.txt
 	tail -1 $(TOP_WORK)/reports/swap.txt | grep -q "^swap: done"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-6_report do-gds
 

@@ -19,7 +19,7 @@ if {$trial} {
     dict set spef $corner $::env(RESULTS_DIR)/5_1_grt_estimate_$corner.spef
   }
 } else {
-  load_design 5_route.odb 5_route.sdc
+  load_design $::env(TOP_ECO_DB).odb $::env(TOP_ECO_DB).sdc
   set_propagated_clock [all_clocks]
   remove_fillers
 
@@ -36,7 +36,7 @@ if {$trial} {
   }
   puts "eco: stored global routes taken off $cleared nets"
   foreach corner $::env(CORNERS) {
-    dict set spef $corner $::env(RESULTS_DIR)/5_route.spef
+    dict set spef $corner $::env(RESULTS_DIR)/$::env(TOP_ECO_DB).spef
   }
 }
 # The changed clock nets keep the platform's estimate. With the M5 figures of the clock tree stage, the trial's hold
@@ -45,6 +45,13 @@ estimate_parasitics -placement
 dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
+# Read the flow's constraints afresh on these wires, so that the port budgets count from the routed tree's mean
+# arrival, as sign-off's do. The stored constraints keep the budgets of the global route: on the top's routed
+# database with the swaps of the stage's first session they read hold -31.0 ps at SS where the fresh ones, like
+# sign-off, read +5.1 ps, and the hold repair then changed some 130 cells that sign-off does not ask for.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 ::top_report eco_before

@@ -15,14 +15,18 @@
 # gates, latches and the clock tree above the leaves are left alone, and SLVT stops at a share of the top's standard
 # cells (TOP_SWAP_SLVT_SHARE) under the specification's 28%.
 
+# The database is TOP_SWAP_IN (a name in the results without .odb, with its .sdc and its extraction in .spef beside
+# it), and the result is written to TOP_SWAP_OUT: the ECO stage swaps on the routed database ahead of its own repair,
+# and the final stage swaps again on the ECO's result.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+set swap_in $::env(TOP_SWAP_IN)
+load_design $swap_in.odb $swap_in.sdc
 source $::env(ZAE_ROOT)/flow/top/report.tcl
 
 # Read the routed wires, extracted in a session before, into each corner, and the flow's constraints afresh on
 # them, so that the port budgets count from the routed tree's mean arrival, as sign-off's do.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$swap_in.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
@@ -480,5 +484,5 @@ puts [format "swap: %d of %d leaf buffers more than %.0f ps late at %s swapped f
 lassign [slvt_count] cells slvt
 puts [format "swap: %d standard cells, %d SLVT (%.2f%%) after the swaps" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 ::top_report swap
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(TOP_SWAP_OUT).odb
 puts "swap: done"
