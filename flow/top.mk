@@ -30,8 +30,8 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.t
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl \
   thin_stacks.tcl numbers.tcl floorplan.py)
-TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl) \
-  $(addprefix $(ZAE_ROOT)/scripts/,top_vt_swap.tcl channel_extract.tcl)
+TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl thin_stacks.tcl numbers.tcl \
+  floorplan.py) $(addprefix $(ZAE_ROOT)/scripts/,top_vt_swap.tcl channel_extract.tcl top_pin_stacks.tcl)
 
 .PHONY: top-timing top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-eco top-final top-power-sources top-picture top-routed-picture
 .PHONY: check-floorplan check-floorplan-selftest check-signoff check-signoff-channel check-signoff-top check-early check-early-channel check-early-top check-python
@@ -183,8 +183,10 @@ else
 endif
 
 # Final database, extraction and report, and the GDS with the partitions' GDS merged in. The top has no metal fill,
-# so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones. Before the
-# report, threshold swaps on the extracted wires (scripts/top_vt_swap.tcl) mend slew, setup and hold misses without
+# so the ECO stage's database and constraints take the place of the fill step's copies of the routed ones. The
+# grid's via stacks within TOP_PIN_STACK_REACH (flow/top/config.mk) of a port's pin go first (flow/top/thin_stacks.tcl),
+# as the global route stage now takes them away before routing. Before the report, swaps of cells with the same
+# outline on the extracted wires (scripts/top_vt_swap.tcl) mend slew, setup, hold and late leaf clock buffers without
 # moving a wire, in a session whose last line must be its own. The margins are the flow's figure against the limit:
 # slew in ps against sign-off's 320 ps, setup and hold slack in ps, and the SLVT share as a fraction. Leaf clock
 # buffers whose registers arrive more than TOP_SWAP_LATE_LEAF ps after their clock's mean at SS step faster.
@@ -209,6 +211,10 @@ top-final-steps:
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_final.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_PIN_STACKS_DB=6_1_fill \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_pin_stacks.tcl RUN_LOG_NAME_STEM=6_1_fill_pin_stacks run \
+	  | grep "^stacks:" | tee $(TOP_WORK)/reports/pin_stacks.txt
+	tail -1 $(TOP_WORK)/reports/pin_stacks.txt | grep -q "^stacks: done"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_extract.tcl \
 	  RUN_LOG_NAME_STEM=6_1_fill_extract CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run \
 	  | grep "^extract:"

@@ -12,6 +12,7 @@ source $::env(ZAE_ROOT)/flow/top/thin_stacks.tcl
 if {[llength $::env(TOP_THIN_SPAN)] == 2} {
   puts "grt: thin: [top_thin_stacks {*}$::env(TOP_THIN_SPAN)]"
 }
+puts "grt: pin stacks: [top_clear_pin_stacks $::env(TOP_PIN_STACK_REACH)]"
 
 # Buffer every output port that timing repair left driven straight from its
 # logic, such as the last flop of a scan chain, and put the buffer at the pin.

@@ -79,6 +79,8 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67
 # The span of the spine (x1 x2 in um) where each rail keeps the grid's via stacks of every second M7 strap only
 # (flow/top/thin_stacks.tcl, at the start of the global route); empty for none
 export TOP_THIN_SPAN ?= 110 230
+# Via stacks within this many um of a port's pin are taken away (flow/top/thin_stacks.tcl)
+export TOP_PIN_STACK_REACH ?= 0.1
 export SETUP_SLACK_MARGIN = 10
 
 # routing

@@ -94,3 +94,71 @@ proc top_thin_stacks {x1 x2} {
   return [format "%d of %d via stacks under the M7 straps kept at x = %.1f to %.1f um in the spine, %d shapes\
  removed; stacks near %d clock trunk buffers kept whole" $kept $stacks $x1 $x2 $removed [llength $guarded]]
 }
+
+# Take away the grid's via stacks (V2 to V6 with their M3 to M6 pads) at the rails where a piece stands within reach
+# (um) of a port's pin. The south edge's pins alternate M5 and M7, and a pin that would fall under an M7 strap moves
+# to M5, where it runs beside the strap's stack at the first rail: the router left M5 spacing, end-of-line and V4
+# cut spacing there between VSS and six such pins. The strap keeps its other stacks. Returns a line that says what it
+# did; a database without such stacks loses nothing.
+proc top_clear_pin_stacks {reach} {
+  uplevel #0 [list source [file join $::env(ZAE_ROOT) flow top numbers.tcl]]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  set pitch [dict get $::fp_m7 pitch]
+  set areas {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  set removed 0
+  set cleared 0
+  foreach name {VDD VSS} {
+    set first [dict get $::fp_m7 $name]
+    set net [$block findNet $name]
+    set groups [dict create]
+    set near [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ![regexp -nocase {^(grid_)?via(23|34|45|5_6|56|6_7|67)_} [$via getName]]} {
+            continue
+          }
+        } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set strap [expr {round(($x - $first) / $pitch)}]
+        if {abs($x - ($first + $strap * $pitch)) > 0.4} {
+          continue
+        }
+        set key [list $strap [expr {round($y / 0.27)}]]
+        dict lappend groups $key $box
+        foreach area $areas {
+          lassign $area ax1 ay1 ax2 ay2
+          if {[$box xMax] > $ax1 && [$box xMin] < $ax2 && [$box yMax] > $ay1 && [$box yMin] < $ay2} {
+            dict set near $key 1
+            break
+          }
+        }
+      }
+    }
+    dict for {key flag} $near {
+      foreach box [dict get $groups $key] {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+      incr cleared
+    }
+  }
+  return [format "%d via stacks within %.2f um of a port's pin taken away, %d shapes removed" $cleared $reach $removed]
+}
