@@ -78,6 +78,12 @@ dfd7124 (j) zae_top     sign-off groups   -71.3 ps    -1,803 ps    -16.0 ps    0
 dfd7124 (k) zae_top     sign-off drc      n/a         n/a          n/a         0         57        8 judged rules
 b0ff9a1 (l) zae_top     ECO               +14.7 ps    0            +5.0 ps     n/a       15,325    376 cells changed
 4e00fea (m) zae_top     ECO, hold only    -71.3 ps    -1,712 ps    +5.0 ps     n/a       17        134 cells changed
+2db6e49 (n) zae_top     final, swaps      -28.6 ps    -29 ps       -16.1 ps    0         629       swaps on (i)
+2db6e49 (n) zae_top     sign-off timing   -28.6 ps    -29 ps       -16.1 ps    0         n/a       96 LVS shorts
+8883694 (o) zae_top     detailed route    not run     n/a          n/a         0         104       six more passes, 1 h 4 min
+8883694 (o) zae_top     detailed route    not run     n/a          n/a         0         2         six more passes, 1 h 27 min
+c879eca (o) zae_top     final             -28.1 ps    -28 ps       -16.1 ps    0         2         8 pin stacks out, swaps
+c879eca (p) zae_top     sign-off groups   -28.1 ps    -28 ps       -16.1 ps    0         0         no LVS short
 =========== =========== ================= =========== ============ =========== ========= ========= ==================
 
 (a) without the repair after global routing. Rows marked ``5efccd2+`` are
@@ -183,6 +189,22 @@ the router's count after the first pass, when the run was stopped.
 legalisation, and the router's count after its fifth pass. The stage then
 stopped on ten nets that the repair had left without wires, and wrote no
 database.
+
+(n) The final stage with the swaps of cells with the same outline
+(``scripts/top_vt_swap.tcl``) on the routed database of (i), and sign-off's
+timing and lvs groups on its result. The hold column is the worst of SS and
+FF.
+
+(o) Two more runs of ``make top-route-more`` over the route of (i), with the
+grid's stacks thinned at x = 110 to 230 um (ten threads, then eight), and the
+final stage on the second: the 8 stacks within 0.1 um of a port's pin taken
+away, then the swaps. The final row's timing is the flow's report after the
+swaps, which equals sign-off's.
+
+(p) Sign-off by groups on the final database of (o): the layout group with
+routing, lvs, the timing group, power with ir and levels, and drc. Its DRC
+column is sign-off's routing check; its drc check is in
+``zae_top_route.rst``.
 
 Records: ``placement.rst`` (first placement of both levels),
 ``zae_channel_route.rst`` (partition clock tree and routing),

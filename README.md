@@ -17,30 +17,33 @@ routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
 SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
 +3.3 ps at FF, 0.201% of IR drop), and `signoff run --release` passed on the
 same database at `2b084f4`. The top has a routed final database at the
-freeze, which is not clean. Its route is run C's seven router passes, with
-the grid's via stacks thinned in the spine's crowded stretch and five more
-passes (`make top-route-more`), which took the router's violations from
-1,850 to 629, and with the stacks' vias rebuilt onto the routing tracks
-(`flow/top/grid_vias.tcl`). Sign-off, run on it by groups with the flow of
-`dfd7124`, passes placement, macros, grid, parasitics, corners, sdc,
-constrained, exceptions, levels, power and IR drop (1.042% at 239.83 mW under
-the virus run, against 1.6%). It finds routing (589 markers, 191 shorts), LVS
-(96 shorts), slack (setup -71.3 ps at SS into the zone map, hold -16.0 ps at
-FF), clocks and electrical open. Its DRC, run to its end with sign-off 1.6d,
-finds 57 markers in 8 judged rules, all in that stretch of the spine and 53
-of them within half a micron of an M7 strap, besides the `tool:` row on the
-SRAM supply pads (runs/zae_top_route.rst). The clock spread through the
-hierarchy is 196.2 ps at SS against 100 (`make skew`), since the router
-detours the clock trunk in that same stretch. The ECO stage now routes only
-the nets that its repair touches, with every other net held as fixed
-shapes, but the spine has no room for the nets of its 376 new and moved
-cells, so the final database does not take it. `make handoff` builds every
-view of both levels from the final databases (runs/handoff.rst). Every miss
-stands in `signoff/pending`, and the records are runs/zae_channel_route.rst,
-runs/zae_top_route.rst, runs/ir_hotspots.rst and runs/handoff.rst. The
-figures below name their commit. CI (`.ci/run` from a fresh clone with an
-empty HOME) passed at `4a05894` in 36 minutes; the commits after it change
-the ECO stage, which CI does not run, and the records.
+freeze whose route is clean: sign-off finds no routing marker and LVS no
+short and no open on it. Its route is run C's seven router passes with the
+grid's via stacks under the M7 straps thinned in the spine (now at x = 110 to
+230 um), eleven more passes in two runs of `make top-route-more` (1,850 to
+629 to 104 to 2 violations), and the stacks beside eight port pins taken
+away. Its final stage (flow of `c879eca`, ECO skipped) mends timing by swaps
+of cells with the same outline, which move no wire (`scripts/top_vt_swap.tcl`):
+setup went from -69.7 to -28.1 ps at SS, and hold at SS from -12.9 to +5.4 ps.
+Sign-off, run on it by groups, passes placement, macros, grid, routing, LVS,
+parasitics, corners, sdc, constrained, exceptions, levels, power and IR drop
+(1.106% at 239.89 mW under the virus run, against 1.6%). Slack (setup
+-28.1 ps at SS on one input path, hold -16.1 ps at FF on 11 endpoints),
+electrical (50 pins over the slew limit at SS) and clocks (7 clock pins at
+81.5 ps of slew at TT, against 60) stay open. Its DRC, run to its end on
+the 352 windows, finds no marker in the rules that it judges, beside the
+`tool:` row on the SRAM supply pads (8,041 markers, which `make sram-pads`
+holds to those pads). The clock spread through the hierarchy is 181.1 ps at
+SS and 204.4 ps at FF on `clk` (`make skew`, against 100). The ECO stage,
+which would buffer and resize, is not in the final database: its route of
+some 3,100 nets among the held wires had 5,768 violations four fifths into
+its first pass when it was stopped (runs/zae_top_route.rst). `make handoff`
+and the IR maps in runs/ are of the previous final database
+(runs/handoff.rst). Every miss stands in `signoff/pending`, and the records
+are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
+and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
+a fresh clone with an empty HOME) passed at `c879eca` in 27 minutes; the commits after it change only the
+records.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -53,17 +56,17 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -71.3 ps at SS on 100 endpoints (into the zone map, in the router's unclean stretch), -16.4 ps at its global route; the ECO stage reaches +14.7 ps on its estimates but its route is not clean | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups with the flow of `dfd7124` on its final database, the ECO with the flow of `b0ff9a1` (runs/zae_top_route.rst) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top -12.8 ps at SS and -16.0 ps at FF | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 182.6 ps at SS and 200.2 ps at FF in the final stage's report; 196.2 ps at SS and 213.3 ps at FF flat on the final databases (`make skew`); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `dfd7124`, and `make skew` on the final databases (runs/handoff.rst) |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.042% on VDD and 0.991% on VSS at 239.83 mW; sustained: partition 0.199%, top 1.026% and 1.023% at 215.93 mW; channel 0's full-rate window: partition 0.244%, top 1.238% and 1.229% at 303.67 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.844% (window, VDD) | sign-off's power and ir checks on the signed-off partition and on the top's final database (`make signoff-workloads`, runs/handoff.rst and runs/ir_hotspots.rst) |
+| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, and `make skew` on the final databases |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.043% on VDD and 1.106% on VSS at 239.89 mW on the current final database (1.042% and 0.991% on the previous one); on the previous top database: sustained, top 1.026% and 1.023% at 215.93 mW; channel 0's full-rate window, top 1.238% and 1.229% at 303.67 mW with every copy at the window's power; partition 0.199% sustained and 0.244% in the window; both levels summed per rail at 1.25 times the power at most 1.844% (window, VDD, previous top database) | sign-off's power and ir checks on the signed-off partition and on the top's final databases (the current one by sign-off's ir group with the flow of `c879eca`; the previous one by `make signoff-workloads`, runs/handoff.rst and runs/ir_hotspots.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
 | partition cells | about 24,000 plus 4 SRAMs | 25,338 synthesised at the new freeze (sign-off's count) | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
 | top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
-| SLVT share | <= 28% | partition 0.7% routed | runs/zae_channel_route.rst |
+| SLVT share | <= 28% | partition 0.7% routed; top 2.88% of its 29,514 standard cells after the final stage's swaps | runs/zae_channel_route.rst, runs/zae_top_route.rst |
 | partition starting utilization | 54% | 55.5% at the new freeze (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
 | bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | partition sign-off at `9a07eaa` |
@@ -129,51 +132,39 @@ violations round the kept wires, so the final database does not take it.
 
 Open (each miss also stands in `signoff/pending`):
 
-- The top at the new freeze is routed but not clean. Its scan chains are
-  stitched branch by branch (`flow/top/scan_stitch.tcl`), and hold repair
-  uses only `HB1xp67` and `HB2xp67`. Seven router passes fell from 28,885
-  to 1,850 violations in 3 hours 21 minutes. Four in five of them lay
-  within half a micron of an M7 strap, whose via stacks to every rail close
-  M3 and M4 tracks. The global route stage now keeps, at x = 110 to 180 um,
-  the stacks of every second strap on each rail (`flow/top/thin_stacks.tcl`,
-  the drop stays at 1.04%), and five more passes over the thinned route
-  (`make top-route-more`) left 629 violations in 1 hour 29 minutes. The
-  grid's stacks are now rebuilt with their pads on the routing tracks and a
-  V6 bar as wide as the strap (`flow/top/grid_vias.tcl`, run by the grid
-  stage and, for this database, on the routed top). On the final database
-  sign-off finds 589 router markers, 407 of the router's at x = 120 to
-  160 um, where the zone map's CAM fills the spine, 191 shorts and 96 LVS
-  shorts; setup there misses by 71.3 ps at SS. Hold misses by 16.0 ps at
-  FF (the reset synchronizer's scan hop) and 12.8 ps at SS (`pgm_*` into the
-  event distributor), 112 pins break the slew limit at SS, 12 port
-  registers lie up to 50.9 ps from the mean and 7 clock pins reach 83.1 ps
-  of slew at TT.
-- The scripted ECO stage of the top (`make top-eco`, between `top-route` and
-  `top-final`) mends clock-pin slew by twinned leaf buffers, puts delay cells
-  in front of early port registers, repairs slew, setup and hold, and routes
-  the changed nets again. The router now routes only the touched nets: every
-  other net is held as fixed shapes for the route and gets its wires back
-  after it. On the top's final database its repairs reach setup +14.7 ps
-  and hold +5.0 ps on their estimates, with 376 cells new, moved or resized.
-  But legalisation moves 82 of them more than 5 um, since the rows round the
-  zone map are full, 5,634 nets are routed again (2,154 with no window round
-  the changed pins), and the router's first pass ends with 15,325
-  violations among the held wires. The spine there has no room for the nets
-  of a few hundred new cells, so the final database does not take the ECO,
-  and the repair has to move ahead of the detailed route
-  (runs/zae_top_route.rst). `TOP_ECO_REPAIRS` now names the repairs to run.
-  With the hold repair alone, 134 cells changed, hold reached +5.0 ps on the
-  estimates, and the 1,468 touched nets routed among the held wires to 17
-  violations in five passes (29 minutes at ten threads), but ten nets whose
-  wires the repair had taken off, with their pins unchanged, were left
-  unrouted. The stage now routes such nets too: run again, it left no net
-  unrouted and 25 router violations after six passes, and its extraction
-  read hold -2.7 ps at SS and -9.9 ps at FF (from -48.9 and -37.1 ps in the
-  same report) and setup -79.3 ps. Sign-off has not run on it, and its
-  violations come on top of the route's own, so this ECO is not in the
-  final database either.
+- The top at the new freeze is routed clean, but not signed off. Seven router
+  passes of run C left 1,850 violations, four in five of them within half a
+  micron of an M7 strap, whose via stacks to every rail close M3 and M4
+  tracks. The grid keeps, in the spine at x = 110 to 230 um, the stacks of
+  every second strap on each rail (`flow/top/thin_stacks.tcl`), with the
+  stacks round the trunk's buffers and the roots of the trees below the taps
+  kept whole. Three runs of `make top-route-more` took the route to 629, 104
+  and 2 violations, and the final stage takes away the 8 stacks that stood
+  within 0.1 um of a port pin, where the last two lay. Sign-off then finds
+  no routing marker and no LVS short or open. Its slack check fails on one
+  setup path, `host_cmd_valid` into `u_host_ingress.host_cmd_ready` (-28.1 ps
+  at SS; its six cells are SLVT already and its register is clocked 106 ps
+  before the budget's reference), and on 11 hold endpoints at FF (-16.1 ps,
+  the reset synchronizer's scan hop from `meta` to `q`, whose registers lie
+  168 ps apart in the tree at FF). Electrical fails on 50 pins over the slew
+  limit at SS, long wires driven by repair buffers. Clocks fails on 7 clock
+  pins at 81.5 ps of slew at TT (limit 60), registers that hang 15 um and more
+  beyond their leaf buffer; the port registers now pass.
+- The final stage's swaps (`scripts/top_vt_swap.tcl`) mend slew, setup, hold
+  and late leaf clock buffers without moving a wire: on the final database
+  they took setup from -69.7 to -28.1 ps at SS, hold at SS from -12.9 to
+  +5.4 ps, hold TNS at FF from -149.4 to -47.0 ps, and brought the clk port
+  registers within 48.5 ps of the mean (sign-off's port register check now
+  passes). The ECO stage (`make top-eco`) now runs the same swaps first and
+  reads the flow's constraints again on the extracted wires, so that its
+  repairs see sign-off's figures; with its stored constraints it had read
+  hold -31.0 ps at SS where sign-off reads +5.1 ps. Its slew, clock-pin,
+  setup and hold repair changes some 160 cells, and the route of their nets
+  among the held wires had 5,768 violations at four fifths of its first pass
+  (35 minutes at four threads) when it was stopped, so the final database
+  does not take it.
 - Clock spread through the hierarchy (`make skew` on the final databases):
-  196.2 ps at SS and 213.3 ps at FF on `clk`, 111.7 and 126.0 ps on
+  181.1 ps at SS and 204.4 ps at FF on `clk`, 111.5 and 125.9 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
   registers. Inside each partition copy it is 76.4 ps (limit 80). The tree stage balances the top to 71 ps on the placement
   estimate, but the global router detours the trunk and tap nets in the
@@ -188,22 +179,20 @@ Open (each miss also stands in `signoff/pending`):
   span 106 ps; rerouting the trunk straight on the routed top added 469
   router violations in its first pass and was stopped, and the balance
   would have to be done again on a straight trunk.
-- Sign-off's DRC ran to its end on the top's final database (its 352
-  windows in 2 hours 21 minutes at four threads). Beyond the classes that
-  sign-off leaves unjudged, which the signed-off partition has too, it finds
-  57 markers in 8 rules, all at x = 127 to 224 um and y = 147 to 170 um, the
-  stretch of the spine where the router left its violations, and 53 of them
-  within half a micron of an M7 strap. The `tool:` row
-  on the SRAM supply pads (`M4.W.3`) was tried again with sign-off 1.6d and
-  stands: its 8,041 markers are all edges of grid pads on SRAM supply pins of
-  their own net, as `make sram-pads` shows.
+- Sign-off's DRC ran to its end on the top's new final database (352
+  windows in 64 minutes at eight threads). Beyond the classes that sign-off
+  leaves unjudged, which the signed-off partition has too, it finds no
+  marker, against 57 in 8 rules on the previous final database. The `tool:`
+  row on the SRAM supply pads (`M4.W.3`) was tried again with sign-off 1.6d
+  and stands: its 8,041 markers are all edges of grid pads on SRAM supply
+  pins of their own net, as `make sram-pads` shows.
 - Flat timing across the hierarchy (`make flat-timing`) on the final
   databases with sign-off's extraction fails in all six sessions: setup
-  -108.7 ps at SS in func and capture (the host data inputs, whose budget
-  counts from the flat mean arrival; -63.7 ps across a partition edge), hold
-  -32.9 ps at FF (`pgm_*` into the event distributor), and in shift setup
-  -54.2 ps on `rst_n` and hold -15.1 ps at FF on the reset synchronizer's
-  scan hop (runs/handoff.rst).
+  -67.8 ps at SS in func and capture on 143 endpoints (-108.7 ps on the
+  previous top database), the worst across a partition edge
+  (`u_dram_writer.fl_resp_slot[0]` into a partition's flush reader, -64.3 ps,
+  which the top times against the partition's view), hold -27.9 ps at FF,
+  and in shift setup -31.8 ps on one endpoint and hold -15.1 ps at FF.
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
   make differ at a defined output, the flush reader's direct take among
