@@ -26,8 +26,9 @@ away. Its final stage (flow of `c879eca`, ECO skipped) mends timing by swaps
 of cells with the same outline, which move no wire (`scripts/top_vt_swap.tcl`):
 setup went from -69.7 to -28.1 ps at SS, and hold at SS from -12.9 to +5.4 ps.
 Sign-off, run on it by groups, passes placement, macros, grid, routing, LVS,
-parasitics, corners, sdc, constrained, exceptions, levels, power and IR drop
-(1.106% at 239.89 mW under the virus run, against 1.6%). Slack (setup
+parasitics, corners, sdc, constrained, exceptions, structure, crossings, rtl,
+gatesim, size, equiv, levels, power and IR drop (1.106% at 239.89 mW under
+the virus run, against 1.6%; 1.353% in channel 0's full-rate window). Slack (setup
 -28.1 ps at SS on one input path, hold -16.1 ps at FF on 11 endpoints),
 electrical (50 pins over the slew limit at SS) and clocks (7 clock pins at
 81.5 ps of slew at TT, against 60) stay open. Its DRC, run to its end on
@@ -42,8 +43,8 @@ and the IR maps in runs/ are of the previous final database
 (runs/handoff.rst). Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
 and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
-a fresh clone with an empty HOME) passed at `c879eca` in 27 minutes; the commits after it change only the
-records.
+a fresh clone with an empty HOME) passed at `394cc94` in 30 minutes (and at
+`c879eca` in 27); the commits after it change only the records.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
@@ -60,7 +61,7 @@ here is an estimate.
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, and `make skew` on the final databases |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.043% on VDD and 1.106% on VSS at 239.89 mW on the current final database (1.042% and 0.991% on the previous one); on the previous top database: sustained, top 1.026% and 1.023% at 215.93 mW; channel 0's full-rate window, top 1.238% and 1.229% at 303.67 mW with every copy at the window's power; partition 0.199% sustained and 0.244% in the window; both levels summed per rail at 1.25 times the power at most 1.844% (window, VDD, previous top database) | sign-off's power and ir checks on the signed-off partition and on the top's final databases (the current one by sign-off's ir group with the flow of `c879eca`; the previous one by `make signoff-workloads`, runs/handoff.rst and runs/ir_hotspots.rst) |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.199%, top 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.244%, top 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% (window, VSS, with the partition's 0.244%); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`make signoff-workloads`, runs/ir_hotspots.rst) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
