@@ -39,8 +39,8 @@ SS and 204.4 ps at FF on `clk` (`make skew`, against 100). The ECO stage,
 which would buffer and resize, is not in the final database: its route of
 some 3,100 nets among the held wires had 5,768 violations four fifths into
 its first pass when it was stopped (runs/zae_top_route.rst). `make handoff`
-and the IR maps in runs/ are of the previous final database
-(runs/handoff.rst). Every miss stands in `signoff/pending`, and the records
+is of the previous final database (runs/handoff.rst); the top's IR maps in
+runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
 and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
 a fresh clone with an empty HOME) passed at `394cc94` in 30 minutes (and at
@@ -207,11 +207,12 @@ Open (each miss also stands in `signoff/pending`):
   loaded machine the same cycles can still exceed 40 s.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
-- `make handoff` builds every view from the final databases of both levels,
-  40 files (runs/handoff.rst), but the top's are views of a database that is
-  not signed off, so release 1.0 waits for a top that signs off. The
-  partition alone passes `signoff run --release`. The top's hot spots on its
-  final database are in runs/ir_hotspots.rst, with its IR maps in runs/.
+- `make handoff` built every view from the previous final databases of both
+  levels, 40 files (runs/handoff.rst); it was not run again on the top's new
+  final database, which is not signed off either, so release 1.0 waits for a
+  top that signs off. The partition alone passes `signoff run --release`.
+  The top's hot spots on its new final database are in runs/ir_hotspots.rst,
+  with its IR maps in runs/.
 
 ## Using it
 
