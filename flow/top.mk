@@ -130,6 +130,10 @@ top-route-more:
 # again with it.
 TOP_ECO_WINDOW = 0.5
 TOP_ECO_ITERATIONS = 8
+# Rounds of the ECO's route: after the first, the nets that a marker names or that pass within TOP_ECO_REACH um of
+# one are routed again, every other net held
+TOP_ECO_ROUNDS = 4
+TOP_ECO_REACH = 0.5
 # the repairs to run: design (slew and capacitance), clock (clock-pin slew), ports (port register arrivals), setup
 # and hold; the clock and port repairs need the design repair
 TOP_ECO_REPAIRS ?= design clock ports setup hold
@@ -150,7 +154,7 @@ TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl chan
 top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
-	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) \
+	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) rounds=$(TOP_ECO_ROUNDS) reach=$(TOP_ECO_REACH) \
 	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) '$(TOP_SWAP_ARGS)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
@@ -177,7 +181,8 @@ else
 	  | grep "^extract:"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_DB=5_4_swap TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
 	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ROUTE_REACH=$(TOP_ECO_REACH) \
+	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
 	tail -1 $(TOP_WORK)/reports/eco.txt | grep -q "^eco: done"
 endif
