@@ -137,6 +137,10 @@ TOP_ECO_REACH = 0.5
 # the repairs to run: design (slew and capacitance), clock (clock-pin slew), ports (port register arrivals), setup
 # and hold; the clock and port repairs need the design repair
 TOP_ECO_REPAIRS ?= design clock ports setup hold
+# margins of the slew repair (percent of the limit) and of setup and hold repair (ps)
+TOP_ECO_SLEW_MARGIN = 10
+TOP_ECO_SETUP_MARGIN = 10
+TOP_ECO_HOLD_MARGIN = 5
 # 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and
 # sign-off's reports; its routing, DRC and LVS checks then fail on them
 TOP_ECO_ACCEPT_VIOLATIONS ?= 0
@@ -155,6 +159,7 @@ top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
 	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) rounds=$(TOP_ECO_ROUNDS) reach=$(TOP_ECO_REACH) \
+	    margins='$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
 	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) '$(TOP_SWAP_ARGS)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc -- \
@@ -181,6 +186,7 @@ else
 	  | grep "^extract:"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_DB=5_4_swap TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
 	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
+	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ROUTE_REACH=$(TOP_ECO_REACH) \
 	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt

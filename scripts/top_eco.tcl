@@ -174,7 +174,7 @@ if {("clock" in $repairs || "ports" in $repairs) && "design" ni $repairs} {
 # routed database, though no net had a global route.
 if {"design" in $repairs} {
   ::top_clock_dont_touch 1
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
   ::top_clock_dont_touch 0
   ::top_report eco_design
 }
@@ -293,11 +293,12 @@ proc repair_round {round} {
     $inst setDoNotTouch 1
   }
   if {"setup" in $::repairs} {
-    repair_timing -setup -setup_margin 10 -hold_margin 10 -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_SETUP_MARGIN) \
+      -skip_buffer_removal
     ::top_report eco_setup_$round
   }
   if {"hold" in $::repairs} {
-    repair_timing -hold -hold_margin 5 -setup_margin 5
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -setup_margin $::env(TOP_ECO_HOLD_MARGIN)
     ::top_report eco_hold_$round
   }
   ::top_clock_dont_touch 0
@@ -378,7 +379,8 @@ eco::add_neighbours $::env(TOP_ECO_WINDOW)
 
 # Global routes for the touched nets, with the stage's layers and capacities. The global router skips every net
 # that has wires, so the touched nets lose theirs first; the detailed router then routes only those, with every
-# other net held as fixed shapes.
+# other net held as fixed shapes. The global router counts the kept nets' wires against no capacity, so its guides
+# can cross full gcells.
 if {[dict size $::eco::touched] > 0} {
   dict for {name net} $::eco::touched {
     if {[$net getWire] ne "NULL"} {
