@@ -486,6 +486,71 @@ proc eco::route_pass {threads iterations drc_report log_stem} {
   return $violations
 }
 
+# Give a routed net up to be routed again within guides drawn round its old wires: each gcell that a wire or via
+# of the net touches, and the gcells beside it, on that metal. A second global route in the same session gave
+# guides that missed pins whose access points the first detailed route had moved (DRT-0218).
+proc eco::release_on_wire {net} {
+  variable touched
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 984 "eco: [$net getName] has no wires to draw its guides from"
+  }
+
+  # gcells under each shape, by routing level
+  set cells [dict create]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set levels [list [[$piece cget -layer] getRoutingLevel]]
+      }
+      set x1 [expr {max(0, [lsearch -bisect -integer $xs [$shape xMin]] - 1)}]
+      set x2 [expr {min([llength $xs] - 2, [lsearch -bisect -integer $xs [$shape xMax]] + 1)}]
+      set y1 [expr {max(0, [lsearch -bisect -integer $ys [$shape yMin]] - 1)}]
+      set y2 [expr {min([llength $ys] - 2, [lsearch -bisect -integer $ys [$shape yMax]] + 1)}]
+      foreach level $levels {
+        for {set gx $x1} {$gx <= $x2} {incr gx} {
+          for {set gy $y1} {$gy <= $y2} {incr gy} {
+            dict set cells $level,$gx,$gy 1
+          }
+        }
+      }
+    }
+  }
+
+  # one guide a gcell
+  $net clearGuides
+  set top [$tech getRoutingLayerCount]
+  foreach key [dict keys $cells] {
+    lassign [split $key ,] level gx gy
+    set layer [$tech findRoutingLayer $level]
+    set above [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
+    set box [odb::Rect]
+    $box init [lindex $xs $gx] [lindex $ys $gy] [lindex $xs [expr {$gx + 1}]] [lindex $ys [expr {$gy + 1}]]
+    odb::dbGuide_create $net $layer $above $box 0
+  }
+  odb::dbWire_destroy $wire
+  dict set touched [$net getName] $net
+}
+
 # The router's markers of a report: a list of {layer x1 y1 x2 y2 sources} in database units
 proc eco::read_markers {drc_report} {
   set handle [open $drc_report]
@@ -556,8 +621,8 @@ proc eco::release_markers {drc_report reach_um} {
     }
   }
   foreach net $named {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      eco::release_net $net
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
+      eco::release_on_wire $net
     }
   }
   set margin [expr {$reach + $bin}]
@@ -594,7 +659,7 @@ proc eco::release_markers {drc_report reach_um} {
       }
     }
     if {$near} {
-      eco::release_net $net
+      eco::release_on_wire $net
     }
   }
   return [dict size $touched]
@@ -638,12 +703,6 @@ proc eco::route {threads iterations drc_report log_stem} {
     file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
     set released [eco::release_markers $drc_report $reach]
     puts "eco: round [expr {$round + 1}] routes again $released nets named by or within $reach um of the markers"
-    dict for {name net} $touched {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -verbose
     eco::hold_kept_nets
   }
 

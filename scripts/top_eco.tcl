@@ -26,10 +26,15 @@ if {$trial} {
   # On the routed database the repair commands build their trees from the stored global routes, and stop
   # (RSZ-0074) where the router's guides of a short net no longer reach all of its pins. The guides are taken off
   # before any command reads them, so that every repair estimates its nets from their pins, and the nets get fresh
-  # global routes after the repair.
+  # global routes after the repair. The kept nets get theirs back before the database is written, so that more
+  # router passes over the whole top (scripts/top_route_more.tcl) can follow the ECO.
   set cleared 0
+  set stored_guides [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getGuides]] > 0} {
+      dict set stored_guides [$net getName] [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [[$guide getBox] ll] [[$guide getBox] ur]
+      }]
       $net clearGuides
       incr cleared
     }
@@ -399,6 +404,25 @@ if {[dict size $::eco::touched] == 0} {
  [llength $port_delays] port delay cells; [dict size $::eco::touched] nets routed again, $kept kept"
   eco::route $::env(TOP_ECO_ROUTE_CORES) $::env(DETAILED_ROUTE_END_ITERATION) $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     5_4_eco_route
+}
+
+# Give the kept nets their stored global routes back
+if {!$trial} {
+  set restored 0
+  dict for {name guides} $stored_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer ll ur
+      set box [odb::Rect]
+      $box init {*}$ll {*}$ur
+      odb::dbGuide_create $net $layer $via_layer $box 0
+    }
+    incr restored
+  }
+  puts "eco: stored global routes given back to $restored kept nets"
 }
 
 # Fill and write the stage's database and constraints. The new cells' supplies are connected only here, since
