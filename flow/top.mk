@@ -130,35 +130,34 @@ top-route-more:
 # again with it.
 TOP_ECO_WINDOW = 0.5
 TOP_ECO_ITERATIONS = 8
-# Rounds of the ECO's route: after the first, the nets that a marker names or that pass within TOP_ECO_REACH um of
-# one are routed again, every other net held
-TOP_ECO_ROUNDS = 4
-TOP_ECO_REACH = 0.5
 # the repairs to run: design (slew and capacitance), clock (clock-pin slew), ports (port register arrivals), setup
 # and hold; the clock and port repairs need the design repair
-TOP_ECO_REPAIRS ?= design clock ports setup hold
+TOP_ECO_REPAIRS ?= design clock setup hold
 # margins of the slew repair (percent of the limit) and of setup and hold repair (ps)
 TOP_ECO_SLEW_MARGIN = 10
 TOP_ECO_SETUP_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 5
+# more router passes over the whole top where the ECO's route left violations
+TOP_ECO_MORE_ITERATIONS = 6
 # 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and
 # sign-off's reports; its routing, DRC and LVS checks then fail on them
 TOP_ECO_ACCEPT_VIOLATIONS ?= 0
 # 1 passes the routed database on unchanged, for a route whose violations the ECO's router would spend hours on
 TOP_ECO_SKIP ?= 0
-TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl top_vt_swap.tcl) \
+TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl top_vt_swap.tcl top_route_more.tcl) \
   $(addprefix $(TOP_HOOKS)/,fastroute.tcl report.tcl clock_dont_touch.tcl)
 
 # Repair on the extracted wires of the routed top. Swaps of cells with the same outline come first
 # (scripts/top_vt_swap.tcl, as in the final stage), since they move no wire; then, on the swapped database's own
 # extraction, the clock buffers of slow clock pins, delay cells in front of early port registers, slew, setup and
-# hold. The changed nets and the signal nets beside their pins are routed again, and the stage fails on any violation
-# that the router leaves. Extraction, swaps and repair run in sessions of their own, and each one's last line must be
-# its own.
+# hold. The changed nets and the signal nets beside their pins are routed again with every other net held. The
+# markers that this route leaves lie between new wires and held ones, which the held nets cannot clear, so more
+# router passes over the whole top follow (scripts/top_route_more.tcl), and the stage fails on any violation left.
+# Extraction, swaps, repair and the passes run in sessions of their own, and each one's last line must be its own.
 top-eco: top-route
 	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
-	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) rounds=$(TOP_ECO_ROUNDS) reach=$(TOP_ECO_REACH) \
+	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) more=$(TOP_ECO_MORE_ITERATIONS) \
 	    margins='$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \
 	    accept_violations=$(TOP_ECO_ACCEPT_VIOLATIONS) skip=$(TOP_ECO_SKIP) '$(TOP_SWAP_ARGS)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_ECO_HOOKS) \
@@ -185,12 +184,21 @@ else
 	  RUN_LOG_NAME_STEM=5_4_eco_swap_extract CHANNEL_EXTRACT_DB=5_4_swap.odb CHANNEL_EXTRACT_SPEF=5_4_swap.spef run \
 	  | grep "^extract:"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ECO_DB=5_4_swap TOP_ECO_ROUTE_CORES=$(ROUTE_CORES) TOP_ECO_WINDOW=$(TOP_ECO_WINDOW) \
-	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=$(TOP_ECO_ACCEPT_VIOLATIONS) \
+	  TOP_ECO_REPAIRS='$(TOP_ECO_REPAIRS)' ECO_ACCEPT_VIOLATIONS=1 \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) ECO_ROUTE_REACH=$(TOP_ECO_REACH) \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ITERATIONS) \
 	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run | grep "^eco:\|^report:" | tee $(TOP_WORK)/reports/eco.txt
 	tail -1 $(TOP_WORK)/reports/eco.txt | grep -q "^eco: done"
+	if grep -q "^eco: routed in" $(TOP_WORK)/reports/eco.txt \
+	    && ! grep -q "^eco: routed in [0-9]* attempts, 0 violations left" $(TOP_WORK)/reports/eco.txt; then \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) TOP_ROUTE_MORE_DB=5_4_eco \
+	    TOP_ROUTE_MORE_ITERATIONS=$(TOP_ECO_MORE_ITERATIONS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_route_more.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_more run | grep "^more:" | tee $(TOP_WORK)/reports/eco_more.txt; \
+	  tail -1 $(TOP_WORK)/reports/eco_more.txt | grep -q "^more: done" || exit 1; \
+	  tail -1 $(TOP_WORK)/reports/eco_more.txt | grep -q " 0 violations left" || [ "$(TOP_ECO_ACCEPT_VIOLATIONS)" = 1 ] \
+	    || { echo "eco: the router left violations after the passes over the whole top"; exit 1; }; \
+	fi
 endif
 
 # Final database, extraction and report, and the GDS with the partitions' GDS merged in. The top has no metal fill,

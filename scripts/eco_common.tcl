@@ -433,11 +433,13 @@ proc eco::thaw_kept_nets {} {
   }
 }
 
-# Route the touched nets with the given threads, with every other net held. The router can stop on a pin of a kept
-# net that finds no access point beside the old wires (DRT-1231): that net is then given up as well, and the route
-# starts again. Returns the count of violations left; the kept nets are given their own wires back.
-proc eco::route_pass {threads iterations drc_report log_stem} {
+# Route the touched nets with the given threads. The router can stop on a pin of a kept net that finds no access
+# point beside the old wires (DRT-1231): that net is then given up as well, and the route starts again. The stage
+# fails on any violation or open net left, unless ECO_ACCEPT_VIOLATIONS is 1, which lets a route that the main
+# router left unclean go on to the final database for measurement.
+proc eco::route {threads iterations drc_report log_stem} {
   variable touched
+  variable frozen
   set block [ord::get_db_block]
   dict for {name net} $touched {
     if {[llength [$net getGuides]] == 0} {
@@ -476,238 +478,14 @@ proc eco::route_pass {threads iterations drc_report log_stem} {
   set_thread_count $::env(NUM_CORES)
   eco::thaw_kept_nets
 
+  # Fail on any violation or open net left
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }
-  puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed"
-  return $violations
-}
-
-# Give a routed net up to be routed again within guides drawn round its old wires: each gcell that a wire or via
-# of the net touches, and the gcells beside it, on that metal. A second global route in the same session gave
-# guides that missed pins whose access points the first detailed route had moved (DRT-0218).
-proc eco::release_on_wire {net} {
-  variable touched
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set die [$block getDieArea]
-  lappend xs [$die xMax]
-  lappend ys [$die yMax]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    utl::error FLW 984 "eco: [$net getName] has no wires to draw its guides from"
-  }
-
-  # gcells under each shape, by routing level
-  set cells [dict create]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
-      } else {
-        set levels [list [[$piece cget -layer] getRoutingLevel]]
-      }
-      set x1 [expr {max(0, [lsearch -bisect -integer $xs [$shape xMin]] - 1)}]
-      set x2 [expr {min([llength $xs] - 2, [lsearch -bisect -integer $xs [$shape xMax]] + 1)}]
-      set y1 [expr {max(0, [lsearch -bisect -integer $ys [$shape yMin]] - 1)}]
-      set y2 [expr {min([llength $ys] - 2, [lsearch -bisect -integer $ys [$shape yMax]] + 1)}]
-      foreach level $levels {
-        for {set gx $x1} {$gx <= $x2} {incr gx} {
-          for {set gy $y1} {$gy <= $y2} {incr gy} {
-            dict set cells $level,$gx,$gy 1
-          }
-        }
-      }
-    }
-  }
-
-  # one guide a gcell
-  $net clearGuides
-  set top [$tech getRoutingLayerCount]
-  foreach key [dict keys $cells] {
-    lassign [split $key ,] level gx gy
-    set layer [$tech findRoutingLayer $level]
-    set above [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
-    set box [odb::Rect]
-    $box init [lindex $xs $gx] [lindex $ys $gy] [lindex $xs [expr {$gx + 1}]] [lindex $ys [expr {$gy + 1}]]
-    odb::dbGuide_create $net $layer $above $box 0
-  }
-  odb::dbWire_destroy $wire
-  dict set touched [$net getName] $net
-}
-
-# The router's markers of a report: a list of {layer x1 y1 x2 y2 sources} in database units
-proc eco::read_markers {drc_report} {
-  set handle [open $drc_report]
-  set text [read $handle]
-  close $handle
-  set markers {}
-  set sources {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
-      set sources [regexp -all -inline {\S+} $list]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
-        x1 y1 x2 y2 layer]} {
-      lappend markers [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}] $sources]
-      set sources {}
-    }
-  }
-  set count [regexp -all -line {^\s*violation type:} $text]
-  if {$count != [llength $markers]} {
-    utl::error FLW 978 "eco: $drc_report holds $count violations, but [llength $markers] boxes were read"
-  }
-  return $markers
-}
-
-# Give up for the next round the signal nets that a marker names, and those whose wires pass within reach (um) of a
-# marker. The router cannot clear a marker between its new wires and a held net, since the held net may not move:
-# in the top's hold ECO, 25 of them stood after eight passes. Returns the count of nets given up.
-proc eco::release_markers {drc_report reach_um} {
-  variable touched
-  variable bin
-  variable bins
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $reach_um]
-  set bin [ord::microns_to_dbu 5]
-  set bins [dict create]
-  set touched [dict create]
-  set named {}
-  foreach marker [eco::read_markers $drc_report] {
-    lassign $marker layer x1 y1 x2 y2 sources
-    # a marker on Mn or Vn counts for wires from the metal below to the metal above
-    if {![regexp {^[MV](\d+)$} $layer -> level]} {
-      utl::error FLW 979 "eco: a marker in $drc_report is on $layer, which is no metal or cut layer"
-    }
-    set lowest [expr {[string index $layer 0] eq "M" ? $level - 1 : $level}]
-    set area [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}] \
-      $lowest [expr {$level + 1}]]
-    lassign $area a b c d
-    for {set bx [expr {$a / $bin}]} {$bx <= $c / $bin} {incr bx} {
-      for {set by [expr {$b / $bin}]} {$by <= $d / $bin} {incr by} {
-        dict lappend bins $bx,$by $area
-      }
-    }
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-          lappend named $net
-        }
-      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-              lappend named [$iterm getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  foreach net $named {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-      eco::release_on_wire $net
-    }
-  }
-  set margin [expr {$reach + $bin}]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set box [$net getTermBBox]
-    if {![eco::in_window [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]} {
-      continue
-    }
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    set near 0
-    while {!$near && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        set level [[$piece cget -layer] getRoutingLevel]
-        if {$level == 0} {
-          # a via's layer is its cut's: count it at the metal below
-          set level [[[$piece cget -layer] getLowerLayer] getRoutingLevel]
-        }
-        if {[eco::near_marker [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $level]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} {
-      eco::release_on_wire $net
-    }
-  }
-  return [dict size $touched]
-}
-
-# Whether a box on the routing level touches a marker's reach that counts for that level
-proc eco::near_marker {x1 y1 x2 y2 level} {
-  variable bin
-  variable bins
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} {
-        continue
-      }
-      foreach area [dict get $bins $bx,$by] {
-        lassign $area a b c d lowest highest
-        if {$x2 >= $a && $x1 <= $c && $y2 >= $b && $y1 <= $d && $level >= $lowest && $level <= $highest} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Route the touched nets, and then, for at most ECO_ROUTE_ROUNDS rounds in all, the nets round each marker left,
-# with every other net held, new wires too. The stage fails on any violation or open net left, unless
-# ECO_ACCEPT_VIOLATIONS is 1, which lets an unclean route go on to the final database for measurement.
-proc eco::route {threads iterations drc_report log_stem} {
-  variable touched
-  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 1}]
-  set reach [expr {[info exists ::env(ECO_ROUTE_REACH)] ? $::env(ECO_ROUTE_REACH) : 1.0}]
-  set first [dict size $touched]
-  for {set round 1} {1} {incr round} {
-    set stem [expr {$round == 1 ? $log_stem : "${log_stem}_round$round"}]
-    set violations [eco::route_pass $threads $iterations $drc_report $stem]
-    puts "eco: round $round left $violations violations"
-    if {$violations == 0 || $round >= $rounds} {
-      break
-    }
-    file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
-    set released [eco::release_markers $drc_report $reach]
-    puts "eco: round [expr {$round + 1}] routes again $released nets named by or within $reach um of the markers"
-    eco::hold_kept_nets
-  }
-
-  # Fail on any violation or open net left
-  puts "eco: routed in $round rounds, $violations violations left, $first nets routed in the first"
+  puts "eco: routed in $attempt attempts, $violations violations left, [dict size $touched] nets routed again"
   if {$violations > 0} {
     if {![info exists ::env(ECO_ACCEPT_VIOLATIONS)] || !$::env(ECO_ACCEPT_VIOLATIONS)} {
       utl::error FLW 971 "eco: the router left $violations violations, listed in $drc_report"

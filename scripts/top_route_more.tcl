@@ -8,7 +8,9 @@
 # route, and the route starts again. The grid's stack vias are then rebuilt on the routing tracks.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set stem [expr {[info exists ::env(TOP_ROUTE_MORE_DB)] ? $::env(TOP_ROUTE_MORE_DB) : "5_2_route"}]
+set drc_report $::env(REPORTS_DIR)/[expr {$stem eq "5_2_route" ? "5_route" : $stem}]_drc.rpt
+load_design $stem.odb [expr {$stem eq "5_2_route" ? "5_1_grt.sdc" : "$stem.sdc"}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -19,10 +21,10 @@ if {[llength $::env(TOP_THIN_SPAN)] == 2} {
 
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
-  set log $::env(LOG_DIR)/5_2_route_more_$attempt.log
+  set log $::env(LOG_DIR)/${stem}_more_$attempt.log
   utl::teeFileBegin $log
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_more.log \
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_more.log \
       -droute_end_iter $::env(TOP_ROUTE_MORE_ITERATIONS) -verbose 1 -drc_report_iter_step 1
   } message]
   utl::teeFileEnd
@@ -63,12 +65,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-  set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
 # Rebuild the grid's stack vias on the routing tracks, as the grid stage now builds them, keeping clear of the wires
 source $::env(ZAE_ROOT)/flow/top/grid_vias.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
 puts "more: done in $attempt attempts, $violations violations left"
