@@ -79,23 +79,45 @@ top-cts: top-place
 	  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-4_1_cts do-4_cts
 
+# The 18 clock trunk nets routed alone, global and detailed, on the clock tree's database (scripts/top_trunk.tcl),
+# with their extraction reduced to the models that the global route stage lays over its estimates. On the global
+# routes of run C the router detoured them through the spine's crowded west half, and the four taps arrived 75 ps
+# apart at SS.
+.PHONY: top-trunk
+top-trunk: top-cts
+	$(ZAE_STAGE) --name top-trunk --stamp $(TOP_STAMPS)/trunk.json --after $(TOP_STAMPS)/cts.json \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --inputs $(TOP_SETTINGS) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/trunk_hold.tcl \
+	    $(addprefix $(ZAE_ROOT)/scripts/,top_trunk.tcl trunk_parasitics.py) \
+	  --outputs $(TOP_RESULTS)/4_trunk.odb $(TOP_RESULTS)/4_trunk.sdc $(TOP_RESULTS)/4_trunk_parasitics.tcl -- \
+	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_trunk.tcl RUN_LOG_NAME_STEM=4_trunk run
+
 # Global route in a session of its own (scripts/top_grt.tcl). It ends with its overflow reported rather than
 # stopping, and leaves what is left to the detailed router. By the fifteenth extra iteration the overflow was down
 # to 52 gcells in the spine, and later iterations took four minutes each.
 TOP_GRT_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # 1 balances the clock groups again on the global routes (scripts/top_grt.tcl)
 TOP_GRT_BALANCE ?= 0
-top-grt: top-cts
-	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_STAMPS)/cts.json \
-	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' balance=$(TOP_GRT_BALANCE) \
-	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) $(ZAE_ROOT)/scripts/top_grt.tcl \
+# 1 routes the clock trunk straight on its own first (top-trunk) and holds it through the global route
+TOP_TRUNK ?= 0
+ifeq ($(TOP_TRUNK),1)
+TOP_GRT_AFTER = top-trunk
+TOP_GRT_STAMP = $(TOP_STAMPS)/trunk.json
+else
+TOP_GRT_AFTER = top-cts
+TOP_GRT_STAMP = $(TOP_STAMPS)/cts.json
+endif
+top-grt: $(TOP_GRT_AFTER)
+	$(ZAE_STAGE) --name top-grt --stamp $(TOP_STAMPS)/grt.json --after $(TOP_GRT_STAMP) \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' balance=$(TOP_GRT_BALANCE) trunk=$(TOP_TRUNK) \
+	  --inputs $(TOP_SETTINGS) $(TOP_ROUTE_HOOKS) $(ZAE_ROOT)/scripts/top_grt.tcl $(TOP_HOOKS)/trunk_hold.tcl \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc -- \
 	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-grt-steps
 
 .PHONY: top-grt-steps
 top-grt-steps:
 	@mkdir -p $(TOP_WORK)/reports
-	TOP_GRT_ARGS='$(TOP_GRT_ARGS)' TOP_GRT_BALANCE=$(TOP_GRT_BALANCE) $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' \
+	TOP_GRT_ARGS='$(TOP_GRT_ARGS)' TOP_GRT_BALANCE=$(TOP_GRT_BALANCE) TOP_TRUNK=$(TOP_TRUNK) $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' \
 	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt run | grep "^grt:\|^report:\|GRT-0102" \
 	  | tee $(TOP_WORK)/reports/grt.txt
 	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"

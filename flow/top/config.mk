@@ -81,6 +81,11 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67 HB2xp67
 export TOP_THIN_SPAN ?= 110 230
 # Via stacks within this many um of a port's pin are taken away (flow/top/thin_stacks.tcl)
 export TOP_PIN_STACK_REACH ?= 0.1
+# 1 routes the 18 clock trunk nets straight after the tree, alone (scripts/top_trunk.tcl), and holds their wires
+# through the global route (scripts/top_grt.tcl); the clock layers of that route, and the detailed router's passes
+export TOP_TRUNK ?= 0
+export TOP_TRUNK_LAYERS ?= M6-M7
+export TOP_TRUNK_ITERATIONS ?= 10
 export SETUP_SLACK_MARGIN = 10
 
 # routing
