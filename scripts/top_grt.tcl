@@ -1,11 +1,25 @@
 # Global route of the top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set trunk_held [expr { [info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) }]
+if { $trunk_held } {
+  load_design 4_trunk.odb 4_trunk.sdc
+} else {
+  load_design 4_cts.odb 4_cts.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ZAE_ROOT)/flow/top/fastroute.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Fix the cells of the straight trunk (scripts/top_trunk.tcl) in place, so
+# that its wires keep their pins
+set trunk {}
+if { $trunk_held } {
+  source $::env(ZAE_ROOT)/flow/top/trunk_hold.tcl
+  set trunk [::trunk_nets]
+  puts "grt: trunk of [llength $trunk] nets, [::trunk_fix_cells $trunk] cells fixed in place"
+}
 
 # Thin the grid's via stacks in the spine's crowded stretch, now that the clock trunk's buffers stand
 source $::env(ZAE_ROOT)/flow/top/thin_stacks.tcl
@@ -61,11 +75,17 @@ foreach net [$block getNets] {
 }
 puts "grt: spacing rule taken off $count clock nets"
 
-# pin access and the route
+# pin access and the route, with the trunk held
 pin_access
+if { $trunk_held } {
+  puts "grt: trunk held as fixed shapes, [::trunk_hold $trunk] obstructions"
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(TOP_GRT_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+if { $trunk_held } {
+  ::trunk_parasitics
+}
 
 # Read the constraints again, so that the port budgets count from the mean
 # arrival on the global route's parasitics. The stored constraints name the
@@ -86,9 +106,13 @@ if {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE)} {
   ::top_report grt_before_balance
   set ::balance_on_routes 1
   set ::balance_prefix route_balance
+  set ::balance_trim $trunk_held
   source $::env(ZAE_ROOT)/flow/top/clock_balance.tcl
   estimate_parasitics -placement
   estimate_parasitics -global_routing
+  if { $trunk_held } {
+    ::trunk_parasitics
+  }
   read_sdc $::env(TOP_FLOW_SDC)
 }
 ::top_report grt_before_repair
@@ -100,12 +124,19 @@ if {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE)} {
 # tree keeps its balance, and the delay cells are free for hold alone.
 source $::env(ZAE_ROOT)/flow/top/clock_dont_touch.tcl
 ::top_clock_dont_touch 1
+set trunk_kept [expr { $trunk_held ? [dict keys $::trunk_frozen] : {} }]
+if { [llength $trunk_kept] } {
+  set_dont_touch [get_nets -quiet $trunk_kept]
+}
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+if { $trunk_held } {
+  ::trunk_parasitics
+}
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 set delay_cells [get_lib_cells [lmap name $::env(TOP_HOLD_DELAY_CELLS) { format "*/%s_ASAP7_75t_*" $name }]]
@@ -113,6 +144,9 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 50
 set_dont_use $delay_cells
 ::top_clock_dont_touch 0
+if { [llength $trunk_kept] } {
+  unset_dont_touch [get_nets -quiet $trunk_kept]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -120,7 +154,25 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+if { $trunk_held } {
+  ::trunk_parasitics
+}
 source $::env(ZAE_ROOT)/flow/top/global_route.tcl
+
+# Give the held trunk its wires back, and check that each net kept its wire
+# whole and on all its pins
+if { $trunk_held } {
+  ::trunk_thaw_all
+}
+foreach net $trunk {
+  if { [$net getWire] == "NULL" } {
+    puts "grt: trunk [$net getName] was given up to the global router"
+    continue
+  }
+  lassign [::trunk_check_net $net] missing pieces
+  puts [format "grt: trunk %s wire %s, %d pieces, pins not reached: %s" [$net getName] [::trunk_layer_lengths $net] \
+    $pieces [expr { [llength $missing] ? $missing : "none" }]]
+}
 
 # guides and the stage's database
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -29,6 +29,9 @@ proc ::balance_update {} {
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+    if { [info commands ::trunk_parasitics] != "" } {
+      ::trunk_parasitics
+    }
   } else {
     global_connect
     estimate_parasitics -placement
@@ -98,6 +101,11 @@ proc ::balance_mean {arrivals clock insts} {
 proc ::balance_delay {pins count name} {
   set block [ord::get_db_block]
   set net [[lindex $pins 0] getNet]
+
+  # Give a held trunk net whose pins change up to the global router
+  if { [info commands ::trunk_release] != "" } {
+    ::trunk_release $net
+  }
   lassign [[lindex $pins 0] getAvgXY] - x y
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $::balance_master "${name}_delay_$index"]
@@ -115,9 +123,45 @@ proc ::balance_delay {pins count name} {
   }
 }
 
+# Take up to count delay buffers out of the chain in front of the pins, from
+# the pins back, and return how many went. A buffer that drives other pins as
+# well stays.
+proc ::balance_undelay {pins count} {
+  set net [[lindex $pins 0] getNet]
+  set removed 0
+  while { $removed < $count } {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $driver == "" || ![string match *_delay_* [$driver getName]] || $loads != [llength $pins] } {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    if { [info commands ::trunk_release] != "" } {
+      ::trunk_release $upstream
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $upstream
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+    incr removed
+  }
+  return $removed
+}
+
 # Delay each point that is early against its target by whole buffers, each
 # about 25 ps at the slow corner. A gate whose parent gate moves in this pass
-# waits for the next one.
+# waits for the next one. With ::balance_trim set, a point that is late by a
+# buffer or more loses buffers of its chain instead.
 proc ::balance_points {points arrivals clock target} {
   set added 0
   set moved {}
@@ -139,6 +183,14 @@ proc ::balance_points {points arrivals clock target} {
     if { [string match *_partitions_* $key] } {
       set count [expr { int(($target - $mean) / $::balance_step) }]
     }
+    if { $count <= -1 && [info exists ::balance_trim] && $::balance_trim } {
+      set removed [::balance_undelay $pins [expr { -$count }]]
+      if { $removed } {
+        dict set moved $key 1
+        incr ::balance_removed $removed
+      }
+      continue
+    }
     if { $count < 1 } {
       continue
     }
@@ -155,6 +207,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   ::balance_begin
   set arrivals [::balance_arrivals]
   set added 0
+  set ::balance_removed 0
   foreach clock {clk ring_clk} {
 
     # Take each column's partitions, its registers and each of its clock gates
@@ -219,13 +272,18 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         }
       }
     }
-    if { $pass == 1 } {
+    # With ::balance_trim set, the target is the latest partitions instead,
+    # which have no chain to take out
+    if { $pass == 1 && [info exists ::balance_trim] && $::balance_trim } {
+      set ::balance_target($clock) [tcl::mathfunc::max {*}$partitions]
+    } elseif { $pass == 1 } {
       set ::balance_target($clock) [tcl::mathfunc::max {*}$means]
     }
     set target [tcl::mathfunc::max $::balance_target($clock) {*}$partitions]
 
     # Delay a column's clock gates together while all of them are early by
-    # a buffer or more, each on its own after that
+    # a buffer or more, or trim them together while all are late, each on its
+    # own after that
     set delays {}
     foreach entry $columns {
       lassign $entry points root gates
@@ -234,14 +292,21 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         continue
       }
       set latest ""
+      set earliest ""
       foreach gate $gates {
         set mean [::balance_mean $arrivals $clock [lindex $gate 2]]
         if { $mean != "" && ($latest == "" || $mean > [lindex $latest 0]) } {
           set latest [list $mean [lindex $gate 2]]
         }
+        if { $mean != "" && ($earliest == "" || $mean < [lindex $earliest 0]) } {
+          set earliest [list $mean [lindex $gate 2]]
+        }
       }
       if { $latest != "" && $target - [lindex $latest 0] >= $::balance_step } {
         lappend delays [list [$root getName] [list [$root findITerm A]] [lindex $latest 1]]
+      } elseif { $earliest != "" && [lindex $earliest 0] - $target >= $::balance_step
+                 && [info exists ::balance_trim] && $::balance_trim } {
+        lappend delays [list [$root getName] [list [$root findITerm A]] [lindex $earliest 1]]
       } else {
         lappend delays {*}$gates
       }
@@ -251,10 +316,14 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     set means [lsort -real [lsearch -all -inline -not -exact $means ""]]
     puts [format "clock: balance pass %d, %s target %.1f ps, group means %.1f to %.1f ps" $pass $clock $target \
       [lindex $means 0] [lindex $means end]]
+    set latest [lsort -real -decreasing -index 1 [lmap point $delays {
+      list [lindex $point 0] [expr { [set mean [::balance_mean $arrivals $clock [lindex $point 2]]] == "" ? 0 : $mean }]
+    }]]
+    puts "clock: balance pass $pass, $clock latest groups [lmap entry [lrange $latest 0 4] { format "%s %.1f" {*}$entry }]"
   }
-  puts "clock: balance pass $pass added $added delay buffers"
+  puts "clock: balance pass $pass added $added and removed $::balance_removed delay buffers"
   ::balance_update
-  if { $added == 0 } {
+  if { $added == 0 && $::balance_removed == 0 } {
     break
   }
 }

@@ -179,11 +179,99 @@ proc ::trunk_fix_cells {nets} {
   return $count
 }
 
+# Hold the trunk nets as fixed shapes through the global route: a routing
+# obstruction on each piece of their wires on M2 to M7, then each net's wire
+# detached, its shapes copied into a special wire and the net marked special,
+# as eco::hold_kept_nets does for the ECO's route. The global router counts a
+# routed net's wire against the gcells' capacity, but with the trunk held so,
+# seven trunk nets lost their wires in the stage's incremental steps and then
+# had no parasitics, which read the insertion 51 ps short at SS. A special
+# net with a special wire it neither routes nor counts, so the obstructions
+# count it instead.
+proc ::trunk_hold {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set ::trunk_frozen [dict create]
+  set ::trunk_obstructions {}
+  foreach net $nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach group [::trunk_wire_boxes $net] {
+      foreach piece $group {
+        lassign $piece name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if { [llength $group] == 1 } {
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+        if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] >= 2 } {
+          lappend ::trunk_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $piece] } {
+        set shape [$piece cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        }
+      }
+    }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    dict set ::trunk_frozen [$net getName] [list $net $wire $swire]
+  }
+  return [llength $::trunk_obstructions]
+}
+
+# Give a held net its own wire back
+proc ::trunk_thaw {name} {
+  lassign [dict get $::trunk_frozen $name] net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  if { [$net getWire] != "NULL" } {
+    puts "grt: trunk $name was given a wire while it was held, and the wire is taken away"
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  dict unset ::trunk_frozen $name
+}
+
+# Give a held net whose pins change up to the global router
+proc ::trunk_release {net} {
+  set name [$net getName]
+  if { ![info exists ::trunk_frozen] || ![dict exists $::trunk_frozen $name] } {
+    return
+  }
+  ::trunk_thaw $name
+  odb::dbWire_destroy [$net getWire]
+  puts "grt: trunk $name changes its pins and is routed again"
+}
+
+# Give every held net its wire back and take the obstructions away
+proc ::trunk_thaw_all {} {
+  foreach name [dict keys $::trunk_frozen] {
+    ::trunk_thaw $name
+  }
+  foreach obstruction $::trunk_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::trunk_obstructions {}
+}
+
 # Lay the trunk's extracted parasitics over the estimate at each corner. The
-# estimate from the global routes gives a net with wires but no global route
-# no parasitics, and reading a SPEF drops every other net's estimate. A trunk
-# net that lost its wire, as the balance's delay cells on a tap net do, is
-# left to the estimate.
+# estimate from the global routes gives a net with no global route no
+# parasitics, and reading a SPEF drops every other net's estimate. A trunk net
+# that was given up, as the balance's delay cells on a tap net do, is left to
+# the estimate.
 proc ::trunk_parasitics {} {
   set handle [open $::env(RESULTS_DIR)/4_trunk_parasitics.tcl]
   set lines [split [read $handle] "\n"]
@@ -196,7 +284,7 @@ proc ::trunk_parasitics {} {
     foreach line $lines {
       if { [regexp {^# net (\S+)} $line -> name] } {
         set net [$block findNet $name]
-        set keep [expr { $net != "NULL" && [$net getWire] != "NULL" }]
+        set keep [expr { [info exists ::trunk_frozen] && [dict exists $::trunk_frozen $name] }]
       } elseif { $keep && [string match sta::* $line] } {
         eval $line
       }
