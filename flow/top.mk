@@ -88,7 +88,7 @@ top-trunk: top-cts
 	$(ZAE_STAGE) --name top-trunk --stamp $(TOP_STAMPS)/trunk.json --after $(TOP_STAMPS)/cts.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
 	  --inputs $(TOP_SETTINGS) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/trunk_hold.tcl \
-	    $(addprefix $(ZAE_ROOT)/scripts/,top_trunk.tcl trunk_parasitics.py) \
+	    $(ZAE_ROOT)/scripts/top_trunk.tcl \
 	  --outputs $(TOP_RESULTS)/4_trunk.odb $(TOP_RESULTS)/4_trunk.sdc $(TOP_RESULTS)/4_trunk_parasitics.tcl -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_trunk.tcl RUN_LOG_NAME_STEM=4_trunk run
 

@@ -98,12 +98,62 @@ if { $open || $violations } {
   utl::error FLW 991 "trunk: $open trunk nets open or in pieces, $violations violations"
 }
 
-# Extract the trunk's wires, the only wires yet, and reduce them to the
-# models that the global route stage lays over its estimates. Extraction
-# rewrites the wires, so it comes after the database is written.
+# Extract the trunk's wires, the only wires yet, and let the timer reduce
+# them to the pi models and Elmore delays that the global route stage lays
+# over its estimates. Extraction rewrites the wires, so it comes after the
+# database is written. The timer's reduction counts the load pins'
+# capacitance; without it the taps arrived 17 ps early at SS.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/4_trunk.spef
-puts [exec python3 $::env(ZAE_ROOT)/scripts/trunk_parasitics.py $::env(RESULTS_DIR)/4_trunk.spef \
-  $::env(RESULTS_DIR)/4_trunk_parasitics.tcl]
+set_propagated_clock [all_clocks]
+set lines [list "# Pi models and Elmore delays of the trunk nets, from their extraction"]
+foreach corner {slow fast} {
+  read_spef -corner $corner -reduce $::env(RESULTS_DIR)/4_trunk.spef
+}
+sta::worst_slack_cmd max
+foreach corner {slow fast} {
+  sta::set_cmd_scene [sta::find_scene $corner]
+  lappend lines "# corner $corner"
+  foreach net $trunk {
+    lappend lines "# net [$net getName]"
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getName /]
+      } else {
+        lappend loads [$iterm getName /]
+      }
+    }
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set model [sta::find_pi_elmore [get_pins $driver] $edge $side]
+        if { [llength $model] != 3 } {
+          utl::error FLW 992 "trunk: no reduced model of [$net getName] at $corner"
+        }
+        lappend lines "sta::set_pi_model_cmd \[get_pins {$driver}\] $edge $side $model"
+        foreach load $loads {
+          set delay [sta::find_elmore [get_pins $driver] [get_pins $load] $edge $side]
+          lappend lines "sta::set_elmore_cmd \[get_pins {$driver}\] \[get_pins {$load}\] $edge $side $delay"
+        }
+      }
+    }
+  }
+}
+set handle [open $::env(RESULTS_DIR)/4_trunk_parasitics.tcl w]
+puts $handle [join $lines "\n"]
+close $handle
+
+# Report the taps' clock arrivals
+source /opt/signoff/sdc.tcl
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach column {0 1 2 3} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins ${clock}_tap_$column/A] vertices] 0] rise 1]
+    lappend arrivals [format %.1f/%.1f [expr { [dict get $times $clock slow] * 1e12 }] \
+      [expr { [dict get $times $clock fast] * 1e12 }]]
+  }
+  puts "trunk: $clock taps clocked at [join $arrivals {, }] ps, SS/FF"
+}
 puts "trunk: done"

@@ -276,18 +276,15 @@ proc ::trunk_parasitics {} {
   set handle [open $::env(RESULTS_DIR)/4_trunk_parasitics.tcl]
   set lines [split [read $handle] "\n"]
   close $handle
-  set block [ord::get_db_block]
   set scene [sta::cmd_scene]
-  foreach corner {slow fast} {
-    sta::set_cmd_scene [sta::find_scene $corner]
-    set keep 0
-    foreach line $lines {
-      if { [regexp {^# net (\S+)} $line -> name] } {
-        set net [$block findNet $name]
-        set keep [expr { [info exists ::trunk_frozen] && [dict exists $::trunk_frozen $name] }]
-      } elseif { $keep && [string match sta::* $line] } {
-        eval $line
-      }
+  set keep 0
+  foreach line $lines {
+    if { [regexp {^# corner (\S+)} $line -> corner] } {
+      sta::set_cmd_scene [sta::find_scene $corner]
+    } elseif { [regexp {^# net (\S+)} $line -> name] } {
+      set keep [expr { [info exists ::trunk_frozen] && [dict exists $::trunk_frozen $name] }]
+    } elseif { $keep && [string match sta::* $line] } {
+      eval $line
     }
   }
   sta::set_cmd_scene $scene
