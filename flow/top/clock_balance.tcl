@@ -160,8 +160,8 @@ proc ::balance_undelay {pins count} {
 
 # Delay each point that is early against its target by whole buffers, each
 # about 25 ps at the slow corner. A gate whose parent gate moves in this pass
-# waits for the next one. With ::balance_trim set, a point that is late by a
-# buffer or more loses buffers of its chain instead.
+# waits for the next one. With ::balance_trim set, a point that is late by
+# half a buffer or more loses buffers of its chain instead.
 proc ::balance_points {points arrivals clock target} {
   set added 0
   set moved {}
@@ -183,8 +183,9 @@ proc ::balance_points {points arrivals clock target} {
     if { [string match *_partitions_* $key] } {
       set count [expr { int(($target - $mean) / $::balance_step) }]
     }
-    if { $count <= -1 && [info exists ::balance_trim] && $::balance_trim } {
-      set removed [::balance_undelay $pins [expr { -$count }]]
+    set late [expr { int(($mean - $target) / $::balance_step + 0.5) }]
+    if { $late >= 1 && [info exists ::balance_trim] && $::balance_trim } {
+      set removed [::balance_undelay $pins $late]
       if { $removed } {
         dict set moved $key 1
         incr ::balance_removed $removed
