@@ -180,6 +180,14 @@ Open (each miss also stands in `signoff/pending`):
   span 106 ps; rerouting the trunk straight on the routed top added 469
   router violations in its first pass and was stopped, and the balance
   would have to be done again on a straight trunk.
+  Routed straight on its own after the tree (`make top-trunk`,
+  `TOP_TRUNK=1`) and held as fixed shapes through the global route, with
+  the balance on the routes taking delay cells out of late groups
+  (`TOP_GRT_BALANCE=1`), run C's tree reads 93.0 ps at SS and 87.7 ps at
+  FF on the global route's estimate, mean insertion 724.5 ps at SS, setup
+  +10.8 ps and hold +9.3 ps at SS, with all 18 trunk nets whole; the
+  detailed route does not yet hold the trunk, so neither is on by default
+  (Top route record, "The trunk held straight through the global route").
 - Sign-off's DRC ran to its end on the top's new final database (352
   windows in 64 minutes at eight threads). Beyond the classes that sign-off
   leaves unjudged, which the signed-off partition has too, it finds no
