@@ -234,7 +234,7 @@ this repository configures in `signoff/` but never wraps or copies.
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
 | `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages (`channel-eco` is the scripted ECO stage, which the final stage does not take); `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again; `top-route-more` runs more router passes over a routed top, by hand |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again; `top-route-more` runs more router passes over a routed top, by hand; with `TOP_TRUNK=1`, `top-trunk` routes the 18 clock trunk nets alone before the global route, which holds them |
 | `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
