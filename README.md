@@ -180,6 +180,14 @@ Open (each miss also stands in `signoff/pending`):
   span 106 ps; rerouting the trunk straight on the routed top added 469
   router violations in its first pass and was stopped, and the balance
   would have to be done again on a straight trunk.
+  Routed straight on its own after the tree (`make top-trunk`,
+  `TOP_TRUNK=1`) and held as fixed shapes through the global route, with
+  the balance on the routes taking delay cells out of late groups
+  (`TOP_GRT_BALANCE=1`), run C's tree reads 93.0 ps at SS and 87.7 ps at
+  FF on the global route's estimate, mean insertion 724.5 ps at SS, setup
+  +10.8 ps and hold +9.3 ps at SS, with all 18 trunk nets whole; the
+  detailed route does not yet hold the trunk, so neither is on by default
+  (Top route record, "The trunk held straight through the global route").
 - Sign-off's DRC ran to its end on the top's new final database (352
   windows in 64 minutes at eight threads). Beyond the classes that sign-off
   leaves unjudged, which the signed-off partition has too, it finds no
@@ -226,7 +234,7 @@ this repository configures in `signoff/` but never wraps or copies.
 | `make check` | the test command that CI runs: sign-off's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through placement with its post-global-placement checks, the top through placement on the partition's placed abstract, the early constraint checks and the floorplan and scan checks |
 | `make channel-place`, `make top-place` | a level through detailed placement, a database after each stage under `build/` |
 | `make channel-cts`, `channel-grt`, `channel-route`, `channel-route-repair`, `channel-final` | the partition's later stages (`channel-eco` is the scripted ECO stage, which the final stage does not take); `channel-abstract` writes its LEF and a Liberty view a corner from the final database, and `channel-abstract-grt` the same from the global-routed one |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again; `top-route-more` runs more router passes over a routed top, by hand |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top's later stages, on the partition's final abstract (`CHANNEL_VIEW=grt` or `placed` takes an earlier view); `top-eco` repairs the routed top and routes the changed nets again; `top-route-more` runs more router passes over a routed top, by hand; with `TOP_TRUNK=1`, `top-trunk` routes the 18 clock trunk nets alone before the global route, which holds them |
 | `make signoff` | both levels to their final databases, `signoff run` on each, then the project's own checks (run with `-k`) |
 | `make flat-timing skew slvt clock-slew ir-hotspots` | the project's checks beside sign-off; `CHECKS_STAGE=placed` runs them on the placed databases |
 | `make check-scan`, `make check-xprop` | the scan shift simulation through every chain, and the four-state reset simulation of both levels |
