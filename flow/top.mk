@@ -29,7 +29,7 @@ TOP_PLACE_HOOKS = $(addprefix $(TOP_HOOKS)/,global_place.tcl scan_stitch.tcl che
 TOP_CTS_HOOKS = $(addprefix $(TOP_HOOKS)/,numbers.tcl floorplan.py clock_trunk.tcl clock_balance.tcl clock_dont_touch.tcl post_cts.tcl report.tcl flow.sdc) \
   $(ZAE_ROOT)/constraints/zae_top_common.tcl $(TOP_ABSTRACT)/zae_channel_slow.lib $(TOP_ABSTRACT)/zae_channel_fast.lib
 TOP_ROUTE_HOOKS = $(addprefix $(TOP_HOOKS)/,fastroute.tcl global_route.tcl clock_balance.tcl clock_dont_touch.tcl report.tcl \
-  thin_stacks.tcl numbers.tcl floorplan.py)
+  thin_stacks.tcl numbers.tcl floorplan.py trunk_hold.tcl route_hold.tcl route_thaw.tcl)
 TOP_FINAL_HOOKS = $(addprefix $(TOP_HOOKS)/,final_report.tcl final_timing.tcl report.tcl thin_stacks.tcl numbers.tcl \
   floorplan.py) $(addprefix $(ZAE_ROOT)/scripts/,top_vt_swap.tcl channel_extract.tcl top_pin_stacks.tcl)
 
@@ -128,7 +128,7 @@ TOP_ROUTE_ITERATIONS ?= 20
 top-route: top-grt
 	$(ZAE_STAGE) --name top-route --stamp $(TOP_STAMPS)/route.json --after $(TOP_STAMPS)/grt.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
-	  --inputs $(TOP_SETTINGS) \
+	  --inputs $(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,trunk_hold.tcl route_hold.tcl route_thaw.tcl) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -19,6 +19,7 @@ if {[llength $::env(TOP_THIN_SPAN)] == 2} {
   puts "more: thin: [top_thin_stacks {*}$::env(TOP_THIN_SPAN)]"
 }
 
+source $::env(ZAE_ROOT)/flow/top/route_hold.tcl
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
   set log $::env(LOG_DIR)/${stem}_more_$attempt.log
@@ -70,6 +71,8 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
+source $::env(ZAE_ROOT)/flow/top/route_thaw.tcl
+
 # Rebuild the grid's stack vias on the routing tracks, as the grid stage now builds them, keeping clear of the wires
 source $::env(ZAE_ROOT)/flow/top/grid_vias.tcl
 orfs_write_db $::env(RESULTS_DIR)/$stem.odb

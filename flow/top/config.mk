@@ -90,6 +90,8 @@ export SETUP_SLACK_MARGIN = 10
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_thaw.tcl
 
 # final database, report and GDS. The partition's GDS is merged in once it is
 # routed; until then its cell stays empty in the top's GDS.
