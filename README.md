@@ -36,9 +36,24 @@ the 352 windows, finds no marker in the rules that it judges, beside the
 `tool:` row on the SRAM supply pads (8,041 markers, which `make sram-pads`
 holds to those pads). The clock spread through the hierarchy is 181.1 ps at
 SS and 204.4 ps at FF on `clk` (`make skew`, against 100). The ECO stage,
-which would buffer and resize, is not in the final database: its route of
-some 3,100 nets among the held wires had 5,768 violations four fifths into
-its first pass when it was stopped (runs/zae_top_route.rst). `make handoff`
+which would buffer and resize, is not in the final database. Run to its end
+at `1502df3` and again at `ceb4fb1`, its route of the changed nets among
+the held wires left 181 and 129 markers after eight passes, and in the
+second run the clock twin's input net, 89 um across, came out at 271 um of
+wire, so that the stage's report on its own extraction read setup
+-202.5 ps at SS and hold -80.6 ps at FF. The stage now follows its held route with more router passes over the
+whole top, as `make top-route-more` took run C's route to 2 markers, and
+leaves the port delay cells out by default (runs/zae_top_route.rst, "The
+ECO's route to its end"). The clock spread's cause, the trunk's detour in
+the spine, has a fix that is judged at the global route but not yet routed:
+`make top-trunk` routes the 18 trunk nets straight on their own after the
+tree, and the global route, the route stage and the router passes hold them
+(`TOP_TRUNK=1`, off by default until a route has run with it). On run C's
+tree the spread then read 93.0 ps at SS and 87.7 ps at FF on the global
+route's estimate, and a new top run from synthesis to the global route with
+the trunk held read 140.4 and 129.4 ps, now set by single registers far from
+their leaf buffers (runs/zae_top_route.rst, "The trunk held straight through
+the global route"). `make handoff`
 is of the previous final database (runs/handoff.rst); the top's IR maps in
 runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
@@ -60,7 +75,7 @@ here is an estimate.
 | core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
 | skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, and `make skew` on the final databases |
+| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; with the trunk routed straight and held, 93.0 ps at SS and 87.7 ps at FF on run C's tree and 140.4 and 129.4 ps on a new top run, both on the global route's estimate | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, `make skew` on the final databases, and `make top-grt TOP_TRUNK=1 TOP_GRT_BALANCE=1` at `d5b3464` (run C's tree) and `3183436` (new run) |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.199%, top 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.244%, top 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% (window, VSS, with the partition's 0.244%); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`make signoff-workloads`, runs/ir_hotspots.rst) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -160,10 +175,15 @@ Open (each miss also stands in `signoff/pending`):
   reads the flow's constraints again on the extracted wires, so that its
   repairs see sign-off's figures; with its stored constraints it had read
   hold -31.0 ps at SS where sign-off reads +5.1 ps. Its slew, clock-pin,
-  setup and hold repair changes some 160 cells, and the route of their nets
-  among the held wires had 5,768 violations at four fifths of its first pass
-  (35 minutes at four threads) when it was stopped, so the final database
-  does not take it.
+  setup and hold repair changes 160 cells (setup +4.8 ps, hold +7.5 ps at SS
+  and +5.2 ps at FF on its estimates). Their 3,200 nets, routed among the
+  held wires in eight passes at ten threads, kept 129 markers, which the
+  held nets cannot clear, and the clock twin's input net detoured to three
+  times its span, so the final database does not take it. The global router
+  counts no held wire against its capacities, which is why such detours
+  happen. The stage now runs more router passes over the whole top after its
+  held route, and a repair of the clock-pin slew that does not reroute a
+  clock net is still to be found.
 - Clock spread through the hierarchy (`make skew` on the final databases):
   181.1 ps at SS and 204.4 ps at FF on `clk`, 111.5 and 125.9 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
@@ -185,9 +205,15 @@ Open (each miss also stands in `signoff/pending`):
   the balance on the routes taking delay cells out of late groups
   (`TOP_GRT_BALANCE=1`), run C's tree reads 93.0 ps at SS and 87.7 ps at
   FF on the global route's estimate, mean insertion 724.5 ps at SS, setup
-  +10.8 ps and hold +9.3 ps at SS, with all 18 trunk nets whole; the
-  detailed route does not yet hold the trunk, so neither is on by default
-  (Top route record, "The trunk held straight through the global route").
+  +10.8 ps and hold +9.3 ps at SS, with all 18 trunk nets whole. A new top
+  run from synthesis to the global route with the trunk held (`3183436`,
+  62 minutes at four threads) reads 140.4 ps at SS and 129.4 ps at FF, with
+  the groups' mean arrivals within 37 ps of each other and the spread set by
+  single registers far from their leaf buffers (the worst clock-pin slew
+  90.1 ps), setup -1.8 ps and no overflow. The route stage and the router
+  passes now hold the trunk too, but no route has run with it, so neither
+  setting is on by default (runs/zae_top_route.rst, "The trunk held straight
+  through the global route").
 - Sign-off's DRC ran to its end on the top's new final database (352
   windows in 64 minutes at eight threads). Beyond the classes that sign-off
   leaves unjudged, which the signed-off partition has too, it finds no
