@@ -58,8 +58,9 @@ is of the previous final database (runs/handoff.rst); the top's IR maps in
 runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
 and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
-a fresh clone with an empty HOME) passed at `394cc94` in 30 minutes (and at
-`c879eca` in 27); the commits after it change only the records.
+a fresh clone with an empty HOME) passed at `ec417c8` in 33 minutes on a
+loaded machine (and at `394cc94` in 30); the commits after it change only
+the records.
 
 ![the routed top at the RTL freeze](runs/zae_top_routed.png)
 
