@@ -384,8 +384,8 @@ eco::add_neighbours $::env(TOP_ECO_WINDOW)
 
 # Global routes for the touched nets, with the stage's layers and capacities. The global router skips every net
 # that has wires, so the touched nets lose theirs first; the detailed router then routes only those, with every
-# other net held as fixed shapes. The global router counts the kept nets' wires against no capacity, so its guides
-# can cross full gcells.
+# other net held as fixed shapes. The kept nets are held only after the global route, which counts their wires
+# against its capacities while they are ordinary nets and not once they are special.
 if {[dict size $::eco::touched] > 0} {
   dict for {name net} $::eco::touched {
     if {[$net getWire] ne "NULL"} {

@@ -180,9 +180,9 @@ Open (each miss also stands in `signoff/pending`):
   and +5.2 ps at FF on its estimates). Their 3,200 nets, routed among the
   held wires in eight passes at ten threads, kept 129 markers, which the
   held nets cannot clear, and the clock twin's input net detoured to three
-  times its span, so the final database does not take it. The global router
-  counts no held wire against its capacities, which is why such detours
-  happen. The stage now runs more router passes over the whole top after its
+  times its span, so the final database does not take it. Why the router took
+  that detour, with the kept wires counted in the global route's
+  capacities, was not found. The stage now runs more router passes over the whole top after its
   held route, and a repair of the clock-pin slew that does not reroute a
   clock net is still to be found.
 - Clock spread through the hierarchy (`make skew` on the final databases):
