@@ -51,8 +51,8 @@ tree, and the global route, the route stage and the router passes hold them
 (`TOP_TRUNK=1`, off by default until a route has run with it). On run C's
 tree the spread then read 93.0 ps at SS and 87.7 ps at FF on the global
 route's estimate, and a new top run from synthesis to the global route with
-the trunk held read 140.4 and 129.4 ps, now set by single registers far from
-their leaf buffers (runs/zae_top_route.rst, "The trunk held straight through
+the trunk held read 140.4 and 129.4 ps, now set by seven registers of
+column 1's broadcast stage on late leaves (runs/zae_top_route.rst, "The trunk held straight through
 the global route"). `make handoff`
 is of the previous final database (runs/handoff.rst); the top's IR maps in
 runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
@@ -210,8 +210,9 @@ Open (each miss also stands in `signoff/pending`):
   run from synthesis to the global route with the trunk held (`3183436`,
   62 minutes at four threads) reads 140.4 ps at SS and 129.4 ps at FF, with
   the groups' mean arrivals within 37 ps of each other and the spread set by
-  single registers far from their leaf buffers (the worst clock-pin slew
-  90.1 ps), setup -1.8 ps and no overflow. The route stage and the router
+  seven registers of column 1's broadcast stage, four of them on a leaf
+  75 um east of the gate's next leaf (61.5 ps without them), setup -1.8 ps
+  and no overflow. The route stage and the router
   passes now hold the trunk too, but no route has run with it, so neither
   setting is on by default (runs/zae_top_route.rst, "The trunk held straight
   through the global route").
