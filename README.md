@@ -182,9 +182,13 @@ Open (each miss also stands in `signoff/pending`):
   held nets cannot clear, and the clock twin's input net detoured to three
   times its span, so the final database does not take it. Why the router took
   that detour, with the kept wires counted in the global route's
-  capacities, was not found. The stage now runs more router passes over the whole top after its
-  held route, and a repair of the clock-pin slew that does not reroute a
-  clock net is still to be found.
+  capacities, was not found. Without the twin (159 cells, 120 markers left), sign-off's timing
+  group on the ECO's database passes hold at every corner, but reads setup
+  -39.8 ps at SS on `host_cmd_ready` and 239 pins over the slew limit,
+  since the nets that the held route lays again come out longer. The stage
+  now runs more router passes over the whole top after its held route, and
+  a repair of the clock-pin slew that does not reroute a clock net is still
+  to be found.
 - Clock spread through the hierarchy (`make skew` on the final databases):
   181.1 ps at SS and 204.4 ps at FF on `clk`, 111.5 and 125.9 ps on
   `ring_clk` (limit 100), the `clk` figure being the spread of the top's own
