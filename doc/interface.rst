@@ -125,8 +125,9 @@ append, one returned per completion of that channel) and the zone's remaining
 capacity covers the sector count. A descriptor that waits for a credit is
 looked up again in every cycle, so a Zone Finish or a change of the map that
 happens meanwhile decides its outcome. Its descriptor handshake may complete
-while it waits, but no data beat of it is taken before it is admitted. A rejected append (status 1 or 2) has
-its data accepted and discarded, and its completion comes from the top.
+while it waits, but no data beat of it is taken before it is admitted. A descriptor that is rejected does not wait for a
+credit. A rejected append (status 1 or 2) has its data accepted and
+discarded, and its completion comes from the top.
 
 ``host_data_tready`` is low while the partition of the current command
 signals stop, while no admitted command is waiting for data, in the cycle
@@ -135,7 +136,8 @@ sustained workload it is high in at least 99.9% of the cycles in which the
 host offers a beat.
 
 Completions from the eight channels and the top's own error completions are
-merged round-robin. Completions of one zone's admitted appends leave in
+merged round-robin. Once ``cpl_valid`` is high, it and ``cpl_tag``,
+``cpl_offset`` and ``cpl_status`` hold until the transfer. Completions of one zone's admitted appends leave in
 admission order. The order between zones, and between a partition's
 completions and the top's error completions, is free, so an INVALID or CLOSED
 completion may overtake earlier admitted appends of its zone. When an append
@@ -252,19 +254,22 @@ addr   name             access fields
 0x04   ``MAP_SELECT``   RW     bits 4:0, map entry ``{channel, slot}``
 0x05   ``MAP_ZONE``     RW     bits 23:0, zone index of the selected entry
 0x06   ``MAP_CAPACITY`` RW     bits 17:0, remaining sectors of the selected entry
-0x07   ``MAP_COMMAND``  W      1 OPEN, 2 FINISH, for the selected entry
+0x07   ``MAP_COMMAND``  W      bits 31:0, 1 OPEN, 2 FINISH, for the selected entry
 0x08   ``MAP_STATE``    RO     bits 1:0 state of the selected entry: 0 IDLE,
                                1 OPEN, 2 FINISHING
 0x10+c ``CREDITS_c``    RO     bits 6:0, free tracker credits of channel ``c``
 ====== ================ ====== =====================================================
 
 ``MAP_ZONE`` and ``MAP_CAPACITY`` can be written only while the selected entry
-is IDLE. They have no reset value and read undefined until written, and
+is IDLE. A write to either while the selected entry is not IDLE is answered
+with ``ring_out_error`` and changes nothing. They have no reset value and read undefined until written, and
 ``rst_n`` leaves the values written before it. ``rst_n`` sets ``MAP_SELECT``
 to 0. A read of
 ``MAP_COMMAND``, or a command value other than 1 or 2, is answered with
 ``ring_out_error``. OPEN moves an IDLE entry to OPEN and is refused otherwise. FINISH
-moves an OPEN entry to FINISHING and is refused otherwise. An entry also
+moves an OPEN entry to FINISHING and is refused otherwise. The response to
+FINISH follows the entry's move to FINISHING, and the Zone Finish may reach
+the partition before or after it. An entry also
 moves to FINISHING when an admitted append takes its remaining capacity to 0.
 
 A FINISHING entry still matches lookups, and appends to it complete with
@@ -276,7 +281,9 @@ that are not IDLE hold the same zone index, the lower entry number wins.
 A map write takes effect between two lookups: a descriptor looked up in the
 cycle after the write sees the new state, one admitted before it keeps its
 outcome. ``OFFLINE`` works the same way: appends to an offline channel
-complete with INVALID, and admitted ones stream to the end.
+complete with INVALID, and admitted ones stream to the end. A chunk's address
+takes ``DRAM_BASE`` as it stands when the address is first presented on
+``dram_aw*``.
 
 Channel registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,10 +293,11 @@ addr   name             access fields
 ====== ================ ====== =====================================================
 0x00   ``ID``           RO     ``0x5A430000 | TRACKER_DEPTH``
 0x01   ``STATUS``       RO     bit 0 tracker full, bit 1 drained, bit 2 head
-                               valid, bits 4:3 head slot, bit 5 BIST busy, bit 6
-                               BIST done, bit 7 BIST fail, bit 8 open refused,
-                               bit 9 BIST refused, bits 13:10 write error per
-                               slot, bits 21:16 tracker entries in use
+                               valid, bits 4:3 head slot (0 while bit 2 is 0),
+                               bit 5 BIST busy, bit 6 BIST done, bit 7 BIST
+                               fail, bit 8 open refused, bit 9 BIST refused,
+                               bits 13:10 write error per slot, bits 21:16
+                               tracker entries in use
 0x02   ``CONTROL``      W      bit 0 start BIST, bit 1 clear bits 9:6 of STATUS
 0x04+s ``ZONE_s``       RW     write: open slot ``s``. read: bit 0 open, bit 1
                                finished, bit 2 write error, bit 3 busy
@@ -307,7 +315,10 @@ offset to 0, clears its finished and write-error flags and makes it open.
 ``drained`` is high when no slot is busy, no chunk is being read and no DRAM
 response is outstanding. A BIST start is accepted only while the top has the
 channel offline and the channel is drained, and is refused otherwise (``BIST
-refused``), and also while BIST is running. BIST runs March C- on all four SRAMs at once for about 2,600
+refused``), and also while BIST is running. A ``CONTROL`` write with both bits
+starts BIST and clears ``STATUS`` bits 9:6. When the start is refused, the
+write is answered with ``ring_out_error``, sets ``BIST refused`` and clears
+nothing. BIST runs March C- on all four SRAMs at once for about 2,600
 cycles, then sets ``BIST done`` and, on a miscompare, ``BIST fail`` and
 ``BIST_RESULT``. The chunk free list is rebuilt after it. Zones keep their
 state across a BIST.
@@ -323,12 +334,15 @@ flash sequencer reports the padded group as programmed. A finish of a zone
 with no partial chunk and no residue only closes it.
 
 The tracker holds ``TRACKER_DEPTH`` appends for each channel, and an append
-completes only when its wordline group of 192 KiB is programmed. Appends of
-``n`` sectors to ``z`` interleaved zones of one channel stream without a Zone
-Finish only while ``TRACKER_DEPTH * 4104 * n / z`` reaches past a whole group,
-that is ``n * TRACKER_DEPTH / z > 47.9`` (with ``TRACKER_DEPTH`` 16: ``n >= 3``
-for one zone, ``n >= 12`` for four). Smaller appends fill the tracker and wait
-for a Zone Finish from the ring.
+completes only when its wordline group of 192 KiB (47.9 sectors) is
+programmed. Appends of ``n`` sectors to ``z`` zones of one channel,
+interleaved in turn, stream without a Zone Finish when
+``(floor(TRACKER_DEPTH / z) - 1) * n > 47.9``, that is ``n >= 4`` for one zone
+and ``n >= 16`` for four with ``TRACKER_DEPTH`` 16. In a full tracker the
+oldest append then has ``floor(TRACKER_DEPTH / z) - 1`` appends of its zone
+behind it, which reach more than a whole group past its last sector, so its
+group can be programmed. Smaller appends can fill the tracker and wait for a
+Zone Finish from the ring.
 
 Resets
 ------
@@ -350,10 +364,11 @@ its node is still performed, exactly once and with its own address and data,
 and only its response is dropped. No other ``clk`` register changes.
 
 Each reset reaches the logic through a synchronizer and a column register,
-so it acts a few cycles after the pin changes. From the eighth ``clk`` edge
-after ``rst_n`` falls until after it rises, ``host_cmd_ready``,
+so it acts a few cycles after the pin changes. Counting the first ``clk``
+edge at which ``rst_n`` is low as the first, ``host_cmd_ready``,
 ``host_data_tready``, ``cpl_valid``, ``dram_awvalid``, ``dram_wvalid`` and
-``dram_bready`` are low. A transfer offered in the first cycle in which a
+``dram_bready`` are low as sampled at the eighth edge and at every edge after
+it until after ``rst_n`` rises. A transfer offered in the first cycle in which a
 ready is high again is accepted.
 
 Ring reset, cycle by cycle
@@ -398,8 +413,8 @@ map then holds either the written value or the old one. A cut ``MAP_COMMAND``
 write waits, like every ``MAP_COMMAND`` write, while the top's command queue is
 full. That queue is shared by all channels, and it is full only when a Zone
 Finish is queued behind three other commands whose host data has not all
-arrived. Every request that reaches the top meanwhile is answered with
-``ring_out_error``, and so are the few that arrive in the ``ring_clk`` cycles
+arrived. Every request that reaches the top meanwhile, to any node, is
+answered with ``ring_out_error``, and so are the few that arrive in the ``ring_clk`` cycles
 in which the command's completion passes the handshake back. Every other cut
 access ends within a few ``ring_clk`` cycles, so after a reset of the minimum
 length the first request sent at R4 is answered normally. Send a refused
@@ -490,6 +505,11 @@ port                     dir    width  description
 ``ev_slot``              in     2      zone slot
 ``ev_unit``              in     15     unit reported programmed
 ======================== ====== ====== ===========================================
+
+An event taken at edge ``t + 1`` or earlier satisfies its appends before an
+error response on ``fl_resp_*`` taken at edge ``t``, and one taken at ``t + 2``
+or later finds them marked. An event sees an append whose first beat
+(``bc_first``) was taken six or more edges before it.
 
 Completions out
 ~~~~~~~~~~~~~~~

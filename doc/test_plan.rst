@@ -579,11 +579,9 @@ top          ``zae_top`` synthesized,          the eight partitions             
 
 The SRAMs are their behavioural model at both levels.
 
-The last gate-level results are those of the whole sign-off runs in the route
-records of each level, made on the RTL and bench of an earlier freeze: the
-partition passed all 24 items there (the twelve runs on both netlists), and
-the top's gate-level simulation passed on its first routed database. Neither
-has been repeated with the current RTL and bench. The partition's whole run
-at the current freeze stopped before its gate-level simulation ended, and the
-top at the current freeze has no final netlist yet, so no netlist run of
-``mbist`` on the current RTL exists.
+The netlist runs of ``mbist`` that exist are of the RTL freeze ``4f60fc8``,
+in both cases among the 24 items of sign-off's gate-level simulation, all of
+which passed: the partition's whole sign-off run on its final database of
+``9a07eaa``, and the top's ``gatesim`` group on its final database (flow of
+``c879eca``), with the synthesized netlist of the same run as
+``files.synth``.
