@@ -31,16 +31,18 @@ splits         the reference model's vectors, then page, unit and group splits
 zones          interleaved zones, a finish against traffic, capacity reached and
                exceeded, slots opened again, patterns in the idle map entries
 tracker_full   one-sector appends fill the tracker over one, four and eight
-               channels, recovered by a finish
+               channels, recovered by a finish, then a finish that meets a
+               descriptor waiting for a credit
 dram           long and alternating ``wready`` stalls, SLVERR and DECERR,
                ``awready`` held low, hand-overs between channels, changes of
-               zone against back-to-back bursts
+               zone against back-to-back bursts, then held write responses
 errors         error completions of the top, ``tlast`` errors, a finish against a
-               waiting append, then a write error after an event
+               waiting append, a write error after an event, then a slot
+               reopened after a late error response of its old zone
 resets         each reset alone and both together, as listed below
 ring           every register and refused command, map writes against lookups,
-               then the ring reset window and a map command cut while the
-               command queue is full
+               then the ring reset window, a map command cut while the
+               command queue is full, and map field writes while it is full
 events         wordline pairing, late units, events against admissions, the
                10-cycle event latency
 mbist          BIST refused in traffic, passing and failing on an offline
@@ -249,6 +251,14 @@ on with these cases:
 - ``ring_rst_n`` alone in each ring cycle of a write of ``DRAM_BASE``. The
   write was sent before the reset fell, so it must be performed.
 - A request at the first allowed cycle after each kind of reset.
+- ``rst_n`` rising while a ``ZONE_s`` write travels into the node of channel
+  0, 3 or 7. The rise steps from 30 to 66 ns after the request is driven, in
+  steps of 4 ns, plus 20 ns for each channel along the ring, and the slot is
+  read back after each write. A write must be performed and answered without
+  an error, or answered with ``ring_out_error`` and not performed. The run
+  counts every outcome and fails at the end if a write broke the rule, or if
+  no write of a channel was refused, since the latest rises leave the node in
+  reset when the write arrives.
 
 The ``reset_cases`` part then builds a random state twice: zones open
 on three random channels, three idle map entries of a fourth channel with
@@ -399,6 +409,19 @@ their zone is flushed whole and channel 0 has all its credits back. No
 response to the cut FINISH may appear, because the ring monitor fails on a
 response that has no request.
 
+Map field writes while the queue is full
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ring`` run then fills the queue again in the same way and writes
+``MAP_ZONE`` and ``MAP_CAPACITY`` of an idle entry. Neither takes a place in
+the queue, so each must be answered without an error within 40 ``ring_clk``
+cycles and read back. A zone write to the same entry is then sent at edge 0
+and cut by ``ring_rst_n`` of the minimum length, and the capacity write sent
+at R4 must be answered without an error. Both fields then hold the values of
+the two writes. A FINISH sent last must get no response within 40 cycles,
+which shows that the queue stayed full, and is answered once the host data
+is released.
+
 Write error after an event
 --------------------------
 
@@ -415,6 +438,46 @@ The same part then takes an error response on each slot of channel 4 at edge
 ``t`` and an event for that slot's append at edge ``t + d``, for ``d`` from 0
 to 3. The append completes OK for ``d`` of 0 and 1 and with WRITE_ERROR for 2
 and 3, as the interface specification states under Completion status.
+
+Reopening after a late write error
+----------------------------------
+
+The ``errors`` run ends with a slot reopened while a write response of its
+old zone comes late. Chunks 0 and 1 of a 5-sector append to channel 2 slot 3
+return SLVERR. The response of chunk 0 is returned at once, and that of chunk
+1 is held with every response behind it. The append completes WRITE_ERROR, and
+the zone is finished until its entry is IDLE. With the response still held,
+``ZONE_3`` must read busy, and an open of the slot must be refused with
+``ring_out_error`` and set ``open refused``. The response is released 500
+cycles later, the slot must then read finished, write error and not busy,
+and it is opened again in the order of the commit protocol. The new zone's
+append must not complete before its event, the slot must not show the write
+error, and the append completes OK once the sequencer reports its group.
+
+Held write responses
+--------------------
+
+The ``dram`` run ends on channel 5 with its write responses held by the DRAM
+model, which counts each channel's bursts from AW to response in every run and
+fails when more than 48 await their responses. Two 30-sector appends stream
+at full rate into one zone, so the channel must stop its bursts at the limit
+and hold the host back until the responses are released 600 cycles after the
+host stalls. ``STATUS`` must not read drained meanwhile. A second zone then
+takes 41 chunks with the responses held, its appends complete on an event and
+it is finished, which leaves nothing in flight but the responses. The channel
+must still not read drained, and a BIST start on it, taken offline, must be
+refused. Once the responses return the channel reads drained and every append
+has completed OK.
+
+Waiting descriptor at a finish
+------------------------------
+
+The ``tracker_full`` run ends with the tracker of channel 2 full of one-sector
+appends to one zone, their data all in and the sequencer's events held back.
+One more descriptor to that zone waits for a credit for 200 to 600 cycles,
+and no beat of it may be taken. The zone is then finished from the ring, and
+the waiting descriptor must complete with CLOSED. The sequencer then pads the
+zone and the sixteen admitted appends complete OK.
 
 Faults that the cases catch
 ---------------------------

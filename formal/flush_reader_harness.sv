@@ -230,8 +230,8 @@ module flush_reader_harness
     end
   end
 
-  // Top: a grant only while fl_req is high, at least 64 run edges after the
-  // edge that captured the previous grant, and with fewer than 63 responses due.
+  // Top: a grant only while fl_req is high and at least 64 run edges after the
+  // edge that captured the previous grant.
   logic [6:0] since;
 
   always_ff @(posedge clk) begin
@@ -243,8 +243,7 @@ module flush_reader_harness
   end
 
   assign run = !stall_q;
-  assign fl_grant = core_rst_n && grant_try && fl_req && since + 7'(run) >= 7'd64
-                    && responses_due < 7'd63;
+  assign fl_grant = core_rst_n && grant_try && fl_req && since + 7'(run) >= 7'd64;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -480,6 +479,9 @@ module flush_reader_harness
       !(wr_valid && u_reader.stage_port[wr_addr[0]]));
     response_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
       responses_due == 7'(u_reader.resp_count) + 7'(u_reader.grant_q) - 7'(u_reader.resp_valid_q));
+    response_request: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !(u_reader.fl_req && since + 7'(run) >= 7'd64
+        && 7'(u_reader.resp_count) + 7'(u_reader.grant_q) >= 7'(u_reader.RESPONSE_LIMIT)));
     stall_copy: assert property (@(posedge clk) disable iff (!core_rst_n)
       stall_q == u_reader.stall_q);
   end

@@ -237,6 +237,8 @@ class Engine:
         zone = self.zones[channel][slot]
         if any(e.slot == slot for e in self.trackers[channel]):
             return True
+        if zone is not None and zone.answered < zone.flushed:
+            return True
         if zone is None or zone.finished:
             return False
         return zone.offset % CHUNK_BYTES != 0
@@ -390,8 +392,8 @@ def ring_reset_outcome(node, sent_edge, in_flight=False):
     on. Returns 'performed', 'lost', 'ignored' or 'answered'. A performed
     request gets a response only if it leaves by edge 4. A request sent at
     edge 1 while another is in flight at the top is lost. 'answered' holds
-    after a reset of the minimum length, unless a cut zone map command still
-    waits for the host ingress.
+    after a reset of the minimum length, unless a cut MAP_COMMAND write still
+    waits for room in the top's command queue.
     """
     if isinstance(sent_edge, str):
         return "answered" if int(sent_edge[1:]) >= 4 else "ignored"

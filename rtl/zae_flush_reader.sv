@@ -58,8 +58,13 @@ module zae_flush_reader
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int COUNT_W = $clog2(BUFFER_DEPTH + 1);
   localparam int POINTER_W = (BUFFER_DEPTH > 1) ? $clog2(BUFFER_DEPTH) : 1;
-  localparam int RESPONSE_W = 6;
   localparam int LEAD = BUFFER_DEPTH;
+
+  // Bursts that may await their write responses before requests stop. At 48
+  // a channel alone at the full rate of one burst per 64 cycles keeps
+  // requesting through a response latency of about 3,000 cycles.
+  localparam int RESPONSE_LIMIT = 48;
+  localparam int RESPONSE_W = $clog2(RESPONSE_LIMIT + 1);
   localparam int SLICES = 16;
   localparam int SLICE_W = DATA_W / SLICES;
 
@@ -147,6 +152,7 @@ module zae_flush_reader
 
   // responses
   logic [RESPONSE_W-1:0]  resp_count;
+  logic [RESPONSE_W-1:0]  slot_resp_count [SLOTS];
 
   // register the flush port inputs
   always_ff @(posedge clk) begin
@@ -208,13 +214,19 @@ module zae_flush_reader
   // zone that starts on word 0 write bank 0 twice running, and with both ports
   // at full rate the reader never wins that read back. The hold leaves a gap
   // after the burst, in which both readers refill.
+  // Requests also stop while RESPONSE_LIMIT responses are due. A grant
+  // reaches grant_q within a few cycles of the request that won it, and the
+  // next grant comes at least 64 run edges later, so the request seen by any
+  // grant was made after every earlier grant was counted. At worst the count
+  // reaches the limit and stops there.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       fl_req <= 1'b0;
       fl_req_slot <= 2'd0;
       fl_req_offset <= '0;
     end else begin
-      fl_req <= grant_head != tail && !(burst && short_lead != 2'b00);
+      fl_req <= grant_head != tail && !(burst && short_lead != 2'b00)
+                && resp_count < RESPONSE_W'(RESPONSE_LIMIT);
       fl_req_slot <= queue_slot[grant_head[2:0]];
       fl_req_offset <= queue_offset[grant_head[2:0]];
     end
@@ -580,13 +592,26 @@ module zae_flush_reader
     end
   end
 
+  // count each slot's responses due, to keep the slot busy until they return
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!core_rst_n) begin
+        slot_resp_count[s] <= '0;
+      end else begin
+        slot_resp_count[s] <= slot_resp_count[s]
+                              + RESPONSE_W'(grant_q && queue_slot[grant_head[2:0]] == s[1:0])
+                              - RESPONSE_W'(resp_valid_q && resp_slot_q == s[1:0]);
+      end
+    end
+  end
+
   assign werr_valid = resp_valid_q && resp_error_q;
   assign werr_slot = resp_slot_q;
 
-  // report the slots with a queued chunk
+  // report the slots with a queued chunk or a response due
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      back_busy[s] = 1'b0;
+      back_busy[s] = slot_resp_count[s] != '0;
       for (int i = 0; i < 8; i++) begin
         if (queue_valid[i] && queue_slot[i] == s[1:0]) begin
           back_busy[s] = 1'b1;
@@ -629,6 +654,8 @@ module zae_flush_reader
   response_due: assert property (@(posedge clk) disable iff (!core_rst_n)
     !(resp_valid_q && resp_count == '0));
   response_room: assert property (@(posedge clk) disable iff (!core_rst_n)
-    !(grant_q && !resp_valid_q && resp_count == '1));
+    !(grant_q && !resp_valid_q && resp_count == RESPONSE_W'(RESPONSE_LIMIT)));
+  response_limit: assert property (@(posedge clk) disable iff (!core_rst_n)
+    resp_count <= RESPONSE_W'(RESPONSE_LIMIT));
 
 endmodule

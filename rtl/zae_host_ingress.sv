@@ -38,6 +38,7 @@ module zae_host_ingress
   output logic                          finish_valid,
   output logic [4:0]                    finish_entry,
   input  logic                          ring_valid,
+  input  logic [1:0]                    ring_kind,
   output logic                          ring_allow,
   input  logic                          ring_finish,
   input  logic [4:0]                    ring_entry,
@@ -77,7 +78,10 @@ module zae_host_ingress
   localparam logic [1:0] REJECT = 2'd1;
   localparam logic [1:0] FINISH = 2'd2;
 
-  localparam logic [1:0] FINISHING = 2'd2;
+  localparam logic [1:0] OPEN = 2'd1;
+
+  localparam logic [1:0] MAP_OPEN = 2'd2;
+  localparam logic [1:0] MAP_FINISH = 2'd3;
 
   // descriptor register
   logic                    cmd_ready_q;
@@ -101,6 +105,7 @@ module zae_host_ingress
   logic                    admit;
 
   logic                    map_change;
+  logic                    ring_command;
   logic                    verdict_valid;
   logic                    verdict_unknown;
   logic                    verdict_closed;
@@ -224,9 +229,10 @@ module zae_host_ingress
   assign lookup_flush = decide;
 
   // Classify the lookup result one cycle ahead of the decision, so that the
-  // decision only combines registered flags. Any change of the map voids the
-  // verdict like the lookup stages before it.
-  assign map_change = update_valid || finish_valid || (ring_valid && ring_allow);
+  // decision only combines registered flags. A change of the map voids the
+  // verdict like the lookup stages before it, except the finish sent to the
+  // partition, which the zone map does not count either.
+  assign map_change = update_valid || (ring_valid && ring_allow);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -241,9 +247,11 @@ module zae_host_ingress
   assign high_zero = (result_capacity[WP_W-1:SECT_W] == '0);
   assign high_less = result_capacity[WP_W-1:SECT_W] - 1'b1;
 
+  // A hit whose entry reads IDLE at the result was FINISHING when it matched,
+  // and its finish was sent in between.
   always_ff @(posedge clk) begin
     verdict_unknown <= (desc_sectors == '0) || !result_hit;
-    verdict_closed <= (result_state == FINISHING) || (high_zero && !low_difference[SECT_W]);
+    verdict_closed <= (result_state != OPEN) || (high_zero && !low_difference[SECT_W]);
     verdict_entry <= result_entry;
     verdict_capacity <= {low_difference[SECT_W] ? result_capacity[WP_W-1:SECT_W] : high_less,
                          low_difference[SECT_W-1:0]};
@@ -404,7 +412,11 @@ module zae_host_ingress
   end
 
   assign queue_room = !queue_valid[DEPTH-2];
-  assign ring_allow = !decision_valid && !finish_pending && !queue_valid[DEPTH-1];
+
+  // Hold OPEN and FINISH back while the queue is full, because a FINISH takes
+  // a place. Zone and capacity writes take none.
+  assign ring_command = (ring_kind == MAP_OPEN) || (ring_kind == MAP_FINISH);
+  assign ring_allow = !decision_valid && !finish_pending && !(ring_command && queue_valid[DEPTH-1]);
 
   // Shift the queue. The load values cover only the cases in which an entry
   // is clocked.

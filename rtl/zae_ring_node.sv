@@ -76,6 +76,7 @@ module zae_ring_node
   // clk side registers
   core_state_t core_state;
   logic        req_clk;
+  logic        armed;
   logic        ack_clk;
   logic [32:0] response_hold;
   logic        access_write;
@@ -104,6 +105,7 @@ module zae_ring_node
   logic        reply_error;
   logic [31:0] reply_data;
   logic        ack_ring;
+  logic        armed_ring;
   logic        core_rst_n_ring;
 
   // register the ring reset
@@ -131,11 +133,17 @@ module zae_ring_node
     in_data <= ring_in_data;
   end
 
-  // take the acknowledge and the clk reset state into ring_clk
+  // take the acknowledge, the armed level and the clk reset state into ring_clk
   zae_sync #(.WIDTH(1)) u_sync_ack (
     .clk (ring_clk),
     .d   (ack_clk),
     .q   (ack_ring)
+  );
+
+  zae_sync #(.WIDTH(1)) u_sync_armed (
+    .clk (ring_clk),
+    .d   (armed),
+    .q   (armed_ring)
   );
 
   zae_sync #(.WIDTH(1)) u_sync_core_reset (
@@ -162,7 +170,8 @@ module zae_ring_node
   // directly once it sees req. A ring reset stops a request before req rises
   // but never withdraws a raised req, because the clk side may already be
   // taking the word; that handshake runs to its end and its reply is dropped.
-  // Both resets together clear it.
+  // Both resets together clear it. req rises only while the clk side is seen
+  // armed, and a request that finds it unarmed ends with an error reply.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_q && !core_rst_n_ring) begin
       ring_state <= RING_IDLE;
@@ -175,15 +184,17 @@ module zae_ring_node
           end
         end
         RING_LOAD: begin
-          if (ring_rst_q) begin
+          if (ring_rst_q && armed_ring) begin
             ring_req <= 1'b1;
             ring_state <= RING_WAIT_ACK;
+          end else if (ring_rst_q) begin
+            ring_state <= RING_WAIT_RELEASE;
           end else begin
             ring_state <= RING_IDLE;
           end
         end
         RING_WAIT_ACK: begin
-          if (ack_ring || !core_rst_n_ring) begin
+          if (ack_ring || !armed_ring) begin
             ring_req <= 1'b0;
             ring_state <= RING_WAIT_RELEASE;
           end
@@ -242,7 +253,7 @@ module zae_ring_node
   // stable for the whole ring_clk cycle in which the synchronized ack is seen.
   logic response_take;
 
-  assign response_take = ring_state == RING_WAIT_ACK && ack_ring && core_rst_n_ring;
+  assign response_take = ring_state == RING_WAIT_ACK && ack_ring && armed_ring;
 
   always_ff @(posedge ring_clk) begin
     if (refuse) begin
@@ -251,7 +262,7 @@ module zae_ring_node
     end else if (response_take) begin
       reply_error <= response_hold[32];
       reply_data <= response_hold[31:0];
-    end else if (ring_state == RING_WAIT_ACK && !core_rst_n_ring) begin
+    end else if ((ring_state == RING_LOAD || ring_state == RING_WAIT_ACK) && !armed_ring) begin
       reply_error <= 1'b1;
       reply_data <= '0;
     end
@@ -292,9 +303,18 @@ module zae_ring_node
     .q   (req_clk)
   );
 
-  // Serve one request per req pulse. A clk reset of the minimum length lasts
-  // until the ring_clk side has seen it and dropped req, so req is low when
-  // the reset ends.
+  // Arm after reset only once req is seen low. The ring_clk side sees the
+  // reset two cycles late and may give up on a req that is still high when
+  // the reset ends, so that req must not be served.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_clk) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // serve one request per req pulse
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_IDLE;
@@ -302,7 +322,7 @@ module zae_ring_node
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (req_clk) begin
+          if (req_clk && armed) begin
             core_state <= CORE_EXECUTE;
           end
         end
@@ -325,7 +345,7 @@ module zae_ring_node
 
   // take the held request word in the cycle that req is seen
   always_ff @(posedge clk) begin
-    if (core_state == CORE_IDLE && req_clk) begin
+    if (core_state == CORE_IDLE && req_clk && armed) begin
       {access_write, access_addr, access_data} <= request_hold;
     end
   end

@@ -212,6 +212,7 @@ module zae_top
     .finish_valid     (finish_valid),
     .finish_entry     (finish_entry),
     .ring_valid       (map_valid),
+    .ring_kind        (map_kind),
     .ring_allow       (map_allow),
     .ring_finish      (map_finish),
     .ring_entry       (map_entry),

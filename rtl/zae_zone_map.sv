@@ -96,8 +96,10 @@ module zae_zone_map
   assign ring_finish = ring_apply && ring_ok && (ring_kind == RING_FINISH);
 
   // Invalidate every lookup in flight when the map changes, so that a
-  // decision never mixes the state from before and after a write.
-  assign map_write = update_valid || finish_valid || (ring_apply && ring_ok);
+  // decision never mixes the state from before and after a write. The finish
+  // sent to the partition takes a FINISHING entry to IDLE and voids nothing,
+  // because a lookup that matched the entry before decides CLOSED either way.
+  assign map_write = update_valid || (ring_apply && ring_ok);
 
   // update the entries
   always_ff @(posedge clk) begin

@@ -113,7 +113,6 @@ module zae_zone_state
   logic                   alloc3_on_boundary;
 
   // open, finish and write error flags
-  // A write error in the cycle of an open marks the new zone, to avoid losing it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       opened <= '0;

@@ -51,7 +51,12 @@ reason = "request and response words of the four-phase handshake: each is held f
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the clk side's reset state, taken into ring_clk through a zae_sync pair so that a request in flight ends with an error reply; together with ring_rst_n it clears the handshake"
+reason = "the clk side's reset state, taken into ring_clk through a zae_sync pair. Together with ring_rst_n it clears the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.armed"]
+reason = "the clk side's armed level, low from its reset until it sees req low, taken into ring_clk through a zae_sync pair. req rises only while the synchronized level is high, and a request that finds it low ends with an error reply"
 
 [power]
 workload = "test=virus"

@@ -27,6 +27,8 @@ module zae_tb;
   localparam int SETTLED_CYCLES = 40;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam int RING_TIMEOUT = 400;
+  // bursts of one channel that may await their write responses at once
+  localparam int RESPONSE_LIMIT = 48;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -867,6 +869,9 @@ module zae_tb;
   int error_id = 0;
   int error_resp = 2;
   bit gap_check = 1'b1;
+  bit b_hold [8] = '{default: 1'b0};
+  int aw_pending [8] = '{default: 0};
+  int aw_pending_max [8] = '{default: 0};
   longint wready_cycles = 0;
   int bursts_seen = 0;
   int last_burst_channel = -1;
@@ -898,6 +903,8 @@ module zae_tb;
     b_due.delete();
     b_epoch.delete();
     b_busy = 1'b0;
+    foreach (aw_pending[c])
+      aw_pending[c] = 0;
     dram_awready <= 1'b0;
     dram_wready <= 1'b0;
     dram_bvalid <= 1'b0;
@@ -1052,6 +1059,14 @@ module zae_tb;
       aw_addr_queue.push_back(dram_awaddr);
       aw_id_queue.push_back(dram_awid);
       last_progress = cycle;
+
+      // count the channel's bursts that still await their responses
+      aw_pending[dram_awid[4:2]]++;
+      if (aw_pending[dram_awid[4:2]] > aw_pending_max[dram_awid[4:2]])
+        aw_pending_max[dram_awid[4:2]] = aw_pending[dram_awid[4:2]];
+      if (aw_pending[dram_awid[4:2]] > RESPONSE_LIMIT)
+        fail($sformatf("%0d bursts of channel %0d await their write responses, more than the limit of %0d",
+                       aw_pending[dram_awid[4:2]], dram_awid[4:2], RESPONSE_LIMIT));
     end
 
     // data channel; a chunk waits once wready has been high for a while since it filled, not
@@ -1105,7 +1120,7 @@ module zae_tb;
     if (dram_bvalid && dram_bready) begin
       Epoch e = b_epoch.pop_front();
       int resp = b_resp.pop_front();
-      void'(b_id.pop_front());
+      aw_pending[b_id.pop_front() >> 2]--;
       void'(b_due.pop_front());
       b_busy = 1'b0;
       last_progress = cycle;
@@ -1120,7 +1135,8 @@ module zae_tb;
         end
       end
     end
-    if (!b_busy && b_id.size() > 0 && b_due[0] <= cycle) begin
+    // Responses leave in burst order, so a held channel also holds any response queued behind it.
+    if (!b_busy && b_id.size() > 0 && b_due[0] <= cycle && !b_hold[b_id[0] >> 2]) begin
       b_busy = 1'b1;
       dram_bid <= b_id[0][4:0];
       dram_bresp <= b_resp[0][1:0];
@@ -1713,6 +1729,9 @@ module zae_tb;
   endtask
 
   task automatic finish_run();
+    // a check that failed in this time step has already called $finish
+    if (failed)
+      return;
     $display("FIGURE cycles %0d", cycle);
     $display("bench: %0d appends, %0d completions, %0d bursts, %0d events, %0d latency checks (max %0d cycles)",
              append_count, completions_seen, bursts_seen, events_sent, latency_checks, latency_max);
@@ -1763,20 +1782,23 @@ module zae_tb;
   // zones         interleave, ring finish against traffic, capacity reached and exceeded, re-open, a
   //               zone that reaches its capacity one lane into a chunk, map entry patterns meanwhile
   // tracker_full  one-sector appends fill the tracker over one and four zones, then every channel's at
-  //               once; head slot, write error, busy slots
+  //               once; head slot, write error, busy slots; a descriptor waiting for a credit when its
+  //               zone is finished completes CLOSED
   // dram          wready low for 1,500 cycles, wready every second cycle, one-cycle drops across paced
   //               bursts, SLVERR and DECERR, awready held low, hand-overs, six zones of channel 7
-  //               flushed back to back while the host writes
+  //               flushed back to back while the host writes; then write responses held, at most 48
+  //               bursts awaiting them, not drained and BIST refused until they return
   // errors        the top's completion buffer full, unknown zone, zero count, past capacity, offline,
   //               finish against a waiting append, tlast, a write error after an event (errors and
-  //               late_error)
+  //               late_error), a slot kept busy by a held error response of its old zone, then reopened
   // resets        random start, each reset alone and both, minimum lengths, sweeps over ring transfers
   //               to channel 0 and to the top, a top request in rst_n; then each reset from a random
   //               state in mid-traffic, requests in rst_n and in its first ring cycle, ring_rst_n and
-  //               both resets in each cycle of a channel read and of a map write (reset_cases)
+  //               both resets in each cycle of a channel read and of a map write (reset_cases); then
+  //               rst_n rising across ZONE_s writes to channels 0, 3 and 7
   // ring          every register, refused commands, map writes against lookups, then a request in
   //               each ring cycle from ring_rst_n falling to the first answered one, and a FINISH cut
-  //               while the command queue is full (ring_window)
+  //               while the command queue is full (ring_window); map field writes with the queue full
   // events        wordline pairing, late units, events against admissions, latency, slots taking turns,
   //               satisfied appends under a later write error and a repeated event
   // mbist         refusals in traffic, pass and fail on an offline drained channel, a bit stuck at 0
@@ -2289,6 +2311,54 @@ module zae_tb;
     drain_all();
   endtask
 
+  // A descriptor that waits for a credit when its zone is finished completes CLOSED. The zone's
+  // admitted appends have all their data in, so the Zone Finish leaves at once and the entry is
+  // IDLE a few cycles after the FINISH, while the waiting descriptor is still being looked up.
+  task automatic test_finish_waiting();
+    int channel = 2;
+    int entry = channel * 4 + 1;
+    Append filler [$];
+    Append waiting;
+    quiet_ports();
+    sequencer_auto[channel] = 1'b0;
+    wait_slot_idle(channel, 1);
+    open_zone(channel, 1, 24'h005321, 100000);
+
+    // fill the tracker, then offer one more descriptor
+    for (int i = 0; i < DEPTH; i++)
+      filler.push_back(append(24'h005321, 1));
+    while (streamed_count(entry, 1'b1) < DEPTH)
+      @(posedge clk);
+    wait_cycles(60);
+    ring_check(0, TOP_CREDITS + channel, 32'h7F, 0, "credits of channel 2 with its tracker full");
+    waiting = append(24'h005321, 1);
+    wait_cycles(urange(200, 600));
+    if (waiting.t_first >= 0)
+      fail("bench: the data of the descriptor that waits for a credit was taken");
+    $display("bench: descriptor %04h waits for a credit (accepted at cycle %0d), finishing its zone at cycle %0d",
+             waiting.tag, waiting.t_cmd, cycle);
+
+    // finish the zone; the waiting descriptor completes CLOSED
+    finish_zone(entry);
+    while (!waiting.done)
+      @(posedge clk);
+    if (waiting.status_seen != 2)
+      fail($sformatf("the descriptor that waited for a credit when its zone was finished completed with status %0d, expected 2 (CLOSED)",
+                     waiting.status_seen));
+    else
+      $display("bench: the waiting descriptor completed CLOSED at cycle %0d", cycle);
+
+    // the sequencer pads, and the admitted appends complete OK
+    sequencer_auto[channel] = 1'b1;
+    seq_update(epoch_of[entry]);
+    wait_slot_appends(entry);
+    foreach (filler[i])
+      if (filler[i].status_seen != 0)
+        fail($sformatf("tag %04h admitted before the finish completed with status %0d", filler[i].tag,
+                       filler[i].status_seen));
+    drain_all();
+  endtask
+
   // ---------------------------------------------------------------------
   // dram
   // ---------------------------------------------------------------------
@@ -2434,6 +2504,99 @@ module zae_tb;
     void'(append(24'h006381, 4));
     drain_all();
     $display("bench: six zones of channel 7 flushed back to back by cycle %0d", cycle);
+  endtask
+
+  // The DRAM slave holds every write response of channel 5. A zone streams more chunks than the
+  // limit allows, so the channel must stop at RESPONSE_LIMIT bursts awaiting responses and hold the
+  // host back (the DRAM model fails on the first burst past the limit). A second zone then leaves
+  // nothing in flight but its held responses: the channel must not read drained, and a BIST start
+  // on the offline channel must be refused. Once released, every append completes OK.
+  task automatic test_dram_response_limit();
+    int channel = 5;
+    int pending;
+    bit error;
+    logic [31:0] rdata;
+    Append streamed [$];
+    Append evented [$];
+    quiet_ports();
+    gap_check = 1'b0;
+    aw_pending_max[channel] = 0;
+    open_zone(channel, 1, 24'h006451, 100000);
+    open_zone(channel, 2, 24'h006452, 100000);
+
+    // stream 120 chunks at full rate with the responses held
+    b_hold[channel] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      streamed.push_back(append(24'h006451, 30));
+    $display("bench: channel %0d streams with its write responses held from cycle %0d", channel, cycle);
+    wait_host_stalled(400);
+    if (!data_busy)
+      fail("bench: the host sent all its data while every write response was held");
+    $display("bench: host held back at cycle %0d with %0d bursts of channel %0d awaiting responses",
+             cycle, aw_pending[channel], channel);
+    ring_check(channel + 1, CH_STATUS, 32'h2, 32'h0, "drained while the responses of the streamed zone are held");
+
+    // release the responses; the stream ends and the zone completes
+    wait_cycles(600);
+    b_hold[channel] = 1'b0;
+    wait_host_idle();
+    finish_zone(channel * 4 + 1);
+    wait_map_idle(channel * 4 + 1);
+    wait_slot_appends(channel * 4 + 1);
+    foreach (streamed[i])
+      if (streamed[i].status_seen != 0)
+        fail($sformatf("tag %04h completed with status %0d after its held write responses returned",
+                       streamed[i].tag, streamed[i].status_seen));
+    $display("bench: %0d streamed appends complete, at most %0d bursts awaited responses", streamed.size(),
+             aw_pending_max[channel]);
+
+    // 41 chunks with the responses held, completed by events alone, then finished
+    sequencer_auto[channel] = 1'b0;
+    b_hold[channel] = 1'b1;
+    for (int i = 0; i < 2; i++)
+      evented.push_back(append(24'h006452, 10));
+    wait_host_idle();
+    wait_cycles(EVENT_SURE + 20);
+    send_event(channel, 2, evented[1].need);
+    wait_slot_appends(channel * 4 + 2);
+    finish_zone(channel * 4 + 2);
+    wait_map_idle(channel * 4 + 2);
+    while (epoch_of[channel * 4 + 2].next_chunk * CHUNK_BYTES < epoch_of[channel * 4 + 2].end_all ||
+           aw_addr_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(100);
+    pending = aw_pending[channel];
+    if (pending == 0)
+      fail("bench: no write response of channel 5 is held");
+
+    // nothing in flight but the held responses
+    ring_read(channel + 1, CH_STATUS, rdata);
+    if (rdata[1])
+      fail($sformatf("channel %0d STATUS reads %08h, drained, with %0d write responses outstanding",
+                     channel, rdata, pending));
+    set_offline(8'(1 << channel));
+    ring_access(channel + 1, CH_CONTROL, 1'b1, 32'h1, error, rdata);
+    if (!error)
+      fail($sformatf("a BIST start on offline channel %0d was accepted with %0d write responses outstanding",
+                     channel, pending));
+    ring_check(channel + 1, CH_STATUS, 32'h220, 32'h200, "BIST refused with write responses outstanding");
+    $display("bench: channel %0d not drained and BIST refused with %0d write responses outstanding", channel, pending);
+
+    // release them; the channel drains
+    wait_cycles(500);
+    b_hold[channel] = 1'b0;
+    wait_drained(channel);
+    if (aw_pending[channel] != 0)
+      fail($sformatf("channel %0d reads drained with %0d write responses outstanding", channel, aw_pending[channel]));
+    ring_write(channel + 1, CH_CONTROL, 32'h2);
+    set_offline(8'h00);
+    foreach (evented[i])
+      if (evented[i].status_seen != 0)
+        fail($sformatf("tag %04h completed with status %0d while its write responses were held",
+                       evented[i].tag, evented[i].status_seen));
+    sequencer_auto[channel] = 1'b1;
+    gap_check = 1'b1;
+    drain_all();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2623,6 +2786,83 @@ module zae_tb;
       $display("bench: event taken %0d edges after the error response: status %0d", s, victim[s].status_seen);
     end
     sequencer_auto[4] = 1'b1;
+  endtask
+
+  // A write response of a slot's old zone that is still outstanding keeps the slot busy, so the
+  // reopening order waits for it. Chunks 0 and 1 of channel 2 slot 3 fail; the response of chunk 0
+  // returns and that of chunk 1, with every response behind it, is held. After FINISH and IDLE the
+  // slot must read busy and refuse an open. Once the responses return it reads finished and not
+  // busy, it is opened again, and the new zone's append must complete OK on its own event.
+  task automatic test_reopen_late_error();
+    int channel = 2;
+    int slot = 3;
+    int entry = channel * 4 + slot;
+    Append old_append;
+    Append fresh;
+    logic [31:0] rdata;
+    bit error;
+    quiet_ports();
+    open_zone(channel, slot, 24'h00D230, 100000);
+
+    // fail chunks 0 and 1, and hold the responses from chunk 1 on
+    error_on_id[entry] = 1'b1;
+    old_append = append(24'h00D230, 5);
+    while (error_on_id[entry])
+      @(posedge clk);
+    error_on_id[entry] = 1'b1;
+    while (!epoch_of[entry].write_error)
+      @(posedge clk);
+    b_hold[channel] = 1'b1;
+    while (error_on_id[entry])
+      @(posedge clk);
+    while (!old_append.done)
+      @(posedge clk);
+    if (old_append.status_seen != 3)
+      fail($sformatf("the append whose chunk 0 failed completed with status %0d", old_append.status_seen));
+    $display("bench: chunks 0 and 1 of channel %0d slot %0d failed, the response of chunk 1 held from cycle %0d",
+             channel, slot, cycle);
+
+    // finish the zone; the slot stays busy while its held response is outstanding
+    finish_zone(entry);
+    wait_map_idle(entry);
+    wait_cycles(200);
+    ring_read(channel + 1, CH_ZONE + slot, rdata);
+    if (!rdata[3])
+      fail($sformatf("slot %0d of channel %0d reads %01h, not busy, while a write response of its old zone is outstanding",
+                     slot, channel, rdata[3:0]));
+    ring_access(channel + 1, CH_ZONE + slot, 1'b1, 32'h1, error, rdata);
+    if (!error)
+      fail($sformatf("an open of slot %0d of channel %0d was accepted while a write response of its old zone was outstanding",
+                     slot, channel));
+    ring_check(channel + 1, CH_STATUS, 32'h100, 32'h100, "open refused flag after an open with a write response outstanding");
+    ring_check(channel + 1, CH_ZONE + slot, 32'hF, 32'hE, "slot after an open refused with a write response outstanding");
+    ring_write(channel + 1, CH_CONTROL, 32'h2);
+    $display("bench: slot %0d of channel %0d busy and its open refused with a write response held, by cycle %0d",
+             slot, channel, cycle);
+
+    // return the held responses; the slot is finished and idle
+    wait_cycles(500);
+    b_hold[channel] = 1'b0;
+    wait_slot_idle(channel, slot);
+    ring_check(channel + 1, CH_ZONE + slot, 32'hF, 32'h6, "slot once the responses of its old zone returned");
+
+    // open the slot again; the new zone's append waits for its own event and completes OK
+    open_zone(channel, slot, 24'h00D231, 100000);
+    epoch_of[entry].hold = 1'b1;
+    fresh = append(24'h00D231, 2);
+    wait_host_idle();
+    wait_cycles(400);
+    if (fresh.done)
+      fail($sformatf("the append of the reopened slot completed with status %0d before any event", fresh.status_seen));
+    ring_read(channel + 1, CH_ZONE + slot, rdata);
+    if (rdata[2:0] != 3'b001)
+      fail($sformatf("the reopened slot %0d of channel %0d reads %01h, marked with the write error of its old zone",
+                     slot, channel, rdata[3:0]));
+    epoch_of[entry].hold = 1'b0;
+    drain_all();
+    if (fresh.status_seen != 0)
+      fail($sformatf("the append of the reopened slot completed with status %0d", fresh.status_seen));
+    $display("bench: the reopened slot's append completed OK after its event, by cycle %0d", cycle);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3246,6 +3486,90 @@ module zae_tb;
     drain_all();
   endtask
 
+  // A channel write sent while rst_n is low is either performed and answered without an error, or
+  // answered with ring_out_error and not performed. rst_n rises at a sweep of times while a ZONE_s
+  // write travels into the node of channel 0, 3 or 7, and the slot is read back after each. The
+  // window moves two ring cycles per channel along the ring. Every outcome is counted, and the run
+  // fails at the end if any write broke the rule.
+  localparam int SWEEP_FIRST_NS = 30;
+  localparam int SWEEP_LAST_NS = 66;
+  localparam int SWEEP_STEP_NS = 4;
+
+  task automatic test_reset_write_sweep();
+    int channels [3] = '{0, 3, 7};
+    int writes = 0;
+    int refused = 0;
+    int performed_refused = 0;
+    int lost_answered = 0;
+    quiet_ports();
+    probe_on_reset = 1'b0;
+    foreach (channels[i]) begin
+      int c = channels[i];
+      int channel_refused = 0;
+      int channel_taken = 0;
+      for (int rise = SWEEP_FIRST_NS; rise <= SWEEP_LAST_NS; rise += SWEEP_STEP_NS) begin
+        int slot = (rise / SWEEP_STEP_NS) % 4;
+        int rise_ns = rise + 20 * c;
+        bit error;
+        bit open;
+
+        // rst_n low, a ZONE_s write driven 60 ns later, rst_n raised rise_ns after it
+        @(posedge ring_clk);
+        #0.3;
+        rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        #0.1;
+        ring_drive(c + 1, CH_ZONE + slot, 1'b1, 32'h1);
+        fork
+          begin
+            @(posedge ring_clk);
+            #0.1;
+            ring_in_valid <= 1'b0;
+          end
+          begin
+            #(rise_ns);
+            rst_n = 1'b1;
+          end
+        join
+        wait_ring_response($sformatf("a ZONE_s write of channel %0d with rst_n rising %0d ns after it", c, rise_ns));
+        error = ring_error;
+
+        // read the slot back
+        while (!armed || in_reset)
+          @(posedge clk);
+        do_read_settled(c + 1, CH_ZONE + slot);
+        open = ring_data[0];
+        writes++;
+        if (error) begin
+          refused++;
+          channel_refused++;
+        end else
+          channel_taken++;
+        if (error && open) begin
+          performed_refused++;
+          $display("bench: channel %0d ZONE_%0d write with rst_n rising %0d ns after it: answered with ring_out_error but performed",
+                   c, slot, rise_ns);
+        end
+        if (!error && !open) begin
+          lost_answered++;
+          $display("bench: channel %0d ZONE_%0d write with rst_n rising %0d ns after it: answered without an error but not performed",
+                   c, slot, rise_ns);
+        end
+      end
+      $display("bench: channel %0d writes during rst_n: %0d refused, %0d answered without an error, by cycle %0d",
+               c, channel_refused, channel_taken, cycle);
+      // the latest rises leave the node in reset when the write arrives, so some must be refused
+      if (channel_refused == 0)
+        fail($sformatf("bench: no write of the rst_n sweep of channel %0d was refused", c));
+    end
+    if (performed_refused > 0 || lost_answered > 0)
+      fail($sformatf("of %0d channel register writes sent during rst_n, %0d were performed but answered with ring_out_error and %0d answered without an error but not performed",
+                     writes, performed_refused, lost_answered));
+    else
+      $display("bench: %0d channel register writes sent during rst_n, %0d refused, each performed only without an error", writes,
+             refused);
+  endtask
+
   // ---------------------------------------------------------------------
   // ring
   // ---------------------------------------------------------------------
@@ -3642,6 +3966,87 @@ module zae_tb;
     ring_check(0, TOP_CREDITS + 0, 32'hFFFFFFFF, DEPTH, "credits of channel 0 after the held appends");
   endtask
 
+  // A MAP_ZONE or MAP_CAPACITY write takes no place in the command queue, so it is answered at
+  // once while the queue is full. The queue is filled as in the cut FINISH case, both writes go
+  // to an idle entry, and then ring_rst_n cuts a zone write sent at edge 0, after which a
+  // capacity write at R4 must be answered without an error. A FINISH sent last must still wait,
+  // which shows that the queue was full throughout.
+  task automatic test_map_write_queue_full();
+    logic [31:0] rdata;
+    int held_entry = 1;
+    int proof_entry = 7;
+    int idle_entry = 25;
+    logic [23:0] zone_value = 24'h5C3A17;
+    logic [17:0] capacity_value = 18'h2D1E4;
+    logic [23:0] zone_cut = 24'hA65B21;
+    logic [17:0] capacity_r4 = 18'h1C3B5;
+    int waited;
+    int early;
+    int late;
+    quiet_ports();
+
+    // fill the command queue: three appends without data, then a Zone Finish behind them
+    open_zone(0, 1, 24'h00E101, 100000);
+    open_zone(1, 3, 24'h00E113, 100000);
+    host_hold = 1'b1;
+    for (int i = 0; i < 3; i++)
+      void'(append(24'h00E101, urange(1, 20)));
+    while (cmd_queue.size() > 0 || cmd_busy)
+      @(posedge clk);
+    wait_cycles(40);
+    finish_zone(held_entry);
+    $display("bench: command queue filled by cycle %0d, writing the fields of idle entry %0d", cycle, idle_entry);
+
+    // write both fields of an idle entry, each answered within 40 ring cycles
+    ring_write(0, TOP_MAP_SELECT, idle_entry);
+    for (int field = 0; field < 2; field++) begin
+      int addr = field == 0 ? TOP_MAP_ZONE : TOP_MAP_CAPACITY;
+      string name = field == 0 ? "MAP_ZONE" : "MAP_CAPACITY";
+      ring_issue(0, addr, 1'b1, field == 0 ? {8'b0, zone_value} : {14'b0, capacity_value});
+      for (waited = 0; waited < 40 && !ring_got; waited++)
+        @(posedge ring_clk);
+      if (!ring_got)
+        fail($sformatf("a %s write to idle entry %0d was not answered within 40 ring_clk cycles while the command queue was full",
+                       name, idle_entry));
+      else if (ring_error)
+        fail($sformatf("a %s write to idle entry %0d was answered with ring_out_error while the command queue was full",
+                       name, idle_entry));
+      else
+        $display("bench: %s write with the command queue full answered after %0d ring cycles", name, waited);
+    end
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, zone_value, "zone field written while the command queue was full");
+    ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_value, "capacity field written while the command queue was full");
+
+    // cut a zone write sent at edge 0 with a minimum ring reset; the capacity write at R4 is answered
+    ring_window_pulse(0, TOP_MAP_ZONE, 1'b1, {8'b0, zone_cut}, 0,
+                      1'b1, 0, TOP_MAP_CAPACITY, {14'b0, capacity_r4}, EDGE_R4, early, late);
+    if (late != 1 || ring_error)
+      fail($sformatf("after ring_rst_n cut a MAP_ZONE write while the command queue was full, the request at R4 got %0d answers, error %0d",
+                     late, ring_error));
+    ring_check(0, TOP_MAP_SELECT, 32'hFFFFFFFF, idle_entry, "MAP_SELECT after a cut zone write with the command queue full");
+    ring_check(0, TOP_MAP_ZONE, 32'hFFFFFFFF, zone_cut, "zone field after a cut zone write sent at edge 0");
+    ring_check(0, TOP_MAP_CAPACITY, 32'hFFFFFFFF, capacity_r4, "capacity field after a write at R4");
+    ring_check(0, TOP_MAP_STATE, 32'hFFFFFFFF, MAP_IDLE, "state of the idle entry after its fields were written");
+    $display("bench: a map write cut by ring_rst_n with the command queue full, request at R4 answered, by cycle %0d", cycle);
+
+    // a FINISH still waits, so the queue was full throughout
+    ring_write(0, TOP_MAP_SELECT, proof_entry);
+    ring_issue(0, TOP_MAP_COMMAND, 1'b1, 32'h2);
+    repeat (40) @(posedge ring_clk);
+    if (ring_got)
+      fail("bench: a FINISH was answered, so the command queue was not full during the map writes");
+    map_state[proof_entry] = MAP_FINISHING;
+    epoch_of[proof_entry].finish_requested = 1'b1;
+    epoch_of[proof_entry].finished = 1'b1;
+    host_hold = 1'b0;
+    wait_ring_response("a FINISH that waited for room in the command queue");
+    if (ring_error)
+      fail("a FINISH that waited for room in the command queue was answered with an error");
+    seq_update(epoch_of[proof_entry]);
+    wait_map_idle(proof_entry);
+    drain_all();
+  endtask
+
   // ---------------------------------------------------------------------
   // events
   // ---------------------------------------------------------------------
@@ -3977,11 +4382,11 @@ module zae_tb;
       "virus": fork test_virus(); join
       "splits": fork test_splits(); join
       "zones": fork test_zones(); join
-      "tracker_full": fork test_tracker_full(); join
-      "dram": fork test_dram(); join
-      "errors": fork begin test_errors(); test_late_error(); end join
-      "resets": fork begin test_resets(); test_reset_cases(); end join
-      "ring": fork begin test_ring(); test_ring_window(); test_ring_queue_cut(); end join
+      "tracker_full": fork begin test_tracker_full(); test_finish_waiting(); end join
+      "dram": fork begin test_dram(); test_dram_response_limit(); end join
+      "errors": fork begin test_errors(); test_late_error(); test_reopen_late_error(); end join
+      "resets": fork begin test_resets(); test_reset_cases(); test_reset_write_sweep(); end join
+      "ring": fork begin test_ring(); test_ring_window(); test_ring_queue_cut(); test_map_write_queue_full(); end join
       "events": fork test_events(); join
       "mbist": fork test_mbist(); join
       "reset_cases": fork test_reset_cases(); join

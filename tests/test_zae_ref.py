@@ -152,10 +152,40 @@ def test_write_error_marks_waiting_and_later_appends():
     engine.dram_error(0, 3)
     engine.append(0x77, 2, 2, 2)
     assert engine.completions == [(1, 0, ref.WRITE_ERROR, 0, 3), (2, 2, ref.WRITE_ERROR, 0, 3)]
-    # opening the slot again clears the flag
+    # opening the slot again waits for every write response, then clears the flag
     engine.finish_entry(3)
+    zone = engine.zones[0][3]
+    assert not engine.open_slot(0, 3)
+    for _ in range(zone.flushed):
+        engine.dram_response(0, 3)
     assert engine.open_slot(0, 3)
     assert not engine.write_error[0][3]
+
+
+def test_late_write_error_keeps_the_slot_busy():
+    engine = ref.Engine()
+    engine.open_slot(2, 1)
+    engine.open_entry(9, 0x55, 100)
+    engine.append(0x55, 1, 5, 1)
+    engine.finish_entry(9)
+    zone = engine.zones[2][1]
+    assert zone.flushed == 11
+    assert engine.dram_response(2, 1, error=True) == 0
+    assert engine.completions == [(1, 0, ref.WRITE_ERROR, 2, 1)]
+    # the entry is IDLE and the tracker empty, but chunk 1's response is due
+    assert engine.map[9].state == ref.IDLE
+    assert engine.slot_busy(2, 1)
+    assert not engine.open_slot(2, 1)
+    # the held error arrives and marks the old zone only
+    assert engine.dram_response(2, 1, error=True) == 1
+    for _ in range(zone.flushed - 2):
+        engine.dram_response(2, 1)
+    assert not engine.slot_busy(2, 1)
+    assert engine.open_slot(2, 1)
+    assert engine.open_entry(9, 0x56, 100)
+    engine.append(0x56, 2, 2, 2)
+    engine.event(2, 1, 2)
+    assert engine.completions[-1] == (2, 0, ref.OK, 2, 1)
 
 
 def test_write_error_after_an_event_keeps_ok():
