@@ -48,8 +48,11 @@ Zone Finish, write errors and reopening
 ---------------------------------------
 
 A Zone Finish (from the ring, or when an admission takes the capacity to 0)
-moves the map entry to FINISHING. Descriptors looked up from then on complete
-with CLOSED, including one that was already waiting for a credit. The finish
+moves the map entry to FINISHING. Descriptors looked up from then on, until
+the entry returns to IDLE, complete with CLOSED, including one that was
+already waiting for a credit. A waiting descriptor whose decision is still
+held back when the entry returns to IDLE is looked up again and completes
+with INVALID. The finish
 follows the zone's last admitted append on the broadcast path, and the
 sequencer then pads and programs the open group, which completes every waiting
 append of the zone.

@@ -180,6 +180,10 @@ idle for some 16 cycles, while that channel's reader refills after a change of
 zone. A response with ``bresp[1]`` set marks the zone of ``bid`` with a
 write error. The DRAM controller's write port must be reset with ``rst_n``.
 
+At most 48 bursts of one channel await their write responses. While 48 are
+outstanding, the channel holds its further chunks until a response returns,
+and the host is held once that channel has no room for its data.
+
 North edge: program-complete events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -240,6 +244,8 @@ answered with ``ring_out_error`` and changes nothing. Every register lives in
 the ``clk`` domain, so ``rst_n`` resets them all (the map's zone and capacity
 fields aside), and a request that reaches a
 node while its ``clk`` logic is in reset is answered with ``ring_out_error``.
+So is a request that reaches a node before its ``clk`` logic has seen the
+ring idle after that reset: it is not performed.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -307,8 +313,8 @@ addr   name             access fields
 ====== ================ ====== =====================================================
 
 The head slot is the slot of the oldest append in the tracker. A slot is busy
-while it has a tracker entry, a filling chunk, residue bytes or a queued or
-unsent chunk. Opening a slot that is busy is refused, sets ``open refused``
+while it has a tracker entry, a filling chunk, residue bytes, a queued or
+unsent chunk, or a DRAM write response outstanding. Opening a slot that is busy is refused, sets ``open refused``
 and changes nothing. Opening an idle slot sets its write pointer and byte
 offset to 0, clears its finished and write-error flags and makes it open.
 
@@ -480,7 +486,8 @@ port                     dir    width  description
 ``fl_req`` and ``fl_req_*`` describe the oldest queued chunk that is not yet
 granted. A grant takes that chunk. While a burst runs, ``fl_req`` stays low
 until the reader has four words of each bank read ahead, and it rises no later
-than the cycle after the burst's last word is loaded. This hold gives the
+than the cycle after the burst's last word is loaded. ``fl_req`` also stays low
+while 48 granted chunks of the partition await their responses. This hold gives the
 reader back the reads that a change of zone costs it. Grants to one partition are at least 64
 run edges apart, and ``fl_req`` may be read again three cycles after a grant.
 

@@ -210,6 +210,35 @@ cycles would still take 43 s, so the total can pass 40 s again on a loaded
 machine. The virus and sustained runs hold 101,144 of those cycles, which the
 power checks depend on.
 
+The cases added with the write response limit, the armed ring node, the map
+field writes and the finish against a waiting descriptor lengthen four runs.
+Sign-off's bench check at both levels (``signoff run --only
+lock,design,bench,coverage``, on commit ``7fd019f``, the two levels side by
+side with four jobs each) gave these cycles and seconds:
+
+============== ========= ========= ====== =========
+run            cycles    cycles    top    partition
+               before    after     after  after
+============== ========= ========= ====== =========
+smoke              4,557     4,557   0.40      0.23
+sustained         52,387    52,387   2.95      2.24
+virus             48,757    48,757   2.48      3.78
+splits            35,047    35,047   1.92      2.07
+zones             75,367    75,367   4.74      3.74
+tracker_full      50,017    57,347   4.00      2.92
+dram              79,697    98,937   4.53      6.55
+errors            25,967    34,417   1.66      1.94
+resets            87,867   105,977   5.51      5.09
+ring              63,427    71,687   3.16      4.31
+events            26,867    26,867   1.17      1.59
+mbist             28,087    28,087   1.66      1.73
+all              578,044   639,434   34.2      36.2
+============== ========= ========= ====== =========
+
+The cycles rose by 10.6%. Both checks passed without a note about the time,
+but the margin to 40 s is smaller than before, and at the slowest rate seen
+on this machine the 639,434 cycles would take 48 s.
+
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
 own, more than the 40 s that sign-off allows for all runs together, so it stays

@@ -118,7 +118,8 @@ Signals to the ring node:
 =================== ====== ====== ==============================================
 signal              dir    width  meaning
 =================== ====== ====== ==============================================
-``back_busy``       out    4      per slot: a chunk queued or being read
+``back_busy``       out    4      per slot: a chunk queued or being read,
+                                  or a response due
 ``back_idle``       out    1      no chunk queued or read, no response due
 ``bist_start``      in     1      pulse: start BIST (already checked)
 ``bist_busy``       out    1      BIST running

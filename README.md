@@ -12,7 +12,16 @@ SRAMs each) do the placement, staging and commit tracking, and the top
 flushes, distributes program-complete events and merges completions.
 
 The design is not signed off as a whole, and this is not release 1.0. The
-RTL freeze is `4f60fc8`. At that freeze the partition `zae_channel` is
+RTL freeze is `7fd019f`, which mends five defects at the ports (see RTL
+freeze below). Its RTL passes sign-off's lock, design, bench and coverage
+checks at both levels, but neither level has been laid out to sign-off at
+it yet: a new run of the partition from synthesis was started at `7fd019f`,
+and the top is to follow on the partition's new views. Every layout,
+timing, power and IR figure below, and the picture, is of the previous
+freeze `4f60fc8`, whose databases were not kept when the build machine was
+replaced; they show how the flow closed, not the layout of the current RTL.
+
+At the previous freeze `4f60fc8` the partition `zae_channel` was
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
 SIGNOFF PASS on its final database of `9a07eaa` (setup +18.6 ps at SS, hold
 +3.3 ps at FF, 0.201% of IR drop), and `signoff run --release` passed on the
@@ -62,7 +71,7 @@ a fresh clone with an empty HOME) passed at `ec417c8` in 33 minutes on a
 loaded machine (and at `394cc94` in 30); the commits after it change only
 the records.
 
-![the routed top at the RTL freeze](runs/zae_top_routed.png)
+![the routed top at the previous freeze 4f60fc8](runs/zae_top_routed.png)
 
 ## Targets and results
 
@@ -81,10 +90,10 @@ here is an estimate.
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
-| partition cells | about 24,000 plus 4 SRAMs | 25,338 synthesised at the new freeze (sign-off's count) | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
+| partition cells | about 24,000 plus 4 SRAMs | 25,338 synthesised at the freeze `4f60fc8` (sign-off's count) | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
 | top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
 | SLVT share | <= 28% | partition 0.7% routed; top 2.88% of its 29,514 standard cells after the final stage's swaps | runs/zae_channel_route.rst, runs/zae_top_route.rst |
-| partition starting utilization | 54% | 55.5% at the new freeze (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
+| partition starting utilization | 54% | 55.5% at the freeze `4f60fc8` (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
 | bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | partition sign-off at `9a07eaa` |
 | bench mutants, top | 85% all, 70% control | 29 of 30, 18 of 20 | `signoff run --only mutants` on the bench of `61ade0e` (doc/test_plan.rst) |
@@ -127,16 +136,50 @@ changes, each with its reason:
   integration notes ask the flash sequencer to program a unit only after its
   chunks' writes have answered without error. The RTL did not change for it.
 
-Later RTL changes need a reason from a report, a review or a failing test.
+The freeze then moved to `7fd019f`, by five mends of defects seen at the
+ports with legal input, each with a bench case that fails on the RTL before
+it:
 
-Tests added at the new freeze: the reset cases from a random state, the ring
+- A `MAP_ZONE` or `MAP_CAPACITY` write waited while the top's command queue
+  was full, although only `MAP_COMMAND` takes a place in it. The ingress now
+  holds back only OPEN and FINISH while the queue is full (`ring_kind` into
+  `zae_host_ingress`). Case: map field writes while the queue is full, in
+  `ring`.
+- The DRAM write responses due were counted in six bits, so the 64th
+  outstanding burst wrapped the count, `drained` rose with responses
+  outstanding and BIST could start. The flush reader now holds `fl_req` low
+  while 48 responses are due (`RESPONSE_LIMIT`), and an assertion holds the
+  count to that limit. At 48 a channel alone at one burst per 64 cycles keeps
+  requesting through a response latency of about 3,000 cycles; the sustained
+  run keeps 99.979% of the host rate. Case: held write responses, in `dram`.
+- A descriptor waiting for a credit completed INVALID after a FINISH of its
+  zone, because the finish's own map write voided every lookup while the
+  entry was FINISHING. The finish sent to the partition no longer voids a
+  lookup, and a hit on an entry that is no longer OPEN decides CLOSED. Case:
+  a finish that meets a descriptor waiting for a credit, in `tracker_full`.
+- A late write error of a slot's previous zone marked the reopened zone. A
+  slot now stays busy while a write response of it is due (a per-slot count
+  in the flush reader feeds `back_busy`), so the reopening order waits for
+  it. Case: a slot reopened after a late error response, in `errors`.
+- A channel register write sent during `rst_n` could be performed and still
+  be answered with `ring_out_error`. The node's `clk` side now arms only
+  once it has seen the ring's request low after reset, and the ring side
+  raises a request only while it sees the node armed, and answers with an
+  error otherwise. Case: `rst_n` rising while a `ZONE_s` write travels into
+  the node, in `resets`.
+
+The model, its tests and the flush reader's formal harness follow these
+changes. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+Tests added at the freeze `4f60fc8`: the reset cases from a random state, the ring
 reset window in each `ring_clk` cycle, a map command cut while the command
 queue is full, and the write error after an event (in the `resets`, `ring`
 and `errors` runs, doc/test_plan.rst). The run for the completion offset's
 bit 13 needs 1.05 million cycles, so it stands outside sign-off's runs as
 `make sim-wide-offset` (73 s), and it fails on the RTL with that bit held at 0.
 
-Closed at the new freeze: the partition. Its final stage swaps LVT and SLVT
+Closed at the freeze `4f60fc8`: the partition. Its final stage swaps LVT and SLVT
 cells on short hold paths to RVT, and then, where a register's hold slack at
 FF stays under 3 ps with no data-path cell left to swap, swaps the RVT
 buffers of its clock branch below the last branch point to LVT. Neither
@@ -149,7 +192,7 @@ violations round the kept wires, so the final database does not take it.
 
 Open (each miss also stands in `signoff/pending`):
 
-- The top at the new freeze is routed clean, but not signed off. Seven router
+- The top at the freeze `4f60fc8` is routed clean, but not signed off. Seven router
   passes of run C left 1,850 violations, four in five of them within half a
   micron of an M7 strap, whose via stacks to every rail close M3 and M4
   tracks. The grid keeps, in the spine at x = 110 to 230 um, the stacks of
@@ -242,9 +285,19 @@ Open (each miss also stands in `signoff/pending`):
   never below three reads over every boundary pattern that the top can
   write. With the request hold taken out of the RTL, all twelve runs still
   pass; this weakness is listed in the test plan.
-- The twelve bench runs take 578,044 cycles, 39.3 s at the top and 35.5 s at
-  the partition in sign-off's bench check on the bench of `61ade0e`. On a
-  loaded machine the same cycles can still exceed 40 s.
+- The twelve bench runs take 639,434 cycles, 34.2 s at the top and 36.2 s at
+  the partition in sign-off's bench check at `7fd019f`. On a loaded machine
+  the same cycles can still exceed 40 s.
+- Weaknesses of the new cases, found while writing them: the bound on
+  grants past the response limit rests on the top's spacing of grants,
+  which is proved only under the formal harness's model of the arbiter;
+  the issue's eight-channel random case of held responses was not run, and
+  no assertion checks the per-slot counts; the path in which a waiting
+  descriptor's held decision is looked up again after its entry returns to
+  IDLE and completes INVALID has no case; the check that a reopened zone is
+  not marked cannot fail while the documented reopening order is followed,
+  since the slot stays busy; and the reset sweep of `resets` counts on the
+  latest `rst_n` rises being refused.
 - The four-state simulation rewrites five RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 - `make handoff` built every view from the previous final databases of both
