@@ -11,9 +11,13 @@ import subprocess
 import sys
 import time
 
-# Icarus 13 refuses a variable index into a packed array followed by a part
-# select. These rewrites give the same value in four states and are applied to
-# the run-time copy only, where the text is still found.
+# Icarus 13 takes a variable only as the last index of a packed array, so a
+# variable index followed by any further select is refused. These rewrites give
+# the same value in four states and are applied to the run-time copy only,
+# where the text is still found. An operand becomes a shift and a size cast. A
+# target is split on its bank index, which is a loop variable and never unknown.
+ROTATED_SLICE = ("{(BUFFER_DEPTH-1)'(read_select[b] >> (s * BUFFER_DEPTH)), "
+                 "1'(read_select[b] >> (s * BUFFER_DEPTH + BUFFER_DEPTH - 1))}")
 ICARUS_REWRITES = [
     ("zae_host_ingress.sv", "stop_q[queue_entry[i][4:2]]", "stop_q[queue_entry[i] >> 2]"),
     ("zae_cpl_merge.sv", "{write_pointer[k][DEPTH-2:0], write_pointer[k][DEPTH-1]}",
@@ -24,6 +28,16 @@ ICARUS_REWRITES = [
      "!(&HALF_W'(rd_data[m / 2] >> ((m % 2) * HALF_W)))"),
     ("zae_mbist.sv", "|rd_data[m / 2][(m % 2) * HALF_W +: HALF_W]",
      "|HALF_W'(rd_data[m / 2] >> ((m % 2) * HALF_W))"),
+    ("zae_flush_reader.sv", "read_select[b][s] <= BUFFER_DEPTH'(1);",
+     "begin if (b == 0) read_select[0][s] <= BUFFER_DEPTH'(1); else read_select[1][s] <= BUFFER_DEPTH'(1); end"),
+    ("zae_flush_reader.sv",
+     "read_select[b][s] <= {read_select[b][s][BUFFER_DEPTH-2:0], read_select[b][s][BUFFER_DEPTH-1]};",
+     f"begin if (b == 0) read_select[0][s] <= {ROTATED_SLICE}; else read_select[1][s] <= {ROTATED_SLICE}; end"),
+    ("zae_flush_reader.sv", "read_select[b][0][i]", "1'(read_select[b] >> i)"),
+    ("zae_flush_reader.sv", "entries[i][s*SLICE_W +: SLICE_W]", "SLICE_W'(entries[i] >> (s * SLICE_W))"),
+    ("zae_flush_reader.sv",
+     "fill_select[b][s] ? head[b][s*SLICE_W +: SLICE_W] : rd_data[b][s*SLICE_W +: SLICE_W]",
+     "1'(fill_select[b] >> s) ? SLICE_W'(head[b] >> (s * SLICE_W)) : SLICE_W'(rd_data[b] >> (s * SLICE_W))"),
 ]
 
 

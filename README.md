@@ -298,7 +298,7 @@ Open (each miss also stands in `signoff/pending`):
   not marked cannot fail while the documented reopening order is followed,
   since the slot stays busy; and the reset sweep of `resets` counts on the
   latest `rst_n` rises being refused.
-- The four-state simulation rewrites five RTL lines that Icarus cannot
+- The four-state simulation rewrites ten RTL lines that Icarus cannot
   compile into equivalent forms in a run-time copy, and prints each.
 - `make handoff` built every view from the previous final databases of both
   levels, 40 files (runs/handoff.rst); it was not run again on the top's new
