@@ -53,9 +53,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $::channel_sram_clocks] SRAM clock pins taken off the tree"
 
-# Give each SRAM channel its own copy of a clock gate whose registers lie in more than one channel. The channels
-# between the SRAMs are open only to the north, so one gate's tree reached the far channel across the SRAMs, where
-# its wires detour on M6 between the straps and the tree builder, which balances straight wires, came 100 ps late.
+# Give each SRAM channel, and the area north of the SRAMs, its own copy of a clock gate whose registers lie in more
+# than one of them. The channels between the SRAMs are open only to the north, so one gate's tree reached the far
+# channel across the SRAMs, where its wires detour on M6 between the straps and the tree builder, which balances
+# straight wires, came 100 ps late. A tree over a channel and the north area put its branch buffers beside the next
+# SRAM, whose nets the global router took round the SRAM's end, 200 ps late.
 set sram_top 0
 set edges {}
 foreach inst [$block getInsts] {
@@ -105,7 +107,6 @@ foreach gate [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     dict lappend groups [::channel_zone $x $y $sram_top $edges] $iterm
   }
-  dict unset groups -1
   if {[dict size $groups] < 2} {
     continue
   }
@@ -122,7 +123,7 @@ foreach gate [$block getInsts] {
     if {$zone == $home} {
       continue
     }
-    set name "[$gate getName]_channel$zone"
+    set name "[$gate getName]_[expr {$zone < 0 ? "north" : "channel$zone"}]"
     set copy [odb::dbInst_create $block $master $name]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -142,7 +143,7 @@ foreach gate [$block getInsts] {
     $copy setLocation [expr {$sum_x / [llength $iterms]}] $top_y
     $copy setPlacementStatus PLACED
     incr clones
-    puts "cts: [$gate getName] gives [llength $iterms] registers in channel $zone to a copy of its own"
+    puts "cts: [$gate getName] gives [llength $iterms] registers [expr {$zone < 0 ? "north of the SRAMs" : "in channel $zone"}] to a copy of its own"
   }
 }
 puts "cts: $clones clock gates copied into the SRAM channels"
