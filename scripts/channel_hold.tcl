@@ -19,9 +19,13 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_timing_helper
+
+# Route the changed nets again. The hold buffers left one M2 gcell over its capacity, which the incremental route
+# could not clear in 100 rounds; a full route cleared it but moved the balanced tree to 149 ps of spread. The
+# detailed router takes the gcell.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 check_placement -verbose
 
 # report and write the stage's database again

@@ -134,6 +134,70 @@ foreach clock {clk ring_clk} {
     lappend taps_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
   }
 
+  # Give a clock gate whose registers lie nearer to other columns' taps a copy
+  # for each of those columns, among its registers there. A broadcast stage's
+  # registers spread over 190 um of the spine, and the tree builder's leaf for
+  # the far ones of column 1 came 79 ps after the next latest register.
+  set copies 0
+  foreach iterm $sinks {
+    set gate [$iterm getInst]
+    set master [$gate getMaster]
+    if { ![string match ICG* [$master getName]] } {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    set groups [dict create]
+    foreach pin [$gated getITerms] {
+      if { [$pin getIoType] != "INPUT" } {
+        continue
+      }
+      set x [lindex [pin_centre $pin] 0]
+      set column 0
+      foreach tap_x $taps_x index {0 1 2 3} {
+        if { abs($x - $tap_x) < abs($x - [lindex $taps_x $column]) } {
+          set column $index
+        }
+      }
+      dict lappend groups $column $pin
+    }
+    if { [dict size $groups] < 2 } {
+      continue
+    }
+    set home [lindex [lsort -stride 2 -index 1 -decreasing -command {apply {{a b} {expr { [llength $a] - [llength $b] }}}} $groups] 0]
+    dict for {column pins} $groups {
+      if { $column == $home } {
+        continue
+      }
+      set name "[$gate getName]_column$column"
+      set copy [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [pin_centre $pin] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        $pin disconnect
+        $pin connect $net
+      }
+      $copy setLocation [ord::microns_to_dbu [expr { $sum_x / [llength $pins] }]] \
+        [ord::microns_to_dbu [expr { $sum_y / [llength $pins] }]]
+      $copy setPlacementStatus PLACED
+      lappend sinks [$copy findITerm CLK]
+      incr copies
+      puts "clock: [$gate getName] gives [llength $pins] registers by column $column to a copy of its own"
+    }
+  }
+  puts "clock: $clock has $copies clock gate copies by column"
+
   # Run the trunk from the pin up the middle channel to the spine's centre
   lassign [pin_centre [lindex [$port getBPins] 0]] pin_x
   set row_y [expr { $core_ly + 0.27 }]
