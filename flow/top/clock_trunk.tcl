@@ -134,10 +134,12 @@ foreach clock {clk ring_clk} {
     lappend taps_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
   }
 
-  # Give a clock gate whose registers lie nearer to other columns' taps a copy
-  # for each of those columns, among its registers there. A broadcast stage's
-  # registers spread over 190 um of the spine, and the tree builder's leaf for
-  # the far ones of column 1 came 79 ps after the next latest register.
+  # Give a clock gate whose registers spread over more than 80 um of the spine
+  # a copy for each other column whose tap lies nearer to some of them, among
+  # those registers. A broadcast stage's registers spread over 190 um, and the
+  # tree builder's leaf for the far ones of column 1 came 79 ps after the next
+  # latest register. Gates of a narrower spread keep one tree.
+  set copy_span 80.0
   set copies 0
   foreach iterm $sinks {
     set gate [$iterm getInst]
@@ -150,11 +152,15 @@ foreach clock {clk ring_clk} {
       continue
     }
     set groups [dict create]
+    set low 1e9
+    set high -1e9
     foreach pin [$gated getITerms] {
       if { [$pin getIoType] != "INPUT" } {
         continue
       }
       set x [lindex [pin_centre $pin] 0]
+      set low [expr { min($low, $x) }]
+      set high [expr { max($high, $x) }]
       set column 0
       foreach tap_x $taps_x index {0 1 2 3} {
         if { abs($x - $tap_x) < abs($x - [lindex $taps_x $column]) } {
@@ -163,7 +169,7 @@ foreach clock {clk ring_clk} {
       }
       dict lappend groups $column $pin
     }
-    if { [dict size $groups] < 2 } {
+    if { [dict size $groups] < 2 || $high - $low <= $copy_span } {
       continue
     }
     set home [lindex [lsort -stride 2 -index 1 -decreasing -command {apply {{a b} {expr { [llength $a] - [llength $b] }}}} $groups] 0]
