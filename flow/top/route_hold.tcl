@@ -8,6 +8,12 @@ if { [info exists ::env(TOP_TRUNK)] && $::env(TOP_TRUNK) } {
   set ::route_trunk [lmap net [::trunk_nets] { expr { [$net getWire] == "NULL" ? [continue] : $net } }]
   puts "route: [llength $::route_trunk] trunk nets held, [::trunk_hold $::route_trunk] obstructions"
 
+  # Drop the held nets' guides. The global router's check for routes read
+  # them for a net with no wire left and stopped on signal 11.
+  foreach net $::route_trunk {
+    $net clearGuides
+  }
+
   # Clear the stored access points. With them, the router stopped as it wrote
   # its new access points back on a pin of a held net in the ECO.
   set indices {}
