@@ -37,8 +37,9 @@ dram           long and alternating ``wready`` stalls, SLVERR and DECERR,
                ``awready`` held low, hand-overs between channels, changes of
                zone against back-to-back bursts, then held write responses
 errors         error completions of the top, ``tlast`` errors, a finish against a
-               waiting append, a write error after an event, then a slot
-               reopened after a late error response of its old zone
+               waiting append, a write error after an event, a slot reopened
+               after a late error response of its old zone, then each slot of
+               channel 0 busy alone while its write responses are held
 resets         each reset alone and both together, as listed below
 ring           every register and refused command, map writes against lookups,
                then the ring reset window, a map command cut while the
@@ -49,8 +50,8 @@ mbist          BIST refused in traffic, passing and failing on an offline
                channel, traffic afterwards
 ============== ==================================================================
 
-The three cases added to the ``errors``, ``resets`` and ``ring`` runs also
-run alone as ``late_error``, ``reset_cases`` and ``ring_window``, after the
+Four cases of the ``errors``, ``resets`` and ``ring`` runs also run alone as
+``late_error``, ``busy_slots``, ``reset_cases`` and ``ring_window``, after the
 bench's usual first reset.
 
 Run time
@@ -238,6 +239,12 @@ all              578,044   639,434   34.2      36.2
 The cycles rose by 10.6%. Both checks passed without a note about the time,
 but the margin to 40 s is smaller than before, and at the slowest rate seen
 on this machine the 639,434 cycles would take 48 s.
+
+The busy-slot case at the end of ``errors`` lengthens that run from 34,417 to
+43,177 cycles, and the twelve runs to 648,194 (49 s at the slowest rate
+seen). Its sixteen reads of ``ZONE_s`` take some 4,500 of those cycles and its
+four opens 2,700. Sign-off's bench check at the partition then took 34.3 s
+for the twelve runs, 2.2 s of it in ``errors``.
 
 A thirteenth run, ``wide_offset``, streams 8,192 sectors into one zone for
 completion offsets with bit 13 set. It takes 1.05 million cycles and 73 s on its
@@ -471,8 +478,8 @@ and 3, as the interface specification states under Completion status.
 Reopening after a late write error
 ----------------------------------
 
-The ``errors`` run ends with a slot reopened while a write response of its
-old zone comes late. Chunks 0 and 1 of a 5-sector append to channel 2 slot 3
+The ``errors`` run then reopens a slot while a write response of its old
+zone comes late. Chunks 0 and 1 of a 5-sector append to channel 2 slot 3
 return SLVERR. The response of chunk 0 is returned at once, and that of chunk
 1 is held with every response behind it. The append completes WRITE_ERROR, and
 the zone is finished until its entry is IDLE. With the response still held,
@@ -482,6 +489,26 @@ cycles later, the slot must then read finished, write error and not busy,
 and it is opened again in the order of the commit protocol. The new zone's
 append must not complete before its event, the slot must not show the write
 error, and the append completes OK once the sequencer reports its group.
+
+Busy with write responses only
+------------------------------
+
+The ``errors`` run ends with each slot of channel 0 in turn kept busy by its
+write responses alone. The four slots are opened with a capacity of one
+sector. A one-sector append to slot ``s`` closes its zone at capacity, and the
+responses of its three chunks are held. The bench sends the event that
+completes the append, so that the slot has no tracker entry, chunk or residue
+left, only the responses. ``ZONE_0`` to ``ZONE_3`` are then read, and slot
+``s`` must read busy while the other three must not. The responses are then
+returned, and the reads for the next slot show slot ``s`` not busy again.
+After the last slot, channel 0 must read drained with no tracker entry in
+use. Four copies of the RTL, in each of which the busy bit of one slot ``k``
+follows the responses of slot ``k ^ 1``, fail this case when it runs alone
+(``busy_slots``). For ``k`` of 0 and 2 the held slot reads not busy, and for
+1 and 3 slot ``k`` reads busy while slot ``k - 1`` is held (``BENCH FAIL slot 1
+of channel 0 reads 9, busy, while only slot 0 has write responses
+outstanding``). In the ``errors`` run the copy for slot 3 already fails in the
+reopening case before it.
 
 Held write responses
 --------------------

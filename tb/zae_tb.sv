@@ -2865,6 +2865,60 @@ module zae_tb;
     $display("bench: the reopened slot's append completed OK after its event, by cycle %0d", cycle);
   endtask
 
+  // A write response still outstanding keeps its own slot busy and no other. Each slot of channel
+  // 0 in turn takes a one-sector zone that closes at its capacity, and an event completes the
+  // append while the responses of its three chunks are held. All four slots are read meanwhile,
+  // and only the held one may read busy. The event is sent by hand, so that the tracker holds no
+  // entry of the slot and the outstanding responses alone keep it busy. Once the last responses
+  // return, the channel must read drained.
+  task automatic test_busy_slots();
+    int channel = 0;
+    Append held;
+    logic [31:0] rdata;
+    quiet_ports();
+    sequencer_auto[channel] = 1'b0;
+    for (int s = 0; s < 4; s++)
+      open_zone(channel, s, 24'h00D300 + s, 1);
+
+    for (int s = 0; s < 4; s++) begin
+      Epoch e = epoch_of[channel * 4 + s];
+
+      // fill and close the zone with its responses held
+      b_hold[channel] = 1'b1;
+      held = append(24'h00D300 + s, 1);
+      wait_map_idle(channel * 4 + s);
+      wait_host_idle();
+      send_event(channel, s, held.need);
+      while (!held.done || e.next_chunk * CHUNK_BYTES < e.end_all || aw_addr_queue.size() > 0)
+        @(posedge clk);
+      if (held.status_seen != 0)
+        fail($sformatf("the append of slot %0d of channel %0d completed with status %0d", s, channel,
+                       held.status_seen));
+      if (aw_pending[channel] == 0)
+        fail($sformatf("bench: no write response of channel %0d slot %0d is held", channel, s));
+
+      // read every slot while the responses are outstanding
+      for (int t = 0; t < 4; t++) begin
+        ring_read(channel + 1, CH_ZONE + t, rdata);
+        if (t == s && !rdata[3])
+          fail($sformatf("slot %0d of channel %0d reads %01h, not busy, while %0d write responses of its own are outstanding",
+                         t, channel, rdata[3:0], aw_pending[channel]));
+        if (t != s && rdata[3])
+          fail($sformatf("slot %0d of channel %0d reads %01h, busy, while only slot %0d has write responses outstanding",
+                         t, channel, rdata[3:0], s));
+      end
+      $display("bench: slot %0d of channel %0d alone busy with %0d write responses held, by cycle %0d",
+               s, channel, aw_pending[channel], cycle);
+
+      // return the responses; the next round reads this slot again
+      b_hold[channel] = 1'b0;
+      while (aw_pending[channel] > 0)
+        @(posedge clk);
+    end
+    ring_check(channel + 1, CH_STATUS, 32'h003F0007, 32'h2, "status of channel 0 once every held write response returned");
+    sequencer_auto[channel] = 1'b1;
+  endtask
+
   // ---------------------------------------------------------------------
   // resets
   // ---------------------------------------------------------------------
@@ -4384,13 +4438,14 @@ module zae_tb;
       "zones": fork test_zones(); join
       "tracker_full": fork begin test_tracker_full(); test_finish_waiting(); end join
       "dram": fork begin test_dram(); test_dram_response_limit(); end join
-      "errors": fork begin test_errors(); test_late_error(); test_reopen_late_error(); end join
+      "errors": fork begin test_errors(); test_late_error(); test_reopen_late_error(); test_busy_slots(); end join
       "resets": fork begin test_resets(); test_reset_cases(); test_reset_write_sweep(); end join
       "ring": fork begin test_ring(); test_ring_window(); test_ring_queue_cut(); test_map_write_queue_full(); end join
       "events": fork test_events(); join
       "mbist": fork test_mbist(); join
       "reset_cases": fork test_reset_cases(); join
       "late_error": fork test_late_error(); join
+      "busy_slots": fork test_busy_slots(); join
       "ring_window": fork begin test_ring_window(); test_ring_queue_cut(); end join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
