@@ -13,13 +13,26 @@ flushes, distributes program-complete events and merges completions.
 
 The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `7fd019f`, which mends five defects at the ports (see RTL
-freeze below). Its RTL passes sign-off's lock, design, bench and coverage
-checks at both levels, but neither level has been laid out to sign-off at
-it yet: a new run of the partition from synthesis was started at `7fd019f`,
-and the top is to follow on the partition's new views. Every layout,
-timing, power and IR figure below, and the picture, is of the previous
-freeze `4f60fc8`, whose databases were not kept when the build machine was
-replaced; they show how the flow closed, not the layout of the current RTL.
+freeze below). Its RTL passes sign-off's lock, design, bench, mutant and
+coverage checks at both levels in CI, but neither level is signed off at it
+yet. The partition was laid out again from synthesis at `7fd019f` (flow of
+`f6a0850`, runs/zae_channel_route.rst, "The freeze 7fd019f"): its clock tree
+now gives the area north of the SRAMs its own copy of a clock gate, which
+took the global route's spread from 302.4 to 158.9 ps before repair, and the
+stage ends with setup +41.7 ps at SS, hold +1.4 ps at FF and a spread of
+72.4 ps at SS. Its detailed route left one marker at a supply via stack, and
+the repair session that removes such stacks stopped on a pin without an
+access point, so it has no final database yet. The top was run from
+synthesis to its global route on the partition's global-route view (flow of
+`9ad5538`, runs/zae_top_route.rst, "The freeze 7fd019f"): with clock gates
+whose registers spread over more than 80 um copied by column, the clock
+spread through the hierarchy reads 83.7 ps at SS and 67.5 ps at FF on the
+global route's estimate (limit 100), setup +11.0 ps and hold +9.4 ps at FF,
+with no overflow; its first route with the trunk held had to drop the held
+nets' guides first. Every other layout, timing, power and IR figure below,
+and the picture, is of the previous freeze `4f60fc8`, whose databases were
+not kept when the build machine was replaced; they show how the flow closed,
+not the layout of the current RTL.
 
 At the previous freeze `4f60fc8` the partition `zae_channel` was
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
@@ -169,7 +182,10 @@ it:
   the node, in `resets`.
 
 The model, its tests and the flush reader's formal harness follow these
-changes. Later RTL changes need a reason from a report, a review or a
+changes. Sign-off's first mutant draw at this freeze left a survivor in the
+per-slot count (one slot's busy read from another slot's count), so the
+`errors` run now ends with each slot of channel 0 busy alone on held write
+responses; four RTL copies with the mutant at each slot all fail it. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 Tests added at the freeze `4f60fc8`: the reset cases from a random state, the ring
@@ -285,9 +301,20 @@ Open (each miss also stands in `signoff/pending`):
   never below three reads over every boundary pattern that the top can
   write. With the request hold taken out of the RTL, all twelve runs still
   pass; this weakness is listed in the test plan.
-- The twelve bench runs take 639,434 cycles, 34.2 s at the top and 36.2 s at
-  the partition in sign-off's bench check at `7fd019f`. On a loaded machine
-  the same cycles can still exceed 40 s.
+- The twelve bench runs take 648,194 cycles with the busy-slot case (34.3 s
+  at the partition in sign-off's bench check on the bench of `02a47ce`; the
+  top's time was not measured on it). Without that case they took 639,434
+  cycles, 34.2 s at the top and 36.2 s at the partition at `7fd019f`. On a
+  loaded machine the same cycles can still exceed 40 s.
+- At the freeze `7fd019f`, the partition's detailed route left one router
+  marker (M3 spacing at a VSS via stack), and the repair session, which
+  removes the stack and routes again, stopped on `DRT-1231` (a scan pin
+  without an access point) with and without the stored access points. The
+  partition has no final database, abstract or sign-off run at this freeze,
+  and the top none on the partition's final view.
+- The top's worst clock-pin slew at its new global route is 85.7 ps at SS
+  (`g_column[2].u_broadcast.out_data[9]`), over the 60 ps that sign-off
+  allows at TT.
 - Weaknesses of the new cases, found while writing them: the bound on
   grants past the response limit rests on the top's spacing of grants,
   which is proved only under the formal harness's model of the arbiter;
