@@ -80,9 +80,7 @@ is of the previous final database (runs/handoff.rst); the top's IR maps in
 runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
 and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
-a fresh clone with an empty HOME) passed at `ec417c8` in 33 minutes on a
-loaded machine (and at `394cc94` in 30); the commits after it change only
-the records.
+a fresh clone with an empty HOME) passed at `79f8952` in 17 minutes.
 
 ![the routed top at the previous freeze 4f60fc8](runs/zae_top_routed.png)
 
@@ -108,9 +106,9 @@ here is an estimate.
 | SLVT share | <= 28% | partition 0.7% routed; top 2.88% of its 29,514 standard cells after the final stage's swaps | runs/zae_channel_route.rst, runs/zae_top_route.rst |
 | partition starting utilization | 54% | 55.5% at the freeze `4f60fc8` (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
-| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 | partition sign-off at `9a07eaa` |
-| bench mutants, top | 85% all, 70% control | 29 of 30, 18 of 20 | `signoff run --only mutants` on the bench of `61ade0e` (doc/test_plan.rst) |
-| coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `cbd1c10` |
+| bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 (survivors: offset bit 13, the ingress's tail lane load) | CI at `79f8952` (`signoff run --only mutants`) |
+| bench mutants, top | 85% all, 70% control | 29 of 30, 17 of 20, one more proved equivalent (survivors listed in doc/test_plan.rst, "Mutant survivors") | CI at `79f8952` (`signoff run --only mutants`) |
+| coverage, lines and branches | 90% at each level | 100% of lines and branches at both levels | CI at `79f8952` |
 
 ## What is closed and what is open
 
@@ -301,9 +299,10 @@ Open (each miss also stands in `signoff/pending`):
   never below three reads over every boundary pattern that the top can
   write. With the request hold taken out of the RTL, all twelve runs still
   pass; this weakness is listed in the test plan.
-- The twelve bench runs take 648,194 cycles with the busy-slot case (34.3 s
-  at the partition in sign-off's bench check on the bench of `02a47ce`; the
-  top's time was not measured on it). Without that case they took 639,434
+- The twelve bench runs take 648,194 cycles with the busy-slot case: 26.8 s
+  at the partition and 25.8 s at the top in sign-off's bench check in CI at
+  `79f8952`, and 34.3 s at the partition on the bench of `02a47ce` with
+  other runs beside it. Without that case they took 639,434
   cycles, 34.2 s at the top and 36.2 s at the partition at `7fd019f`. On a
   loaded machine the same cycles can still exceed 40 s.
 - At the freeze `7fd019f`, the partition's detailed route left one router
