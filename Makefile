@@ -5,7 +5,7 @@ BUILD ?= build
 NUM_CORES ?= 4
 
 # threads of the detailed router, pinned so that its result repeats
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 10
 
 .PHONY: all check model
 all: check
