@@ -152,9 +152,17 @@ channel-eco-steps:
 CHANNEL_SWAP_HOLD_MARGIN = 10
 CHANNEL_SWAP_SETUP_MARGIN = 10
 CHANNEL_SWAP_CLOCK_MARGIN = 3
+# Drivers of nets within this many ps of the 320 ps slew limit at SS go to a faster twin first: at the freeze
+# 7fd019f five pins on two nets read 323 ps at sign-off.
+CHANNEL_SWAP_SLEW_MARGIN = 30
+# Targets of the skew swaps at SS, in ps: the registers' spread (80 in the specification) and port registers'
+# distance from the mean (sign-off's 50)
+CHANNEL_SWAP_SPREAD = 74
+CHANNEL_SWAP_PORT_SKEW = 45
 channel-final: channel-route-repair
 	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \
 	  --setting hold=$(CHANNEL_SWAP_HOLD_MARGIN) setup=$(CHANNEL_SWAP_SETUP_MARGIN) clock=$(CHANNEL_SWAP_CLOCK_MARGIN) \
+	    slew=$(CHANNEL_SWAP_SLEW_MARGIN) spread=$(CHANNEL_SWAP_SPREAD) port_skew=$(CHANNEL_SWAP_PORT_SKEW) \
 	  --inputs $(CHANNEL_LAYOUT_SETTINGS) $(addprefix $(CHANNEL_HOOKS)/,final_report.tcl flow.sdc) \
 	    $(addprefix $(ZAE_ROOT)/scripts/,channel_extract.tcl channel_hold_swap.tcl) \
 	  --outputs $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds -- \
@@ -168,7 +176,8 @@ channel-final-steps:
 	  CHANNEL_EXTRACT_DB=6_1_fill.odb CHANNEL_EXTRACT_SPEF=6_1_fill.spef run | grep "^extract:"
 	$(CHANNEL_LAYOUT_ORFS) CHANNEL_SWAP_HOLD_MARGIN=$(CHANNEL_SWAP_HOLD_MARGIN) \
 	  CHANNEL_SWAP_SETUP_MARGIN=$(CHANNEL_SWAP_SETUP_MARGIN) CHANNEL_SWAP_CLOCK_MARGIN=$(CHANNEL_SWAP_CLOCK_MARGIN) \
-	  RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold_swap.tcl \
+	  CHANNEL_SWAP_SLEW_MARGIN=$(CHANNEL_SWAP_SLEW_MARGIN) CHANNEL_SWAP_SPREAD=$(CHANNEL_SWAP_SPREAD) \
+	  CHANNEL_SWAP_PORT_SKEW=$(CHANNEL_SWAP_PORT_SKEW) RUN_SCRIPT=$(ZAE_ROOT)/scripts/channel_hold_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_1_fill_swap run | grep "^swap" | tee $(CHANNEL_WORK)/final_swap.txt
 	tail -1 $(CHANNEL_WORK)/final_swap.txt | grep -q "^swap: done"
 	$(CHANNEL_LAYOUT_ORFS) do-6_final.sdc do-6_report do-gds

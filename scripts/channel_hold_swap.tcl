@@ -18,13 +18,69 @@ read_sdc $::env(CHANNEL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 ::channel_report swap_before
 
+set hold_margin $::env(CHANNEL_SWAP_HOLD_MARGIN)
+
+# Drivers of nets whose slew at the slow corner comes within the slew margin of the limit go to their faster twin
+# (RVT to LVT, LVT to SLVT), which has the same outline and pins. A swap stays only while the hold slack at the
+# driver's output keeps the hold margin, and the hold swaps below leave the swapped drivers alone. Sign-off's
+# limit, the libraries' 320 ps, is tightened by the margin in this session only.
+set slew_margin $::env(CHANNEL_SWAP_SLEW_MARGIN)
+set kept {}
+set_max_transition [expr {320.0 - $slew_margin}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+set text [sta::redirect_string_end]
+set slew_swapped 0
+set drivers {}
+set slew_pins 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin_name slack]} {
+    continue
+  }
+  incr slew_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin_name]] -filter "direction==output"] {
+    dict set drivers [get_full_name $driver] 1
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] && [get_property $pin direction] eq "output"} {
+    dict set drivers $pin_name 1
+  }
+}
+foreach driver_name [dict keys $drivers] {
+  set inst [get_cells -of_objects [get_pins $driver_name]]
+  set name [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+    puts "swap: slew at $driver_name, a register's or gate's output, is left"
+    continue
+  }
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    set twin ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    set twin ${base}_ASAP7_75t_SL
+  } else {
+    puts "swap: slew at $driver_name, an SLVT driver, is left"
+    continue
+  }
+  replace_cell $name [lindex [get_lib_cells */$twin] 0]
+  if {[get_property [get_pins $driver_name] slack_min] < $hold_margin} {
+    replace_cell $name [lindex [get_lib_cells */$master] 0]
+    puts "swap: slew at $driver_name kept, since the swap left hold under its margin"
+    continue
+  }
+  dict set kept $name 1
+  incr slew_swapped
+  puts [format "swap: slew driver %s %s to %s, worst slew at the slow corner now %.1f ps" $name $master $twin \
+    [get_property [get_pins $driver_name] slew_max]]
+}
+set_max_transition 320.0 [current_design]
+puts "swap: $slew_swapped slew drivers swapped to a faster twin, of [dict size $drivers] driving $slew_pins pins within $slew_margin ps of the limit"
+
 # Swap LVT and SLVT cells on the data paths of hold endpoints under the margin for their RVT twins. A twin has the
 # same outline and pins, so no wire moves, where a hold buffer would need another detailed route. A swap stays only
 # while the setup slack through the cell keeps its margin.
-set hold_margin $::env(CHANNEL_SWAP_HOLD_MARGIN)
 set setup_margin $::env(CHANNEL_SWAP_SETUP_MARGIN)
 set swapped 0
-set kept {}
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   set candidates {}
@@ -64,6 +120,14 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 puts "swap: $swapped cells swapped to RVT, [dict size $kept] kept for setup"
+
+# After swaps with the slack of a swapped cell's pin read in between, worst_slack read -582 ps at SS on this
+# database where report_checks and a fresh session read +26 ps. The extraction is read again, which sets the
+# figures right, before the swaps below that judge their steps by them.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+}
+puts [format "swap: worst setup %.1f ps at SS after the cell swaps" [worst_slack -max -corner slow]]
 
 # Worst setup slack over the corners, worst hold slack, and the sum of each hold endpoint's shortfall against the
 # margin
@@ -142,6 +206,87 @@ dict for {capture_name capture} $captures {
   }
 }
 puts "swap: $clock_swapped clock buffers swapped to LVT"
+
+# Spread and port skew at the slow corner. The global route stage balances the tree on estimated wires, which
+# read the gates' long output nets up to 50 ps slow against the routed block's extraction, so their registers come
+# early and the latest leaves stand out. Each leaf group whose registers lie later than the earliest register by
+# more than the spread target, or port registers later than the mean by more than the port target, has the RVT
+# and LVT buffers on its own branch (below the last branch point) swapped for their faster twin, one at a time,
+# until its registers are inside. A swap stays only while the worst setup slack keeps its margin and the worst hold
+# slack stays at the clock margin, or where it was if lower.
+proc register_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found clk slow] * 1e12}]
+}
+set spread_target $::env(CHANNEL_SWAP_SPREAD)
+set port_target $::env(CHANNEL_SWAP_PORT_SKEW)
+lassign [::clock_arrival::measure clk] name pins means
+set mean [expr {[dict get $means slow] * 1e12}]
+set ports [::channel_port_registers]
+set earliest 1e9
+dict for {pin corners} $pins {
+  set earliest [expr {min($earliest, [dict get $corners slow] * 1e12)}]
+}
+set groups {}
+dict for {pin corners} $pins {
+  set arrival [expr {[dict get $corners slow] * 1e12}]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set bound [expr {$earliest + $spread_target}]
+  if {[dict exists $ports [$inst getName]]} {
+    set bound [expr {min($bound, $mean + $port_target)}]
+  }
+  if {$arrival <= $bound} {
+    continue
+  }
+  set buffers [clock_buffers $inst]
+  if {![llength $buffers]} {
+    continue
+  }
+  set leaf [[lindex $buffers 0] getName]
+  if {![dict exists $groups $leaf] || [lindex [dict get $groups $leaf] 1] > $bound} {
+    dict set groups $leaf [list $pin $bound $arrival $inst]
+  } elseif {$arrival > [lindex [dict get $groups $leaf] 2]} {
+    dict set groups $leaf [list $pin [lindex [dict get $groups $leaf] 1] $arrival $inst]
+  }
+}
+puts [format "swap: earliest register %.1f ps, mean %.1f ps at the slow corner; %d leaf groups past %.1f ps or port registers past %.1f ps" \
+  $earliest $mean [dict size $groups] [expr {$earliest + $spread_target}] [expr {$mean + $port_target}]]
+set skew_swapped 0
+set skew_left 0
+lassign [clock_swap_slacks $clock_margin] setup_before hold_before shortfall_before
+foreach leaf [lsort [dict keys $groups]] {
+  lassign [dict get $groups $leaf] pin bound arrival inst
+  foreach buffer [clock_buffers $inst] {
+    if {$arrival <= $bound} {
+      break
+    }
+    set name [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+      set twin ${base}_ASAP7_75t_L
+    } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+      set twin ${base}_ASAP7_75t_SL
+    } else {
+      continue
+    }
+    replace_cell $name [lindex [get_lib_cells */$twin] 0]
+    lassign [clock_swap_slacks $clock_margin] setup hold shortfall
+    if {$setup < min($setup_before, $setup_margin) || $hold < min($hold_before, $clock_margin)} {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    set arrival [register_arrival $pin]
+    set setup_before $setup
+    set hold_before $hold
+    incr skew_swapped
+  }
+  if {$arrival > $bound} {
+    incr skew_left
+    puts [format "swap: leaf %s still %.1f ps past its bound of %.1f ps" $leaf [expr {$arrival - $bound}] $bound]
+  }
+}
+puts "swap: $skew_swapped clock buffers swapped for skew, $skew_left leaf groups left past their bound"
 
 # Tie the supply pins of the dont_touch cells, the scan output buffers of the clock tree stage. The final report's
 # global_connect passes them by (ODB-0383), and their VDD and VSS pins stayed on no net. They stay dont_touch.
