@@ -1,19 +1,19 @@
 name,figure,value
 zae_channel,bench_cycles,48757
 zae_channel,bench_host_rate_pct,99.979
-zae_channel,cell_area_um2,5314.21
+zae_channel,cell_area_um2,5610.72
 zae_channel,core_area_um2,16893.2
 zae_channel,die_area_um2,17006.2
-zae_channel,excepted_endpoints,228
+zae_channel,excepted_endpoints,234
 zae_channel,exceptions,8
-zae_channel,hold_slack_ns,0.0033
+zae_channel,hold_slack_ns,0.001537
 zae_channel,max_delays_ns,1
 zae_channel,period_ns,1
-zae_channel,power_mw,28.63
-zae_channel,setup_slack_ns,0.018571
-zae_channel,synth_cells,25338
-zae_channel,timed_endpoints,45696
-zae_channel,wire_length_um,251013
+zae_channel,power_mw,29.3725
+zae_channel,setup_slack_ns,0.026157
+zae_channel,synth_cells,25658
+zae_channel,timed_endpoints,45915
+zae_channel,wire_length_um,263914
 zae_top,bench_cycles,48757
 zae_top,bench_host_rate_pct,99.979
 zae_top,cell_area_um2,5117.46
