@@ -14,25 +14,32 @@ flushes, distributes program-complete events and merges completions.
 The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `7fd019f`, which mends five defects at the ports (see RTL
 freeze below). Its RTL passes sign-off's lock, design, bench, mutant and
-coverage checks at both levels in CI, but neither level is signed off at it
-yet. The partition was laid out again from synthesis at `7fd019f` (flow of
-`f6a0850`, runs/zae_channel_route.rst, "The freeze 7fd019f"): its clock tree
-now gives the area north of the SRAMs its own copy of a clock gate, which
-took the global route's spread from 302.4 to 158.9 ps before repair, and the
-stage ends with setup +41.7 ps at SS, hold +1.4 ps at FF and a spread of
-72.4 ps at SS. Its detailed route left one marker at a supply via stack, and
-the repair session that removes such stacks stopped on a pin without an
-access point, so it has no final database yet. The top was run from
-synthesis to its global route on the partition's global-route view (flow of
-`9ad5538`, runs/zae_top_route.rst, "The freeze 7fd019f"): with clock gates
-whose registers spread over more than 80 um copied by column, the clock
-spread through the hierarchy reads 83.7 ps at SS and 67.5 ps at FF on the
-global route's estimate (limit 100), setup +11.0 ps and hold +9.4 ps at FF,
-with no overflow; its first route with the trunk held had to drop the held
-nets' guides first. Every other layout, timing, power and IR figure below,
-and the picture, is of the previous freeze `4f60fc8`, whose databases were
-not kept when the build machine was replaced; they show how the flow closed,
-not the layout of the current RTL.
+coverage checks at both levels in CI.
+
+**The partition `zae_channel` is signed off at `7fd019f`**: `signoff run
+signoff/zae_channel.toml --record` gave SIGNOFF PASS on its final database
+of the flow of `be13107` (setup +26.2 ps at SS, hold +1.5 ps at FF, static IR
+drop 0.27% on VDD and 0.16% on VSS under the virus workload, no DRC marker
+in the rules that sign-off judges; runs/zae_channel_route.rst, "The freeze
+7fd019f"). Its detailed route left one marker, between a signal wire and a
+VSS via stack's M3 pad; the repair stage now takes that stack out without a
+second router session, which had started the route over from its guides. A
+first sign-off run failed on five pins 3.3 ps over the slew limit and on port
+registers 50.9 ps from the mean (limit 50), and the registers' spread at SS
+was 106.0 ps, where the global route had read 72.4 ps: the global route's
+estimate reads the clock gates' long output nets up to 50 ps slower than the
+routed extraction. The final stage now swaps the slow nets' drivers and the
+late leaf groups' clock buffers for faster twins of the same outline, which
+move no wire: the spread fell to 74.0 ps at SS (limit 80) and the port
+registers to within 19.3 ps of the mean. The top was run again from
+synthesis on the partition's final view to its global route (setup +9.8 ps
+at SS, hold +8.3 ps at FF, spread through the hierarchy 108.1 ps at SS and
+95.6 ps at FF on the estimate, limit 100) and is being routed with its clock
+trunk held; it has no final database or sign-off run at this freeze yet.
+Every top layout, timing, power and IR figure below, and the top's picture,
+is of the previous freeze `4f60fc8`, whose databases were not kept when the
+build machine was replaced; they show how the flow closed, not the layout of
+the current RTL.
 
 At the previous freeze `4f60fc8` the partition `zae_channel` was
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
@@ -93,15 +100,15 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +18.6 ps at sign-off (+41.7 ps at its global route); top -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off at `9a07eaa` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +3.3 ps at FF and +23.5 ps at SS after the final stage's threshold swaps of data-path cells and clock buffers; top +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
-| skew within a partition | <= 80 ps | 72.0 ps at SS on the routed partition (63.9 ps at its global route); port registers within 22.2 ps of the mean (sign-off's limit 50 ps); clock-pin slew 35.4 ps at TT (limit 60); the flat check of each copy needs the top's final database | partition sign-off at `9a07eaa`, runs/zae_channel_route.rst |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +26.2 ps at sign-off at `7fd019f` (+41.7 ps at its global route); top, at the previous freeze `4f60fc8`, -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off on the flow of `be13107` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.5 ps at FF and +8.0 ps at SS at `7fd019f` after the final stage's threshold swaps of data-path cells and clock buffers; top (at `4f60fc8`) +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
+| skew within a partition | <= 80 ps | 74.0 ps at SS and 58.2 ps at FF on the final partition at `7fd019f` after the final stage's skew swaps (106.0 ps before them, 72.4 ps at its global route); port registers within 19.3 ps of the mean (sign-off's limit 50 ps); the flat check of each copy needs the top's final database | final stage report and sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; with the trunk routed straight and held, 93.0 ps at SS and 87.7 ps at FF on run C's tree and 140.4 and 129.4 ps on a new top run, both on the global route's estimate | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, `make skew` on the final databases, and `make top-grt TOP_TRUNK=1 TOP_GRT_BALANCE=1` at `d5b3464` (run C's tree) and `3183436` (new run) |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.201%, top 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.199%, top 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.244%, top 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% (window, VSS, with the partition's 0.244%); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`make signoff-workloads`, runs/ir_hotspots.rst) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.27% on VDD and 0.16% on VSS at `7fd019f` (29.372 mW), top at `4f60fc8` 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.27% and 0.16% at `7fd019f` (26.276 mW), top at `4f60fc8` 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.30% and 0.21% at `7fd019f` (37.804 mW), top at `4f60fc8` 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% at `4f60fc8` (window, VSS, with that freeze's partition 0.244%), and 1.25 x (1.353% + 0.30%) = 2.07% with the new partition's worst (an estimate mixing two freezes); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`signoff run` of `zae_channel`, and of `zae_channel_sustained` and `zae_channel_window` with `--only power,ir`, flow of `be13107`) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
-| partition cells | about 24,000 plus 4 SRAMs | 25,338 synthesised at the freeze `4f60fc8` (sign-off's count) | partition sign-off at `4f60fc8`, runs/zae_channel_route.rst |
+| partition cells | about 24,000 plus 4 SRAMs | 25,658 synthesised at the freeze `7fd019f` (sign-off's count) | partition sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
 | top cells | about 15,000 | about 32,000 after the clock tree with 6,937 hold buffers, the eight partitions as blocks | runs/zae_top_route.rst |
 | SLVT share | <= 28% | partition 0.7% routed; top 2.88% of its 29,514 standard cells after the final stage's swaps | runs/zae_channel_route.rst, runs/zae_top_route.rst |
 | partition starting utilization | 54% | 55.5% at the freeze `4f60fc8` (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
