@@ -96,10 +96,12 @@ top-trunk: top-cts
 # stopping, and leaves what is left to the detailed router. By the fifteenth extra iteration the overflow was down
 # to 52 gcells in the spine, and later iterations took four minutes each.
 TOP_GRT_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# 1 balances the clock groups again on the global routes (scripts/top_grt.tcl)
-TOP_GRT_BALANCE ?= 0
-# 1 routes the clock trunk straight on its own first (top-trunk) and holds it through the global route
-TOP_TRUNK ?= 0
+# 1 balances the clock groups again on the global routes (scripts/top_grt.tcl); on, as the route at the freeze
+# 7fd019f ran
+TOP_GRT_BALANCE ?= 1
+# 1 routes the clock trunk straight on its own first (top-trunk) and holds it through the global route; on since
+# the route at the freeze 7fd019f ran clean with it
+TOP_TRUNK ?= 1
 ifeq ($(TOP_TRUNK),1)
 TOP_GRT_AFTER = top-trunk
 TOP_GRT_STAMP = $(TOP_STAMPS)/trunk.json
@@ -164,8 +166,10 @@ TOP_ECO_MORE_ITERATIONS = 6
 # 1 lets the stage keep the router's violations, so that an unclean route still reaches the final database and
 # sign-off's reports; its routing, DRC and LVS checks then fail on them
 TOP_ECO_ACCEPT_VIOLATIONS ?= 0
-# 1 passes the routed database on unchanged, for a route whose violations the ECO's router would spend hours on
-TOP_ECO_SKIP ?= 0
+# 1 passes the routed database on unchanged, for a route whose violations the ECO's router would spend hours on.
+# On at the freeze 7fd019f: its final database took the clean route with the final stage's swaps alone, and the
+# ECO's route among held wires has not yet ended clean (runs/zae_top_route.rst).
+TOP_ECO_SKIP ?= 1
 TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl channel_extract.tcl top_vt_swap.tcl top_route_more.tcl) \
   $(addprefix $(TOP_HOOKS)/,fastroute.tcl report.tcl clock_dont_touch.tcl)
 

@@ -32,14 +32,25 @@ routed extraction. The final stage now swaps the slow nets' drivers and the
 late leaf groups' clock buffers for faster twins of the same outline, which
 move no wire: the spread fell to 74.0 ps at SS (limit 80) and the port
 registers to within 19.3 ps of the mean. The top was run again from
-synthesis on the partition's final view to its global route (setup +9.8 ps
-at SS, hold +8.3 ps at FF, spread through the hierarchy 108.1 ps at SS and
-95.6 ps at FF on the estimate, limit 100) and is being routed with its clock
-trunk held; it has no final database or sign-off run at this freeze yet.
-Every top layout, timing, power and IR figure below, and the top's picture,
-is of the previous freeze `4f60fc8`, whose databases were not kept when the
-build machine was replaced; they show how the flow closed, not the layout of
-the current RTL.
+synthesis on the partition's final view (flow of `be13107`,
+runs/zae_top_route.rst, "The top on the partition's final view"): its route
+with the clock trunk held ran clean (0 violations after 17 passes, 76.3
+minutes at ten threads), and its final stage's swaps of cells with the same
+outline took setup from -50.6 to -6.4 ps at SS; the ECO stage was skipped.
+**The top is not signed off at `7fd019f`**: `signoff run
+signoff/zae_top.toml --record` gave SIGNOFF FAIL, with lock, placement,
+grid, equiv, lvs, parasitics, power, IR drop (1.24% on VDD and 1.10% on VSS
+at 245.46 mW under the virus workload, against 1.6%), clocks, crossings,
+bench, mutants, gatesim, rtl and the rest passing. Open: setup -4.7 ps at SS
+on 7 endpoints and hold -4.8 ps at FF on 6; 79 pins over the slew limit at
+SS (worst 0.491 ns on a long wire's repair buffer); 14 routing markers and 7
+DRC markers beside the held `ring_clk` trunk nets and at one M2 net, which
+the router's own check did not see; and the `tool:` row on the SRAM supply
+pads (8,730 markers, all held to those pads by `make sram-pads`). The
+clock-pin slew miss of the previous freeze is gone. Each stands in
+`signoff/pending`. Figures of the top below that name `4f60fc8` are of the
+previous freeze, whose databases were not kept when the build machine was
+replaced.
 
 At the previous freeze `4f60fc8` the partition `zae_channel` was
 routed and signed off: `signoff run signoff/zae_channel.toml --record` gave
@@ -77,19 +88,21 @@ ECO's route to its end"). The clock spread's cause, the trunk's detour in
 the spine, has a fix that is judged at the global route but not yet routed:
 `make top-trunk` routes the 18 trunk nets straight on their own after the
 tree, and the global route, the route stage and the router passes hold them
-(`TOP_TRUNK=1`, off by default until a route has run with it). On run C's
+(`TOP_TRUNK=1`, on by default since the route at `7fd019f` ran clean with it). On run C's
 tree the spread then read 93.0 ps at SS and 87.7 ps at FF on the global
 route's estimate, and a new top run from synthesis to the global route with
 the trunk held read 140.4 and 129.4 ps, now set by seven registers of
 column 1's broadcast stage on late leaves (runs/zae_top_route.rst, "The trunk held straight through
 the global route"). `make handoff`
-is of the previous final database (runs/handoff.rst); the top's IR maps in
-runs/ are of the new one (runs/ir_hotspots.rst). Every miss stands in `signoff/pending`, and the records
+is of the final databases of `4f60fc8` (runs/handoff.rst), and so are the
+IR maps in runs/ (runs/ir_hotspots.rst); neither was made again at `7fd019f`. Every miss stands in `signoff/pending`, and the records
 are runs/zae_channel_route.rst, runs/zae_top_route.rst, runs/ir_hotspots.rst
 and runs/handoff.rst. The figures below name their commit. CI (`.ci/run` from
-a fresh clone with an empty HOME) passed at `79f8952` in 17 minutes.
+a fresh clone with an empty HOME) passed at `01afa3e` in 18 minutes.
 
-![the routed top at the previous freeze 4f60fc8](runs/zae_top_routed.png)
+![the routed top at the freeze 7fd019f (flow of be13107)](runs/zae_top_routed.png)
+
+![the routed partition at the freeze 7fd019f (flow of be13107)](runs/zae_channel_routed.png)
 
 ## Targets and results
 
@@ -100,11 +113,11 @@ here is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +26.2 ps at sign-off at `7fd019f` (+41.7 ps at its global route); top, at the previous freeze `4f60fc8`, -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off on the flow of `be13107` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.5 ps at FF and +8.0 ps at SS at `7fd019f` after the final stage's threshold swaps of data-path cells and clock buffers; top (at `4f60fc8`) +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +26.2 ps at sign-off at `7fd019f` (+41.7 ps at its global route); top -4.7 ps at SS on 7 endpoints at sign-off at `7fd019f` (`dram_wready` into the DRAM writer's data register; -6.4 ps in the final stage's report, -50.6 ps before its swaps, +9.8 ps at its global route); at the previous freeze `4f60fc8`, -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off on the flow of `be13107` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.5 ps at FF and +8.0 ps at SS at `7fd019f` after the final stage's threshold swaps of data-path cells and clock buffers; top -3.8 ps at SS and -4.8 ps at FF at sign-off at `7fd019f` (the event distributor's `pgm_valid` input, and a scan hop in the DRAM writer); at `4f60fc8` +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
 | skew within a partition | <= 80 ps | 74.0 ps at SS and 58.2 ps at FF on the final partition at `7fd019f` after the final stage's skew swaps (106.0 ps before them, 72.4 ps at its global route); port registers within 19.3 ps of the mean (sign-off's limit 50 ps); the flat check of each copy needs the top's final database | final stage report and sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
 | skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; with the trunk routed straight and held, 93.0 ps at SS and 87.7 ps at FF on run C's tree and 140.4 and 129.4 ps on a new top run, both on the global route's estimate | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, `make skew` on the final databases, and `make top-grt TOP_TRUNK=1 TOP_GRT_BALANCE=1` at `d5b3464` (run C's tree) and `3183436` (new run) |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.27% on VDD and 0.16% on VSS at `7fd019f` (29.372 mW), top at `4f60fc8` 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.27% and 0.16% at `7fd019f` (26.276 mW), top at `4f60fc8` 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.30% and 0.21% at `7fd019f` (37.804 mW), top at `4f60fc8` 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% at `4f60fc8` (window, VSS, with that freeze's partition 0.244%), and 1.25 x (1.353% + 0.30%) = 2.07% with the new partition's worst (an estimate mixing two freezes); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`signoff run` of `zae_channel`, and of `zae_channel_sustained` and `zae_channel_window` with `--only power,ir`, flow of `be13107`) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.27% on VDD and 0.16% on VSS at `7fd019f` (29.372 mW), top 1.24% on VDD and 1.10% on VSS at `7fd019f` (245.46 mW; summed with the partition at 1.25 times the power 1.89%); top at `4f60fc8` 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.27% and 0.16% at `7fd019f` (26.276 mW), top at `4f60fc8` 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.30% and 0.21% at `7fd019f` (37.804 mW), top at `4f60fc8` 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% at `4f60fc8` (window, VSS, with that freeze's partition 0.244%), and 1.25 x (1.353% + 0.30%) = 2.07% with the new partition's worst (an estimate mixing two freezes); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`signoff run` of `zae_channel`, and of `zae_channel_sustained` and `zae_channel_window` with `--only power,ir`, flow of `be13107`) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
