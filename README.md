@@ -115,8 +115,8 @@ here is an estimate.
 | --- | --- | --- | --- |
 | core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +26.2 ps at sign-off at `7fd019f` (+41.7 ps at its global route); top -4.7 ps at SS on 7 endpoints at sign-off at `7fd019f` (`dram_wready` into the DRAM writer's data register; -6.4 ps in the final stage's report, -50.6 ps before its swaps, +9.8 ps at its global route); at the previous freeze `4f60fc8`, -28.1 ps at SS on one endpoint (`host_cmd_valid` into `u_host_ingress.host_cmd_ready`, whose cells are all SLVT) after the final stage's swaps, -69.7 ps before them, -16.4 ps at its global route | partition's whole sign-off on the flow of `be13107` (SIGNOFF PASS, runs/zae_channel_route.rst); the top's sign-off groups on its final database with the flow of `c879eca` (runs/zae_top_route.rst) |
 | hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.5 ps at FF and +8.0 ps at SS at `7fd019f` after the final stage's threshold swaps of data-path cells and clock buffers; top -3.8 ps at SS and -4.8 ps at FF at sign-off at `7fd019f` (the event distributor's `pgm_valid` input, and a scan hop in the DRAM writer); at `4f60fc8` +5.4 ps at SS and -16.1 ps at FF on 11 endpoints (the reset synchronizer's scan hop first), and output hold -4.6 ps at FF in shift | same |
-| skew within a partition | <= 80 ps | 74.0 ps at SS and 58.2 ps at FF on the final partition at `7fd019f` after the final stage's skew swaps (106.0 ps before them, 72.4 ps at its global route); port registers within 19.3 ps of the mean (sign-off's limit 50 ps); the flat check of each copy needs the top's final database | final stage report and sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
-| skew through the hierarchy | <= 100 ps | the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; with the trunk routed straight and held, 93.0 ps at SS and 87.7 ps at FF on run C's tree and 140.4 and 129.4 ps on a new top run, both on the global route's estimate | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, `make skew` on the final databases, and `make top-grt TOP_TRUNK=1 TOP_GRT_BALANCE=1` at `d5b3464` (run C's tree) and `3183436` (new run) |
+| skew within a partition | <= 80 ps | 74.0 ps at SS and 58.2 ps at FF on the final partition at `7fd019f` after the final stage's skew swaps (106.0 ps before them, 72.4 ps at its global route); port registers within 19.3 ps of the mean (sign-off's limit 50 ps); 82.0 ps at SS and 61.0 ps at FF in each copy flat on both final databases (`make skew`, over the limit) | final stage report and sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
+| skew through the hierarchy | <= 100 ps | at `7fd019f`: 132.4 ps at SS and 107.6 ps at FF flat on both final databases (`make skew`), set by the top's own registers; 108.1 ps at SS at the top's global route and 114.5 ps in its final stage's report. At `4f60fc8`, the top: 72.2 ps at SS after its clock tree, 180.3 ps at SS at its global route, 168.5 ps at SS and 191.8 ps at FF in the final stage's report after the leaf buffer swaps (182.6 and 200.2 ps before); 181.1 ps at SS and 204.4 ps at FF flat on the final databases (`make skew`; 196.2 and 213.3 ps on the previous top database); about 106 ps at SS with the trunk's 18 nets on straight wires (an estimate); 70.6 ps at SS and 120.9 ps at FF with the balance on the global routes, which costs setup; with the trunk routed straight and held, 93.0 ps at SS and 87.7 ps at FF on run C's tree and 140.4 and 129.4 ps on a new top run, both on the global route's estimate | runs/zae_top_route.rst, `870eda1`, `7d51c0f`, `c879eca`, `make skew` on the final databases, and `make top-grt TOP_TRUNK=1 TOP_GRT_BALANCE=1` at `d5b3464` (run C's tree) and `3183436` (new run) |
 | static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.27% on VDD and 0.16% on VSS at `7fd019f` (29.372 mW), top 1.24% on VDD and 1.10% on VSS at `7fd019f` (245.46 mW; summed with the partition at 1.25 times the power 1.89%); top at `4f60fc8` 1.043% on VDD and 1.106% on VSS at 239.89 mW; sustained: partition 0.27% and 0.16% at `7fd019f` (26.276 mW), top at `4f60fc8` 1.032% and 1.167% at 215.99 mW; channel 0's full-rate window: partition 0.30% and 0.21% at `7fd019f` (37.804 mW), top at `4f60fc8` 1.263% and 1.353% at 303.74 mW with every copy at the window's power; both levels summed per rail at 1.25 times the power at most 1.996% at `4f60fc8` (window, VSS, with that freeze's partition 0.244%), and 1.25 x (1.353% + 0.30%) = 2.07% with the new partition's worst (an estimate mixing two freezes); on the previous top database the window read 1.238% and 1.229% | sign-off's power and ir checks on the signed-off partition (`signoff run` of `zae_channel`, and of `zae_channel_sustained` and `zae_channel_window` with `--only power,ir`, flow of `be13107`) and on the top's current final database (`signoff run` of `zae_top`, `zae_top_sustained` and `zae_top_window` with `--only power,ir`, flow of `c879eca`, runs/zae_top_route.rst) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
@@ -226,6 +226,22 @@ violations round the kept wires, so the final database does not take it.
 
 Open (each miss also stands in `signoff/pending`):
 
+- Issue 24 stays open until the top too is signed off at `7fd019f`. The top's
+  final database at that freeze (flow of `be13107`, route clean with the
+  trunk held, ECO stage skipped) fails sign-off on: setup -4.7 ps at SS on 7
+  endpoints and hold -4.8 ps at FF on 6; 79 pins over the slew limit at SS,
+  long wires driven by repair buffers, which only the ECO stage's buffers
+  would mend; 14 routing and 7 DRC markers at the held `ring_clk` trunk nets
+  and one M2 net, which the router, with the trunk held out of its view, did
+  not see; and the SRAM pad `tool:` row. The flat checks fail too: setup
+  -12.0 ps at SS and hold -5.5 ps at FF inside the top, the spread through
+  the hierarchy 132.4 ps at SS (limit 100) and 82.0 ps inside each partition
+  copy (limit 80; 74.0 ps in the partition alone). The next steps are a
+  tighter spread target in the partition's final stage, the ECO stage's
+  buffers with a route that judges spacing to the trunk, and the top's own
+  late broadcast registers. The stage stamps of the top's route and later
+  stages are gone (runs/zae_top_route.rst, "Sign-off of the top at
+  7fd019f"), so the next `make` routes the top again.
 - The top at the freeze `4f60fc8` is routed clean, but not signed off. Seven router
   passes of run C left 1,850 violations, four in five of them within half a
   micron of an M7 strap, whose via stacks to every rail close M3 and M4
