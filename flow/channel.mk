@@ -155,9 +155,10 @@ CHANNEL_SWAP_CLOCK_MARGIN = 3
 # Drivers of nets within this many ps of the 320 ps slew limit at SS go to a faster twin first: at the freeze
 # 7fd019f five pins on two nets read 323 ps at sign-off.
 CHANNEL_SWAP_SLEW_MARGIN = 30
-# Targets of the skew swaps at SS, in ps: the registers' spread (80 in the specification) and port registers'
-# distance from the mean (sign-off's 50)
-CHANNEL_SWAP_SPREAD = 74
+# Targets of the skew swaps at SS, in ps: the registers' spread and port registers' distance from the mean (sign-off's
+# 50). The specification's 80 ps applies inside each partition copy in the flat check, which read 82.0 ps at the freeze
+# 7fd019f where this stage's own extraction read 74.0: the target keeps those 8 ps.
+CHANNEL_SWAP_SPREAD = 66
 CHANNEL_SWAP_PORT_SKEW = 45
 channel-final: channel-route-repair
 	$(ZAE_STAGE) --name channel-final --stamp $(CHANNEL_STAMPS)/final.json --after $(CHANNEL_STAMPS)/route_repair.json \

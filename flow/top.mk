@@ -125,15 +125,46 @@ top-grt-steps:
 	tail -1 $(TOP_WORK)/reports/grt.txt | grep -q "^grt: done"
 
 # Detailed route and fill cells. The router's passes are capped, so that a stage that does not converge ends in
-# time with its violations reported.
+# time with its violations reported. With the trunk (TOP_TRUNK=1), TOP_TRUNK_ROUTE_HOLD=0 gives the router the trunk
+# nets as ordinary nets on guides drawn from their own straight wires (flow/top/route_hold.tcl), so that it judges
+# every rule against their wires and routes them on the same course. 1 holds them as fixed stand-ins through the
+# route and gives the wires back after it (flow/top/route_thaw.tcl): at the freeze 7fd019f the router then read 0
+# violations while 14 markers stood between the trunk's wires and their neighbours, which it never saw.
 TOP_ROUTE_ITERATIONS ?= 20
+TOP_TRUNK_ROUTE_HOLD ?= 0
 top-route: top-grt
 	$(ZAE_STAGE) --name top-route --stamp $(TOP_STAMPS)/route.json --after $(TOP_STAMPS)/grt.json \
-	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' \
+	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' trunk=$(TOP_TRUNK) hold=$(TOP_TRUNK_ROUTE_HOLD) \
 	  --inputs $(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,trunk_hold.tcl route_hold.tcl route_thaw.tcl) \
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
+	    TOP_TRUNK=$(TOP_TRUNK) TOP_TRUNK_ROUTE_HOLD=$(TOP_TRUNK_ROUTE_HOLD) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The route stage's check: the router's checker run afresh on the routed database, every wire in place, the
+# trunk's included (scripts/top_route_check.tcl). A marker of the whole-die check counts where a check of a window
+# round it finds it again, since the checker also reports false markers at its tiles' edges; the stage fails on any
+# marker that counts, or when more markers come than it can check again (TOP_ROUTE_CHECK_WINDOWS). 1 in
+# TOP_ROUTE_CHECK_ACCEPT lets a route with markers reach the final database, so that sign-off reports on it; the
+# stage still lists every marker.
+TOP_ROUTE_CHECK_WINDOWS = 40
+TOP_ROUTE_CHECK_ACCEPT ?= 0
+.PHONY: top-route-check
+top-route-check: top-route
+	$(ZAE_STAGE) --name top-route-check --stamp $(TOP_STAMPS)/route_check.json --after $(TOP_STAMPS)/route.json \
+	  --setting windows=$(TOP_ROUTE_CHECK_WINDOWS) accept=$(TOP_ROUTE_CHECK_ACCEPT) \
+	  --inputs $(ZAE_ROOT)/scripts/top_route_check.tcl \
+	  --outputs $(TOP_WORK)/reports/route_check.txt -- \
+	  $(MAKE) --no-print-directory -C $(ZAE_ROOT) top-route-check-steps
+
+.PHONY: top-route-check-steps
+top-route-check-steps:
+	@mkdir -p $(TOP_WORK)/reports
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) TOP_ROUTE_CHECK_DB=5_route \
+	  TOP_ROUTE_CHECK_WINDOWS=$(TOP_ROUTE_CHECK_WINDOWS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_route_check.tcl \
+	  RUN_LOG_NAME_STEM=5_route_check run | grep "^check:" | tee $(TOP_WORK)/reports/route_check.txt
+	tail -1 $(TOP_WORK)/reports/route_check.txt | grep -q "^check: done"
+	grep -q "^check: PASS" $(TOP_WORK)/reports/route_check.txt || [ "$(TOP_ROUTE_CHECK_ACCEPT)" = 1 ]
 
 # More router passes over a routed database (scripts/top_route_more.tcl), which thins the grid's via stacks first as
 # the global route stage does, and rebuilds the stack vias on the routing tracks after the passes. It is not part of
@@ -148,7 +179,7 @@ top-route-more:
 	  RUN_LOG_NAME_STEM=5_2_route_more run | grep "^more:" | tee $(TOP_WORK)/reports/route_more.txt
 	tail -1 $(TOP_WORK)/reports/route_more.txt | grep -q "^more: done"
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
-	rm -f $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
+	rm -f $(TOP_STAMPS)/route_check.json $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
 
 # Signal nets with wires on M1 to M3 within this many um of a pin of a new, moved or resized instance are routed
 # again with it.
@@ -180,8 +211,8 @@ TOP_ECO_HOOKS = $(addprefix $(ZAE_ROOT)/scripts/,top_eco.tcl eco_common.tcl chan
 # markers that this route leaves lie between new wires and held ones, which the held nets cannot clear, so more
 # router passes over the whole top follow (scripts/top_route_more.tcl), and the stage fails on any violation left.
 # Extraction, swaps, repair and the passes run in sessions of their own, and each one's last line must be its own.
-top-eco: top-route
-	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route.json \
+top-eco: top-route-check
+	$(ZAE_STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco.json --after $(TOP_STAMPS)/route_check.json \
 	  --setting '$(ZAE_ORFS_ARGS) DONT_USE_CELLS=$(ZAE_DONT_USE)' window=$(TOP_ECO_WINDOW) \
 	    repairs='$(TOP_ECO_REPAIRS)' iterations=$(TOP_ECO_ITERATIONS) more=$(TOP_ECO_MORE_ITERATIONS) \
 	    margins='$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)' \

@@ -128,6 +128,9 @@ set trunk_kept [expr { $trunk_held ? [dict keys $::trunk_frozen] : {} }]
 if { [llength $trunk_kept] } {
   set_dont_touch [get_nets -quiet $trunk_kept]
 }
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+puts "grt: repair margins: slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%, setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
 repair_design_helper
 global_route -start_incremental
 detailed_placement

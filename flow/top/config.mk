@@ -84,9 +84,19 @@ export TOP_PIN_STACK_REACH ?= 0.1
 # 1 routes the 18 clock trunk nets straight after the tree, alone (scripts/top_trunk.tcl), and holds their wires
 # through the global route (scripts/top_grt.tcl); the clock layers of that route, and the detailed router's passes
 export TOP_TRUNK ?= 0
+# with the trunk, 1 holds its wires through the detailed route as well (TOP_TRUNK_ROUTE_HOLD in flow/top.mk)
+export TOP_TRUNK_ROUTE_HOLD ?= 0
 export TOP_TRUNK_LAYERS ?= M6-M7
 export TOP_TRUNK_ITERATIONS ?= 10
 export SETUP_SLACK_MARGIN = 10
+# Margins of the global route stage's repair (scripts/top_grt.tcl), the last repair before the detailed route. The
+# routed extraction read setup 50 ps and hold 13 ps under the stage's own figures at the freeze 7fd019f, and 79 pins
+# over the slew limit at SS where the stage's repair had no slew margin; the partition's repair (flow/channel/layout.mk)
+# keeps 20% of slew and capacitance and meets sign-off's slew limit.
+export TOP_GRT_SETUP_MARGIN ?= 25
+export TOP_GRT_HOLD_MARGIN ?= 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl

@@ -289,3 +289,73 @@ proc ::trunk_parasitics {} {
   }
   sta::set_cmd_scene $scene
 }
+
+# Guides for the detailed router drawn from each net's own wire: every piece
+# of wire and every via pad on a routing layer becomes a guide over the gcells
+# that it touches, on its own layer, and a pad below the lowest routing layer
+# goes to that layer. The net's old guides go first. Returns the count.
+proc ::trunk_guides {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  if { $grid == "NULL" } {
+    utl::error FLW 987 "route: the database has no gcell grid to draw the trunk's guides on"
+  }
+  set die [$block getDieArea]
+  set xs [lsort -integer -unique [concat [$grid getGridX] [$die xMax]]]
+  set ys [lsort -integer -unique [concat [$grid getGridY] [$die yMax]]]
+  set bottom [$tech findRoutingLayer [expr { max(1, [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]) }]]
+  set count 0
+  foreach net $nets {
+    $net clearGuides
+    set drawn [dict create]
+    foreach group [::trunk_wire_boxes $net] {
+      foreach piece $group {
+        lassign $piece name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if { [$layer getType] != "ROUTING" } {
+          continue
+        }
+        if { [$layer getRoutingLevel] < [$bottom getRoutingLevel] } {
+          set layer $bottom
+        }
+        set box [list [::trunk_grid_below $xs $x1] [::trunk_grid_below $ys $y1] \
+          [::trunk_grid_above $xs $x2] [::trunk_grid_above $ys $y2]]
+        set key [list [$layer getName] {*}$box]
+        if { [dict exists $drawn $key] } {
+          continue
+        }
+        dict set drawn $key 1
+        set rect [odb::Rect]
+        $rect init {*}$box
+        odb::dbGuide_create $net $layer $layer $rect 0
+        incr count
+      }
+    }
+    if { [dict size $drawn] == 0 } {
+      utl::error FLW 988 "route: trunk net [$net getName] has no wire on a routing layer to draw guides from"
+    }
+  }
+  return $count
+}
+
+# The last gcell line at or below a coordinate, and the first one above it
+proc ::trunk_grid_below {lines value} {
+  set found [lindex $lines 0]
+  foreach line $lines {
+    if { $line > $value } {
+      break
+    }
+    set found $line
+  }
+  return $found
+}
+
+proc ::trunk_grid_above {lines value} {
+  foreach line $lines {
+    if { $line > $value } {
+      return $line
+    }
+  }
+  return [lindex $lines end]
+}
