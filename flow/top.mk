@@ -181,6 +181,20 @@ top-route-more:
 	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(TOP_STAMPS)/route_check.json $(TOP_STAMPS)/eco.json $(TOP_STAMPS)/final.json
 
+# The route check must fail on the routed top with a short planted beside a wire (scripts/route_check_plant.tcl)
+.PHONY: top-route-check-selftest
+top-route-check-selftest: top-route
+	@mkdir -p $(TOP_WORK)/reports
+	$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' TOP_ROUTE_CHECK_DB=5_route RUN_SCRIPT=$(ZAE_ROOT)/scripts/route_check_plant.tcl \
+	  RUN_LOG_NAME_STEM=5_route_plant run | grep "^plant:"
+	@$(TOP_ORFS) DONT_USE_CELLS='$(ZAE_DONT_USE)' NUM_CORES=$(ROUTE_CORES) TOP_ROUTE_CHECK_DB=5_route_planted \
+	  TOP_ROUTE_CHECK_WINDOWS=$(TOP_ROUTE_CHECK_WINDOWS) RUN_SCRIPT=$(ZAE_ROOT)/scripts/top_route_check.tcl \
+	  RUN_LOG_NAME_STEM=5_route_planted_check run | grep "^check:" | tee $(TOP_WORK)/reports/route_check_selftest.txt
+	@grep -q "^check: marker .* found again: .*planted_short" $(TOP_WORK)/reports/route_check_selftest.txt \
+	  && grep -q "^check: FAIL" $(TOP_WORK)/reports/route_check_selftest.txt \
+	  && echo "selftest: PASS, the route check failed on the planted short" \
+	  || { echo "selftest: FAIL, the route check did not fail on the planted short"; exit 1; }
+
 # Signal nets with wires on M1 to M3 within this many um of a pin of a new, moved or resized instance are routed
 # again with it.
 TOP_ECO_WINDOW = 0.5
