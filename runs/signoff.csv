@@ -6,11 +6,11 @@ zae_channel,core_area_um2,16893.2
 zae_channel,die_area_um2,17006.2
 zae_channel,excepted_endpoints,234
 zae_channel,exceptions,8
-zae_channel,hold_slack_ns,0.001537
+zae_channel,hold_slack_ns,0.001592
 zae_channel,max_delays_ns,1
 zae_channel,period_ns,1
-zae_channel,power_mw,29.3725
-zae_channel,setup_slack_ns,0.026157
+zae_channel,power_mw,29.4099
+zae_channel,setup_slack_ns,0.035557
 zae_channel,synth_cells,25658
 zae_channel,timed_endpoints,45915
 zae_channel,wire_length_um,263914
