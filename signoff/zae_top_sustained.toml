@@ -1,5 +1,5 @@
 # Top on the sustained workload, for the power and ir checks alone. The database, netlist, extraction and
-# port loads are those of signoff/zae_top.toml. Each partition copy counts with the 26.28 mW of the partition's
+# port loads are those of signoff/zae_top.toml. Each partition copy counts with the 26.30 mW of the partition's
 # own sustained run (signoff/zae_channel_sustained.toml): a run of the power and ir checks alone records no GDS,
 # so sign-off cannot find it as the partition's own run.
 include = ["signoff/zae_top.limits.toml", "signoff/zae_top_sources.toml"]
@@ -42,4 +42,4 @@ sdc = ["constraints/zae_top_capture.sdc"]
 
 [power]
 workload = "test=sustained"
-macro_mw.zae_channel = 26.276
+macro_mw.zae_channel = 26.3025
