@@ -16,16 +16,16 @@ zae_channel,timed_endpoints,45915
 zae_channel,wire_length_um,263914
 zae_top,bench_cycles,48757
 zae_top,bench_host_rate_pct,99.979
-zae_top,cell_area_um2,4854.32
+zae_top,cell_area_um2,4906.68
 zae_top,core_area_um2,171148
 zae_top,die_area_um2,172226
 zae_top,excepted_endpoints,11728
 zae_top,exceptions,16
-zae_top,hold_slack_ns,-0.004763
+zae_top,hold_slack_ns,0.005373
 zae_top,max_delays_ns,1
 zae_top,period_ns,1
-zae_top,power_mw,245.46
-zae_top,setup_slack_ns,-0.004651
+zae_top,power_mw,245.65
+zae_top,setup_slack_ns,0.018516
 zae_top,synth_cells,21310
 zae_top,timed_endpoints,53799
-zae_top,wire_length_um,739641
+zae_top,wire_length_um,741208

@@ -14,36 +14,33 @@ flushes, distributes program-complete events and merges completions.
 The design is not signed off as a whole, and this is not release 1.0. The
 RTL freeze is `7fd019f`, which mends five defects at the ports (see the RTL
 freeze below). Its RTL passes sign-off's lock, design, bench, mutant and
-coverage checks at both levels in CI. CI (`.ci/run` from a fresh clone with
-an empty HOME) passed at `01afa3e` in 18 minutes.
+coverage checks at both levels in CI.
 
-The layout figures in this README are of both levels at the freeze
-`7fd019f` with the flow of `be13107`, as they stand at main's commit
-`6cb60c0`. A new layout run of both levels with flow changes is under way,
-and its figures will replace these.
+The layout figures in this README are of both levels laid out at the freeze
+`7fd019f` with the flow of `b58f5d9` and `6c38def` (top, with
+the route check accepted as described below), recorded in
+runs/zae_channel_route.rst ("Skew target for the flat check") and
+runs/zae_top_route.rst ("The trunk routed by the router, and margins before
+the route").
 
 **The partition `zae_channel` is signed off at `7fd019f`.** `signoff run
-signoff/zae_channel.toml --record` gave SIGNOFF PASS on its final database
-of the flow of `be13107`, with 27 checks passed (runs/zae_channel_route.rst,
-"The freeze 7fd019f"). Its drc check ran the deck on 37 of the die's 182
-windows and found no marker in the rules that it judges. The run was made in
-a checkout without the lock beside it, so its lock check was not applicable,
-and `signoff lock` compares the lock on its own.
+signoff/zae_channel.toml --record` gave SIGNOFF PASS on its final database,
+with 28 checks passed and the lock compared: setup +35.6 ps at SS, hold
++1.6 ps at FF, static IR drop 0.28% on VDD and 0.16% on VSS at 29.41 mW.
 
-**The top `zae_top` is not signed off at `7fd019f`.** Its final database
-(flow of `be13107`, on the partition's final view) has a clean route with
-the clock trunk held, the final stage's swaps and no ECO stage. `signoff run
-signoff/zae_top.toml --record` gave SIGNOFF FAIL on it. Slack and
-electrical are open, and routing and drc fail (runs/zae_top_route.rst,
-"Sign-off of the top at 7fd019f"). Lock, placement, grid, equiv, lvs,
-parasitics, power, IR drop, crossings, bench, mutants, gatesim, rtl and the
-rest of its 24 checks pass. The clocks check found nothing failing but its
-own row in `signoff/pending`, which has since been taken out. Every miss is
+**The top `zae_top` is not signed off at `7fd019f`.** `signoff run
+signoff/zae_top.toml --record` gave SIGNOFF FAIL on its final database.
+Setup (+18.5 ps at SS), hold (+5.4 ps), routing, LVS, IR drop (1.03% and
+1.14% at 245.65 mW) and 24 checks pass, and the DRC finds no marker beside
+the `tool:` row on the SRAM supply pads. Electrical (27 slew pins) and
+clocks (3 clock pins 0.7 ps over the clock slew limit at TT) fail. The
+clock trunk is now routed by the router on guides drawn from its own
+straight wires, so every spacing rule is judged against it. Every miss is
 listed under "Open" below and stands in `signoff/pending`.
 
-![the routed top at the freeze 7fd019f (flow of be13107)](runs/zae_top_routed.png)
+![the routed top at the freeze 7fd019f (flow of b58f5d9)](runs/zae_top_routed.png)
 
-![the routed partition at the freeze 7fd019f (flow of be13107)](runs/zae_channel_routed.png)
+![the routed partition at the freeze 7fd019f (flow of b58f5d9)](runs/zae_channel_routed.png)
 
 ## Targets and results
 
@@ -57,17 +54,17 @@ view" and "Sign-off of the top at 7fd019f").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +26.2 ps at sign-off (+41.7 ps at its global route); top -4.7 ps on 7 endpoints at sign-off (`dram_wready` into the DRAM writer's data register), -6.4 ps in its final stage's report, -50.6 ps before that stage's swaps, +9.8 ps at its global route | sign-off of both levels at `7fd019f`, flow of `be13107` (partition SIGNOFF PASS, top SIGNOFF FAIL) |
-| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.5 ps at FF at sign-off and +8.0 ps at SS in its final stage's report; top -3.8 ps at SS (the event distributor's `pgm_valid` input) and -4.8 ps at FF on 6 endpoints (a scan hop in the DRAM writer) at sign-off | same |
-| skew within a partition | <= 80 ps | 74.0 ps at SS and 58.2 ps at FF in the partition's final stage's report after its skew swaps (72.4 ps at its global route); port registers within 19.3 ps of the mean (sign-off's limit 50 ps); 82.0 ps at SS and 61.0 ps at FF in each copy flat on both final databases, over the limit | final stage report and sign-off of the partition, and `make skew` on both final databases, at `7fd019f` with the flow of `be13107` |
-| skew through the hierarchy | <= 100 ps | 132.4 ps at SS and 107.6 ps at FF flat on both final databases, set by the top's own registers; 108.1 ps at SS at the top's global route and 114.5 ps in its final stage's report | `make skew` and the top's stage reports at `7fd019f`, flow of `be13107` |
-| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run at `7fd019f`: partition 0.27% on VDD and 0.16% on VSS (29.372 mW), top 1.24% and 1.10% (245.46 mW), summed at 1.25 times the power 1.89%. Sustained run: partition 0.27% and 0.16% at `7fd019f` (26.276 mW); top 1.032% and 1.167% (215.99 mW) at the previous freeze `4f60fc8`. Channel 0's full-rate window: partition 0.30% and 0.21% at `7fd019f` (37.804 mW); top 1.263% and 1.353% (303.74 mW, every copy at the window's power) at `4f60fc8`. Both levels summed per rail at 1.25 times the power: at most 1.996% at `4f60fc8` (window, VSS, with that freeze's partition at 0.244%), and 1.25 x (1.353% + 0.30%) = 2.07% with the new partition's worst, an estimate that mixes two freezes | sign-off's power and ir checks at `7fd019f` with the flow of `be13107` (`signoff run` of `zae_channel` and `zae_top`, and of `zae_channel_sustained` and `zae_channel_window` with `--only power,ir`); the top's sustained and window figures are of `zae_top_sustained` and `zae_top_window` on the top's final database of the previous freeze `4f60fc8` (flow of `c879eca`), not run at `7fd019f` |
+| core clock, setup at SS (func, capture) | 1.0 GHz, WNS >= 0 at sign-off | partition +35.6 ps, top +18.5 ps at sign-off (+16.7 ps in the top's final stage's report, -20.7 ps before its swaps, +27.4 ps at its global route) | sign-off of both levels at `7fd019f`, flow of `b58f5d9` (partition SIGNOFF PASS, top SIGNOFF FAIL) |
+| hold at SS and FF | >= 0 with 8 ps uncertainty | partition +1.6 ps at FF; top +5.4 ps at sign-off (+6.9 ps at SS and +5.4 ps at FF in its final stage's report) | same |
+| skew within a partition | <= 80 ps | at most 79.0 ps at SS and 60.6 ps at FF in each copy flat on both final databases; 72.2 ps at SS in the partition's own final stage report; port registers within 17.5 ps of the mean | `make skew` on both final databases and the partition's final stage, flow of `b58f5d9` |
+| skew through the hierarchy | <= 100 ps | 99.7 ps at SS and 82.3 ps at FF flat on both final databases; 97.4 ps at SS at the top's global route and 87.2 ps in its final stage's report | `make skew` and the top's stage reports, flow of `b58f5d9` |
+| static IR drop | <= 3% at 1.25 times the virus power; 0.8% inside a partition, 1.6% above it | virus run: partition 0.28% on VDD and 0.16% on VSS (29.41 mW), top 1.03% and 1.14% (245.65 mW), summed per rail at 1.25 times the power at most 1.64% (VDD). Sustained run: partition 0.27% and 0.16% (26.30 mW), top 0.98% and 1.05% (219.42 mW). Channel 0's full-rate window: partition 0.30% and 0.22% (37.87 mW), top 1.22% and 1.629% on VSS (315.95 mW, every copy at the window's power), over the 1.6% limit | sign-off's power and ir checks at `7fd019f`, flow of `b58f5d9` (`signoff run` of `zae_channel` and `zae_top`, and of the sustained and window configurations with `--only power,ir`) |
 | host rate in the sustained run | >= 99.9% | 99.979% | `signoff --only bench`, both levels |
 | event to completion, uncontended | <= 10 cycles | 9 cycles | bench run `events` |
 | beat to SRAM write | <= 6 cycles | 4 cycles, proved without bound | `make formal-beat_latency` |
 | partition cells | about 24,000 plus 4 SRAMs | 25,658 synthesised at the freeze `7fd019f` (sign-off's count) | partition sign-off on the flow of `be13107`, runs/zae_channel_route.rst |
-| top cells | about 15,000 | 28,322 standard cells in the final database at `7fd019f` (final stage's report), the eight partitions as blocks; 21,310 synthesised (sign-off's count) | top's final stage and sign-off on the flow of `be13107`, runs/zae_top_route.rst |
-| SLVT share | <= 28% | top 1.40% of its 28,322 standard cells after the final stage's swaps at `7fd019f`; partition 1.1% in its final stage's report at the freeze `4f60fc8` (not read at `7fd019f`) | runs/zae_top_route.rst, "The top on the partition's final view"; runs/zae_channel_route.rst, "At the RTL freeze" |
+| top cells | about 15,000 | 28,904 standard cells in the final database (final stage's report), the eight partitions as blocks; 21,310 synthesised (sign-off's count) | top's final stage and sign-off, flow of `b58f5d9` |
+| SLVT share | <= 28% | top 1.13% of its 28,904 standard cells, partition 2.0%, in the final stages' reports | flow of `b58f5d9`, runs/zae_top_route.rst, runs/zae_channel_route.rst |
 | partition starting utilization | 54% | 55.5% at the freeze `4f60fc8` (target 54 +- 2) | `make check-floorplan`, CI at `4602863` |
 | scan chains | <= 1,600 flops, one domain | partition six chains, 7,132 flops, the longest 1,396; the `ring_clk` chain through the top and all partitions 1,312; 47 chains at the top | `make check-floorplan`, CI at `4602863` |
 | bench mutants, partition | 85% all, 70% control | 29 of 30, 19 of 20 (survivors: offset bit 13, the ingress's tail lane load) | CI at `79f8952` (`signoff run --only mutants`) |
@@ -189,58 +186,44 @@ skipped by default (`TOP_ECO_SKIP=1`).
 
 Open (each layout miss also stands in `signoff/pending`):
 
-- Top slack at sign-off. Setup is -4.7 ps at SS on 7 endpoints, `dram_wready`
-  into `u_dram_writer.dram_wdata[57]` first. Hold is -3.8 ps at SS and
-  -4.0 ps at TT on `pgm_valid` into `u_event_dist.port_valid`, and -4.8 ps
-  at FF on 6 endpoints, the DRAM writer's scan hop from
-  `g_stage[2].west_data[209]` to `west_data[194]` first. The ECO stage's
-  setup and hold repair would mend them, but it needs a route of the
-  changed nets.
-- Top electrical at sign-off. 79 pins are over the 0.32 ns slew limit at SS
-  (69 at TT, 81 at FF), the worst 0.491 ns at `wire1918/A`, a repair buffer
-  on a long wire. The final stage's swaps took 70 drivers faster and left 29
-  nets over its own 300 ps. The rest need buffers, which only the ECO stage
-  adds.
-- Top routing and DRC at sign-off. The routing check finds 14 markers, and
-  the drc check 7 at the same places (6 of `M4.S.2` and 1 of `M2.S.6`).
-  They lie on M4 between the held `ring_clk` trunk nets (`ring_clk_root_out`,
-  `net10514`) and their neighbours at (271.96, 142.48), (273.48, 142.00) and
-  (269.65, 157.60) um, and on M2 at `net10270` (214.37, 143.04) um. The
-  router's last pass read 0, because the trunk nets are held out of its view
-  during the route (`flow/top/route_hold.tcl`) and handed back after it
-  (`route_thaw.tcl`), so it does not judge spacing to them.
+- Top electrical at sign-off. 27 pins are over the 0.32 ns slew limit at SS
+  (20 at TT, 21 at FF), the worst 0.426 ns at `_28400_/A1`, an AO21 input
+  on a long net. The final stage's swaps left 19 nets over its own 300 ps.
+  The rest need buffers, which only the ECO stage adds.
+- Top clocks at sign-off. The clock-pin slew is 60.746 ps at TT on 3 of
+  7,370 pins (limit 60), `u_host_ingress.update_finishing` first. The final
+  stage has no target for clock-pin slew.
+- The top's window workload fails its IR limit on VSS: 1.629% against 1.6%
+  at 315.95 mW, in the spine at (134.8, 171.7) um. The sustained workload
+  passes (0.98% and 1.05% at 219.42 mW). The cause was not looked into.
 - The `tool:` row of `M4.W.3` on the SRAM supply pads, with 8,730 markers at
   the top. Sign-off draws a black box's LEF pins only where the judged
   database places it, so at the top, where the SRAMs lie inside the
   partition, nothing is drawn under the grid's M4 via pads. `make sram-pads`
   holds all 8,730 markers to edges of grid pads wholly on an SRAM supply pin
   of their own net.
-- Flat timing across the hierarchy (`make flat-timing` with sign-off's
-  netlists and extraction) fails five of six sessions. Setup is -12.0 ps at
-  SS on 30 endpoints in func and capture, and hold -5.5 ps at FF on 6
-  endpoints and -5.2 ps in shift, all inside the top. Across the partition
-  edges setup is +37.3 ps at SS and hold +28.5 ps at FF.
-- Clock spread (`make skew` on both final databases). Through the hierarchy
-  the `clk` spread is 132.4 ps at SS and 107.6 ps at FF (limit 100), set by
-  the top's own registers (728.8 to 850.6 ps at SS, the broadcast stage of
-  column 0 latest). Inside each partition copy it is 82.0 ps at SS (limit
-  80), where the partition alone reads 74.0 ps, because the global route's
-  estimate reads the clock gates' long output nets up to 50 ps slower than
-  the extraction. The `ring_clk` spread is 45.3 ps and less.
-- The next steps for the top are a tighter spread target in the partition's
-  final stage, the ECO stage's buffers with a route that judges spacing to
-  the trunk, and the top's own late broadcast registers.
-- The synthesis netlist that the top's sign-off run names was rewritten by a
-  `make` a minute after the run began. Synthesis of the same RTL and script
-  repeats, but which copy the run read was not checked. The stage stamps of
-  the top's route and later stages are gone, so the next `make` routes the
-  top again.
-- The top's sustained and window workloads were not run at `7fd019f`. Their
-  figures in the table, `make handoff` (40 files, runs/handoff.rst) and the
-  IR maps and hot spots in runs/ (runs/ir_hotspots.rst) are of the final
-  databases of the previous freeze `4f60fc8`. Release 1.0 waits for a top
-  that signs off. `signoff run --release` passed on the partition's final
-  database of the freeze `4f60fc8` at `2b084f4`.
+- Flat timing (`make flat-timing` with sign-off's netlists and extraction)
+  fails four of six sessions. Hold is -7.6 ps at SS and -6.7 ps at FF on the
+  input ports `pgm_unit[*]` into the event distributor, inside the top, and
+  setup -0.5 ps at SS on one path across a partition edge. Shift passes.
+  Clock spread (`make skew`) passes: 99.7 ps at SS through the hierarchy
+  and at most 79.0 ps inside each partition copy.
+- The route check stage (`make top-route-check`) checks only its first 40
+  markers again, and the whole-die check of the clean top route reports 499
+  markers at its tiles' edges, so the stage fails on a clean route. The
+  judged run passed it with `TOP_ROUTE_CHECK_ACCEPT=1`, and the same script
+  with 1,000 windows found none of the 499 again. Raising the count in
+  `flow/top.mk` reruns every top stage, since each hashes that file. The
+  check was not run on the previous layout's route with the trunk held,
+  whose database was lost with the build machine.
+- `make handoff` (runs/handoff.rst) and the hot spot record
+  runs/ir_hotspots.rst are of the final databases of the previous freeze
+  `4f60fc8` and were not made again. The IR maps in runs/ are of the new
+  final databases (`make ir-maps`, flow of `b58f5d9`). Release 1.0 waits for a top that signs
+  off.
+- The ECO stage of both levels is not in the final databases. The
+  partition's ECO route left thousands of violations round the kept wires,
+  and the top's route of changed nets among held wires has not ended clean.
 - Mutant survivors: the offset bit 13 (tested outside sign-off's runs by
   `make sim-wide-offset`), and four that no input at the top's ports can
   make differ at a defined output, the flush reader's direct take among
