@@ -1,6 +1,21 @@
 Hand-off and workload runs on the final databases
 =================================================
 
+At the RTL freeze ``7fd019f``
+-----------------------------
+
+``make handoff TOP_ROUTE_CHECK_ACCEPT=1`` (flow of ``b58f5d9``; the setting
+only keeps the route check stage as the judged run left it) built the views
+of both levels from the final databases that sign-off judged: the
+partition's, signed off (``c8eb75ee``), and the top's, not signed off
+(``6a992e67``). It wrote 40 files into ``build/handoff``, listed with
+their digests in ``manifest.txt``, and took about 10 minutes. The views'
+mean register clock arrivals at SS in func are 514.3 ps for the partition's
+``clk`` and 727.3 ps for the top's. The workloads' power and drop on these
+databases are in runs/zae_channel_route.rst and runs/zae_top_route.rst, and
+the IR maps in runs/ are theirs. The sections below are of the databases of
+the previous freeze ``4f60fc8``.
+
 This record gives the hand-off views of both levels, built from the final
 databases as they stand, and sign-off's power and drop under each workload
 with the hot spots of every run. The figures are the current ones of each

@@ -216,10 +216,10 @@ Open (each layout miss also stands in `signoff/pending`):
   `flow/top.mk` reruns every top stage, since each hashes that file. The
   check was not run on the previous layout's route with the trunk held,
   whose database was lost with the build machine.
-- `make handoff` (runs/handoff.rst) and the hot spot record
-  runs/ir_hotspots.rst are of the final databases of the previous freeze
-  `4f60fc8` and were not made again. The IR maps in runs/ are of the new
-  final databases (`make ir-maps`, flow of `b58f5d9`). Release 1.0 waits for a top that signs
+- The hot spot record runs/ir_hotspots.rst is of the final databases of
+  the previous freeze `4f60fc8`. `make handoff` (runs/handoff.rst, "At the
+  RTL freeze 7fd019f") and the IR maps in runs/ are of the new final
+  databases. Release 1.0 waits for a top that signs
   off.
 - The ECO stage of both levels is not in the final databases. The
   partition's ECO route left thousands of violations round the kept wires,
@@ -271,7 +271,7 @@ this repository configures in `signoff/` but never wraps or copies.
 | `make sram-pads` | holds the top's M4.W.3 markers to the partition's grid pads on SRAM supply pins, after the top's sign-off |
 | `make signoff-workloads`, `make ir-hotspots ir-maps` | sign-off's power and drop checks of the sustained run and of channel 0's full-rate window at both levels, then the worst tiles of every run and a picture of each rail's drop (the maps and hot spots in runs/ are of the freeze `4f60fc8`) |
 | `make ir-trial` | a grid from the flow's hooks built on the final top and solved with a sign-off run's power, to judge a grid change before a rebuild |
-| `make handoff` | the views for chip integration from the final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, IR maps and the virus run's activity (last run on the final databases of the freeze `4f60fc8`, runs/handoff.rst) |
+| `make handoff` | the views for chip integration from the final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, IR maps and the virus run's activity (last run on the final databases of the freeze `7fd019f`, flow of `b58f5d9`, runs/handoff.rst) |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make model` | the Murphi models of the commit protocol (outside CI, needs the `rumur` package) |
 
